@@ -1,0 +1,431 @@
+// ============================================================================
+// jrp_dispatch.sv  Message packing, credits and window allocation
+// ============================================================================
+
+module jrp_dispatch
+  import jrp_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // Command from the interpreter
+  input  logic         cmd_valid,
+  output logic         cmd_ready,
+  input  jrp_cmd_t     cmd,
+
+  // Key result
+  input  logic         key_valid,
+  output logic         key_ready,
+  input  logic [255:0] key_data,
+  input  logic         key_error,
+
+  // Table entry read and free
+  output logic         entry_req_valid,
+  output logic [2:0]   entry_req_engine,
+  output logic [4:0]   entry_req_slot,
+  input  logic         entry_valid,
+  input  logic [119:0] entry_data,
+  input  logic         entry_error,
+  output logic         free_valid,
+  output logic [2:0]   free_engine,
+  output logic [3:0]   free_count,
+
+  // Window allocation
+  input  logic         window_free,
+  input  logic [5:0]   window_tag,
+  output logic         alloc_valid,
+  output logic         alloc_done,
+  output logic [2:0]   alloc_error,
+  output logic [2:0]   alloc_engine,
+  output logic [15:0]  alloc_job_id,
+
+  // Configuration and counters
+  input  logic [7:0]   engine_enable,
+  input  logic [31:0]  credit_init,
+  input  logic [7:0]   credit_load,
+  output logic         count_dispatched,
+  output logic [2:0]   count_engine,
+
+  // Dispatch port
+  output logic         dsp_valid,
+  input  logic         dsp_ready,
+  output logic [127:0] dsp_data,
+  output logic [2:0]   dsp_engine,
+  output logic         dsp_last,
+  input  logic [7:0]   dsp_credit
+);
+
+  // ==========================================================================
+  // Table entry request
+  // ==========================================================================
+
+  // The entry of the command waiting at the interpreter is requested before
+  // the command is taken, so that it is in hand when beat 3 is due. Two
+  // entries are held: the one of the message being sent and the next.
+  logic         cmd_entry;
+  logic         cmd_requested_q;
+  logic         request_issue;
+  logic         entry_take;
+  logic [1:0]   entry_count_q;
+  logic         entry_write_q;
+  logic         entry_read_q;
+  logic         entry_pop;
+  logic [120:0] entry_slot [2];
+  logic [120:0] entry_head;
+
+  assign cmd_entry     = cmd.has_table && (cmd.job.error == ERROR_NONE);
+  assign entry_take    = entry_req_valid && entry_valid;
+  assign request_issue = cmd_valid && cmd_entry && !cmd_requested_q
+                      && (!entry_req_valid || entry_valid)
+                      && ((2'(entry_req_valid) + entry_count_q) < 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_req_valid <= 1'b0;
+      cmd_requested_q <= 1'b0;
+    end else begin
+      if (request_issue) begin
+        entry_req_valid <= 1'b1;
+      end else if (entry_valid) begin
+        entry_req_valid <= 1'b0;
+      end
+
+      if (cmd_ready) begin
+        cmd_requested_q <= 1'b0;
+      end else if (request_issue) begin
+        cmd_requested_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_issue) begin
+      entry_req_engine <= cmd.job.engine;
+      entry_req_slot   <= cmd.job.table_start + 5'(cmd.table_index);
+    end
+  end
+
+  // Entry buffer
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic         entry_clk;
+    logic [120:0] entry_stored;
+
+    jrp_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_take && (entry_write_q == 1'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_stored <= {entry_error, entry_data};
+    end
+
+    assign entry_slot[e] = entry_stored;
+  end
+
+  assign entry_head = entry_slot[entry_read_q];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_count_q <= 2'd0;
+      entry_write_q <= 1'b0;
+      entry_read_q  <= 1'b0;
+    end else begin
+      entry_count_q <= entry_count_q + 2'(entry_take) - 2'(entry_pop);
+      if (entry_take) begin
+        entry_write_q <= !entry_write_q;
+      end
+      if (entry_pop) begin
+        entry_read_q <= !entry_read_q;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Pack register
+  // ==========================================================================
+
+  // A command is taken with its key, and only into an empty pack register, so
+  // that no ready signal toward the interpreter or key store depends on
+  // dsp_ready.
+  logic         pack_valid_q;
+  logic [1:0]   pack_beat_q;
+  logic [2:0]   pack_error_q;
+  logic [2:0]   pack_engine_q;
+  logic [15:0]  pack_job_id_q;
+  logic [3:0]   pack_table_count_q;
+  logic         pack_has_key_q;
+  logic         pack_has_table_q;
+  logic [119:0] pack_header_q;
+  logic [255:0] pack_key_q;
+
+  logic         pack_load;
+  logic [2:0]   load_error;
+  logic         pack_good;
+  logic         pack_leave;
+
+  assign pack_load = cmd_valid && !pack_valid_q
+                  && (!cmd.has_key || key_valid)
+                  && (!cmd_entry || cmd_requested_q);
+  assign cmd_ready = pack_load;
+  assign key_ready = pack_load && cmd.has_key;
+  assign pack_good = (pack_error_q == ERROR_NONE);
+
+  // Earliest error first
+  always_comb begin
+    if (cmd.job.error != ERROR_NONE) begin
+      load_error = cmd.job.error;
+    end else if (cmd.has_key && key_error) begin
+      load_error = ERROR_KEY;
+    end else if (!engine_enable[cmd.job.engine]) begin
+      load_error = ERROR_DISABLED;
+    end else begin
+      load_error = ERROR_NONE;
+    end
+  end
+
+  logic header_clk;
+  logic key_low_clk;
+  logic key_high_clk;
+
+  jrp_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (pack_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  jrp_clock_gate u_key_low_gate (
+    .clk         (clk),
+    .enable      (key_ready),
+    .test_enable (scan_en),
+    .gated_clk   (key_low_clk)
+  );
+
+  jrp_clock_gate u_key_high_gate (
+    .clk         (clk),
+    .enable      (key_ready),
+    .test_enable (scan_en),
+    .gated_clk   (key_high_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    pack_header_q      <= {cmd.job.data_length, cmd.job.job_id, cmd.store_address, cmd.operation};
+    pack_error_q       <= load_error;
+    pack_engine_q      <= cmd.job.engine;
+    pack_job_id_q      <= cmd.job.job_id;
+    pack_table_count_q <= cmd.job.table_count;
+    pack_has_key_q     <= cmd.has_key;
+    pack_has_table_q   <= cmd_entry;
+  end
+
+  always_ff @(posedge key_low_clk) begin
+    pack_key_q[127:0] <= key_data[127:0];
+  end
+
+  always_ff @(posedge key_high_clk) begin
+    pack_key_q[255:128] <= key_data[255:128];
+  end
+
+  // ==========================================================================
+  // Beat selection
+  // ==========================================================================
+
+  // The header waits for a credit and for window_free. Beat 3 allocates the
+  // window entry, so it and a stopped job wait again for window_free, taken
+  // at least two cycles after the previous allocation so that the tracker
+  // has counted it.
+  logic [3:0]   credit_q [8];
+  logic         tail_valid_q;
+  logic         tail_table_q;
+  logic         alloc_pending_q;
+  logic         alloc_recent_q;
+
+  logic         out_free;
+  logic         allocation_open;
+  logic         entry_in_hand;
+  logic         send_header;
+  logic         send_key_low;
+  logic         send_key_high;
+  logic         send_entry;
+  logic         out_load;
+  logic         abort;
+  logic [127:0] out_data;
+
+  assign out_free        = !dsp_valid || dsp_ready;
+  assign allocation_open = window_free && !alloc_pending_q && !alloc_valid && !alloc_recent_q;
+  assign entry_in_hand   = (entry_count_q != 2'd0);
+  assign abort           = tail_table_q && entry_head[120];
+
+  assign send_header   = out_free && pack_valid_q && pack_good && (pack_beat_q == 2'd0)
+                      && !tail_valid_q && (credit_q[pack_engine_q] != 4'd0) && window_free;
+  assign send_key_low  = out_free && pack_valid_q && (pack_beat_q == 2'd1);
+  assign send_key_high = out_free && pack_valid_q && (pack_beat_q == 2'd2);
+  assign send_entry    = out_free && tail_valid_q && (!tail_table_q || entry_in_hand) && allocation_open;
+  assign out_load      = send_header || send_key_low || send_key_high || send_entry;
+
+  assign pack_leave = pack_valid_q && !pack_good && !tail_valid_q && allocation_open
+                   && (!pack_has_table_q || entry_in_hand);
+  assign entry_pop  = (send_entry && tail_table_q) || (pack_leave && pack_has_table_q);
+
+  always_comb begin
+    if (send_header) begin
+      out_data = {8'h00, pack_header_q};
+    end else if (send_key_low) begin
+      out_data = pack_has_key_q ? pack_key_q[127:0] : 128'd0;
+    end else if (send_key_high) begin
+      out_data = pack_has_key_q ? pack_key_q[255:128] : 128'd0;
+    end else begin
+      out_data = {window_tag, abort, 1'b0, tail_table_q ? entry_head[119:0] : 120'd0};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pack_valid_q    <= 1'b0;
+      pack_beat_q     <= 2'd0;
+      tail_valid_q    <= 1'b0;
+      tail_table_q    <= 1'b0;
+      alloc_pending_q <= 1'b0;
+      alloc_recent_q  <= 1'b0;
+    end else begin
+      if (pack_load) begin
+        pack_valid_q <= 1'b1;
+        pack_beat_q  <= 2'd0;
+      end else if (pack_leave || send_key_high) begin
+        pack_valid_q <= 1'b0;
+      end else if (send_header || send_key_low) begin
+        pack_beat_q  <= pack_beat_q + 2'd1;
+      end
+
+      if (send_key_high) begin
+        tail_valid_q <= 1'b1;
+        tail_table_q <= pack_has_table_q;
+      end else if (send_entry) begin
+        tail_valid_q <= 1'b0;
+      end
+
+      if (send_entry) begin
+        alloc_pending_q <= 1'b1;
+      end else if (dsp_ready) begin
+        alloc_pending_q <= 1'b0;
+      end
+
+      alloc_recent_q <= alloc_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  logic out_clk;
+  logic out_header_q;
+
+  jrp_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    dsp_data <= out_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dsp_valid    <= 1'b0;
+      dsp_last     <= 1'b0;
+      dsp_engine   <= 3'd0;
+      out_header_q <= 1'b0;
+    end else if (out_load) begin
+      dsp_valid    <= 1'b1;
+      dsp_last     <= send_entry;
+      out_header_q <= send_header;
+      if (send_header) begin
+        dsp_engine <= pack_engine_q;
+      end
+    end else if (dsp_ready) begin
+      dsp_valid    <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Allocation and free
+  // ==========================================================================
+
+  // The job's engine, job_id and table count are kept from the last key beat
+  // (or from a stopped job leaving), when the previous allocation has already
+  // been sent.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_valid  <= 1'b0;
+      alloc_done   <= 1'b0;
+      alloc_error  <= ERROR_NONE;
+      alloc_engine <= 3'd0;
+      alloc_job_id <= 16'd0;
+      free_valid   <= 1'b0;
+      free_count   <= 4'd0;
+    end else begin
+      alloc_valid <= pack_leave || (alloc_pending_q && dsp_ready);
+      free_valid  <= (pack_leave || (alloc_pending_q && dsp_ready))
+                  && (pack_leave ? (pack_table_count_q != 4'd0) : (free_count != 4'd0));
+
+      if (pack_leave || send_key_high) begin
+        alloc_engine <= pack_engine_q;
+        alloc_job_id <= pack_job_id_q;
+        free_count   <= pack_table_count_q;
+      end
+
+      if (pack_leave) begin
+        alloc_done  <= 1'b1;
+        alloc_error <= pack_error_q;
+      end else if (send_entry) begin
+        alloc_done  <= abort;
+        alloc_error <= abort ? ERROR_TABLE : ERROR_NONE;
+      end
+    end
+  end
+
+  assign free_engine = alloc_engine;
+
+  // ==========================================================================
+  // Credits
+  // ==========================================================================
+
+  logic [7:0] credit_pulse_q;
+  logic       header_taken_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_pulse_q <= 8'd0;
+      header_taken_q <= 1'b0;
+    end else begin
+      credit_pulse_q <= dsp_credit;
+      header_taken_q <= dsp_valid && dsp_ready && out_header_q;
+    end
+  end
+
+  for (genvar e = 0; e < 8; e++) begin : g_credit
+    logic taken;
+
+    assign taken = header_taken_q && (dsp_engine == 3'(e));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        credit_q[e] <= 4'd4;
+      end else if (credit_load[e]) begin
+        credit_q[e] <= credit_init[4 * e +: 4];
+      end else begin
+        credit_q[e] <= credit_q[e] + 4'(credit_pulse_q[e]) - 4'(taken);
+      end
+    end
+  end
+
+  assign count_dispatched = header_taken_q;
+  assign count_engine     = dsp_engine;
+
+endmodule
