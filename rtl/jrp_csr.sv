@@ -417,9 +417,17 @@ module jrp_csr (
           default: begin
           end
         endcase
+
+        // Write each credit field at a constant offset. A write at a variable
+        // offset becomes a select with a negative base in the Yosys netlist,
+        // which Verilator simulates as if the base were zero.
         if (held_index[4:3] == GROUP_CREDIT) begin
-          credit_init[4 * held_index[2:0] +: 4] <= held_wdata[3:0];
-          credit_load[held_index[2:0]]          <= 1'b1;
+          for (int e = 0; e < 8; e++) begin
+            if (held_index[2:0] == 3'(e)) begin
+              credit_init[4 * e +: 4] <= held_wdata[3:0];
+            end
+          end
+          credit_load[held_index[2:0]] <= 1'b1;
         end
       end
     end

@@ -18,8 +18,9 @@ module jrp_tb;
 
   logic core_clk   = 1'b0;
   logic cfg_clk    = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic cfg_rst_n  = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic cfg_rst_n  = 1'b1;
+  logic test_mode  = 1'b1;
   real  core_period_ns = 7.142;
   real  cfg_phase_ns;
   string test_name;
@@ -106,7 +107,7 @@ module jrp_tb;
     .core_rst_n    (core_rst_n),
     .cfg_rst_n     (cfg_rst_n),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out),
     .s_desc_tvalid (s_desc_tvalid),
@@ -988,7 +989,14 @@ module jrp_tb;
              test_name, case_name, seed, segment_count, core_period_ns, cfg_phase_ns);
 
     // Power-on reset at the minimum length
-    #(RESET_CFG_CYCLES * CFG_PERIOD_NS + 1.7);
+    // The resets fall after time zero with test_mode high, which bypasses the reset synchronizers,
+    // so that every register sees a reset edge whatever its start value in simulation.
+    #0.5;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    #0.5;
+    test_mode = 1'b0;
+    #(RESET_CFG_CYCLES * CFG_PERIOD_NS + 0.7);
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     wait_core(8);

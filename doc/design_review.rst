@@ -1,0 +1,151 @@
+==================================
+Cassowary-JRP Design Review Record
+==================================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed before design work by reviewers who worked concrete
+cases through it, and reviewed again after the protocol changes that the
+model checking and later work brought. Each finding is listed in the
+following table with its failing case, its severity, the fix or the reason
+for none, and the test or run that covers it. The fixes are stated in the
+Cassowary-JRP Specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Job A misses and its fill takes the way that queued job B had as a
+       hit. B reads A's line and runs A's commands and key. A stale miss
+       fills one line into two ways.
+     - Serious
+     - A claim clears every stored result in its set. A lookup on a line
+       being filled gives no result, and the job waits for the fill at the
+       cache head.
+     - ``+test=stale``, fill pipeline model
+   * - 2
+     - A table fetched by the interpreter arrives late at dispatch. At a
+       20-cycle round trip a table job takes about 8.7 cycles instead of 4.
+     - Serious
+     - The table is fetched when the descriptor is queued. The 8-entry queue
+       covers a round trip of 32 cycles.
+     - ``+test=workload``
+   * - 3
+     - At an engine latency of 255 cycles each window entry is held 258
+       cycles, 4.03 cycles per job.
+     - Serious
+     - The window tag travels in beat 3, and the entry is checked and
+       allocated when beat 3 is accepted. Every latency up to 255 cycles
+       holds 4 cycles per job at 64 entries.
+     - ``+test=latency255``, job lifecycle model
+   * - 4
+     - A job stopped before dispatch (read error, disabled engine,
+       malformed word, step limit) gets no window entry, so its record has no
+       place in ring order.
+     - Serious
+     - Every job takes a window entry at dispatch. A stopped job's entry is
+       done with its error code, and it sends no message.
+     - ``+test=errors``, job lifecycle model
+   * - 5
+     - A core reset alone with 40 jobs in flight. Afterwards a stale status
+       retires a new job that reuses its tag, and stale credits overrun an
+       engine.
+     - Serious
+     - ``sts_ready`` is low and credit pulses are not counted while the core
+       is in reset. ``core_rst_n`` also resets the ring DMA, the AXI4 port,
+       the engines and the output-ring writer.
+     - ``+test=reset_core``, ``+test=reset_both``
+   * - 6
+     - Scan flops are swapped after the power grid exists, which the flow
+       does not support on this kit, so the first run stops.
+     - Minor
+     - Scan flops are swapped before the grid. Chains are stitched by
+       location after global placement.
+     - placement run
+   * - 7
+     - ``scan_out`` is driven in functional mode with no output delay, an
+       unconstrained endpoint. The resets have no bound.
+     - Minor
+     - Both resets get a maximum delay and no hold check in both modes.
+       ``scan_in`` and ``scan_out`` are timed on their chain's clock in both
+       modes.
+     - placement run (early sign-off)
+   * - 8
+     - The hit path was counted from the edge after the last beat, so its 9
+       cycles were 10 pin to pin.
+     - Minor
+     - Counted pin to pin. The key macros sample the slot address at the edge
+       the slot is known, with the slot tag compare in parallel, for 9 cycles
+       pin to pin.
+     - ``+test=latency``
+   * - 9
+     - The cell ceiling of 62,000 allows twice the planned cells, more than
+       the outline can place.
+     - Minor
+     - None. The ceiling guards against synthesis settings. The planned size
+       is held by the cell count per unit, ``WINDOW_DEPTH`` and the die-area
+       goal at RTL freeze.
+     - synthesis run
+   * - 10
+     - With 5% OCV on 5.3 ns clock-to-output the read slack is about 1.6 ns,
+       not 1.8 ns, and macro inputs need two to three hold buffers, not two.
+     - Minor
+     - Figures corrected. Hold buffers stay near 2% of cell area against the
+       cap of 8%.
+     - placement run, clock tree run
+   * - 11
+     - A stopped job leaves its prefetched table entries in the ring, and the
+       next job of that engine reads them as its own.
+     - Serious
+     - Each job carries its ring start and count and frees exactly its
+       entries when it leaves dispatch, however it ended. Frees apply only
+       once the entries have arrived.
+     - ``+test=errors``, fill pipeline model
+   * - 12
+     - A table read error arrives after the header was dispatched. The job
+       cannot take back its header, and the engine waits for beat 3.
+     - Serious
+     - Beat 3 is sent with the abort flag. The engine discards the message,
+       returns its credit and sends no status. The entry is done with
+       TABLE_ERROR.
+     - ``+test=errors``, job lifecycle model
+   * - 13
+     - A lookup made from beat 1, before the descriptor is queued, keeps a
+       hit on a way that a claim then takes, and the job reads another line.
+     - Serious
+     - The claim clears the result of the descriptor being assembled, a
+       result arriving in the claim's cycle, and a lookup made in that cycle,
+       from its lookup to its queue write.
+     - ``+test=stale``, fill pipeline model
+   * - 14
+     - Table prefetches fill an engine's ring. The next table beat cannot be
+       written, ``m_axi_rready`` drops, and the key fill behind it never
+       arrives (deadlock).
+     - Serious
+     - Ring space is reserved before the read is issued, so every R beat is
+       taken and ``m_axi_rready`` never drops.
+     - ``+test=backpressure``, fill pipeline model
+   * - 15
+     - Software changes a key or shared descriptor in memory, and the block
+       keeps using the cached copy.
+     - Serious
+     - CONTROL.INVALIDATE clears every cache line and key slot. Jobs
+       accepted after the write's acknowledge see only memory read after it.
+     - ``+test=registers``
+   * - 16
+     - An asynchronous reset of one domain changes held data while the other
+       clock samples it, and a register is written with a corrupted value.
+     - Serious
+     - Held data registers have no reset. Only the request and acknowledge
+       flops are reset, and a new transfer starts only after both sides are
+       seen idle.
+     - ``+test=reset_core``, ``+test=reset_cfg``, ``+test=reset_both``

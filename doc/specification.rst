@@ -1,0 +1,1012 @@
+===========================
+Cassowary-JRP Specification
+===========================
+
+.. sectnum::
+
+Design
+======
+
+The job-ring descriptor processor (``jrp``) sits between the job-ring DMA and
+eight cipher engines of the secure gateway SoC. It takes 32-byte job
+descriptors, finds each job's shared descriptor in a cache, runs the command
+words of that shared descriptor, fetches missing keys and scatter-gather
+tables over a 128-bit AXI4 read port, and dispatches each job to its engine
+as a four-beat message. Engines return status out of order. The block retires
+one completion record per descriptor, in ring order, to the output-ring
+writer.
+
+The block is implemented flat in IHP SG13G2 on the approved cell list, with
+one top module ``jrp``, about 31,000 standard cells and ten SRAM macros. The
+core logic runs on ``core_clk`` at 140 MHz (7.142 ns). The register port runs
+on ``cfg_clk`` at 50 MHz, asynchronous to ``core_clk``. Every port, format and
+register is defined in the Cassowary-JRP Interface Specification. This
+document gives the function, pipeline, rates, memories, clocks, resets, test
+modes and floorplan.
+
+The units are listed in the following table, one module per file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 14 16
+
+   * - Unit
+     - Function
+     - Macros
+     - Planned cells
+   * - ``jrp_ingress``
+     - Assembles the four descriptor beats, looks up the line from beat 1,
+       holds the 8-entry descriptor queue and reserves each table in the
+       prefetch buffer
+     - none
+     - 3,700
+   * - ``jrp_desc_cache``
+     - 16 sets of 4 ways of 64-byte lines, tags, valid and filling marks in
+       flops, pseudo-LRU replacement, line fill, four reads per job
+     - 2 x 256x64
+     - 5,000
+   * - ``jrp_interp``
+     - Runs the command words two per cycle, issues the key request and the
+       command to dispatch
+     - none
+     - 3,500
+   * - ``jrp_key_store``
+     - 64 key slots of 256 bits, slot tag is the key address, key fill
+     - 4 x 64x64
+     - 4,500
+   * - ``jrp_axi_read``
+     - AXI4 read manager, fixed priority of line, key and table reads,
+       R beats registered and broadcast
+     - none
+     - 2,000
+   * - ``jrp_prefetch``
+     - One ring of 32 table entries per engine, reservation, arrival and
+       free of entries
+     - 2 x 256x64
+     - 2,000
+   * - ``jrp_dispatch``
+     - Four-beat message, credits and enables per engine, window allocation
+     - none
+     - 3,000
+   * - ``jrp_cpl_tracker``
+     - Window of ``WINDOW_DEPTH`` entries, status match, one-cycle retire,
+       completion stream
+     - 2 x 64x64
+     - 5,500
+   * - ``jrp_csr``
+     - Register port on ``cfg_clk``, handshake into the core domain,
+       counters
+     - none
+     - 3,000
+
+The planned units add up to about 32,200 cells at a window of 64 entries.
+``WINDOW_DEPTH`` (32 to 64, default 64) is set after the first synthesis to
+come nearest 31,000 cells.
+
+Operation
+=========
+
+Job flow
+--------
+
+A descriptor is accepted on ``s_desc_`` in four beats. Beat 1 carries the
+shared-descriptor address, and the ingress starts the tag lookup as soon as
+that beat is sampled. When the last beat is sampled the descriptor enters the
+descriptor queue with its lookup result, and the ingress reserves space for
+its scatter-gather table in the engine's prefetch ring and issues the table
+read. The table therefore arrives while the descriptor waits in the queue.
+
+The queue head is handed to the cache. On a hit the cache reads the line in
+four consecutive cycles, two command words per cycle, into a line buffer of
+the interpreter. On a miss the cache claims a way, fills it with one burst,
+and reads it after the fill. The interpreter executes the command words,
+issues at most one key request per job and passes one command per job to
+dispatch. The key store returns the key from its slot or fills the slot
+first. Dispatch waits for the key, sends the header, key and table entry
+beats to the engine, and allocates the job's window entry when beat 3 is
+accepted. The engine's status completes the entry, and records retire in
+ring order.
+
+Every stage is in order. A cache or key miss blocks the jobs behind it, and
+no hit is served under a miss.
+
+Stopped jobs
+------------
+
+A job that ends with an error before dispatch (FORMAT, LINE_ERROR,
+MALFORMED, STEP_LIMIT, KEY_ERROR or DISABLED) sends no message. It still
+passes every later stage in order, takes its window entry as done with its
+error code when it leaves dispatch, frees its table entries, and retires in
+ring order. A job whose selected table entry came back with a read error
+sends its message with the abort flag in beat 3 and retires with
+TABLE_ERROR. Section `Error handling`_ gives the detection points.
+
+Pipeline
+========
+
+Hit path
+--------
+
+The hit path runs from the west pins through the tag compare, the
+descriptor macros, the interpreter and the key macros to the dispatch output
+register at the east pins. Cycle 0 is the cycle in which the descriptor's
+last beat is on the west pins. The count ends in the cycle in which the
+header beat is on the east pins, with an empty pipeline, a hit in both
+caches, the engine enabled with a credit, KEY_LOAD in word 0 or 1, and
+OPERATION and END in words 0 to 3. The steps are given in the following
+table, one clock edge per row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Edge
+     - Unit
+     - Step
+   * - 1
+     - ingress
+     - Last beat sampled in the west input register
+   * - 2
+     - ingress
+     - Descriptor written to the queue with its registered lookup result
+       (tag compare started from beat 1)
+   * - 3
+     - desc cache
+     - Queue head handed to the cache, data macros sample row 0 of the line
+   * - 4
+     - desc cache
+     - Words 0 and 1 captured in the flops beside the macros
+   * - 5
+     - interp
+     - Words 0 and 1 decoded (key slot, key address, operation)
+   * - 6
+     - key store
+     - Key macros sample the slot address, slot tag compare registered in
+       parallel
+   * - 7
+     - key store
+     - 256-bit key captured beside the macros, discarded on a tag miss
+   * - 8
+     - dispatch
+     - Key moved to the pack register at the east edge, header formed,
+       enable and credit checked
+   * - 9
+     - dispatch
+     - Header beat in the output register, on the east pins in cycle 9
+
+The hit latency is 9 cycles pin to pin against the specification's limit of
+11 cycles. The two spare cycles are kept for pipeline stages that placement
+may need on the long west-to-east wires. Words 2 and 3 are decoded at edge
+6, so END is known before the header leaves.
+
+Lookup and claims
+-----------------
+
+The tags, valid bits and filling marks are in flops. A lookup compares the
+line address with the four ways of its set in one cycle and registers the
+result. It reports a hit with its way when a valid way matches, a miss when
+no valid or filling way matches, and no result when the line matches a way
+that is being filled.
+
+Two lookups share the tag port. The ingress lookup from beat 1 has priority.
+The cache makes its own lookup for the job at its head when that job has no
+usable result, in the first cycle without an ingress lookup.
+
+A fill claims its victim way in one cycle. The claim writes the new tag,
+clears the valid bit and sets the filling mark at the end of that cycle, and
+``claim_valid`` with ``claim_set`` is high in the same cycle. A stored result
+can refer to the way that the claim takes, so the claim removes every result
+that may be stale. In the claim's cycle the ingress:
+
+* clears the stored result of every queued descriptor in the claimed set,
+* clears the stored result of the descriptor being assembled,
+* discards a lookup result arriving in that cycle for the claimed set, and
+* marks a lookup made in that cycle in the claimed set as not usable
+  (``lookup_usable`` low).
+
+These four rules cover the whole life of a result, from the lookup cycle to
+the cycle in which its descriptor leaves the queue. A lookup made in the cycle
+after a claim already sees the new tag.
+
+An invalidation (CONTROL.INVALIDATE) waits until no line or key fill is in
+progress, and no new claim is made while it waits. It then clears every valid
+bit of the tags and key slots and every stored lookup result in one cycle, and
+counts as a claim of every set for the four rules above.
+
+Only the job at the cache head claims. A job that reaches the head with a
+hit goes to the read stage. A job with a stored miss claims in its next
+cycle. A job with no result is looked up again. If that lookup matches a
+filling way, the job waits and looks up again every cycle until the fill
+ends, then reads the line. A line is therefore never filled into two ways.
+
+Line fill and read stage
+------------------------
+
+The line fill is one burst of four beats (AXI ID 0). Each R beat writes one
+row of the two data macros in the cycle after it is sampled at the west pins.
+The way becomes valid when the last beat is written without an error. A read
+error on any beat leaves the way invalid and stops the job with LINE_ERROR.
+
+The read stage reads the four rows of a job on four consecutive cycles. It
+starts a job only when the interpreter has a free line buffer (``line_ready``)
+and, for a job that waited for its own fill, in the cycle after the last
+fill write. The data macros have one port and the R channel cannot be
+stalled, so a fill write never meets a read by construction. The claim is made
+no earlier than one cycle after the previous job's first read, and the first
+fill write comes no earlier than four cycles after the claim (line request
+register, AR output register, the memory's answer and the R input register),
+so the previous job's four reads end before the first write. The RTL must keep
+both delays.
+
+A job with an error (FORMAT or LINE_ERROR) passes to the interpreter as a
+single beat with its error set and takes a line buffer like any other job.
+
+Key store
+---------
+
+The key store takes key requests in job order. A request compares the slot
+tag (the key address) in parallel with the macro read of the slot. On a hit
+the key is captured beside the macros. On a miss the slot is claimed (new
+tag, valid cleared, filling set) and filled with one burst of two beats
+(AXI ID 1). Beat 0 writes key bits [127:0] into macros 0 and 1, beat 1 writes
+bits [255:128] into macros 2 and 3. The key is read after the fill. A read
+error leaves the slot invalid and returns the key with ``key_error``, which
+stops the job with KEY_ERROR.
+
+Two jobs can name one key slot with different key addresses. The requests are
+served in order, and a request is not taken until the previous key has been
+read from the macros, so the older job always reads its own key before the
+younger job's miss claims the slot. Each job receives the key at its own
+address. Alternating jobs on one slot refill it every time, which costs rate
+but never correctness.
+
+Table prefetch
+--------------
+
+Each engine has a ring of 32 entries of 16 bytes in the prefetch macros. The
+ingress makes one table request per queued descriptor, in queue order. The
+prefetch accepts the request only when the engine's ring has
+``table_count`` free slots and the AR request can be queued. It returns the
+start slot, which the job carries to dispatch with its count. Space is thus
+reserved before the read is issued, every R beat of a table read has its slot,
+and ``m_axi_rready`` never drops. A descriptor leaves the queue only after its
+table request was accepted, so a full ring holds the descriptor at the queue
+head, and the descriptors behind it wait too.
+
+R beats of a table read are written in slot order. Their writes have priority
+over entry reads on the prefetch macros. Dispatch reads the entry at
+``start + index`` once it has arrived.
+
+When a job leaves dispatch, however it ended, dispatch frees exactly its
+``table_count`` entries. Frees are applied in ring order, one entry per cycle,
+and only to entries that have arrived. A free of an entry still in flight
+waits for its beat. A stopped job's entries are therefore neither left to the
+next job of the engine nor released under an arriving beat.
+
+Dispatch and window
+-------------------
+
+Dispatch takes the jobs in order. A job that reached dispatch without an
+error sends its header when:
+
+* its engine is enabled,
+* its engine has a credit,
+* the interpreter finished the job without error, and
+* its key, if it has one, is in hand.
+
+The credit is taken when the header beat is accepted. Beats 1 and 2 carry the
+key. Beat 3 carries the selected table entry, the abort flag and the window
+tag. It waits until the entry has arrived and a window entry is free, and the
+window entry is allocated when beat 3 is accepted. The window check is made
+at beat 3 and not at the header, which is what lets the window cover every
+engine latency under 256 cycles (Section `Window size`_). Beats of one message
+are never interleaved with another message, and gaps may occur between
+beats.
+
+A job whose engine enable bit is low in any cycle in which it is at the
+dispatch head before its header is accepted is stopped with DISABLED. It does
+not wait for the engine. A change of the enable bit after the header has no
+effect on that message.
+
+A TABLE_FETCH job whose selected entry came back with a read error still
+sends its message, with abort set in beat 3, whether or not the error was
+known before the header. Its window entry is allocated as done with
+TABLE_ERROR. The engine discards the message, returns the credit and sends no
+status. A read error on an entry that the job does not select has no effect.
+
+Completion tracker
+------------------
+
+The window holds ``WINDOW_DEPTH`` entries in ring order. Each entry is free,
+waiting for a status, or done. A status word is sampled into the east input
+register and matched in the next cycle. If its entry is then waiting, the
+status completes that job. Otherwise (entry free, done or aborted, or a tag
+at or above ``WINDOW_DEPTH``) the word is dropped and counted in STRAY. The
+retire decision takes one cycle. It selects the oldest entry, retires it when
+done, and writes its record to the completion stream. The status and done
+bits are in flops, and the rest of the record is in the record macros.
+
+A status word on the ``sts_`` pins in the cycle in which beat 3 of a message is
+accepted, or later, is matched against that message's entry. The block cannot
+tell a stray word for that tag from the engine's own status, so an engine
+must send a status only for a message it holds.
+
+Rates and bounds
+================
+
+Throughput
+----------
+
+The block sustains one job every 4 core cycles (35 M jobs/s) on cache and key
+hits. Each stream takes exactly four cycles per job, as shown in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Resource
+     - Cycles per job
+     - Use
+   * - ``s_desc_`` beats
+     - 4
+     - Four 64-bit beats
+   * - Descriptor data macros
+     - 4
+     - Four 128-bit reads
+   * - ``dsp_`` beats
+     - 4
+     - Header, two key beats, table entry
+   * - Key macros
+     - 1
+     - One 256-bit read
+   * - Record macros
+     - 2
+     - One write at allocation, one read at retire
+   * - ``m_cpl_`` beats
+     - 2
+     - Two 64-bit beats
+
+The rate holds while the engine latency stays under 256 cycles at
+``WINDOW_DEPTH`` 64 and the table read round trip stays within 32 cycles.
+A cache or key miss stops the pipeline for the fill. A window of 32 entries
+holds the rate for engine latencies under 128 cycles.
+
+Window size
+-----------
+
+Engine latency L is counted from the cycle in which the header beat is
+accepted (cycle H) to the cycle in which the status word is on the east pins.
+The following table gives the life of one window entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Event
+   * - H
+     - Header beat accepted
+   * - H + 3
+     - Beat 3 accepted, entry allocated at the end of the cycle
+   * - H + L
+     - Status word on the east pins
+   * - H + L + 1
+     - Status matched, entry done at the end of the cycle
+   * - H + L + 2
+     - Retire decision, entry freed at the end of the cycle
+   * - H + L + 3
+     - Dispatch sees the free entry and loads beat 3 of a waiting job
+   * - H + L + 4
+     - That beat 3 accepted, entry allocated again
+
+At one job every 4 cycles, the job 64 places behind has its header at H + 256
+and its beat 3 at H + 259. The entry is ready for it when H + L + 4 <= H + 259,
+that is for every L up to 255. The window therefore needs 64 entries for an
+engine latency under 256 cycles, and 256 / 4 = 64 sets ``WINDOW_DEPTH``. No
+cycle is spare at L = 255, so the match, retire and allocation timing above is
+a requirement on the tracker and dispatch.
+
+Table round trip
+----------------
+
+The table read round trip is counted from the AR beat on the west pins to
+the R beat of the selected entry on the west pins. With an empty pipeline the
+read is issued in cycle 4 after the last descriptor beat (queue write at edge
+2, reservation in cycle 2, arbitration in cycle 3), and beat 3 of the message
+is on the east pins in cycle 12. The entry must be in the prefetch macro by
+the end of cycle 9 for the entry read at edge 10, so its R beat must be on the
+pins by cycle 8. That is a round trip of 4 cycles with no wait.
+
+At the full rate with the queue full, a descriptor has seven queued
+descriptors and the job at the cache head ahead of it, so it waits
+8 x 4 = 32 cycles longer and a round trip of up to 36 cycles is covered. The
+specification's bound is 32 cycles, which leaves 4 cycles of margin. The
+queue fills after the first stall of a burst of jobs, and the rate holds from
+then on. A longer round trip R lowers the rate to one job every (R - 4) / 8
+cycles in steady state.
+
+Latency
+-------
+
+The hit latency is 9 cycles (Section `Hit path`_). A descriptor that reaches
+the cache head on a miss adds the line fill (claim, four cycles to the first
+R beat at zero memory latency, four beats) and the same again for a key miss.
+``s_desc_tready`` is high at most 4 core cycles after the core reset ends.
+
+Memories
+========
+
+The ten macros and their contents are listed in the following table. Every
+macro output goes straight to a flop beside the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 50
+
+   * - Use
+     - Macro
+     - Count
+     - Row layout
+   * - Descriptor cache data
+     - 256x64
+     - 2
+     - Row {set[3:0], way[1:0], row[1:0]}. Macro 0 holds command word 2j,
+       macro 1 holds word 2j+1 of row j.
+   * - Table prefetch
+     - 256x64
+     - 2
+     - Row {engine[2:0], slot[4:0]}. Macro 0 holds entry bits [63:0], macro 1
+       bits [127:64].
+   * - Key store
+     - 64x64
+     - 4
+     - Row = key slot. Macro k holds key bits [64k+63:64k]. All four are read
+       in parallel.
+   * - Completion records
+     - 64x64
+     - 2
+     - Row = window tag. Macro 0 holds job_id, error code and engine of record
+       beat 0, macro 1 holds record beat 1 (descriptor address). The engine
+       status and the done flag are kept in flops.
+
+The macros are ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
+``RM_IHPSG13_1P_64x64_c2_bm_bist`` behind the wrappers ``jrp_sram_256x64`` and
+``jrp_sram_64x64``. The bit masks are tied high, the BIST inputs low and
+``A_DLY`` high. Read data appears after the edge that samples a read and holds
+until the next read. With ``WINDOW_DEPTH`` below 64 the upper rows of the
+record macros are not used.
+
+The flop tables are the cache tags (64 ways of line address [39:10] with
+valid and filling bits), the key slot tags (64 slots of key address [39:5]
+with valid and filling bits), the descriptor queue, the prefetch ring
+pointers and arrival bits, the credit counters, and the window's state, status
+and done bits.
+
+Clocks and crossings
+====================
+
+The two clocks are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - Clock
+     - Frequency
+     - Shift mode
+     - Domain
+   * - ``core_clk``
+     - 140 MHz
+     - 25 MHz
+     - Every unit but the register port's cfg side
+   * - ``cfg_clk``
+     - 50 MHz
+     - 25 MHz
+     - Register port (``csr_``) and its side of the handshake
+
+The clocks are asynchronous. Configuration crosses from ``cfg_clk`` by a
+request and acknowledge handshake on held data. The cfg side holds the
+address, write flag and write data in registers without reset, raises a
+request flop, and the core side samples the request through ``jrp_sync``,
+performs the access, holds the read data and error in registers without
+reset, and raises its acknowledge flop, which returns through ``jrp_sync``.
+Only the request and acknowledge flops are reset. A new transfer starts only
+after both flops are seen low. Held data therefore never changes while the
+other clock samples it, even when one side is reset in mid-transfer.
+
+A counter read returns a snapshot taken in the core domain while the access
+is performed there. The core reset state crosses to the cfg side through
+``jrp_sync`` so that the register port can end an access with ``csr_err``
+while the core is in reset. No other signal crosses between the clocks.
+
+Resets
+======
+
+Each reset is asynchronous and active low. It asserts at once and is
+released through a two-stage ``jrp_reset_sync`` in its own domain, which is
+bypassed when ``test_mode`` is 1. The effect of each reset is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - Every core register returns to its reset value. The window, queue,
+       caches, key slots and prefetch rings are emptied, credits reload to 4,
+       counters clear and the registers take their reset values. While it is
+       low, ``s_desc_tready``, ``m_axi_arvalid``, ``m_axi_rready``,
+       ``dsp_valid``, ``sts_ready`` and ``m_cpl_tvalid`` are low and
+       ``dsp_credit`` pulses are not counted. A register access other than ID
+       during the reset, or one that the reset overtakes, ends with
+       ``csr_err``. The ring DMA, the AXI4 port, the engines and the
+       output-ring writer are reset with it.
+   * - ``cfg_rst_n`` alone
+     - Only the cfg side of the register port is reset, and ``csr_ack`` stays
+       low. Core registers and traffic continue. An access in flight
+       completes in the core or not at all.
+   * - Both together
+     - Both domains return to reset. The order of release is free.
+
+Minimum length
+--------------
+
+Each reset must be held low for at least 8 ``cfg_clk`` cycles (160 ns) with
+both clocks running, alone or together with the other. Assertion needs no
+clock. The reset must last long enough for the other domain to see it where
+the register port depends on that. The demands are derived in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - What the reset must clear
+     - ``core_rst_n``
+     - ``cfg_rst_n``
+   * - Flops with asynchronous reset (pipelines, queue, window, request and
+       acknowledge flops)
+     - no clock needed
+     - no clock needed
+   * - Core reset state seen on the cfg side through ``jrp_sync`` (two stages
+       and one cycle of phase)
+     - 3 cfg cycles
+     - none
+   * - Access in flight ended with ``csr_err``
+     - 1 cfg cycle
+     - none
+   * - Request flop low seen by the core through ``jrp_sync``, acknowledge
+       flop returned low
+     - none
+     - 4 core cycles (29 ns)
+   * - Longest demand
+     - 4 cfg cycles (80 ns)
+     - 29 ns
+
+The minimum of 8 cfg cycles is twice the longest demand. It is 22 core
+cycles, so every core pipeline stage and the core side of the handshake see
+at least 20 clock edges while the reset is held. Held data registers have no
+reset and keep their value through either reset, and a new transfer starts
+only after both handshake flops are seen low, so no length is needed for the
+handshake to return to idle after the release. Both resets together need the
+same minimum, and their order of release is free. The reset synchronizers
+need two edges of their own clock after the release, during which the ports
+stay not ready.
+
+After either reset ends, the first access or transfer may come in the next
+cycle of its clock. Each port stays not ready until the logic behind it is out
+of reset.
+
+Error handling
+==============
+
+Errors are detected at the points listed in the following table. The first
+error in pipeline order stops the job, and later checks are not made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Code
+     - Name
+     - Detected in
+     - Cause
+   * - 0x01
+     - FORMAT
+     - ingress
+     - tlast not on the fourth beat, or a table crossing a 4 KB boundary.
+       No memory read is made.
+   * - 0x02
+     - LINE_ERROR
+     - desc cache
+     - SLVERR or DECERR on any beat of the line fill
+   * - 0x06
+     - MALFORMED
+     - interp
+     - Command list error (Cassowary-JRP Interface Specification, Section Command words)
+   * - 0x07
+     - STEP_LIMIT
+     - interp
+     - A 17th executed word
+   * - 0x03
+     - KEY_ERROR
+     - key store
+     - SLVERR or DECERR on either beat of the key fill
+   * - 0x05
+     - DISABLED
+     - dispatch
+     - Engine enable low before the header
+   * - 0x04
+     - TABLE_ERROR
+     - dispatch
+     - SLVERR or DECERR on the selected table entry
+
+The interpreter errors rank ahead of KEY_ERROR because the interpreter
+finishes the job before its key is checked. A job that issued a key request
+and then stops still takes its key from the key store, which keeps the keys
+in job order. A FORMAT job makes no table request and no memory read, its
+``table_count`` is 0, and the result of its lookup is ignored.
+
+A status word for an entry that is free, done or aborted, or with a tag at or
+above ``WINDOW_DEPTH``, is dropped and counted in STRAY. A status word for a
+waiting entry always completes it (Section `Completion tracker`_).
+
+Scan and test modes
+===================
+
+The block has two modes, listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 58
+
+   * - Mode
+     - Pins
+     - Behaviour
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - Normal operation at 140 MHz and 50 MHz
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - Both clocks at 25 MHz (40 ns), chains shift from ``scan_in`` to
+       ``scan_out``
+
+Every register is replaced by a scan flop after synthesis. The flops form 8
+chains. Chains 0 to 6 hold ``core_clk`` flops and chain 7 holds ``cfg_clk``
+flops. No chain crosses a clock, since the approved list has no latch outside
+the clock gate to use as a lockup latch, and no chain ends on the first stage
+of a synchronizer. Chains are stitched by location after global placement.
+``scan_out`` is tied low in the RTL and driven by the chains after
+stitching.
+
+``test_mode`` bypasses both reset synchronizers, so the reset pins control
+the flops directly during test. Clock gates are ``sg13g2_slgcp_1`` cells
+behind ``jrp_clock_gate``, placed on banks of 16 bits or more with a common
+enable, and ``scan_en`` drives their test enable so that every flop shifts.
+The SRAM macros are not in the chains. Their BIST inputs are tied low, and
+their outputs are observed through the flops beside them.
+
+In shift mode the functional ports keep their functional delays, and
+``scan_in`` and ``scan_out`` are timed on their chain's clock in both modes.
+Both resets are asynchronous inputs with a ``set_max_delay`` bound and no hold
+check in both modes.
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The outline is a rectangle of about 1.7 to 1, long side east-west, at 53%
+starting utilization. Utilization is the synthesized cell area with every
+flop counted as a scan flop, plus the macro area, over the core area. The
+main figures are derived in the following table from the planned cell count.
+The flow computes the same from the first synthesis, and the outline is then
+frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Quantity
+     - Value
+   * - Flops (scan flop ``sg13g2_sdfrbp_1``, 68.9 um2)
+     - 9,000 x 68.9 um2 = 0.62 mm2
+   * - Other cells (about 22,000 at about 9 um2)
+     - 0.20 mm2
+   * - Macros 256x64 (784.48 x 118.78 um)
+     - 4 x 0.0932 mm2 = 0.373 mm2
+   * - Macros 64x64 (784.48 x 64.36 um)
+     - 6 x 0.0505 mm2 = 0.303 mm2
+   * - Cells and macros
+     - 1.50 mm2
+   * - Core area at 53%
+     - 2.83 mm2
+   * - Core at 1.7 to 1
+     - about 2,190 um x 1,290 um
+
+Macro placement
+---------------
+
+The macros are 784.48 um wide with all signal pins on one long edge. They are
+placed unrotated in two columns, in pairs that face their pins across a
+shared channel (lower macro MX, upper macro R0). The columns are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Column
+     - Contents, south to north
+     - Height used
+   * - West, from x = 150 um
+     - Descriptor-cache pair at mid-height, prefetch pair against the north
+       edge
+     - 2 x (2 x 118.78 + 80) = 635 um
+   * - East, ending 150 um from the east edge
+     - Two key-store pairs at mid-height, record pair against the north edge
+     - 3 x (2 x 64.36 + 80) + 40 = 666 um
+
+Each pair is 2 x 118.78 + 80 = 317.6 um (256x64) or 2 x 64.36 + 80 = 208.7 um
+(64x64) high with its 80 um channel. Each macro has a halo of 20 um, and the
+two key pairs are two halos apart. Across the die, the two columns take
+2 x 784.48 = 1,569 um of the 2,190 um core width. The 150 um strips at the
+west and east edges hold the ingress and AXI4 logic and the dispatch pack,
+and the channel between the columns is about 320 um wide for the
+interpreter, the key store's compare logic and the tag flops.
+
+The hit path runs west to east along the middle of the die, from the cache
+pair through the interpreter in the centre channel to the key pairs and the
+dispatch pack at the east edge. The tracker sits beside the record pair, with
+the status pins on the north end of the east edge and the completion pins on
+the north edge above it. The register block and both clock entries are at
+the south edge.
+
+Pins
+----
+
+The pins are placed by edge as listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 16 30
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Pitch available
+   * - West
+     - ``s_desc_``, ``m_axi_``
+     - 263
+     - 4.9 um over 1,290 um
+   * - East
+     - ``dsp_``, ``sts_``
+     - 168
+     - 7.7 um over 1,290 um
+   * - North
+     - ``m_cpl_``
+     - 67
+     - 32 um over 2,190 um
+   * - South
+     - ``csr_``, clocks, resets, scan, ``test_mode``
+     - 100
+     - 22 um over 2,190 um
+
+Power grid
+----------
+
+The grid uses Metal1 rails, horizontal Metal5 straps across every macro's
+Metal4 supply pins, and vertical TopMetal1 straps, which are the block's
+supply pins. Signals route on Metal1 to Metal5. TopMetal2 is left to the
+chip. Static IR drop is at most 2% per rail and is analysed with supply
+feed points only where the chip's TopMetal2 straps are assumed to cross the
+block's TopMetal1 straps. The integration notes state that assumption.
+
+Clocking and SRAM timing
+------------------------
+
+The SRAM read path binds the clock. The macros' clock-to-output is 5.15 to
+5.3 ns at the slow corner with the flop beside the macro as load. The macro
+clock pins are tapped earlier in the ``core_clk`` tree than the registers,
+by about 0.6 ns at the slow corner. The read slack is derived in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Term
+     - ns
+   * - Period
+     - 7.142
+   * - Early macro clock
+     - + 0.60
+   * - Setup uncertainty
+     - - 0.21
+   * - Clock-to-output with 5% OCV (5.3 x 1.05)
+     - - 5.57
+   * - Capture flop setup and wire to it
+     - - 0.35
+   * - Read slack
+     - about 1.6
+
+The macro inputs need 1.05 ns of hold at the slow corner and 0.41 ns at the
+fast corner. The early macro clock works against hold on those inputs: a flop
+launched about 0.6 ns after the macro clock, with about 0.35 ns clock-to-output
+derated by 5%, arrives about 0.9 ns after the macro edge against 1.10 ns
+required with the 50 ps uncertainty. The 0.2 ns shortfall takes two to three
+buffers per macro input at the slow corner, and about one at the fast corner.
+The ten macros have about 730 address, data and control inputs, so about
+1,800 buffers of 7.3 um2 (``sg13g2_buf_1``) or 0.013 mm2 are added. With the
+scan path hold buffers this is about 2% of cell area against the
+specification's cap of 8%. These figures are estimates from the kit's
+Liberty views and are confirmed by the placed and routed timing.
+
+Clock gates are ``sg13g2_slgcp_1`` on register banks of 16 bits or more with a
+common enable, chiefly the window, the queue and the tag banks.
+
+Model checking
+==============
+
+The two protocols that the pipeline keeps in its tables were model-checked
+in Murphi with Rumur before the RTL was written. ``make model`` runs both
+models and ``make model-rules`` runs each model with one rule removed, which
+must fail. Neither target runs in CI. The results of the last run are given
+in the following table (four threads).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 14 14 20
+
+   * - Model
+     - Sizes
+     - States
+     - Time
+     - Result
+   * - Job lifecycle
+     - 2 engines, 2 credits each, window of 3, one job at dispatch
+     - 3,755,412
+     - 81 s
+     - No error, drains to idle from every state
+   * - Fill pipeline
+     - 1 set of 2 ways, 3 lines, 4 rows per line, 1 key slot named by 2
+       addresses, queue of 2, 1 engine ring of 2 slots, tables of 1 or 2
+       entries, at most 2 jobs in flight
+     - 4,563,344
+     - 98 s
+     - No error, no deadlock in the drain check
+
+Job lifecycle model
+-------------------
+
+The job lifecycle model treats every transfer as a message: descriptor
+acceptance, header and last beat, credit pulses, status words, stray status
+words, register writes of ENGINE_ENABLE, record retire and record
+acceptance. A message that a state does not expect is an error. It covers
+dispatch with per-engine credits, the window tag in beat 3 and allocation
+there, out-of-order status within and across engines, in-order retire,
+stopped and disabled jobs taking a done entry, table read errors after the
+header (abort flag, credit returned, no status), stray status words, and
+window reuse. It checks that a tag belongs to one message and only while
+its entry waits (ownership), that each record carries its own job's status
+or none (data), that records retire in ring order (order), that credits at
+dispatch plus messages held by the engine always equal the initial count
+(credits), and that the block can drain to idle from every state (deadlock).
+
+It leaves out the front end (any stopped job stands for FORMAT, LINE_ERROR,
+KEY_ERROR, MALFORMED and STEP_LIMIT), the resets, CREDIT writes, and an
+engine that sends a status before it returns the credit. Only engine 0's
+enable is switched.
+
+Fill pipeline model
+-------------------
+
+The fill pipeline model is cycle by cycle. It holds every table of the
+pipeline: the tags, valid bits and filling marks, the data rows of each way,
+the lookup result being registered, the descriptor being assembled with its
+stored result, the queued descriptors with their results and reservations,
+the cache head and its fill, the line buffer, the key slot tag, valid and
+filling bits and its data, the key output register, the prefetch ring
+pointer, reservation count, arrival bits and pending frees, the AXI4 AR
+register, the outstanding reads and the R input register. It has only the
+stalls and bypasses stated in Section `Pipeline`_. Descriptor beats, R beats
+of any outstanding read (interleaved across IDs), read errors and engine
+stalls come at any cycle.
+
+It checks that every read of the data macros returns the job's own line,
+that every key read returns the job's own key, that every table entry read
+belongs to the job, that no line is valid or filling in two ways, that a fill
+write never meets a read on the data macros, and that every R beat has its
+slot. Deadlock freedom is checked by a drain. From any state the environment
+may stop sending descriptors and answer every request, and a drain cycle
+that leaves the state unchanged before the pipeline is idle is a deadlock.
+The states explored include rings full while a line or key fill is needed.
+
+It leaves out FORMAT errors, table read errors (which change only the abort
+flag, covered by the job lifecycle model), invalidation, the interpreter's
+command words (each line has fixed contents), credits and the window, and
+more than two jobs in flight. Read errors are given on the last beat of a
+fill only, since an error on any beat has the same outcome. With three jobs
+in flight the model ran past five minutes and was cut to two.
+
+Rules shown necessary
+---------------------
+
+Each rule below was removed in turn, and the model then failed as shown in
+the following table. Every failure is a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Rule removed
+     - Failure found
+     - Testbench case
+   * - Claim clears queued results
+     - A queued miss for a line that an older job then filled gives a second
+       fill of that line into another way. With that check off, a queued hit
+       reads the line that a fill put into its way.
+     - ``+test=stale``, job behind a miss whose victim is its way
+   * - Claim clears the descriptor being assembled
+     - A descriptor held between beats 1 and 3 keeps a hit on the way that
+       the queue head then claims, and reads another job's line.
+     - ``+test=stale``, ``s_desc_tvalid`` low between beats 1 and 3 across
+       the claim
+   * - Claim discards a result arriving in its cycle
+     - The result of a lookup made the cycle before the claim is stored and
+       is stale.
+     - ``+test=stale``, beat 1 one cycle before the claim
+   * - Lookup in the claim's cycle not usable
+     - A lookup in the claim's cycle sees the old tag and keeps a stale hit.
+     - ``+test=stale``, beat 1 in the claim's cycle
+   * - Lookup on a filling line gives no result
+     - A job reads a line before its fill has written it.
+     - ``+test=stale``, second job on a line being filled
+   * - Table space reserved before the read
+     - A table beat for a full ring holds the R channel, the line fill behind
+       it cannot arrive, and the job that holds the ring never leaves
+       (deadlock).
+     - ``+test=backpressure``, rings full with slow table reads and a miss
+   * - Frees apply only to arrived entries
+     - A stopped job frees an entry still in flight, the ring reserves it
+       again, and the late beat lands in the new owner's slot.
+     - ``+test=errors``, stopped job with a slow table read
+   * - Stopped jobs free their entries
+     - The ring fills with entries of stopped jobs and never empties
+       (deadlock).
+     - ``+test=errors``, every stop kind followed by table jobs on the same
+       engine
+   * - Stray word matched before the allocation of its tag
+     - A stray status word sampled as beat 3 takes its tag completes the new
+       job with the stray status.
+     - ``+test=errors``, stray words on free, done and aborted entries, and
+       one in the cycle of beat 3
+
+Decisions
+---------
+
+The models settled the following rules, which this specification states in
+the sections named.
+
+* The window entry is checked and allocated at beat 3, not at the header
+  (Section `Dispatch and window`_).
+* A status word is matched against the entry state one cycle after it is
+  sampled. A stray word on the pins in the cycle in which beat 3 of its tag is
+  accepted, or later, completes that job (Section `Completion tracker`_).
+* A job whose engine is disabled while it is at the dispatch head, before its
+  header, is stopped with DISABLED and does not wait.
+* A TABLE_FETCH job with a read error on its selected entry always sends its
+  message with abort set.
+* The claim is made by the cache head only, at least one cycle after the
+  previous job's first read, and the first fill write comes at least four
+  cycles after the claim (Section `Line fill and read stage`_).
+* A stored miss at the cache head claims directly. A lookup on a filling line
+  gives no result, and the head looks up again each cycle until the fill ends.
+* The prefetch frees one arrived entry per cycle in ring order, and a
+  reservation counts entries with pending frees as used.
+* A key request is taken only after the previous key has been read from the
+  macros.
