@@ -621,6 +621,25 @@ that is not FORMAT, and several may be outstanding per engine ID.
 ``m_axi_rready`` stays high, so the memory must never be required to wait
 for it.
 
+Line fills
+----------
+
+The descriptor cache holds 16 sets of 4 ways, and the line at address bits
+[39:6] belongs to set [9:6]. Jobs reach the cache head in descriptor order,
+and every job except a FORMAT job reads its line there, so the line fills on
+the AXI4 port follow from the job order alone. A job whose line is valid in
+its set makes no read. Any other job fills the line into a victim way with
+one burst, and the way becomes valid unless a beat of the burst returns an
+error.
+
+The victim is the lowest-numbered invalid way of the set. When all four ways
+are valid, three tree bits of the set choose it. The victim is way (bit 1)
+when bit 0 is 0, and way (2 + bit 2) when bit 0 is 1. Each use of way w sets
+bit 0 to the inverse of w[1], and bit 1 (for w[1] = 0) or bit 2 (for
+w[1] = 1) to the inverse of w[0]. A way is used when a fill claims it and
+when a job without LINE_ERROR reads it. INVALIDATE clears the valid bits and
+keeps the tree bits. The core reset clears both.
+
 Dispatch
 --------
 
@@ -637,8 +656,9 @@ An engine must:
 
 * return one credit, as a one-cycle pulse on its ``dsp_credit`` bit, for each
   message it has taken, aborted ones included,
-* send exactly one status word for each message without abort, after that
-  message's beat 3 was accepted, with the message's window tag, and
+* send exactly one status word for each message without abort, with the
+  message's window tag, no earlier than the cycle after that message's beat 3
+  was accepted, and
 * discard a message with abort set and send no status for it.
 
 An engine may return a credit before or after the status of the same message,
@@ -816,9 +836,10 @@ given in the following table, or the order is stated to be free.
    * - Two jobs name one key address in different slots
      - Each slot is filled and used separately.
    * - A status word for a tag against the reallocation of that tag
-     - A status word on the pins in the cycle in which beat 3 of the new
-       message is accepted, or later, completes the new job. An earlier word
-       finds the entry free or done and is counted in STRAY.
+     - A status word on the pins in the cycle after beat 3 of the new
+       message is accepted, or later, completes the new job. A word in that
+       acceptance cycle or earlier finds the entry free or done and is
+       counted in STRAY.
    * - Two status words for one tag
      - The first completes a waiting entry. The second is counted in STRAY.
    * - A credit pulse and a header acceptance for one engine in one cycle

@@ -870,14 +870,14 @@ in the following table (four threads).
    * - Job lifecycle
      - 2 engines, 2 credits each, window of 3, one job at dispatch
      - 3,755,412
-     - 81 s
+     - 78 s
      - No error, drains to idle from every state
    * - Fill pipeline
      - 1 set of 2 ways, 3 lines, 4 rows per line, 1 key slot named by 2
        addresses, queue of 2, 1 engine ring of 2 slots, tables of 1 or 2
        entries, at most 2 jobs in flight
      - 4,563,344
-     - 98 s
+     - 90 s
      - No error, no deadlock in the drain check
 
 Job lifecycle model
@@ -947,21 +947,23 @@ the following table. Every failure is a testbench case.
      - Failure found
      - Testbench case
    * - Claim clears queued results
-     - A queued miss for a line that an older job then filled gives a second
+     - A queued miss for a line that an older job then fills gives a second
        fill of that line into another way. With that check off, a queued hit
-       reads the line that a fill put into its way.
+       reads the line that the fill put into its way.
      - ``+test=stale``, job behind a miss whose victim is its way
    * - Claim clears the descriptor being assembled
-     - A descriptor held between beats 1 and 3 keeps a hit on the way that
-       the queue head then claims, and reads another job's line.
+     - A descriptor held between beats 1 and 3 keeps a result for the set
+       that the queue head then claims. A stale miss fills the line twice, and
+       a stale hit reads another job's line.
      - ``+test=stale``, ``s_desc_tvalid`` low between beats 1 and 3 across
        the claim
    * - Claim discards a result arriving in its cycle
-     - The result of a lookup made the cycle before the claim is stored and
-       is stale.
+     - The result of a lookup made the cycle before the claim is stored
+       stale, with the same two failures.
      - ``+test=stale``, beat 1 one cycle before the claim
    * - Lookup in the claim's cycle not usable
-     - A lookup in the claim's cycle sees the old tag and keeps a stale hit.
+     - A lookup in the claim's cycle sees the old tag and keeps a stale
+       result, with the same two failures.
      - ``+test=stale``, beat 1 in the claim's cycle
    * - Lookup on a filling line gives no result
      - A job reads a line before its fill has written it.

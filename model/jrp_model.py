@@ -166,6 +166,67 @@ def pack_record(job_id, error, engine, status, descriptor_address):
 
 
 # ============================================================================
+# Descriptor cache
+# ============================================================================
+
+CACHE_SETS = 16
+CACHE_WAYS = 4
+
+
+class DescriptorCache:
+    """Tags, valid bits and pseudo-LRU tree bits; None marks an unknown value."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.tags = [[None] * CACHE_WAYS for _ in range(CACHE_SETS)]
+        self.valid = [[False] * CACHE_WAYS for _ in range(CACHE_SETS)]
+        self.tree = [[0, 0, 0] for _ in range(CACHE_SETS)]
+        self.known = True
+
+    def invalidate(self):
+        self.valid = [[False] * CACHE_WAYS for _ in range(CACHE_SETS)]
+        self.known = True
+
+    def forget(self):
+        """Contents unknown, for example after an invalidation at a free time."""
+        self.tags = [[None] * CACHE_WAYS for _ in range(CACHE_SETS)]
+        self.valid = [[None] * CACHE_WAYS for _ in range(CACHE_SETS)]
+        self.tree = [[None, None, None] for _ in range(CACHE_SETS)]
+        self.known = False
+
+    def victim(self, index):
+        for way in range(CACHE_WAYS):
+            if not self.valid[index][way]:
+                return way
+        tree = self.tree[index]
+        choice = tree[1] if tree[0] == 0 else tree[2]
+        if tree[0] is None or choice is None:
+            raise AmbiguousCase("victim from an unknown tree bit in set %d" % index)
+        return 2 * tree[0] + choice
+
+    def use(self, index, way):
+        tree = self.tree[index]
+        tree[0] = 1 - (way >> 1)
+        tree[1 + (way >> 1)] = 1 - (way & 1)
+
+    def access(self, line_address, error):
+        """One job at the cache head; returns True when it fills its line."""
+        index = (line_address >> 6) % CACHE_SETS
+        tag = line_address >> 10
+        for way in range(CACHE_WAYS):
+            if self.valid[index][way] and self.tags[index][way] == tag:
+                self.use(index, way)
+                return False
+        way = self.victim(index)
+        self.use(index, way)
+        self.tags[index][way] = tag
+        self.valid[index][way] = not error
+        return True
+
+
+# ============================================================================
 # Block model
 # ============================================================================
 
@@ -208,6 +269,7 @@ class Message:
                  key_address=None, entry_address=None):
         self.key_address = key_address
         self.entry_address = entry_address
+        self.record_index = 0
         self.sequence = sequence
         self.engine = engine
         self.header = header
@@ -240,6 +302,8 @@ class Block:
         self.sequence = 0
         self.counters = Counters()
         self.registers = Registers()
+        self.cache = DescriptorCache()
+        self.line_fills = []
 
     def job(self, beats, memory):
         """Expected outcome of one descriptor, ignoring the engine's status."""
@@ -271,6 +335,8 @@ class Block:
             line_error |= error
             words.append(data & mask(64))
             words.append(data >> 64)
+        if self.cache.known and self.cache.access(line_address, line_error):
+            self.line_fills.append(line_address)
         if line_error:
             result.error = ERROR_LINE
             return result
@@ -328,8 +394,10 @@ class Block:
 
         statuses and duplicates give, for each message in order, the engine's
         18-bit status word and whether the engine repeats it as a stray.
-        Returns (messages, records, table_reads).
+        Returns (messages, records, table_reads); the line fills in job order
+        are in line_fills while the cache contents are known.
         """
+        self.line_fills = []
         messages = []
         records = []
         table_reads = []
@@ -348,6 +416,7 @@ class Block:
                 message = result.message
                 index = len(messages)
                 message.sequence = self.sequence - 1
+                message.record_index = len(records)
                 message.duplicate = bool(duplicates[index])
                 if not message.abort:
                     message.status = statuses[index] & mask(18)
@@ -468,6 +537,19 @@ def self_test():
     check("abort", (messages[0].abort, messages[0].entry_beat, messages[0].status), (True, 1 << 121, 0))
     check("abort record", records[0][0], 0x0003 | (4 << 16) | (5 << 24))
     check("abort counters", block.counters.words(), [1, 1, 1, 1, 0, 0, 0, 0, 0, 1, 0, 0])
+
+    # Victim choice: invalid ways in order, then the tree, which every use points away
+    cache = DescriptorCache()
+    lines = {name: (number << 10) | (5 << 6) for number, name in enumerate("ABCDE", 1)}
+    fills = [name for name in "ABCDAECBD" if cache.access(lines[name], False)]
+    check("victim order", "".join(fills), "ABCDECBD")
+    check("victim tree", cache.tree[5], [1, 1, 0])
+    cache.invalidate()
+    fills = [name for name in "AB" if cache.access(lines[name], name == "A")]
+    check("fill error", (fills, cache.valid[5]), (["A", "B"], [True, False, False, False]))
+    check("refill after error", cache.access(lines["A"], False) and cache.valid[5][1], True)
+    cache.forget()
+    check("unknown contents", cache.known, False)
 
     check("ring log2 clamp", [Registers() for _ in range(1)][0].ring_log2, 8)
     registers = Registers()

@@ -18,7 +18,7 @@ COMMAND = "python3 model/make_vectors.py"
 # Segment header layout (32-bit words)
 # ============================================================================
 
-HEADER_WORDS = 40
+HEADER_WORDS = 48
 COUNTER_WORDS = 12
 
 FIELDS = [
@@ -32,6 +32,7 @@ FIELDS = [
     "slow_mask", "slow_credit_delay",
     "dsp_low_period", "dsp_low_length", "cpl_low_period", "cpl_low_length",
     "measure_first", "measure_last", "figure", "stray_gap", "status_burst",
+    "fill_first", "fill_count", "table_lat_min", "table_lat_max", "freeze", "edge_status",
 ]
 
 FLAG_INVALIDATE = 1 << 0
@@ -47,6 +48,10 @@ FLAG_INTERRUPT_BOTH = 3 << 8
 FLAG_DURING_ACCESS = 1 << 10
 FLAG_NOISE = 1 << 11
 FLAG_OFFSET_LOOP = 1 << 12
+FLAG_CHECK_FILLS = 1 << 13
+FLAG_FREEZE_BASE = 1 << 14
+FLAG_FREEZE_MORE = 1 << 15
+FLAG_STRAY_COVERAGE = 1 << 16
 
 FIGURE_NONE = 0
 FIGURE_CYCLES_PER_JOB = 1
@@ -61,7 +66,7 @@ DEFAULT_KNOBS = dict(
     slow_mask=0, slow_credit_delay=0,
     dsp_low_period=0, dsp_low_length=0, cpl_low_period=0, cpl_low_length=0,
     measure_first=0, measure_last=0, figure=FIGURE_NONE, stray_gap=4, status_burst=0,
-    int_lo=0, int_hi=0,
+    int_lo=0, int_hi=0, table_lat_min=0, table_lat_max=0, freeze=0, edge_status=0,
 )
 
 
@@ -117,6 +122,7 @@ class Case:
         self.messages = []
         self.records = []
         self.table_reads = []
+        self.fills = []
         self.segment = None
         self.engine_enable = 0
         self.versions = {}
@@ -145,12 +151,21 @@ class Case:
             log2 = self.rng.choice([2, 3, 4, 5, 6, 8])
         base_lo = (base & mask(32)) | self.rng.getrandbits(5)
         base_hi = (base >> 32) | (self.rng.getrandbits(24) << 8)
-        self.segment = Segment(enable, credits, base_lo, base_hi, log2, flags, knobs)
-        self.segment.duplicate_pct = duplicate_pct
 
+        # Line fills are checked while the cache contents are known to the model
         if flags & FLAG_AFTER_RESET:
             self.block.reset()
             self.cached = set()
+        cache = self.block.cache
+        if flags & FLAG_INVALIDATE:
+            cache.invalidate()
+        if flags & FLAG_MID_INVALIDATE or (flags >> 8) & 3 in (1, 3):
+            cache.forget()
+        if cache.known:
+            flags |= FLAG_CHECK_FILLS
+
+        self.segment = Segment(enable, credits, base_lo, base_hi, log2, flags, knobs)
+        self.segment.duplicate_pct = duplicate_pct
         registers = self.block.registers
         if not flags & FLAG_SKIP_SETUP:
             registers.write_ring_base_lo(base_lo)
@@ -171,7 +186,7 @@ class Case:
             desc_first=len(self.beats), desc_count=len(segment.beats),
             mem_first=len(self.memory_entries), mem_count=len(segment.memory_writes),
             msg_first=len(self.messages), rec_first=len(self.records),
-            tar_first=len(self.table_reads),
+            tar_first=len(self.table_reads), fill_first=len(self.fills),
             enable=segment.enable,
             credits=sum((c & 0xF) << (4 * e) for e, c in enumerate(segment.credits)),
             base_lo=segment.base_lo, base_hi=segment.base_hi, log2=segment.log2,
@@ -191,13 +206,17 @@ class Case:
             [(data, last) for data, last, _ in segment.beats], self.memory, statuses, duplicates)
 
         for message in messages:
+            message.record_index += len(self.records)
             message.key_reference = self.reference(message.key_address)
             message.entry_reference = self.reference(message.entry_address)
         self.beats.extend(segment.beats)
         self.messages.extend(messages)
         self.records.extend(records)
         self.table_reads.extend(table_reads)
-        header.update(msg_count=len(messages), rec_count=len(records), tar_count=len(table_reads))
+        fills = self.block.line_fills if segment.flags & FLAG_CHECK_FILLS else []
+        self.fills.extend(fills)
+        header.update(msg_count=len(messages), rec_count=len(records), tar_count=len(table_reads),
+                      fill_count=len(fills))
         self.headers.append(header)
         self.counters.append(self.block.counters.words())
         self.segment = None
@@ -407,6 +426,27 @@ class Case:
             return words
         raise RuntimeError("no loop layout")
 
+    def key_loop_words(self, key):
+        """All eight words on one loop from word 0, with one KEY_LOAD that runs
+        again at step 9 to 15, so the job is MALFORMED just under the step limit."""
+        rng = self.rng
+        for _ in range(1000):
+            order = [0] + rng.sample(range(1, 8), 7)
+            places = [i for i in range(7) if order[i + 1] == order[i] + 1]
+            if places:
+                break
+        key_place = rng.choice(places)
+        words = [None] * 8
+        for index, position in enumerate(order):
+            target = order[(index + 1) % 8]
+            if index == key_place:
+                words[position] = self.key_load(*key)
+            elif target == position + 1 and rng.randrange(100) < 60:
+                words[position] = rng.choice([self.operation(), self.store()])
+            else:
+                words[position] = word(model.OPCODE_JUMP, target | (rng.getrandbits(57) << 3))
+        return words
+
     # ------------------------------------------------------------------------
     # Descriptors
     # ------------------------------------------------------------------------
@@ -539,6 +579,10 @@ class Case:
         elif kind == "step_limit":
             engine = any_engine
             line = self.line(self.loop_words(key))
+        elif kind == "key_loop":
+            engine = any_engine
+            key = key or (rng.randrange(64), self.key())
+            line = self.line(self.key_loop_words(key))
         else:
             raise ValueError(kind)
         if table is None:
@@ -591,12 +635,13 @@ class Case:
                      | (message.engine << 216) | (int(message.duplicate) << 219)
                      | (int(message.abort) << 220) | (int(message.key_address is not None) << 221)
                      | (int(message.entry_address is not None) << 222)
-                     | (message.status << 224))
+                     | (message.status << 224) | (message.record_index << 248))
             messages.append(value)
-        emit("msg", 248, messages)
+        emit("msg", 264, messages)
         emit("rec", 128, [(beat1 << 64) | beat0 for beat0, beat1 in self.records])
         emit("tar", 48, [(engine << 40) | (count_m1 << 36) | (address >> 4)
                          for engine, address, count_m1 in self.table_reads])
+        emit("fill", 36, [address >> 4 for address in self.fills])
 
 
 # ============================================================================
@@ -741,6 +786,44 @@ def case_stale(case):
                             rng.getrandbits(32), (120 if number == 0 else 0, 0, 0, 0))
         case.end()
 
+    # Replacement in one set: four fills, hits in a chosen order, then misses
+    # whose victims the line fills show
+    case.begin(enable=0xFF, flags=FLAG_INVALIDATE, mem_lat_min=10, mem_lat_max=30)
+    low = case.free_address(64, 4) & mask(10)
+    lines = []
+    for _ in range(8):
+        for _ in range(1000):
+            address = (rng.getrandbits(30) << 10) | low
+            if all(((address >> 4) + g) not in case.used for g in range(4)):
+                break
+        lines.append(case.line(case.good_words(None, 0, jump_pct=0), address))
+    for pattern in ([0, 1, 2, 3], [2, 0, 3, 1], [4, 0, 1, 5, 2, 3, 6], [0, 4, 5, 6, 7, 1, 2],
+                    [3, 3, 7, 0, 6, 2, 5, 4, 1]):
+        for number in pattern:
+            case.descriptor(case.job_id(), rng.randrange(8), 1, lines[number], case.table(1),
+                            rng.getrandbits(32), (rng.choice([0, 0, 40]), 0, 0, 0))
+    case.end()
+
+    # A fill's claim against the next descriptor's beat 1 at every offset. The
+    # claim takes the way of a line that the next job names, or the next job
+    # names the line being filled.
+    case.begin(enable=0xFF, mem_lat_min=10, mem_lat_max=10, ar_ready_pct=100, r_gap_pct=0,
+               dsp_ready_pct=100, cpl_ready_pct=100)
+    history = lines[:]
+    for delay in list(range(12)) * 3:
+        for _ in range(1000):
+            address = (rng.getrandbits(30) << 10) | low
+            if all(((address >> 4) + g) not in case.used for g in range(4)):
+                break
+        fresh = case.line(case.good_words(None, 0, jump_pct=0), address)
+        case.descriptor(case.job_id(), rng.randrange(8), 1, fresh, case.table(1),
+                        rng.getrandbits(32), (200, 0, 0, 0))
+        second = fresh if rng.randrange(3) == 0 else rng.choice(history[-5:])
+        case.descriptor(case.job_id(), rng.randrange(8), 1, second, case.table(1),
+                        rng.getrandbits(32), (0, delay, rng.randrange(0, 4), 0))
+        history.append(fresh)
+    case.end()
+
 
 def case_errors(case):
     rng = case.rng
@@ -763,6 +846,33 @@ def case_errors(case):
             else:
                 case.error_job(kind)
         case.end()
+
+    # Loops that end just under the step limit with a second KEY_LOAD, or at it
+    case.begin(enable=0xFF, dsp_ready_pct=90, cpl_ready_pct=90, beat_gap_pct=10)
+    kinds = ["key_loop"] * 32 + ["step_limit"] * 8 + ["good"] * 8
+    rng.shuffle(kinds)
+    for kind in kinds:
+        if kind == "good":
+            case.good_job()
+        else:
+            case.error_job(kind)
+    case.end()
+
+    # Stray words on free, done, aborted and stopped entries while retire is
+    # held, and words on the pins in the cycle before and after beat 3
+    case.begin(enable=0xBF, duplicate_pct=80, edge_status=40, stray_gap=2, eng_lat_min=4,
+               eng_lat_max=60, dsp_ready_pct=90, cpl_ready_pct=90, cpl_low_period=1200,
+               cpl_low_length=900, flags=FLAG_STRAY_COVERAGE | FLAG_COUNTER_READS)
+    for _ in range(160):
+        choice = rng.randrange(100)
+        if choice < 50:
+            case.good_job()
+        elif choice < 70:
+            case.error_job("table_error")
+        else:
+            case.error_job(rng.choice(["format_short", "disabled", "malformed_unknown",
+                                       "step_limit", "line_error", "key_error"]))
+    case.end()
 
 
 def case_backpressure(case):
@@ -809,6 +919,49 @@ def case_backpressure(case):
         pool_job(case, pool)
     case.end()
 
+    # Every stop kind followed by table jobs on the same engine, with slow table
+    # reads, the engine's ring full and line misses
+    case.begin(enable=0xFF, credits=[4] * 8, slow_mask=0x04, slow_credit_delay=150,
+               table_lat_min=100, table_lat_max=180, eng_lat_min=20, eng_lat_max=80,
+               dsp_ready_pct=80, cpl_ready_pct=80)
+    kinds = ["format_short", "format_long", "format_4kb", "line_error", "key_error",
+             "malformed_past", "malformed_unknown", "malformed_index", "malformed_second_key",
+             "malformed_no_operation", "step_limit", "key_loop"] * 2
+    rng.shuffle(kinds)
+    for kind in kinds:
+        case.error_job(kind, engine=2, count=8)
+        for _ in range(2):
+            case.good_job(engine=2, key=(rng.randrange(64), case.key()), count=8)
+    case.end()
+
+    # Dispatch frozen on hits, then on misses. A miss at the cache head fills
+    # while the interpreter has no free line buffer, so one descriptor more is
+    # taken than with hits.
+    def cold_lines():
+        lines = []
+        for index in range(24):
+            for _ in range(1000):
+                address = (case.free_address(64, 4) & ~(0xF << 6)) | ((index % 16) << 6)
+                if all(((address >> 4) + g) not in case.used for g in range(4)):
+                    break
+            lines.append(case.line(case.good_words(None, 0, jump_pct=0, extra=False), address))
+        return lines
+
+    def frozen(lines, flags):
+        case.begin(enable=0xFF, flags=flags, freeze=800, mem_lat_min=10, mem_lat_max=10,
+                   eng_lat_min=10, eng_lat_max=20, dsp_ready_pct=100, cpl_ready_pct=100,
+                   ar_ready_pct=100, r_gap_pct=0)
+        lines = lines or cold_lines()
+        for line in lines:
+            case.descriptor(case.job_id(), rng.randrange(8), 1, line, case.table(1),
+                            rng.getrandbits(32))
+        case.end()
+        return lines
+
+    warm = frozen(None, 0)
+    frozen(warm, FLAG_FREEZE_BASE)
+    frozen(None, FLAG_FREEZE_MORE)
+
 
 def case_registers(case):
     rng = case.rng
@@ -849,6 +1002,17 @@ def case_registers(case):
     for _ in range(80):
         pool_job(case, pool)
     case.end()
+
+    # A different credit per engine, each used up exactly. Each engine's jobs
+    # come together, and its credits come back slowly.
+    for credits in ([1, 2, 3, 4, 5, 6, 7, 8], [15, 14, 13, 12, 11, 10, 9, 3]):
+        case.begin(enable=0xFF, credits=credits, slow_mask=0xFF, slow_credit_delay=1500,
+                   eng_lat_min=10, eng_lat_max=60, dsp_ready_pct=100, cpl_ready_pct=100,
+                   flags=FLAG_CHECK_CREDIT_PEAK)
+        for engine in rng.sample(range(8), 8):
+            for _ in range(credits[engine] + 2):
+                case.good_job(engine=engine, count=1)
+        case.end()
 
 
 def traffic(case, jobs, error_pct=25):

@@ -62,7 +62,9 @@ module jrp_dispatch
 
   // The entry of the command waiting at the interpreter is requested before
   // the command is taken, so that it is in hand when beat 3 is due. Two
-  // entries are held: the one of the message being sent and the next.
+  // entries are held: the one of the message being sent and the next. An
+  // entry that arrives while none is held goes straight on to beat 3, which
+  // saves a cycle whenever a table read returns late.
   logic         cmd_entry;
   logic         cmd_requested_q;
   logic         request_issue;
@@ -71,8 +73,10 @@ module jrp_dispatch
   logic         entry_write_q;
   logic         entry_read_q;
   logic         entry_pop;
-  logic [120:0] entry_slot [2];
+  logic [120:0] entry_buffer [2];
   logic [120:0] entry_head;
+  logic         entry_bypass;
+  logic [120:0] entry_current;
 
   assign cmd_entry     = cmd.has_table && (cmd.job.error == ERROR_NONE);
   assign entry_take    = entry_req_valid && entry_valid;
@@ -122,10 +126,12 @@ module jrp_dispatch
       entry_stored <= {entry_error, entry_data};
     end
 
-    assign entry_slot[e] = entry_stored;
+    assign entry_buffer[e] = entry_stored;
   end
 
-  assign entry_head = entry_slot[entry_read_q];
+  assign entry_head    = entry_buffer[entry_read_q];
+  assign entry_bypass  = entry_take && (entry_count_q == 2'd0);
+  assign entry_current = entry_bypass ? {entry_error, entry_data} : entry_head;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,19 +174,18 @@ module jrp_dispatch
 
   assign pack_load = cmd_valid && !pack_valid_q
                   && (!cmd.has_key || key_valid)
-                  && (!cmd_entry || cmd_requested_q);
+                  && (!cmd_entry || cmd_requested_q || request_issue);
   assign cmd_ready = pack_load;
   assign key_ready = pack_load && cmd.has_key;
   assign pack_good = (pack_error_q == ERROR_NONE);
 
-  // Earliest error first
+  // Earliest error first. The engine enable is checked in the pack register,
+  // in every cycle before the header leaves.
   always_comb begin
     if (cmd.job.error != ERROR_NONE) begin
       load_error = cmd.job.error;
     end else if (cmd.has_key && key_error) begin
       load_error = ERROR_KEY;
-    end else if (!engine_enable[cmd.job.engine]) begin
-      load_error = ERROR_DISABLED;
     end else begin
       load_error = ERROR_NONE;
     end
@@ -213,7 +218,6 @@ module jrp_dispatch
 
   always_ff @(posedge header_clk) begin
     pack_header_q      <= {cmd.job.data_length, cmd.job.job_id, cmd.store_address, cmd.operation};
-    pack_error_q       <= load_error;
     pack_engine_q      <= cmd.job.engine;
     pack_job_id_q      <= cmd.job.job_id;
     pack_table_count_q <= cmd.job.table_count;
@@ -233,10 +237,10 @@ module jrp_dispatch
   // Beat selection
   // ==========================================================================
 
-  // The header waits for a credit and for window_free. Beat 3 allocates the
-  // window entry, so it and a stopped job wait again for window_free, taken
-  // at least two cycles after the previous allocation so that the tracker
-  // has counted it.
+  // The header waits for its engine's enable and a credit. Beat 3 and a
+  // stopped job allocate the window entry, so they wait for window_free,
+  // read at least two cycles after the previous allocation so that the
+  // tracker has counted it.
   logic [3:0]   credit_q [8];
   logic         tail_valid_q;
   logic         tail_table_q;
@@ -244,6 +248,7 @@ module jrp_dispatch
   logic         alloc_recent_q;
 
   logic         out_free;
+  logic         engine_on;
   logic         allocation_open;
   logic         entry_in_hand;
   logic         send_header;
@@ -255,12 +260,13 @@ module jrp_dispatch
   logic [127:0] out_data;
 
   assign out_free        = !dsp_valid || dsp_ready;
+  assign engine_on       = engine_enable[pack_engine_q];
   assign allocation_open = window_free && !alloc_pending_q && !alloc_valid && !alloc_recent_q;
-  assign entry_in_hand   = (entry_count_q != 2'd0);
-  assign abort           = tail_table_q && entry_head[120];
+  assign entry_in_hand   = (entry_count_q != 2'd0) || entry_bypass;
+  assign abort           = tail_table_q && entry_current[120];
 
   assign send_header   = out_free && pack_valid_q && pack_good && (pack_beat_q == 2'd0)
-                      && !tail_valid_q && (credit_q[pack_engine_q] != 4'd0) && window_free;
+                      && !tail_valid_q && engine_on && (credit_q[pack_engine_q] != 4'd0);
   assign send_key_low  = out_free && pack_valid_q && (pack_beat_q == 2'd1);
   assign send_key_high = out_free && pack_valid_q && (pack_beat_q == 2'd2);
   assign send_entry    = out_free && tail_valid_q && (!tail_table_q || entry_in_hand) && allocation_open;
@@ -278,7 +284,7 @@ module jrp_dispatch
     end else if (send_key_high) begin
       out_data = pack_has_key_q ? pack_key_q[255:128] : 128'd0;
     end else begin
-      out_data = {window_tag, abort, 1'b0, tail_table_q ? entry_head[119:0] : 120'd0};
+      out_data = {window_tag, abort, 1'b0, (tail_table_q && !abort) ? entry_current[119:0] : 120'd0};
     end
   end
 
@@ -286,11 +292,18 @@ module jrp_dispatch
     if (!rst_n) begin
       pack_valid_q    <= 1'b0;
       pack_beat_q     <= 2'd0;
+      pack_error_q    <= ERROR_NONE;
       tail_valid_q    <= 1'b0;
       tail_table_q    <= 1'b0;
       alloc_pending_q <= 1'b0;
       alloc_recent_q  <= 1'b0;
     end else begin
+      if (pack_load) begin
+        pack_error_q <= load_error;
+      end else if (pack_valid_q && pack_good && (pack_beat_q == 2'd0) && !engine_on) begin
+        pack_error_q <= ERROR_DISABLED;
+      end
+
       if (pack_load) begin
         pack_valid_q <= 1'b1;
         pack_beat_q  <= 2'd0;

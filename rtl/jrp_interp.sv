@@ -69,19 +69,19 @@ module jrp_interp
 
   // A job's beat 0 goes to fill_q, which then turns to the other buffer, so
   // beats 1 to 3 go to the buffer that fill_q no longer points at.
-  logic       fill_q;
-  logic       exec_q;
-  logic [1:0] occupied_q;
-  logic [3:0] present_q [2];
+  logic            fill_q;
+  logic            exec_q;
+  logic [1:0]      occupied_q;
+  logic [1:0][3:0] present_q;
 
-  jrp_job_t   buffer_job [2];
-  word_t      buffer_even [2][4];
-  word_t      buffer_odd [2][4];
+  jrp_job_t        buffer_job [2];
+  word_t           buffer_even [2][4];
+  word_t           buffer_odd [2][4];
 
-  logic       beat_start;
-  logic       beat_target;
-  word_t      line_even;
-  word_t      line_odd;
+  logic            beat_start;
+  logic            beat_target;
+  word_t           line_even;
+  word_t           line_odd;
 
   assign beat_start  = line_valid && (line_beat == 2'd0);
   assign beat_target = beat_start ? fill_q : !fill_q;
@@ -140,6 +140,7 @@ module jrp_interp
   logic [1:0] odd_beat;
   logic       arriving;
   logic       current_stored;
+  logic [3:0] current_present;
   logic       job_present;
   jrp_job_t   current_job;
 
@@ -148,12 +149,13 @@ module jrp_interp
   logic       even_available;
   logic       odd_available;
 
-  assign even_beat      = 3'((4'(pc_q) + 4'd1) >> 1);
-  assign odd_beat       = pc_q[2:1];
-  assign arriving       = line_valid && (beat_target == exec_q);
-  assign current_stored = occupied_q[exec_q];
-  assign job_present    = current_stored || (beat_start && (fill_q == exec_q));
-  assign current_job    = current_stored ? buffer_job[exec_q] : line_job;
+  assign even_beat       = 3'((4'(pc_q) + 4'd1) >> 1);
+  assign odd_beat        = pc_q[2:1];
+  assign arriving        = line_valid && (beat_target == exec_q);
+  assign current_stored  = occupied_q[exec_q];
+  assign current_present = present_q[exec_q];
+  assign job_present     = current_stored || (beat_start && (fill_q == exec_q));
+  assign current_job     = current_stored ? buffer_job[exec_q] : line_job;
 
   always_comb begin
     even_word = buffer_even[exec_q][even_beat[1:0]];
@@ -169,17 +171,17 @@ module jrp_interp
 
   assign even_available = !even_beat[2]
                        && ((arriving && (line_beat == even_beat[1:0]))
-                        || (current_stored && present_q[exec_q][even_beat[1:0]]));
+                        || (current_stored && current_present[even_beat[1:0]]));
   assign odd_available  = (arriving && (line_beat == odd_beat))
-                       || (current_stored && present_q[exec_q][odd_beat]);
+                       || (current_stored && current_present[odd_beat]);
 
   // ==========================================================================
   // Execution of two words
   // ==========================================================================
 
-  // Words that end the job wait while the previous command is still held,
-  // and every other word goes ahead, so a job runs while the previous
-  // command waits for dispatch.
+  // A word that ends the job waits while the previous command is still held.
+  // Other words go ahead, which lets a job run while the previous command
+  // waits for dispatch.
   logic        has_key_q;
   logic        has_operation_q;
   logic        has_table_q;
@@ -327,8 +329,9 @@ module jrp_interp
   // Control registers
   // ==========================================================================
 
-  logic [1:0] occupied_next;
-  logic       fill_next;
+  logic [1:0]      occupied_next;
+  logic [1:0][3:0] present_next;
+  logic            fill_next;
 
   always_comb begin
     occupied_next = occupied_q;
@@ -340,6 +343,16 @@ module jrp_interp
     if (job_end) begin
       occupied_next[exec_q] = 1'b0;
     end
+
+    // Beat 0 restarts the buffer's record of arrived beats
+    for (int b = 0; b < 2; b++) begin
+      present_next[b] = present_q[b];
+      if (beat_start && (fill_q == 1'(b))) begin
+        present_next[b] = 4'b0001;
+      end else if (line_valid && (beat_target == 1'(b))) begin
+        present_next[b] = present_q[b] | (4'b0001 << line_beat);
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -347,19 +360,13 @@ module jrp_interp
       fill_q     <= 1'b0;
       exec_q     <= 1'b0;
       occupied_q <= 2'b00;
-      present_q  <= '{default: 4'b0000};
+      present_q  <= '0;
       line_ready <= 1'b0;
     end else begin
       fill_q     <= fill_next;
       occupied_q <= occupied_next;
+      present_q  <= present_next;
       line_ready <= !occupied_next[fill_next];
-
-      // Beat 0 restarts the buffer's record of arrived beats
-      if (beat_start) begin
-        present_q[fill_q] <= 4'b0001;
-      end else if (line_valid) begin
-        present_q[beat_target][line_beat] <= 1'b1;
-      end
 
       if (job_end) begin
         exec_q <= !exec_q;
@@ -493,7 +500,6 @@ module jrp_interp
   jrp_cmd_t cmd_next;
 
   always_comb begin
-    cmd_next               = '0;
     cmd_next.job           = current_job;
     cmd_next.job.error     = end_error;
     cmd_next.operation     = operation_next;

@@ -45,6 +45,19 @@ module jrp_key_store
     READ_FAILED
   } read_state_t;
 
+  function automatic logic [34:0] select4(input logic [1:0]  index,
+                                          input logic [34:0] first,
+                                          input logic [34:0] second,
+                                          input logic [34:0] third,
+                                          input logic [34:0] fourth);
+    case (index)
+      2'd0:    return first;
+      2'd1:    return second;
+      2'd2:    return third;
+      default: return fourth;
+    endcase
+  endfunction
+
   // ==========================================================================
   // Read stage
   // ==========================================================================
@@ -67,7 +80,23 @@ module jrp_key_store
   logic        fill_last;
   logic        fill_good;
 
-  assign tag_hit = tag_valid_q[key_req_slot] && (tag[key_req_slot] == key_req_address);
+  // The tag select is written as a tree of 4:1 multiplexers, since synthesis
+  // maps a plain 64:1 index to about 700 more cells.
+  logic [34:0] tag_level1 [16];
+  logic [34:0] tag_level2 [4];
+  logic [34:0] tag_selected;
+
+  for (genvar q = 0; q < 16; q++) begin : g_tag_level1
+    assign tag_level1[q] = select4(key_req_slot[1:0], tag[4 * q], tag[4 * q + 1], tag[4 * q + 2], tag[4 * q + 3]);
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_tag_level2
+    assign tag_level2[q] = select4(key_req_slot[3:2], tag_level1[4 * q], tag_level1[4 * q + 1],
+                                   tag_level1[4 * q + 2], tag_level1[4 * q + 3]);
+  end
+
+  assign tag_selected = select4(key_req_slot[5:4], tag_level2[0], tag_level2[1], tag_level2[2], tag_level2[3]);
+  assign tag_hit      = tag_valid_q[key_req_slot] && (tag_selected == key_req_address);
 
   assign key_req_ready = (read_state_q == READ_EMPTY)
                       || (((read_state_q == READ_HIT) || (read_state_q == READ_FAILED)) && !key_valid);
@@ -95,16 +124,20 @@ module jrp_key_store
           end
         end
         READ_FILL: begin
-          if (fill_last) begin
-            read_state_q <= fill_good ? READ_AGAIN : READ_FAILED;
+          if (fill_last && fill_good) begin
+            read_state_q <= READ_AGAIN;
+          end else if (fill_last) begin
+            read_state_q <= READ_FAILED;
           end
         end
         READ_AGAIN: begin
           read_state_q <= READ_HIT;
         end
         default: begin
-          if (accept) begin
-            read_state_q <= tag_hit ? READ_HIT : READ_REQUEST;
+          if (accept && tag_hit) begin
+            read_state_q <= READ_HIT;
+          end else if (accept) begin
+            read_state_q <= READ_REQUEST;
           end else if (advance) begin
             read_state_q <= READ_EMPTY;
           end

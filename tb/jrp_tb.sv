@@ -386,6 +386,8 @@ module jrp_tb;
   // ==========================================================================
 
   bit      latency255;
+  int      freeze_segment;
+  int      freeze_base_beats = -1;
   bit      started [MAX_SEGMENTS];
   longint  segment_start;
   realtime reset_time;
@@ -410,6 +412,9 @@ module jrp_tb;
     cpl_low_length     = field(segment, F_CPL_LOW_LENGTH);
     stray_gap          = field(segment, F_STRAY_GAP);
     status_burst_period = field(segment, F_STATUS_BURST);
+    table_latency_min  = field(segment, F_TABLE_LAT_MIN);
+    table_latency_max  = field(segment, F_TABLE_LAT_MAX);
+    edge_status_percent = field(segment, F_EDGE_STATUS);
 
     // Engines answer 255 cycles after the header, and memory answers in order, so that
     // the window alone can limit the rate
@@ -424,14 +429,28 @@ module jrp_tb;
       cpl_ready_percent  = 100;
       ar_ready_percent   = 100;
       r_gap_percent      = 0;
+      table_latency_max  = 0;
     end
 
-    message_pointer = field(segment, F_MSG_FIRST);
+    message_first   = field(segment, F_MSG_FIRST);
+    message_pointer = message_first;
     message_end     = message_pointer + field(segment, F_MSG_COUNT);
-    record_pointer  = field(segment, F_REC_FIRST);
+    record_first    = field(segment, F_REC_FIRST);
+    record_pointer  = record_first;
     record_end      = record_pointer + field(segment, F_REC_COUNT);
     read_first      = field(segment, F_TAR_FIRST);
     read_end        = read_first + field(segment, F_TAR_COUNT);
+    fill_first      = field(segment, F_FILL_FIRST);
+    fill_pointer    = fill_first;
+    fill_end        = fill_first + field(segment, F_FILL_COUNT);
+    check_fills     = (field(segment, F_FLAGS) & FLAG_CHECK_FILLS) != 0;
+    freeze_until    = core_cycle + longint'(field(segment, F_FREEZE));
+    freeze_segment  = segment;
+    for (int i = 0; i < 5; i++) begin
+      stray_class[i] = 0;
+    end
+    tag_offset_known = 1'b0;
+    stray_coverage  = (field(segment, F_FLAGS) & FLAG_STRAY_COVERAGE) != 0;
     for (int e = 0; e < 8; e++) begin
       read_pointer[e] = read_first;
       credit_peak[e]  = 0;
@@ -461,6 +480,13 @@ module jrp_tb;
           write_register(R_CREDIT + 10'(4 * e), 32'(shadow_credit[e]));
           credit_limit[e] = int'(shadow_credit[e]);
         end
+      end
+    end
+
+    // Credits read back before the peak in use is held against them
+    if ((flags & FLAG_CHECK_CREDIT_PEAK) != 0) begin
+      for (int e = 0; e < 8; e++) begin
+        read_register(R_CREDIT + 10'(4 * e), 32'(shadow_credit[e]));
       end
     end
     if ((flags & FLAG_INVALIDATE) != 0) begin
@@ -500,6 +526,27 @@ module jrp_tb;
       end
     end
 
+    // Line fills all made
+    if (check_fills && fill_pointer != fill_end) begin
+      fail($sformatf("segment %0d: %0d of %0d line fills made, next expected at 0x%010x", segment,
+                     fill_pointer - fill_first, fill_end - fill_first,
+                     {fill_words[fill_pointer], 4'h0}));
+    end
+
+    // Stray words met every kind of entry that is not waiting
+    if ((flags & FLAG_STRAY_COVERAGE) != 0) begin
+      $display("segment %0d stray words: %0d free, %0d done, %0d aborted, %0d stopped, %0d unclassified",
+               segment, stray_class[STRAY_FREE], stray_class[STRAY_DONE],
+               stray_class[STRAY_ABORTED], stray_class[STRAY_STOPPED], stray_class[STRAY_UNKNOWN]);
+      for (int i = STRAY_FREE; i <= STRAY_STOPPED; i++) begin
+        if (stray_class[i] == 0) begin
+          fail($sformatf("segment %0d: no stray word met a %s entry", segment,
+                         i == STRAY_FREE ? "free" : i == STRAY_DONE ? "done" :
+                         i == STRAY_ABORTED ? "aborted" : "stopped"));
+        end
+      end
+    end
+
     // Every credit in use was used once
     if ((flags & FLAG_CHECK_CREDIT_PEAK) != 0) begin
       for (int e = 0; e < 8; e++) begin
@@ -520,6 +567,33 @@ module jrp_tb;
       end
     end
   endtask
+
+  // ==========================================================================
+  // Descriptors taken while dispatch is frozen
+  // ==========================================================================
+
+  // A job at the cache head that misses leaves the queue and fills while the
+  // interpreter has no free line buffer, and a hit waits in the queue, so a
+  // frozen pipeline holds one descriptor more with misses than with hits.
+  always @(negedge core_clk) begin
+    if (core_rst_n && freeze_until > 0 && core_cycle == freeze_until) begin
+      int flags;
+      flags = field(freeze_segment, F_FLAGS);
+      if ((flags & FLAG_FREEZE_BASE) != 0) begin
+        freeze_base_beats = beats_taken;
+        $display("segment %0d: %0d descriptor beats taken with dispatch frozen on hits",
+                 freeze_segment, beats_taken);
+      end
+      if ((flags & FLAG_FREEZE_MORE) != 0) begin
+        $display("segment %0d: %0d descriptor beats taken with dispatch frozen on misses",
+                 freeze_segment, beats_taken);
+        if (freeze_base_beats < 0 || beats_taken < freeze_base_beats + 4) begin
+          fail($sformatf("segment %0d: %0d descriptor beats taken with dispatch frozen on misses, %0d on hits. A miss at the cache head must fill without a free line buffer.",
+                         freeze_segment, beats_taken, freeze_base_beats));
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   // Resets in mid-traffic

@@ -47,6 +47,23 @@ module jrp_tb_engines
   bit          holding_status;
   bit          status_driven;
 
+  // A duplicate status word placed against the acceptance of beat 3, in the
+  // cycle before it as a stray or in the cycle after it with the message's own
+  // status. A word in the acceptance cycle itself is also a stray, which the
+  // cycle-before case shows for the same entry state.
+  typedef enum int {EDGE_NONE, EDGE_AFTER, EDGE_BEFORE} edge_t;
+
+  localparam int PHASE_IDLE   = 0;
+  localparam int PHASE_HOLD   = 1;
+  localparam int PHASE_SENT   = 2;
+  localparam int PHASE_ACCEPT = 3;
+
+  edge_t       edge_mode;
+  int          edge_phase;
+  bit          edge_send;
+  bit          edge_stray;
+  logic [23:0] edge_word;
+
   initial begin
     state = model_seed(23);
     dsp_ready  = 1'b0;
@@ -83,6 +100,60 @@ module jrp_tb_engines
   endfunction
 
   // ==========================================================================
+  // State of the entry that a stray word meets
+  // ==========================================================================
+
+  function automatic int record_of(int index);
+    return int'(message_words[index][263:248]);
+  endfunction
+
+  // The word is matched in the cycle after it is on the pins. Records at or
+  // above the next message to allocate hold no entry yet, records below the
+  // last allocated message hold theirs, and a few records past the one on the
+  // completion pins may already be retired inside the block.
+  function automatic int stray_state(logic [5:0] tag);
+    int bound;
+    int record;
+    int code;
+    if (!tag_offset_known) begin
+      return STRAY_UNKNOWN;
+    end
+    bound = message_pointer < message_end ? record_of(message_pointer) : record_end;
+    record = bound - 1 - (((bound - 1 + tag_offset - int'(tag)) % 64) + 64) % 64;
+    if (record < record_first || record < record_pointer) begin
+      return STRAY_FREE;
+    end
+    if (record < record_pointer + 4) begin
+      return STRAY_UNKNOWN;
+    end
+    code = int'(record_words[record][23:16]);
+    if (code == 0) begin
+      return waiting[tag] ? STRAY_UNKNOWN : STRAY_DONE;
+    end
+    if (code == 4) begin
+      return STRAY_ABORTED;
+    end
+    if (message_pointer > message_first && record < record_of(message_pointer - 1)) begin
+      return STRAY_STOPPED;
+    end
+    return STRAY_UNKNOWN;
+  endfunction
+
+  // Tag of the newest stopped job that holds its entry, if any
+  function automatic logic [5:0] stopped_tag(logic [5:0] other);
+    if (!tag_offset_known || message_pointer == message_first) begin
+      return other;
+    end
+    for (int record = record_of(message_pointer - 1) - 1; record >= record_pointer + 4;
+         record--) begin
+      if (record_words[record][23:16] != 8'd0 && record_words[record][23:16] != 8'd4) begin
+        return 6'(record + tag_offset);
+      end
+    end
+    return other;
+  endfunction
+
+  // ==========================================================================
   // Message beats, credits and status
   // ==========================================================================
 
@@ -100,6 +171,8 @@ module jrp_tb_engines
       beat = 0;
       held_valid = 1'b0;
       holding_status = 1'b0;
+      edge_mode = EDGE_NONE;
+      edge_phase = PHASE_IDLE;
       status_driven = 1'b0;
       engines_idle = 1'b1;
       ready_block_until = 0;
@@ -115,6 +188,8 @@ module jrp_tb_engines
         sts_valid  <= 1'b0;
       end
     end else begin
+
+      edge_send = 1'b0;
 
       // A beat once shown is held until taken
       if (held_valid) begin
@@ -160,6 +235,15 @@ module jrp_tb_engines
             credit_peak[dsp_engine] = outstanding[dsp_engine];
           end
           seen[C_DISPATCHED + int'(dsp_engine)]++;
+
+          edge_mode = EDGE_NONE;
+          if (edge_status_percent > 0 && message < message_end && message_words[message][219]
+              && random_percent(state, edge_status_percent)) begin
+            if (!message_words[message][220]) begin
+              edge_mode = random_percent(state, 50) ? EDGE_AFTER : EDGE_BEFORE;
+            end
+          end
+          edge_phase = edge_mode == EDGE_NONE ? PHASE_IDLE : PHASE_HOLD;
         end else if (dsp_engine != engine) begin
           fail($sformatf("message %0d beat %0d on engine %0d, header on %0d", message, beat,
                          dsp_engine, engine));
@@ -183,6 +267,14 @@ module jrp_tb_engines
             if (!message_words[message][220] && waiting[tag]) begin
               fail($sformatf("message %0d window tag %0d still waiting for its status", message,
                              tag));
+            end
+            if (!tag_offset_known) begin
+              tag_offset = ((int'(tag) - record_of(message)) % 64 + 64) % 64;
+              tag_offset_known = 1'b1;
+            end else if (6'(record_of(message) + tag_offset) != tag) begin
+              fail($sformatf("message %0d (record %0d) window tag %0d, expected %0d in ring order",
+                             message, record_of(message) - record_first, tag,
+                             6'(record_of(message) + tag_offset)));
             end
           end
           if (dsp_data != expected) begin
@@ -218,8 +310,22 @@ module jrp_tb_engines
               entry.due = core_cycle + longint'(stray_gap);
               statuses.push_back(entry);
             end
+          end else if (edge_mode == EDGE_AFTER) begin
+            // Completed by a word in the next cycle. A later word with another status is a stray.
+            edge_send = 1'b1;
+            edge_stray = 1'b0;
+            edge_word = {entry.status, tag};
+            tag_free_cycle[tag] = core_cycle;
+            entry.stray = 1'b1;
+            entry.duplicate = 1'b0;
+            entry.status = entry.status ^ 18'h2AAAA;
+            entry.due = core_cycle + longint'(stray_gap);
+            statuses.push_back(entry);
           end else begin
             int count;
+            if (edge_mode == EDGE_BEFORE) begin
+              entry.duplicate = 1'b0;
+            end
             waiting[tag] = 1'b1;
             count = 0;
             for (int t = 0; t < 64; t++) begin
@@ -237,6 +343,8 @@ module jrp_tb_engines
           end
           message_pointer++;
           beat = 0;
+          edge_mode = EDGE_NONE;
+          edge_phase = PHASE_IDLE;
         end else begin
           beat++;
         end
@@ -254,10 +362,43 @@ module jrp_tb_engines
         holding_status = 1'b1;
       end
 
+      // Beat 3 held for an edge word: its tag is now known, and it stays on the pins
+      if (edge_phase == PHASE_HOLD && beat == 3 && dsp_valid && dsp_last && !dsp_ready) begin
+        logic [5:0]  tag;
+        logic [17:0] status;
+        tag = dsp_data[127:122];
+        status = message_words[message_pointer][241:224];
+        if (edge_mode == EDGE_AFTER) begin
+          edge_phase = PHASE_ACCEPT;
+        end else begin
+          edge_send = 1'b1;
+          edge_stray = 1'b1;
+          edge_word = {status ^ 18'h15555, tag};
+          edge_phase = PHASE_SENT;
+          stray_class[stray_state(tag)]++;
+          if (trace) begin
+            $display("%0d stray tag %0d state %0d", core_cycle, tag, stray_state(tag));
+          end
+        end
+      end else if (edge_phase == PHASE_SENT) begin
+        edge_phase = PHASE_ACCEPT;
+      end
+
+      if (edge_send) begin
+        sts_valid <= 1'b1;
+        sts_data  <= edge_word;
+        status_driven = 1'b1;
+        if (edge_stray) begin
+          seen[C_STRAY]++;
+        end else begin
+          tag_free_cycle[edge_word[5:0]] = core_cycle;
+        end
+      end
+
       // Next status word: the oldest real one that is due, else a stray whose
       // tag no waiting job holds. Dispatch is held off around a stray so that
       // no job can take that tag before the stray is matched.
-      if (!holding_status) begin
+      if (!edge_send && !holding_status) begin
         int pick;
         pick = -1;
         for (int i = 0; i < statuses.size(); i++) begin
@@ -270,11 +411,14 @@ module jrp_tb_engines
             && int'(core_cycle % longint'(status_burst_period)) >= status_burst_period / 2) begin
           pick = -1;
         end
-        if (pick < 0) begin
+        if (pick < 0 && edge_phase != PHASE_ACCEPT) begin
           for (int i = 0; i < statuses.size(); i++) begin
             if (pick < 0 && statuses[i].due <= core_cycle && statuses[i].stray) begin
               logic [5:0] other;
               other = 6'(random_next(state));
+              if (state[9] && stray_coverage) begin
+                other = stopped_tag(other);
+              end
               if (state[8] && !waiting[other] && tag_free_cycle[other] <= core_cycle - 3) begin
                 statuses[i].tag = other;
               end
@@ -293,6 +437,10 @@ module jrp_tb_engines
           status_driven = 1'b1;
           if (entry.stray) begin
             seen[C_STRAY]++;
+            stray_class[stray_state(entry.tag)]++;
+            if (trace) begin
+              $display("%0d stray tag %0d state %0d", core_cycle, entry.tag, stray_state(entry.tag));
+            end
             ready_block_until = core_cycle + 3;
             if (entry.status == '0) begin
               sts_data <= {18'(random_next(state)), entry.tag};
@@ -340,6 +488,15 @@ module jrp_tb_engines
         end
         if (core_cycle <= ready_block_until) begin
           ready = 1'b0;
+        end
+        if (core_cycle < freeze_until) begin
+          ready = 1'b0;
+        end
+        if ((edge_phase == PHASE_HOLD && beat == 3) || edge_phase == PHASE_SENT) begin
+          ready = 1'b0;
+        end
+        if (edge_phase == PHASE_ACCEPT) begin
+          ready = 1'b1;
         end
         dsp_ready <= ready;
       end

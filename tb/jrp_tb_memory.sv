@@ -88,6 +88,20 @@ module jrp_tb_memory
     read_pointer[engine] = index + 1;
   endfunction
 
+  // Fills follow from the job order and the replacement rule
+  function automatic void check_line_fill(logic [39:0] address);
+    if (!check_fills) begin
+      return;
+    end
+    if (fill_pointer >= fill_end) begin
+      fail($sformatf("line fill at 0x%010x, where every line expected is cached", address));
+    end else if (address[39:4] != fill_words[fill_pointer]) begin
+      fail($sformatf("line fill %0d at 0x%010x, expected 0x%010x", fill_pointer - fill_first,
+                     address, {fill_words[fill_pointer], 4'h0}));
+    end
+    fill_pointer++;
+  endfunction
+
   function automatic void check_request(logic [3:0] id, logic [39:0] address, logic [7:0] length,
                                         logic [2:0] size, logic [1:0] burst);
     if (size != 3'd4) begin
@@ -101,6 +115,7 @@ module jrp_tb_memory
         fail($sformatf("line fill at 0x%010x arlen %0d", address, length));
       end
       check_mapped(address[39:4], 4, KIND_LINE, "line");
+      check_line_fill(address);
     end else if (id == 4'd1) begin
       if (length != 8'd1 || address[4:0] != 5'd0) begin
         fail($sformatf("key fill at 0x%010x arlen %0d", address, length));
@@ -158,6 +173,10 @@ module jrp_tb_memory
         request.beat = 0;
         request.ready_cycle = core_cycle + longint'(random_range(state, mem_latency_min,
                                                                  mem_latency_max)) - 1;
+        if (arid >= 4'd8 && table_latency_max > 0) begin
+          request.ready_cycle = core_cycle + longint'(random_range(state, table_latency_min,
+                                                                   table_latency_max)) - 1;
+        end
         queue[arid].push_back(request);
         last_progress_cycle = core_cycle;
       end

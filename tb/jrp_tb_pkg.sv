@@ -10,7 +10,7 @@ package jrp_tb_pkg;
   // Vector sizes and layouts
   // ==========================================================================
 
-  localparam int HEADER_WORDS  = 40;
+  localparam int HEADER_WORDS  = 48;
   localparam int MAX_SEGMENTS  = 128;
   localparam int MAX_BEATS     = 8192;
   localparam int MAX_RUNS      = 8192;
@@ -18,6 +18,7 @@ package jrp_tb_pkg;
   localparam int MAX_MESSAGES  = 4096;
   localparam int MAX_RECORDS   = 4096;
   localparam int MAX_READS     = 4096;
+  localparam int MAX_FILLS     = 4096;
   localparam int COUNTER_WORDS = 12;
   localparam int WINDOW_DEPTH  = 64;
 
@@ -61,6 +62,12 @@ package jrp_tb_pkg;
   localparam int F_FIGURE             = 36;
   localparam int F_STRAY_GAP          = 37;
   localparam int F_STATUS_BURST       = 38;
+  localparam int F_FILL_FIRST         = 39;
+  localparam int F_FILL_COUNT         = 40;
+  localparam int F_TABLE_LAT_MIN      = 41;
+  localparam int F_TABLE_LAT_MAX      = 42;
+  localparam int F_FREEZE             = 43;
+  localparam int F_EDGE_STATUS        = 44;
 
   // Segment flags
   localparam int FLAG_INVALIDATE        = 1 << 0;
@@ -73,6 +80,10 @@ package jrp_tb_pkg;
   localparam int FLAG_DURING_ACCESS     = 1 << 10;
   localparam int FLAG_NOISE             = 1 << 11;
   localparam int FLAG_OFFSET_LOOP       = 1 << 12;
+  localparam int FLAG_CHECK_FILLS       = 1 << 13;
+  localparam int FLAG_FREEZE_BASE       = 1 << 14;
+  localparam int FLAG_FREEZE_MORE       = 1 << 15;
+  localparam int FLAG_STRAY_COVERAGE    = 1 << 16;
 
   localparam int INTERRUPT_NONE = 0;
   localparam int INTERRUPT_CORE = 1;
@@ -94,6 +105,13 @@ package jrp_tb_pkg;
   localparam int C_ERRORS     = 2;
   localparam int C_STRAY      = 3;
   localparam int C_DISPATCHED = 4;
+
+  // Entry state seen by a stray status word
+  localparam int STRAY_FREE    = 0;
+  localparam int STRAY_DONE    = 1;
+  localparam int STRAY_ABORTED = 2;
+  localparam int STRAY_STOPPED = 3;
+  localparam int STRAY_UNKNOWN = 4;
 
   // Register offsets
   localparam logic [9:0] R_ID           = 10'h000;
@@ -119,9 +137,10 @@ package jrp_tb_pkg;
   logic [79:0]  beat_words    [MAX_BEATS];
   logic [64:0]  run_words     [MAX_RUNS];
   logic [127:0] line_words    [MAX_LINES];
-  logic [247:0] message_words [MAX_MESSAGES];
+  logic [263:0] message_words [MAX_MESSAGES];
   logic [127:0] record_words  [MAX_RECORDS];
   logic [47:0]  read_words    [MAX_READS];
+  logic [35:0]  fill_words    [MAX_FILLS];
 
   int segment_count;
 
@@ -136,6 +155,7 @@ package jrp_tb_pkg;
     $readmemh({prefix, "_msg.hex"}, message_words);
     $readmemh({prefix, "_rec.hex"}, record_words);
     $readmemh({prefix, "_tar.hex"}, read_words);
+    $readmemh({prefix, "_fill.hex"}, fill_words);
     segment_count = int'(segment_words[0]);
   endfunction
 
@@ -251,11 +271,18 @@ package jrp_tb_pkg;
   // Segment progress: first and end indices into the vectors
   int message_pointer;
   int message_end;
+  int message_first;
+  int record_first;
   int record_pointer;
   int record_end;
   int read_first;
   int read_end;
   int read_pointer [8];
+  int fill_first;
+  int fill_pointer;
+  int fill_end;
+  bit check_fills;
+  int beats_taken;
 
   // Start request to the ring DMA, taken at its next clock edge
   int dma_start_segment = -1;
@@ -281,6 +308,10 @@ package jrp_tb_pkg;
   int cpl_low_length;
   int stray_gap;
   int status_burst_period;
+  int table_latency_min;
+  int table_latency_max;
+  int edge_status_percent;
+  longint freeze_until;
   bit reset_noise;
 
   // Engine credits as configured, and the peak in use
@@ -289,6 +320,13 @@ package jrp_tb_pkg;
 
   // Events seen at the pins, for bounds on counter snapshots
   int unsigned seen [COUNTER_WORDS];
+
+  // Stray status words by the state of the entry they meet. Window tags
+  // follow the records in ring order, at a fixed offset from the record index.
+  int stray_class [5];
+  bit stray_coverage;
+  int tag_offset;
+  bit tag_offset_known;
 
   // Activity of the models
   bit     engines_idle;
@@ -300,11 +338,22 @@ package jrp_tb_pkg;
   function automatic void clear_state();
     message_pointer = 0;
     message_end = 0;
+    message_first = 0;
+    record_first = 0;
     record_pointer = 0;
     record_end = 0;
+    tag_offset = 0;
+    tag_offset_known = 1'b0;
+    stray_coverage = 1'b0;
     read_first = 0;
     read_end = 0;
     line_pointer = 0;
+    fill_first = 0;
+    fill_pointer = 0;
+    fill_end = 0;
+    check_fills = 1'b0;
+    beats_taken = 0;
+    freeze_until = 0;
     dma_start_segment = -1;
     dma_done = 1'b1;
     dma_last_beat_cycle = 0;
@@ -320,6 +369,9 @@ package jrp_tb_pkg;
     end
     for (int i = 0; i < COUNTER_WORDS; i++) begin
       seen[i] = 0;
+    end
+    for (int i = 0; i < 5; i++) begin
+      stray_class[i] = 0;
     end
     for (int i = 0; i < MAX_MESSAGES; i++) begin
       header_cycle[i] = 0;

@@ -45,6 +45,7 @@ module jrp_tb_ring_dma
         end
         presenting = 1'b0;
         pointer++;
+        beats_taken++;
         last_progress_cycle = core_cycle;
         if (pointer < stop) begin
           gap_left = int'(beat_words[pointer][79:72]);
@@ -57,6 +58,7 @@ module jrp_tb_ring_dma
         stop       = pointer + field(dma_start_segment, F_DESC_COUNT);
         gap_left   = int'(beat_words[pointer][79:72]);
         presenting = 1'b0;
+        beats_taken = 0;
         dma_start_segment = -1;
       end
 
