@@ -129,6 +129,8 @@ module jrp_prefetch
   logic [5:0] entry_arrived;
   logic       entry_present;
   logic       entry_held;
+  logic       forward_match_0;
+  logic       forward_match_1;
   logic       read_enable;
   logic       read_pending;
 
@@ -137,21 +139,48 @@ module jrp_prefetch
   assign entry_offset          = entry_req_slot - entry_free_pointer[4:0];
   assign entry_arrived         = entry_arrival_pointer - entry_free_pointer;
   assign entry_present         = {1'b0, entry_offset} < entry_arrived;
-  assign entry_held            = (held_valid[0] && held_row[0] == {entry_req_engine, entry_req_slot})
-                              || (held_valid[1] && held_row[1] == {entry_req_engine, entry_req_slot});
+  assign forward_match_0       = held_valid[0] && held_row[0] == {entry_req_engine, entry_req_slot};
+  assign forward_match_1       = held_valid[1] && held_row[1] == {entry_req_engine, entry_req_slot};
+  assign entry_held            = forward_match_0 || forward_match_1;
 
   // A read takes the port unless an arriving beat would find no free hold
   // slot, and waits for its own data to be returned
   assign read_enable = entry_req_valid && entry_present && !entry_held && !read_pending && !entry_valid
                     && !(beat_valid && held_valid == 2'b11);
 
+  // Entry forward
+  // A requested entry that arrives while the request waits, or that waits in
+  // a hold slot, is taken straight from there. This saves two cycles on a late
+  // table read, and a held beat would otherwise wait behind a stream of beats.
+  logic         forward_beat;
+  logic         forward_enable;
+  logic         forward_select;
+  logic [120:0] forward_next;
+
+  assign forward_beat    = beat_valid && beat_row == {entry_req_engine, entry_req_slot};
+  assign forward_enable  = entry_req_valid && (forward_beat || entry_held) && !read_pending && !entry_valid;
+
+  always_comb begin
+    if (forward_match_0) begin
+      forward_next = held_data[0];
+    end else if (forward_match_1) begin
+      forward_next = held_data[1];
+    end else begin
+      forward_next = {r_error, r_data[119:0]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pending <= 1'b0;
-      entry_valid  <= 1'b0;
+      read_pending   <= 1'b0;
+      entry_valid    <= 1'b0;
+      forward_select <= 1'b0;
     end else begin
       read_pending <= read_enable;
-      entry_valid  <= read_pending;
+      entry_valid  <= read_pending || forward_enable;
+      if (read_pending || forward_enable) begin
+        forward_select <= forward_enable;
+      end
     end
   end
 
@@ -279,10 +308,30 @@ module jrp_prefetch
     .gated_clk   (capture_clock)
   );
 
+  logic [119:0] capture_data;
+  logic         capture_error;
+
   always_ff @(posedge capture_clock) begin
-    entry_data  <= sram_read_data[119:0];
-    entry_error <= sram_read_data[120];
+    capture_data  <= sram_read_data[119:0];
+    capture_error <= sram_read_data[120];
   end
+
+  logic         forward_clock;
+  logic [120:0] forward_q;
+
+  jrp_clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (forward_enable),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clock)
+  );
+
+  always_ff @(posedge forward_clock) begin
+    forward_q <= forward_next;
+  end
+
+  assign entry_data  = forward_select ? forward_q[119:0] : capture_data;
+  assign entry_error = forward_select ? forward_q[120] : capture_error;
 
   // ==========================================================================
   // Pointer updates
