@@ -1,0 +1,60 @@
+# ============================================================================
+# global_route.tcl  Global routing and repair on routed wires
+# ============================================================================
+
+source flow/load.tcl
+
+# Clocks are propagated and port budgets count from their mean arrival
+set ::clock_tree_built 1
+load_checkpoint cts
+
+set_global_routing_layer_adjustment Metal2 $route_adjust_metal2
+set_global_routing_layer_adjustment Metal3 $route_adjust_metal3
+set_global_routing_layer_adjustment Metal4 $route_adjust_upper
+set_global_routing_layer_adjustment Metal5 $route_adjust_upper
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+pin_access
+global_route -congestion_report_file $build/reports/global_route_congestion.rpt
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_corner_timing global_route
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 2000
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_antennas -report_file $build/reports/global_route_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+check_placement -verbose
+global_connect
+check_constraints global_route
+report_corner_timing global_route_repaired
+report_worst_paths $build/reports/global_route_worst_paths.txt 25
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/global_route_electrical.txt
+report_design_area
+
+save_checkpoint global_route

@@ -1,0 +1,65 @@
+# ============================================================================
+# settings.tcl  Flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Flops count at the area of their scan replacement when the outline is sized
+set utilization     0.53
+set aspect          1.7
+set scan_flop_area  64.0
+set column_inset    150.0
+set channel         110.0
+set halo            20.0
+set min_column_gap  300.0
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layers   Metal2-Metal5
+set clock_layers    Metal4-Metal5
+set top_signal      Metal5
+set supply_pins     TopMetal1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density   0.70
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 6 on core_clk, chain 7 on cfg_clk
+set scan_chains     8
+set core_chains     7
+set scan_band       30.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 holds for clock nets too
+set cts_cluster_size      8
+set cts_cluster_diameter  60
+set cts_buffer_distance   200
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set setup_margin    0.05
+set hold_margin     0.03
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity withheld from the global router on each layer
+set route_adjust_metal2  0.3
+set route_adjust_metal3  0.3
+set route_adjust_upper   0.15
