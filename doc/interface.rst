@@ -647,7 +647,8 @@ The header of a job is offered only when its engine is enabled and has a
 credit, the interpreter has finished the job without error, and the key, if
 any, is in hand. The block takes one credit when the header beat is accepted.
 Beat 3 is offered once the selected table entry has arrived and a window
-entry is free, and the entry is allocated when beat 3 is accepted. Beats of
+entry is free, and the entry is allocated in the cycle after beat 3 is
+accepted. Beats of
 one message are never interleaved with another message, and ``dsp_valid``
 may be low between beats. The initial credit count of each engine is the
 CREDIT register, 4 after reset, and the counter holds 0 to 15.

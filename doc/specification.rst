@@ -297,7 +297,7 @@ error sends its header when:
 The credit is taken when the header beat is accepted. Beats 1 and 2 carry the
 key. Beat 3 carries the selected table entry, the abort flag and the window
 tag. It waits until the entry has arrived and a window entry is free, and the
-window entry is allocated when beat 3 is accepted. The window check is made
+window entry is allocated in the cycle after beat 3 is accepted. The window check is made
 at beat 3 and not at the header, which is what lets the window cover every
 engine latency under 256 cycles (Section `Window size`_). Beats of one message
 are never interleaved with another message, and gaps may occur between
@@ -368,7 +368,9 @@ following table.
      - Two 64-bit beats
 
 The rate holds while the engine latency stays under 256 cycles at
-``WINDOW_DEPTH`` 64 and the table read round trip stays within 32 cycles.
+``WINDOW_DEPTH`` 64 and the table read round trip stays within 31 cycles.
+The specification's bound is 32 cycles, so the block falls one cycle short of
+it (Section `Table round trip`_).
 A cache or key miss stops the pipeline for the fill. A window of 32 entries
 holds the rate for engine latencies under 128 cycles.
 
@@ -388,7 +390,9 @@ The following table gives the life of one window entry.
    * - H
      - Header beat accepted
    * - H + 3
-     - Beat 3 accepted, entry allocated at the end of the cycle
+     - Beat 3 accepted
+   * - H + 4
+     - ``alloc_valid`` high, entry allocated at the end of the cycle
    * - H + L
      - Status word on the east pins
    * - H + L + 1
@@ -396,35 +400,67 @@ The following table gives the life of one window entry.
    * - H + L + 2
      - Retire decision, entry freed at the end of the cycle
    * - H + L + 3
-     - Dispatch sees the free entry and loads beat 3 of a waiting job
+     - Dispatch sees ``window_free`` and loads beat 3 of a waiting job
    * - H + L + 4
-     - That beat 3 accepted, entry allocated again
+     - That beat 3 accepted
+   * - H + L + 5
+     - ``alloc_valid`` high, entry allocated again at the end of the cycle
 
 At one job every 4 cycles, the job 64 places behind has its header at H + 256
-and its beat 3 at H + 259. The entry is ready for it when H + L + 4 <= H + 259,
-that is for every L up to 255. The window therefore needs 64 entries for an
-engine latency under 256 cycles, and 256 / 4 = 64 sets ``WINDOW_DEPTH``. No
-cycle is spare at L = 255, so the match, retire and allocation timing above is
-a requirement on the tracker and dispatch.
+and its beat 3 at H + 259, so its beat 3 is loaded in cycle H + 258. It is not
+delayed when dispatch sees the free entry by then, that is when
+H + L + 3 <= H + 258, for every L up to 255. The window therefore needs 64
+entries for an engine latency under 256 cycles, and 256 / 4 = 64 sets
+``WINDOW_DEPTH``. No cycle is spare at L = 255, so the match, retire and
+allocation timing above is a requirement on the tracker and dispatch.
+
+A retire decision that falls in a cycle with ``alloc_valid`` high waits one
+cycle, because the allocation writes the record macros in that cycle. At one
+job every 4 cycles the allocations fall in cycles H + 4k + 4, so a retire at
+H + L + 2 meets one only when L + 2 is a multiple of 4. The largest such L
+under 256 is 254, for which the free one cycle later still comes in time.
 
 Table round trip
 ----------------
 
 The table read round trip is counted from the AR beat on the west pins to
-the R beat of the selected entry on the west pins. With an empty pipeline the
-read is issued in cycle 4 after the last descriptor beat (queue write at edge
-2, reservation in cycle 2, arbitration in cycle 3), and beat 3 of the message
-is on the east pins in cycle 12. The entry must be in the prefetch macro by
-the end of cycle 9 for the entry read at edge 10, so its R beat must be on the
-pins by cycle 8. That is a round trip of 4 cycles with no wait.
+the R beat of the selected entry on the west pins. The R beat is registered
+at the pins, and the prefetch buffer passes the entry to dispatch straight
+from the arriving beat or from a hold slot, so a beat 3 that waits for its
+entry is on the east pins 3 cycles after the R beat. With an empty pipeline
+the table read is reserved in cycle 1 after the last descriptor beat, held in
+the request register in cycle 2 and on the west pins in cycle 3, and beat 3
+of the message is on the east pins in cycle 12. The R beat must therefore be
+on the pins by cycle 9, which is a round trip of 6 cycles with no wait. A
+table read waits behind pending line and key reads for the AR channel.
 
-At the full rate with the queue full, a descriptor has seven queued
-descriptors and the job at the cache head ahead of it, so it waits
-8 x 4 = 32 cycles longer and a round trip of up to 36 cycles is covered. The
-specification's bound is 32 cycles, which leaves 4 cycles of margin. The
-queue fills after the first stall of a burst of jobs, and the rate holds from
-then on. A longer round trip R lowers the rate to one job every (R - 4) / 8
-cycles in steady state.
+At the full rate a job waits behind the jobs queued ahead of it, and the
+descriptor queue holds 6 to 7 descriptors, the job's own included. With the
+first R beat of every table read a fixed number of cycles after its AR beat,
+the rate holds up to 31 cycles, for which the selected entries arrive 31 to
+33 cycles after their AR beats. The specification's bound is 32
+cycles, so the block falls short of it by 1 cycle, which is a known shortfall.
+The rates for longer round trips are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Round trip to the first R beat (cycles)
+     - Cycles per job
+   * - 31 or less
+     - 4.00
+   * - 32
+     - 4.02
+   * - 33
+     - 4.05
+   * - 34
+     - 4.10
+   * - 38
+     - 4.40
+
+The queue fills after the first stall of a burst of jobs, and the rate holds
+from then on.
 
 Latency
 -------

@@ -141,7 +141,7 @@ module jrp_prefetch
   assign entry_present         = {1'b0, entry_offset} < entry_arrived;
   assign forward_match_0       = held_valid[0] && held_row[0] == {entry_req_engine, entry_req_slot};
   assign forward_match_1       = held_valid[1] && held_row[1] == {entry_req_engine, entry_req_slot};
-  assign entry_held            = forward_match_0 || forward_match_1;
+  assign entry_held            = (forward_match_0 || forward_match_1) && entry_present;
 
   // A read takes the port unless an arriving beat would find no free hold
   // slot, and waits for its own data to be returned
@@ -152,6 +152,9 @@ module jrp_prefetch
   // A requested entry that arrives while the request waits, or that waits in
   // a hold slot, is taken straight from there. This saves two cycles on a late
   // table read, and a held beat would otherwise wait behind a stream of beats.
+  // The arriving beat takes priority, and a hold slot answers only for an
+  // entry that has arrived, because a slot may still hold the row's previous
+  // occupant.
   logic         forward_beat;
   logic         forward_enable;
   logic         forward_select;
@@ -161,7 +164,9 @@ module jrp_prefetch
   assign forward_enable  = entry_req_valid && (forward_beat || entry_held) && !read_pending && !entry_valid;
 
   always_comb begin
-    if (forward_match_0) begin
+    if (forward_beat) begin
+      forward_next = {r_error, r_data[119:0]};
+    end else if (forward_match_0) begin
       forward_next = held_data[0];
     end else if (forward_match_1) begin
       forward_next = held_data[1];
@@ -190,7 +195,7 @@ module jrp_prefetch
 
   // Beats that meet a read wait in two slots for free cycles of the macros,
   // so the read channel is never stalled. The slots are written back in any
-  // order, since every beat has its own row.
+  // order, since a slot whose row receives a newer beat is cancelled.
   logic       write_enable;
   logic [1:0] write_held;
   logic [1:0] held_load;
@@ -217,18 +222,20 @@ module jrp_prefetch
 
     logic         slot_clock;
     logic         slot_load;
+    logic         slot_cancel;
     logic         valid_q;
     logic [7:0]   row_q;
     logic [120:0] data_q;
 
-    assign slot_load = held_load[k];
+    assign slot_load   = held_load[k];
+    assign slot_cancel = beat_valid && row_q == beat_row;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
       end else if (slot_load) begin
         valid_q <= 1'b1;
-      end else if (write_held[k]) begin
+      end else if (write_held[k] || slot_cancel) begin
         valid_q <= 1'b0;
       end
     end
