@@ -143,7 +143,7 @@ early: $(BUILD)/stitch.odb
 	signoff run signoff/jrp.toml --early $(BUILD)/stitch.odb
 
 ci:
-	signoff run signoff/jrp.toml --only lock,design,bench
+	signoff run signoff/jrp.toml --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory ci-flow
 
 # Synthesis through global placement with its health checks, then the
@@ -154,6 +154,12 @@ ci-flow:
 	$(MAKE) --no-print-directory check-approved check-floorplan check-cases && \
 	$(MAKE) --no-print-directory early; \
 	status=$$?; echo "ci-flow: $$(( $$(date +%s) - $$start )) s"; exit $$status
+
+# ----------------------------------------------------------------------------
+# Protocol models, outside CI
+# ----------------------------------------------------------------------------
+
+include model/model.mk
 
 # ----------------------------------------------------------------------------
 # Pictures
