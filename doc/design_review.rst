@@ -149,3 +149,20 @@ Cassowary-JRP Specification.
        flops are reset, and a new transfer starts only after both sides are
        seen idle.
      - ``+test=reset_core``, ``+test=reset_cfg``, ``+test=reset_both``
+   * - 17
+     - While table beats arrive every cycle, a beat parked in a prefetch hold
+       slot is not written back. Its entry is used, freed and reserved again,
+       the new beat is written, and the old held beat then overwrites it.
+     - Serious
+     - A beat for a row cancels any older held copy of that row, and the
+       forward path answers only with the newest arrived copy.
+     - No top-level run reaches it. A directed random test of the prefetch
+       unit alone showed the fault before the fix and not after it; that test
+       is not part of the repository.
+   * - 18
+     - At the full rate with table read round trips of 32 cycles, beat 3
+       waits for its entry and the rate drops to 4.02 cycles per job.
+     - Minor
+     - None yet. The 8-entry queue covers 31 cycles. One more queue entry or
+       an earlier table read would cover 32.
+     - Open, listed in the pending list

@@ -18,8 +18,9 @@ column, and the hit path runs west to east between them.
 
 The design is **not signed off**. This is the trial netlist: the full-size RTL, testbench, constraints
 and the flow through placement. Clock tree and routing scripts exist but have not yet given a clean
-routed database, and no whole `signoff run` has been made. Figures below come from commit
-`FIGURE_COMMIT` unless a row names another run.
+routed database, and no whole `signoff run` has been made, so the RTL is not frozen. Figures below come
+from the commit that last changed this table (see `git log README.md`) unless a row names another run.
+Every miss stands in `signoff/pending`.
 
 The following table gives each target of the specification against its measured result.
 
@@ -31,20 +32,21 @@ The following table gives each target of the specification against its measured 
 | Placed setup, slow corner, 7.142 ns, 5% OCV, 0.21 ns uncertainty | WNS no worse than -0.36 ns (trial goal), 0 at sign-off | +0.047 ns (ideal clocks) | runs/2026-12-25-first-placement.rst | met for the trial |
 | Placed hold, slow and fast | 0 ns | +0.030 / +0.033 ns (ideal clocks) | same | open until routed |
 | Setup and hold in every mode after routing | 0 ns | not run | none | open |
-| Cell count (`cells` ceiling 62,000) | about 31,000 planned | 42,471 | runs/2026-12-25-trial-synthesis.rst | open, see below |
+| Cell count (`cells` ceiling 62,000) | about 31,000 planned | 43,725 (2,421 of them buffers) | `make synth`, CI run | open, see below |
 | Approved list | no withdrawn cell | none in the synthesized and placed netlists | `make check-approved` | met up to placement |
 | Outline | about 1.7:1 at 53% starting utilization | 2346.24 x 1391.04 um die, 1.698:1, 53.0% | `make check-floorplan` | met (not yet frozen) |
 | Hold buffers | under 8% of cell area | not measured | none | open |
 | Static IR drop | 2% per rail | not run | none | open |
 | DRC, LVS, antennas | clean | not run | none | open |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff --only mutants` | met |
-| Coverage | 90% of lines and branches | passes | `signoff --only coverage` | met (runs in CI from RTL freeze) |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `make ci` | met |
+| Coverage | 90% of lines and branches | 100% of 1,103 lines, 100% of 490 branches | `signoff --only coverage` | met (joins CI at RTL freeze) |
+| Table read round trip covered at the full rate | 32 cycles | 31 cycles (4.02 cycles per job at 32) | trace of +test=workload | open |
 
-The cell count is over the plan's estimate. The trial synthesis counts 42,471 cells at
-`WINDOW_DEPTH` 64 and 40,581 at 32, so no window depth comes near 31,000. The excess is in the tag flops of
+The cell count is over the plan's estimate. The trial synthesis counted 42,471 cells at
+`WINDOW_DEPTH` 64 and 40,581 at 32 (43,725 at 64 on the current RTL), so no window depth comes near 31,000. The excess is in the tag flops of
 the descriptor cache and key store (about 9,600 and 9,100 cells against 5,000 and 4,500 planned). The
 window stays at 64, because 32 entries would save 5% of the cells but hold the full rate only for engine
-latencies under 128 cycles. The corrected planned size is about 42,500 cells.
+latencies under 128 cycles. The corrected planned size is about 43,700 cells.
 
 ## Tools
 
