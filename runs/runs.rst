@@ -44,3 +44,12 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - not run
      - not run
      - 1,852,575 um2 placed, 58% of the core
+   * - 2026-12-25-first-route
+     - ef753d7, flow a0de450
+     - detailed route, not extracted
+     - -0.898 ns at global route
+     - -2074.990 ns at global route
+     - +0.056 ns slow, -0.246 ns fast at global route
+     - none reported
+     - 0 router violations, 47 antenna nets
+     - not measured
