@@ -170,3 +170,51 @@ image: $(BUILD)/placed.odb
 
 clean:
 	rm -rf $(BUILD) $(SCRATCH)
+
+# ----------------------------------------------------------------------------
+# Netlist simulation
+# ----------------------------------------------------------------------------
+
+DFT         := build/dft
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS  := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+IVERILOG    := iverilog -g2012 -DFUNCTIONAL
+
+.PHONY: check-scan check-four-state check-simulation-cases
+
+$(BUILD)/placed.v: $(BUILD)/placed.odb ;
+
+# Scan shift of netlist $(1), results in folder $(2)
+scan_shift = mkdir -p $(2) && rm -f $(2)/result.txt && \
+  $(PYTHON) scripts/scan_shift.py --netlist $(1) --chains $(BUILD)/reports/scan_chains.txt --out $(2) \
+    > $(2)/result.txt 2>&1; status=$$?; cat $(2)/result.txt; exit $$status
+
+# Four-state reset simulation of netlist $(1), results in folder $(2). The
+# simulator ends normally after failed checks, so the summary line decides.
+four_state = mkdir -p $(2) && rm -f $(2)/result.txt && \
+  $(IVERILOG) -o $(2)/four_state.vvp -s four_state_tb tests/four_state_tb.sv $(1) $(SIM_MODELS) \
+    > $(2)/compile.log 2>&1 || (tail -5 $(2)/compile.log; false) && \
+  timeout 600 vvp -n $(2)/four_state.vvp > $(2)/result.txt 2>&1; status=$$?; \
+  cat $(2)/result.txt; test $$status -eq 0 && grep -q "^[0-9]* passed, 0 failed$$" $(2)/result.txt
+
+check-scan: $(BUILD)/placed.v
+	@$(call scan_shift,$(BUILD)/placed.v,$(DFT)/scan)
+
+check-four-state: $(BUILD)/placed.v
+	@$(call four_state,$(BUILD)/placed.v,$(DFT)/four_state)
+
+# Each simulation check must fail on its committed bad case, for the planted reason
+check-simulation-cases: $(BUILD)/placed.v
+	@mkdir -p $(DFT)
+	$(OPENROAD) tests/cases/skipped_scan_link.tcl > $(DFT)/skipped_scan_link.log 2>&1
+	@! ($(call scan_shift,$(DFT)/skipped_scan_link.v,$(DFT)/skipped_scan_link)) > /dev/null
+	@grep "FAIL chain 3 .* measured 1623 " $(DFT)/skipped_scan_link/result.txt
+	@grep "^8 passed, 1 failed$$" $(DFT)/skipped_scan_link/result.txt
+	$(OPENROAD) tests/cases/unreset_control_flop.tcl > $(DFT)/unreset_control_flop.log 2>&1
+	@! ($(call four_state,$(DFT)/unreset_control_flop.v,$(DFT)/unreset_control_flop)) > /dev/null
+	@grep "FAIL run 0 step 0  core reset .*m_axi_arvalid=X" $(DFT)/unreset_control_flop/result.txt
+	@echo "check-simulation-cases: both simulation checks failed on their bad cases, as they must"
