@@ -83,6 +83,22 @@ from their loads. ``dsp_ready`` arrives 3.2 ns after the edge and steers the
 output register, the pack register and the beat counter, which takes 20 to
 25 cells once buffered across the east edge.
 
+Second route
+============
+
+flow/route.tcl was changed to repair antennas after detailed routing, in up to
+three rounds of ``repair_antennas`` and ``detailed_route``, and to place fill
+after the router. The next run ended with:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   Design area 2051553 um^2 64% utilization.
+
+Timing of that routed database was not extracted in this run.
+
 Next steps
 ==========
 
@@ -90,5 +106,4 @@ Both groups need RTL changes: the interpreter's command outputs registered
 one step earlier from a decoded copy of the execution state, and
 ``dsp_ready`` used only as the enable of the output register behind a
 two-entry skid buffer, so that no other logic depends on it in the same
-cycle. The antenna nets need another repair round after detailed routing.
-These are the first items of the next pass.
+cycle. These are the first items of the next pass.

@@ -53,3 +53,12 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none reported
      - 0 router violations, 47 antenna nets
      - not measured
+   * - 2026-12-25-first-route, second route
+     - ef753d7 or later, flow of this commit
+     - detailed route with antenna repair, not extracted
+     - not extracted
+     - not extracted
+     - not extracted
+     - none reported
+     - 0 router violations, 0 antenna nets
+     - 2,051,553 um2, 64% of the core
