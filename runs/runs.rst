@@ -54,7 +54,7 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - 0 router violations, 47 antenna nets
      - not measured
    * - 2026-12-25-first-route, second route
-     - ef753d7 or later, flow of this commit
+     - ef753d7, flow 3e60939
      - detailed route with antenna repair, not extracted
      - not extracted
      - not extracted
