@@ -17,8 +17,9 @@ column, and the hit path runs west to east between them.
 ## Status
 
 The design is **not signed off**. This is the trial netlist: the full-size RTL, testbench, constraints
-and the flow through placement. Clock tree and routing scripts exist but have not yet given a clean
-routed database, and no whole `signoff run` has been made, so the RTL is not frozen. Figures below come
+and the flow through placement. A first clock tree and route (runs/2026-12-25-first-route.rst) ends
+with no router or antenna violation, but setup misses by 0.9 ns at global route and the routed database
+has not been extracted or timed. No whole `signoff run` has been made, so the RTL is not frozen. Figures below come
 from the commit that last changed this table (see `git log README.md`) unless a row names another run.
 Every miss stands in `signoff/pending`.
 
@@ -37,7 +38,7 @@ The following table gives each target of the specification against its measured 
 | Outline | about 1.7:1 at 53% starting utilization | 2346.24 x 1391.04 um die, 1.698:1, 53.0% | `make check-floorplan` | met (not yet frozen) |
 | Hold buffers | under 8% of cell area | not measured | none | open |
 | Static IR drop | 2% per rail | not run | none | open |
-| DRC, LVS, antennas | clean | not run | none | open |
+| DRC, LVS, antennas | clean | router and check_antennas clean on the second route; KLayout DRC and LVS not run | runs/2026-12-25-first-route.rst | open |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `make ci` | met |
 | Coverage | 90% of lines and branches | 100% of 1,103 lines, 100% of 490 branches | `signoff --only coverage` | met (joins CI at RTL freeze) |
 | Table read round trip covered at the full rate | 32 cycles | 31 cycles (4.02 cycles per job at 32) | trace of +test=workload | open |
