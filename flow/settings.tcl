@@ -11,7 +11,7 @@ set utilization     0.53
 set aspect          1.7
 set scan_flop_area  64.0
 set column_inset    150.0
-set channel         110.0
+set channel         140.0
 set halo            20.0
 set min_column_gap  300.0
 
