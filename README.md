@@ -35,7 +35,7 @@ The following table gives each target of the specification against its measured 
 | Setup and hold in every mode after routing | 0 ns | not run | none | open |
 | Cell count (`cells` ceiling 62,000) | about 31,000 planned | 43,725 (2,421 of them buffers) | `make synth`, CI run | open, see below |
 | Approved list | no withdrawn cell | none in the synthesized and placed netlists | `make check-approved` | met up to placement |
-| Outline | about 1.7:1 at 53% starting utilization | 2346.24 x 1391.04 um die, 1.698:1, 53.0% | `make check-floorplan` | met (not yet frozen) |
+| Outline | about 1.7:1 at 53% starting utilization | 2356.80 x 1398.60 um die, 1.70:1, 52.9% (140 um macro channels) | `make check-floorplan` | met (not yet frozen) |
 | Hold buffers | under 8% of cell area | not measured | none | open |
 | Static IR drop | 2% per rail | not run | none | open |
 | DRC, LVS, antennas | clean | router and check_antennas clean on the second route; KLayout DRC and LVS not run | runs/2026-12-25-first-route.rst | open |
