@@ -163,6 +163,8 @@ Cassowary-JRP Specification.
      - At the full rate with table read round trips of 32 cycles, beat 3
        waits for its entry and the rate drops to 4.02 cycles per job.
      - Minor
-     - None yet. The 8-entry queue covers 31 cycles. One more queue entry or
-       an earlier table read would cover 32.
-     - Open, listed in the pending list
+     - The table read is loaded into the AR output register in the cycle of
+       its reservation, one cycle earlier than before, so the 8-entry queue
+       covers 32 cycles.
+     - ``+test=workload``, which answers every table read of its measured
+       segment after exactly 32 cycles

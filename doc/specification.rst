@@ -368,9 +368,8 @@ following table.
      - Two 64-bit beats
 
 The rate holds while the engine latency stays under 256 cycles at
-``WINDOW_DEPTH`` 64 and the table read round trip stays within 31 cycles.
-The specification's bound is 32 cycles, so the block falls one cycle short of
-it (Section `Table round trip`_).
+``WINDOW_DEPTH`` 64 and the table read round trip stays within the bound of
+32 cycles (Section `Table round trip`_).
 A cache or key miss stops the pipeline for the fill. A window of 32 entries
 holds the rate for engine latencies under 128 cycles.
 
@@ -423,24 +422,27 @@ under 256 is 254, for which the free one cycle later still comes in time.
 Table round trip
 ----------------
 
-The table read round trip is counted from the AR beat on the west pins to
-the R beat of the selected entry on the west pins. The R beat is registered
-at the pins, and the prefetch buffer passes the entry to dispatch straight
-from the arriving beat or from a hold slot, so a beat 3 that waits for its
-entry is on the east pins 3 cycles after the R beat. With an empty pipeline
-the table read is reserved in cycle 1 after the last descriptor beat, held in
-the request register in cycle 2 and on the west pins in cycle 3, and beat 3
-of the message is on the east pins in cycle 12. The R beat must therefore be
-on the pins by cycle 9, which is a round trip of 6 cycles with no wait. A
-table read waits behind pending line and key reads for the AR channel.
+The table read round trip is counted from the cycle in which the AR beat is
+accepted on the west pins to the cycle in which the first R beat of that read
+is on the west pins. The R beat is registered at the pins, and the prefetch
+buffer passes the entry to dispatch straight from the arriving beat or from a
+hold slot, so a beat 3 that waits for its entry is on the east pins 3 cycles
+after the R beat. A table reservation is accepted only together with its AR
+request, which it loads into the AR output register. With an empty pipeline
+the read is reserved in cycle 1 after the last descriptor beat and is on the
+west pins in cycle 2, and beat 3 of the message is on the east pins in cycle
+12. The R beat of the selected entry must therefore be on the pins by cycle 9,
+which is a round trip of 7 cycles with no wait. A table read and its
+reservation wait behind pending line and key reads for the AR channel.
 
 At the full rate a job waits behind the jobs queued ahead of it, and the
 descriptor queue holds 6 to 7 descriptors, the job's own included. With the
-first R beat of every table read a fixed number of cycles after its AR beat,
-the rate holds up to 31 cycles, for which the selected entries arrive 31 to
-33 cycles after their AR beats. The specification's bound is 32
-cycles, so the block falls short of it by 1 cycle, which is a known shortfall.
-The rates for longer round trips are given in the following table.
+first R beat of every table read a fixed number of cycles after its AR beat
+and ``m_axi_arready`` high, the rate holds up to the bound of 32 cycles, for
+which the selected entries arrive 32 to 34 cycles after their AR beats.
+Longer round trips lower the rate as given in the following table, for tables
+of one to three entries with the selected entry anywhere in the table (the job
+mix of the workload run).
 
 .. list-table::
    :header-rows: 1
@@ -448,16 +450,14 @@ The rates for longer round trips are given in the following table.
 
    * - Round trip to the first R beat (cycles)
      - Cycles per job
-   * - 31 or less
+   * - 32 or less
      - 4.00
-   * - 32
-     - 4.02
    * - 33
-     - 4.05
+     - 4.02
    * - 34
-     - 4.10
+     - 4.05
    * - 38
-     - 4.40
+     - 4.32
 
 The queue fills after the first stall of a burst of jobs, and the rate holds
 from then on.

@@ -139,9 +139,6 @@ type
     arrived         : array [slot_t] of boolean;
     owner           : array [slot_t] of position_t;
     pending_free    : 0..POSITIONS;
-    table_ar        : boolean;
-    table_ar_start  : position_t;
-    table_ar_count  : count_t;
 
     -- AXI4 address register at the pins, memory and R register at the pins
     ar_valid        : boolean;
@@ -224,7 +221,7 @@ begin
     & !s.head_valid & !s.buffer_valid & !s.key_request & !s.key_out_valid
     & !s.dsp_valid & !s.entry_valid & s.used = 0 & s.pending_free = 0
     & !s.ar_valid & !s.r_valid & s.line_left = 0 & s.key_left = 0
-    & s.table_count = 0 & !s.line_ar & !s.key_ar & !s.table_ar;
+    & s.table_count = 0 & !s.line_ar & !s.key_ar;
 end;
 
 -- ============================================================================
@@ -270,7 +267,6 @@ begin
     st.arrived[s] := false;
   end;
   st.pending_free := 0;
-  st.table_ar := false;
 
   st.ar_valid := false;
   st.line_left := 0;
@@ -506,14 +502,6 @@ begin
     st.ar_valid := true;
     st.ar_kind := AR_KEY;
     st.key_ar := false;
-  elsif c.table_ar then
-    st.ar_valid := true;
-    st.ar_kind := AR_TABLE;
-    st.ar_start := c.table_ar_start;
-    st.ar_count := c.table_ar_count;
-    st.table_ar := false;
-    undefine st.table_ar_start;
-    undefine st.table_ar_count;
   endif;
 
   -- ==========================================================================
@@ -626,15 +614,17 @@ begin
       endif;
     endif;
   end;
-  if reserve < QUEUE_DEPTH & !c.table_ar then
+  -- The reservation loads the AR register in its own cycle, behind line and key fills
+  if reserve < QUEUE_DEPTH & !c.line_ar & !c.key_ar then
     if (RESERVE_RING & c.used + c.queue[reserve].job.count <= RING)
        | (!RESERVE_RING & c.used + c.queue[reserve].job.count <= POSITIONS - RING) then
       st.queue[reserve].reserved := true;
       st.queue[reserve].job.start := (c.free_position + c.used) % POSITIONS;
       st.used := c.used + c.queue[reserve].job.count;
-      st.table_ar := true;
-      st.table_ar_start := (c.free_position + c.used) % POSITIONS;
-      st.table_ar_count := c.queue[reserve].job.count;
+      st.ar_valid := true;
+      st.ar_kind := AR_TABLE;
+      st.ar_start := (c.free_position + c.used) % POSITIONS;
+      st.ar_count := c.queue[reserve].job.count;
     endif;
   endif;
 

@@ -693,12 +693,32 @@ def warm_segment(case, lines, keys, max_count=3, **settings):
     return pool
 
 
+# Table read round trip of the measured workload, the specification's bound
+WORKLOAD_ROUND_TRIP = 32
+
+
 def case_workload(case):
     pool = warm_segment(case, 32, 16, enable=0xFF, log2=6)
+
+    # Every table read answers at the bound, with arready high. Jobs that select
+    # the third of three entries come first to fill the descriptor queue to its
+    # full depth before the measured jobs.
+    latest = [entry for entry in pool if entry[1] == 2]
+    assert latest, "no pool line selects a third table entry"
     case.begin(enable=0xFF, log2=6, mem_lat_min=20, mem_lat_max=30, eng_lat_min=20,
                eng_lat_max=120, credit_delay_min=2, credit_delay_max=12, dsp_ready_pct=100,
-               cpl_ready_pct=85, ar_ready_pct=95, r_gap_pct=0,
+               cpl_ready_pct=85, ar_ready_pct=100, r_gap_pct=0,
+               table_lat_min=WORKLOAD_ROUND_TRIP, table_lat_max=WORKLOAD_ROUND_TRIP,
                measure_first=48, measure_last=310, figure=FIGURE_CYCLES_PER_JOB)
+    for number in range(320):
+        pool_job(case, pool, warm=latest[number % len(latest)] if number < 8 else None)
+    case.end()
+
+    # Round trips of 20 to 30 cycles and arready low at times bunch the R beats,
+    # and dispatch then also takes entries from the hold slots
+    case.begin(enable=0xFF, log2=6, mem_lat_min=20, mem_lat_max=30, eng_lat_min=20,
+               eng_lat_max=120, credit_delay_min=2, credit_delay_max=12, dsp_ready_pct=100,
+               cpl_ready_pct=85, ar_ready_pct=95, r_gap_pct=0)
     for _ in range(320):
         pool_job(case, pool)
     case.end()

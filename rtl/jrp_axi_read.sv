@@ -122,8 +122,10 @@ module jrp_axi_read
     end
   end
 
+  // The empty skid entry follows the request in every cycle. Its load then
+  // depends on neither arready nor the table request valid, which is late.
   always_ff @(posedge clk) begin
-    if (!output_load && request_valid) begin
+    if (!skid_valid) begin
       skid_id      <= request_id;
       skid_address <= request_address;
       skid_length  <= request_length;

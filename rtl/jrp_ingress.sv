@@ -227,6 +227,7 @@ module jrp_ingress
   logic [2:0] read_entry;
   logic       queue_pop;
   logic       reserve_advance;
+  logic       reserve_request;
 
   assign write_entry   = write_pointer[2:0];
   assign reserve_entry = reserve_pointer[2:0];
@@ -328,8 +329,11 @@ module jrp_ingress
       end
     end
 
+    // The entry awaiting its reservation samples the start slot in every cycle
+    // of its request and keeps the value of the accepting cycle. The enable
+    // then comes from flops alone.
     always_ff @(posedge clk) begin
-      if (reserve_advance && reserve_entry == i) begin
+      if (reserve_request && reserve_entry == i) begin
         table_start_q <= table_req_start;
       end
     end
@@ -357,6 +361,7 @@ module jrp_ingress
   logic        following_queued;
   logic        load_queued;
   logic        load_incoming;
+  logic        load_select;
   logic        pending_clock;
 
   assign table_req_valid   = pending_valid ? !pending_format : descriptor_end && !descriptor_format;
@@ -368,10 +373,15 @@ module jrp_ingress
   assign reserve_advance = pending_valid ? pending_format || table_req_ready
                                          : descriptor_end && (descriptor_format || table_req_ready);
 
+  assign reserve_request  = pending_valid || descriptor_end;
   assign following_entry  = reserve_entry + 3'd1;
   assign following_queued = reserve_pointer + 4'd1 != write_pointer;
   assign load_queued      = pending_valid && reserve_advance && following_queued;
   assign load_incoming    = descriptor_end && (pending_valid ? reserve_advance && !following_queued : !reserve_advance);
+
+  // The two loads never meet. The source is chosen from flops to keep
+  // table_req_ready out of the data selects.
+  assign load_select = pending_valid && following_queued;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -383,10 +393,8 @@ module jrp_ingress
       end else begin
         pending_valid <= descriptor_end && !reserve_advance;
       end
-      if (load_queued) begin
-        pending_format <= entry_format[following_entry];
-      end else if (load_incoming) begin
-        pending_format <= descriptor_format;
+      if (load_queued || load_incoming) begin
+        pending_format <= load_select ? entry_format[following_entry] : descriptor_format;
       end
     end
   end
@@ -399,7 +407,7 @@ module jrp_ingress
   );
 
   always_ff @(posedge pending_clock) begin
-    if (load_queued) begin
+    if (load_select) begin
       pending_engine  <= entry_engine[following_entry];
       pending_count   <= entry_table_count[following_entry];
       pending_address <= entry_table_address[following_entry];

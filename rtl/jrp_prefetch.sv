@@ -58,48 +58,24 @@ module jrp_prefetch
   // Reservation
   // ==========================================================================
 
-  logic [5:0] reserve_allocate;
-  logic [5:0] reserve_used;
-  logic [6:0] reserve_total;
-  logic       reserve_space;
-  logic       reserve_accept;
+  // A reservation is accepted together with its read request, which goes
+  // straight to the AR output register and saves a cycle of round trip. The
+  // free slots of every ring come from registers alone to keep the handshake
+  // short.
+  wire [7:0][5:0] ring_room;
 
-  assign reserve_allocate = allocate_pointer[table_req_engine];
-  assign reserve_used     = reserve_allocate - free_pointer[table_req_engine];
-  assign reserve_total    = {1'b0, reserve_used} + {3'd0, table_req_count};
-  assign reserve_space    = reserve_total <= 7'd32;
-  assign table_req_ready  = reserve_space && (!table_ar_valid || table_ar_ready);
-  assign table_req_start  = reserve_allocate[4:0];
-  assign reserve_accept   = table_req_valid && table_req_ready;
+  logic reserve_space;
+  logic reserve_accept;
 
-  // ==========================================================================
-  // Table read request register
-  // ==========================================================================
+  assign reserve_space   = {2'd0, table_req_count} <= ring_room[table_req_engine];
+  assign table_req_ready = reserve_space && table_ar_ready;
+  assign table_req_start = allocate_pointer[table_req_engine][4:0];
+  assign reserve_accept  = table_req_valid && table_req_ready;
 
-  logic request_clock;
-
-  jrp_clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (reserve_accept),
-    .test_enable (scan_en),
-    .gated_clk   (request_clock)
-  );
-
-  always_ff @(posedge request_clock) begin
-    table_ar_address <= table_req_address;
-    table_ar_engine  <= table_req_engine;
-    table_ar_length  <= table_req_count[2:0] - 3'd1;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_ar_valid <= 1'b0;
-    end else if (reserve_accept) begin
-      table_ar_valid <= 1'b1;
-    end else if (table_ar_ready) begin
-      table_ar_valid <= 1'b0;
-    end
-  end
+  assign table_ar_valid   = table_req_valid && reserve_space;
+  assign table_ar_address = table_req_address;
+  assign table_ar_engine  = table_req_engine;
+  assign table_ar_length  = table_req_count[2:0] - 3'd1;
 
   // ==========================================================================
   // Beat arrival
@@ -354,9 +330,14 @@ module jrp_prefetch
     logic [5:0] pending_q;
     logic [3:0] incoming;
     logic [5:0] available;
+    logic [5:0] ring_negative;
 
     assign incoming  = (free_valid && free_engine == e) ? free_count : 4'd0;
     assign available = arrival_q - free_q;
+
+    // Free slots are 32 minus the slots in use, the negated use with bit 5 inverted
+    assign ring_negative = free_q - allocate_q;
+    assign ring_room[e]  = {~ring_negative[5], ring_negative[4:0]};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
