@@ -113,7 +113,10 @@ at most 2% per rail inside the block is analysed with feed points only where
 the chip's TopMetal2 straps cross the block's TopMetal1 straps. The chip's
 TopMetal2 straps must therefore cross the block's TopMetal1 straps, and the
 block's share of the IR budget holds only with that connection. The chip's
-own drop down to TopMetal2 adds to it.
+TopMetal2 power straps are taken to run east-west over the block at a pitch of
+at most 302.4 um, with one VDD and one VSS strap in each pitch, and each strap
+connects to every TopMetal1 strap of its net that it crosses. The chip's own
+drop down to TopMetal2 adds to it.
 
 Scan and test mode
 ==================

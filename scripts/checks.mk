@@ -1,0 +1,26 @@
+# ============================================================================
+# checks.mk  Hold-buffer and clock tree checks on the final database
+# ============================================================================
+
+FINAL_ODB := $(BUILD)/final.odb
+
+.PHONY: check-hold-buffers check-clock-tree check-own-cases
+
+check-hold-buffers: $(FINAL_ODB)
+	$(PYTHON) scripts/hold_buffer_area.py $(FINAL_ODB)
+
+# Both modes at the slow, typical and fast corners, limits from the SDC
+check-clock-tree: $(FINAL_ODB)
+	$(PYTHON) scripts/clock_tree.py --odb $(FINAL_ODB) --threads $(THREADS) --out $(BUILD)/reports/clock_tree
+
+# Each check must fail on its committed bad case, for the planted reason
+check-own-cases: $(FINAL_ODB)
+	@mkdir -p $(SCRATCH)
+	$(OPENROAD) tests/cases/oversized_hold_buffers.tcl > $(SCRATCH)/oversized_hold_buffers.log 2>&1
+	@! $(PYTHON) scripts/hold_buffer_area.py $(SCRATCH)/oversized_hold_buffers.odb \
+	  > $(SCRATCH)/oversized_hold_buffers.txt 2>&1
+	@grep "FAIL hold buffers take [0-9.]* % of cell area, limit 8.00 %" $(SCRATCH)/oversized_hold_buffers.txt
+	@! $(PYTHON) scripts/clock_tree.py --odb $(FINAL_ODB) --mode func=tests/cases/tight_clock_slew.sdc \
+	  --corners slow --threads $(THREADS) --out $(SCRATCH)/tight_clock_slew > $(SCRATCH)/tight_clock_slew.txt 2>&1
+	@grep -m 1 "FAIL func/slow core_clk: slew [0-9.]* ns over 0.020 at " $(SCRATCH)/tight_clock_slew.txt
+	@echo "check-own-cases: both checks failed on their bad cases, as they must"

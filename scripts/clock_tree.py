@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+# ============================================================================
+# clock_tree.py  Clock skew, insertion delay and clock-path slew
+# ============================================================================
+
+import argparse
+import collections
+import os
+import statistics
+import subprocess
+import sys
+from pathlib import Path
+
+PLATFORM = Path(os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2"))
+MACROS = ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist")
+RULES = PLATFORM / "IHP_rcx_patterns.rules"
+MEASURE = Path(__file__).with_name("clock_tree.tcl")
+
+# Liberty of the standard cells and of the SRAMs at each corner
+CORNERS = {
+    "slow": ("sg13g2_stdcell_slow_1p08V_125C", "slow_1p08V_125C"),
+    "typ":  ("sg13g2_stdcell_typ_1p20V_25C", "typ_1p20V_25C"),
+    "fast": ("sg13g2_stdcell_fast_1p32V_m40C", "fast_1p32V_m55C"),
+}
+
+MODES = {
+    "func":  ["constraints/jrp_func.sdc"],
+    "shift": ["constraints/jrp_shift.sdc"],
+}
+
+LISTED_PER_SCENE = 10
+
+
+class Scene:
+    def __init__(self, mode, corner):
+        self.mode = mode
+        self.corner = corner
+        self.limits = {}
+        self.ideal = []
+        self.pins = collections.defaultdict(list)
+
+    @property
+    def name(self):
+        return f"{self.mode}/{self.corner}"
+
+
+def liberty_files(corner):
+    cells, macro_corner = CORNERS[corner]
+    files = [PLATFORM / "lib" / f"{cells}.lib"]
+    files += [PLATFORM / "lib" / f"{macro}_{macro_corner}.lib" for macro in MACROS]
+    for file in files:
+        if not file.is_file():
+            raise SystemExit(f"clock_tree: FAIL no Liberty file {file}")
+    return files
+
+
+def measure(odb, mode, sdc, corner, out, spef, threads):
+    """Run one OpenROAD session for a mode and corner and read its records."""
+    records = out / f"{mode}_{corner}.tsv"
+    log = out / f"{mode}_{corner}.log"
+    records.unlink(missing_ok=True)
+    environment = dict(os.environ,
+                       CLOCK_TREE_ODB=str(odb),
+                       CLOCK_TREE_SDC=" ".join(sdc),
+                       CLOCK_TREE_LIBERTY=" ".join(str(file) for file in liberty_files(corner)),
+                       CLOCK_TREE_RULES=str(RULES),
+                       CLOCK_TREE_SPEF=str(spef),
+                       CLOCK_TREE_OUT=str(records))
+    with open(log, "w") as handle:
+        result = subprocess.run(["openroad", "-no_splash", "-threads", str(threads), "-exit", str(MEASURE)],
+                                env=environment, stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
+    if result.returncode != 0 or not records.is_file():
+        raise SystemExit(f"clock_tree: FAIL {mode}/{corner}: openroad stopped, see {log}")
+
+    scene = Scene(mode, corner)
+    for line in records.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "limit":
+            clock, limit = fields[1], float(fields[2])
+            scene.limits[clock] = min(limit, scene.limits.get(clock, limit))
+        elif fields[0] == "ideal":
+            scene.ideal.append(fields[1])
+        else:
+            clock, kind, pin, slew, arrival = fields
+            scene.pins[clock].append((kind, pin, float(slew), float(arrival)))
+    return scene
+
+
+# ----------------------------------------------------------------------------
+# Figures and limits
+# ----------------------------------------------------------------------------
+
+def summarize(scene, clock, tightened):
+    pins = scene.pins[clock]
+    registers = [arrival for kind, _, _, arrival in pins if kind == "register"]
+    macros = [arrival for kind, _, _, arrival in pins if kind == "macro"]
+    worst = max(pins, key=lambda pin: pin[2])
+    limits = [value for value in (scene.limits.get(clock), tightened) if value is not None]
+    limit = min(limits) if limits else None
+    over = sorted((pin for pin in pins if limit is not None and pin[2] > limit), key=lambda pin: -pin[2])
+    return {
+        "registers": len(registers),
+        "macros": len(macros),
+        "pins": len(pins),
+        "latency_min": min(registers) if registers else None,
+        "latency_mean": statistics.mean(registers) if registers else None,
+        "latency_max": max(registers) if registers else None,
+        "skew": max(registers) - min(registers) if registers else None,
+        "macro_lead": statistics.mean(registers) - statistics.mean(macros) if registers and macros else None,
+        "worst": worst,
+        "limit": limit,
+        "over": over,
+    }
+
+
+def figure(value, digits=3):
+    return "-" if value is None else f"{value:.{digits}f}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", default="build/jrp/final.odb")
+    parser.add_argument("--mode", action="append", metavar="NAME=SDC[,SDC]",
+                        help="a mode and its constraint files, in place of func and shift")
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
+    parser.add_argument("--max-slew", type=float, help="clock-path slew limit in ns, tightening the SDC's")
+    parser.add_argument("--out", default="build/jrp/reports/clock_tree")
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+
+    odb = Path(args.odb)
+    if not odb.is_file():
+        print(f"clock_tree: FAIL no database {odb}")
+        return 1
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    spef = out / "nominal.spef"
+    spef.unlink(missing_ok=True)
+
+    modes = MODES
+    if args.mode:
+        modes = {}
+        for entry in args.mode:
+            name, _, files = entry.partition("=")
+            modes[name] = files.split(",")
+    for mode, files in modes.items():
+        for file in files:
+            if not Path(file).is_file():
+                print(f"clock_tree: FAIL mode {mode}: no constraint file {file}")
+                return 1
+
+    failures = []
+    rows = []
+    for mode, files in modes.items():
+        for corner in args.corners:
+            scene = measure(odb, mode, files, corner, out, spef, args.threads)
+            for clock in scene.ideal:
+                failures.append(f"{scene.name} {clock}: the clock is not propagated")
+            if not scene.pins:
+                failures.append(f"{scene.name}: no clock tree found")
+            for clock in sorted(scene.pins):
+                summary = summarize(scene, clock, args.max_slew)
+                rows.append((scene, clock, summary))
+                if summary["registers"] == 0:
+                    failures.append(f"{scene.name} {clock}: the tree reaches no register")
+                if summary["limit"] is None:
+                    failures.append(f"{scene.name} {clock}: no clock-path slew limit "
+                                    "(set_max_transition -clock_path in the SDC, or --max-slew)")
+                for kind, pin, slew, _ in summary["over"][:LISTED_PER_SCENE]:
+                    failures.append(f"{scene.name} {clock}: slew {slew:.3f} ns over {summary['limit']:.3f} "
+                                    f"at {pin} ({kind})")
+                hidden = len(summary["over"]) - LISTED_PER_SCENE
+                if hidden > 0:
+                    failures.append(f"{scene.name} {clock}: {hidden} more pins over {summary['limit']:.3f} ns")
+
+    # Insertion delay (min, mean, max) and skew are taken over register clock
+    # pins from the late arrivals, with the SDC's derates. Lead is how much
+    # earlier the SRAM clock pins are reached than the registers on average.
+    print("clock_tree: times in ns, parasitics extracted by OpenRCX from the layout")
+    print(f"{'scene':<12} {'clock':<9} {'registers':>9} {'macros':>6} {'pins':>6} {'min':>7} {'mean':>7} {'max':>7} "
+          f"{'skew':>7} {'lead':>7} {'slew':>7} {'limit':>7} {'over':>5}  worst slew pin")
+    for scene, clock, summary in rows:
+        kind, pin, slew, _ = summary["worst"]
+        print(f"{scene.name:<12} {clock:<9} {summary['registers']:>9} {summary['macros']:>6} {summary['pins']:>6} "
+              f"{figure(summary['latency_min']):>7} {figure(summary['latency_mean']):>7} "
+              f"{figure(summary['latency_max']):>7} {figure(summary['skew']):>7} {figure(summary['macro_lead']):>7} "
+              f"{slew:>7.3f} {figure(summary['limit']):>7} {len(summary['over']):>5}  {pin} ({kind})")
+
+    for failure in failures:
+        print(f"clock_tree: FAIL {failure}")
+    if failures:
+        return 1
+    print(f"clock_tree: PASS {len(rows)} clock trees, every pin within its clock-path slew limit")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
