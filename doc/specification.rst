@@ -303,6 +303,11 @@ engine latency under 256 cycles (Section `Window size`_). Beats of one message
 are never interleaved with another message, and gaps may occur between
 beats.
 
+Only the dispatch output register and a one-beat skid register in front of it
+see ``dsp_ready``. A beat goes straight to the output register when that
+register is free, so the skid adds no latency. A job's table entries are freed
+in the cycle after its window entry is allocated.
+
 A job whose engine enable bit is low in any cycle in which it is at the
 dispatch head before its header is accepted is stopped with DISABLED. It does
 not wait for the engine. A change of the enable bit after the header has no
@@ -326,8 +331,8 @@ retire decision takes one cycle. It selects the oldest entry, retires it when
 done, and writes its record to the completion stream. The status and done
 bits are in flops, and the rest of the record is in the record macros.
 
-A status word on the ``sts_`` pins in the cycle in which beat 3 of a message is
-accepted, or later, is matched against that message's entry. The block cannot
+A status word on the ``sts_`` pins in the cycle after the one in which beat 3
+of a message is accepted, or later, is matched against that message's entry. The block cannot
 tell a stray word for that tag from the engine's own status, so an engine
 must send a status only for a message it holds.
 
@@ -1033,7 +1038,7 @@ the sections named.
 * The window entry is checked and allocated at beat 3, not at the header
   (Section `Dispatch and window`_).
 * A status word is matched against the entry state one cycle after it is
-  sampled. A stray word on the pins in the cycle in which beat 3 of its tag is
+  sampled. A stray word on the pins in the cycle after beat 3 of its tag is
   accepted, or later, completes that job (Section `Completion tracker`_).
 * A job whose engine is disabled while it is at the dispatch head, before its
   header, is stopped with DISABLED and does not wait.

@@ -39,7 +39,6 @@ module jrp_cpl_tracker #(
   output logic         count_stray
 );
 
-  localparam int INDEX_WIDTH = $clog2(WINDOW_DEPTH);
   localparam int COUNT_WIDTH = $clog2(WINDOW_DEPTH + 1);
 
   localparam logic [5:0]             LAST_INDEX = 6'(WINDOW_DEPTH - 1);
@@ -52,6 +51,7 @@ module jrp_cpl_tracker #(
   // Window pointers
   logic [5:0]             alloc_pointer;
   logic [5:0]             retire_pointer;
+  logic [WINDOW_DEPTH-1:0] retire_select;
   logic [COUNT_WIDTH-1:0] occupancy;
   logic [COUNT_WIDTH-1:0] occupancy_next;
   logic [15:0]            sequence_number;
@@ -71,6 +71,7 @@ module jrp_cpl_tracker #(
   logic        oldest_done;
   logic        retire_fire;
   logic [17:0] retire_status;
+  logic [WINDOW_DEPTH-1:0] status_select [18];
 
   // Record macro port
   logic        macro_enable;
@@ -147,7 +148,7 @@ module jrp_cpl_tracker #(
       sequence_number <= '0;
     end else begin
       occupancy   <= occupancy_next;
-      window_free <= (occupancy_next != FULL_COUNT);
+      window_free <= retire_fire || (alloc_valid ? (occupancy != FULL_COUNT - 1'b1) : (occupancy != FULL_COUNT));
       if (alloc_valid) begin
         alloc_pointer   <= (alloc_pointer == LAST_INDEX) ? 6'd0 : alloc_pointer + 1'b1;
         sequence_number <= sequence_number + 1'b1;
@@ -155,6 +156,16 @@ module jrp_cpl_tracker #(
       if (retire_fire) begin
         retire_pointer <= (retire_pointer == LAST_INDEX) ? 6'd0 : retire_pointer + 1'b1;
       end
+    end
+  end
+
+  // One-hot copy of the retire pointer, so the retire decision and the
+  // status select need no pointer decode
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retire_select <= WINDOW_DEPTH'(1);
+    end else if (retire_fire) begin
+      retire_select <= {retire_select[WINDOW_DEPTH-2:0], retire_select[WINDOW_DEPTH-1]};
     end
   end
 
@@ -198,7 +209,7 @@ module jrp_cpl_tracker #(
     logic [17:0] status;
 
     assign alloc_hit  = alloc_valid && (alloc_pointer == 6'(e));
-    assign retire_hit = retire_fire && (retire_pointer == 6'(e));
+    assign retire_hit = retire_fire && retire_select[e];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -237,7 +248,7 @@ module jrp_cpl_tracker #(
   // allocation writes the single-port record macros in the cycle the retire
   // would read them. It is also held off until the last record read has been
   // captured, so the macro output is never overwritten before use.
-  assign oldest_done       = entry_done[retire_pointer[INDEX_WIDTH-1:0]];
+  assign oldest_done       = |(entry_done & retire_select);
   assign read_pending_next = (macro_enable && !macro_write) || (read_pending && !record_capture);
   assign retire_fire       = oldest_done && !alloc_valid && !read_pending_next;
 
@@ -248,8 +259,17 @@ module jrp_cpl_tracker #(
     .gated_clk   (retire_clk)
   );
 
+  // Status select as an AND-OR over the one-hot pointer
+  for (genvar b = 0; b < 18; b++) begin : g_status_select
+    for (genvar e = 0; e < WINDOW_DEPTH; e++) begin : g_entry
+      assign status_select[b][e] = entry_status[e][b] && retire_select[e];
+    end
+  end
+
   always_ff @(posedge retire_clk) begin
-    retire_status <= entry_status[retire_pointer[INDEX_WIDTH-1:0]];
+    for (int b = 0; b < 18; b++) begin
+      retire_status[b] <= |status_select[b];
+    end
   end
 
   // ==========================================================================
@@ -270,7 +290,12 @@ module jrp_cpl_tracker #(
     end
   end
 
-  assign descriptor_address = base_copy + 35'(sequence_number & slot_mask);
+  // The address of the next record is summed a cycle ahead. This relies on
+  // the dispatch unit leaving at least two cycles between allocations, so
+  // the sum always holds the current sequence number when it is written.
+  always_ff @(posedge clk) begin
+    descriptor_address <= base_copy + 35'(sequence_number & slot_mask);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -278,13 +303,9 @@ module jrp_cpl_tracker #(
       macro_write   <= 1'b0;
       macro_address <= '0;
     end else begin
-      macro_enable <= alloc_valid || retire_fire;
-      macro_write  <= alloc_valid;
-      if (alloc_valid) begin
-        macro_address <= alloc_pointer;
-      end else if (retire_fire) begin
-        macro_address <= retire_pointer;
-      end
+      macro_enable  <= alloc_valid || retire_fire;
+      macro_write   <= alloc_valid;
+      macro_address <= alloc_valid ? alloc_pointer : retire_pointer;
     end
   end
 

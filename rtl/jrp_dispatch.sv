@@ -240,14 +240,16 @@ module jrp_dispatch
   // The header waits for its engine's enable and a credit. Beat 3 and a
   // stopped job allocate the window entry, so they wait for window_free,
   // read at least two cycles after the previous allocation so that the
-  // tracker has counted it.
+  // tracker has counted it. A beat is pushed whenever the skid is empty and
+  // never waits for dsp_ready.
   logic [3:0]   credit_q [8];
   logic         tail_valid_q;
   logic         tail_table_q;
   logic         alloc_pending_q;
   logic         alloc_recent_q;
 
-  logic         out_free;
+  logic         skid_valid_q;
+  logic         push_open;
   logic         engine_on;
   logic         allocation_open;
   logic         entry_in_hand;
@@ -255,36 +257,40 @@ module jrp_dispatch
   logic         send_key_low;
   logic         send_key_high;
   logic         send_entry;
-  logic         out_load;
+  logic         push;
   logic         abort;
-  logic [127:0] out_data;
+  logic [127:0] push_data;
 
-  assign out_free        = !dsp_valid || dsp_ready;
+  assign push_open       = !skid_valid_q;
   assign engine_on       = engine_enable[pack_engine_q];
   assign allocation_open = window_free && !alloc_pending_q && !alloc_valid && !alloc_recent_q;
   assign entry_in_hand   = (entry_count_q != 2'd0) || entry_bypass;
   assign abort           = tail_table_q && entry_current[120];
 
-  assign send_header   = out_free && pack_valid_q && pack_good && (pack_beat_q == 2'd0)
+  assign send_header   = push_open && pack_valid_q && pack_good && (pack_beat_q == 2'd0)
                       && !tail_valid_q && engine_on && (credit_q[pack_engine_q] != 4'd0);
-  assign send_key_low  = out_free && pack_valid_q && (pack_beat_q == 2'd1);
-  assign send_key_high = out_free && pack_valid_q && (pack_beat_q == 2'd2);
-  assign send_entry    = out_free && tail_valid_q && (!tail_table_q || entry_in_hand) && allocation_open;
-  assign out_load      = send_header || send_key_low || send_key_high || send_entry;
+  assign send_key_low  = push_open && pack_valid_q && (pack_beat_q == 2'd1);
+  assign send_key_high = push_open && pack_valid_q && (pack_beat_q == 2'd2);
+  assign send_entry    = push_open && tail_valid_q && (!tail_table_q || entry_in_hand) && allocation_open;
+  assign push          = send_header || send_key_low || send_key_high || send_entry;
 
   assign pack_leave = pack_valid_q && !pack_good && !tail_valid_q && allocation_open
                    && (!pack_has_table_q || entry_in_hand);
   assign entry_pop  = (send_entry && tail_table_q) || (pack_leave && pack_has_table_q);
 
+  // The beat is chosen from registered state alone. Only beat 3 can be
+  // pushed while the tail is held.
   always_comb begin
-    if (send_header) begin
-      out_data = {8'h00, pack_header_q};
-    end else if (send_key_low) begin
-      out_data = pack_has_key_q ? pack_key_q[127:0] : 128'd0;
-    end else if (send_key_high) begin
-      out_data = pack_has_key_q ? pack_key_q[255:128] : 128'd0;
+    if (tail_valid_q) begin
+      push_data = {window_tag, abort, 1'b0, (tail_table_q && !abort) ? entry_current[119:0] : 120'd0};
+    end else if (pack_beat_q == 2'd0) begin
+      push_data = {8'h00, pack_header_q};
+    end else if (!pack_has_key_q) begin
+      push_data = 128'd0;
+    end else if (pack_beat_q == 2'd1) begin
+      push_data = pack_key_q[127:0];
     end else begin
-      out_data = {window_tag, abort, 1'b0, (tail_table_q && !abort) ? entry_current[119:0] : 120'd0};
+      push_data = pack_key_q[255:128];
     end
   end
 
@@ -322,7 +328,7 @@ module jrp_dispatch
 
       if (send_entry) begin
         alloc_pending_q <= 1'b1;
-      end else if (dsp_ready) begin
+      end else if (alloc_valid) begin
         alloc_pending_q <= 1'b0;
       end
 
@@ -331,11 +337,38 @@ module jrp_dispatch
   end
 
   // ==========================================================================
-  // Output register
+  // Output register and skid
   // ==========================================================================
 
-  logic out_clk;
-  logic out_header_q;
+  // dsp_ready reaches only the output register's load, the skid valid and the
+  // two acceptance flops below. A beat pushed while the output register is
+  // held waits in the skid, and the push stops until the skid is empty again.
+  logic         out_free;
+  logic         out_load;
+  logic         out_header_q;
+  logic         skid_clk;
+  logic [127:0] skid_data_q;
+  logic         skid_last_q;
+  logic         skid_header_q;
+  logic         out_clk;
+  logic         next_header;
+
+  assign out_free    = !dsp_valid || dsp_ready;
+  assign out_load    = out_free && (skid_valid_q || push);
+  assign next_header = skid_valid_q ? skid_header_q : send_header;
+
+  jrp_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_q   <= push_data;
+    skid_last_q   <= send_entry;
+    skid_header_q <= send_header;
+  end
 
   jrp_clock_gate u_out_gate (
     .clk         (clk),
@@ -345,24 +378,32 @@ module jrp_dispatch
   );
 
   always_ff @(posedge out_clk) begin
-    dsp_data <= out_data;
+    dsp_data <= skid_valid_q ? skid_data_q : push_data;
+  end
+
+  // The header's engine is still in the pack register while the header
+  // waits in the skid
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dsp_last     <= 1'b0;
+      dsp_engine   <= 3'd0;
+      out_header_q <= 1'b0;
+    end else begin
+      dsp_last     <= skid_valid_q ? skid_last_q : send_entry;
+      out_header_q <= next_header;
+      if (next_header) begin
+        dsp_engine <= pack_engine_q;
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dsp_valid    <= 1'b0;
-      dsp_last     <= 1'b0;
-      dsp_engine   <= 3'd0;
-      out_header_q <= 1'b0;
-    end else if (out_load) begin
-      dsp_valid    <= 1'b1;
-      dsp_last     <= send_entry;
-      out_header_q <= send_header;
-      if (send_header) begin
-        dsp_engine <= pack_engine_q;
-      end
-    end else if (dsp_ready) begin
-      dsp_valid    <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      dsp_valid    <= skid_valid_q || push || (dsp_valid && !dsp_ready);
+      skid_valid_q <= (dsp_valid && !dsp_ready) && (skid_valid_q || push);
     end
   end
 
@@ -372,7 +413,8 @@ module jrp_dispatch
 
   // The job's engine, job_id and table count are kept from the last key beat
   // (or from a stopped job leaving), when the previous allocation has already
-  // been sent.
+  // been sent. The entries are freed in the cycle after the allocation, so
+  // free_valid does not depend on dsp_ready.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alloc_valid  <= 1'b0;
@@ -383,9 +425,8 @@ module jrp_dispatch
       free_valid   <= 1'b0;
       free_count   <= 4'd0;
     end else begin
-      alloc_valid <= pack_leave || (alloc_pending_q && dsp_ready);
-      free_valid  <= (pack_leave || (alloc_pending_q && dsp_ready))
-                  && (pack_leave ? (pack_table_count_q != 4'd0) : (free_count != 4'd0));
+      alloc_valid <= pack_leave || (dsp_valid && dsp_ready && dsp_last);
+      free_valid  <= alloc_valid && (free_count != 4'd0);
 
       if (pack_leave || send_key_high) begin
         alloc_engine <= pack_engine_q;
