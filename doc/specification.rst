@@ -745,8 +745,9 @@ The outline is a rectangle of about 1.7 to 1, long side east-west, at 53%
 starting utilization. Utilization is the synthesized cell area with every
 flop counted as a scan flop, plus the macro area, over the core area. The
 main figures are derived in the following table from the planned cell count.
-The flow computes the same from the first synthesis, and the outline is then
-frozen.
+The flow computed the same from the frozen netlist, which gave the outline
+in the second table. The flow now keeps that outline and stops when a netlist
+fills it to more than a point away from 53%.
 
 .. list-table::
    :header-rows: 1
@@ -769,6 +770,26 @@ frozen.
    * - Core at 1.7 to 1
      - about 2,190 um x 1,290 um
 
+The frozen outline follows from the netlist of the RTL freeze, which has
+43,990 cells and 11,797 flops, in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Quantity
+     - Value
+   * - Cells, flops at 64 um2 each as scan flops
+     - 1.038 mm2
+   * - Macros
+     - 0.676 mm2
+   * - Core area at 53.0%
+     - 3.234 mm2
+   * - Core
+     - 2,344.32 um x 1,379.70 um (1.70 to 1)
+   * - Die, with a margin of 10.08 um west and east and 11.34 um south and north
+     - 2,364.48 um x 1,402.38 um, 3.316 mm2
+
 Macro placement
 ---------------
 
@@ -787,13 +808,13 @@ following table.
    * - West, from x = 150 um
      - Descriptor-cache pair at mid-height, prefetch pair against the north
        edge
-     - 2 x (2 x 118.78 + 80) = 635 um
+     - 2 x (2 x 118.78 + 140) = 755 um
    * - East, ending 150 um from the east edge
      - Two key-store pairs at mid-height, record pair against the north edge
-     - 3 x (2 x 64.36 + 80) + 40 = 666 um
+     - 3 x (2 x 64.36 + 140) + 40 = 846 um
 
-Each pair is 2 x 118.78 + 80 = 317.6 um (256x64) or 2 x 64.36 + 80 = 208.7 um
-(64x64) high with its 80 um channel. Each macro has a halo of 20 um, and the
+Each pair is 2 x 118.78 + 140 = 377.6 um (256x64) or 2 x 64.36 + 140 = 268.7 um
+(64x64) high with its 140 um channel. Each macro has a halo of 20 um, and the
 two key pairs are two halos apart. Across the die, the two columns take
 2 x 784.48 = 1,569 um of the 2,190 um core width. The 150 um strips at the
 west and east edges hold the ingress and AXI4 logic and the dispatch pack,

@@ -61,9 +61,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [snap [expr {sqrt($core_area * $aspect)}] $site_width]
-set core_height [snap [expr {$core_width / $aspect}] $row_height]
+# The outline is frozen with the RTL. It is the one that 53% starting
+# utilization at 1.7:1 gave for the frozen netlist, and the flow stops when the
+# netlist no longer fills it to within a point of that.
+set core_width  2344.32
+set core_height 1379.70
+set core_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($core_utilization - $utilization) > 0.01} {
+  utl::error FLW 23 [format "the netlist fills %.1f%% of the frozen core, not %.0f%%" \
+    [expr {100.0 * $core_utilization}] [expr {100.0 * $utilization}]]
+}
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
