@@ -156,9 +156,9 @@ Cassowary-JRP Specification.
      - Serious
      - A beat for a row cancels any older held copy of that row, and the
        forward path answers only with the newest arrived copy.
-     - No top-level run reaches it. A directed random test of the prefetch
-       unit alone showed the fault before the fix and not after it; that test
-       is not part of the repository.
+     - ``+test=backpressure``, whose segment of 2,800 jobs with 8-entry
+       tables keeps R beats arriving every cycle across many ring wraps and
+       checks every beat 3. With the fix reverted it fails with 17 errors.
    * - 18
      - At the full rate with table read round trips of 32 cycles, beat 3
        waits for its entry and the rate drops to 4.02 cycles per job.

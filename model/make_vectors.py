@@ -20,6 +20,15 @@ COMMAND = "python3 model/make_vectors.py"
 
 HEADER_WORDS = 48
 COUNTER_WORDS = 12
+WINDOW_DEPTH = 64
+
+# Array sizes of the testbench package, in entries per file
+MAX_SEGMENTS = 128
+FILE_ENTRIES = {
+    "seg": (MAX_SEGMENTS + 1) * HEADER_WORDS, "cnt": MAX_SEGMENTS * COUNTER_WORDS,
+    "desc": 16384, "mem": 8192, "line": 8192, "msg": 8192, "rec": 8192, "tar": 8192,
+    "fill": 4096,
+}
 
 FIELDS = [
     "desc_first", "desc_count", "msg_first", "msg_count", "rec_first", "rec_count",
@@ -33,6 +42,7 @@ FIELDS = [
     "dsp_low_period", "dsp_low_length", "cpl_low_period", "cpl_low_length",
     "measure_first", "measure_last", "figure", "stray_gap", "status_burst",
     "fill_first", "fill_count", "table_lat_min", "table_lat_max", "freeze", "edge_status",
+    "key_fill_first", "key_fill_count",
 ]
 
 FLAG_INVALIDATE = 1 << 0
@@ -52,6 +62,11 @@ FLAG_CHECK_FILLS = 1 << 13
 FLAG_FREEZE_BASE = 1 << 14
 FLAG_FREEZE_MORE = 1 << 15
 FLAG_STRAY_COVERAGE = 1 << 16
+FLAG_CHECK_FORWARD = 1 << 17
+FLAG_CHECK_ROW_REUSE = 1 << 18
+FLAG_FROZEN_INVALIDATE = 1 << 19
+FLAG_CHECK_KEY_FILLS = 1 << 20
+FLAG_RESET_STRAYS = 1 << 21
 
 FIGURE_NONE = 0
 FIGURE_CYCLES_PER_JOB = 1
@@ -86,6 +101,62 @@ def fill(granule, version):
 
 def word(opcode, value=0):
     return ((opcode & 0xF) << 60) | (value & mask(60))
+
+
+class KeySlots:
+    """Slot tags and valid bits of the key store, in job order."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.tags = [None] * 64
+        self.valid = [False] * 64
+        self.known = True
+
+    def invalidate(self):
+        self.valid = [False] * 64
+        self.known = True
+
+    def forget(self):
+        self.known = False
+
+    def access(self, slot, address, error):
+        """One key request; returns True when it fills the slot."""
+        if self.valid[slot] and self.tags[slot] == address:
+            return False
+        self.tags[slot] = address
+        self.valid[slot] = not error
+        return True
+
+
+def key_requests(beats, memory):
+    """(slot, address, read error) of every key request, in job order.
+
+    A KEY_LOAD that runs before the job stops still takes its key.
+    """
+    requests = []
+    for descriptor in model.frame_descriptors(beats):
+        if len(descriptor) != 4:
+            continue
+        count_m1 = (descriptor[0] >> 24) & 0x7
+        if ((descriptor[2] >> 4) & 0xFF) + count_m1 > 255:
+            continue
+        line = descriptor[1] & model.ADDRESS_MASK & ~0x3F
+        words = []
+        line_error = False
+        for beat in range(4):
+            data, error = memory.read(line + 16 * beat)
+            line_error |= error
+            words += [data & mask(64), data >> 64]
+        if line_error:
+            continue
+        key = model.interpret(words, count_m1 + 1)[3]
+        if key is not None:
+            slot, address = key
+            error = memory.read(address)[1] or memory.read(address + 16)[1]
+            requests.append((slot, address, error))
+    return requests
 
 
 # ============================================================================
@@ -123,6 +194,7 @@ class Case:
         self.records = []
         self.table_reads = []
         self.fills = []
+        self.keys = KeySlots()
         self.segment = None
         self.engine_enable = 0
         self.versions = {}
@@ -152,17 +224,22 @@ class Case:
         base_lo = (base & mask(32)) | self.rng.getrandbits(5)
         base_hi = (base >> 32) | (self.rng.getrandbits(24) << 8)
 
-        # Line fills are checked while the cache contents are known to the model
+        # Line and key fills are checked while the model knows the tags of both
         if flags & FLAG_AFTER_RESET:
             self.block.reset()
+            self.keys.reset()
             self.cached = set()
         cache = self.block.cache
-        if flags & FLAG_INVALIDATE:
+        if flags & (FLAG_INVALIDATE | FLAG_FROZEN_INVALIDATE):
             cache.invalidate()
+            self.keys.invalidate()
         if flags & FLAG_MID_INVALIDATE or (flags >> 8) & 3 in (1, 3):
             cache.forget()
+            self.keys.forget()
         if cache.known:
             flags |= FLAG_CHECK_FILLS
+        if self.keys.known:
+            flags |= FLAG_CHECK_KEY_FILLS
 
         self.segment = Segment(enable, credits, base_lo, base_hi, log2, flags, knobs)
         self.segment.duplicate_pct = duplicate_pct
@@ -174,7 +251,7 @@ class Case:
             registers.write_engine_enable(enable)
             if not flags & FLAG_SKIP_CREDIT_WRITE:
                 registers.credit = list(credits)
-        if flags & FLAG_INVALIDATE:
+        if flags & (FLAG_INVALIDATE | FLAG_FROZEN_INVALIDATE):
             self.cached = set()
         self.engine_enable = registers.engine_enable
         return self.segment
@@ -199,6 +276,14 @@ class Case:
                 self.memory.write(address + 16 * index, data[index], response, kind)
             self.memory_entries.append((address >> 4, data, responses, kind, version))
 
+        key_fills = []
+        for slot, address, error in key_requests([(d, l) for d, l, _ in segment.beats],
+                                                 self.memory):
+            if self.keys.access(slot, address, error):
+                key_fills.append(address)
+        if not segment.flags & FLAG_CHECK_KEY_FILLS:
+            key_fills = []
+
         count = sum(1 for _, last, _ in segment.beats if last)
         statuses = [self.rng.getrandbits(18) for _ in range(count)]
         duplicates = [self.rng.randrange(100) < segment.duplicate_pct for _ in range(count)]
@@ -215,8 +300,10 @@ class Case:
         self.table_reads.extend(table_reads)
         fills = self.block.line_fills if segment.flags & FLAG_CHECK_FILLS else []
         self.fills.extend(fills)
+        header.update(key_fill_first=len(self.fills))
+        self.fills.extend(key_fills)
         header.update(msg_count=len(messages), rec_count=len(records), tar_count=len(table_reads),
-                      fill_count=len(fills))
+                      fill_count=len(fills), key_fill_count=len(key_fills))
         self.headers.append(header)
         self.counters.append(self.block.counters.words())
         self.segment = None
@@ -602,6 +689,9 @@ class Case:
 
     def save(self, directory):
         def emit(suffix, width, values):
+            if len(values) > FILE_ENTRIES[suffix]:
+                raise RuntimeError("%s: %d %s entries, the testbench holds %d" % (
+                    self.name, len(values), suffix, FILE_ENTRIES[suffix]))
             path = os.path.join(directory, "%s_%s.hex" % (self.name, suffix))
             digits = (width + 3) // 4
             with open(path, "w") as handle:
@@ -709,7 +799,8 @@ def case_workload(case):
                eng_lat_max=120, credit_delay_min=2, credit_delay_max=12, dsp_ready_pct=100,
                cpl_ready_pct=85, ar_ready_pct=100, r_gap_pct=0,
                table_lat_min=WORKLOAD_ROUND_TRIP, table_lat_max=WORKLOAD_ROUND_TRIP,
-               measure_first=48, measure_last=310, figure=FIGURE_CYCLES_PER_JOB)
+               measure_first=48, measure_last=310, figure=FIGURE_CYCLES_PER_JOB,
+               flags=FLAG_CHECK_FORWARD)
     for number in range(320):
         pool_job(case, pool, warm=latest[number % len(latest)] if number < 8 else None)
     case.end()
@@ -741,7 +832,7 @@ def case_latency(case):
     for variant, line in enumerate(lines):
         case.begin(enable=0xFF, mem_lat_min=24, mem_lat_max=24, eng_lat_min=30, eng_lat_max=30,
                    dsp_ready_pct=100, cpl_ready_pct=100, ar_ready_pct=100, r_gap_pct=0,
-                   figure=FIGURE_HIT_LATENCY)
+                   figure=FIGURE_HIT_LATENCY, flags=FLAG_CHECK_FORWARD)
         case.descriptor(case.job_id(), (3 * variant + 2) % 8, 1, line, case.table(1), 256)
         case.end()
 
@@ -844,6 +935,33 @@ def case_stale(case):
         history.append(fresh)
     case.end()
 
+    # Every key slot filled and then read on a hit, first with one address and
+    # then with its complement, so that a tag bit that does not hold its value
+    # shows as a key fill on the hit
+    pairs = []
+    for side in range(2):
+        case.begin(enable=0xFF, flags=FLAG_INVALIDATE, mem_lat_min=10, mem_lat_max=20,
+                   dsp_ready_pct=100, cpl_ready_pct=100)
+        while len(pairs) < 64:
+            for _ in range(1000):
+                address = case.free_address(32, 2)
+                other = ~address & mask(40) & ~0x1F
+                if all(g not in case.used for g in (other >> 4, (other >> 4) + 1)):
+                    break
+            pairs.append((case.key(address), case.key(other)))
+        lines = []
+        for slot in range(64):
+            for _ in range(1000):
+                address = (case.free_address(64, 4) & ~(0xF << 6)) | ((slot % 16) << 6)
+                if all(((address >> 4) + g) not in case.used for g in range(4)):
+                    break
+            key = (slot, pairs[slot][side])
+            lines.append(case.line(case.good_words(key, 0, jump_pct=0, extra=False), address))
+        for line in lines + lines:
+            case.descriptor(case.job_id(), rng.randrange(8), 1, line, case.table(1),
+                            rng.getrandbits(32))
+        case.end()
+
 
 def case_errors(case):
     rng = case.rng
@@ -934,7 +1052,8 @@ def case_backpressure(case):
     pool = warm_segment(case, 16, 8, enable=0xFF)
     case.begin(enable=0xFF, mem_lat_min=60, mem_lat_max=64, eng_lat_min=20, eng_lat_max=60,
                dsp_ready_pct=100, cpl_ready_pct=100, ar_ready_pct=100, r_gap_pct=0,
-               measure_first=24, measure_last=90, figure=FIGURE_LONG_READ_RATE)
+               measure_first=24, measure_last=90, figure=FIGURE_LONG_READ_RATE,
+               flags=FLAG_CHECK_FORWARD)
     for _ in range(96):
         pool_job(case, pool)
     case.end()
@@ -981,6 +1100,50 @@ def case_backpressure(case):
     warm = frozen(None, 0)
     frozen(warm, FLAG_FREEZE_BASE)
     frozen(None, FLAG_FREEZE_MORE)
+
+    # INVALIDATE with dispatch frozen and all 12 descriptors held, 8 of them
+    # queued with a stored hit. The first six name one cached line, so one of
+    # them fills it after the clear whether or not it passed the cache head
+    # before. The last six name cached lines of six other sets, and each must
+    # fill its own. A queue entry whose stored hit survives the clear shows as
+    # a missing fill. Each segment moves the queue position by 4, so two
+    # segments put a line of its own in every queue entry.
+    for _ in range(3):
+        case.begin(enable=0xFF, flags=FLAG_FROZEN_INVALIDATE, freeze=800, int_lo=300,
+                   mem_lat_min=10, mem_lat_max=10, eng_lat_min=10, eng_lat_max=20,
+                   dsp_ready_pct=100, cpl_ready_pct=100, ar_ready_pct=100, r_gap_pct=0)
+        for line in [warm[0]] * 6 + rng.sample(warm[1:7], 6):
+            case.descriptor(case.job_id(), rng.randrange(8), 1, line, case.table(1),
+                            rng.getrandbits(32))
+        case.end()
+
+    # Table beats in every cycle across many ring wraps. Two engines with
+    # 8-entry tables keep the R channel busy, so beats wait in the prefetch
+    # hold slots while rows are freed and refilled. Each table index is
+    # selected by two lines, so a refilled row is soon the one that is read.
+    case.begin(enable=0xFF)
+    slots = rng.sample(range(64), 8)
+    keys = [(slot, case.key()) for slot in slots]
+    lines = []
+    for number in range(16):
+        for _ in range(1000):
+            address = (case.free_address(64, 4) & ~(0xF << 6)) | (number << 6)
+            if all(((address >> 4) + g) not in case.used for g in range(4)):
+                break
+        case.line(case.good_words(keys[number % 8], number % 8, jump_pct=10, extra=False), address)
+        lines.append(address)
+    for line in lines:
+        case.descriptor(case.job_id(), rng.randrange(8), 8, line, case.table(8),
+                        rng.getrandbits(32))
+    case.end()
+    case.begin(enable=0xFF, credits=[15] * 8, mem_lat_min=10, mem_lat_max=20, eng_lat_min=10,
+               eng_lat_max=40, dsp_ready_pct=100, cpl_ready_pct=100, ar_ready_pct=100,
+               r_gap_pct=0, flags=FLAG_CHECK_FORWARD | FLAG_CHECK_ROW_REUSE)
+    engines = rng.sample(range(8), 2)
+    for _ in range(2800):
+        case.descriptor(case.job_id(), rng.choice(engines), 8, rng.choice(lines), case.table(8),
+                        rng.getrandbits(32))
+    case.end()
 
 
 def case_registers(case):
@@ -1046,11 +1209,18 @@ def traffic(case, jobs, error_pct=25):
             case.good_job()
 
 
-def after_reset(case, jobs):
-    """First segment after a core reset: reset register values, traffic from the first cycle."""
-    case.begin(flags=FLAG_AFTER_RESET | FLAG_SKIP_SETUP)
+def after_reset(case, jobs, strays=False):
+    """First segment after a core reset: reset register values, traffic from the first cycle.
+
+    With strays, the engines also send a word for every window tag that no job
+    of the segment takes. The window is empty after the reset, so each is a
+    stray, even for an entry that held a job before the reset.
+    """
+    case.begin(flags=FLAG_AFTER_RESET | FLAG_SKIP_SETUP | (FLAG_RESET_STRAYS if strays else 0))
     for number in range(jobs):
         case.error_job("format_short" if number % 3 == 2 else "disabled")
+    if strays:
+        case.block.counters.stray += WINDOW_DEPTH - jobs
     case.end()
 
 
@@ -1059,7 +1229,7 @@ def case_reset_core(case):
                flags=FLAG_INTERRUPT_CORE | FLAG_NOISE, int_lo=300, int_hi=700)
     traffic(case, 100)
     case.end()
-    after_reset(case, 6)
+    after_reset(case, 6, strays=True)
 
     # Credits come back at their reset value
     case.begin(enable=0xFF, flags=FLAG_SKIP_CREDIT_WRITE | FLAG_CHECK_CREDIT_PEAK, slow_mask=0x01,
@@ -1096,7 +1266,7 @@ def case_reset_both(case):
                flags=FLAG_INTERRUPT_BOTH | FLAG_NOISE, int_lo=50, int_hi=900)
     traffic(case, 100)
     case.end()
-    after_reset(case, 6)
+    after_reset(case, 6, strays=True)
     for offset in range(32):
         case.begin(enable=0xFF, flags=FLAG_INTERRUPT_BOTH | FLAG_DURING_ACCESS, int_lo=offset,
                    log2=6)

@@ -444,6 +444,10 @@ module jrp_tb;
     fill_pointer    = fill_first;
     fill_end        = fill_first + field(segment, F_FILL_COUNT);
     check_fills     = (field(segment, F_FLAGS) & FLAG_CHECK_FILLS) != 0;
+    key_fill_first   = field(segment, F_KEY_FILL_FIRST);
+    key_fill_pointer = key_fill_first;
+    key_fill_end     = key_fill_first + field(segment, F_KEY_FILL_COUNT);
+    check_key_fills  = (field(segment, F_FLAGS) & FLAG_CHECK_KEY_FILLS) != 0;
     freeze_until    = core_cycle + longint'(field(segment, F_FREEZE));
     freeze_segment  = segment;
     for (int i = 0; i < 5; i++) begin
@@ -451,9 +455,14 @@ module jrp_tb;
     end
     tag_offset_known = 1'b0;
     stray_coverage  = (field(segment, F_FLAGS) & FLAG_STRAY_COVERAGE) != 0;
+    check_forward   = (field(segment, F_FLAGS) & FLAG_CHECK_FORWARD) != 0;
+    row_reuse_count = 0;
     for (int e = 0; e < 8; e++) begin
       read_pointer[e] = read_first;
       credit_peak[e]  = 0;
+    end
+    if ((field(segment, F_FLAGS) & FLAG_RESET_STRAYS) != 0) begin
+      reset_stray_from = field(segment, F_REC_COUNT);
     end
     dma_done = 1'b0;
     last_progress_cycle = core_cycle;
@@ -533,6 +542,13 @@ module jrp_tb;
                      {fill_words[fill_pointer], 4'h0}));
     end
 
+    // Key fills all made
+    if (check_key_fills && key_fill_pointer != key_fill_end) begin
+      fail($sformatf("segment %0d: %0d of %0d key fills made, next expected at 0x%010x", segment,
+                     key_fill_pointer - key_fill_first, key_fill_end - key_fill_first,
+                     {fill_words[key_fill_pointer], 4'h0}));
+    end
+
     // Stray words met every kind of entry that is not waiting
     if ((flags & FLAG_STRAY_COVERAGE) != 0) begin
       $display("segment %0d stray words: %0d free, %0d done, %0d aborted, %0d stopped, %0d unclassified",
@@ -544,6 +560,16 @@ module jrp_tb;
                          i == STRAY_FREE ? "free" : i == STRAY_DONE ? "done" :
                          i == STRAY_ABORTED ? "aborted" : "stopped"));
         end
+      end
+    end
+
+    // Prefetch rows refilled while R beats arrived in every cycle
+    if ((flags & FLAG_CHECK_ROW_REUSE) != 0) begin
+      $display("segment %0d: %0d prefetch rows refilled within one unbroken run of R beats",
+               segment, row_reuse_count);
+      if (row_reuse_count == 0) begin
+        fail($sformatf("segment %0d: no prefetch row was refilled while R beats arrived in every cycle",
+                       segment));
       end
     end
 
@@ -807,6 +833,20 @@ module jrp_tb;
   endtask
 
   // ==========================================================================
+  // Invalidation with descriptors queued
+  // ==========================================================================
+
+  // Every descriptor of the segment is taken and dispatch is still frozen, so
+  // lookup results stored in the queue must be cleared by the invalidation.
+  task automatic frozen_invalidate(int segment);
+    if (!dma_done || record_pointer != record_first || core_cycle >= freeze_until) begin
+      fail($sformatf("segment %0d: invalidation not made while every descriptor was held (taken %0d, records %0d, cycle %0d, freeze until %0d)",
+                     segment, dma_done, record_pointer - record_first, core_cycle, freeze_until));
+    end
+    write_register(R_CONTROL, 32'd1);
+  endtask
+
+  // ==========================================================================
   // One segment
   // ==========================================================================
 
@@ -818,6 +858,7 @@ module jrp_tb;
     int interrupt_high;
     bit interrupted;
     bit reset_done;
+    bit invalidated;
     flags = field(segment, F_FLAGS);
     kind = (flags >> 8) & 3;
     if (!started[segment]) begin
@@ -826,6 +867,7 @@ module jrp_tb;
     end
     segment_start = core_cycle;
     interrupted = 1'b0;
+    invalidated = 1'b0;
     reset_done = kind == INTERRUPT_NONE;
     interrupt_low = field(segment, F_INT_LO);
     interrupt_high = field(segment, F_INT_HI);
@@ -844,6 +886,10 @@ module jrp_tb;
         reset_in_traffic(segment, kind);
         reset_done = 1'b1;
         interrupted = kind != INTERRUPT_CFG;
+      end else if ((flags & FLAG_FROZEN_INVALIDATE) != 0 && !invalidated
+                   && core_cycle >= segment_start + longint'(interrupt_low)) begin
+        frozen_invalidate(segment);
+        invalidated = 1'b1;
       end else if ((flags & FLAG_COUNTER_READS) != 0 && random_percent(sequence_state, 50)) begin
         random_register_check(sequence_state);
       end else if ((flags & FLAG_MID_INVALIDATE) != 0 && random_percent(sequence_state, 30)) begin
@@ -857,6 +903,9 @@ module jrp_tb;
       check_progress();
     end
 
+    if ((flags & FLAG_FROZEN_INVALIDATE) != 0 && !invalidated) begin
+      fail($sformatf("segment %0d: ended before its invalidation", segment));
+    end
     if (!interrupted) begin
       check_segment_end(segment);
     end

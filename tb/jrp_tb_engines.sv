@@ -26,6 +26,7 @@ module jrp_tb_engines
     logic [17:0] status;
     bit          stray;
     bit          duplicate;
+    bit          fixed;
   } status_t;
 
   status_t     statuses [$];
@@ -44,6 +45,8 @@ module jrp_tb_engines
   logic [127:0] held_data;
   logic [2:0]  held_engine;
   logic        held_last;
+  longint      shown_cycle;
+  longint      key_high_cycle;
   bit          holding_status;
   bit          status_driven;
 
@@ -198,6 +201,9 @@ module jrp_tb_engines
           fail("dispatch beat changed or withdrawn before dsp_ready");
         end
       end
+      if (dsp_valid && !held_valid) begin
+        shown_cycle = core_cycle - 1;
+      end
       held_valid  = dsp_valid && !dsp_ready;
       held_data   = dsp_data;
       held_engine = dsp_engine;
@@ -252,6 +258,28 @@ module jrp_tb_engines
           fail($sformatf("message %0d beat %0d with dsp_last %0d", message, beat, dsp_last));
         end
 
+        if (beat == 2) begin
+          key_high_cycle = core_cycle - 1;
+        end
+
+        // A beat 3 that waits for its table entry follows the entry's R beat
+        // by exactly 3 cycles, straight from the arriving beat or a hold slot
+        if (beat == 3 && check_forward && message < message_end && message_words[message][222]) begin
+          logic [35:0] granule;
+          longint      arrival;
+          granule = message_words[message][163:128];
+          if (!table_beat_cycle.exists(granule)) begin
+            fail($sformatf("message %0d beat 3 on the pins before its table entry 0x%010x was read",
+                           message, {granule, 4'h0}));
+          end else begin
+            arrival = table_beat_cycle[granule];
+            if (arrival + 3 > key_high_cycle + 1 && shown_cycle != arrival + 3) begin
+              fail($sformatf("message %0d beat 3 on the pins in cycle %0d, its entry's R beat in cycle %0d and beat 2 taken in cycle %0d; expected beat 3 in cycle %0d",
+                             message, shown_cycle, arrival, key_high_cycle, arrival + 3));
+            end
+          end
+        end
+
         if (message < message_end) begin
           expected = expected_beat(message, beat);
           if (beat == 3) begin
@@ -298,6 +326,7 @@ module jrp_tb_engines
           entry.tag = tag;
           entry.stray = 1'b0;
           entry.duplicate = 1'b0;
+          entry.fixed = 1'b0;
           entry.status = '0;
           if (message < message_end) begin
             entry.status = message_words[message][241:224];
@@ -419,7 +448,8 @@ module jrp_tb_engines
               if (state[9] && stray_coverage) begin
                 other = stopped_tag(other);
               end
-              if (state[8] && !waiting[other] && tag_free_cycle[other] <= core_cycle - 3) begin
+              if (state[8] && !statuses[i].fixed && !waiting[other]
+                  && tag_free_cycle[other] <= core_cycle - 3) begin
                 statuses[i].tag = other;
               end
               if (!waiting[statuses[i].tag] && tag_free_cycle[statuses[i].tag] <= core_cycle - 3) begin
@@ -458,6 +488,21 @@ module jrp_tb_engines
           sts_valid <= 1'b0;
           sts_data  <= 24'(random_next(state));
         end
+      end
+
+      // Words for tags that held jobs before a core reset, each a stray now
+      if (reset_stray_from >= 0) begin
+        for (int t = reset_stray_from; t < WINDOW_DEPTH; t++) begin
+          status_t entry;
+          entry.tag = 6'(t);
+          entry.status = 18'(random_next(state)) | 18'd1;
+          entry.stray = 1'b1;
+          entry.duplicate = 1'b0;
+          entry.fixed = 1'b1;
+          entry.due = core_cycle;
+          statuses.push_back(entry);
+        end
+        reset_stray_from = -1;
       end
 
       // Credit pulses, one per engine and cycle

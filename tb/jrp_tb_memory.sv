@@ -41,6 +41,13 @@ module jrp_tb_memory
   logic [2:0]  held_size;
   logic [1:0]  held_burst;
 
+  // Ring rows of the table beats, counted per engine from the core reset
+  int          ring_beats [8];
+  bit          row_seen   [8][32];
+  longint      row_cycle  [8][32];
+  longint      run_start;
+  longint      last_beat_cycle;
+
   initial begin
     state = model_seed(11);
     arready = 1'b0;
@@ -102,6 +109,20 @@ module jrp_tb_memory
     fill_pointer++;
   endfunction
 
+  // Key fills follow from the job order, the slot named and the slot's tag
+  function automatic void check_key_fill(logic [39:0] address);
+    if (!check_key_fills) begin
+      return;
+    end
+    if (key_fill_pointer >= key_fill_end) begin
+      fail($sformatf("key fill at 0x%010x, where every key expected is in its slot", address));
+    end else if (address[39:4] != fill_words[key_fill_pointer]) begin
+      fail($sformatf("key fill %0d at 0x%010x, expected 0x%010x", key_fill_pointer - key_fill_first,
+                     address, {fill_words[key_fill_pointer], 4'h0}));
+    end
+    key_fill_pointer++;
+  endfunction
+
   function automatic void check_request(logic [3:0] id, logic [39:0] address, logic [7:0] length,
                                         logic [2:0] size, logic [1:0] burst);
     if (size != 3'd4) begin
@@ -121,6 +142,7 @@ module jrp_tb_memory
         fail($sformatf("key fill at 0x%010x arlen %0d", address, length));
       end
       check_mapped(address[39:4], 2, KIND_KEY, "key");
+      check_key_fill(address);
     end else if (id >= 4'd8) begin
       if (address[3:0] != 4'd0 || length > 8'd7 || 9'(address[11:4]) + 9'(length) > 9'd255) begin
         fail($sformatf("table read at 0x%010x arlen %0d", address, length));
@@ -143,6 +165,14 @@ module jrp_tb_memory
       end
       held_valid  = 1'b0;
       memory_idle = 1'b1;
+      run_start = 0;
+      last_beat_cycle = -2;
+      for (int e = 0; e < 8; e++) begin
+        ring_beats[e] = 0;
+        for (int row = 0; row < 32; row++) begin
+          row_seen[e][row] = 1'b0;
+        end
+      end
       arready    <= 1'b0;
       rvalid     <= 1'b0;
     end else begin
@@ -185,6 +215,25 @@ module jrp_tb_memory
       if (rvalid && rready) begin
         if (trace) begin
           $display("%0d r id %0d %032x resp %0d last %0d", core_cycle - 1, rid, rdata, rresp, rlast);
+        end
+        if (core_cycle - 1 != last_beat_cycle + 1) begin
+          run_start = core_cycle - 1;
+        end
+        last_beat_cycle = core_cycle - 1;
+
+        // A table beat fills the next row of its engine's ring
+        if (current >= 8) begin
+          int engine;
+          int row;
+          engine = current - 8;
+          row = ring_beats[engine] % 32;
+          table_beat_cycle[queue[current][0].granule + 36'(queue[current][0].beat)] = core_cycle - 1;
+          if (row_seen[engine][row] && row_cycle[engine][row] >= run_start) begin
+            row_reuse_count++;
+          end
+          row_seen[engine][row] = 1'b1;
+          row_cycle[engine][row] = core_cycle - 1;
+          ring_beats[engine]++;
         end
         queue[current][0].beat++;
         if (queue[current][0].beat == queue[current][0].length) begin

@@ -12,12 +12,12 @@ package jrp_tb_pkg;
 
   localparam int HEADER_WORDS  = 48;
   localparam int MAX_SEGMENTS  = 128;
-  localparam int MAX_BEATS     = 8192;
+  localparam int MAX_BEATS     = 16384;
   localparam int MAX_RUNS      = 8192;
   localparam int MAX_LINES     = 8192;
-  localparam int MAX_MESSAGES  = 4096;
-  localparam int MAX_RECORDS   = 4096;
-  localparam int MAX_READS     = 4096;
+  localparam int MAX_MESSAGES  = 8192;
+  localparam int MAX_RECORDS   = 8192;
+  localparam int MAX_READS     = 8192;
   localparam int MAX_FILLS     = 4096;
   localparam int COUNTER_WORDS = 12;
   localparam int WINDOW_DEPTH  = 64;
@@ -68,6 +68,8 @@ package jrp_tb_pkg;
   localparam int F_TABLE_LAT_MAX      = 42;
   localparam int F_FREEZE             = 43;
   localparam int F_EDGE_STATUS        = 44;
+  localparam int F_KEY_FILL_FIRST     = 45;
+  localparam int F_KEY_FILL_COUNT     = 46;
 
   // Segment flags
   localparam int FLAG_INVALIDATE        = 1 << 0;
@@ -84,6 +86,11 @@ package jrp_tb_pkg;
   localparam int FLAG_FREEZE_BASE       = 1 << 14;
   localparam int FLAG_FREEZE_MORE       = 1 << 15;
   localparam int FLAG_STRAY_COVERAGE    = 1 << 16;
+  localparam int FLAG_CHECK_FORWARD     = 1 << 17;
+  localparam int FLAG_CHECK_ROW_REUSE   = 1 << 18;
+  localparam int FLAG_FROZEN_INVALIDATE = 1 << 19;
+  localparam int FLAG_CHECK_KEY_FILLS   = 1 << 20;
+  localparam int FLAG_RESET_STRAYS      = 1 << 21;
 
   localparam int INTERRUPT_NONE = 0;
   localparam int INTERRUPT_CORE = 1;
@@ -282,7 +289,15 @@ package jrp_tb_pkg;
   int fill_pointer;
   int fill_end;
   bit check_fills;
+  int key_fill_first;
+  int key_fill_pointer;
+  int key_fill_end;
+  bit check_key_fills;
   int beats_taken;
+
+  // Stray words for every window tag from this one up, sent by the engines
+  // from their next clock edge
+  int reset_stray_from = -1;
 
   // Start request to the ring DMA, taken at its next clock edge
   int dma_start_segment = -1;
@@ -328,6 +343,13 @@ package jrp_tb_pkg;
   int tag_offset;
   bit tag_offset_known;
 
+  // Table entries as seen at the pins: the cycle in which each table granule's
+  // R beat was taken, and ring rows that received a new beat while R beats
+  // arrived in every cycle since that row's previous beat
+  longint table_beat_cycle [logic [35:0]];
+  bit     check_forward;
+  int     row_reuse_count;
+
   // Activity of the models
   bit     engines_idle;
   bit     memory_idle;
@@ -345,6 +367,8 @@ package jrp_tb_pkg;
     tag_offset = 0;
     tag_offset_known = 1'b0;
     stray_coverage = 1'b0;
+    check_forward = 1'b0;
+    row_reuse_count = 0;
     read_first = 0;
     read_end = 0;
     line_pointer = 0;
@@ -352,9 +376,14 @@ package jrp_tb_pkg;
     fill_pointer = 0;
     fill_end = 0;
     check_fills = 1'b0;
+    key_fill_first = 0;
+    key_fill_pointer = 0;
+    key_fill_end = 0;
+    check_key_fills = 1'b0;
     beats_taken = 0;
     freeze_until = 0;
     dma_start_segment = -1;
+    reset_stray_from = -1;
     dma_done = 1'b1;
     dma_last_beat_cycle = 0;
     engines_idle = 1'b1;
