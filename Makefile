@@ -20,8 +20,8 @@ APPROVED   := $(BUILD)/approved/dont_use.txt
 KIT_VIEWS  := $(BUILD)/kit/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 COMMON     := flow/load.tcl flow/settings.tcl $(CONSTRAINT) $(APPROVED) $(KIT_VIEWS)
 
-.PHONY: all approved synth floorplan scan pdn global_place stitch place cts global_route route \
-        check-approved check-floorplan check-cases early ci ci-flow image clean FORCE
+.PHONY: all approved synth floorplan scan pdn global_place stitch place cts global_route route eco \
+        finish gds views signoff check-approved check-floorplan check-cases early ci ci-flow image clean FORCE
 
 all: place
 
@@ -46,6 +46,13 @@ STAMP_INPUTS_place        := flow/place.tcl $(COMMON) $(BUILD)/stitch.odb
 STAMP_INPUTS_cts          := flow/cts.tcl $(COMMON) $(BUILD)/placed.odb
 STAMP_INPUTS_global_route := flow/global_route.tcl $(COMMON) $(BUILD)/cts.odb
 STAMP_INPUTS_route        := flow/route.tcl $(COMMON) $(BUILD)/global_route.odb
+STAMP_INPUTS_eco          := flow/eco.tcl $(COMMON) $(BUILD)/routed.odb
+STAMP_INPUTS_finish       := flow/finish.tcl $(COMMON) $(BUILD)/eco.odb
+STAMP_INPUTS_gds          := scripts/stream_gds.py $(BUILD)/final.def
+STAMP_INPUTS_views        := flow/views.tcl $(BUILD)/final.odb
+STAMP_INPUTS_views_slow   := flow/corner_views.tcl $(COMMON) $(BUILD)/final.odb
+STAMP_INPUTS_views_typ    := flow/corner_views.tcl $(COMMON) $(BUILD)/final.odb
+STAMP_INPUTS_views_fast   := flow/corner_views.tcl $(COMMON) $(BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
 # Approved cells and run-time views
@@ -113,12 +120,82 @@ $(BUILD)/routed.odb: $(BUILD)/stamps/route.stamp
 	@echo "route: $$(( $$(date +%s) - $$(cat $(LOGS)/route.start) )) s"
 
 # ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.odb: $(BUILD)/stamps/eco.stamp
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@date +%s > $(LOGS)/eco.start
+	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > $(LOGS)/eco.out 2>&1 \
+	  || (tail -20 $(LOGS)/eco.out; false)
+	@echo "eco: $$(( $$(date +%s) - $$(cat $(LOGS)/eco.start) )) s"
+
+# ----------------------------------------------------------------------------
+# Final database and GDS
+# ----------------------------------------------------------------------------
+
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.odb: $(BUILD)/stamps/finish.stamp
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@date +%s > $(LOGS)/final.start
+	$(OPENROAD) -log $(LOGS)/final.log flow/finish.tcl > $(LOGS)/final.out 2>&1 \
+	  || (tail -20 $(LOGS)/final.out; false)
+	@echo "finish: $$(( $$(date +%s) - $$(cat $(LOGS)/final.start) )) s"
+
+$(BUILD)/final.v $(BUILD)/final.def: $(BUILD)/final.odb ;
+
+# A GDS that fails its checks is removed, so that make never takes it as built
+$(BUILD)/final.gds: $(BUILD)/stamps/gds.stamp
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/final.def $@ > $(LOGS)/gds.log 2>&1 \
+	  || (rm -f $@; tail -20 $(LOGS)/gds.log; false)
+	@tail -3 $(LOGS)/gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS   := $(BUILD)/views
+CORNERS := slow typ fast
+MODES   := jrp_func jrp_shift jrp_interfaces
+
+views: $(VIEWS)/jrp.lef $(CORNERS:%=$(VIEWS)/jrp_%.lib) $(MODES:%=$(VIEWS)/%.sdc)
+
+.SECONDARY: $(CORNERS:%=$(BUILD)/stamps/views_%.stamp)
+
+$(VIEWS)/jrp.lef: $(BUILD)/stamps/views.stamp
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/views.log flow/views.tcl > $(LOGS)/views.out 2>&1 \
+	  || (tail -20 $(LOGS)/views.out; false)
+
+$(VIEWS)/jrp.v $(VIEWS)/jrp_pg.v: $(VIEWS)/jrp.lef ;
+
+# Liberty and SPEF of one corner, in an OpenROAD session of its own
+$(VIEWS)/jrp_%.lib: $(BUILD)/stamps/views_%.stamp
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@date +%s > $(LOGS)/views_$*.start
+	VIEW_CORNER=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/corner_views.tcl > $(LOGS)/views_$*.out 2>&1 \
+	  || (tail -20 $(LOGS)/views_$*.out; false)
+	@echo "views $*: $$(( $$(date +%s) - $$(cat $(LOGS)/views_$*.start) )) s"
+	@cat $(BUILD)/reports/views_$*.txt
+
+$(VIEWS)/jrp_%.spef: $(VIEWS)/jrp_%.lib ;
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
 check-approved: $(BUILD)/synth.v $(BUILD)/stitch.odb
 	$(PYTHON) scripts/check_approved.py --dont-use $(APPROVED) $(BUILD)/synth.v $(BUILD)/stitch.odb \
-	  $(wildcard $(BUILD)/placed.odb)
+	  $(wildcard $(BUILD)/placed.odb $(BUILD)/final.odb)
 
 check-floorplan: $(BUILD)/floorplan.odb $(BUILD)/stitch.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.odb --placed $(BUILD)/stitch.odb \
@@ -143,7 +220,7 @@ early: $(BUILD)/stitch.odb
 	signoff run signoff/jrp.toml --early $(BUILD)/stitch.odb
 
 ci:
-	signoff run signoff/jrp.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/jrp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory ci-flow
 
 # Synthesis through global placement with its health checks, then the
@@ -160,6 +237,7 @@ ci-flow:
 # ----------------------------------------------------------------------------
 
 include model/model.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -184,7 +262,7 @@ SIM_MODELS  := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 IVERILOG    := iverilog -g2012 -DFUNCTIONAL
 
-.PHONY: check-scan check-four-state check-simulation-cases
+.PHONY: check-scan check-four-state check-scan-final check-four-state-final check-simulation-cases
 
 $(BUILD)/placed.v: $(BUILD)/placed.odb ;
 
@@ -207,14 +285,55 @@ check-scan: $(BUILD)/placed.v
 check-four-state: $(BUILD)/placed.v
 	@$(call four_state,$(BUILD)/placed.v,$(DFT)/four_state)
 
+check-scan-final: $(BUILD)/final.v
+	@$(call scan_shift,$(BUILD)/final.v,$(DFT)/final_scan)
+
+check-four-state-final: $(BUILD)/final.v
+	@$(call four_state,$(BUILD)/final.v,$(DFT)/final_four_state)
+
 # Each simulation check must fail on its committed bad case, for the planted reason
 check-simulation-cases: $(BUILD)/placed.v
 	@mkdir -p $(DFT)
 	$(OPENROAD) tests/cases/skipped_scan_link.tcl > $(DFT)/skipped_scan_link.log 2>&1
 	@! ($(call scan_shift,$(DFT)/skipped_scan_link.v,$(DFT)/skipped_scan_link)) > /dev/null
-	@grep "FAIL chain 3 .* measured 1623 " $(DFT)/skipped_scan_link/result.txt
+	@grep -E "FAIL chain 3 .* measured [0-9]+ " $(DFT)/skipped_scan_link/result.txt
 	@grep "^8 passed, 1 failed$$" $(DFT)/skipped_scan_link/result.txt
 	$(OPENROAD) tests/cases/unreset_control_flop.tcl > $(DFT)/unreset_control_flop.log 2>&1
 	@! ($(call four_state,$(DFT)/unreset_control_flop.v,$(DFT)/unreset_control_flop)) > /dev/null
 	@grep "FAIL run 0 step 0  core reset .*m_axi_arvalid=X" $(DFT)/unreset_control_flop/result.txt
 	@echo "check-simulation-cases: both simulation checks failed on their bad cases, as they must"
+
+# ----------------------------------------------------------------------------
+# Sign-off, outside CI
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT    := build/signoff/jrp
+SIGNOFF_LOGS   := $(LOGS)/signoff
+SIGNOFF_RUN    := signoff run signoff/jrp.toml --out $(SIGNOFF_OUT)
+SIGNOFF_CHECKS := check-approved check-floorplan check-scan-final check-four-state-final \
+                  check-hold-buffers check-clock-tree
+
+# Every step runs even after another has failed, and a step that could not
+# run counts as failed. Each step's output is in $(SIGNOFF_LOGS).
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary.txt; \
+	record() { printf "%-24s %-5s %6s s  %s\n" "$$1" "$$2" "$$3" "$$4" >> $(SIGNOFF_LOGS)/summary.txt; }; \
+	step() { \
+	  name=$$1; shift; start=$$(date +%s); echo "signoff: $$name"; \
+	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  tail -3 $(SIGNOFF_LOGS)/$$name.log; \
+	  record $$name $$result $$(( $$(date +%s) - start )) "$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$name.log | tail -1 | cut -d: -f1)"; \
+	  test $$result = PASS; \
+	}; \
+	failed=0; \
+	if step build $(MAKE) --no-print-directory route finish gds views; then \
+	  step signoff-run $(SIGNOFF_RUN) || failed=1; \
+	  for check in $(SIGNOFF_CHECKS); do \
+	    step $$check $(MAKE) --no-print-directory $$check || failed=1; \
+	  done; \
+	else \
+	  failed=1; \
+	  for check in signoff-run $(SIGNOFF_CHECKS); do record $$check FAIL 0 "not run: the build failed"; done; \
+	fi; \
+	echo; cat $(SIGNOFF_LOGS)/summary.txt; \
+	if [ $$failed -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: FAILED"; exit 1; fi

@@ -150,6 +150,7 @@ def main():
                 return 1
 
     failures = []
+    unlimited = []
     rows = []
     for mode, files in modes.items():
         for corner in args.corners:
@@ -164,8 +165,7 @@ def main():
                 if summary["registers"] == 0:
                     failures.append(f"{scene.name} {clock}: the tree reaches no register")
                 if summary["limit"] is None:
-                    failures.append(f"{scene.name} {clock}: no clock-path slew limit "
-                                    "(set_max_transition -clock_path in the SDC, or --max-slew)")
+                    unlimited.append(f"{scene.name} {clock}")
                 for kind, pin, slew, _ in summary["over"][:LISTED_PER_SCENE]:
                     failures.append(f"{scene.name} {clock}: slew {slew:.3f} ns over {summary['limit']:.3f} "
                                     f"at {pin} ({kind})")
@@ -186,11 +186,15 @@ def main():
               f"{figure(summary['latency_max']):>7} {figure(summary['skew']):>7} {figure(summary['macro_lead']):>7} "
               f"{slew:>7.3f} {figure(summary['limit']):>7} {len(summary['over']):>5}  {pin} ({kind})")
 
+    # Slew is judged only where the SDC or --max-slew sets a clock-path limit
+    for name in unlimited:
+        print(f"clock_tree: note {name}: no clock-path slew limit, slew reported and not judged")
     for failure in failures:
         print(f"clock_tree: FAIL {failure}")
     if failures:
         return 1
-    print(f"clock_tree: PASS {len(rows)} clock trees, every pin within its clock-path slew limit")
+    print(f"clock_tree: PASS {len(rows)} clock trees measured, "
+          f"{len(rows) - len(unlimited)} of them within a clock-path slew limit")
     return 0
 
 

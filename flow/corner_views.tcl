@@ -1,0 +1,80 @@
+# ============================================================================
+# corner_views.tcl  Extraction and timing model at one corner
+# ============================================================================
+
+source flow/load.tcl
+
+# write_timing_model folds every library loaded into its arcs, so each
+# corner gets a session of its own
+set corner $::env(VIEW_CORNER)
+set libraries {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ  {sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $libraries $corner] cell_library macro_corner
+
+read_db $build/final.odb
+define_corners $corner
+read_liberty $platform/lib/$cell_library.lib
+foreach macro $macros {
+  read_liberty $build/kit/${macro}_$macro_corner.lib
+}
+file mkdir $build/views
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The kit's extraction rules hold one process corner, so every corner's
+# SPEF carries the same nominal parasitics
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/views/jrp_$corner.spef
+read_spef $build/views/jrp_$corner.spef
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The clock ports get no driving cell, since write_timing_model would add its
+# delay to every arc that starts at a clock. The SDC calls the command by its
+# global name, which is an alias of the one in ::sta, so both are replaced.
+rename ::sta::set_driving_cell ::sta::set_driving_cell_all
+rename ::set_driving_cell ""
+set clock_drivers_removed 0
+proc ::sta::set_driving_cell {args} {
+  set ports {}
+  foreach port [lindex $args end] {
+    if {[get_name $port] ni {core_clk cfg_clk}} {
+      lappend ports $port
+    } else {
+      incr ::clock_drivers_removed
+    }
+  }
+  ::sta::set_driving_cell_all {*}[lrange $args 0 end-1] $ports
+}
+interp alias {} ::set_driving_cell {} ::sta::set_driving_cell
+
+set ::clock_tree_built 1
+read_constraints constraints/jrp_func.sdc
+check_constraints views_$corner
+if {$clock_drivers_removed != 2} {
+  utl::error FLW 80 "expected driving cells on both clock ports, removed $clock_drivers_removed"
+}
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+
+set scene [sta::find_scene $corner]
+set line [format "%-5s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns  TNS %9.3f ns" $corner \
+  [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+  [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+  [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
+  [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+set handle [open $build/reports/views_$corner.txt w]
+puts $handle $line
+close $handle
+utl::info FLW 81 $line
+write_timing_model -library_name jrp_$corner -cell_name jrp $build/views/jrp_$corner.lib
