@@ -28,8 +28,14 @@ source constraints/jrp_interfaces.sdc
 # Scan controls
 # ----------------------------------------------------------------------------
 
-set scan_controls [get_ports {scan_en test_mode}]
+set scan_controls [get_ports scan_en]
 set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] $scan_controls
 set_input_delay {*}$core_outside -min 0.0 $scan_controls
 set_input_delay {*}$cfg_outside  -max [expr {0.2 * $cfg_period}] -add_delay $scan_controls
 set_input_delay {*}$cfg_outside  -min 0.0 -add_delay $scan_controls
+
+# test_mode gets no input delay, so paths from the pin itself are not timed.
+# It is held by case analysis in every sign-off mode, and timed from cfg_clk
+# here it reached the core resets through the reset bypass under the
+# cfg-to-core bound, a path that exists in no mode.
+

@@ -8,6 +8,13 @@ source flow/load.tcl
 set ::clock_tree_built 1
 load_checkpoint cts
 
+# The platform's Metal5 capacitance is less than half of what extraction gives
+# on this block, where Metal5 carries a quarter of the wire and runs densely
+# over the SRAMs. The value is fitted by scripts/fit_layer_rc.py to the
+# extracted first route.
+set metal5_capacitance 1.84e-4
+set_layer_rc -layer Metal5 -capacitance $metal5_capacitance
+
 set_global_routing_layer_adjustment Metal2 $route_adjust_metal2
 set_global_routing_layer_adjustment Metal3 $route_adjust_metal3
 set_global_routing_layer_adjustment Metal4 $route_adjust_upper

@@ -1,0 +1,134 @@
+# ============================================================================
+# eco.tcl  Repair on extracted parasitics of the routed database
+# ============================================================================
+
+source flow/load.tcl
+
+# Clocks are propagated and port budgets count from their mean arrival
+set ::clock_tree_built 1
+read_physical_libraries
+read_db $build/routed.odb
+
+# The typical corner joins here, because its SRAM slew limits are the tightest
+define_corners slow typ fast
+foreach {corner cell_corner macro_corner} {
+  slow slow_1p08V_125C slow_1p08V_125C
+  typ  typ_1p20V_25C   typ_1p20V_25C
+  fast fast_1p32V_m40C fast_1p32V_m55C
+} {
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cell_corner.lib
+  foreach macro $macros {
+    read_liberty -corner $corner $build/kit/${macro}_$macro_corner.lib
+  }
+}
+apply_approved_list
+read_constraints $flow_sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The extraction rules are nominal. The slow and fast corners get 12% more and
+# less capacitance, as the sign-off extraction counts them.
+proc read_extracted_parasitics {name} {
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  write_spef $::build/${name}_typ.spef
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $::build/${name}_slow.spef
+  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  write_spef $::build/${name}_fast.spef
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner $::build/${name}_$corner.spef
+  }
+}
+
+# The routed design keeps its extracted parasitics in the repair. The resizer
+# cannot estimate a net that it creates on a routed design, so buffering
+# fails here, and the repair sizes gates, swaps pins and adds hold buffers.
+set_global_routing_layer_adjustment Metal2 $route_adjust_metal2
+set_global_routing_layer_adjustment Metal3 $route_adjust_metal3
+set_global_routing_layer_adjustment Metal4 $route_adjust_upper
+set_global_routing_layer_adjustment Metal5 $route_adjust_upper
+global_route -congestion_report_file $build/reports/eco_congestion_start.rpt
+
+read_extracted_parasitics eco_routed
+report_corner_timing routed_extracted
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical_before.txt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Placement and connections before the repair, to find the nets it touches
+proc connection_snapshot {} {
+  set snapshot {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set snapshot [$net getName] [lsort $pins]
+  }
+  return $snapshot
+}
+
+remove_fillers
+set before [connection_snapshot]
+global_route -start_incremental
+
+set eco_setup_margin 0.10
+set eco_hold_margin  0.03
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 2000
+repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+detailed_placement
+
+# Nets whose pins were added, removed, resized or moved lose their wires and
+# are routed again, while every other net keeps its detailed route
+set block [ord::get_db_block]
+set rerouted 0
+dict for {name pins} [connection_snapshot] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::info FLW 70 "ECO reroutes $rerouted nets"
+
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+set route_arguments [list -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_arguments
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp
+  detailed_route {*}$route_arguments
+}
+check_antennas -report_file $build/reports/eco_antennas.rpt
+if {![design_is_routed]} {
+  utl::error FLW 71 "the design has unrouted nets after the ECO"
+}
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+read_extracted_parasitics eco
+report_corner_timing eco_extracted
+report_worst_paths $build/reports/eco_worst_paths.txt 25
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical.txt
+report_design_area
+
+save_checkpoint eco
