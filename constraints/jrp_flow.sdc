@@ -34,8 +34,8 @@ set_input_delay {*}$core_outside -min 0.0 $scan_controls
 set_input_delay {*}$cfg_outside  -max [expr {0.2 * $cfg_period}] -add_delay $scan_controls
 set_input_delay {*}$cfg_outside  -min 0.0 -add_delay $scan_controls
 
-# test_mode gets no input delay, so paths from the pin itself are not timed.
-# It is held by case analysis in every sign-off mode, and timed from cfg_clk
-# here it reached the core resets through the reset bypass under the
-# cfg-to-core bound, a path that exists in no mode.
+# No input delay is set on test_mode, so paths from that pin are not timed.
+# Every sign-off mode holds it by case analysis. Timed from cfg_clk here, it
+# reached the core resets through the reset bypass under the cfg-to-core
+# bound, a path that exists in no mode.
 
