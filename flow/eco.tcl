@@ -31,15 +31,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The extraction rules are nominal. The slow and fast corners get 12% more and
-# less capacitance, as the sign-off extraction counts them.
-proc read_extracted_parasitics {name} {
-  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-  write_spef $::build/${name}_typ.spef
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $::build/${name}_slow.spef
-  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-  write_spef $::build/${name}_fast.spef
+# Each database is extracted by flow/extract.tcl in a session of its own
+proc read_extracted_parasitics {database name} {
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$::build/$name \
+    openroad -no_splash -threads [ord::thread_count] -exit flow/extract.tcl >& $::build/logs/extract_$name.log
   foreach corner {slow typ fast} {
     read_spef -corner $corner $::build/${name}_$corner.spef
   }
@@ -54,7 +49,7 @@ set_global_routing_layer_adjustment Metal4 $route_adjust_upper
 set_global_routing_layer_adjustment Metal5 $route_adjust_upper
 global_route -congestion_report_file $build/reports/eco_congestion_start.rpt
 
-read_extracted_parasitics eco_routed
+read_extracted_parasitics $build/routed.odb eco_routed
 report_corner_timing routed_extracted
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical_before.txt
 
@@ -125,10 +120,10 @@ check_placement -verbose
 # Checks and reports
 # ----------------------------------------------------------------------------
 
-read_extracted_parasitics eco
+save_checkpoint eco
+
+read_extracted_parasitics $build/eco.odb eco
 report_corner_timing eco_extracted
 report_worst_paths $build/reports/eco_worst_paths.txt 25
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical.txt
 report_design_area
-
-save_checkpoint eco

@@ -8,7 +8,7 @@ load_checkpoint pdn
 # Every port that switches gets its own buffer at the pin
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Legal positions before the chains are ordered by them
 detailed_placement

@@ -39,7 +39,11 @@ global_route -end_incremental -congestion_report_file $build/reports/global_rout
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 2000
+remove_rebuffer_runs $rebuffer_run_limit
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+# Timing repair can leave SRAM enable pins over the slew limit
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_timing.rpt
@@ -61,6 +65,8 @@ global_connect
 check_constraints global_route
 report_corner_timing global_route_repaired
 report_worst_paths $build/reports/global_route_worst_paths.txt 25
+report_clock_arrivals $build/reports/global_route_clock_arrivals.txt
+report_hold_buffers $build/reports/global_route_hold_buffers.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/global_route_electrical.txt
 report_design_area
 

@@ -157,24 +157,100 @@ proc report_worst_paths {file count} {
   close $handle
 }
 
-# Clock arrival at the flops and at the macros, for each clock
+# Clock arrival at the flops and at the macros, for each clock, late at the
+# slow corner and early at the fast corner
 proc report_clock_arrivals {file} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
     set cell [get_name [[$pin instance] cell]]
     set kind [expr {[string match RM_IHPSG13_* $cell] ? "macros" : "flops"}]
     foreach clock [get_property $pin clocks] {
-      dict lappend arrivals "[get_name $clock] $kind" [get_property $pin arrival_max_rise]
+      dict lappend arrivals "[get_name $clock] $kind" \
+        [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
     }
   }
   set handle [open $file w]
-  puts $handle [format "%-10s %-7s %6s %8s %8s %8s" clock sinks count min_ns mean_ns max_ns]
+  puts $handle [format "%-10s %-7s %6s  %-26s  %-26s" clock sinks count "slow late min/mean/max" "fast early min/mean/max"]
   foreach key [lsort [dict keys $arrivals]] {
-    set values [dict get $arrivals $key]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts $handle [format "%-10s %-7s %6d %8.3f %8.3f %8.3f" {*}$key [llength $values] \
-      [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+    set line [format "%-10s %-7s %6d" {*}$key [llength [dict get $arrivals $key]]]
+    foreach index {0 1} {
+      set values [lmap pair [dict get $arrivals $key] {lindex $pair $index}]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      append line [format "  %8.3f %8.3f %8.3f" [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+    }
+    puts $handle $line
   }
+  close $handle
+  puts [exec cat $file]
+}
+
+# ----------------------------------------------------------------------------
+# Repair helpers
+# ----------------------------------------------------------------------------
+
+# repair_timing can string long runs of rebuffer cells on a side path, which
+# then fail setup on their own. Runs longer than the limit are taken out, and
+# the hold repair that follows adds only what the path needs.
+proc remove_rebuffer_runs {limit} {
+  set next {}
+  set followed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+      dict set followed [[lindex $loads 0] getName] 1
+    }
+  }
+  set names {}
+  foreach start [dict keys $next] {
+    if {[dict exists $followed $start]} {
+      continue
+    }
+    set run [list $start]
+    while {[dict exists $next [lindex $run end]]} {
+      lappend run [dict get $next [lindex $run end]]
+    }
+    if {[llength $run] > $limit} {
+      lappend names {*}$run
+    }
+  }
+  # remove_buffers with no argument strips every buffer, the clock trees too
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  utl::info FLW 6 "[llength $names] buffers removed from rebuffer runs longer than $limit"
+}
+
+# Buffers added by hold repair, against the cell area without macros and fill
+proc report_hold_buffers {file} {
+  set block [ord::get_db_block]
+  set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  set hold_count 0
+  set hold_area 0.0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / $square}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^hold[0-9]} [$inst getName]]} {
+      incr hold_count
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  set handle [open $file w]
+  puts $handle [format "hold buffers %d, %.0f um2 of %.0f um2 cell area (%.2f%%)" \
+    $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
   close $handle
   puts [exec cat $file]
 }

@@ -32,3 +32,28 @@ foreach net {VDD VSS} {
 report_design_area
 
 save_checkpoint routed
+
+# ----------------------------------------------------------------------------
+# Extraction and routed timing
+# ----------------------------------------------------------------------------
+
+# The database is written first, because extract_parasitics drops the router's
+# patches. The extracted parasitics reach the timer only through a SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/routed.spef
+}
+report_corner_timing routed_extracted
+
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 20 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -format full_clock_expanded > $build/reports/route_setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded > $build/reports/route_hold_$corner.txt
+}
+report_worst_paths $build/reports/route_worst_paths.txt 25
+report_clock_arrivals $build/reports/route_clock_arrivals.txt
+report_hold_buffers $build/reports/route_hold_buffers.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/route_electrical.txt

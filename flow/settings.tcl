@@ -48,18 +48,28 @@ set cts_cluster_size      8
 set cts_cluster_diameter  60
 set cts_buffer_distance   200
 
+# The SRAM clock pins are tapped this far ahead of the mean register arrival at
+# the slow corner, each through one buffer beside its macro
+set macro_clock_advance   0.6
+set macro_clock_buffer    sg13g2_buf_8
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
+# Hold is repaired with 0.1 ns in hand, since 0.03 ns left nothing once extracted
 set setup_margin    0.05
-set hold_margin     0.03
+set hold_margin     0.10
+
+# repair_timing can string long runs of rebuffer cells on a side path
+set rebuffer_run_limit    8
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-# Capacity withheld from the global router on each layer
-set route_adjust_metal2  0.3
+# Capacity withheld from the global router on each layer. Metal2 and Metal3
+# carry the pin access, and leaving them crowded slows detailed routing.
+set route_adjust_metal2  0.5
 set route_adjust_metal3  0.3
 set route_adjust_upper   0.15
