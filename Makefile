@@ -195,7 +195,7 @@ $(VIEWS)/%.sdc: constraints/%.sdc
 
 check-approved: $(BUILD)/synth.v $(BUILD)/stitch.odb
 	$(PYTHON) scripts/check_approved.py --dont-use $(APPROVED) $(BUILD)/synth.v $(BUILD)/stitch.odb \
-	  $(wildcard $(BUILD)/placed.odb $(BUILD)/final.odb)
+	  $(wildcard $(BUILD)/placed.odb $(BUILD)/final.v $(BUILD)/final.odb)
 
 check-floorplan: $(BUILD)/floorplan.odb $(BUILD)/stitch.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.odb --placed $(BUILD)/stitch.odb \
@@ -311,7 +311,7 @@ SIGNOFF_OUT    := build/signoff/jrp
 SIGNOFF_LOGS   := $(LOGS)/signoff
 SIGNOFF_RUN    := signoff run signoff/jrp.toml --out $(SIGNOFF_OUT)
 SIGNOFF_CHECKS := check-approved check-floorplan check-scan-final check-four-state-final \
-                  check-hold-buffers check-clock-tree
+                  check-hold-buffers check-clock-tree check-cases check-simulation-cases check-own-cases
 
 # Every step runs even after another has failed, and a step that could not
 # run counts as failed. Each step's output is in $(SIGNOFF_LOGS).

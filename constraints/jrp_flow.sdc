@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The flow repairs functional and shift paths in one session, so scan_en and
-# test_mode carry no case analysis here and are timed as inputs instead.
+# test_mode carry no case analysis here.
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -28,14 +28,8 @@ source constraints/jrp_interfaces.sdc
 # Scan controls
 # ----------------------------------------------------------------------------
 
-set scan_controls [get_ports scan_en]
-set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] $scan_controls
-set_input_delay {*}$core_outside -min 0.0 $scan_controls
-set_input_delay {*}$cfg_outside  -max [expr {0.2 * $cfg_period}] -add_delay $scan_controls
-set_input_delay {*}$cfg_outside  -min 0.0 -add_delay $scan_controls
-
-# No input delay is set on test_mode, so paths from that pin are not timed.
-# Every sign-off mode holds it by case analysis. Timed from cfg_clk here, it
-# reached the core resets through the reset bypass under the cfg-to-core
-# bound, a path that exists in no mode.
-
+# No input delay is set on scan_en and test_mode, so paths from those pins
+# are not timed. Every sign-off mode holds both by case analysis, so such
+# paths exist in no mode. Timed here, scan_en had to reach every scan flop
+# within a functional cycle, and test_mode reached the core resets through
+# the reset bypass under the cfg-to-core bound.
