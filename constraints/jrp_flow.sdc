@@ -28,8 +28,12 @@ source constraints/jrp_interfaces.sdc
 # Scan controls
 # ----------------------------------------------------------------------------
 
-# No input delay is set on scan_en and test_mode, so paths from those pins
-# are not timed. Every sign-off mode holds both by case analysis, so such
-# paths exist in no mode. Timed here, scan_en had to reach every scan flop
-# within a functional cycle, and test_mode reached the core resets through
-# the reset bypass under the cfg-to-core bound.
+# Every sign-off mode holds scan_en and test_mode by case analysis, so paths
+# from those pins exist in no mode. scan_en is bounded by half the 40 ns
+# shift period instead of a functional cycle, within which it could not reach
+# every scan flop. test_mode gets no input delay, because timed from cfg_clk it
+# reached the core resets through the reset bypass under the cfg-to-core bound.
+set scan_controls [get_ports scan_en]
+set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] $scan_controls
+set_input_delay {*}$core_outside -min 0.0 $scan_controls
+set_max_delay 20.0 -from $scan_controls

@@ -8,8 +8,8 @@ Block
 =====
 
 The ``jrp`` block is delivered as a hard macro with GDS, an abstract LEF,
-Liberty timing views at the slow and fast corners, a netlist and its pin
-order. It connects the job-ring DMA, the AXI4 interconnect, the eight cipher
+Liberty timing views and SPEF at the slow, typical and fast corners, a
+netlist and its pin order. It connects the job-ring DMA, the AXI4 interconnect, the eight cipher
 engines and the output-ring writer of the chip. Its ports, formats and
 registers are given in the Cassowary-JRP Interface Specification, and its
 function, timing and floorplan in the Cassowary-JRP Specification.
