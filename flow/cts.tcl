@@ -253,7 +253,7 @@ estimate_parasitics -placement
 report_corner_timing cts_setup
 
 # Delay cells are withdrawn, so hold is mended with buffers alone
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $clock_hold_margin -allow_setup_violations
 detailed_placement
 estimate_parasitics -placement
 

@@ -40,7 +40,7 @@ global_route -end_incremental -congestion_report_file $build/reports/global_rout
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 2000
 remove_rebuffer_runs $rebuffer_run_limit
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $clock_hold_margin -allow_setup_violations
 
 # Timing repair can leave SRAM enable pins over the slew limit
 repair_design -slew_margin 10 -cap_margin 10

@@ -28,7 +28,7 @@ set supply_pins     TopMetal1
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density   0.70
+set place_density   0.60
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -57,9 +57,11 @@ set macro_clock_buffer    sg13g2_buf_8
 # Repair
 # ----------------------------------------------------------------------------
 
-# Hold is repaired with 0.1 ns in hand, since 0.03 ns left nothing once extracted
-set setup_margin    0.05
-set hold_margin     0.10
+# Placement mends hold against ideal clocks. Once the trees are built, hold is
+# repaired with 0.1 ns in hand, since 0.03 ns left nothing once extracted.
+set setup_margin       0.05
+set hold_margin        0.03
+set clock_hold_margin  0.10
 
 # repair_timing can string long runs of rebuffer cells on a side path
 set rebuffer_run_limit    8
@@ -70,6 +72,6 @@ set rebuffer_run_limit    8
 
 # Capacity withheld from the global router on each layer. Metal2 and Metal3
 # carry the pin access, and leaving them crowded slows detailed routing.
-set route_adjust_metal2  0.5
+set route_adjust_metal2  0.3
 set route_adjust_metal3  0.3
 set route_adjust_upper   0.15
