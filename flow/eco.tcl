@@ -101,6 +101,10 @@ utl::info FLW 70 "ECO reroutes $rerouted nets"
 
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
+# Diodes go on the new global routes first, so that the router seldom needs a
+# second round for antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+
 set route_arguments [list -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_arguments
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
