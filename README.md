@@ -8,20 +8,27 @@ order and is retired in ring order as completion records. The block is implement
 140 MHz (`core_clk`, 7.142 ns) with a 50 MHz register port (`cfg_clk`), ten SRAM macros and the fab's
 approved cell list.
 
-![Placement of jrp](doc/layout.png)
+![Routed layout of jrp](doc/layout.png)
 
-The placement above is from the flow run recorded in `runs/2026-12-25-first-placement.rst`: the
-descriptor-cache and prefetch macros form the west column, the key-store and record macros the east
+The picture is the routed layout of the first whole sign-off run (`runs/2026-12-26-first-signoff.rst`):
+the descriptor-cache and prefetch macros form the west column, the key-store and record macros the east
 column, and the hit path runs west to east between them.
 
 ## Status
 
-The design is **not signed off**. This is the trial netlist: the full-size RTL, testbench, constraints
-and the flow through placement. A first clock tree and route (runs/2026-12-25-first-route.rst) ends
-with no router or antenna violation, but setup misses by 0.9 ns at global route and the routed database
-has not been extracted or timed. No whole `signoff run` has been made, so the RTL is not frozen. Figures below come
-from the commit that last changed this table (see `git log README.md`) unless a row names another run.
-Every miss stands in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 16e0f82, and the outline with it (core
+2344.32 x 1379.70 um, die 2364.48 x 1402.38 um, 3.316 mm2). Later RTL changes need a reason from a
+report, a review or a failing test.
+
+The first whole sign-off run (`signoff run signoff/jrp.toml`, both modes, slow, typical and fast
+corners) was made on the routed layout of the pre-freeze RTL (ef753d7, flow 59b12ad). It passed DRC,
+LVS, antennas, the power grid, IR drop, equivalence, gate simulation, coverage and mutants, and missed
+setup, hold, clock skew and slew, and the electrical limits. Those misses led to the RTL freeze changes
+and to the flow changes after it (`runs/2026-12-26-first-signoff.rst`). A whole run on the frozen RTL
+has not been made. Every miss stands in `signoff/pending` with its figure and cause.
+
+Figures below come from the commit that last changed this table (see `git log README.md`) unless a row
+names another run. The sign-off's own timing is flat, because the block is one level.
 
 The following table gives each target of the specification against its measured result.
 
@@ -30,41 +37,62 @@ The following table gives each target of the specification against its measured 
 | Sustained rate on hits (`bench_cycles_per_job`) | at most 4.0 cycles per job | 4.000 | `signoff --only bench`, +test=workload | met |
 | Hit latency (`bench_hit_latency_cycles`) | at most 11 cycles | 9 | `signoff --only bench`, +test=latency | met |
 | Rate at engine latency 255, window 64 | 4.0 cycles per job | 4.000 | +test=latency255 | met |
-| Placed setup, slow corner, 7.142 ns, 5% OCV, 0.21 ns uncertainty | WNS no worse than -0.36 ns (trial goal), 0 at sign-off | +0.047 ns (ideal clocks) | runs/2026-12-25-first-placement.rst | met for the trial |
-| Placed hold, slow and fast | 0 ns | +0.030 / +0.033 ns (ideal clocks) | same | open until routed |
-| Setup and hold in every mode after routing | 0 ns | not run | none | open |
-| Cell count (`cells` ceiling 62,000) | about 31,000 planned | 43,725 (2,421 of them buffers) | `make synth`, CI run | open, see below |
-| Approved list | no withdrawn cell | none in the synthesized and placed netlists | `make check-approved` | met up to placement |
-| Outline | about 1.7:1 at 53% starting utilization | 2356.80 x 1398.60 um die, 1.70:1, 52.9% (140 um macro channels) | `make check-floorplan` | met (not yet frozen) |
-| Hold buffers | under 8% of cell area | not measured | none | open |
-| Static IR drop | 2% per rail | not run | none | open |
-| DRC, LVS, antennas | clean | router and check_antennas clean on the second route; KLayout DRC and LVS not run | runs/2026-12-25-first-route.rst | open |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `make ci` | met |
-| Coverage | 90% of lines and branches | 100% of 1,103 lines, 100% of 490 branches | `signoff --only coverage` | met (joins CI at RTL freeze) |
-| Table read round trip covered at the full rate | 32 cycles | 31 cycles (4.02 cycles per job at 32) | trace of +test=workload | open |
+| Table read round trip at the full rate | 32 cycles | 4.000 cycles per job at 32 | +test=workload | met |
+| Setup, every mode and corner, extracted, 5% OCV | 0 ns | -1.601 ns (slow, func) | first whole run | open |
+| Hold, every mode and corner | 0 ns | -0.142 ns (fast) | first whole run | open |
+| Clock-pin slew at typical, port-register skew | 150 ps, 0.5 ns | 216.8 ps, 0.863 ns | first whole run | open |
+| Slew, capacitance and fanout | Liberty and SDC limits | 105, 96 and 5 pins over at slow | first whole run | open |
+| DRC and LVS (kit decks, no waiver) | clean | clean | first whole run | met on that layout |
+| Antennas, routing, power grid | clean | clean | first whole run | met on that layout |
+| Static IR drop | 2% per rail | 0.158% VDD, 0.183% VSS | `signoff --only ir`, feed points of the integration notes | met on that layout |
+| Cell count (`cells` ceiling 62,000) | about 31,000 planned | 43,990 (2,470 of them buffers) | `make synth` at the RTL freeze | open, see below |
+| Approved list | no withdrawn cell | none in the synthesized, placed and final netlists | `make check-approved` | met |
+| Outline | about 1.7:1 at 53% starting utilization | 2364.48 x 1402.38 um die, 1.70:1, 53.0% | `make floorplan`, frozen | met |
+| Hold buffers | under 8% of cell area | 2.25% | `make check-hold-buffers`, first routed layout | met on that layout |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `make ci` | met |
+| Coverage | 90% of lines and branches | 100% of 1,104 lines and 492 branches | `make ci` | met |
+| Scan shift through every chain | no lost or extra bit | 8 chains pass on the first final netlist | `make check-scan-final` | met on that netlist |
+| Four-state reset | no unknown control output | 21 checks pass on the first final netlist | `make check-four-state-final` | met on that netlist |
 
 The cell count is over the plan's estimate. The trial synthesis counted 42,471 cells at
-`WINDOW_DEPTH` 64 and 40,581 at 32 (43,725 at 64 on the current RTL), so no window depth comes near 31,000. The excess is in the tag flops of
-the descriptor cache and key store (about 9,600 and 9,100 cells against 5,000 and 4,500 planned). The
-window stays at 64, because 32 entries would save 5% of the cells but hold the full rate only for engine
-latencies under 128 cycles. The corrected planned size is about 43,700 cells.
+`WINDOW_DEPTH` 64 and 40,581 at 32, so no window depth comes near 31,000. The excess is in the tag
+flops of the descriptor cache and key store (about 9,600 and 9,100 cells against 5,000 and 4,500
+planned). The window stays at 64, because 32 entries would save 5% of the cells but hold the full rate
+only for engine latencies under 128 cycles. The corrected planned size is about 44,000 cells.
+
+## Known weaknesses
+
+- A second mutant draw (`--seed 2`) catches 24 of 30, two short of the bar that the default draw
+  meets. The six survivors are a key-store stall that the key store always clears in the same cycle,
+  an extra load of an unchanged tag, a sticky core-down term that only a reset shorter than the
+  minimum reaches, a synchronizer output that the minimum reset clears, a reset synchronizer stage
+  that releases the cfg side one edge early (the specification gives no exact register-port latency),
+  and a tracker status gate that captures half a cycle early a value read only after the next edge.
+  The survivor list of that draw changes with machine load, because the equivalence prover has a time
+  limit.
+- The ECO stage cannot buffer on a routed database with this OpenROAD: a net it creates has no
+  estimate, so it only sizes gates, swaps pins and adds hold buffers.
+- About 10,000 tie cells (5.2% of cell area) serve the reset pins of flops without reset, one tie a pin.
+  Sharing a tie among up to 8 nearby pins would save about 4.6% of the cell area. It is not done.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is the project's sign-off. Only SIGNOFF PASS
-counts as signed off. It also needs Yosys with `read_slang`, OpenROAD, Verilator, Python 3, KLayout and,
-for `make model`, Debian's `rumur`. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the flow
-platform from `$FLOW_HOME/platforms/ihp-sg13g2`. No kit file is copied into the repository.
+counts as signed off. It also needs Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus
+Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `make model`, Debian's
+`rumur`. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the flow platform from
+`$FLOW_HOME/platforms/ihp-sg13g2`. No kit file is copied into the repository.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: lock, design, bench and mutants, then synthesis through global placement with its checks and `signoff run --early` |
-| `make place` | Synthesis, floorplan, scan flop swap, power grid, placement with stitched chains and repair |
+| `make ci` | The test command of CI: lock, design, bench, coverage and mutants, then synthesis through global placement with its checks and `signoff run --early` |
+| `make route` | Synthesis, floorplan, scan, power grid, placement, clock trees, global and detailed routing |
+| `make eco finish gds views` | Repair on extracted parasitics, final database, GDS and the hand-off views |
+| `make signoff` | Everything from a clean checkout to GDS, the whole sign-off and every own check, outside CI |
 | `make model` | Both Murphi models (outside CI) |
 | `python3 model/make_vectors.py` | Regenerates the test vectors in `tests/cases/` |
-| `signoff run signoff/jrp.toml` | The whole sign-off (needs a routed database and GDS) |
 
 Build results go to `build/`, which may be a link to a cache folder. Every result is rebuilt from the
 committed files.
