@@ -70,9 +70,8 @@ set rebuffer_run_limit    8
 # Routing
 # ----------------------------------------------------------------------------
 
-# Capacity withheld from the global router on each layer. Metal3 keeps more
-# of its capacity, since the completion tracker's channel by the record pair
-# overflowed horizontally.
+# Capacity withheld from the global router on each layer. Metal2 and Metal3
+# carry the pin access, and leaving them crowded slows detailed routing.
 set route_adjust_metal2  0.3
 set route_adjust_metal3  0.2
 set route_adjust_upper   0.15
