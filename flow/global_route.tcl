@@ -21,6 +21,11 @@ set_global_routing_layer_adjustment Metal4 $route_adjust_upper
 set_global_routing_layer_adjustment Metal5 $route_adjust_upper
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Over the SRAMs only Metal5 is free, and eight gcells by the record pair
+# overflowed horizontally by one track, so Metal5 withholds less here
+set metal5_adjust 0.05
+set_global_routing_layer_adjustment Metal5 $metal5_adjust
+
 pin_access
 global_route -congestion_report_file $build/reports/global_route_congestion.rpt
 
