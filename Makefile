@@ -47,7 +47,7 @@ STAMP_INPUTS_cts          := flow/cts.tcl $(COMMON) $(BUILD)/placed.odb
 STAMP_INPUTS_global_route := flow/global_route.tcl $(COMMON) $(BUILD)/cts.odb
 STAMP_INPUTS_route        := flow/route.tcl $(COMMON) $(BUILD)/global_route.odb
 STAMP_INPUTS_eco          := flow/eco.tcl flow/extract.tcl $(COMMON) $(BUILD)/routed.odb
-STAMP_INPUTS_finish       := flow/finish.tcl $(COMMON) $(BUILD)/eco.odb
+STAMP_INPUTS_finish       := flow/finish.tcl $(COMMON) $(BUILD)/routed.odb
 STAMP_INPUTS_gds          := scripts/stream_gds.py $(BUILD)/final.def
 STAMP_INPUTS_views        := flow/views.tcl $(BUILD)/final.odb
 STAMP_INPUTS_views_slow   := flow/corner_views.tcl $(COMMON) $(BUILD)/final.odb
@@ -122,6 +122,10 @@ $(BUILD)/routed.odb: $(BUILD)/stamps/route.stamp
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
+
+# Outside the build of the final database: on the first route this stage made
+# setup worse (-1.60 to -3.63 ns), because the nets that it routed again
+# detoured (runs/2026-12-26-first-signoff.rst)
 
 eco: $(BUILD)/eco.odb
 

@@ -5,7 +5,7 @@
 source flow/load.tcl
 
 set ::clock_tree_built 1
-load_checkpoint eco
+load_checkpoint routed
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -116,10 +116,20 @@ Fix
   tracker keeps a one-hot retire pointer and sums the next record address a
   cycle ahead. The table read moved one cycle earlier (b0343a4), which also
   shortened the ingress pending paths.
-* Flow: a scripted ECO stage (flow/eco.tcl) repairs slew, capacitance,
-  setup and hold on the extracted routed database and routes only the nets
-  it changed. Its extraction matches the sign-off's to the picosecond on
-  this layout (setup -1.601 ns, hold -0.112 ns at slow).
+* Flow: the platform's Metal5 capacitance was fitted to the extraction
+  for global routing, and a scripted ECO stage (flow/eco.tcl) was tried on
+  this layout. Its extraction matches the sign-off's (setup -1.601 ns, hold
+  -0.112 ns at slow), but the resizer cannot buffer a routed design, and
+  the 9,713 nets that the stage routed again detoured round the macros:
+
+  ::
+
+     [INFO FLW-0005] routed_extracted slow  setup WNS  -1.601 ns  hold WNS  -0.112 ns
+     [INFO FLW-0070] ECO reroutes 9713 nets
+     [INFO FLW-0005] eco_extracted    slow  setup WNS  -3.634 ns  hold WNS  -0.628 ns
+
+  The worst path after it runs through buf_1 cells that drive 0.35 to
+  0.39 pF. The stage stays out of the build of the final database.
 * Configuration: crossings, constant outputs, unread inputs and IR feed
   points were written (acc68ee), and the stale pending rows removed.
 

@@ -70,8 +70,11 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
   and a tracker status gate that captures half a cycle early a value read only after the next edge.
   The survivor list of that draw changes with machine load, because the equivalence prover has a time
   limit.
-- The ECO stage cannot buffer on a routed database with this OpenROAD: a net it creates has no
-  estimate, so it only sizes gates, swaps pins and adds hold buffers.
+- The ECO stage (`flow/eco.tcl`) does not work yet, so the last violations are not fixed on the
+  routed database. This OpenROAD cannot estimate a net that the resizer creates on a routed design, so
+  the stage only sizes gates, swaps pins and adds hold buffers, and the 9,700 nets that it routes again
+  detoured: on the first route it took setup from -1.60 to -3.63 ns. The final database is therefore
+  written from the routed one.
 - About 10,000 tie cells (5.2% of cell area) serve the reset pins of flops without reset, one tie a pin.
   Sharing a tie among up to 8 nearby pins would save about 4.6% of the cell area. It is not done.
 
@@ -89,7 +92,8 @@ Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `
 |---|---|
 | `make ci` | The test command of CI: lock, design, bench, coverage and mutants, then synthesis through global placement with its checks and `signoff run --early` |
 | `make route` | Synthesis, floorplan, scan, power grid, placement, clock trees, global and detailed routing |
-| `make eco finish gds views` | Repair on extracted parasitics, final database, GDS and the hand-off views |
+| `make finish gds views` | Final database, GDS and the hand-off views |
+| `make eco` | Repair on extracted parasitics of the routed database (not part of the build; see Known weaknesses) |
 | `make signoff` | Everything from a clean checkout to GDS, the whole sign-off and every own check, outside CI |
 | `make model` | Both Murphi models (outside CI) |
 | `python3 model/make_vectors.py` | Regenerates the test vectors in `tests/cases/` |
