@@ -45,6 +45,15 @@ global-route log (slow corner for setup, estimated parasitics).
        each over by one track.
    * - e16fb37
      - Metal5 withholding 0.05 at global route
+     - Global route before repair: setup -3.177 ns, hold -0.210 ns slow and
+       -0.349 ns fast, no overflow. Repair reached +0.051 ns setup (790
+       endpoints, 38 buffers, 134 resized) and inserted 77 hold buffers,
+       -0.227 ns left on a scan link in the tracker. The incremental global
+       route of the repaired design then ran for over 50 minutes in maze
+       routing and was stopped.
+   * - 2bbb334
+     - The repaired design is routed again from scratch with 30 congestion
+       iterations, and the router takes the last overflow
      - See Section `Final run`_.
 
 Diagnosis
@@ -113,4 +122,38 @@ fanout limit of 8.
 Final run
 =========
 
-Not finished when this record was written.
+The run of flow 2bbb334 started from the clock tree of the e16fb37 run. The
+fresh global route of the repaired design ended with congestion, as the
+flow now allows:
+
+::
+
+   [WARNING GRT-0115] Global routing finished with congestion.
+   1,395 gcells over capacity: 967 by one track, 310 by two, 124 by three to seven
+   [INFO GRT-0012] Found 250 antenna violations.
+   [INFO GRT-0015] Inserted 134 diodes.
+
+The overflow lies between x = 1,500 and 1,900 um and y = 1,100 and
+1,400 um, around the record pair. The repair of antennas then reroutes the
+nets of the new diodes incrementally, and that maze route had not ended
+after 15 minutes when the session's time ran out. No detailed route,
+extraction or sign-off run was made on the frozen RTL.
+
+Next steps
+==========
+
+The completion tracker (5,317 cells, 1,756 flops, 64 gated status clocks)
+sits in and below the channel of the record pair, which is open only at its
+ends, at the north edge of the die. The capacity there does not survive
+timing repair. The candidates, to be judged at global route, are:
+
+* the record pair moved down from the north edge, so that the tracker can
+  spread north of it and the channel is open on more sides;
+* a partial placement blockage over the record-pair channel, so that only
+  the macro-facing registers sit in it;
+* one tie cell shared by up to eight nearby reset pins of flops without
+  reset, which saves about 4.6% of the cell area, much of it in the
+  tracker's status array.
+
+The incremental global route after repair must end before detailed routing
+starts, and its run time is the first thing to watch.

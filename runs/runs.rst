@@ -62,3 +62,30 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none reported
      - 0 router violations, 0 antenna nets
      - 2,051,553 um2, 64% of the core
+   * - 2026-12-26-first-signoff
+     - ef753d7, flow 59b12ad, configuration 424f0dc
+     - whole sign-off run on the second route
+     - -1.601 ns (extracted, 5% OCV)
+     - -150.8 ns
+     - -0.112 ns slow, -0.142 ns fast
+     - none
+     - 0 (kit decks), LVS clean
+     - 1,395,493 um2 of cells, 64.4%
+   * - 2026-12-26-frozen-rtl-route, clock tree
+     - 16e0f82, flow af9c014
+     - clock trees
+     - +0.048 ns
+     - 0
+     - +0.206 ns slow, +0.098 ns fast
+     - not run
+     - not run
+     - not measured
+   * - 2026-12-26-frozen-rtl-route, global route
+     - 16e0f82, flow e16fb37 and 2bbb334
+     - global route, not finished
+     - -3.177 ns before repair, +0.051 ns after setup repair
+     - -807.9 ns before repair
+     - -0.210 ns slow, -0.349 ns fast before repair
+     - 8 gcells before repair, 1,395 after
+     - not run
+     - not measured

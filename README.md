@@ -20,12 +20,17 @@ The design is **not signed off**. The RTL is frozen at commit 16e0f82, and the o
 2344.32 x 1379.70 um, die 2364.48 x 1402.38 um, 3.316 mm2). Later RTL changes need a reason from a
 report, a review or a failing test.
 
-The first whole sign-off run (`signoff run signoff/jrp.toml`, both modes, slow, typical and fast
+The only whole sign-off run (`signoff run signoff/jrp.toml`, both modes, slow, typical and fast
 corners) was made on the routed layout of the pre-freeze RTL (ef753d7, flow 59b12ad). It passed DRC,
 LVS, antennas, the power grid, IR drop, equivalence, gate simulation, coverage and mutants, and missed
-setup, hold, clock skew and slew, and the electrical limits. Those misses led to the RTL freeze changes
-and to the flow changes after it (`runs/2026-12-26-first-signoff.rst`). A whole run on the frozen RTL
-has not been made. Every miss stands in `signoff/pending` with its figure and cause.
+setup, hold, clock skew and slew, and the electrical limits (`runs/2026-12-26-first-signoff.rst`).
+Those misses led to the RTL freeze changes and to the flow changes after it.
+
+The frozen RTL has no routed database yet. It places and builds its clock trees with setup met
+(+0.048 ns) and hold met at both corners, but global routing overflows around the completion tracker
+by the record pair once timing is repaired, and the incremental global route after the repair does
+not end (`runs/2026-12-26-frozen-rtl-route.rst`). `make signoff` therefore stops at global routing
+on this commit. Every miss stands in `signoff/pending` with its figure and cause.
 
 Figures below come from the commit that last changed this table (see `git log README.md`) unless a row
 names another run. The sign-off's own timing is flat, because the block is one level.
@@ -41,6 +46,9 @@ The following table gives each target of the specification against its measured 
 | Setup, every mode and corner, extracted, 5% OCV | 0 ns | -1.601 ns (slow, func) | first whole run | open |
 | Hold, every mode and corner | 0 ns | -0.142 ns (fast) | first whole run | open |
 | Clock-pin slew at typical, port-register skew | 150 ps, 0.5 ns | 216.8 ps, 0.863 ns | first whole run | open |
+| SRAM clock pins ahead of the registers | about 0.6 ns at slow | 0.63 ns (2.339 ns against a mean of 2.971 ns) | clock tree of the frozen RTL, estimated parasitics | met at the clock tree |
+| Clock fanout | at most 8 | 8 (12 buffers added where the tree builder left more) | clock tree of the frozen RTL | met at the clock tree |
+| Global routing without overflow | no overflow | 8 gcells before repair, 1,395 after | frozen RTL, flow 2bbb334 | open |
 | Slew, capacitance and fanout | Liberty and SDC limits | 105, 96 and 5 pins over at slow | first whole run | open |
 | DRC and LVS (kit decks, no waiver) | clean | clean | first whole run | met on that layout |
 | Antennas, routing, power grid | clean | clean | first whole run | met on that layout |
@@ -77,6 +85,10 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
   written from the routed one.
 - About 10,000 tie cells (5.2% of cell area) serve the reset pins of flops without reset, one tie a pin.
   Sharing a tie among up to 8 nearby pins would save about 4.6% of the cell area. It is not done.
+- `make signoff` has been run end to end only with the sign-off reduced to its lock check; each of its
+  steps has run on its own on the pre-freeze layout.
+- The flow SDC sets no clock-path slew limit, so the clock-tree script reports slew without judging it.
+  The sign-off's own clock-pin slew bar (150 ps at typical) applies.
 
 ## Tools
 
