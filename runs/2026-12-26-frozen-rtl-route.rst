@@ -150,7 +150,11 @@ timing repair. The candidates, to be judged at global route, are:
 * the record pair moved down from the north edge, so that the tracker can
   spread north of it and the channel is open on more sides;
 * a partial placement blockage over the record-pair channel, so that only
-  the macro-facing registers sit in it;
+  the macro-facing registers sit in it. One trial with a 40% density limit
+  over the channel (not committed) placed and built its clock trees (setup
+  -0.574 ns, hold +0.200 and +0.099 ns), but its first global route had not
+  ended after 30 minutes, against 9 minutes without the blockage, and was
+  stopped. It is not a fix as tried;
 * one tie cell shared by up to eight nearby reset pins of flops without
   reset, which saves about 4.6% of the cell area, much of it in the
   tracker's status array.
