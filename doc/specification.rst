@@ -811,11 +811,15 @@ following table.
      - 2 x (2 x 118.78 + 140) = 755 um
    * - East, ending 150 um from the east edge
      - Two key-store pairs at mid-height, record pair against the north edge
-     - 3 x (2 x 64.36 + 140) + 40 = 846 um
+     - 2 x (2 x 64.36 + 140) + 40 + (2 x 64.36 + 80) = 786 um
 
 Each pair is 2 x 118.78 + 140 = 377.6 um (256x64) or 2 x 64.36 + 140 = 268.7 um
-(64x64) high with its 140 um channel. Each macro has a halo of 20 um, and the
-two key pairs are two halos apart. Across the die, the two columns take
+(64x64) high with its 140 um channel. The record pair has an 80 um channel
+(208.7 um in all): standing against the north edge, its channel is open only
+at its two ends, since Metal1 to Metal4 are blocked over the SRAMs, and at
+140 um it filled with tracker logic whose wires overflowed global routing at
+those ends. Each macro has a halo of 20 um, and the two key pairs are two
+halos apart. Across the die, the two columns take
 2 x 784.48 = 1,569 um of the 2,190 um core width. The 150 um strips at the
 west and east edges hold the ingress and AXI4 logic and the dispatch pack,
 and the channel between the columns is about 320 um wide for the

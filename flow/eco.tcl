@@ -97,7 +97,7 @@ dict for {name pins} [connection_snapshot] {
     incr rerouted
   }
 }
-utl::info FLW 70 "ECO reroutes $rerouted nets"
+utl::info FLW 75 "ECO reroutes $rerouted nets"
 
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
@@ -113,7 +113,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $build/reports/eco_antennas.rpt
 if {![design_is_routed]} {
-  utl::error FLW 71 "the design has unrouted nets after the ECO"
+  utl::error FLW 76 "the design has unrouted nets after the ECO"
 }
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -134,19 +134,25 @@ proc macro_width {name} {
 }
 
 # Lower macro at bottom, upper macro one channel above it, both snapped to rows
-proc place_pair {pair x bottom} {
+proc place_pair {pair x bottom {channel {}}} {
+  if {$channel eq {}} {
+    set channel $::channel
+  }
   lassign $pair lower upper
   set lower_y [expr {$::core_y0 + [snap [expr {$bottom - $::core_y0}] $::row_height]}]
-  set upper_y [expr {$lower_y + [macro_height $lower] + $::channel}]
+  set upper_y [expr {$lower_y + [macro_height $lower] + $channel}]
   set upper_y [expr {$::core_y0 + ceil(($upper_y - $::core_y0) / $::row_height - 1e-9) * $::row_height}]
   place_macro -macro_name $lower -location [list $x $lower_y] -orientation MX -exact
   place_macro -macro_name $upper -location [list $x $upper_y] -orientation R0 -exact
   return [expr {$upper_y + [macro_height $upper]}]
 }
 
-proc pair_height {pair} {
+proc pair_height {pair {channel {}}} {
+  if {$channel eq {}} {
+    set channel $::channel
+  }
   lassign $pair lower upper
-  return [expr {[macro_height $lower] + $::channel + [macro_height $upper]}]
+  return [expr {[macro_height $lower] + $channel + [macro_height $upper]}]
 }
 
 set cache_pair    [unit_macros u_desc_cache.* 2]
@@ -173,9 +179,9 @@ place_pair $prefetch_pair $west_x $prefetch_bottom
 set key_block [expr {[pair_height [lindex $key_pairs 0]] + 2 * $halo + [pair_height [lindex $key_pairs 1]]}]
 set top [place_pair [lindex $key_pairs 0] $east_x [expr {$middle - $key_block / 2.0}]]
 place_pair [lindex $key_pairs 1] $east_x [expr {$top + 2 * $halo}]
-set record_bottom [expr {$core_y1 - [pair_height $record_pair]}]
+set record_bottom [expr {$core_y1 - [pair_height $record_pair $record_channel]}]
 set record_bottom [expr {$core_y0 + [snap_down [expr {$record_bottom - $core_y0}] $row_height] - $row_height}]
-place_pair $record_pair $east_x $record_bottom
+place_pair $record_pair $east_x $record_bottom $record_channel
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

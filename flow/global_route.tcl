@@ -8,6 +8,12 @@ source flow/load.tcl
 set ::clock_tree_built 1
 load_checkpoint cts
 
+# Elapsed time at each step, so that a slow step shows in the log
+set ::route_start [clock seconds]
+proc mark {step} {
+  utl::info FLW 45 [format "%-28s %5d s" $step [expr {[clock seconds] - $::route_start}]]
+}
+
 # The platform's Metal5 capacitance is less than half of what extraction gives
 # on this block, where Metal5 carries a quarter of the wire and runs densely
 # over the SRAMs. The value is fitted by scripts/fit_layer_rc.py to the
@@ -27,11 +33,14 @@ set metal5_adjust 0.05
 set_global_routing_layer_adjustment Metal5 $metal5_adjust
 
 pin_access
+mark "pin access"
 global_route -congestion_report_file $build/reports/global_route_congestion.rpt
+mark "first global route"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_corner_timing global_route
+report_worst_paths $build/reports/global_route_first_worst_paths.txt 25
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -41,19 +50,26 @@ repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_design.rpt
+mark "design repair"
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 2000
 remove_rebuffer_runs $rebuffer_run_limit
+mark "setup repair"
 repair_timing -hold -hold_margin $clock_hold_margin -allow_setup_violations
+mark "hold repair"
 
 # Timing repair can leave SRAM enable pins over the slew limit. The repaired
 # design is routed again from scratch, since the incremental route of the
-# many moved nets did not converge, and the router takes the last overflow.
+# many moved nets did not converge. The router keeps its default number of
+# congestion iterations (30 left 1,395 gcells over), and a route left with
+# overflow is saved so that its congestion report can be read; the detailed
+# route stage stops on it.
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
-global_route -allow_congestion -congestion_iterations 30 \
+global_route -allow_congestion \
   -congestion_report_file $build/reports/global_route_congestion_timing.rpt
+mark "second global route"
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -61,6 +77,7 @@ global_route -allow_congestion -congestion_iterations 30 \
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_antennas -report_file $build/reports/global_route_antennas.rpt
+mark "antenna repair"
 
 # ----------------------------------------------------------------------------
 # Checks and reports

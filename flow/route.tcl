@@ -8,6 +8,18 @@ source flow/load.tcl
 set ::clock_tree_built 1
 load_checkpoint global_route
 
+# Detailed routing starts only from a global route without overflow
+set congestion_report $build/reports/global_route_congestion_timing.rpt
+if {![file exists $congestion_report]} {
+  utl::error FLW 61 "$congestion_report is missing"
+}
+set report [open $congestion_report]
+set overflow [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$overflow > 0} {
+  utl::error FLW 62 "the global route has $overflow gcells over capacity ($congestion_report)"
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_arguments [list -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_arguments

@@ -12,6 +12,12 @@ set aspect          1.7
 set scan_flop_area  64.0
 set column_inset    150.0
 set channel         140.0
+# The record pair's channel is open only at its ends, since the pair stands
+# against the north edge and Metal1 to Metal4 are blocked over the SRAMs. At
+# 140 um it filled with tracker logic whose wires could leave only by those
+# ends, and global routing overflowed there. At 80 um it holds the SRAM pins,
+# their clock buffers and the first stage behind them.
+set record_channel  80.0
 set halo            20.0
 set min_column_gap  300.0
 

@@ -320,6 +320,7 @@ def check_settings(findings, path):
     findings.check(number("scan_flop_area") >= 64.0, "flow scan flop area setting", values.get("scan_flop_area", "unset"))
     findings.check(number("halo") >= HALO, "flow halo setting", values.get("halo", "unset"))
     findings.check(number("channel") >= CHANNEL, "flow channel setting", values.get("channel", "unset"))
+    findings.check(number("record_channel") >= CHANNEL, "flow record channel setting", values.get("record_channel", "unset"))
     findings.check(values.get("top_signal") == TOP_SIGNAL_LAYER and values.get("signal_layers", "").endswith(TOP_SIGNAL_LAYER),
                    "flow signal layers", values.get("signal_layers", "unset"))
     findings.check(values.get("supply_pins") == SUPPLY_LAYER, "flow supply pin layer", values.get("supply_pins", "unset"))
