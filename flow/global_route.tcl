@@ -62,22 +62,42 @@ mark "hold repair"
 # Timing repair can leave SRAM enable pins over the slew limit. The repaired
 # design is routed again from scratch, since the incremental route of the
 # many moved nets did not converge. The router keeps its default number of
-# congestion iterations (30 left 1,395 gcells over), and a route left with
-# overflow is saved so that its congestion report can be read; the detailed
-# route stage stops on it.
+# congestion iterations (30 left 1,395 gcells over). It raises GRT-0116 when
+# overflow is left; the database is then saved all the same, so that the
+# congestion can be read, and the overflow record makes the detailed route
+# stage stop.
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
-global_route -allow_congestion \
-  -congestion_report_file $build/reports/global_route_congestion_timing.rpt
+set overflow_record $build/reports/global_route_overflow.txt
+file delete -force $overflow_record $build/reports/global_route_congestion_timing.rpt
+set congested [catch {
+  global_route -congestion_report_file $build/reports/global_route_congestion_timing.rpt
+} message]
 mark "second global route"
+set record [open $overflow_record w]
+if {$congested} {
+  set gcells 0
+  if {[file exists $build/reports/global_route_congestion_timing.rpt]} {
+    set report [open $build/reports/global_route_congestion_timing.rpt]
+    set gcells [regexp -all -line {^violation type:} [read $report]]
+    close $report
+  }
+  puts $record "overflow $gcells gcells: $message"
+  utl::warn FLW 46 "global route left $gcells gcells over capacity"
+} else {
+  puts $record "overflow none"
+}
+close $record
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+if {!$congested} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  mark "antenna repair"
+}
 check_antennas -report_file $build/reports/global_route_antennas.rpt
-mark "antenna repair"
 
 # ----------------------------------------------------------------------------
 # Checks and reports

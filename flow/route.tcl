@@ -9,15 +9,15 @@ set ::clock_tree_built 1
 load_checkpoint global_route
 
 # Detailed routing starts only from a global route without overflow
-set congestion_report $build/reports/global_route_congestion_timing.rpt
-if {![file exists $congestion_report]} {
-  utl::error FLW 61 "$congestion_report is missing"
+set overflow_record $build/reports/global_route_overflow.txt
+if {![file exists $overflow_record]} {
+  utl::error FLW 61 "$overflow_record is missing"
 }
-set report [open $congestion_report]
-set overflow [regexp -all -line {^violation type:} [read $report]]
-close $report
-if {$overflow > 0} {
-  utl::error FLW 62 "the global route has $overflow gcells over capacity ($congestion_report)"
+set record [open $overflow_record]
+set overflow [string trim [read $record]]
+close $record
+if {$overflow ne "overflow none"} {
+  utl::error FLW 62 "the global route is not clean: $overflow"
 }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
