@@ -20,7 +20,35 @@ if {$overflow ne "overflow none"} {
   utl::error FLW 62 "the global route is not clean: $overflow"
 }
 
+# A last repair round on the clean global route. Its second route leaves a
+# few nets longer than the repair saw, such as a 3.9 ns slew on a tracker
+# net that ran the worst path to -0.589 ns; an incremental round of these
+# few nets ends in seconds and the router keeps the guides of all others.
+# Metal5 capacitance and withholding as in global_route.tcl
+set metal5_capacitance 1.84e-4
+set metal5_adjust 0.05
+set_layer_rc -layer Metal5 -capacitance $metal5_capacitance
+set_global_routing_layer_adjustment Metal2 $route_adjust_metal2
+set_global_routing_layer_adjustment Metal3 $route_adjust_metal3
+set_global_routing_layer_adjustment Metal4 $route_adjust_upper
+set_global_routing_layer_adjustment Metal5 $metal5_adjust
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_corner_timing global_route_final
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
+repair_timing -hold -hold_margin $clock_hold_margin -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route_incremental_congestion.rpt
+if {[file exists $build/reports/route_incremental_congestion.rpt]} {
+  utl::error FLW 63 "the last repair round left overflow ($build/reports/route_incremental_congestion.rpt)"
+}
+estimate_parasitics -global_routing
+report_corner_timing global_route_last_repair
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/route_repair_electrical.txt
+
 set route_arguments [list -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_arguments
 
