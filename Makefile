@@ -313,7 +313,9 @@ check-simulation-cases: $(BUILD)/placed.v
 
 SIGNOFF_OUT    := build/signoff/jrp
 SIGNOFF_LOGS   := $(LOGS)/signoff
-SIGNOFF_RUN    := signoff run signoff/jrp.toml --out $(SIGNOFF_OUT)
+# The whole run writes its main figures to runs/signoff.csv, which is then
+# committed; the sign-off's record check compares later runs with it.
+SIGNOFF_RUN    := signoff run signoff/jrp.toml --record --out $(SIGNOFF_OUT)
 SIGNOFF_CHECKS := check-approved check-floorplan check-scan-final check-four-state-final \
                   check-hold-buffers check-clock-tree check-cases check-simulation-cases check-own-cases
 
