@@ -37,6 +37,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_corner_timing global_route_final
 global_route -start_incremental
+# The SRAM inputs allow 0.60 ns of slew, and seven of them were over because
+# their drivers had inputs of up to 1.45 ns from buffers within their own
+# Liberty limit (2.51 ns), which repair_design does not touch. A design-wide
+# bound of 1.0 ns for this round cleared all seven.
+set_max_transition 1.0 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin $clock_hold_margin -allow_setup_violations
