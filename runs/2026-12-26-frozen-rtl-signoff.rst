@@ -1,0 +1,112 @@
+=========================================
+Frozen RTL: routed and signed off whole
+=========================================
+
+.. sectnum::
+
+Runs
+====
+
+The frozen RTL (16e0f82) was carried from a clean clone through
+``make signoff`` (flow b687c8f). The clone was made at b3c6db9 and took the
+three later flow commits by ``git pull`` while it ran; the content stamps
+reran each stage whose inputs those commits changed (global route, then
+route). Synthesis to the clock tree ran with 4 OpenROAD threads, global
+route onwards with 8; a scratch run of the same flow with 6 threads gave the
+same slack at every stage up to global route. That clone reached the
+41st iteration of detailed routing, with one router violation left, when
+its machine was replaced and the run ended; its figures up to global route
+are those below. The whole run was then repeated from a new clean clone at
+b687c8f with 8 threads at every stage (section Release run). The following
+runs decided the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Flow
+     - Change
+     - Result
+   * - 2bbb334 with the router's default congestion iterations
+     - The second global route of the repaired design with 50 congestion
+       iterations, not 30, on the old floorplan (clock tree of the e16fb37
+       run)
+     - Pin access 234 s, first route 110 s, repair 642 s. The second route
+       had not ended after 28 minutes and was stopped.
+   * - b3c6db9
+     - Record pair channel 80 um instead of 140 um
+     - Placement +0.115 ns, clock tree +0.004 ns setup and +0.188 / +0.100
+       ns hold. First global route 76 s, no overflow; second route 81 s, no
+       overflow. Setup -0.589 ns after the repair at global route.
+   * - d4f206b
+     - A last incremental repair round (design, setup, hold) on the clean
+       global route, before detailed routing
+     - Trial on the b3c6db9 route: 22 s, setup +0.023 ns.
+   * - b687c8f
+     - The last round bounds slew at 1.0 ns
+     - Setup +0.056 ns, hold +0.260 ns slow and +0.033 ns fast; the seven
+       SRAM input slew misses cleared (next section).
+
+Diagnosis
+=========
+
+Congestion. The congestion report of the 2bbb334 run named the tracker's
+status array and its retire selection in every overflowing gcell:
+
+::
+
+   violation type: Horizontal congestion
+     srcs: ... net:u_cpl_tracker.entry_status\[1141\]$_DFF_P_.Q ...
+           net:clknet_2_2__leaf_u_cpl_tracker.g_entry\[35\].status_clk ...
+     comment: capacity:29 usage:30 overflow:1
+     bbox = (1584.0000, 1231.2000) - (1591.2000, 1238.4000) on Layer -
+
+The record pair stands against the north edge, so its channel is open only
+at its west and east ends: Metal1 to Metal4 are blocked over the SRAMs and
+Metal5 runs east-west. At 140 um the channel held 100 um of rows, which the
+placer filled with the tracker's status array, and every wire from there to
+the rest of the block left by those two ends. At 80 um the channel holds 40 um
+of rows, enough for the SRAM pins' first stage and the clock buffers in front
+of the macros, and the tracker is placed in the 188 um between the record
+pair and the key pairs, where vertical wires are free.
+
+Setup at global route. The first global route reads 4 ns worse than the
+clock tree. The worst path of the b3c6db9 run, reported at the clock tree
+(placement parasitics) and after the first global route:
+
+::
+
+   placement    _46865_/Y (sg13g2_nor2_1)  fanout 2  0.016 pF  ...  slack +0.668 ns
+   global route _46865_/Y (sg13g2_nor2_1)  fanout 2  0.197 pF  ...  slack -4.046 ns
+
+The driver stands at (520, 389) um, below the descriptor-cache pair, and its
+loads at (518, 658) and (510, 661) um, in that pair's channel. The placement
+estimate runs the wire straight through the lower SRAM; the router goes round
+by an end of the channel, about 1 mm. Every pair's channel is such a pocket,
+and the repair at global route buffers these nets.
+
+SRAM input slew. After the repair at global route, seven SRAM enable and
+address pins were over their 0.60 ns limit, for example:
+
+::
+
+   u_key_store.g_macro[0].u_sram.u_macro/A_MEN    0.60    0.71   -0.12 (VIOLATED)
+
+   4    0.23    1.45    1.18    6.25 ^ place29071/X (sg13g2_buf_1)
+   2    0.03    0.53    0.81    7.06 v _52995_/Y (sg13g2_nand2b_1)
+                0.71    0.00    7.06 v u_key_store.g_macro[0].u_sram.u_macro/A_MEN
+
+The gate that drives the pin has a light load; its input slew of 1.45 ns
+comes from a buffer within its own Liberty limit of 2.51 ns, which
+repair_design leaves alone. A design-wide bound of 1.0 ns in the last repair
+round resized 492 cells and added 336 buffers, and no SRAM pin was left
+over.
+
+Overflow record. The router writes its congestion report only when overflow
+is left, so the last global route now runs without ``-allow_congestion``,
+catches GRT-0116 and writes build/jrp/reports/global_route_overflow.txt;
+route.tcl stops unless it reads ``overflow none``. Both refusals were seen:
+a missing record (FLW-0061, on the first pass of this clone, whose global
+route predated the record) and a record of overflow written into a scratch
+copy (``[ERROR FLW-0062] the global route is not clean: overflow 3 gcells:
+GRT-0116``).
