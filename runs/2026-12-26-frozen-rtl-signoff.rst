@@ -110,3 +110,52 @@ a missing record (FLW-0061, on the first pass of this clone, whose global
 route predated the record) and a record of overflow written into a scratch
 copy (``[ERROR FLW-0062] the global route is not clean: overflow 3 gcells:
 GRT-0116``).
+
+Clock-net capacitance
+=====================
+
+After the last repair round two core_clk buffers of the top levels of the
+tree were over the SDC's design-wide capacitance limit of 0.30 pF (the
+limit is set for the SRAM outputs, whose views give theirs in farads):
+
+::
+
+   clkbuf_4_11__f_core_clk/X               0.30    0.43   -0.13 (VIOLATED)
+   clkbuf_4_14__f_core_clk/X               0.30    0.31   -0.01 (VIOLATED)
+
+Both are sg13g2_buf_16, whose own Liberty limit is 4.8 pF. The tree builder
+judged its wires by the placement estimate; clkbuf_4_11 at (1801, 548) um
+drives four leaf buffers, one of them at (1655, 1104) um, 560 um away, and
+the global route goes round the east SRAM column. Two fixes were tried on
+copies of the release run's global route database, in scratch sessions with
+4 threads, and neither went into the flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Attempt
+     - Result
+   * - A twin of the buffer on its input net, placed at the centre of the
+       half of the loads farther from it, so that no sink gains a stage;
+       repeated while a clock driver is over the limit (in the global route
+       stage, since the resizer in the same session stopped with EST-0104
+       on the new nets)
+     - The long wire moved up the tree: clkbuf_3_5_1 then drove 0.49 pF,
+       clkbuf_3_5_0 0.46 pF and clkbuf_2_2_0 0.34 pF, and after four passes
+       two clock nets were still over. The latest register arrival rose from
+       3.266 to 3.328 ns at slow (global route estimate).
+   * - A repeater (sg13g2_buf_16, insert_buffer) halfway to the far half of
+       the loads, before the last repair round (the first try stopped with
+       signal 8 in dpl::Opendp::pointOffMacro, since no detailed placement
+       had run in that session; a detailed placement ahead of it cured that)
+     - No clock net over the limit after one pass and no electrical miss
+       after the repair round; setup +0.006 ns (was +0.056), hold +0.021 ns
+       at fast (was +0.033). But the repeated branch holds the latest
+       registers already: the key store's key_data and the dispatcher's
+       pack_key_q moved from 0.420 to 0.523 ns after the mean core_clk
+       register arrival, beyond the 0.5 ns that sign-off allows a register
+       on a port path.
+
+The two capacitance misses therefore stay in the release run; a fix must
+take the far leaf buffers onto an earlier branch rather than add a stage.
