@@ -159,3 +159,59 @@ copies of the release run's global route database, in scratch sessions with
 
 The two capacitance misses therefore stay in the release run; a fix must
 take the far leaf buffers onto an earlier branch rather than add a stage.
+
+Release run
+===========
+
+A clean clone of b687c8f ran ``make signoff THREADS=8`` from 09:48 UTC.
+Each stage gave the same slack as the earlier clone, which had run with 4
+threads up to the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Stage
+     - Start (UTC)
+     - Result
+   * - synthesis to scan
+     - 09:48
+     - 43,990 cells; scan 11,769 flops
+   * - global placement, stitch
+     - 09:49
+     - 6 min
+   * - placement
+     - 09:55
+     - setup +0.115 ns, hold +0.034 / +0.024 ns
+   * - clock tree
+     - 09:56
+     - 14 buffers added for the fanout limit; mean register arrival 2.763
+       ns, SRAM target 2.163 ns; setup +0.004 ns, hold +0.188 / +0.100 ns
+   * - global route
+     - 09:58
+     - pin access 131 s, first route 72 s (setup -4.046 ns), repair to
+       483 s, second route 94 s with no overflow, antenna repair 39 s;
+       setup -0.589 ns, hold +0.243 / -0.012 ns
+   * - route: last repair round
+     - 10:09
+     - setup +0.056 ns, hold +0.260 / +0.033 ns; no electrical miss but the
+       two clock buffers of the previous section
+   * - route: detailed route
+     - 10:12
+     - 37,711 violations after iteration 0, 887 after 5, 177 after 9, 7
+       after 17, 2 from 21, 1 from 33; iteration 41 took 28 minutes and
+       left none. 2 h 54 min in all, 10 h 57 min of CPU.
+   * - route: antennas
+     - 13:06
+     - 166 nets and 178 pins over the antenna ratio after detailed routing,
+       although the global route stage had repaired antennas with a ratio
+       margin of 20; 311 diodes inserted. The second detailed route started
+       from 2,443 violations (816 after iteration 4, 156 after iteration 7
+       at 13:56).
+
+Routing time. Most of the detailed route is in its tail: from iteration 21
+the router worked on one or two violations with one thread, about two
+minutes an iteration, and each antenna round reroutes from thousands of
+violations, because the diodes move cells. Diodes placed at global route
+with a larger ratio margin, and the platform's lighter layer adjustments
+(0.65 on Metal2, 0.5 on Metal3), are the next steps to judge at global route.

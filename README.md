@@ -20,17 +20,20 @@ The design is **not signed off**. The RTL is frozen at commit 16e0f82, and the o
 2344.32 x 1379.70 um, die 2364.48 x 1402.38 um, 3.316 mm2). Later RTL changes need a reason from a
 report, a review or a failing test.
 
-The only whole sign-off run (`signoff run signoff/jrp.toml`, both modes, slow, typical and fast
+The only whole sign-off run so far (`signoff run signoff/jrp.toml`, both modes, slow, typical and fast
 corners) was made on the routed layout of the pre-freeze RTL (ef753d7, flow 59b12ad). It passed DRC,
 LVS, antennas, the power grid, IR drop, equivalence, gate simulation, coverage and mutants, and missed
 setup, hold, clock skew and slew, and the electrical limits (`runs/2026-12-26-first-signoff.rst`).
 Those misses led to the RTL freeze changes and to the flow changes after it.
 
-The frozen RTL has no routed database yet. It places and builds its clock trees with setup met
-(+0.048 ns) and hold met at both corners, but global routing overflows around the completion tracker
-by the record pair once timing is repaired, and the incremental global route after the repair does
-not end (`runs/2026-12-26-frozen-rtl-route.rst`). `make signoff` therefore stops at global routing
-on this commit. Every miss stands in `signoff/pending` with its figure and cause.
+The frozen RTL now routes. `make signoff` from a clean checkout of flow b687c8f, with 8 threads at
+every stage, placed it with setup met (+0.115 ns), built its clock trees (+0.004 ns setup, hold +0.188
+and +0.100 ns), routed it globally with no overflow (setup +0.056 ns and hold +0.033 ns at fast after
+the last repair round, global route estimate) and routed it in detail with no violation left (2 h 54
+min, iterations 0 to 41). Antenna repair then added 311 diodes on 166 nets, and the router's second pass
+was still running at this commit, so this commit has no final database, GDS or sign-off report of the
+frozen RTL (`runs/2026-12-26-frozen-rtl-signoff.rst`). Every miss and every item not yet measured
+stands in `signoff/pending` with its figure and cause.
 
 Figures below come from the commit that last changed this table (see `git log README.md`) unless a row
 names another run. The sign-off's own timing is flat, because the block is one level.
@@ -43,20 +46,20 @@ The following table gives each target of the specification against its measured 
 | Hit latency (`bench_hit_latency_cycles`) | at most 11 cycles | 9 | `signoff --only bench`, +test=latency | met |
 | Rate at engine latency 255, window 64 | 4.0 cycles per job | 4.000 | +test=latency255 | met |
 | Table read round trip at the full rate | 32 cycles | 4.000 cycles per job at 32 | +test=workload | met |
-| Setup, every mode and corner, extracted, 5% OCV | 0 ns | -1.601 ns (slow, func) | first whole run | open |
-| Hold, every mode and corner | 0 ns | -0.142 ns (fast) | first whole run | open |
+| Setup, every mode and corner, extracted, 5% OCV | 0 ns | -1.601 ns (slow, func) on the pre-freeze layout; +0.056 ns at the frozen RTL's global route (estimate) | first whole run; release run b687c8f | open |
+| Hold, every mode and corner | 0 ns | -0.142 ns (fast) on the pre-freeze layout; +0.033 ns at fast at the frozen RTL's global route (estimate) | first whole run; release run b687c8f | open |
 | Clock-pin slew at typical, port-register skew | 150 ps, 0.5 ns | 216.8 ps, 0.863 ns | first whole run | open |
-| SRAM clock pins ahead of the registers | about 0.6 ns at slow | 0.63 ns (2.339 ns against a mean of 2.971 ns) | clock tree of the frozen RTL, estimated parasitics | met at the clock tree |
-| Clock fanout | at most 8 | 8 (12 buffers added where the tree builder left more) | clock tree of the frozen RTL | met at the clock tree |
-| Global routing without overflow | no overflow | 8 gcells before repair, 1,395 after | frozen RTL, flow 2bbb334 | open |
-| Slew, capacitance and fanout | Liberty and SDC limits | 105, 96 and 5 pins over at slow | first whole run | open |
+| SRAM clock pins ahead of the registers | about 0.6 ns at slow | 0.54 ns (2.308 ns against a mean of 2.847 ns) | global route of the frozen RTL, release run b687c8f | met at global route |
+| Clock fanout | at most 8 | 8 (14 buffers added where the tree builder left more) | clock tree of the frozen RTL, release run b687c8f | met at the clock tree |
+| Global routing without overflow | no overflow | none (first route 76 s, second 81 s) | release run b687c8f | met |
+| Slew, capacitance and fanout | Liberty and SDC limits | 105, 96 and 5 pins over at slow on the pre-freeze layout; two clock buffers over 0.30 pF (0.43, 0.31 pF) at the frozen RTL's global route | first whole run; release run b687c8f | open |
 | DRC and LVS (kit decks, no waiver) | clean | clean | first whole run | met on that layout |
 | Antennas, routing, power grid | clean | clean | first whole run | met on that layout |
 | Static IR drop | 2% per rail | 0.158% VDD, 0.183% VSS | `signoff --only ir`, feed points of the integration notes | met on that layout |
 | Cell count (`cells` ceiling 62,000) | about 31,000 planned | 43,990 (2,470 of them buffers) | `make synth` at the RTL freeze | open, see below |
 | Approved list | no withdrawn cell | none in the synthesized, placed and final netlists | `make check-approved` | met |
 | Outline | about 1.7:1 at 53% starting utilization | 2364.48 x 1402.38 um die, 1.70:1, 53.0% | `make floorplan`, frozen | met |
-| Hold buffers | under 8% of cell area | 2.25% | `make check-hold-buffers`, first routed layout | met on that layout |
+| Hold buffers | under 8% of cell area | 2.25% on the pre-freeze layout; 2.88% at the frozen RTL's global route | `make check-hold-buffers`; global route report | met on the pre-freeze layout |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `make ci` | met |
 | Coverage | 90% of lines and branches | 100% of 1,104 lines and 492 branches | `make ci` | met |
 | Scan shift through every chain | no lost or extra bit | 8 chains pass on the first final netlist | `make check-scan-final` | met on that netlist |
@@ -85,8 +88,9 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
   written from the routed one.
 - About 10,000 tie cells (5.2% of cell area) serve the reset pins of flops without reset, one tie a pin.
   Sharing a tie among up to 8 nearby pins would save about 4.6% of the cell area. It is not done.
-- `make signoff` has been run end to end only with the sign-off reduced to its lock check; each of its
-  steps has run on its own on the pre-freeze layout.
+- `make signoff` has not yet ended on the frozen RTL: its detailed route takes about three hours, most
+  of it in single-threaded tail iterations, and antenna repair after it reopens about 2,400 router
+  violations, which a second route must clear.
 - The flow SDC sets no clock-path slew limit, so the clock-tree script reports slew without judging it.
   The sign-off's own clock-pin slew bar (150 ps at typical) applies.
 
