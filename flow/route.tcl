@@ -54,6 +54,15 @@ estimate_parasitics -global_routing
 report_corner_timing global_route_last_repair
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/route_repair_electrical.txt
 
+# The last round changes about 540 nets after the global route stage's
+# antenna repair. On the b687c8f release run 166 nets broke the antenna ratio
+# after detailed routing, and their 311 diodes reopened 2,443 router
+# violations for a second detailed route. Diodes now also go on the final
+# global route, with a ratio margin of 30: on that run's database this found
+# 62 nets and inserted 9 diodes (setup +0.056 ns, hold +0.045 ns at fast after).
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+
 set route_arguments [list -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_arguments
 
