@@ -33,7 +33,9 @@ the last repair round, global route estimate) and routed it in detail with no vi
 min, iterations 0 to 41). Antenna repair then added 311 diodes on 166 nets, and the router's second pass
 was still running at this commit, so this commit has no final database, GDS or sign-off report of the
 frozen RTL (`runs/2026-12-26-frozen-rtl-signoff.rst`). Every miss and every item not yet measured
-stands in `signoff/pending` with its figure and cause.
+stands in `signoff/pending` with its figure and cause. The flow at this commit differs from b687c8f
+only in the detailed route stage, which also repairs antennas on the final global route (9 diodes on
+the release run's database); no detailed route has judged that change yet.
 
 Figures below come from the commit that last changed this table (see `git log README.md`) unless a row
 names another run. The sign-off's own timing is flat, because the block is one level.
