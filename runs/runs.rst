@@ -89,3 +89,12 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - 8 gcells before repair, 1,395 after
      - not run
      - not measured
+   * - 2026-12-26-frozen-rtl-signoff, release run
+     - 16e0f82, flow b687c8f
+     - detailed route, then antenna repair and a second detailed route (not ended at the record's commit)
+     - +0.056 ns at global route (estimate)
+     - 0 at global route
+     - +0.260 ns slow, +0.033 ns fast at global route
+     - none
+     - 0 router violations after the first detailed route; 166 antenna nets, 311 diodes
+     - 1,400,675 um2 of cells, 64% of the core with macros
