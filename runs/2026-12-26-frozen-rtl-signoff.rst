@@ -207,7 +207,9 @@ threads up to the clock tree.
        although the global route stage had repaired antennas with a ratio
        margin of 20; 311 diodes inserted. The second detailed route started
        from 2,443 violations (816 after iteration 4, 156 after iteration 7
-       at 13:56).
+       at 13:56, 22 at 14:21, 8 from 14:55 to iteration 41 at 15:20). The
+       run had not ended when this record was last changed; it would run
+       to iteration 64, and a third antenna round if antennas remain.
 
 Routing time. Most of the detailed route is in its tail: from iteration 21
 the router worked on one or two violations with one thread, about two
