@@ -63,14 +63,15 @@ Cassowary-JRP Specification.
      - ``sts_ready`` is low and credit pulses are not counted while the core
        is in reset. ``core_rst_n`` also resets the ring DMA, the AXI4 port,
        the engines and the output-ring writer.
-     - ``+test=reset_core``, ``+test=reset_both``
+     - ``+test=reset_core``, ``+test=reset_both`` (stray words for every
+       tag and credits at 4 after the reset), Section `Reset coverage`_
    * - 6
      - Scan flops are swapped after the power grid exists, which the flow
        does not support on this kit, so the first run stops.
      - Minor
      - Scan flops are swapped before the grid. Chains are stitched by
        location after global placement.
-     - placement run
+     - Run record First placement at 7.142 ns, and every flow run since
    * - 7
      - ``scan_out`` is driven in functional mode with no output delay, an
        unconstrained endpoint. The resets have no bound.
@@ -78,7 +79,7 @@ Cassowary-JRP Specification.
      - Both resets get a maximum delay and no hold check in both modes.
        ``scan_in`` and ``scan_out`` are timed on their chain's clock in both
        modes.
-     - placement run (early sign-off)
+     - ``signoff run --early`` on the placed database in CI (``make ci``)
    * - 8
      - The hit path was counted from the edge after the last beat, so its 9
        cycles were 10 pin to pin.
@@ -94,14 +95,15 @@ Cassowary-JRP Specification.
      - None. The ceiling guards against synthesis settings. The planned size
        is held by the cell count per unit, ``WINDOW_DEPTH`` and the die-area
        goal at RTL freeze.
-     - synthesis run
+     - Run record Trial synthesis and window depth (cell count per unit)
    * - 10
      - With 5% OCV on 5.3 ns clock-to-output the read slack is about 1.6 ns,
        not 1.8 ns, and macro inputs need two to three hold buffers, not two.
      - Minor
      - Figures corrected. Hold buffers stay near 2% of cell area against the
        cap of 8%.
-     - placement run, clock tree run
+     - ``make check-hold-buffers`` on the flow run of 0c4cccb: 1.82% of cell
+       area
    * - 11
      - A stopped job leaves its prefetched table entries in the ring, and the
        next job of that engine reads them as its own.
@@ -169,6 +171,90 @@ Cassowary-JRP Specification.
      - ``+test=workload``, which answers every table read of its measured
        segment after exactly 32 cycles
 
+Reset coverage
+==============
+
+Findings 5 and 16 are covered by the reset runs of the testbench. Every
+reset in them is held for exactly the specification's minimum of 8
+``cfg_clk`` cycles (160 ns) from its assertion at the pin, with both clocks
+running, and the testbench checks at every core edge that no core port is
+ready or valid while ``core_rst_n`` is low, that ``s_desc_tready`` rises
+within 4 cycles of the release, and that every record, message and counter
+matches the reference model afterwards. The sign-off's gate simulation
+repeats every run on the synthesized and final netlists from three random
+start states and from all ones. Each scenario that the reset requirement
+names is listed in the following table with the runs that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Scenario
+     - Runs
+     - What is applied and checked
+   * - Core reset alone, in mid-traffic
+     - ``+test=reset_core``
+     - Reset at a cycle drawn from 300 to 700 of a segment of 100 jobs with
+       25% errors and mixed credits, while the engines drive random credit
+       pulses and status words. A register read during the reset must end
+       with ``csr_err``. Afterwards every engine sends a word for every tag
+       (each must count in STRAY), and a segment of 24 jobs checks that
+       credits restart at 4.
+   * - Cfg reset alone, in mid-traffic
+     - ``+test=reset_cfg``
+     - 32 cfg resets while 200 jobs run on the core side with counter
+       reads, one with no access in flight and one at each offset below.
+       Core traffic must be undisturbed and the write must land whole or
+       not at all.
+   * - Both resets together, in mid-traffic
+     - ``+test=reset_both``
+     - Reset at a cycle drawn from 50 to 900 of a segment of 100 jobs, with
+       the engines driving random credits and status words, then stray
+       words for every tag.
+   * - Each reset and both at the minimum length
+     - All runs
+     - Every reset above, and the power-on reset of every run (both
+       together, about 161 ns), is held for the minimum length and no
+       longer.
+   * - From a random start state
+     - Gate simulation of all runs, ``make check-four-state-final``,
+       ``+test=reset_core`` and ``+test=reset_both``
+     - The power-on reset (both together, minimum length) starts from three
+       random states and all ones on both netlists. The four-state
+       simulation applies each reset alone and both together to the final
+       netlist from unknown flop values and checks that no control output
+       stays unknown. The mid-traffic resets start from a state reached by
+       random traffic at a drawn cycle.
+   * - In each cycle of a transfer between clocks
+     - ``+test=reset_core``, ``+test=reset_both``, ``+test=reset_cfg``
+     - Core reset, and both resets, at each of 32 offsets of 0 to 31 core
+       cycles (0 to 221 ns) after ``csr_req`` rises, alternating a
+       RING_LOG2 read and an ENGINE_ENABLE write. Cfg reset at each of 31
+       offsets of 0 to 30 core cycles during a CREDIT_7 write. The offsets
+       span the request crossing, the access, the acknowledge crossing and
+       the return to idle: ``csr_ack`` comes 14 to 17 core cycles after
+       ``csr_req`` in these runs, and the handshake is idle again about 10
+       cycles later. An access
+       cut by a core reset must end with ``csr_err`` and no data, or
+       complete with the right value.
+   * - Access in the first cycle after each reset ends
+     - ``+test=reset_core``, ``+test=reset_both``, ``+test=reset_cfg``
+     - After a core reset: a RING_LOG2 read rises in the first ``cfg_clk``
+       cycle (``csr_err`` with 0 or the value 8, then 8 once the release
+       has crossed), the ring DMA offers its first beat in the first
+       ``core_clk`` cycle, and stray status words come from the first
+       cycle. After both: a read of ID in the first ``cfg_clk`` cycle and
+       the first descriptor beat in the first ``core_clk`` cycle. After each
+       cfg reset: a CREDIT_7 read in the first ``cfg_clk`` cycle, which must
+       return the old or the new value without error.
+   * - Gap: one reset alone at the minimum length from an arbitrary state
+     - none
+     - No run applies a single reset, at exactly the minimum length, to a
+       state that traffic cannot reach. The four-state simulation does so
+       from unknown values but holds each reset for 12 cycles of 40 ns and
+       checks control outputs only, and the gate simulation's random starts
+       meet only the power-on reset of both domains.
+
 Clock distribution
 ==================
 
@@ -218,13 +304,14 @@ that covers each is named.
      - Minor
      - ``repair_design`` runs once the copies are placed, before the tree is
        built.
-     - Clock tree stage report ``cts_electrical.txt``
+     - Electrical report of the clock tree stage, flow run of 0c4cccb
    * - 22
      - An SRAM whose region has no ungated buffer with room for a load left
        the tap code with an empty choice and a bare Tcl error.
      - Minor
      - The stage stops with FLW-84 naming the macro and region.
-     - Clock tree stage log
+     - Clock tree stage (FLW-84). Every SRAM found a tap on the flow run of
+       0c4cccb, so the stop has not been seen.
    * - 23
      - No flow step measured the plan's first target, the clock detour round
        an SRAM.
@@ -246,7 +333,8 @@ that covers each is named.
      - Minor
      - Per-region arrivals are reported at the clock tree stage (FLW-71).
        The routed spread is measured and listed where it misses.
-     - Clock-regions run record
+     - ``make check-clock-tree`` on the flow run of 0c4cccb: 0.466 ns,
+       listed as pending
    * - 26
      - ``cfg_clk`` gates were copied by the ``core_clk`` regions, contrary
        to the plan. The branch count had no fanout cap, the trunk spacing
@@ -256,7 +344,8 @@ that covers each is named.
      - Only ``core_clk`` gates are copied. The stage stops with FLW-82 or
        FLW-83 when a branch would exceed the fanout limit. The trunk is
        spaced along its path, and the split covers every clock buffer.
-     - Clock tree stage log
+     - Clock tree stage log of the flow run of 0c4cccb (FLW-80, 5 branches
+       and a trunk of 4 buffers, and FLW-74, 10 split buffers)
    * - 27
      - A gate copy and the equivalence check, scan and shift mode. Regions
        with no or one clock pin. Hold between regions, antennas on the
@@ -328,7 +417,7 @@ them. They are listed in the following table.
        covers the specified minimum, and only the first access after the
        reset ends a cycle sooner. The specification gives no register-port
        latency. Not killed.
-     - none
+     - No test. Listed among the known weaknesses.
    * - 33
      - The interpreter's stall for a key load in the second command word is
        inverted.
@@ -337,7 +426,7 @@ them. They are listed in the following table.
        request in the same cycle, and the added one delays the end of a
        malformed job by one cycle. No specified value, order, rate or
        counter changes. Argument only, not proved. Not killed.
-     - none
+     - No test. Listed among the known weaknesses.
 
 Closure findings
 ================
@@ -409,5 +498,6 @@ above. Each names the run that shows its fix.
        10% repair margin on the global-route estimate.
      - Minor
      - Repair on the global route with a 25% margin.
-     - Global route only (22 to 8 violations); the routed result is
-       pending
+     - Global route of the flow run of 0c4cccb with the new margin: 22 to 8
+       violations. The routed result will come from the next whole run and
+       stays pending until then.

@@ -9,29 +9,252 @@ Block
 
 The ``jrp`` block is delivered as a hard macro with GDS, an abstract LEF,
 Liberty timing views and SPEF at the slow, typical and fast corners, a
-netlist and its pin order. It connects the job-ring DMA, the AXI4 interconnect, the eight cipher
-engines and the output-ring writer of the chip. Its ports, formats and
-registers are given in the Cassowary-JRP Interface Specification, and its
-function, timing and floorplan in the Cassowary-JRP Specification.
+netlist and its pin order. It connects the job-ring DMA, the AXI4
+interconnect, the eight cipher engines and the output-ring writer of the
+chip. Its ports, formats and registers are given in the Cassowary-JRP
+Interface Specification, and its function, timing and floorplan in the
+Cassowary-JRP Specification.
+
+The die is 2,364.48 x 1,402.38 um. The block uses Metal1 to Metal5 for
+signals and its grid, and TopMetal1 for its supply pins, and leaves
+TopMetal2 to the chip.
+Its pins stand on the technology LEF's routing grid from the block's origin,
+so the block is placed on a 3.36 um grid (a multiple of the 0.48 um and
+0.42 um track pitches).
+
+The measured figures in these notes come from the flow run of 0c4cccb: its
+final layout after the ECO stage, the hand-off views written from it, its
+own clock, scan and hold-buffer checks, and the sign-off of that layout
+(``signoff run signoff/jrp.toml``). The block is not signed off. Every
+figure marked as a run figure will be replaced by the figure of the next
+whole run of the flow, whose repair margin and antenna rounds differ from
+those of the run of 0c4cccb. Figures that rest on an abstract or a
+typical-only SRAM model are estimates, as listed in Section `Estimates`_.
+
+Pins
+====
+
+The pins are grouped by edge as listed in the following table. The budgets
+are the share of the period outside the block, with external drivers of
+``sg13g2_buf_2`` strength on every input, clocks included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 32 16 14 28
+
+   * - Edge
+     - Interfaces
+     - Budget
+     - Load
+     - Connected to
+   * - West
+     - ``s_desc_``, ``m_axi_``
+     - 2.9 ns
+     - 10 fF
+     - Ring DMA (abutting), AXI4 interconnect
+   * - East
+     - ``dsp_``, ``sts_``
+     - 3.2 ns
+     - 20 fF
+     - Engine cluster, across a channel
+   * - North
+     - ``m_cpl_``
+     - 3.9 ns
+     - 30 fF
+     - Output-ring writer, across the die
+   * - South
+     - ``csr_``, clocks, resets, ``scan_``, ``test_mode``
+     - 8.0 ns (``csr_``), 20% of the chain clock's period (``scan_``)
+     - 10 fF
+     - Register master, clock and reset sources, test controller
+
+The pin order is the block's own and is carried in the abstract. Each group
+is spread evenly over its span of the edge in the order below, buses in
+index order. West and east pins are Metal3 and run south to north, and north
+and south pins are Metal4 and run west to east. The spans are given in the
+following table as distances along the edge from the die's south-west
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 56 18 16
+
+   * - Edge
+     - Group, in order
+     - Span (um)
+     - Pins
+   * - West
+     - ``s_desc_tvalid``, ``tready``, ``tlast``, ``tdata[63:0]``
+     - 196 to 617
+     - 67
+   * - West
+     - ``m_axi_arvalid``, ``arready``, ``arid``, ``arlen``, ``arsize``,
+       ``arburst``, ``araddr``
+     - 673 to 870
+     - 59
+   * - West
+     - ``m_axi_rvalid``, ``rready``, ``rlast``, ``rid``, ``rresp``,
+       ``rdata``
+     - 898 to 1,346
+     - 137
+   * - East
+     - ``dsp_valid``, ``ready``, ``last``, ``engine``, ``credit``,
+       ``data``
+     - 168 to 1,010
+     - 142
+   * - East
+     - ``sts_valid``, ``ready``, ``data``
+     - 1,122 to 1,346
+     - 26
+   * - North
+     - ``m_cpl_tvalid``, ``tready``, ``tlast``, ``tdata``
+     - 993 to 1,371
+     - 67
+   * - South
+     - ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[3]``, ``scan_out[3]``
+     - 95 to 851
+     - 8
+   * - South
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``
+     - 946 to 1,088
+     - 4
+   * - South
+     - ``cfg_clk``, ``cfg_rst_n``, ``scan_in[7]``, ``scan_out[7]``,
+       ``csr_req``, ``we``, ``ack``, ``err``, ``addr``, ``wdata``,
+       ``rdata``
+     - 1,135 to 1,466
+     - 82
+   * - South
+     - ``scan_in[4]``, ``scan_out[4]`` to ``scan_in[6]``, ``scan_out[6]``
+     - 1,561 to 2,270
+     - 6
+
+The status pins are at the north end of the east edge, beside the tracker.
+
+Port budgets as met
+===================
+
+The block's own slack at its ports, in functional mode on the nominal
+extraction of the hand-off views, is given in the following table (setup at
+slow, hold at fast, worst port of each interface). These are run figures of
+the final layout of the flow run of 0c4cccb, as listed with every port in
+the views' port files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 33 33
+
+   * - Interface
+     - Budget
+     - Setup slack at slow
+     - Hold slack at fast
+   * - ``s_desc_``
+     - 2.9 ns
+     - 2.631 ns (``s_desc_tdata[38]``)
+     - 0.083 ns (``s_desc_tdata[3]``)
+   * - ``m_axi_``
+     - 2.9 ns
+     - 1.884 ns (``m_axi_arready``)
+     - 0.036 ns (``m_axi_rdata[104]``)
+   * - ``dsp_``
+     - 3.2 ns
+     - 1.301 ns (``dsp_ready``)
+     - 0.098 ns (``dsp_credit[7]``)
+   * - ``sts_``
+     - 3.2 ns
+     - 2.186 ns (``sts_data[6]``)
+     - 0.117 ns (``sts_data[18]``)
+   * - ``m_cpl_``
+     - 3.9 ns
+     - 1.050 ns (``m_cpl_tready``)
+     - 0.124 ns (``m_cpl_tready``)
+   * - ``csr_``
+     - 8.0 ns
+     - 10.730 ns (``csr_req``)
+     - 0.094 ns (``csr_wdata[22]``)
+   * - ``scan_in``, ``scan_out``
+     - 20% of the chain clock's period
+     - 4.255 ns (``scan_in[4]``)
+     - 0.088 ns (``scan_in[3]``)
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - 5.0 ns maximum delay
+     - 4.560 ns (``core_rst_n``)
+     - no hold check
+
+Every budget is met. The sign-off of the same layout, with extracted
+parasitics at every corner and 5% OCV, met setup (+0.003 ns at slow) and
+hold (+0.028 ns at fast) in both modes.
+
+Clocks
+======
+
+``core_clk`` (140 MHz, 7.142 ns) and ``cfg_clk`` (50 MHz, 20.0 ns) are
+asynchronous to each other. In shift mode both run at 25 MHz (40 ns).
+``core_clk`` enters at x = 963.26 um and ``cfg_clk`` at x = 1,137.02 um on the
+south edge. Each clock is taken to be driven by an ``sg13g2_buf_2``, and the
+block holds every clock-tree pin, its clock ports included, to 160 ps of
+transition at the slow corner, so the chip must deliver each clock with at
+most 160 ps at the pin at slow.
+
+The insertion delays from each clock pin to the register clock pins, and
+the lead of the SRAM clock pins over the mean register arrival, are given in
+the following table. They are run figures of the final layout of the flow
+run of 0c4cccb (``make check-clock-tree``, extracted, functional and shift
+mode alike).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk`` registers, min, mean, max
+     - 2.976, 3.228, 3.441 ns
+     - 1.913, 2.079, 2.225 ns
+     - 1.330, 1.439, 1.537 ns
+   * - ``core_clk`` SRAM lead
+     - 0.573 ns
+     - 0.367 ns
+     - 0.249 ns
+   * - ``cfg_clk`` registers, min, mean, max
+     - 0.717, 0.799, 0.827 ns
+     - 0.456, 0.512, 0.532 ns
+     - 0.315, 0.348, 0.362 ns
+
+The port budgets count from the clock arrival at the register pin nearest
+the mean of each clock, which the views' port files give at their head
+(``core_clk`` 2.839 to 3.137 ns at slow, 1.270 to 1.404 ns at fast,
+``cfg_clk`` 0.651 to 0.720 ns at slow, 0.284 to 0.314 ns at fast, early to
+late). The ``core_clk`` register spread of 0.466 ns at slow is over the
+specification's target of about 0.3 ns, which is listed as not met.
 
 Resets
 ======
 
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each must
+be held low for at least 8 ``cfg_clk`` cycles (160 ns) with both clocks
+running, alone or together with the other, and either may be released
+first. Assertion needs no clock, and neither pin has a hold relation to
+either clock. Inside the block each pin reaches its synchronizer, and in
+test mode every register, within 5.0 ns. Each is released through a two-stage
+synchronizer, so the ports of that domain stay not ready for two edges of
+its clock after the pin rises. A register access that starts within 5
+``cfg_clk`` cycles after ``core_rst_n`` rises may still end with
+``csr_err``.
+
 ``core_rst_n`` must also reset the job-ring DMA, the AXI4 interconnect port of
 the block, the eight engines and the output-ring writer. The block drops every
-transfer in flight on a core reset and restarts its sequence numbers, credits
-and window. A component that kept its state through the reset would deliver
-stale beats, statuses or credits to the new state. The block ignores credit
-pulses and takes no status word during the reset, but it cannot recognize
-such traffic once the reset has ended.
+transfer in flight on a core reset, withdraws any beat it is offering, and
+restarts its sequence numbers, credits and window. A component that kept its
+state through the reset would deliver stale beats, statuses or credits to the
+new state. The block ignores credit pulses and takes no status word during
+the reset, but it cannot recognize such traffic once the reset has ended.
 
 ``cfg_rst_n`` resets only the cfg side of the register port. The register
 master is reset with ``cfg_rst_n`` or abandons an access in flight when it
 asserts, because no ``csr_ack`` is given for that access.
-
-Each reset is held low for at least the minimum given in the Cassowary-JRP
-Specification, Section Resets, with both clocks running. Either reset may be
-released first.
 
 Engine obligations
 ==================
@@ -52,7 +275,8 @@ Each engine connected to the dispatch bus must:
 The block detects a stray status word only when the entry it names is free,
 done or aborted one cycle after the word is sampled. A stray word for a tag
 that has just been allocated again completes the new job with the wrong
-status.
+status. The 4-bit credit counter of an engine wraps when a credit returns at
+15, so an engine must never return more credits than messages.
 
 Software writes CREDIT_e only while engine e has no message in flight, and
 invalidates the cache (CONTROL.INVALIDATE) before it reuses a changed key or
@@ -66,63 +290,68 @@ address, write flag and write data, holds them until ``csr_ack`` is high for
 one cycle, drops ``csr_req`` in the next cycle and keeps it low for at least
 one cycle before the next request. An access ends with ``csr_err`` when the
 address is unlisted or misaligned, when it writes a read-only register, or
-when it is not to ID and the core is in reset. A read of ID works in every
-state.
+when it is not to ID and the core is in reset or has just left it. A read of
+ID works in every state.
 
-Pin edges
-=========
+Power and supplies
+==================
 
-The pins are grouped by edge as listed in the following table.
+The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide, one
+VDD and one VSS strap in every 75.6 um: 31 VDD straps at x = 61.48 um and
+every 75.6 um after it, and 31 VSS straps at x = 23.68 um and every 75.6 um
+after it, each running across the block from south to north. TopMetal2 is
+left entirely to the chip, and the block has no shape on it.
+
+The static IR drop of at most 2% per rail inside the block is analysed with
+feed points only where the chip's TopMetal2 straps cross the block's
+TopMetal1 straps, so the block's figure holds only with that connection.
+The chip's TopMetal2 power straps are taken to run east-west over the block
+at a pitch of 302.4 um, VDD at y = 75.6 um and VSS half a pitch above
+(y = 226.8 um), each connected to every TopMetal1 strap of its net that it
+crosses. That gives 155 VDD and 124 VSS feed points.
+
+The chip's straps must keep the kit's wide-metal spacing. Where a TopMetal2
+line is wider than 5.0 um and runs beside another for more than 50 um, the
+two must be at least 5.0 um apart (TM2.bR), in straps and rings alike. At
+the assumed positions a VDD and a VSS strap are 151.2 um apart centre to
+centre, so straps up to 146 um wide keep the rule. The project's acceptance
+of the abstract (``make accept-top``) places 10 um straps at these positions,
+141.2 um apart, routes to every pin and measures the spacing against the
+kit's rule.
+
+The drops of the chip and the block add. The sign-off of the final layout of
+the flow run of 0c4cccb measured 0.146% on VDD (1.76 mV) and 0.165% on VSS
+(1.98 mV) inside the block at the workload's power (run figure, estimate), so
+the chip's network down to the crossings may drop up to 1.8% for 2% at the
+cells.
+
+The power of the block is 70.9 mW at the typical corner (1.20 V, 25 C),
+with the switching activity of the testbench's sustained workload run
+(``+test=workload``, one job every 4 cycles on hits, 42.6 us) at 140 MHz and
+50 MHz, on the final netlist with its parasitics. It is a run figure and an
+estimate. Its parts are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 20 28
+   :widths: 60 40
 
-   * - Edge
-     - Interfaces
-     - Budget
-     - Connected to
-   * - West
-     - ``s_desc_``, ``m_axi_``
-     - 2.9 ns
-     - Ring DMA (abutting), AXI4 interconnect
-   * - East
-     - ``dsp_``, ``sts_``
-     - 3.2 ns
-     - Engine cluster, across a channel
-   * - North
-     - ``m_cpl_``
-     - 3.9 ns
-     - Output-ring writer, across the die
-   * - South
-     - ``csr_``, clocks, resets, ``scan_``, ``test_mode``
-     - 8.0 ns (``csr_``)
-     - Register master, clock and reset sources, test controller
+   * - Part
+     - mW
+   * - Clock network
+     - 24.7
+   * - Registers
+     - 21.2
+   * - Combinational cells
+     - 13.7
+   * - SRAM macros
+     - 11.3
+   * - Leakage
+     - 0.02
+   * - Total
+     - 70.9
 
-The budgets are the share of the period outside the block, with external
-drivers of ``sg13g2_buf_2`` strength. The loads are 10 fF on the west and
-south edges, 20 fF on the east edge and 30 fF on the north edge. The status
-pins are at the north end of the east edge.
-
-Power
-=====
-
-The block's supply pins are its vertical TopMetal1 straps. TopMetal2 is left
-entirely to the chip, and the block has no shape on it. The static IR drop of
-at most 2% per rail inside the block is analysed with feed points only where
-the chip's TopMetal2 straps cross the block's TopMetal1 straps. The chip's
-TopMetal2 straps must therefore cross the block's TopMetal1 straps, and the
-block's share of the IR budget holds only with that connection. The chip's
-TopMetal2 power straps are taken to run east-west over the block at a pitch of
-at most 302.4 um, with one VDD and one VSS strap in each pitch, and each strap
-connects to every TopMetal1 strap of its net that it crosses. The chip's own
-drop down to TopMetal2 adds to it.
-
-The project's acceptance of the abstract (``make accept-top``) takes the
-straps as 10 um wide, at the VDD and VSS positions of the IR analysis, which
-keeps them far more than the kit's 5.0 um wide-metal spacing (TM2.bR) apart.
-The block's pins stand on the technology LEF's routing grid from its origin,
-so the block is placed on a 3.36 um grid.
+The activity comes from a simulation without cell delays, so glitch power is
+left out.
 
 Timing views
 ============
@@ -142,17 +371,55 @@ instead of the block's wire. This gives 0.253 ns at slow and 0.189 ns at
 fast on ``core_clk``, and 0.136 ns and 0.117 ns on ``cfg_clk``. The views
 give no transition limits and no supply pins as ``pg_pin``, and their
 figures for the reset inputs, which the block bounds by a maximum delay, are
-not comparable with the block's.
+not comparable with the block's. The committed views are those of the flow
+run of 0c4cccb and will be replaced from the next whole run.
 
 Scan and test mode
 ==================
 
-The block has 8 scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``.
-Chains 0 to 6 hold ``core_clk`` flops and chain 7 holds ``cfg_clk`` flops. In
-shift mode ``scan_en`` and ``test_mode`` are both 1 and both clocks run at
-25 MHz. ``scan_en`` also enables every clock gate so that every flop shifts.
-``test_mode`` bypasses both reset synchronizers, so the reset pins reach the
-flops directly and must be held high during shift and capture. ``test_mode``
-is held at 0 in functional operation. The SRAM macros are outside the chains,
-their BIST inputs are tied low inside the block, and no memory test is
-provided.
+The block has 8 scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``,
+listed in the following table with the lengths of the flow run of 0c4cccb
+(``make check-scan-final``, every chain shifted and compared on the final
+netlist).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Chains
+     - Shift clock
+     - Length
+   * - 0 to 6
+     - ``core_clk``, 25 MHz
+     - 1,668 flops each
+   * - 7
+     - ``cfg_clk``, 25 MHz
+     - 93 flops
+
+The 11,769 scan flops of the netlist are all in the chains. In shift mode
+``scan_en`` and ``test_mode`` are both 1 and both clocks run at 25 MHz.
+``scan_en`` also enables every clock gate so that every flop shifts.
+``scan_in`` and ``scan_out`` are timed on their chain's clock in both modes,
+with 20% of its period outside the block on each side, and ``scan_en`` must
+settle within 20 ns, half the shift period. ``test_mode`` bypasses both reset synchronizers, so the
+reset pins reach the flops directly and must be held high during shift and
+capture. ``test_mode`` is held at 0 in functional operation. The SRAM macros
+are outside the chains, their BIST inputs are tied low inside the block, and
+no memory test is provided.
+
+Estimates
+=========
+
+The following figures rest on an abstract or a typical-only model of the
+SRAMs and are estimates:
+
+* power (70.9 mW), whose SRAM part comes from the typical-corner Liberty
+  views of the macros, and the activity of a simulation without delays,
+* static IR drop (0.146% and 0.165%), computed at that power with each
+  SRAM's current drawn through its supply pins, since the macros are
+  abstracts without their internal grid, and
+* DRC and LVS, which are clean with each SRAM taken as the kit's black box,
+  so the macro interiors are not checked.
+
+Timing through the SRAMs uses the kit's Liberty views of the macros at the
+slow, typical and fast corners and is not counted as an estimate.

@@ -554,7 +554,8 @@ the following table.
 
 The slot is the sequence number modulo 2^RING_LOG2. The sequence number counts
 accepted descriptors (beats with tlast) from zero after the core reset.
-RING_BASE and RING_LOG2 are the values when the job takes its window entry.
+RING_BASE and RING_LOG2 are the values in force two core cycles before the
+job takes its window entry.
 
 Error codes
 -----------
@@ -606,7 +607,8 @@ Descriptor and completion streams
 
 Both streams follow AXI4-Stream. ``s_desc_tready`` is low while the
 descriptor queue is full and while the core is in reset. A record's beats
-are held on ``m_cpl_`` until taken, and a record is never withdrawn. When
+are held on ``m_cpl_`` until taken, and a record is withdrawn only by a core
+reset (Section `Resets and transfers`_). When
 ``m_cpl_tready`` stays low, retire stops, the window fills, and dispatch
 stops at beat 3 of the next message. Status words are still taken.
 
@@ -645,13 +647,15 @@ Dispatch
 
 The header of a job is offered only when its engine is enabled and has a
 credit, the interpreter has finished the job without error, and the key, if
-any, is in hand. The block takes one credit when the header beat is accepted.
-Beat 3 is offered once the selected table entry has arrived and a window
-entry is free, and the entry is allocated in the cycle after beat 3 is
-accepted. Beats of
-one message are never interleaved with another message, and ``dsp_valid``
-may be low between beats. The initial credit count of each engine is the
-CREDIT register, 4 after reset, and the counter holds 0 to 15.
+any, is in hand. A job whose engine enable is low in a cycle in which its
+header waits at the dispatch head ends with DISABLED and sends no message.
+The block takes one credit when the header beat is accepted. Beat 3 is
+offered once the selected table entry has arrived and a window entry is
+free, and the entry is allocated in the cycle after beat 3 is accepted.
+Beats of one message are never interleaved with another message, and
+``dsp_valid`` may be low between beats. The initial credit count of each engine is the
+CREDIT register, 4 after reset, and the counter holds 0 to 15 and wraps
+(Section `Credits and registers`_).
 
 An engine must:
 
@@ -690,7 +694,8 @@ An access ends with ``csr_err`` = 1, ``csr_rdata`` = 0 and no effect when:
 * it writes a read-only register,
 * ``csr_addr[1:0]`` is not zero, or
 * it is not to ID and the core logic is in reset, or enters reset before
-  the access completes.
+  the access completes, or its ``csr_req`` rises within 5 ``cfg_clk`` cycles
+  after ``core_rst_n`` rises (the core's release is still crossing).
 
 Registers
 =========
@@ -746,7 +751,7 @@ registers are listed in the following table.
      - RW
      - 4
      - [3:0] initial credits of engine e. A write also loads the engine's
-       credit counter.
+       credit counter. A read returns the written value, not the counter.
    * - 0x040 + 4e
      - DISPATCHED_e
      - RO
@@ -810,7 +815,15 @@ Concurrent requests
 ===================
 
 Wherever two requests can meet on one address or resource, the outcome is
-given in the following table, or the order is stated to be free.
+given in the tables below, or the order is stated to be free. Cases inside
+the block are listed too, because they set the order and timing seen at the
+pins.
+
+Cache lines and key slots
+-------------------------
+
+Requests that meet on a descriptor-cache line, a key slot or the memories
+behind them have the outcomes in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -827,15 +840,56 @@ given in the following table, or the order is stated to be free.
        descriptor being assembled, a result arriving in the claim's cycle,
        and a lookup made in that cycle). Those jobs look up again at the
        cache head.
+   * - Ingress lookup and cache-head lookup in one cycle
+     - The ingress lookup from beat 1 goes first. The head looks up in the
+       first cycle without one.
+   * - Line fill write and a read of the data macros
+     - They never meet. A claim comes at least one cycle after the previous
+       job's first read, and the first fill write at least four cycles after
+       the claim.
    * - Line fill error while later jobs name the same line
      - The job that filled ends with LINE_ERROR and the way stays invalid.
        Later jobs miss and fill again.
    * - Two jobs name one key slot with different key addresses
-     - Served in job order. The older job reads its key first, then the slot
-       is refilled for the younger job. Each message carries the key at its
-       own job's address.
+     - Served in job order. A key request is taken only after the previous
+       key has been read from the macros, so the older job reads its key
+       first, then the slot is refilled for the younger job. Each message
+       carries the key at its own job's address.
    * - Two jobs name one key address in different slots
      - Each slot is filled and used separately.
+   * - Key fill error while later jobs name the same slot and address
+     - The job that filled ends with KEY_ERROR and the slot stays invalid.
+       Later jobs miss and fill again.
+   * - Line fill, key fill and table read ready in one cycle
+     - Issued on the AR channel in that order.
+   * - R beats of different IDs interleaved
+     - Each beat goes to its owner in the cycle after it is sampled.
+   * - Table R beat and a read of the same prefetch entry in one cycle
+     - The write goes first. A beat 3 waiting for its entry takes it from
+       the arriving beat, and a newer beat for a row replaces any older
+       held copy of that row.
+   * - Read error on a table entry that the job does not select
+     - No effect.
+   * - Stopped job before its table beats have arrived
+     - Its entries are freed once the beats arrive. The next job of the
+       engine uses its own entries.
+   * - Prefetch region of an engine full
+     - The descriptor's table request waits at the queue in queue order, and
+       every descriptor behind it waits too. ``s_desc_tready`` drops once the
+       queue is full. R beats are always taken.
+
+Window entries and status words
+-------------------------------
+
+Requests that meet on a window entry or the record macros have the outcomes
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
    * - A status word for a tag against the reallocation of that tag
      - A status word on the pins in the cycle after beat 3 of the new
        message is accepted, or later, completes the new job. A word in that
@@ -843,52 +897,129 @@ given in the following table, or the order is stated to be free.
        counted in STRAY.
    * - Two status words for one tag
      - The first completes a waiting entry. The second is counted in STRAY.
+   * - A status word for an aborted message's tag
+     - The entry is done with TABLE_ERROR, so the word is counted in STRAY.
+   * - Allocation and retire in one cycle
+     - The retire waits one cycle, because the allocation writes the record
+       macros. The full rate still holds (Cassowary-JRP Specification,
+       Section Window size).
+   * - Window full when a job reaches beat 3 or stops
+     - The job waits for the oldest entry to retire. Jobs stay in order.
+   * - ``m_cpl_tready`` low while statuses arrive
+     - Retire stops and the window fills, but status words are still taken
+       and complete their entries.
+
+Credits and registers
+---------------------
+
+A register write that meets the core's own use of the same value, and
+events that meet on a counter, have the outcomes in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
    * - A credit pulse and a header acceptance for one engine in one cycle
      - Both apply, and the counter is unchanged.
    * - A credit pulse with the counter at 15
-     - The counter stays at 15. This happens only after a CREDIT write
-       during traffic.
+     - The 4-bit counter wraps to 0, and the engine then gets no header
+       until it returns further credits. This can happen only after a
+       CREDIT write during traffic or when an engine returns more credits
+       than messages.
    * - CREDIT write against messages in flight
      - The counter is loaded with the written value, and credits returned
-       later are added to it. Software writes CREDIT only while the engine
+       later are added to it. The load takes precedence, so a pulse or a
+       header acceptance that the counter would apply in the cycle of the
+       load is not counted. Software writes CREDIT only while the engine
        has no message in flight.
    * - ENGINE_ENABLE write against jobs in flight
      - A job accepted after ``csr_ack`` sees the new value. For jobs accepted
-       before, the order is free. A job at the dispatch head whose enable is
-       low before its header is accepted ends with DISABLED. A message whose
-       header was accepted completes.
+       before, the order is free. The enable is sampled in every cycle in
+       which a job's header waits at the dispatch head, and low in any such
+       cycle ends the job with DISABLED, without waiting for a credit. Once
+       the header has left the head, it is on the pins in the next cycle or
+       after the previous message's beat 3, and the message completes
+       whatever the enable does.
    * - RING_BASE or RING_LOG2 write against jobs in flight
-     - A job accepted after ``csr_ack`` uses the new value. For jobs accepted
-       before, the order is free. RING_BASE_LO and RING_BASE_HI are separate
-       writes, and a job between them may see either half new. Software
-       changes the ring only while the block is idle.
+     - A record's descriptor address uses the values in force two core
+       cycles before its window entry is allocated, so a job accepted after
+       ``csr_ack`` uses the new value. For jobs accepted before, the order
+       is free. RING_BASE_LO and RING_BASE_HI are separate writes, and a job
+       between them may see either half new. Software changes the ring only
+       while the block is idle.
    * - INVALIDATE against fills in progress
-     - The invalidation waits until no line or key fill is in progress, and no
-       new fill starts meanwhile. It then clears every valid bit and every
-       stored lookup result in one cycle.
+     - The invalidation waits until no line or key fill is in progress, and
+       no new claim is made meanwhile. It then clears every valid bit and
+       every stored lookup result in one cycle, and the write is
+       acknowledged.
    * - INVALIDATE against jobs in flight
      - Jobs accepted after ``csr_ack`` see only memory read after the
-       invalidation. Jobs accepted before may use either. A lookup made in the
-       clearing cycle is not used. Software invalidates before it reuses a
-       changed key or shared-descriptor address.
-   * - Prefetch region of an engine full
-     - The descriptor's table request waits at the queue in queue order, and
-       every descriptor behind it waits too. ``s_desc_tready`` drops once the
-       queue is full. R beats are always taken.
-   * - Line fill, key fill and table read ready in one cycle
-     - Issued in that order.
-   * - R beats of different IDs interleaved
-     - Each beat goes to its owner in the cycle after it is sampled.
-   * - Read error on a table entry that the job does not select
-     - No effect.
-   * - Stopped job before its table beats have arrived
-     - Its entries are freed once the beats arrive. The next job of the
-       engine uses its own entries.
-   * - Window full when a job reaches beat 3 or stops
-     - The job waits for the oldest entry to retire. Jobs stay in order.
-   * - Engine disabled while its job waits for a credit
-     - The job ends with DISABLED and sends no message.
+       invalidation. Jobs accepted before may use either. A lookup made in
+       the clearing cycle is not used. Software invalidates before it reuses
+       a changed key or shared-descriptor address.
+   * - Counter read against a counted event
+     - The snapshot is taken in one core cycle of the access, so an event
+       in the cycles of the access may or may not be included (order
+       free). No event is lost.
+   * - CREDIT_e read
+     - Returns the last value written (the initial count), not the counter.
+
+Resets and transfers
+--------------------
+
+A reset that meets a transfer in progress has the outcome in the following
+table. Each reset is held for at least the minimum length of the
+Cassowary-JRP Specification, Section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Core reset during a descriptor
+     - Beats already taken are dropped, and the descriptor gets no record.
+       ``s_desc_tready`` falls at once. The ring DMA is reset with the block,
+       and the block's sequence number restarts at 0.
+   * - Core reset during an AR request or with reads outstanding
+     - ``m_axi_arvalid`` and ``m_axi_rready`` fall at once, so a pending AR
+       request is withdrawn and later R beats are not taken. The AXI4 port
+       of the interconnect must be reset with the block.
+   * - Core reset during a message
+     - ``dsp_valid`` falls at once, even between beats of one message or
+       with a beat not yet taken. The engines are reset with the block.
+   * - Core reset during a record
+     - ``m_cpl_tvalid`` falls at once, even between the two beats of a
+       record. The output-ring writer is reset with the block.
+   * - Status words and credit pulses during a core reset
+     - ``sts_ready`` is low and no word is taken, and credit pulses are not
+       counted, until the block's synchronized release two ``core_clk``
+       edges after ``core_rst_n`` rises. ``sts_ready`` and
+       ``m_axi_rready`` rise at the next edge, and every credit counter
+       starts at 4.
+   * - Status word after a core reset for a tag used before it
+     - The window is empty after the reset, so the word is counted in STRAY.
    * - Register access while the core is in reset
      - Ends with ``csr_err``, except a read of ID.
-   * - Access in flight when ``cfg_rst_n`` asserts
-     - Completes in the core or not at all. No ``csr_ack`` is given for it.
+   * - Core reset during a register access
+     - An access that the reset overtakes ends with ``csr_err`` and
+       ``csr_rdata`` 0, whether or not the core had performed it, and every
+       core register holds its reset value. An access whose acknowledge had
+       already crossed to the cfg side ends normally (order free).
+   * - Register access in the first cycles after a core reset
+     - An access other than ID whose ``csr_req`` rises within 5
+       ``cfg_clk`` cycles after ``core_rst_n`` rises may end with
+       ``csr_err``. A later one completes.
+   * - Cfg reset during a register access
+     - The access completes in the core or not at all. No ``csr_ack`` is
+       given for it. A CONTROL write with INVALIDATE that the core has
+       started completes there without an acknowledge.
+   * - Register access in the first cycle after a cfg reset
+     - It is held until the cfg side has settled and the core side is seen
+       idle, then completes normally.
+   * - Cfg reset during core traffic
+     - No effect on the core registers or on any core port.
+   * - Both resets together
+     - Both sets of outcomes above. The order of release is free.

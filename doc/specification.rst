@@ -17,7 +17,7 @@ one completion record per descriptor, in ring order, to the output-ring
 writer.
 
 The block is implemented flat in IHP SG13G2 on the approved cell list, with
-one top module ``jrp``, about 31,000 standard cells and ten SRAM macros. The
+one top module ``jrp``, about 44,000 standard cells and ten SRAM macros. The
 core logic runs on ``core_clk`` at 140 MHz (7.142 ns). The register port runs
 on ``cfg_clk`` at 50 MHz, asynchronous to ``core_clk``. Every port, format and
 register is defined in the Cassowary-JRP Interface Specification. This
@@ -80,8 +80,12 @@ The units are listed in the following table, one module per file.
      - 3,000
 
 The planned units add up to about 32,200 cells at a window of 64 entries.
-``WINDOW_DEPTH`` (32 to 64, default 64) is set after the first synthesis to
-come nearest 31,000 cells.
+``WINDOW_DEPTH`` (32 to 64, default 64) was to be set after the first
+synthesis to come nearest 31,000 cells. The trial synthesis counted 42,471
+cells at 64 entries and 40,581 at 32, most of the excess in the tag flops of
+the descriptor cache and key store, so the window stays at 64, which holds
+the full rate for engine latencies under 256 cycles. The netlist of the RTL
+freeze has 43,990 cells.
 
 Operation
 =========
@@ -309,9 +313,10 @@ register is free, so the skid adds no latency. A job's table entries are freed
 in the cycle after its window entry is allocated.
 
 A job whose engine enable bit is low in any cycle in which it is at the
-dispatch head before its header is accepted is stopped with DISABLED. It does
-not wait for the engine. A change of the enable bit after the header has no
-effect on that message.
+dispatch head before its header beat enters the output register or the skid
+register is stopped with DISABLED. It does not wait for the engine. A change
+of the enable bit after the header has entered has no effect on that
+message, even while the header waits on the pins for ``dsp_ready``.
 
 A TABLE_FETCH job whose selected entry came back with a read error still
 sends its message, with abort set in beat 3, whether or not the error was
@@ -639,7 +644,11 @@ stay not ready.
 
 After either reset ends, the first access or transfer may come in the next
 cycle of its clock. Each port stays not ready until the logic behind it is out
-of reset.
+of reset. The register port learns of the core's release through
+``jrp_reset_sync``, two settle cycles of the core side and ``jrp_sync``, which
+take at most 5 core and 3 cfg cycles (96 ns). An access other than ID whose
+``csr_req`` rises within 5 ``cfg_clk`` cycles after ``core_rst_n`` rises may
+therefore still end with ``csr_err``, and a later one completes.
 
 Error handling
 ==============
@@ -738,147 +747,328 @@ check in both modes.
 Floorplan and clocking
 ======================
 
+The figures in this section are those of the flow run of 0c4cccb (Section
+`Flow run figures`_), read from its floorplan, clock tree stage log and
+final layout, unless a figure names another run. The final layout of that
+run is shown in the following figure.
+
+.. figure:: layout.png
+   :width: 100%
+
+   Final layout of the flow run of 0c4cccb. Macros are hatched with their
+   halos, and the standard cells are coloured by unit.
+
 Outline
 -------
 
-The outline is a rectangle of about 1.7 to 1, long side east-west, at 53%
-starting utilization. Utilization is the synthesized cell area with every
-flop counted as a scan flop, plus the macro area, over the core area. The
-main figures are derived in the following table from the planned cell count.
-The flow computed the same from the frozen netlist, which gave the outline
-in the second table. The flow now keeps that outline and stops when a netlist
-fills it to more than a point away from 53%.
+The outline is a rectangle of 1.70 to 1, long side east-west, at 53%
+starting utilization. Utilization is the synthesized cell area, with every
+flop counted at 64 um2 as the scan flop that replaces it
+(``sg13g2_sdfrbpq_1``, 16.80 x 3.78 um), plus the macro area, over the core
+area. The outline was sized from the netlist of the RTL freeze and is
+frozen with it, as derived in the following table. The floorplan stage
+stops when a netlist fills the frozen core to more than one point away from
+53%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 54
+   :widths: 50 50
 
    * - Quantity
      - Value
-   * - Flops (scan flop ``sg13g2_sdfrbp_1``, 68.9 um2)
-     - 9,000 x 68.9 um2 = 0.62 mm2
-   * - Other cells (about 22,000 at about 9 um2)
-     - 0.20 mm2
-   * - Macros 256x64 (784.48 x 118.78 um)
-     - 4 x 0.0932 mm2 = 0.373 mm2
-   * - Macros 64x64 (784.48 x 64.36 um)
-     - 6 x 0.0505 mm2 = 0.303 mm2
-   * - Cells and macros
-     - 1.50 mm2
-   * - Core area at 53%
-     - 2.83 mm2
-   * - Core at 1.7 to 1
-     - about 2,190 um x 1,290 um
-
-The frozen outline follows from the netlist of the RTL freeze, which has
-43,990 cells and 11,797 flops, in the following table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 54
-
-   * - Quantity
-     - Value
-   * - Cells, flops at 64 um2 each as scan flops
+   * - Netlist at the RTL freeze
+     - 43,990 cells, 11,797 flops
+   * - Cells, flops at 64 um2
      - 1.038 mm2
-   * - Macros
+   * - Macros, 4 x 784.48 x 118.78 um and 6 x 784.48 x 64.36 um
      - 0.676 mm2
    * - Core area at 53.0%
      - 3.234 mm2
-   * - Core
-     - 2,344.32 um x 1,379.70 um (1.70 to 1)
-   * - Die, with a margin of 10.08 um west and east and 11.34 um south and north
-     - 2,364.48 um x 1,402.38 um, 3.316 mm2
+   * - Core at 1.70 to 1
+     - 2,344.32 x 1,379.70 um
+   * - Margin, 21 sites west and east, 3 rows south and north
+     - 10.08 um and 11.34 um
+   * - Die
+     - 2,364.48 x 1,402.38 um, 3.316 mm2
+
+The flow run of 0c4cccb filled the core to 53.0% (1,037,986 um2 of cells
+with 11,769 flops, 675,657 um2 of macros). Coordinates below are die
+coordinates in um, with the origin at the south-west corner. The core spans
+x = 10.08 to 2,354.40 and y = 11.34 to 1,391.04.
 
 Macro placement
 ---------------
 
-The macros are 784.48 um wide with all signal pins on one long edge. They are
-placed unrotated in two columns, in pairs that face their pins across a
-shared channel (lower macro MX, upper macro R0). The columns are given in the
-following table.
+Each macro is 784.48 um wide, with all its signal pins (346 on the 256x64
+macro, 342 on the 64x64) on Metal2 along one long edge and its supply pins
+on Metal4. The
+macros are placed unrotated in two columns of pairs. In each pair the lower
+macro is mirrored (MX) and the upper one is not (R0), so that both face
+their pins across a shared channel. The floorplan script finds the macros
+by their unit and places them as listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 44 38
+   :widths: 34 8 14 22 22
 
-   * - Column
-     - Contents, south to north
-     - Height used
-   * - West, from x = 150 um
-     - Descriptor-cache pair at mid-height, prefetch pair against the north
-       edge
-     - 2 x (2 x 118.78 + 140) = 755 um
-   * - East, ending 150 um from the east edge
-     - Two key-store pairs at mid-height, record pair against the north edge
-     - 2 x (2 x 64.36 + 140) + 40 + (2 x 64.36 + 80) = 786 um
+   * - Macro
+     - Orient
+     - x
+     - y, south to north edge
+     - Pair and channel
+   * - ``u_desc_cache.u_data_high``
+     - MX
+     - 160.32
+     - 514.08 to 632.86
+     - Descriptor cache, 142.04 um
+   * - ``u_desc_cache.u_data_low``
+     - R0
+     - 160.32
+     - 774.90 to 893.68
+     -
+   * - ``u_prefetch.u_entry_high``
+     - MX
+     - 160.32
+     - 1,009.26 to 1,128.04
+     - Prefetch, 142.04 um
+   * - ``u_prefetch.u_entry_low``
+     - R0
+     - 160.32
+     - 1,270.08 to 1,388.86
+     -
+   * - ``u_key_store`` macro 0
+     - MX
+     - 1,419.84
+     - 412.02 to 476.38
+     - Key store low, 143.54 um
+   * - ``u_key_store`` macro 1
+     - R0
+     - 1,419.84
+     - 619.92 to 684.28
+     -
+   * - ``u_key_store`` macro 2
+     - MX
+     - 1,419.84
+     - 725.76 to 790.12
+     - Key store high, 143.54 um
+   * - ``u_key_store`` macro 3
+     - R0
+     - 1,419.84
+     - 933.66 to 998.02
+     -
+   * - ``u_cpl_tracker.u_record_high``
+     - MX
+     - 1,419.84
+     - 1,175.58 to 1,239.94
+     - Records, 83.06 um
+   * - ``u_cpl_tracker.u_record_low``
+     - R0
+     - 1,419.84
+     - 1,323.00 to 1,387.36
+     -
 
-Each pair is 2 x 118.78 + 140 = 377.6 um (256x64) or 2 x 64.36 + 140 = 268.7 um
-(64x64) high with its 140 um channel. The record pair has an 80 um channel
-(208.7 um in all): standing against the north edge, its channel is open only
-at its two ends, since Metal1 to Metal4 are blocked over the SRAMs, and at
-140 um it filled with tracker logic whose wires overflowed global routing at
-those ends. Each macro has a halo of 20 um, and the two key pairs are two
-halos apart. Across the die, the two columns take
-2 x 784.48 = 1,569 um of the 2,190 um core width. The 150 um strips at the
-west and east edges hold the ingress and AXI4 logic and the dispatch pack,
-and the channel between the columns is about 320 um wide for the
-interpreter, the key store's compare logic and the tag flops.
+The descriptor-cache pair and the two key-store pairs are centred, to
+within a row, on the core's mid-height (701.19 um), so the hit path runs west to east along the
+middle of the die. The prefetch pair and the record pair stand against the
+north core edge, within one row of it. The two key-store pairs are two halos
+apart (41.48 um). Channels are set to a whole number of rows, so they come
+out up to one row wider than the settings below.
 
-The hit path runs west to east along the middle of the die, from the cache
-pair through the interpreter in the centre channel to the key pairs and the
-dispatch pack at the east edge. The tracker sits beside the record pair, with
-the status pins on the north end of the east edge and the completion pins on
-the north edge above it. The register block and both clock entries are at
-the south edge.
+The main sizes of the floorplan are derived in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Size
+     - Value
+     - Derivation
+   * - Halo
+     - 20 um
+     - No row lies within 20 um of a macro. The band gives the Metal2 pin
+       stubs of a macro edge (346 pins over 784 um, one every 2.3 um) about
+       47 horizontal tracks at the 0.42 um pitch to turn into the channel
+       before the first cell. The tie cells of the tied macro pins stand
+       outside the halo, and sharing one tie among pins within 40 um leaves
+       each tie about 20 um of macro edge. The SRAM clock buffer stands
+       6 um outside the halo.
+   * - Pair channel
+     - 140 um
+     - Two halos and 100 um of rows (26 rows) for the first stage of every
+       macro pin: 128 capture flops, the input hold buffers, the shared tie
+       cells of the 2 x 206 tied pins (bit masks, BIST inputs, ``A_DLY``)
+       and the two SRAM clock buffers. No vertical layer crosses an SRAM
+       (Metal1 to Metal4 are blocked, Metal5 runs east-west), so the 2 x 139
+       address, data and enable nets of a 256x64 pair leave the channel by
+       its two ends on Metal3 and Metal5. With 110 um global routing of the
+       first placed database overflowed by about 1,280 round the prefetch
+       pair, and with 140 um (commit 59b12ad) it had no overflow.
+   * - Record channel
+     - 80 um
+     - The record pair stands against the north edge, so its channel is
+       open only at its two ends. At 140 um it held 100 um of rows, which
+       placement filled with the tracker's status array, and the wires
+       from there overflowed global routing at those ends. At 80 um it
+       holds 40 um of rows, enough for the pins' first stage and the clock
+       buffers, and the tracker is placed in the 178 um band between the
+       record pair and the key-store pairs, where vertical wires are free
+       (run record Frozen RTL: routed and signed off whole).
+   * - Column inset
+     - 150 um
+     - The strips between the columns and the west and east core edges
+       hold the pin-side logic (ingress and AXI4 read manager, dispatch
+       pack) and give every west and east pin a straight path to the rows.
+   * - Centre strip
+     - 475.04 um
+     - What is left between the columns: 2,344.32 - 2 x 150 - 2 x 784.48,
+       snapped to sites. The floorplan stage stops below 300 um. The strip
+       holds the hit path between the columns (half of the interpreter and
+       the key store's slot tags), the west part of the tracker, the clock
+       trunk and the region roots.
+
+The cells of each unit lie as listed in the following table, which gives
+the centroid of the cells that carry the unit's name in the final layout
+(repair buffers carry none).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Unit
+     - Centroid (x, y)
+     - Place
+   * - ``jrp_ingress``
+     - 530, 423
+     - West column, south of the descriptor-cache pair
+   * - ``jrp_desc_cache``
+     - 614, 226
+     - South-west corner below the ingress (tag flops)
+   * - ``jrp_interp``
+     - 815, 746
+     - Descriptor-cache channel and the centre strip at mid-height
+   * - ``jrp_axi_read``
+     - 234, 905
+     - West strip, beside the ``m_axi_`` pins
+   * - ``jrp_prefetch``
+     - 575, 1,133
+     - Prefetch channel
+   * - ``jrp_key_store``
+     - 1,449, 407
+     - South half of the centre strip and south of the key-store pairs
+       (slot tags)
+   * - ``jrp_dispatch``
+     - 1,701, 814
+     - Between the two key-store pairs and in their channels
+   * - ``jrp_cpl_tracker``
+     - 1,694, 1,106
+     - Between the key-store and record pairs, and the north of the
+       centre strip
+   * - ``jrp_csr``
+     - 1,736, 72
+     - South edge, east of the ``csr_`` pins
 
 Pins
 ----
 
-The pins are placed by edge as listed in the following table.
+Pins are placed from the pin order of the flow (``flow/pin_order.txt``),
+which gives each group an edge and a span as a fraction of that edge. Pins
+of a group are spread evenly over the span, in the order listed, with buses
+in index order, and snapped to the track pitch. West and east pins are
+Metal3 shapes of 1.0 x 0.2 um, and north and south pins Metal4 shapes of
+0.2 x 1.0 um. West and east spans run south to north, and north and south
+spans west to east. The groups are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 16 30
+   :widths: 9 45 16 10 20
 
    * - Edge
-     - Interfaces
+     - Group, in order
+     - Span
      - Pins
-     - Pitch available
+     - Pitch
    * - West
-     - ``s_desc_``, ``m_axi_``
-     - 263
-     - 4.9 um over 1,290 um
-   * - East
-     - ``dsp_``, ``sts_``
-     - 168
-     - 7.7 um over 1,290 um
-   * - North
-     - ``m_cpl_``
+     - ``s_desc_tvalid``, ``tready``, ``tlast``, ``tdata``
+     - 0.14 to 0.44
      - 67
-     - 32 um over 2,190 um
+     - 6.28 um
+   * - West
+     - ``m_axi_arvalid``, ``arready``, ``arid``, ``arlen``, ``arsize``,
+       ``arburst``, ``araddr``
+     - 0.48 to 0.62
+     - 59
+     - 3.33 um
+   * - West
+     - ``m_axi_rvalid``, ``rready``, ``rlast``, ``rid``, ``rresp``,
+       ``rdata``
+     - 0.64 to 0.96
+     - 137
+     - 3.28 um
+   * - East
+     - ``dsp_valid``, ``ready``, ``last``, ``engine``, ``credit``,
+       ``data``
+     - 0.12 to 0.72
+     - 142
+     - 5.93 um
+   * - East
+     - ``sts_valid``, ``ready``, ``data``
+     - 0.80 to 0.96
+     - 26
+     - 8.63 um
+   * - North
+     - ``m_cpl_tvalid``, ``tready``, ``tlast``, ``tdata``
+     - 0.42 to 0.58
+     - 67
+     - 5.65 um
    * - South
-     - ``csr_``, clocks, resets, scan, ``test_mode``
-     - 100
-     - 22 um over 2,190 um
+     - ``scan_in`` and ``scan_out`` of chains 0 to 3, alternating
+     - 0.04 to 0.36
+     - 8
+     - 94.6 um
+   * - South
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``
+     - 0.40 to 0.46
+     - 4
+     - 35.5 um
+   * - South
+     - ``cfg_clk``, ``cfg_rst_n``, ``scan_in[7]``, ``scan_out[7]``,
+       ``csr_req``, ``we``, ``ack``, ``err``, ``addr``, ``wdata``,
+       ``rdata``
+     - 0.48 to 0.62
+     - 82
+     - 4.04 um
+   * - South
+     - ``scan_in`` and ``scan_out`` of chains 4 to 6, alternating
+     - 0.66 to 0.96
+     - 6
+     - 118 um
+
+The status pins sit at the north end of the east edge, beside the tracker,
+and the ``m_axi_`` R channel at the north end of the west edge, beside the
+prefetch pair. ``core_clk`` is at x = 963.26 um on the south edge, below
+the west end of the centre strip, and ``cfg_clk`` at x = 1,137.02 um.
 
 Power grid
 ----------
 
-The grid uses Metal1 rails, horizontal Metal5 straps across every macro's
-Metal4 supply pins, and vertical TopMetal1 straps, which are the block's
-supply pins. Signals route on Metal1 to Metal5. TopMetal2 is left to the
-chip. Static IR drop is at most 2% per rail and is analysed with supply
-feed points only where the chip's TopMetal2 straps are assumed to cross the
-block's TopMetal1 straps. The integration notes state that assumption.
+The grid uses Metal1 rails (0.44 um) along every row, vertical TopMetal1
+straps of 2.2 um in VDD and VSS pairs at a pitch of 75.6 um, which are the
+block's supply pins, and horizontal Metal5 straps of 1.2 um at a pitch of
+12 um over every macro, which join its Metal4 supply pins (VDD!, VDDARRAY!
+and VSS!) to the TopMetal1 straps. The 12 um pitch puts each net over the
+narrowest supply region of a macro (19 um of VDDARRAY!) at least once.
+Signals route on Metal2 to Metal5. TopMetal2 is left to the chip. Static IR
+drop is at most 2% per rail and is analysed with supply feed points only
+where the chip's TopMetal2 straps are assumed to cross the block's
+TopMetal1 straps. The integration notes state that assumption.
 
 Clocking and SRAM timing
 ------------------------
 
 The SRAM read path binds the clock. The macros' clock-to-output is 5.15 to
 5.3 ns at the slow corner with the flop beside the macro as load. The macro
-clock pins are tapped earlier in the ``core_clk`` tree than the registers,
-by about 0.6 ns at the slow corner. The read slack is derived in the
+clock pins are therefore tapped earlier in the ``core_clk`` tree than the
+registers, by 0.6 ns at the slow corner. The read slack is derived in the
 following table.
 
 .. list-table::
@@ -901,16 +1091,24 @@ following table.
      - about 1.6
 
 The macro inputs need 1.05 ns of hold at the slow corner and 0.41 ns at the
-fast corner. The early macro clock works against hold on those inputs: a flop
-launched about 0.6 ns after the macro clock, with about 0.35 ns clock-to-output
+fast corner. The early macro clock eases that hold too. A flop launched
+about 0.6 ns after the macro clock, with about 0.35 ns clock-to-output
 derated by 5%, arrives about 0.9 ns after the macro edge against 1.10 ns
 required with the 50 ps uncertainty. The 0.2 ns shortfall takes two to three
-buffers per macro input at the slow corner, and about one at the fast corner.
-The ten macros have about 730 address, data and control inputs, so about
-1,800 buffers of 7.3 um2 (``sg13g2_buf_1``) or 0.013 mm2 are added. With the
-scan path hold buffers this is about 2% of cell area against the
-specification's cap of 8%. These figures are estimates from the kit's
-Liberty views and are confirmed by the placed and routed timing.
+buffers per macro input at the slow corner, and about one at the fast
+corner. The ten macros have about 730 address, data and control inputs, so
+about 1,800 buffers of 7.3 um2 (``sg13g2_buf_1``) or 0.013 mm2 are added.
+With the scan path hold buffers this is about 2% of cell area against the
+specification's cap of 8%. The cost of the lead falls on the setup of the
+macro inputs, whose setup times in the kit's views are negative (-0.2 to
+-1.27 ns at slow), so even at 0.7 ns of lead a register has about 5.8 ns
+for its wire and logic to a macro input.
+
+The lead is held to 0.6 ns +- 0.1 ns. At 0.5 ns the read slack falls to
+about 1.5 ns and the hold shortfall grows by 0.1 ns, one more buffer per
+macro input at slow. The flow run of 0c4cccb measured a lead of 0.573 ns at
+slow on its final layout (``make check-clock-tree``), and its hold buffers
+took 1.82% of cell area (3,220 buffers).
 
 Clock gates are ``sg13g2_slgcp_1`` on register banks of 16 bits or more with a
 common enable, chiefly the window, the queue and the tag banks.
@@ -921,106 +1119,233 @@ Clock distribution
 Metal1 to Metal4 are blocked over the SRAMs, and Metal5, the only free layer
 there, runs east-west. A clock wire between two points on either side of an
 SRAM column must therefore run round the end of the column. With a tree built
-by Manhattan distance alone, 170 clock connections of the frozen netlist took
-such a detour of more than 50 um, up to 771 um, and the ``core_clk`` register
-arrivals spread over 1.29 ns at the slow corner once routed. The clock is
-therefore distributed by regions that no SRAM divides.
+by Manhattan distance alone, 181 clock connections of release run 3d1f985
+took such a detour of more than 50 um, up to 1,109 um, on its global route,
+and the ``core_clk`` register arrivals spread over 1.29 ns at the slow
+corner once routed. The clock is therefore distributed by regions that no
+SRAM divides. The tree as built is shown in the following figure.
 
-The regions are found from the macro boxes, so they follow any change of the
-macro placement. Macros that overlap in x form a column, and each macro is
-widened by its halo. A region is one of the following.
+.. figure:: clock_tree.png
+   :width: 100%
+
+   Clock distribution of the final layout of the flow run of 0c4cccb:
+   trunk, branches, region roots, SRAM clock buffers, clock gates and the
+   tree buffers below them.
+
+The clock tree stage finds the regions from the macro boxes, so they follow
+any change of the macro placement. Macros that overlap in x form a column,
+and each macro is widened by its halo. A region is one of the following.
+
+* A column channel: the free height between two macros of a column, or
+  between the core edge and the first macro, at least 10 um high, across
+  the column's width. Clock pins in the strip on the column's outer side
+  join the channel nearest to them in y, which they reach along the strip.
+* A middle band: one of three equal bands of the centre strip.
+
+The regions of the flow run of 0c4cccb are listed in the following table
+(clock tree stage, FLW-76 and FLW-79). Boxes are halo to halo, and each
+root buffer stands 40 um into the centre strip from its channel's mouth.
+Above the prefetch and record pairs and between the two key-store pairs
+(1.48 um between halos) no region is formed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 14 22 20 12 32
 
    * - Region
-     - Extent
-   * - Column channel
-     - The free height between two macros of a column (or between the core
-       edge and the first macro), at least 10 um high, across the column's
-       width. Clock pins in the strip on the column's outer side join the
-       channel nearest to them in y, which they reach along the strip.
-   * - Middle band
-     - One of three equal bands of the strip between the columns.
+     - Box y
+     - Root (x, y)
+     - Clock pins
+     - Contents
+   * - ``west_0``
+     - 11.3 to 494.1
+     - 1,004.6, 241.9
+     - 393
+     - South-west block below the cache pair
+   * - ``west_1``
+     - 652.9 to 754.9
+     - 1,004.6, 703.1
+     - 139
+     - Cache pair channel
+   * - ``west_2``
+     - 913.7 to 989.3
+     - 1,003.7, 952.6
+     - 192
+     - Between the cache and prefetch pairs
+   * - ``west_3``
+     - 1,148.0 to 1,250.1
+     - 1,004.6, 1,198.3
+     - 94
+     - Prefetch pair channel
+   * - ``east_0``
+     - 11.3 to 392.0
+     - 1,359.8, 200.3
+     - 305
+     - South-east block below the key pairs
+   * - ``east_1``
+     - 496.4 to 599.9
+     - 1,359.8, 551.9
+     - 28
+     - Key store low channel
+   * - ``east_2``
+     - 810.1 to 913.7
+     - 1,361.8, 861.8
+     - 56
+     - Key store high channel
+   * - ``east_3``
+     - 1,018.0 to 1,155.6
+     - 1,358.4, 1,088.6
+     - 288
+     - Between the key and record pairs
+   * - ``east_4``
+     - 1,259.9 to 1,303.0
+     - 1,358.9, 1,281.4
+     - 56
+     - Record pair channel
+   * - ``middle_0``
+     - 11.3 to 471.2
+     - 1,182.2, 241.9
+     - 101
+     - Centre strip, south band
+   * - ``middle_1``
+     - 471.2 to 931.1
+     - 1,181.3, 703.1
+     - 149
+     - Centre strip, middle band
+   * - ``middle_2``
+     - 931.1 to 1,391.0
+     - 1,182.2, 1,164.2
+     - 96
+     - Centre strip, north band
 
-On the frozen floorplan this gives four channels in the west column, five in
-the east column (the 1 um gap between the two key-store pairs holds no
-cells) and three middle bands. The channels between facing macros hold the
-SRAM clock pins.
+West channels span x = 140.3 to 964.8 and east channels x = 1,399.8 to
+2,224.3, each with its outer strip, and the middle bands span x = 964.8 to
+1,399.8. The clock pins counted are those on the net of ``core_clk`` or of
+a ``core_clk`` gate before the tree is built. The channels between facing
+macros hold the SRAM clock pins.
 
 Every ``core_clk`` gate drives registers of one region only. A gate whose
 registers lie in several regions is copied into each of them, with the same
 clock, enable and test enable, so the copies are logically the same gate and
-all pass the clock in shift mode. Each gate is placed at the centre of its
-registers, and the enable nets are repaired once the copies are placed.
+all pass the clock in shift mode. The flow run of 0c4cccb added 212 copies.
+Each gate is placed at the centre of its registers, and the enable nets are
+repaired once the copies are placed.
 
-The ``core_clk`` pin on the south edge feeds a trunk of ``sg13g2_buf_16``
-buffers, spaced at most 250 um along their path, up the middle of the centre
-strip to a hub at mid-height. The hub drives one branch buffer for each half
-of each column and one for the middle bands, and each branch drives the root
-buffers of its regions, which stand in the centre strip 40 um from the mouth
-of their channel. Every trunk and branch wire thus runs in the centre strip,
-and every net below a region root stays inside its region. The tree builder
-then starts at ``core_clk``. It keeps the single-load trunk nets as placed,
-rebuffers the hub and branch nets within the centre strip, builds the leaf
-trees inside the regions with clusters of at most 8 sinks under the Liberty
-fanout limit, and balances the regions and gated branches with delay
-buffers. ``cfg_clk`` reaches only the register block at the south edge, so
-its tree is built by the tree builder alone.
+The ``core_clk`` pin feeds a trunk of ``sg13g2_buf_16`` buffers up the
+middle of the centre strip to a hub at mid-height. Buffers are spaced
+evenly along the trunk's path, at most 250 um apart. On the flow run of 0c4cccb
+the path ran 219 um east and 610 um north, so the trunk has a root buffer
+beside the pin (963.8, 18.9) and four buffers at (1,170.7, 90.7),
+(1,182.2, 287.3), (1,182.2, 491.4) and the hub (1,183.7, 706.9). The hub
+drives one ``sg13g2_buf_16`` branch buffer for each half of each column and
+one for the middle bands, five in all, each at the centre of its roots, and
+each branch drives the ``sg13g2_buf_16`` root buffers of its regions. Branch
+and region counts are held to the fanout limit of 8, or the stage stops
+(FLW-82, FLW-83). Every trunk and branch wire thus runs in the centre strip,
+and every net below a region root stays inside its region.
 
-Four steps follow the tree builder, because it places the first buffer of a
-tree at the centre of the sinks and balances on its own delay model.
+The tree builder then starts at ``core_clk``. It keeps the single-load
+trunk nets as placed, builds the leaf trees inside the regions with
+clusters of at most 8 sinks within 60 um (the Liberty fanout limit of 8
+binds clock nets too) and buffers every 200 um, and balances the regions
+and gated branches with delay buffers. The first buffer of every tree is an
+``sg13g2_buf_8``. ``cfg_clk`` reaches only the register block at the south
+edge, so its tree is built by the tree builder alone. The SRAM clock pins
+are taken off the net while the tree is built, because the tree builder
+balances every sink, and are tapped afterwards. Clock nets route on Metal4
+and Metal5, whose resistance is a quarter of Metal2's, because on the lower
+layers the routed tree drifted 2 ns from the one that was built.
+
+The steps listed in the following table follow the tree builder, because it
+places the first buffer of a tree at the centre of the sinks and balances on
+its own delay model. The counts are those of the flow run of 0c4cccb.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 20 64 16
 
    * - Step
      - Action
+     - Count
    * - Gate outputs
-     - The first buffer of each gated tree, an ``sg13g2_buf_8``, is moved
-       beside its gate, and the first buffer behind each clock pin beside
-       the pin. The gate then drives about 10 fF, or 0.10 ns of slew at
-       the slow corner.
+     - The first buffer of each gated tree is moved beside its gate, and the
+       first buffer behind each clock pin beside the pin. The gate then
+       drives about 8 fF, or 0.10 ns of slew at the slow corner, against
+       0.31 ns when the buffer stood at the centre of the sinks.
+     - 469 moved
    * - Region roots
      - The first buffer below a region root is brought to within 250 um of
        the root, so that the root does not drive the whole width of a
        channel.
+     - (in the above)
+   * - Clock fanout
+     - A buffer that the tree builder left driving more than 8 loads has
+       its loads split west to east into groups of at most 8, each behind a
+       new ``sg13g2_buf_8``.
+     - 10 added
    * - Clock-path slew
      - The resizer does not touch clock nets, so a tree pin over the
-       clock-path limit less 15 ps is mended by sizing. A buffer behind a
-       gate sheds load by making its ``sg13g2_buf_16`` loads
+       clock-path limit less 15 ps (145 ps) is mended by sizing. A buffer
+       behind a gate sheds load by making its ``sg13g2_buf_16`` loads
        ``sg13g2_buf_8``, and any other ``sg13g2_buf_8`` that drives such a
        pin becomes an ``sg13g2_buf_16``.
+     - 87 resized
    * - Arrival trim
      - Every subtree whose latest register arrives early against the latest
        register of ``core_clk`` gets ``sg13g2_buf_2`` pad buffers ahead of
        it, at the widest point where the whole subtree is early. A register
        that shares its net with a later subtree is padded alone. A second
        round pads what the first left, with the pad delay that the first
-       measured (about 0.13 ns).
+       measured (0.122 ns, against 0.12 ns assumed).
+     - 494 and 958 pads
+   * - SRAM taps
+     - Each SRAM clock pin gets an ``sg13g2_buf_8`` in the channel in front
+       of it, 6 um outside the halo. Its input is tapped on an ungated
+       ``core_clk`` buffer of the same region with room for one more load,
+       chosen for the arrival closest to the region's mean register arrival
+       less 0.6 ns, with 0.1 ns charged for every 200 um of wire to the
+       tap. A second round corrects each choice by the error of the first,
+       and an SRAM that no tap reaches late enough is padded.
+     - 10 buffers
 
-The targets for the distribution are given in the following table, each at
-the slow corner on the routed layout unless stated.
+The targets for the distribution and the results of the flow run of 0c4cccb
+are given in the following table, at the slow corner on the final layout
+unless stated.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 44 22 34
 
    * - Quantity
      - Target
+     - Flow run of 0c4cccb
    * - Detour of any clock connection round an SRAM, global route (``make
        check-clock-detour``, from the net's route guides)
      - 50 um or less
+     - none over 50 um
+   * - ``core_clk`` register arrival (insertion delay), min, mean, max
+     - none
+     - 2.976, 3.228, 3.441 ns
    * - Register arrival spread of each clock
      - about 0.3 ns or less
+     - ``core_clk`` 0.466 ns (missed), ``cfg_clk`` 0.111 ns
    * - SRAM clock lead over the mean register arrival
      - 0.6 ns +- 0.1 ns
+     - 0.573 ns
    * - Slew at every clock pin, typical corner
      - 150 ps or less
+     - 93.8 ps
+   * - Slew at every clock tree pin, every corner and mode
+     - 160 ps or less
+     - 154 ps
    * - Capacitance of every clock net
      - 0.30 pF or less
+     - met (every pin over 0.30 pF was on a data net)
+
+The arrival trim works on the placement estimate, where the ``core_clk``
+spread was 0.27 ns on that run. Global routing and extraction move the
+subtrees against it, to 0.38 ns at global route and 0.466 ns on the final
+layout, which is the one target of the distribution not met.
 
 Clock-path slew limit
 ---------------------
@@ -1080,10 +1405,28 @@ extraction at every corner is the safer basis for the limit.
 
 The timer of the flow reads the limit but checks no pin of a propagated tree
 against it, and the resizer does not touch clock nets. The clock tree stage
-therefore sizes the tree to the limit less 15 ps itself (Section Clock
-distribution), and the limit is judged by the project's clock tree check on
+therefore sizes the tree to the limit less 15 ps itself (Section `Clock
+distribution`_), and the limit is judged by the project's clock tree check on
 the final layout, at every corner and in both modes. A mode whose
-constraints set no clock-path limit fails that check.
+constraints set no clock-path limit fails that check. On the final layout of
+the flow run of 0c4cccb the worst tree pin was 154 ps at slow (a tree
+buffer input in the tracker's status tree), 108 ps at typical and
+84 ps at fast, and every register clock pin was within 150 ps at typical
+(93.8 ps worst in the sign-off).
+
+Flow run figures
+----------------
+
+The figures of this section come from the flow run of 0c4cccb: the
+committed flow run stage by stage from synthesis to global route at the
+content of 6440283, detailed routing and antenna rounds with the code of
+0c4cccb, and the ECO stage. Its run record is the one titled Clock
+distribution by SRAM-free regions. The floorplan and clock tree scripts have
+not changed since, so the outline, macros, pins, regions and trunk stay as
+given. The repair margin on the global route and the antenna rounds have
+changed, which can move the routed clock figures (arrivals, spread, lead and
+slews), unit centroids and hold-buffer area. Those figures will be replaced
+by the figures of the next whole run.
 
 Model checking
 ==============
