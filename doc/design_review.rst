@@ -501,3 +501,50 @@ above. Each names the run that shows its fix.
      - Global route of the flow run of 0c4cccb with the new margin: 22 to 8
        violations. The routed result will come from the next whole run and
        stays pending until then.
+
+Documentation findings
+======================
+
+Checking the interface document against the RTL for the hand-off gave the
+findings in the following table. The RTL is frozen, so each is either a
+correction of the documents or a weakness that stays listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 41
+     - An engine's 4-bit credit counter at 15 that receives a credit pulse
+       wraps to 0, and the engine then gets no header until it returns
+       further credits. The documents had said that the counter stays at
+       15. The case needs a CREDIT write during traffic, or an engine that
+       returns more credits than it received messages.
+     - Minor
+     - None in the RTL, which is frozen. The interface document states the
+       wrap, and the integration notes require an engine never to return
+       more credits than messages. It stays a known weakness.
+     - No test. The bench's engines never over-return credits.
+   * - 42
+     - DISABLED was documented as decided before the header is accepted.
+       The RTL decides it when the header enters the output or skid
+       register, so an enable that falls while the header waits for
+       ``dsp_ready`` does not stop that message.
+     - Minor
+     - The interface document now states the RTL's rule.
+     - No test. The bench changes the enables only between segments
+       (``+test=errors``, ``+test=mixed``), never while a header waits.
+   * - 43
+     - A register access other than ID whose ``csr_req`` rises within 5
+       ``cfg_clk`` cycles after ``core_rst_n`` rises may still end with
+       ``csr_err``. No document stated it.
+     - Minor
+     - The interface document and the integration notes state the rule.
+       The figure is derived from the RTL (two synchronizer stages on each
+       side of the handshake), not measured.
+     - The reset runs accept either outcome in that window, so no test
+       separates the two.
