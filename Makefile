@@ -50,9 +50,9 @@ STAMP_INPUTS_eco          := flow/eco.tcl flow/eco_timing.tcl flow/extract.tcl f
 STAMP_INPUTS_finish       := flow/finish.tcl $(COMMON) $(BUILD)/eco.odb
 STAMP_INPUTS_gds          := scripts/stream_gds.py $(BUILD)/final.def
 STAMP_INPUTS_views        := flow/views.tcl flow/pin_order.txt $(BUILD)/final.odb
-STAMP_INPUTS_views_slow   := flow/corner_views.tcl $(COMMON) $(BUILD)/final.odb
-STAMP_INPUTS_views_typ    := flow/corner_views.tcl $(COMMON) $(BUILD)/final.odb
-STAMP_INPUTS_views_fast   := flow/corner_views.tcl $(COMMON) $(BUILD)/final.odb
+STAMP_INPUTS_views_slow   := flow/corner_views.tcl scripts/liberty_view.py $(COMMON) $(BUILD)/final.odb
+STAMP_INPUTS_views_typ    := flow/corner_views.tcl scripts/liberty_view.py $(COMMON) $(BUILD)/final.odb
+STAMP_INPUTS_views_fast   := flow/corner_views.tcl scripts/liberty_view.py $(COMMON) $(BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
 # Approved cells and run-time views

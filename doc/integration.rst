@@ -357,22 +357,59 @@ Timing views
 ============
 
 The Liberty views (``views/jrp_slow.lib``, ``views/jrp_fast.lib``) are
-written from the final layout with nominal extracted parasitics and no
-on-chip variation. The chip applies its own 5% derate to them. Port budgets
-count from the block's register clock arrival given at the head of
-``views/jrp_slow_ports.txt`` and ``views/jrp_fast_ports.txt``, which also
-list the block's own slack at every port. A top level that times the views
-with the 5% derate agrees with those figures within 5% of the port clock's
-insertion delay plus 1.0 ns, plus 0.05 ns. The first term is the variation
-that the views leave out of an input's setup or hold, over its capture
-insertion and at most 1.0 ns of data delay to the first register, and the
-second is the external driver loading the view's lumped pin capacitance
-instead of the block's wire. This gives 0.253 ns at slow and 0.189 ns at
-fast on ``core_clk``, and 0.136 ns and 0.117 ns on ``cfg_clk``. The views
-give no transition limits and no supply pins as ``pg_pin``, and their
-figures for the reset inputs, which the block bounds by a maximum delay, are
-not comparable with the block's. The committed views are those of the flow
-run of 0c4cccb and will be replaced from the next whole run.
+written from the final layout with the parasitics of their corner. The kit
+has one set of extraction rules, so the slow corner takes 12% more and the
+fast corner 12% less capacitance than that nominal extraction, as the block's
+sign-off extraction counts its corners, and the SPEF of each corner carries
+those values. The arcs of the views are nominal, because the timing model is
+written without derates. Each view states the derates that the block was
+signed off with (0.95 early and 1.05 late, on clock and data) in an
+``ocv_derate`` group of the cell, and the chip applies that 5% derate to the
+view. Port budgets count from the block's register clock arrival given at the
+head of ``views/jrp_slow_ports.txt`` and ``views/jrp_fast_ports.txt``, which
+also list the block's own slack at every port. A top level that times the
+views with the 5% derate agrees with those figures within 5% of the port
+clock's insertion delay plus 1.0 ns, plus 0.05 ns. The first term is the
+variation that the views leave out of an input's setup or hold, over its
+capture insertion and at most 1.0 ns of data delay to the first register, and
+the second is the external driver loading the view's lumped pin capacitance
+instead of the block's wire. This gives 0.264 ns at slow and 0.170 ns at
+fast on ``core_clk``, and 0.136 ns and 0.115 ns on ``cfg_clk``. The figures
+for the reset inputs, which the block bounds by a maximum delay, are not
+comparable with the block's.
+
+``VDD`` and ``VSS`` are ``pg_pin`` groups at the corner's voltage, and every
+signal pin names them as its related supply pins. Every signal pin carries a
+``max_transition``, taken from the pins that the port meets inside the block,
+as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Limit at slow and fast
+     - Source
+   * - Data inputs
+     - 2.4720 to 2.5074 ns
+     - the kit's limit on the input buffer's pin (2.5074 ns, the top of its
+       characterization), less the slew that the net to that pin adds
+   * - Reserved inputs that reach no pin (25)
+     - 2.5074 ns
+     - the cell library's default limit
+   * - ``core_clk``, ``cfg_clk``
+     - 0.1568 to 0.1586 ns
+     - the constraints' clock-path limit of 0.160 ns, less the slew that the
+       net to the first clock buffer adds
+   * - Outputs
+     - 2.5074 ns
+     - the kit's limit on the output pin of the driving buffer (270) or tie
+       cell (32), which the block's slew check applies
+
+The setup and hold values of the inputs are scalars, found with the
+``sg13g2_buf_2`` driver of the block's constraints. A slower edge within the
+limit is accepted by the block's cells, but those values do not cover it. The committed views
+are those of the flow run of 0c4cccb and will be replaced from the next whole
+run.
 
 Scan and test mode
 ==================

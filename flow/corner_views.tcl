@@ -26,12 +26,20 @@ file mkdir $build/views
 # Extraction
 # ----------------------------------------------------------------------------
 
-# The kit's extraction rules hold one process corner, so every corner's
-# SPEF carries the same nominal parasitics
+# The kit's extraction rules hold one process corner. The slow and fast
+# corners get 12% more and less capacitance than nominal, as flow/extract.tcl
+# gives the ECO stage and as the sign-off extraction counts its corners, and
+# the typical corner keeps the nominal values.
+set capacitance_factors {slow 1.12 typ 1.0 fast 0.88}
+set factor [dict get $capacitance_factors $corner]
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {$factor != 1.0} {
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+}
 write_spef $build/views/jrp_$corner.spef
 read_spef $build/views/jrp_$corner.spef
+utl::info FLW 82 "jrp_$corner.spef written with capacitance at $factor of nominal"
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -79,8 +87,46 @@ close $handle
 utl::info FLW 81 $line
 write_timing_model -library_name jrp_$corner -cell_name jrp $build/views/jrp_$corner.lib
 
-# Generator line, so that a committed copy names its source
+# ----------------------------------------------------------------------------
+# Supply pins, slew limits and derates
+# ----------------------------------------------------------------------------
+
+# write_timing_model writes the supplies as plain inputs and gives no slew
+# limit or derate, so scripts/liberty_view.py adds them from the facts below:
+# the supply nets of the database, the constraints as the timer holds them,
+# and for every port the pins on its net with their slews at this corner.
+set facts $build/reports/views_${corner}_facts.txt
+write_sdc $build/reports/views_${corner}_held.sdc
+set handle [open $facts w]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    puts $handle "supply $name [string tolower [$bterm getSigType]]"
+    continue
+  }
+  set port [get_ports $name]
+  set is_clock [expr {[llength [get_clocks -quiet $name]] > 0}]
+  puts $handle [format "port %s %s %d %.6f" $name [get_property $port direction] $is_clock \
+    [get_property $port slew_max]]
+  foreach pin [get_pins -quiet -of_objects [get_nets [[$bterm getNet] getName]]] {
+    set instance [get_cells -of_objects $pin]
+    puts $handle [format "pin %s %s %s %s %.6f" $name [get_property $pin direction] \
+      [get_property [get_property $instance liberty_cell] name] [get_property $pin lib_pin_name] \
+      [get_property $pin slew_max]]
+  }
+}
+close $handle
+set libraries [list $platform/lib/$cell_library.lib]
+foreach macro $macros {
+  lappend libraries $build/kit/${macro}_$macro_corner.lib
+}
 set view $build/views/jrp_$corner.lib
+set summary [exec python3 scripts/liberty_view.py --view $view --facts $facts \
+  --constraints $build/reports/views_${corner}_held.sdc --report $build/reports/views_${corner}_limits.txt \
+  {*}$libraries]
+utl::info FLW 83 $summary
+
+# Generator line, so that a committed copy names its source
 set handle [open $view]
 set text [read $handle]
 close $handle

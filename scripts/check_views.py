@@ -185,8 +185,47 @@ def liberty_pins(text):
             "arcs": arcs,
             "capacitance": re.search(r"\n\s*capacitance\s*:", body) is not None,
             "max_transition": re.search(r"max_transition\s*:", body) is not None,
+            "limit": float(limit.group(1)) if (limit := re.search(r"max_transition\s*:\s*([0-9.eE+-]+)", body)) else None,
+            "power": re.search(r'related_power_pin\s*:\s*"?(\w+)', body),
+            "ground": re.search(r'related_ground_pin\s*:\s*"?(\w+)', body),
         }
     return pins
+
+
+def constraint_text():
+    return "\n".join(read(os.path.join("constraints", name)) for name in sorted(os.listdir("constraints"))
+                     if name.endswith(".sdc"))
+
+
+def clock_path_limit():
+    limits = [float(value) for value in
+              re.findall(r"set_max_transition\s+-clock_path\s+([0-9.]+)", constraint_text())]
+    return min(limits) if limits else None
+
+
+# The derates of the block's timing, by side, from the functional constraints
+def constraint_derates():
+    text = read("constraints/jrp_func.sdc") + read("constraints/jrp_interfaces.sdc")
+    derates = {}
+    for line in re.findall(r"^\s*set_timing_derate\b(.*)$", text, re.M):
+        fields = line.split()
+        if "-cell_check" in fields:
+            continue
+        for side in ("early", "late"):
+            if f"-{side}" in fields:
+                derates.setdefault(side, set()).add(float(fields[-1]))
+    return derates
+
+
+def supply_pins(text):
+    groups = {}
+    for match in re.finditer(r'\bpg_pin\("?(\w+)"?\)\s*\{([^}]*)\}', text):
+        kind = re.search(r"pg_type\s*:\s*(\w+)", match.group(2))
+        name = re.search(r"voltage_name\s*:\s*(\w+)", match.group(2))
+        groups[match.group(1)] = (kind.group(1) if kind else None, name.group(1) if name else None)
+    voltages = {name: float(value) for name, value in
+                re.findall(r"voltage_map\s*\(\s*(\w+)\s*,\s*([0-9.eE+-]+)\s*\)", text)}
+    return groups, voltages
 
 
 def check_liberty(findings, views, corner, signals):
@@ -208,7 +247,8 @@ def check_liberty(findings, views, corner, signals):
         return "cfg_clk" if any(fnmatch.fnmatchcase(name, pattern) for pattern in CFG_PORTS) else "core_clk"
 
     faults = {"setup and hold": [], "clock-to-output": [], "insertion delay": [], "capacitance": [],
-              "transition limit": [], "signal pins alone": []}
+              "transition limit": [], "supply pins related": [], "signal pins alone": []}
+    clock_limit = clock_path_limit()
     for name in signals:
         pin = pins.get(name)
         if pin is None:
@@ -217,8 +257,12 @@ def check_liberty(findings, views, corner, signals):
         kinds = {kind: related for kind, related in pin["arcs"]}
         if not pin["capacitance"]:
             faults["capacitance"].append(name)
-        if not pin["max_transition"]:
+        if not pin["max_transition"] or pin["limit"] is None or pin["limit"] <= 0:
             faults["transition limit"].append(name)
+        elif name in CLOCKS and clock_limit is not None and pin["limit"] > clock_limit:
+            faults["transition limit"].append(f"{name} above the clock-path limit {clock_limit}")
+        if not (pin["power"] and pin["power"].group(1) == "VDD" and pin["ground"] and pin["ground"].group(1) == "VSS"):
+            faults["supply pins related"].append(name)
         if name in CLOCKS:
             if not {"min_clock_tree_path", "max_clock_tree_path"} <= set(kinds):
                 faults["insertion delay"].append(name)
@@ -236,6 +280,32 @@ def check_liberty(findings, views, corner, signals):
     for what, names in faults.items():
         findings.check(not names, f"jrp_{corner}.lib {what} on every pin that needs it",
                        f"{len(names)} without, first {names[:4]}")
+
+    groups, voltages = supply_pins(text)
+    for net, kind, volts in (("VDD", "primary_power", voltage), ("VSS", "primary_ground", 0.0)):
+        group = groups.get(net)
+        findings.check(group is not None and group[0] == kind and group[1] == net and voltages.get(net) == volts,
+                       f"jrp_{corner}.lib {net} is a pg_pin ({kind}) at {volts} V in the voltage map",
+                       f"pg_pin {group}, voltage_map {voltages.get(net)}")
+
+    derates = constraint_derates()
+    if derates:
+        factors = {}
+        for body in re.findall(r"ocv_derate_factors\s*\([^)]*\)\s*\{([^}]*)\}", text):
+            side = re.search(r"derate_type\s*:\s*(\w+)", body)
+            path = re.search(r"path_type\s*:\s*(\w+)", body)
+            value = re.search(r'values\s*\(\s*"([0-9.]+)"', body)
+            if side and path and value and path.group(1) == "clock_and_data":
+                factors[side.group(1)] = float(value.group(1))
+        wanted = {side: values for side, values in derates.items()}
+        used = re.search(r"\b(?:default_)?ocv_derate_group\s*:", text) is not None
+        findings.check(used and all(len(values) == 1 and factors.get(side) in values
+                                    for side, values in wanted.items()),
+                       f"jrp_{corner}.lib carries the constraints' derates "
+                       f"({', '.join(f'{side} {sorted(values)}' for side, values in sorted(wanted.items()))})",
+                       f"view {factors or 'none'}, group {'used' if used else 'not used'}")
+    else:
+        print(f"NOTE the constraints set no derate, so jrp_{corner}.lib needs none")
     return text
 
 
@@ -310,11 +380,22 @@ def main():
                 head = handle.read(4096)
             findings.check('*DESIGN "jrp"' in head, f"{os.path.basename(path)} is extracted from jrp")
     if all(os.path.isfile(path) for path in spefs):
-        with open(spefs[0]) as first, open(spefs[1]) as second:
-            equal = [line for line in first if not line.startswith("*DATE")] == \
-                    [line for line in second if not line.startswith("*DATE")]
-        if equal:
-            print("NOTE the slow and fast SPEF carry the same parasitics, one nominal extraction")
+        totals = []
+        for path in spefs:
+            nets = {}
+            with open(path) as handle:
+                for line in handle:
+                    if line.startswith("*D_NET"):
+                        fields = line.split()
+                        nets[fields[1]] = float(fields[2])
+            totals.append(nets)
+        slow, fast = totals
+        shared = [net for net in slow if net in fast and slow[net] > 0]
+        wrong = [net for net in shared if slow[net] <= fast[net]]
+        findings.check(shared and not wrong and len(slow) == len(fast),
+                       f"jrp_slow.spef carries more capacitance than jrp_fast.spef on every net "
+                       f"({sum(slow.values()):.1f} against {sum(fast.values()):.1f})",
+                       f"{len(wrong)} of {len(shared)} nets not, {len(slow)} and {len(fast)} nets")
 
     for mode in MODES:
         path = os.path.join(views, f"{mode}.sdc")

@@ -1,0 +1,292 @@
+#!/usr/bin/env python3
+# ============================================================================
+# liberty_view.py  Supply pins, slew limits and derates of a view
+# ============================================================================
+
+import argparse
+import math
+import re
+import sys
+
+OCV_GROUP = "jrp_ocv"
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--view", required=True, help="Liberty from write_timing_model, edited in place")
+    parser.add_argument("--facts", required=True, help="supplies, ports and the pins on their nets")
+    parser.add_argument("--constraints", required=True, help="the constraints as the timer holds them")
+    parser.add_argument("--report", help="derivation of every pin's limit")
+    parser.add_argument("libraries", nargs="+", help="cell and macro Liberty of the corner")
+    return parser.parse_args()
+
+
+def fail(message):
+    print(f"liberty_view: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def group_body(text, brace):
+    depth = 0
+    for index in range(brace, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[brace + 1:index]
+    fail("unbalanced braces")
+
+
+# ----------------------------------------------------------------------------
+# Limits of the kit's pins
+# ----------------------------------------------------------------------------
+
+def pin_limits(paths, wanted):
+    limits = {}
+    cells = {cell for cell, _ in wanted}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        default = re.search(r"default_max_transition\s*:\s*\"?([0-9.eE+-]+)", text)
+        for match in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
+            if match.group(1) not in cells:
+                continue
+            body = group_body(text, match.end() - 1)
+            for cell, pin in wanted:
+                if cell != match.group(1):
+                    continue
+                base = pin.split("[")[0]
+                found = None
+                for pattern in (rf"\bpin\s*\(\s*\"?{re.escape(pin)}\"?\s*\)\s*\{{",
+                                rf"\b(?:pin|bus)\s*\(\s*\"?{re.escape(base)}(?:\[[0-9:]+\])?\"?\s*\)\s*\{{"):
+                    group = re.search(pattern, body)
+                    if group:
+                        found = re.search(r"max_transition\s*:\s*\"?([0-9.eE+-]+)",
+                                          group_body(body, group.end() - 1))
+                        break
+                if found:
+                    limits[(cell, pin)] = (float(found.group(1)), "its Liberty")
+                elif default:
+                    limits[(cell, pin)] = (float(default.group(1)), "the library default")
+    with open(paths[0]) as handle:
+        default = re.search(r"default_max_transition\s*:\s*\"?([0-9.eE+-]+)", handle.read())
+    if default is None:
+        fail(f"{paths[0]} gives no default_max_transition")
+    limits[None] = (float(default.group(1)), "the cell library's default_max_transition")
+    missing = sorted(set(wanted) - set(limits))
+    if missing:
+        fail(f"no slew limit found for {', '.join('/'.join(item) for item in missing[:5])}")
+    return limits
+
+
+# ----------------------------------------------------------------------------
+# Facts and constraints
+# ----------------------------------------------------------------------------
+
+def read_facts(path):
+    supplies = {}
+    ports = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[0] == "supply":
+                supplies[fields[1]] = fields[2]
+            elif fields[0] == "port":
+                ports[fields[1]] = {"direction": fields[2], "clock": fields[3] == "1",
+                                    "slew": float(fields[4]), "pins": []}
+            elif fields[0] == "pin":
+                ports[fields[1]]["pins"].append((fields[2], fields[3], fields[4], float(fields[5])))
+    return supplies, ports
+
+
+def read_constraints(path):
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    clocks = {}
+    for match in re.finditer(r"create_clock\s+-name\s+(\S+).*?\[get_ports\s+\{?([^}\]]+)\}?\]", text):
+        for port in match.group(2).split():
+            clocks[port] = match.group(1)
+    limits = {"design": [], "data": [], "clock": {}, "port": {}}
+    for line in text.splitlines():
+        fields = line.split()
+        if fields[:1] != ["set_max_transition"]:
+            continue
+        value = float(next(field for field in fields[1:] if re.fullmatch(r"[0-9.]+", field)))
+        objects = re.findall(r"\{([^}]+)\}", line)
+        names = objects[0].split() if objects else []
+        if "-clock_path" in fields:
+            for name in names:
+                limits["clock"][name] = value
+        elif "-data_path" in fields:
+            limits["data"].append(value)
+        elif "current_design" in line:
+            limits["design"].append(value)
+        elif "get_ports" in line:
+            for name in names:
+                limits["port"][name] = value
+        else:
+            fail(f"a slew limit of a kind this script does not place: {line.strip()}")
+    derates = {}
+    for line in text.splitlines():
+        fields = line.split()
+        if fields[:1] != ["set_timing_derate"] or "-cell_check" in fields:
+            continue
+        if len(fields) != 3:
+            fail(f"a derate that one flat factor per side cannot carry: {line.strip()}")
+        side = fields[1].lstrip("-")
+        if derates.setdefault(side, float(fields[2])) != float(fields[2]):
+            fail(f"two different {side} derates")
+    return clocks, limits, derates
+
+
+# ----------------------------------------------------------------------------
+# Limit of every signal pin
+# ----------------------------------------------------------------------------
+
+# An input's limit is the largest slew at the port that keeps every pin on its
+# net within that pin's limit, after the slew the net adds at this corner. An
+# output's limit is its driver's, against which the block was checked. An
+# input that reaches no pin (a reserved bit) takes the cell library's default.
+def port_limits(ports, kit, default, clocks, sdc):
+    results = {}
+    for name, port in ports.items():
+        bounds = []
+        own = sdc["design"] + ([sdc["port"][name]] if name in sdc["port"] else [])
+        if not port["clock"]:
+            own += sdc["data"]
+        clock_limit = sdc["clock"].get(clocks.get(name))
+        for value in own:
+            bounds.append((value, "the constraints' limit at the port"))
+        if clock_limit is not None:
+            bounds.append((clock_limit, f"the clock-path limit of {clocks[name]} at the port"))
+        if port["direction"] == "input":
+            for direction, cell, pin, slew in port["pins"]:
+                if direction != "input":
+                    continue
+                added = max(0.0, slew - port["slew"])
+                limit, source = kit[(cell, pin)]
+                bounds.append((limit - added, f"{cell}/{pin} at {limit:g} ns from {source}, less {added:.4f} ns of net"))
+                if clock_limit is not None:
+                    bounds.append((clock_limit - added,
+                                   f"{cell}/{pin} at the clock-path limit, less {added:.4f} ns of net"))
+        elif port["direction"] == "output":
+            for direction, cell, pin, slew in port["pins"]:
+                if direction != "output":
+                    continue
+                limit, source = kit[(cell, pin)]
+                bounds.append((limit, f"driver {cell}/{pin} at {limit:g} ns from {source}"))
+        if not bounds:
+            bounds.append((default[0], f"no pin on its net, {default[1]}"))
+        value, reason = min(bounds)
+        if value <= 0:
+            fail(f"port {name} has no slew margin: {reason}")
+        results[name] = (math.floor(value * 1e4) / 1e4, reason)
+    return results
+
+
+# ----------------------------------------------------------------------------
+# View
+# ----------------------------------------------------------------------------
+
+def edit_view(text, supplies, limits, derates):
+    power = [name for name, kind in supplies.items() if kind == "power"]
+    ground = [name for name, kind in supplies.items() if kind == "ground"]
+    if len(power) != 1 or len(ground) != 1:
+        fail(f"expected one power and one ground net, found {power} and {ground}")
+    voltage = re.search(r"\n([ \t]*)nom_voltage\s*:\s*([0-9.]+)\s*;\n", text)
+    if voltage is None:
+        fail("the view gives no nominal voltage")
+    indent = voltage.group(1)
+    added = [f"{indent}voltage_map ({power[0]}, {voltage.group(2)});",
+             f"{indent}voltage_map ({ground[0]}, 0.0);"]
+    if derates:
+        added += [
+            "",
+            f"{indent}/* The block's sign-off derates, for the chip to apply to this cell's",
+            f"{indent}   arcs. The arcs themselves are nominal. */",
+            f"{indent}ocv_table_template ({OCV_GROUP}_depth) {{",
+            f"{indent}  variable_1 : path_depth;",
+            f"{indent}  index_1 (\"1\");",
+            f"{indent}}}",
+            f"{indent}ocv_derate ({OCV_GROUP}) {{"]
+        for side in ("early", "late"):
+            added += [
+                f"{indent}  ocv_derate_factors ({OCV_GROUP}_depth) {{",
+                f"{indent}    rf_type     : rise_and_fall;",
+                f"{indent}    derate_type : {side};",
+                f"{indent}    path_type   : clock_and_data;",
+                f"{indent}    values (\"{derates.get(side, 1.0):g}\");",
+                f"{indent}  }}"]
+        added += [f"{indent}}}"]
+    text = text[:voltage.end()] + "\n".join(added) + "\n" + text[voltage.end():]
+
+    if derates:
+        cell = re.search(r"\n([ \t]*)cell\s*\(\s*\"?\w+\"?\s*\)\s*\{\n", text)
+        if cell is None:
+            fail("the view holds no cell")
+        text = text[:cell.end()] + f"{cell.group(1)}  ocv_derate_group : {OCV_GROUP};\n" + text[cell.end():]
+
+    for name, kind in supplies.items():
+        group = re.search(rf"\n([ \t]*)pin\(\"{re.escape(name)}\"\)\s*\{{[^{{}}]*\}}", text)
+        if group is None:
+            fail(f"the view has no pin {name}")
+        pad = group.group(1)
+        replacement = (f"\n{pad}pg_pin(\"{name}\") {{\n{pad}  voltage_name : {name};\n"
+                       f"{pad}  pg_type : primary_{kind};\n{pad}}}")
+        text = text[:group.start()] + replacement + text[group.end():]
+
+    pieces = []
+    last = 0
+    seen = set()
+    for match in re.finditer(r"\n([ \t]*)pin\(\"([^\"]+)\"\)\s*\{\n(\s*direction\s*:\s*\w+\s*;\n)", text):
+        name = match.group(2)
+        if name not in limits:
+            fail(f"pin {name} of the view is no port of the database")
+        seen.add(name)
+        pad = match.group(1) + "  "
+        pieces.append(text[last:match.end()])
+        pieces.append(f"{pad}related_power_pin : \"{power[0]}\";\n{pad}related_ground_pin : \"{ground[0]}\";\n"
+                      f"{pad}max_transition : {limits[name][0]:.4f};\n")
+        last = match.end()
+    pieces.append(text[last:])
+    missing = sorted(set(limits) - seen)
+    if missing:
+        fail(f"ports missing from the view: {missing[:5]}")
+    return "".join(pieces)
+
+
+def main():
+    arguments = parse_arguments()
+    supplies, ports = read_facts(arguments.facts)
+    signals = {name: port for name, port in ports.items() if name not in supplies}
+    clocks, sdc, derates = read_constraints(arguments.constraints)
+    wanted = {(cell, pin) for port in signals.values() for _, cell, pin, _ in port["pins"]}
+    kit = pin_limits(arguments.libraries, wanted)
+    limits = port_limits(signals, kit, kit.pop(None), clocks, sdc)
+
+    with open(arguments.view) as handle:
+        text = handle.read()
+    with open(arguments.view, "w") as handle:
+        handle.write(edit_view(text, supplies, limits, derates))
+
+    if arguments.report:
+        with open(arguments.report, "w") as handle:
+            handle.write(f"{'port':24} {'direction':9} {'limit_ns':>8}  bound by\n")
+            for name in sorted(limits):
+                value, reason = limits[name]
+                handle.write(f"{name:24} {signals[name]['direction']:9} {value:8.4f}  {reason}\n")
+    by_direction = {}
+    for name, (value, _) in limits.items():
+        key = "clock" if signals[name]["clock"] else signals[name]["direction"]
+        by_direction.setdefault(key, []).append(value)
+    ranges = ", ".join(f"{len(values)} {key} pins {min(values):.4f} to {max(values):.4f} ns"
+                       for key, values in sorted(by_direction.items()))
+    derate_text = ", ".join(f"{side} {value:g}" for side, value in sorted(derates.items())) or "none"
+    print(f"{arguments.view}: supplies {', '.join(sorted(supplies))} as pg_pin, slew limits on {ranges}, "
+          f"derates {derate_text}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -109,8 +109,9 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
   cause is not found.
 - The `core_clk` register spread is 0.466 ns at slow on the routed layout, against about 0.3 ns. The
   arrival trim works on the placement estimate, where the spread is 0.27 ns.
-- The hand-off Liberty views carry no on-chip variation, no transition limits and no supply pins as
-  `pg_pin`, and the views' SPEF is one nominal extraction for every corner. The top-level acceptance
+- The arcs of the hand-off Liberty views are nominal, because the timing model is written without
+  derates. The views state the 5% derate as an `ocv_derate` group for the chip to apply, which leaves
+  the block's own variation out of the inputs' setup and hold values. The top-level acceptance
   therefore allows 5% of the clock insertion plus 1 ns, and 50 ps, between the view's port figures
   and the block's. On the `m_axi_` inputs the view hides a block hold figure of -0.019 ns at fast on
   release run 3d1f985 (+0.049 ns through the view). The acceptance's TopMetal2 spacing check has not
