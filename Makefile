@@ -265,6 +265,7 @@ ci:
 	signoff run signoff/jrp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory accept-top check-accept-cases
+	$(MAKE) --no-print-directory check-reset-random check-reset-random-cases
 
 # Synthesis through global placement with its health checks, then the
 # sign-off tool's early constraint checks
@@ -351,6 +352,66 @@ check-simulation-cases: $(BUILD)/placed.v
 	@echo "check-simulation-cases: both simulation checks failed on their bad cases, as they must"
 
 # ----------------------------------------------------------------------------
+# Resets from a random start state
+# ----------------------------------------------------------------------------
+
+RANDOM_RESET    := build/reset_random
+RANDOM_TESTS    := random_core random_cfg random_both
+RANDOM_SEEDS    := 1 2 3 4 5 6 7 8
+BENCH_SOURCES   := $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); \
+                     print(' '.join(d['files'] + d['bench']['files']))")
+RTL_SIM_MODELS  := tests/sim_cells.sv $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                   $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+                   --x-initial unique --x-assign unique --top-module jrp_tb -j $(THREADS)
+
+.PHONY: check-reset-random check-reset-random-cases
+
+# The testbench on sources $(1), results in folder $(2). Every flop, latch and
+# memory starts from the run's seed, and each run applies one reset scenario at
+# the minimum length. A run passes on BENCH PASS with no error line.
+reset_random = mkdir -p $(2) && rm -f $(2)/result.txt && \
+  { $(VERILATOR_BENCH) --Mdir $(2)/obj -o bench $(RTL_SIM_MODELS) $(1) > $(2)/build.log 2>&1 \
+    || { tail -20 $(2)/build.log; exit 1; }; } && \
+  passed=0; failed=0; \
+  for test in $(RANDOM_TESTS); do \
+    for seed in $(RANDOM_SEEDS); do \
+      log=$(2)/$$test.seed$$seed.log; \
+      timeout 120 $(2)/obj/bench +test=$$test +seed=$$seed +verilator+rand+reset+2 \
+        +verilator+seed+$$seed > $$log 2>&1; status=$$?; \
+      if [ $$status -eq 0 ] && grep -q "^BENCH PASS$$" $$log \
+         && ! grep -q "^ERROR\|^BENCH FAIL\|^%Error" $$log; then \
+        passed=$$((passed + 1)); echo "PASS $$test seed $$seed" >> $(2)/result.txt; \
+      else \
+        failed=$$((failed + 1)); \
+        echo "FAIL $$test seed $$seed: $$(grep -m 1 "^ERROR\|^%Error" $$log || echo "exit $$status")" \
+          >> $(2)/result.txt; \
+      fi; \
+    done; \
+  done; \
+  echo "$$passed passed, $$failed failed" >> $(2)/result.txt; \
+  cat $(2)/result.txt; test $$failed -eq 0
+
+check-reset-random:
+	@$(call reset_random,$(BENCH_SOURCES),$(RANDOM_RESET)/rtl)
+
+# The check must fail when a reset is lost. In a copy of the completion
+# tracker the window entries keep their busy bits through the core reset, so
+# records retire that no job made, or stray words complete entries.
+check-reset-random-cases:
+	@mkdir -p $(RANDOM_RESET)/lost_busy_reset
+	sed "/if (!rst_n) begin/{n;s/entry_busy\[e\] <= 1'b0;/entry_busy[e] <= entry_busy[e];/}" \
+	  rtl/jrp_cpl_tracker.sv > $(RANDOM_RESET)/lost_busy_reset/jrp_cpl_tracker.sv
+	@test $$(diff rtl/jrp_cpl_tracker.sv $(RANDOM_RESET)/lost_busy_reset/jrp_cpl_tracker.sv | grep -c "^>") -eq 1
+	@! ($(call reset_random,$(filter-out rtl/jrp_cpl_tracker.sv,$(BENCH_SOURCES)) \
+	  $(RANDOM_RESET)/lost_busy_reset/jrp_cpl_tracker.sv,$(RANDOM_RESET)/lost_busy_reset)) > /dev/null
+	@grep -m 3 -E "^FAIL random_.*(unexpected completion beat|counter 0x06c read)" \
+	  $(RANDOM_RESET)/lost_busy_reset/result.txt
+	@echo "check-reset-random-cases: the check failed on the lost reset, as it must"
+
+# ----------------------------------------------------------------------------
 # Mutant proofs, outside CI
 # ----------------------------------------------------------------------------
 
@@ -371,7 +432,8 @@ SIGNOFF_LOGS   := $(LOGS)/signoff
 SIGNOFF_RUN    := signoff run signoff/jrp.toml --record --out $(SIGNOFF_OUT)
 SIGNOFF_CHECKS := check-approved check-floorplan check-scan-final check-four-state-final \
                   check-hold-buffers check-clock-tree check-clock-detour check-cases check-simulation-cases \
-                  check-own-cases check-mutant-proofs check-views accept-top check-accept-cases clock-image
+                  check-own-cases check-mutant-proofs check-views accept-top check-accept-cases clock-image \
+                  check-reset-random check-reset-random-cases
 
 # Every step runs even after another has failed, and a step that could not
 # run counts as failed. Each step's output is in $(SIGNOFF_LOGS).

@@ -182,8 +182,11 @@ ready or valid while ``core_rst_n`` is low, that ``s_desc_tready`` rises
 within 4 cycles of the release, and that every record, message and counter
 matches the reference model afterwards. The sign-off's gate simulation
 repeats every run on the synthesized and final netlists from three random
-start states and from all ones. Each scenario that the reset requirement
-names is listed in the following table with the runs that cover it.
+start states and from all ones. ``make check-reset-random`` runs the
+testbench on the RTL with every flop, latch and memory drawn from a seed, and
+applies each reset alone and both together to that state, each scenario from
+eight seeds. Each scenario that the reset requirement names is listed in the
+following table with the runs that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -212,19 +215,22 @@ names is listed in the following table with the runs that cover it.
        the engines driving random credits and status words, then stray
        words for every tag.
    * - Each reset and both at the minimum length
-     - All runs
+     - All runs, ``make check-reset-random``
      - Every reset above, and the power-on reset of every run (both
        together, about 161 ns), is held for the minimum length and no
-       longer.
+       longer. The random-start runs hold each reset for exactly 160 ns
+       from its assertion and print its length.
    * - From a random start state
-     - Gate simulation of all runs, ``make check-four-state-final``,
-       ``+test=reset_core`` and ``+test=reset_both``
-     - The power-on reset (both together, minimum length) starts from three
-       random states and all ones on both netlists. The four-state
-       simulation applies each reset alone and both together to the final
-       netlist from unknown flop values and checks that no control output
-       stays unknown. The mid-traffic resets start from a state reached by
-       random traffic at a drawn cycle.
+     - ``make check-reset-random``, gate simulation of all runs,
+       ``make check-four-state-final``, ``+test=reset_core`` and
+       ``+test=reset_both``
+     - Each reset alone and both together meet a state that the simulator
+       draws (next row). The power-on reset (both together, minimum length)
+       starts from three random states and all ones on both netlists. The
+       four-state simulation applies each reset alone and both together to
+       the final netlist from unknown flop values and checks that no control
+       output stays unknown. The mid-traffic resets start from a state
+       reached by random traffic at a drawn cycle.
    * - In each cycle of a transfer between clocks
      - ``+test=reset_core``, ``+test=reset_both``, ``+test=reset_cfg``
      - Core reset, and both resets, at each of 32 offsets of 0 to 31 core
@@ -247,13 +253,40 @@ names is listed in the following table with the runs that cover it.
        the first descriptor beat in the first ``core_clk`` cycle. After each
        cfg reset: a CREDIT_7 read in the first ``cfg_clk`` cycle, which must
        return the old or the new value without error.
-   * - Gap: one reset alone at the minimum length from an arbitrary state
-     - none
-     - No run applies a single reset, at exactly the minimum length, to a
-       state that traffic cannot reach. The four-state simulation does so
-       from unknown values but holds each reset for 12 cycles of 40 ns and
-       checks control outputs only, and the gate simulation's random starts
-       meet only the power-on reset of both domains.
+   * - One reset alone at the minimum length from an arbitrary state
+     - ``make check-reset-random``: ``+test=random_core``,
+       ``+test=random_cfg`` and ``+test=random_both``, seeds 1 to 8 each
+     - The RTL starts with both resets high and runs 12 to 40 core cycles
+       with idle inputs. ``test_mode`` is high until then, so that the
+       reset synchronizers' start values reset nothing. The core reset
+       alone follows a cfg reset, so that the register port is defined. The
+       cfg reset alone comes 1 to 12 core cycles after a core reset, in the
+       first traffic, with the register port never reset before. While the
+       core is in reset no core port may be ready or valid and the engines
+       drive random credit pulses and status words. During the core reset
+       alone a register read must end with ``csr_err``, and during every
+       cfg reset ``csr_ack`` must stay low. Afterwards ``s_desc_tready``
+       must rise within 4 cycles, the first access comes in the first
+       ``cfg_clk`` cycle (a read of ID after both, of RING_LOG2 after either
+       alone, which after the cfg reset must return 8 without error), every
+       register must read its reset value, a word for every unused tag must
+       count in STRAY, credits must be 4, and 60 descriptors must give the
+       reference model's 47 messages and 60 records, with every line and
+       key fill checked. With the reset of the window busy bits removed from
+       a copy of the RTL, 9 of the 24 runs fail (``make
+       check-reset-random-cases``).
+
+The random-start runs leave some cases out. They run on the RTL only, so no
+netlist meets a single reset from a random state. The state is the one that
+the simulator draws, after 12 to 40 cycles with idle inputs, and no start is
+chosen to reach a particular hazard. A lost reset of the descriptor-cache
+valid bits, for one, is not detected. From a random start the valid bits
+that survive sit beside random tags that no job's address matches, and from
+an all-ones start (tried outside the check) the cache's invalidation flop
+clears them at the first edge. A lost reset of the key-slot valid bits also
+passed every run and an all-ones start. Resets of 1, 2, 4 and 7 ``cfg_clk``
+cycles, in a copy of the testbench, pass every run too, so the runs do not
+show that the minimum length is needed.
 
 Clock distribution
 ==================

@@ -1278,6 +1278,25 @@ def case_reset_both(case):
     case.end()
 
 
+def case_reset_random(case):
+    """Traffic after a reset from a random start state.
+
+    The first segment runs on the reset register values from the cycle after
+    the release, with a stray word for every tag that its jobs leave free. The
+    second holds the credits at their reset value, and the third fills lines
+    and key slots, which the model expects to be empty.
+    """
+    after_reset(case, 6, strays=True)
+    case.begin(enable=0xFF, flags=FLAG_SKIP_CREDIT_WRITE | FLAG_CHECK_CREDIT_PEAK, slow_mask=0x01,
+               slow_credit_delay=900)
+    for number in range(24):
+        case.good_job(engine=0 if number < 8 or number % 2 == 0 else None, count=2)
+    case.end()
+    case.begin(enable=0xFF, credits=[4, 3, 4, 2, 4, 4, 1, 4])
+    traffic(case, 30)
+    case.end()
+
+
 def case_mixed(case):
     rng = case.rng
     pool = warm_segment(case, 40, 20, max_count=8, enable=0xFF)
@@ -1316,7 +1335,12 @@ CASES = {
     "reset_cfg": case_reset_cfg,
     "reset_both": case_reset_both,
     "mixed": case_mixed,
+    "reset_random": case_reset_random,
 }
+
+# Each case is seeded from its place in this list, so that a new case moves no other
+SEED_ORDER = ["backpressure", "errors", "latency", "mixed", "registers", "reset_both", "reset_cfg",
+              "reset_core", "stale", "workload", "reset_random"]
 
 
 def main():
@@ -1328,7 +1352,7 @@ def main():
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     for name in arguments.cases:
-        case = Case(name, arguments.seed * 1000 + sorted(CASES).index(name))
+        case = Case(name, arguments.seed * 1000 + SEED_ORDER.index(name))
         CASES[name](case)
         case.save(arguments.out)
         print("%-12s %3d segments %5d descriptors %5d messages" % (

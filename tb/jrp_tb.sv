@@ -21,6 +21,10 @@ module jrp_tb;
   logic core_rst_n = 1'b1;
   logic cfg_rst_n  = 1'b1;
   logic test_mode  = 1'b1;
+
+  // The port models leave reset with the block, or later after a random start
+  logic environment_ready = 1'b1;
+  wire  environment_rst_n = core_rst_n && environment_ready;
   real  core_period_ns = 7.142;
   real  cfg_phase_ns;
   string test_name;
@@ -151,7 +155,7 @@ module jrp_tb;
 
   jrp_tb_ring_dma u_dma (
     .clk    (core_clk),
-    .rst_n  (core_rst_n),
+    .rst_n  (environment_rst_n),
     .tvalid (s_desc_tvalid),
     .tready (s_desc_tready),
     .tdata  (s_desc_tdata),
@@ -160,7 +164,7 @@ module jrp_tb;
 
   jrp_tb_memory u_memory (
     .clk     (core_clk),
-    .rst_n   (core_rst_n),
+    .rst_n   (environment_rst_n),
     .arid    (m_axi_arid),
     .araddr  (m_axi_araddr),
     .arlen   (m_axi_arlen),
@@ -178,7 +182,7 @@ module jrp_tb;
 
   jrp_tb_engines u_engines (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (environment_rst_n),
     .dsp_valid  (dsp_valid),
     .dsp_ready  (dsp_ready),
     .dsp_data   (dsp_data),
@@ -192,7 +196,7 @@ module jrp_tb;
 
   jrp_tb_ring_writer u_writer (
     .clk    (core_clk),
-    .rst_n  (core_rst_n),
+    .rst_n  (environment_rst_n),
     .tvalid (m_cpl_tvalid),
     .tready (m_cpl_tready),
     .tdata  (m_cpl_tdata),
@@ -219,12 +223,22 @@ module jrp_tb;
   bit tready_seen;
   int cfg_since_release;
 
+  // Outputs of a core that has never been reset are not judged
+  bit core_rules_active = 1'b1;
+
+  // Random start
+  int random_kind = 0;
+  int start_ones;
+
   always @(posedge core_clk) begin
-    if (trace && core_since_release < 6) begin
+    if (trace && core_rules_active && core_since_release < 6) begin
       $display("%0d pins core_rst_n %0d tready %0d sts_valid %0d sts_ready %0d rready %0d", core_cycle,
                core_rst_n, s_desc_tready, sts_valid, sts_ready, m_axi_rready);
     end
-    if (!core_rst_n) begin
+    if (!core_rules_active) begin
+      core_since_release = 0;
+      tready_seen = 1'b0;
+    end else if (!core_rst_n) begin
       core_since_release = 0;
       tready_seen = 1'b0;
       if (s_desc_tready || m_axi_arvalid || m_axi_rready || dsp_valid || sts_ready
@@ -630,6 +644,7 @@ module jrp_tb;
     reset_time = $realtime;
     if (kind == INTERRUPT_CORE || kind == INTERRUPT_BOTH) begin
       core_rst_n = 1'b0;
+      core_rules_active = 1'b1;
       shadow_reset();
       for (int i = 0; i < COUNTER_WORDS; i++) begin
         seen[i] = 0;
@@ -637,12 +652,14 @@ module jrp_tb;
     end
     if (kind == INTERRUPT_CFG || kind == INTERRUPT_BOTH) begin
       cfg_rst_n = 1'b0;
+      register_port_checked = 1'b1;
     end
   endtask
 
   task automatic release_reset(int kind);
     if (kind == INTERRUPT_CORE || kind == INTERRUPT_BOTH) begin
       core_rst_n = 1'b1;
+      environment_ready = 1'b1;
       reset_noise = 1'b0;
     end
     if (kind == INTERRUPT_CFG || kind == INTERRUPT_BOTH) begin
@@ -726,6 +743,10 @@ module jrp_tb;
     remaining = reset_time + RESET_CFG_CYCLES * CFG_PERIOD_NS - $realtime;
     if (remaining > 0.0) begin
       #(remaining);
+    end
+    if (random_kind != INTERRUPT_NONE) begin
+      $display("reset core_rst_n %0d cfg_rst_n %0d from %0.3f ns for %0.3f ns", core_rst_n,
+               cfg_rst_n, reset_time, $realtime - reset_time);
     end
   endtask
 
@@ -829,6 +850,95 @@ module jrp_tb;
       credit_limit[7] = int'(read_data[3:0]);
       check_progress();
       wait_core(random_range(sequence_state, 2, 20));
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets from a random start state
+  // ==========================================================================
+
+  // Flops and memories start as the simulator's seed leaves them, with both
+  // resets high. The port models stay in reset until the core reset ends, and
+  // a domain's outputs are judged from its first reset on.
+  task automatic random_start(int kind);
+    logic [31:0] read_data;
+    bit          error;
+    bit          done;
+    bit          finished;
+    if ((field(0, F_FLAGS) & (FLAG_AFTER_RESET | FLAG_SKIP_SETUP))
+        != (FLAG_AFTER_RESET | FLAG_SKIP_SETUP)) begin
+      fail("vectors: a random start must be followed by an after-reset segment");
+      finish();
+    end
+
+    // test_mode holds the internal resets at the pins until both reset
+    // synchronizers have settled high. Their start values would otherwise
+    // reset a domain before the reset under test, and a synchronizer already
+    // low would give the registers no reset edge.
+    wait_core(random_range(sequence_state, 12, 40));
+    test_mode = 1'b0;
+
+    // Wide output registers show the start state, and all zeros means the
+    // simulator did not randomize it, so no check below could fail
+    start_ones = $countones({dsp_data, m_cpl_tdata, m_axi_araddr, csr_rdata});
+    $display("random start: %0d of 272 output register bits high before the first reset",
+             start_ones);
+    if (start_ones == 0) begin
+      fail("start state not random: every wide output register is 0");
+    end
+
+    // Core reset alone, after a cfg reset has given the register port a defined state
+    if (kind == INTERRUPT_CORE) begin
+      assert_reset(INTERRUPT_CFG);
+      hold_reset();
+      release_reset(INTERRUPT_CFG);
+      wait_core(random_range(sequence_state, 2, 30));
+      reset_noise = 1'b1;
+      assert_reset(INTERRUPT_CORE);
+      finished = 1'b0;
+      fork
+        begin
+          wait_core(2);
+          u_csr.access(1'b0, R_ACCEPTED, 32'd0, read_data, error, done);
+          if (!done || !error || read_data != 32'd0) begin
+            fail($sformatf("read during core reset: done %0d csr_err %0d data %08x", done,
+                           error, read_data));
+          end
+          finished = 1'b1;
+        end
+      join_none
+      hold_reset();
+      release_reset(INTERRUPT_CORE);
+      wait (finished);
+      after_core_reset(-1, INTERRUPT_CORE);
+
+    // Both resets together
+    end else if (kind == INTERRUPT_BOTH) begin
+      reset_noise = 1'b1;
+      assert_reset(INTERRUPT_BOTH);
+      hold_reset();
+      release_reset(INTERRUPT_BOTH);
+      after_core_reset(-1, INTERRUPT_BOTH);
+
+    // Cfg reset alone, in the traffic that follows a core reset. The register
+    // port keeps its random state through the core reset.
+    end else begin
+      reset_noise = 1'b1;
+      assert_reset(INTERRUPT_CORE);
+      hold_reset();
+      release_reset(INTERRUPT_CORE);
+      apply_memory(0);
+      start_traffic(0);
+      wait_core(random_range(sequence_state, 1, 12));
+      assert_reset(INTERRUPT_CFG);
+      hold_reset();
+      release_reset(INTERRUPT_CFG);
+      u_csr.access(1'b0, R_RING_LOG2, 32'd0, read_data, error, done);
+      if (!done || error || read_data != 32'd8) begin
+        fail($sformatf("first access after cfg reset: done %0d csr_err %0d data %08x", done,
+                       error, read_data));
+      end
+      check_reset_values();
     end
   endtask
 
@@ -1100,7 +1210,15 @@ module jrp_tb;
     trace = $test$plusargs("trace");
     sequence_state = model_seed(5);
     latency255 = test_name == "latency255";
-    case_name = (test_name == "latency255") ? "workload" : test_name;
+    random_kind = test_name == "random_core" ? INTERRUPT_CORE :
+                  test_name == "random_cfg"  ? INTERRUPT_CFG :
+                  test_name == "random_both" ? INTERRUPT_BOTH : INTERRUPT_NONE;
+    if (random_kind != INTERRUPT_NONE) begin
+      environment_ready = 1'b0;
+      core_rules_active = 1'b0;
+      register_port_checked = 1'b0;
+    end
+    case_name = latency255 ? "workload" : random_kind != INTERRUPT_NONE ? "reset_random" : test_name;
     load_case(case_name);
     if (segment_count == 0) begin
       fail($sformatf("no vectors for test %s", test_name));
@@ -1111,18 +1229,22 @@ module jrp_tb;
     $display("test %s, case %s, seed %0d, %0d segments, core %0.3f ns, cfg phase %0.3f ns",
              test_name, case_name, seed, segment_count, core_period_ns, cfg_phase_ns);
 
-    // Power-on reset at the minimum length
+    // Power-on reset at the minimum length, or the resets of a random start
     // The resets fall after time zero with test_mode high, which bypasses the reset synchronizers,
     // so that every register sees a reset edge whatever its start value in simulation.
-    #0.5;
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    #0.5;
-    test_mode = 1'b0;
-    #(RESET_CFG_CYCLES * CFG_PERIOD_NS + 0.7);
-    core_rst_n = 1'b1;
-    cfg_rst_n = 1'b1;
-    wait_core(8);
+    if (random_kind != INTERRUPT_NONE) begin
+      random_start(random_kind);
+    end else begin
+      #0.5;
+      core_rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      #0.5;
+      test_mode = 1'b0;
+      #(RESET_CFG_CYCLES * CFG_PERIOD_NS + 0.7);
+      core_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+      wait_core(8);
+    end
 
     if (test_name == "registers") begin
       register_test();

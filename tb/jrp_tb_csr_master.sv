@@ -107,10 +107,10 @@ module jrp_tb_csr_master
       $display("%0d csr pins req %0d ack %0d", core_cycle, req, ack);
     end
     if (!rst_n) begin
-      if (ack) begin
+      if (ack && register_port_checked) begin
         fail("csr_ack high while the register port is in reset");
       end
-    end else if (ack && !req) begin
+    end else if (ack && !req && register_port_checked) begin
       fail($sformatf("csr_ack without a request (address 0x%03x)", addr));
     end
   end

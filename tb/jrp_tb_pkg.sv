@@ -329,6 +329,9 @@ package jrp_tb_pkg;
   longint freeze_until;
   bit reset_noise;
 
+  // Handshake rules of the register port, off until its first reset after a random start
+  bit register_port_checked = 1'b1;
+
   // Engine credits as configured, and the peak in use
   int credit_limit [8];
   int credit_peak  [8];
