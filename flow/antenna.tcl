@@ -11,6 +11,14 @@
 # once the router has run in the session, it also destroys the wires of
 # about 1,400 untouched nets near its diodes, and the next route then starts
 # from thousands of violations.
+#
+# An SRAM input is the exception. Its diode stands beyond the halo, across
+# the Metal3 run that comes along the macro edge, and the router joined it
+# to that run through a Metal4 hop, so the diode did not count on Metal3
+# and each round added another diode to no effect. Around such a pin the net
+# keeps only the layers up to the violating one, which the router is held to
+# as for a jumper, so the pin, the diode and the run meet below the
+# violating layer.
 set antenna_diode      sg13g2_antennanp
 set antenna_reach      [ord::microns_to_dbu 40.0]
 
@@ -76,6 +84,77 @@ proc add_guide {net layer via box {term 0}} {
   $guide setIsConnectedToTerm $term
 }
 
+# Smallest run of whole gcells that covers the box
+proc gcell_window {block box} {
+  lassign $box x0 y0 x1 y1
+  lassign [gcell_span $block $x0 $y0] window_x0 window_y0
+  lassign [lrange [gcell_span $block [expr {$x1 - 1}] [expr {$y1 - 1}]] 2 3] window_x1 window_y1
+  set die [$block getDieArea]
+  return [list [expr {max($window_x0, [$die xMin])}] $window_y0 [expr {min($window_x1, [$die xMax])}] $window_y1]
+}
+
+# Inside the window the net keeps only Metal2 up to the violating layer. A
+# guide above it is cut back to the window's edge, and the gcells where it
+# now ends get the layers in between, so that the guides stay joined.
+proc keep_guides_below {net layer_name window} {
+  set tech [[ord::get_db] getTech]
+  set violating [$tech findLayer $layer_name]
+  if {[$violating getType] ne "ROUTING"} {
+    set violating [$violating getLowerLayer]
+  }
+  set top_level [expr {max(2, [$violating getRoutingLevel])}]
+  lassign $window wx0 wy0 wx1 wy1
+  set grid [[ord::get_db_block] getGCellGrid]
+  set step_x [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set step_y [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    set level [$layer getRoutingLevel]
+    set box [$guide getBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+    if {$level <= $top_level || $bx1 <= $wx0 || $bx0 >= $wx1 || $by1 <= $wy0 || $by0 >= $wy1} {
+      continue
+    }
+    set via [$layer getName]
+    if {[$guide getViaLayer] ne "NULL"} {
+      set via [[$guide getViaLayer] getName]
+    }
+    set term [$guide isConnectedToTerm]
+    odb::dbGuide_destroy $guide
+
+    # Pieces outside the window, each with the gcells that touch it
+    set cy0 [expr {max($by0, $wy0)}]
+    set cy1 [expr {min($by1, $wy1)}]
+    set pieces {}
+    if {$by0 < $wy0} {
+      lappend pieces [list $bx0 $by0 $bx1 $wy0] [list $bx0 [expr {max($by0, $wy0 - $step_y)}] $bx1 $wy0]
+    }
+    if {$by1 > $wy1} {
+      lappend pieces [list $bx0 $wy1 $bx1 $by1] [list $bx0 $wy1 $bx1 [expr {min($by1, $wy1 + $step_y)}]]
+    }
+    if {$bx0 < $wx0} {
+      lappend pieces [list $bx0 $cy0 $wx0 $cy1] [list [expr {max($bx0, $wx0 - $step_x)}] $cy0 $wx0 $cy1]
+    }
+    if {$bx1 > $wx1} {
+      lappend pieces [list $wx1 $cy0 $bx1 $cy1] [list $wx1 $cy0 [expr {min($bx1, $wx1 + $step_x)}] $cy1]
+    }
+    foreach {piece edge} $pieces {
+      add_guide $net [$layer getName] $via $piece $term
+      for {set between $top_level} {$between < $level} {incr between} {
+        set lower [$tech findRoutingLayer $between]
+        add_guide $net [$lower getName] [[$tech findRoutingLayer [expr {$between + 1}]] getName] $edge
+      }
+    }
+  }
+
+  for {set level 2} {$level <= $top_level} {incr level} {
+    set upper [$tech findRoutingLayer [expr {min($level + 1, $top_level)}]]
+    add_guide $net [[$tech findRoutingLayer $level] getName] [$upper getName] $window
+  }
+  $net setJumpers 1
+}
+
 # Returns the number of diodes placed for the gates named in the report
 proc place_antenna_diodes {report round} {
   set block [ord::get_db_block]
@@ -88,6 +167,7 @@ proc place_antenna_diodes {report round} {
 
   set handle [open $report]
   set gates {}
+  set violating_layers [dict create]
   foreach line [split [read $handle] \n] {
     if {[regexp {^Net: (\S+)} $line -> net_name]} {
       continue
@@ -95,10 +175,14 @@ proc place_antenna_diodes {report round} {
     if {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} {
       continue
     }
+    if {[regexp {^\s+Layer:\s+(\S+)} $line -> layer_name]} {
+      continue
+    }
     if {[string match *VIOLATED* $line]} {
       set gate [list $net_name $inst_name $pin_name]
       if {[lsearch -exact $gates $gate] < 0} {
         lappend gates $gate
+        dict set violating_layers $gate $layer_name
       }
     }
   }
@@ -166,6 +250,15 @@ proc place_antenna_diodes {report round} {
       [expr {min([lindex $diode_gcell 1], [lindex $pin_gcell 1])}] \
       [expr {max([lindex $diode_gcell 2], [lindex $pin_gcell 2])}] \
       [expr {max([lindex $diode_gcell 3], [lindex $pin_gcell 3])}]]
+    if {[[[$block findInst $inst_name] getMaster] isBlock]} {
+      set margin [ord::microns_to_dbu $::antenna_macro_margin]
+      set window [gcell_window $block [list \
+        [expr {min([lindex $diode_gcell 0], [lindex $pin_gcell 0]) - $margin}] \
+        [expr {min([lindex $diode_gcell 1], [lindex $pin_gcell 1])}] \
+        [expr {max([lindex $diode_gcell 2], [lindex $pin_gcell 2]) + $margin}] \
+        [expr {max([lindex $diode_gcell 3], [lindex $pin_gcell 3])}]]]
+      keep_guides_below $net [dict get $violating_layers $gate] $window
+    }
     if {[lsearch -exact $nets $net] < 0} {
       lappend nets $net
     }

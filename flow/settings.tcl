@@ -120,3 +120,8 @@ set rebuffer_run_limit    8
 set route_adjust_metal2  0.65
 set route_adjust_metal3  0.2
 set route_adjust_upper   0.15
+
+# Around an SRAM input that breaks the antenna ratio after detailed routing,
+# the net keeps only the layers up to the violating one within this many um
+# either side of the pin and its diode
+set antenna_macro_margin  15.0
