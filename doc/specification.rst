@@ -1308,6 +1308,30 @@ its own delay model. The counts are those of the flow run of 0c4cccb.
        and an SRAM that no tap reaches late enough is padded.
      - 10 buffers
 
+The placement estimate gives every clock wire the same capacitance per um
+(0.145 fF/um), but extracted, the Metal4 and Metal5 clock wires above the
+leaf level differ by region. In the open south of the die they carry 0.12
+to 0.13 fF/um, and in the channels between facing SRAMs, where the signal
+wiring into the macros is dense, coupling raises them to about 0.19 to
+0.21 fF/um. The buffers that drive them are slower in the channels and
+faster in the open regions than the estimate, so a tree balanced on the
+estimate spreads again once routed. The global-route estimate has no
+coupling either and does not predict the extracted arrivals better.
+
+The ECO stage therefore trims ``core_clk`` once more, on the extracted
+parasitics of the routed layout and before its timing repair. Every subtree
+whose earliest register arrives more than 0.25 ns before the latest
+register gets ``sg13g2_buf_2`` pads ahead of it, as many as it takes
+without passing that latest register, so the pads stand as high in the tree
+as they can. A subtree that holds an SRAM clock pin is not padded as a
+whole, so the SRAM clock pins keep their arrival, and a register that
+shares its net with a later subtree is padded alone. The lead of the SRAMs
+grows by the mean lift of the registers (0.11 ns on the flow run of
+0c4cccb). The register spread at the slow corner is
+one of the figures by which the ECO result is kept or refused, with a
+tolerance of 5 ps, since routing the changed nets moves the coupling of
+the clock wires beside them.
+
 The targets for the distribution and the results of the flow run of 0c4cccb
 are given in the following table, at the slow corner on the final layout
 unless stated.

@@ -53,6 +53,10 @@ proc mode_timing {database name} {
     set handle [open $out]
     foreach line [split [string trim [read $handle]] \n] {
       set values [lassign $line mode corner]
+      if {$corner eq "spread"} {
+        dict set figures $mode slow spread [lindex $values 0]
+        continue
+      }
       set record {}
       foreach key {setup_wns setup_tns setup_ends hold_wns hold_tns hold_ends slew cap} value $values {
         dict set record $key $value
@@ -67,8 +71,12 @@ proc mode_timing {database name} {
 proc report_figures {name figures} {
   dict for {mode corners} $figures {
     dict for {corner record} $corners {
-      utl::info FLW 97 [format "%-12s %-5s %-4s setup WNS %7.3f TNS %8.3f (%3d)  hold WNS %7.3f TNS %8.3f (%3d)  slew %2d  cap %2d" \
-        $name $mode $corner {*}[dict values $record]]
+      set line [format "%-12s %-5s %-4s setup WNS %7.3f TNS %8.3f (%3d)  hold WNS %7.3f TNS %8.3f (%3d)  slew %2d  cap %2d" \
+        $name $mode $corner {*}[lrange [dict values $record] 0 7]]
+      if {[dict exists $record spread]} {
+        append line [format "  spread %.3f" [dict get $record spread]]
+      }
+      utl::info FLW 97 $line
     }
   }
 }
@@ -82,21 +90,28 @@ proc compare_figures {before after} {
     dict for {corner record} $corners {
       set checks {hold_wns hold_tns slew cap}
       if {$corner eq "slow"} {
-        lappend checks setup_wns setup_tns
+        lappend checks setup_wns setup_tns spread
       }
       foreach key $checks {
         set old [dict get $record $key]
         set new [dict get $after $mode $corner $key]
+        set tolerance 1e-4
         if {$key in {slew cap}} {
           set old [expr {-$old}]
           set new [expr {-$new}]
+        } elseif {$key eq "spread"} {
+          # Routing the changed nets moves the coupling of the clock wires
+          # beside them, so the spread counts only when it moves by 5 ps
+          set old [expr {-$old}]
+          set new [expr {-$new}]
+          set tolerance 0.005
         } else {
           set old [expr {min($old, 0.0)}]
           set new [expr {min($new, 0.0)}]
         }
-        if {$new < $old - 1e-4} {
+        if {$new < $old - $tolerance} {
           lappend worse "$mode/$corner/$key"
-        } elseif {$new > $old + 1e-4} {
+        } elseif {$new > $old + $tolerance} {
           lappend better "$mode/$corner/$key"
         }
       }
@@ -198,8 +213,127 @@ foreach net [$block getNets] {
   }
 }
 
-# Setup is mended by sizing alone, hold by buffers of the approved cells
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock arrival trim
+# ----------------------------------------------------------------------------
+
+# The clock tree stage trims the arrivals on the placement estimate, which
+# gives every clock wire the same capacitance per um. Extracted, the Metal4
+# and Metal5 clock wires in the SRAM channels carry two to three times the
+# coupling of those in the open south of the die, so the channel regions
+# arrive late and the spread grows from 0.32 to 0.47 ns. Here each subtree
+# whose earliest register is more than the spread goal before the latest
+# register of core_clk gets pad buffers ahead of it, as many as it takes
+# without passing the latest register, so that the pads stand as high in the
+# tree as possible. A subtree that holds an SRAM clock pin is never padded
+# as a whole, so the SRAM clock pins keep their arrival.
+set clock_spread_goal 0.25
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend loads [list $iterm macro ""]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp_* $master]} {
+      set output [$inst findITerm [expr {[string match *lgcp* $master] ? "GCLK" : "X"}]]
+      if {[$output getNet] ne "NULL"} {
+        lappend loads [list $iterm stage [$output getNet]]
+      }
+    } else {
+      lappend loads [list $iterm register ""]
+    }
+  }
+  return $loads
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Earliest and latest register below a net, and whether an SRAM hangs below it
+proc clock_span {net} {
+  if {[dict exists $::clock_spans [$net getName]]} {
+    return [dict get $::clock_spans [$net getName]]
+  }
+  set earliest 1e9
+  set latest -1.0
+  set macro 0
+  foreach load [clock_loads $net] {
+    lassign $load iterm kind child
+    if {$kind eq "register"} {
+      set arrival [pin_arrival $iterm]
+      set earliest [expr {min($earliest, $arrival)}]
+      set latest [expr {max($latest, $arrival)}]
+    } elseif {$kind eq "macro"} {
+      set macro 1
+    } else {
+      lassign [clock_span $child] child_earliest child_latest child_macro
+      set earliest [expr {min($earliest, $child_earliest)}]
+      set latest [expr {max($latest, $child_latest)}]
+      set macro [expr {$macro || $child_macro}]
+    }
+  }
+  dict set ::clock_spans [$net getName] [list $earliest $latest $macro]
+  return [list $earliest $latest $macro]
+}
+
+proc pad_count {earliest latest added} {
+  if {$latest < 0 || $earliest + $added >= $::clock_floor} {
+    return 0
+  }
+  set room [expr {int(floor(($::clock_latest - $latest - $added) / $::clock_pad_delay))}]
+  set need [expr {int(ceil(($::clock_floor - $earliest - $added) / $::clock_pad_delay))}]
+  return [expr {max(0, min($room, $need))}]
+}
+
+proc pad_ahead {iterm count} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  lassign [[$iterm getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name clock_trim_[incr ::clock_trims]
+    insert_buffer -buffer_cell $::clock_pad_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] -buffer_name $name -net_name ${name}_net
+  }
+  if {$count > 0} {
+    incr ::clock_trim_sites
+  }
+}
+
+proc lift_early {net added} {
+  foreach load [clock_loads $net] {
+    lassign $load iterm kind child
+    if {$kind eq "register"} {
+      set arrival [pin_arrival $iterm]
+      pad_ahead $iterm [pad_count $arrival $arrival $added]
+    } elseif {$kind eq "stage"} {
+      lassign [clock_span $child] earliest latest macro
+      set count [expr {$macro ? 0 : [pad_count $earliest $latest $added]}]
+      pad_ahead $iterm $count
+      lift_early $child [expr {$added + $count * $::clock_pad_delay}]
+    }
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set clock_spans [dict create]
+set clock_trims 0
+set clock_trim_sites 0
+set core_clock_net [[$block findBTerm core_clk] getNet]
+lassign [clock_span $core_clock_net] clock_earliest clock_latest
+set clock_floor [expr {$clock_latest - $clock_spread_goal}]
+lift_early $core_clock_net 0.0
+utl::info FLW 105 [format "clock trim: registers %.3f to %.3f ns extracted, %d pad buffers at %d places lift those before %.3f ns" \
+  $clock_earliest $clock_latest $clock_trims $clock_trim_sites $clock_floor]
+report_step "clock arrivals trimmed"
+
+# Setup is mended by sizing alone, hold by buffers of the approved cells
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes -skip_pin_swap \
   -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap
 report_step "setup repaired"
@@ -334,6 +468,14 @@ if {![design_is_routed]} {
   keep_input "the design has unrouted nets after the ECO"
 }
 
+# The placer keeps the rows as it read them for the placement above, and
+# would lay fillers over the antenna diodes placed since. A second placement
+# reads them again and moves no legal cell.
+set placement_routed [placement_snapshot]
+detailed_placement
+if {[placement_snapshot] ne $placement_routed} {
+  keep_input "the placement ahead of the fillers moved routed cells"
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose

@@ -61,6 +61,17 @@ foreach corner {slow typ fast} {
     [violations -scenes $corner -max_slew] \
     [violations -scenes $corner -max_capacitance]]
 }
+
+# Register arrival spread of core_clk. The late arrival of a pin is the
+# largest over the corners, which is that of the slow corner.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]
+      && "core_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+puts $handle [list $mode spread [format %.4f [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]]
 close $handle
 
 set prefix [file rootname $figures]

@@ -92,7 +92,15 @@ if {![design_is_routed]} {
   utl::error FLW 60 "the design has unrouted nets"
 }
 
-# Fill has no wires of its own, so it goes in after the router
+# Fill has no wires of its own, so it goes in after the router. The placer
+# keeps the rows as it read them for the last repair, and would lay fillers
+# over the antenna diodes placed since. A second placement reads them again
+# and moves no legal cell.
+set routed_locations [lmap inst [[ord::get_db_block] getInsts] {$inst getLocation}]
+detailed_placement
+if {[lmap inst [[ord::get_db_block] getInsts] {$inst getLocation}] ne $routed_locations} {
+  utl::error FLW 66 "the placement ahead of the fillers moved routed cells"
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose

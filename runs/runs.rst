@@ -143,3 +143,12 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none
      - DRC and LVS clean; 0 router violations; 1 antenna net after three diode rounds
      - 1,296,369 um2 of cells, 4.78 m of wire, 70.9 mW
+   * - 2026-12-27-clock-spread
+     - 16e0f82, routed database of the flow run of 0c4cccb, ECO stage with the clock trim
+     - ECO stage, kept; clock tree check on its database
+     - +0.015 ns (ECO's extraction, slow, func)
+     - 0
+     - +0.163 ns slow, +0.016 ns fast (ECO's extraction)
+     - none
+     - 0 router violations; 1 antenna net, that of the input
+     - 161 pad buffers added; core_clk register spread 0.300 ns (0.466 ns before)
