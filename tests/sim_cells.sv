@@ -1,5 +1,5 @@
 // ============================================================================
-// sim_cells.sv  Kit clock gate for RTL simulation
+// sim_cells.sv  Kit clock gate for RTL simulation and proofs
 // ============================================================================
 
 // Latch clock gate, open while CLK is low, as in the kit model

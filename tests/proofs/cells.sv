@@ -1,26 +1,6 @@
 // ============================================================================
-// cells.sv  Kit cell and macro stand-ins for the proofs
+// cells.sv  SRAM macro stand-ins for the proofs
 // ============================================================================
-
-// Latch clock gate, open while CLK is low, as in the kit model
-module sg13g2_slgcp_1 (
-  input  logic CLK,
-  input  logic GATE,
-  input  logic SCE,
-  output logic GCLK
-);
-
-  logic open_q;
-
-  always_latch begin
-    if (!CLK) begin
-      open_q = GATE | SCE;
-    end
-  end
-
-  assign GCLK = CLK & open_q;
-
-endmodule
 
 // SRAM macros stay black boxes, so their pins become miter ports
 module RM_IHPSG13_1P_64x64_c2_bm_bist (

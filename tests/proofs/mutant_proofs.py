@@ -164,7 +164,7 @@ def make_copy(case, edit, sync_variant, folder):
 def yosys_script(case, files, tie_low, folder):
     module = case["module"]
     sources = " ".join(str(ROOT / f) for f in COMMON + [case["file"]])
-    sources += " " + " ".join(str(f) for f in files) + " " + str(PROOFS / "cells.sv")
+    sources += " " + " ".join(str(f) for f in files) + " " + str(PROOFS / "cells.sv") + " " + str(ROOT / "tests/sim_cells.sv")
     lines = [
         f"read_slang {sources} --top {module} --top {module}_mutant --empty-blackboxes",
         "proc",
@@ -332,7 +332,7 @@ def property_copy(case, control, folder):
 
 def property_script(case, path, folder):
     module = f"{case['module']}_property"
-    sources = " ".join(str(ROOT / f) for f in COMMON) + f" {path} {PROOFS / 'cells.sv'}"
+    sources = " ".join(str(ROOT / f) for f in COMMON) + f" {path} {PROOFS / 'cells.sv'} {ROOT / 'tests/sim_cells.sv'}"
     lines = [
         f"read_slang {sources} --top {module} --empty-blackboxes",
         "proc",
