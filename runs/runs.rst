@@ -152,3 +152,12 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none
      - 0 router violations; 1 antenna net, that of the input
      - 161 pad buffers added; core_clk register spread 0.300 ns (0.466 ns before)
+   * - 2026-12-27-release-fillers
+     - 41664d5, clean clone, ``make signoff THREADS=8``
+     - route stage, stopped at fill (DPL-0033)
+     - +0.055 ns at global route
+     - 0 at global route
+     - +0.309 ns slow, +0.100 ns fast at global route
+     - none
+     - 0 router violations; 168, 9 and 2 diodes, no antenna net left
+     - not measured
