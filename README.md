@@ -116,6 +116,17 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
   and the block's. On the `m_axi_` inputs the view hides a block hold figure of -0.019 ns at fast on
   release run 3d1f985 (+0.049 ns through the view). The acceptance's TopMetal2 spacing check has not
   been seen to fail.
+- An engine's credit counter wraps from 15 to 0 on a further credit pulse (design review finding 41).
+  It takes a CREDIT write during traffic or an engine that returns more credits than messages. The RTL
+  is frozen and no test drives the case. No test drops an engine enable while a header waits for
+  `dsp_ready` (finding 42), and none separates the two outcomes of a register access in the five
+  `cfg_clk` cycles after a core reset (finding 43).
+- The random-start reset runs (`make check-reset-random`) pass with resets shorter than the 160 ns
+  minimum, down to 20 ns, so they do not show that the minimum is needed. A lost reset of the cache or
+  key-slot valid bits passes them too, since random valid bits sit beside tags that no job matches.
+  They run on the RTL only, and each single-reset scenario resets the other domain first.
+- The ECO stage's clock trim lifts whole early regions, which moves the mean register arrival and so
+  the SRAM lead (0.686 ns on the route of 0c4cccb, 14 ps inside its 0.7 ns bound).
 - The ECO stage keeps a result when no figure is worse and one is better, and it counts antenna nets,
   so a fixed net and a new one would cancel. It does not repair capacitance or slew.
 - `make signoff` has not been run from a clean checkout with this flow. The stage times of the flow run
@@ -139,6 +150,7 @@ Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `
 | `make eco` | Repair on extracted parasitics of the routed database, kept only when no figure gets worse |
 | `make signoff` | Everything from a clean checkout to GDS, the whole sign-off and every own check, outside CI |
 | `make accept-top check-accept-cases` | The top level takes the committed abstract and timing views (in CI), and fails on two bad abstracts |
+| `make check-reset-random check-reset-random-cases` | Resets from a random start state at the minimum length (in CI), and the same runs failing on a lost reset |
 | `make check-mutant-proofs` | Proofs of the equivalent mutant survivors (outside CI, about 12 min) |
 | `make clock-image` | Draws `doc/clock_tree.png` from the final database |
 | `make commit-views` | Copies the built hand-off views into `views/`, which are generated files |
