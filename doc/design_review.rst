@@ -366,8 +366,9 @@ that covers each is named.
      - Minor
      - Per-region arrivals are reported at the clock tree stage (FLW-71).
        The routed spread is measured and listed where it misses.
-     - ``make check-clock-tree`` on the flow run of 0c4cccb: 0.466 ns,
-       listed as pending
+     - ``make check-clock-tree`` on the flow run of 0c4cccb: 0.466 ns.
+       The ECO stage's trim on extracted parasitics (finding 44) gives
+       0.264 ns on release 1.0
    * - 26
      - ``cfg_clk`` gates were copied by the ``core_clk`` regions, contrary
        to the plan. The branch count had no fanout cap, the trunk spacing
@@ -525,15 +526,17 @@ above. Each names the run that shows its fix.
      - A diode is placed beside each gate over the ratio and only those
        nets lose their wires. Up to five rounds.
      - Flow run of 0c4cccb: three rounds in about 40 min (2 h 46 min on
-       3d1f985); one net left, listed
+       3d1f985); one net left (finding 45). Release 1.0: three rounds in
+       32 min, no net left
    * - 40
      - 28 data pins over 0.30 pF at the sign-off's slow extraction after a
        10% repair margin on the global-route estimate.
      - Minor
      - Repair on the global route with a 25% margin.
      - Global route of the flow run of 0c4cccb with the new margin: 22 to 8
-       violations. The routed result will come from the next whole run and
-       stays pending until then.
+       violations. Release 1.0: 11 pins over at slow, none at typical. The
+       miss stays pending after three attempts (README, Section Closure
+       attempts).
 
 Documentation findings
 ======================
@@ -581,3 +584,51 @@ correction of the documents or a weakness that stays listed.
        side of the handshake), not measured.
      - The reset runs accept either outcome in that window, so no test
        separates the two.
+
+Release findings
+================
+
+The runs toward release 1.0 gave the findings in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 44
+     - The clock tree is balanced on an estimate that gives every clock
+       wire the same capacitance per um, but extracted, the upper clock
+       wires in the SRAM channels carry two to three times the coupling of
+       those in the open south, so the routed spread was 0.466 ns.
+     - Minor
+     - A clock trim in the ECO stage on the extracted slow parasitics, and
+       the spread as one of the stage's keep figures.
+     - Run record Clock spread on the routed layout; release 1.0 (0.264 ns)
+   * - 45
+     - Diodes for an SRAM input stood beyond the halo and were joined to
+       the pin through a Metal4 hop, so they never counted on the Metal3
+       run that broke the ratio (net40136, 395.95 after three diodes).
+     - Minor
+     - Around such a pin the net keeps only the layers up to the
+       violating one, so the pin, the diode and the run meet below it.
+     - Rounds on copies of the 0c4cccb route (103, 9, 2, 0); release 1.0,
+       no antenna net
+   * - 46
+     - The route stage placed fillers over the antenna diodes, since the
+       placer kept the rows of the session's last placement (DPL-0033),
+       which stopped the whole run of 41664d5.
+     - Serious
+     - A placement ahead of the fillers in the route and ECO stages, which
+       stops if a routed cell would move.
+     - Run record Whole run of 41664d5; release 1.0
+   * - 47
+     - The ECO stage's clock trim lifted the launching register of a clock
+       gate's enable while the gate stayed on an unpadded branch, and left
+       setup -0.021 ns on that enable.
+     - Minor
+     - None yet. Listed as pending.
+     - Release 1.0

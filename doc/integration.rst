@@ -22,14 +22,13 @@ Its pins stand on the technology LEF's routing grid from the block's origin,
 so the block is placed on a 3.36 um grid (a multiple of the 0.48 um and
 0.42 um track pitches).
 
-The measured figures in these notes come from the flow run of 0c4cccb: its
-final layout after the ECO stage, the hand-off views written from it, its
-own clock, scan and hold-buffer checks, and the sign-off of that layout
-(``signoff run signoff/jrp.toml``). The block is not signed off. Every
-figure marked as a run figure will be replaced by the figure of the next
-whole run of the flow, whose repair margin and antenna rounds differ from
-those of the run of 0c4cccb. Figures that rest on an abstract or a
-typical-only SRAM model are estimates, as listed in Section `Estimates`_.
+The measured figures in these notes come from release 1.0 (run of
+1318d68), the whole run of ``make signoff THREADS=8`` from a clean clone:
+its final layout after the ECO stage, the hand-off views written from it,
+its own clock, scan and hold-buffer checks, and the release sign-off of that
+layout (``signoff run signoff/jrp.toml --release``). The block is not signed
+off. Figures that rest on an abstract or a typical-only SRAM model are
+estimates, as listed in Section `Estimates`_.
 
 Pins
 ====
@@ -137,8 +136,8 @@ Port budgets as met
 The block's own slack at its ports, in functional mode on the nominal
 extraction of the hand-off views, is given in the following table (setup at
 slow, hold at fast, worst port of each interface). These are run figures of
-the final layout of the flow run of 0c4cccb, as listed with every port in
-the views' port files.
+the final layout of release 1.0 (run of 1318d68), as listed with every port
+in the views' port files.
 
 .. list-table::
    :header-rows: 1
@@ -150,40 +149,42 @@ the views' port files.
      - Hold slack at fast
    * - ``s_desc_``
      - 2.9 ns
-     - 2.631 ns (``s_desc_tdata[38]``)
-     - 0.083 ns (``s_desc_tdata[3]``)
+     - 2.723 ns (``s_desc_tdata[7]``)
+     - 0.057 ns (``s_desc_tdata[3]``)
    * - ``m_axi_``
      - 2.9 ns
-     - 1.884 ns (``m_axi_arready``)
-     - 0.036 ns (``m_axi_rdata[104]``)
+     - 1.842 ns (``m_axi_arready``)
+     - 0.034 ns (``m_axi_rdata[115]``)
    * - ``dsp_``
      - 3.2 ns
-     - 1.301 ns (``dsp_ready``)
-     - 0.098 ns (``dsp_credit[7]``)
+     - 1.285 ns (``dsp_ready``)
+     - 0.066 ns (``dsp_credit[7]``)
    * - ``sts_``
      - 3.2 ns
-     - 2.186 ns (``sts_data[6]``)
-     - 0.117 ns (``sts_data[18]``)
+     - 2.194 ns (``sts_data[8]``)
+     - 0.104 ns (``sts_data[18]``)
    * - ``m_cpl_``
      - 3.9 ns
-     - 1.050 ns (``m_cpl_tready``)
-     - 0.124 ns (``m_cpl_tready``)
+     - 0.899 ns (``m_cpl_tready``)
+     - 0.103 ns (``m_cpl_tready``)
    * - ``csr_``
      - 8.0 ns
-     - 10.730 ns (``csr_req``)
-     - 0.094 ns (``csr_wdata[22]``)
+     - 10.705 ns (``csr_req``)
+     - 0.096 ns (``csr_wdata[22]``)
    * - ``scan_in``, ``scan_out``
      - 20% of the chain clock's period
-     - 4.255 ns (``scan_in[4]``)
-     - 0.088 ns (``scan_in[3]``)
+     - 4.210 ns (``scan_in[4]``)
+     - 0.049 ns (``scan_in[3]``)
    * - ``core_rst_n``, ``cfg_rst_n``
      - 5.0 ns maximum delay
-     - 4.560 ns (``core_rst_n``)
+     - 4.537 ns (``core_rst_n``)
      - no hold check
 
-Every budget is met. The sign-off of the same layout, with extracted
-parasitics at every corner and 5% OCV, met setup (+0.003 ns at slow) and
-hold (+0.028 ns at fast) in both modes.
+Every budget is met. The release sign-off of the same layout, with
+extracted parasitics at every corner and 5% OCV, met hold (+0.030 ns at
+fast) in both modes. It missed setup by 0.021 ns at slow in functional mode
+at one endpoint, the enable of a clock gate in the ingress
+(``u_ingress.u_pending_gate``), and met it in shift mode.
 
 Clocks
 ======
@@ -198,9 +199,9 @@ most 160 ps at the pin at slow.
 
 The insertion delays from each clock pin to the register clock pins, and
 the lead of the SRAM clock pins over the mean register arrival, are given in
-the following table. They are run figures of the final layout of the flow
-run of 0c4cccb (``make check-clock-tree``, extracted, functional and shift
-mode alike).
+the following table. They are run figures of the final layout of release
+1.0 (run of 1318d68) (``make check-clock-tree``, extracted, functional and
+shift mode alike).
 
 .. list-table::
    :header-rows: 1
@@ -211,24 +212,24 @@ mode alike).
      - Typical
      - Fast
    * - ``core_clk`` registers, min, mean, max
-     - 2.976, 3.228, 3.441 ns
-     - 1.913, 2.079, 2.225 ns
-     - 1.330, 1.439, 1.537 ns
+     - 3.151, 3.280, 3.416 ns
+     - 2.022, 2.109, 2.198 ns
+     - 1.395, 1.459, 1.520 ns
    * - ``core_clk`` SRAM lead
-     - 0.573 ns
-     - 0.367 ns
-     - 0.249 ns
+     - 0.674 ns
+     - 0.432 ns
+     - 0.293 ns
    * - ``cfg_clk`` registers, min, mean, max
-     - 0.717, 0.799, 0.827 ns
-     - 0.456, 0.512, 0.532 ns
-     - 0.315, 0.348, 0.362 ns
+     - 0.717, 0.793, 0.816 ns
+     - 0.457, 0.508, 0.524 ns
+     - 0.315, 0.346, 0.357 ns
 
 The port budgets count from the clock arrival at the register pin nearest
 the mean of each clock, which the views' port files give at their head
-(``core_clk`` 2.839 to 3.137 ns at slow, 1.270 to 1.404 ns at fast,
-``cfg_clk`` 0.651 to 0.720 ns at slow, 0.284 to 0.314 ns at fast, early to
-late). The ``core_clk`` register spread of 0.466 ns at slow is over the
-specification's target of about 0.3 ns, which is listed as not met.
+(``core_clk`` 2.941 to 3.250 ns at slow, 1.266 to 1.399 ns at fast,
+``cfg_clk`` 0.657 to 0.726 ns at slow, 0.278 to 0.308 ns at fast, early to
+late). The ``core_clk`` register spread of 0.264 ns at slow is within the
+specification's target of about 0.3 ns.
 
 Resets
 ======
@@ -319,17 +320,18 @@ of the abstract (``make accept-top``) places 10 um straps at these positions,
 141.2 um apart, routes to every pin and measures the spacing against the
 kit's rule.
 
-The drops of the chip and the block add. The sign-off of the final layout of
-the flow run of 0c4cccb measured 0.146% on VDD (1.76 mV) and 0.165% on VSS
-(1.98 mV) inside the block at the workload's power (run figure, estimate), so
-the chip's network down to the crossings may drop up to 1.8% for 2% at the
-cells.
+The drops of the chip and the block add. The release sign-off of the final
+layout of release 1.0 (run of 1318d68) measured 0.147% on VDD (1.76 mV) and
+0.162% on VSS (1.95 mV) inside the block at the workload's power (run
+figure, estimate), so the chip's network down to the crossings may drop up
+to 1.8% for 2% at the cells.
 
-The power of the block is 70.9 mW at the typical corner (1.20 V, 25 C),
+The power of the block is 71.2 mW at the typical corner (1.20 V, 25 C),
 with the switching activity of the testbench's sustained workload run
 (``+test=workload``, one job every 4 cycles on hits, 42.6 us) at 140 MHz and
-50 MHz, on the final netlist with its parasitics. It is a run figure and an
-estimate. Its parts are given in the following table.
+50 MHz, on the final netlist with its parasitics (release sign-off of
+release 1.0, run of 1318d68). It is a run figure and an estimate. Its parts
+are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -338,17 +340,17 @@ estimate. Its parts are given in the following table.
    * - Part
      - mW
    * - Clock network
-     - 24.7
+     - 24.8
    * - Registers
-     - 21.2
+     - 21.1
    * - Combinational cells
-     - 13.7
+     - 14.1
    * - SRAM macros
      - 11.3
    * - Leakage
      - 0.02
    * - Total
-     - 70.9
+     - 71.2
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out.
@@ -390,7 +392,7 @@ as the following table gives.
      - Limit at slow and fast
      - Source
    * - Data inputs
-     - 2.4720 to 2.5074 ns
+     - 2.4651 to 2.5074 ns
      - the kit's limit on the input buffer's pin (2.5074 ns, the top of its
        characterization), less the slew that the net to that pin adds
    * - Reserved inputs that reach no pin (25)
@@ -408,16 +410,15 @@ as the following table gives.
 The setup and hold values of the inputs are scalars, found with the
 ``sg13g2_buf_2`` driver of the block's constraints. A slower edge within the
 limit is accepted by the block's cells, but those values do not cover it. The committed views
-are those of the flow run of 0c4cccb and will be replaced from the next whole
-run.
+are those of release 1.0.
 
 Scan and test mode
 ==================
 
 The block has 8 scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``,
-listed in the following table with the lengths of the flow run of 0c4cccb
-(``make check-scan-final``, every chain shifted and compared on the final
-netlist).
+listed in the following table with the lengths of release 1.0 (run of
+1318d68) (``make check-scan-final``, every chain shifted and compared on the
+final netlist).
 
 .. list-table::
    :header-rows: 1
@@ -450,9 +451,9 @@ Estimates
 The following figures rest on an abstract or a typical-only model of the
 SRAMs and are estimates:
 
-* power (70.9 mW), whose SRAM part comes from the typical-corner Liberty
+* power (71.2 mW), whose SRAM part comes from the typical-corner Liberty
   views of the macros, and the activity of a simulation without delays,
-* static IR drop (0.146% and 0.165%), computed at that power with each
+* static IR drop (0.147% and 0.162%), computed at that power with each
   SRAM's current drawn through its supply pins, since the macros are
   abstracts without their internal grid, and
 * DRC and LVS, which are clean with each SRAM taken as the kit's black box,

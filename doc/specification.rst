@@ -747,15 +747,15 @@ check in both modes.
 Floorplan and clocking
 ======================
 
-The figures in this section are those of the flow run of 0c4cccb (Section
-`Flow run figures`_), read from its floorplan, clock tree stage log and
-final layout, unless a figure names another run. The final layout of that
-run is shown in the following figure.
+The figures in this section are those of release 1.0 (run of 1318d68,
+Section `Flow run figures`_), read from its floorplan, clock tree stage log
+and final layout, unless a figure names another run. The final layout of
+the flow run of 0c4cccb is shown in the following figure.
 
 .. figure:: layout.png
    :width: 100%
 
-   Final layout of the flow run of 0c4cccb. Macros are hatched with their
+   Final layout of release 1.0. Macros are hatched with their
    halos, and the standard cells are coloured by unit.
 
 Outline
@@ -791,8 +791,8 @@ stops when a netlist fills the frozen core to more than one point away from
    * - Die
      - 2,364.48 x 1,402.38 um, 3.316 mm2
 
-The flow run of 0c4cccb filled the core to 53.0% (1,037,986 um2 of cells
-with 11,769 flops, 675,657 um2 of macros). Coordinates below are die
+Release 1.0 (run of 1318d68) filled the core to 53.0% (1,037,986 um2 of
+cells with 11,769 flops, 675,657 um2 of macros). Coordinates below are die
 coordinates in um, with the origin at the south-west corner. The core spans
 x = 10.08 to 2,354.40 and y = 11.34 to 1,391.04.
 
@@ -1106,9 +1106,9 @@ for its wire and logic to a macro input.
 
 The lead is held to 0.6 ns +- 0.1 ns. At 0.5 ns the read slack falls to
 about 1.5 ns and the hold shortfall grows by 0.1 ns, one more buffer per
-macro input at slow. The flow run of 0c4cccb measured a lead of 0.573 ns at
-slow on its final layout (``make check-clock-tree``), and its hold buffers
-took 1.82% of cell area (3,220 buffers).
+macro input at slow. Release 1.0 (run of 1318d68) measured a lead of
+0.674 ns at slow on its final layout (``make check-clock-tree``), and its
+hold buffers took 1.81% of cell area (3,212 buffers).
 
 Clock gates are ``sg13g2_slgcp_1`` on register banks of 16 bits or more with a
 common enable, chiefly the window, the queue and the tag banks.
@@ -1128,7 +1128,7 @@ SRAM divides. The tree as built is shown in the following figure.
 .. figure:: clock_tree.png
    :width: 100%
 
-   Clock distribution of the final layout of the flow run of 0c4cccb:
+   Clock distribution of the final layout of release 1.0:
    trunk, branches, region roots, SRAM clock buffers, clock gates and the
    tree buffers below them.
 
@@ -1142,7 +1142,7 @@ and each macro is widened by its halo. A region is one of the following.
   join the channel nearest to them in y, which they reach along the strip.
 * A middle band: one of three equal bands of the centre strip.
 
-The regions of the flow run of 0c4cccb are listed in the following table
+The regions of release 1.0 (run of 1318d68) are listed in the following table
 (clock tree stage, FLW-76 and FLW-79). Boxes are halo to halo, and each
 root buffer stands 40 um into the centre strip from its channel's mouth.
 Above the prefetch and record pairs and between the two key-store pairs
@@ -1227,15 +1227,15 @@ macros hold the SRAM clock pins.
 Every ``core_clk`` gate drives registers of one region only. A gate whose
 registers lie in several regions is copied into each of them, with the same
 clock, enable and test enable, so the copies are logically the same gate and
-all pass the clock in shift mode. The flow run of 0c4cccb added 212 copies.
-Each gate is placed at the centre of its registers, and the enable nets are
-repaired once the copies are placed.
+all pass the clock in shift mode. Release 1.0 (run of 1318d68) added 212
+copies. Each gate is placed at the centre of its registers, and the enable
+nets are repaired once the copies are placed.
 
 The ``core_clk`` pin feeds a trunk of ``sg13g2_buf_16`` buffers up the
 middle of the centre strip to a hub at mid-height. Buffers are spaced
-evenly along the trunk's path, at most 250 um apart. On the flow run of 0c4cccb
-the path ran 219 um east and 610 um north, so the trunk has a root buffer
-beside the pin (963.8, 18.9) and four buffers at (1,170.7, 90.7),
+evenly along the trunk's path, at most 250 um apart. On release 1.0 (run of
+1318d68) the path ran 219 um east and 610 um north, so the trunk has a root
+buffer beside the pin (963.8, 18.9) and four buffers at (1,170.7, 90.7),
 (1,182.2, 287.3), (1,182.2, 491.4) and the hub (1,183.7, 706.9). The hub
 drives one ``sg13g2_buf_16`` branch buffer for each half of each column and
 one for the middle bands, five in all, each at the centre of its roots, and
@@ -1258,7 +1258,7 @@ layers the routed tree drifted 2 ns from the one that was built.
 
 The steps listed in the following table follow the tree builder, because it
 places the first buffer of a tree at the centre of the sinks and balances on
-its own delay model. The counts are those of the flow run of 0c4cccb.
+its own delay model. The counts are those of release 1.0 (run of 1318d68).
 
 .. list-table::
    :header-rows: 1
@@ -1332,9 +1332,9 @@ one of the figures by which the ECO result is kept or refused, with a
 tolerance of 5 ps, since routing the changed nets moves the coupling of
 the clock wires beside them.
 
-The targets for the distribution and the results of the flow run of 0c4cccb
-are given in the following table, at the slow corner on the final layout
-unless stated.
+The targets for the distribution and the results of release 1.0 (run of
+1318d68) are given in the following table, at the slow corner on the final
+layout unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -1342,34 +1342,34 @@ unless stated.
 
    * - Quantity
      - Target
-     - Flow run of 0c4cccb
+     - Release 1.0 (run of 1318d68)
    * - Detour of any clock connection round an SRAM, global route (``make
        check-clock-detour``, from the net's route guides)
      - 50 um or less
      - none over 50 um
    * - ``core_clk`` register arrival (insertion delay), min, mean, max
      - none
-     - 2.976, 3.228, 3.441 ns
+     - 3.151, 3.280, 3.416 ns
    * - Register arrival spread of each clock
      - about 0.3 ns or less
-     - ``core_clk`` 0.466 ns (missed), ``cfg_clk`` 0.111 ns
+     - ``core_clk`` 0.264 ns, ``cfg_clk`` 0.099 ns
    * - SRAM clock lead over the mean register arrival
      - 0.6 ns +- 0.1 ns
-     - 0.573 ns
+     - 0.674 ns
    * - Slew at every clock pin, typical corner
      - 150 ps or less
-     - 93.8 ps
+     - 85.9 ps
    * - Slew at every clock tree pin, every corner and mode
      - 160 ps or less
-     - 154 ps
+     - 155 ps
    * - Capacitance of every clock net
      - 0.30 pF or less
      - met (every pin over 0.30 pF was on a data net)
 
 The arrival trim works on the placement estimate, where the ``core_clk``
 spread was 0.27 ns on that run. Global routing and extraction move the
-subtrees against it, to 0.38 ns at global route and 0.466 ns on the final
-layout, which is the one target of the distribution not met.
+subtrees against it, to 0.38 ns at global route, and the trim of the ECO
+stage brings it to 0.264 ns on the final layout.
 
 Clock-path slew limit
 ---------------------
@@ -1433,24 +1433,28 @@ therefore sizes the tree to the limit less 15 ps itself (Section `Clock
 distribution`_), and the limit is judged by the project's clock tree check on
 the final layout, at every corner and in both modes. A mode whose
 constraints set no clock-path limit fails that check. On the final layout of
-the flow run of 0c4cccb the worst tree pin was 154 ps at slow (a tree
+release 1.0 (run of 1318d68) the worst tree pin was 155 ps at slow (a tree
 buffer input in the tracker's status tree), 108 ps at typical and
-84 ps at fast, and every register clock pin was within 150 ps at typical
-(93.8 ps worst in the sign-off).
+81 ps at fast, and every register clock pin was within 150 ps at typical
+(85.9 ps worst in the sign-off).
 
 Flow run figures
 ----------------
 
-The figures of this section come from the flow run of 0c4cccb: the
-committed flow run stage by stage from synthesis to global route at the
-content of 6440283, detailed routing and antenna rounds with the code of
-0c4cccb, and the ECO stage. Its run record is the one titled Clock
-distribution by SRAM-free regions. The floorplan and clock tree scripts have
-not changed since, so the outline, macros, pins, regions and trunk stay as
-given. The repair margin on the global route and the antenna rounds have
-changed, which can move the routed clock figures (arrivals, spread, lead and
-slews), unit centroids and hold-buffer area. Those figures will be replaced
-by the figures of the next whole run.
+The figures of this section come from release 1.0 (run of 1318d68), the
+whole run of ``make signoff THREADS=8`` from a clean clone of 1318d68,
+unless a figure names another run. Its run record is the one titled Release 1.0, run of 1318d68.
+Its floorplan, placed and clock tree databases are the same as those of the
+flow run of 0c4cccb, so the outline, macros, pins, regions, trunk and the
+counts of the clock tree stage are those of both runs. The routed clock
+figures (arrivals, spread, lead and slews) and the hold-buffer area are
+those of its final layout, and the unit centroids of that layout agree with
+the table within 1 um. The pictures of the final layout and of the clock
+distribution are those of release 1.0, whose run record is the one titled
+Release 1.0, run of 1318d68. The mean lift of the
+ECO trim was measured by the ECO stage on a copy of the routed layout of
+that run, as given in the run record titled Clock spread on the routed
+layout.
 
 Model checking
 ==============

@@ -161,3 +161,12 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none
      - 0 router violations; 168, 9 and 2 diodes, no antenna net left
      - not measured
+   * - 2026-12-27-release-1.0
+     - 1318d68, clean clone, ``make signoff THREADS=8`` and ``--release``
+     - whole sign-off: SIGNOFF FAIL, 25 checks passed; slack, electrical open; 18 own checks pass
+     - -0.021 ns (1 endpoint, clock-gate enable)
+     - -0.021 ns
+     - +0.170 ns slow, +0.030 ns fast
+     - none
+     - DRC and LVS clean; 0 router violations; no antenna net
+     - 1,303,600 um2 of cells, 4.79 m of wire, 71.2 mW

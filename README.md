@@ -8,87 +8,87 @@ order and is retired in ring order as completion records. The block is implement
 140 MHz (`core_clk`, 7.142 ns) with a 50 MHz register port (`cfg_clk`), ten SRAM macros and the fab's
 approved cell list.
 
-![Routed layout of jrp](doc/layout.png)
+![Final layout of jrp, release 1.0](doc/layout.png)
 
-The picture is the final layout of the flow run of 0c4cccb (`runs/2026-12-27-clock-regions.rst`), drawn
-by `scripts/layout_image.py`: the descriptor-cache and prefetch macros form the west column, the
+The picture is the final layout of release 1.0 (run of 1318d68, run record Release 1.0 in `runs/`),
+drawn by `scripts/layout_image.py`. The descriptor-cache and prefetch macros form the west column, the
 key-store and record macros the east column, and the hit path runs west to east between them. Its
 clock distribution, drawn by `scripts/clock_image.py` from the same database, is in
 `doc/clock_tree.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 16e0f82, and the outline with it (core
-2344.32 x 1379.70 um, die 2364.48 x 1402.38 um, 3.316 mm2). Later RTL changes need a reason from a
-report, a review or a failing test. None has been made.
+The design is **not signed off**. Release 1.0 is one `make signoff THREADS=8` from a clean checkout of
+1318d68 (27 December 2026, 3 h 50 min at 8 threads), followed by `signoff run signoff/jrp.toml --release` on its
+build. Both sign-offs ended SIGNOFF FAIL with 25 checks passed. Two targets are open:
 
-The clock is now distributed by regions that no SRAM divides (Cassowary-JRP Specification, Section
-Clock distribution), which removed the cause of release run 3d1f985's hold, clock-slew and clock
-capacitance misses. Ties are shared, the retire status register is placed beside its select logic,
-the SRAM inputs keep a slew margin, antenna diodes go in without disturbing other nets, and an ECO
-stage repairs the last timing misses on the routed database.
+- setup at the slow corner, -0.021 ns on 1 of 24,664 endpoints (the enable of the clock gate
+  `u_ingress.u_pending_gate`, whose launching register the ECO stage's clock trim lifted), and
+- 11 data pins over the SDC's 0.30 pF at the slow corner (worst `wire40463/X` 326.8 fF), none at typical
+  or fast.
 
-The latest whole sign-off is that of the flow run of 0c4cccb (27 December 2026): the committed flow,
-run stage by stage on one machine at 4 to 6 OpenROAD threads (synthesis to global route at the
-content of 6440283, detailed route and three antenna rounds with the code of 0c4cccb), then
-`signoff run signoff/jrp.toml --record` on its routed layout without the ECO stage, in both modes at
-the slow, typical and fast corners, and the own clock and hold-buffer checks. It ended SIGNOFF FAIL with
-24 checks passed, DRC (2,892 s) and LVS clean among them. Hold was met at every corner in both modes
-(+0.019 ns at fast, against -0.285 ns on 3d1f985), every clock pin was within its slew limit, and no
-clock connection detoured round an SRAM. Open were setup (-0.074 ns at slow, 4 endpoints), 28 data
-pins over 0.30 pF at slow, one antenna net into an SRAM address pin, the committed views (from
-3d1f985) and the stale pending row of the cleared clocks. The ECO stage then repaired that database
-(3 gates resized, 1 hold buffer, 9 nets rerouted without violation). A sign-off of the final layout
-written from it, with every check but DRC, the bench, coverage and mutants (`signoff run --only`),
-met setup (+0.003 ns at slow) and hold (+0.028 ns at fast) in both modes at every corner, and the
-clocks, LVS, equivalence and gate simulation passed; the capacitance misses and the antenna net
-remain. The repair margin that should clear the capacitance misses (1cd4a9c) and the fifth antenna
-round (2341843) have not been routed yet. Every miss stands in `signoff/pending` with its figure and
-cause.
+The other two failures of that run are closed by the commit that records it: the antenna check failed
+only on its stale pending row (no net breaks an antenna rule), and the committed views and recorded
+figures were those of the previous flow run. The views in `views/` and `runs/signoff.csv` now come
+from release 1.0, so that `[[rebuilt]]` and the record compare a rebuild of this flow with them; no
+run has yet shown that comparison passing. DRC (with the kit's extra rules) and LVS are clean, hold is
+met at every corner in both modes, and every own check of `make signoff` passed (18 of 18). Both open
+misses stand in `signoff/pending` with their figures and causes.
 
-`make signoff` from a clean checkout has not been run with this flow. The stage times of the flow run
-add up to about 3 h 50 min at 4 to 6 threads: synthesis to placement 12 min, clock trees 9 min,
-global route 18 min, detailed route 43 min, antenna rounds 40 min, ECO 19 min, finishing, GDS and
-views 12 min, the sign-off 48 min (DRC most of it) and the own checks about 25 min.
+The RTL is frozen at commit 16e0f82, and the outline with it (core 2344.32 x 1379.70 um, die
+2364.48 x 1402.38 um, 3.316 mm2). Later RTL changes need a reason from a report, a review or a failing
+test. None has been made.
 
-Figures below come from the commit that last changed this table (see `git log README.md`) unless a row
-names another run. The sign-off's own timing is flat, because the block is one level.
-
-The following table gives each target of the specification against its measured result.
+Figures below come from release 1.0 unless a row names another run. The sign-off's own timing is
+flat, because the block is one level. The following table gives each target of the specification
+against its measured result.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained rate on hits (`bench_cycles_per_job`) | at most 4.0 cycles per job | 4.000 | `signoff --only bench`, +test=workload | met |
-| Hit latency (`bench_hit_latency_cycles`) | at most 11 cycles | 9 | `signoff --only bench`, +test=latency | met |
-| Rate at engine latency 255, window 64 | 4.0 cycles per job | 4.000 | +test=latency255 | met |
-| Table read round trip at the full rate | 32 cycles | 4.000 cycles per job at 32 | +test=workload | met |
-| Setup, every mode and corner, extracted, 5% OCV | 0 ns | +0.003 ns (slow, func) after the ECO stage; -0.074 ns, 4 endpoints, without it | sign-off of the ECO's final layout, flow run of 0c4cccb | met |
-| Hold, every mode and corner | 0 ns | +0.028 ns (fast) after the ECO stage; +0.019 ns (fast), +0.091 ns (typical), +0.202 ns (slow) without it | sign-off of the ECO's final layout, flow run of 0c4cccb | met |
-| Clock-pin slew at typical, port-register skew | 150 ps, 0.5 ns | 93.8 ps; port skew 0.131 ns | whole sign-off of the flow run of 0c4cccb | met |
-| SRAM clock pins ahead of the registers | 0.6 ns +- 0.1 ns at slow | 0.573 ns; registers 2.976 to 3.441 ns, mean 3.228 ns | `make check-clock-tree`, flow run of 0c4cccb | met |
-| Clock detour round an SRAM, global route | 50 um or less | none over (181 on 3d1f985) | `make check-clock-detour`, flow run of 0c4cccb | met |
-| Register arrival spread of each clock at slow | about 0.3 ns | core_clk 0.466 ns, cfg_clk 0.111 ns | `make check-clock-tree`, flow run of 0c4cccb | open (core_clk) |
-| Clock-path slew at every tree pin, every corner and mode | 160 ps | 154 ps at slow | `make check-clock-tree`, flow run of 0c4cccb | met |
-| Clock fanout | at most 8 | no pin over | whole sign-off of the flow run of 0c4cccb | met |
-| Global routing without overflow | no overflow | none | flow run of 0c4cccb | met |
-| Slew, capacitance and fanout | Liberty and SDC limits | 28 pins over 0.30 pF at slow (worst place33149/X 360.6 fF), 7 at typical; slew and fanout met | whole sign-off of the flow run of 0c4cccb | open |
-| DRC and LVS (kit decks, no waiver) | clean | clean (SRAMs as the kit's black boxes; DRC 2,892 s) | whole sign-off of the flow run of 0c4cccb | met |
-| Antennas, routing, power grid | clean | one antenna net (net40136 into an SRAM address pin, ratio 395.95 against 200); routing and grid clean | whole sign-off of the flow run of 0c4cccb | open (antenna) |
-| Static IR drop | 2% per rail | 0.165% | whole sign-off of the flow run of 0c4cccb, feed points of the integration notes | met |
-| Cell count (`cells` ceiling 62,000) | about 31,000 planned | 43,990 (2,470 of them buffers) | `make synth` at the RTL freeze | open, see below |
-| Approved list | no withdrawn cell | none in the synthesized, placed and final netlists and the final database | `make check-approved`, flow run of 0c4cccb | met |
+| Sustained rate on hits (`bench_cycles_per_job`) | at most 4.0 cycles per job | 4.000 | release 1.0, bench +test=workload | met |
+| Hit latency (`bench_hit_latency_cycles`) | at most 11 cycles | 9 | release 1.0, bench +test=latency | met |
+| Rate at engine latency 255, window 64 | 4.0 cycles per job | 4.000 | release 1.0, bench +test=latency255 | met |
+| Table read round trip at the full rate | 32 cycles | 4.000 cycles per job at 32 | release 1.0, bench +test=workload | met |
+| Setup, every mode and corner, extracted, 5% OCV | 0 ns | -0.021 ns (slow, func, 1 endpoint); shift +1.488 ns; typical +1.774 ns | release 1.0 | open |
+| Hold, every mode and corner | 0 ns | +0.030 ns (fast), +0.093 ns (typical), +0.170 ns (slow) | release 1.0 | met |
+| Clock-pin slew at typical, port-register skew | 150 ps, 0.5 ns | 85.9 ps; port skew 0.123 ns | release 1.0 | met |
+| SRAM clock pins ahead of the registers | 0.6 ns +- 0.1 ns at slow | 0.674 ns; registers 3.151 to 3.416 ns, mean 3.280 ns | release 1.0, `make check-clock-tree` | met |
+| Clock detour round an SRAM, global route | 50 um or less | none over (181 on 3d1f985) | release 1.0, `make check-clock-detour` | met |
+| Register arrival spread of each clock at slow | about 0.3 ns | core_clk 0.264 ns, cfg_clk 0.099 ns | release 1.0, `make check-clock-tree` | met |
+| Clock-path slew at every tree pin, every corner and mode | 160 ps | 155 ps at slow | release 1.0, `make check-clock-tree` | met |
+| Clock fanout | at most 8 | no pin over | release 1.0 | met |
+| Global routing without overflow | no overflow | none | release 1.0 | met |
+| Slew, capacitance and fanout | Liberty and SDC limits | 11 pins over 0.30 pF at slow (worst wire40463/X 326.8 fF), none at typical and fast; slew and fanout met | release 1.0 | open |
+| DRC and LVS (kit decks, no waiver) | clean | clean (SRAMs as the kit's black boxes; DRC with the extra rules 2,817 s) | release 1.0 | met |
+| Antennas, routing, power grid | clean | no antenna net, routing and grid clean | release 1.0 | met |
+| Static IR drop | 2% per rail | 0.162% (VSS), 0.147% (VDD) | release 1.0, feed points of the integration notes | met |
+| Cell count (`cells` ceiling 62,000) | about 31,000 planned | 43,962 synthesized; 41,475 buffers and ties aside | release 1.0 | open, see below |
+| Approved list | no withdrawn cell | none in the synthesized, placed and final netlists and the final database | release 1.0, `make check-approved` | met |
 | Outline | about 1.7:1 at 53% starting utilization | 2364.48 x 1402.38 um die, 1.70:1, 53.0% | `make floorplan`, frozen | met |
-| Hold buffers | under 8% of cell area | 1.82% (3,220 buffers) | `make check-hold-buffers`, flow run of 0c4cccb | met |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `make ci` | met |
-| Coverage | 90% of lines and branches | 100% of 1,104 lines and 492 branches | `make ci` | met |
-| Scan shift through every chain | no lost or extra bit | 8 chains pass (9 passed, 0 failed) | `make check-scan-final`, flow run of 0c4cccb | met |
-| Four-state reset | no unknown control output | 21 passed, 0 failed | `make check-four-state-final`, flow run of 0c4cccb | met |
+| Hold buffers | under 8% of cell area | 1.81% (3,212 buffers) | release 1.0, `make check-hold-buffers` | met |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | release 1.0 | met |
+| Coverage | 90% of lines and branches | 100% of 1,104 lines and 492 branches | release 1.0 | met |
+| Scan shift through every chain | no lost or extra bit | 8 chains pass (9 passed, 0 failed) | release 1.0, `make check-scan-final` | met |
+| Four-state reset | no unknown control output | 21 passed, 0 failed | release 1.0, `make check-four-state-final` | met |
+| Resets from a random start state | every scenario passes | 24 passed, 0 failed (3 scenarios, 8 seeds) | release 1.0, `make check-reset-random` | met |
+| Power, typical, workload | reported | 71.2 mW | release 1.0 | reported |
 
 The cell count is over the plan's estimate. The trial synthesis counted 42,471 cells at
 `WINDOW_DEPTH` 64 and 40,581 at 32, so no window depth comes near 31,000. The excess is in the tag
 flops of the descriptor cache and key store (about 9,600 and 9,100 cells against 5,000 and 4,500
 planned). The window stays at 64, because 32 entries would save 5% of the cells but hold the full rate
 only for engine latencies under 128 cycles. The corrected planned size is about 44,000 cells.
+
+### Closure attempts on the open targets
+
+- Capacitance: a 10% repair margin on the global-route estimate left 28 pins over (flow run of
+  0c4cccb); 25% left 11 (release 1.0); buffer splits in the ECO stage, tried on the routed database of
+  0c4cccb, left 1 but cost 0.043 ns of setup on a split enable net, and are not in the flow. The
+  global-route estimate reads these nets' extracted slow capacitance 1.6 to 3.3 times low. The target
+  stays open after these three attempts.
+- Setup: the ECO stage met it on the route of 0c4cccb (+0.003 ns) before it had a clock trim. On
+  release 1.0 the trim moved the worst path to a clock-gate enable, and the stage's sizing-only repair
+  left 21 ps.
 
 ## Known weaknesses
 
@@ -103,12 +103,10 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
   interpreter's key stall for a key load in the second command word, which moves a key request or
   the end of a malformed job by one cycle. The second is an argument, not a proof. The design review
   record (findings 28 to 33) gives the reasons.
-- One net into an SRAM address pin (`u_desc_cache.u_data_high.u_macro/A_ADDR[6]`) stayed over the
-  antenna ratio through three diode rounds of the route stage and three of the ECO stage on the flow
-  run of 0c4cccb. Each round placed a diode within 40 um of the pin, and the ratio did not fall. The
-  cause is not found.
-- The `core_clk` register spread is 0.466 ns at slow on the routed layout, against about 0.3 ns. The
-  arrival trim works on the placement estimate, where the spread is 0.27 ns.
+- The antenna rounds keep an SRAM input's route below its violating layer near the pin only after a
+  violation shows. Five SRAM inputs of the flow run of 0c4cccb stood at ratios of 180 to 190 against
+  200 by the luck of the route, and this rule has been exercised only with Metal3 as the violating
+  layer.
 - The arcs of the hand-off Liberty views are nominal, because the timing model is written without
   derates. The views state the 5% derate as an `ocv_derate` group for the chip to apply, which leaves
   the block's own variation out of the inputs' setup and hold values. The top-level acceptance
@@ -126,11 +124,11 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
   key-slot valid bits passes them too, since random valid bits sit beside tags that no job matches.
   They run on the RTL only, and each single-reset scenario resets the other domain first.
 - The ECO stage's clock trim lifts whole early regions, which moves the mean register arrival and so
-  the SRAM lead (0.686 ns on the route of 0c4cccb, 14 ps inside its 0.7 ns bound).
+  the SRAM lead (0.674 ns on release 1.0, 26 ps inside its 0.7 ns bound). It does not protect the
+  enable paths of clock gates that stay on an unpadded branch, which is where release 1.0 misses
+  setup.
 - The ECO stage keeps a result when no figure is worse and one is better, and it counts antenna nets,
   so a fixed net and a new one would cancel. It does not repair capacitance or slew.
-- `make signoff` has not been run from a clean checkout with this flow. The stage times of the flow run
-  of 0c4cccb add up to about 3 h 50 min at 4 to 6 threads.
 
 ## Tools
 
@@ -148,7 +146,7 @@ Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `
 | `make route` | Synthesis, floorplan, scan, power grid, placement, clock trees, global and detailed routing |
 | `make finish gds views` | Final database, GDS and the hand-off views |
 | `make eco` | Repair on extracted parasitics of the routed database, kept only when no figure gets worse |
-| `make signoff` | Everything from a clean checkout to GDS, the whole sign-off and every own check, outside CI |
+| `make signoff` | Everything from a clean checkout to GDS, the whole sign-off and every own check, outside CI; the thread count is pinned at `THREADS=8` (the default), at which release 1.0 took 3 h 50 min |
 | `make accept-top check-accept-cases` | The top level takes the committed abstract and timing views (in CI), and fails on two bad abstracts |
 | `make check-reset-random check-reset-random-cases` | Resets from a random start state at the minimum length (in CI), and the same runs failing on a lost reset |
 | `make check-mutant-proofs` | Proofs of the equivalent mutant survivors (outside CI, about 12 min) |
@@ -169,5 +167,5 @@ committed files.
 | doc/design_review.rst | Review findings, fixes and the runs that cover them |
 | doc/integration.rst | Integration notes |
 | runs/ | Run table and records |
-| runs/signoff.csv | Main figures of the last whole sign-off (flow run of 0c4cccb), written by `signoff run --record` |
+| runs/signoff.csv | Main figures of the last whole sign-off (release 1.0), written by `signoff run --record` |
 | signoff/pending | Items not met yet |
