@@ -20,9 +20,12 @@ proc report_step {step} {
 set eco_max_instances  1500
 set eco_max_nets       3000
 
-# Only endpoints that fail are repaired. Hold keeps 0.02 ns in hand, because
-# a hold buffer's new nets are judged on their global route until extracted.
-set eco_setup_margin   0.0
+# Setup is repaired to 0.03 ns above zero, because the new nets of the clock
+# trim and the splits are timed on estimates (on the 1318d68 run the repair
+# ended at +0.006 ns and the extracted result at -0.021 ns). Hold keeps
+# 0.02 ns in hand, because a hold buffer's new nets are judged on their
+# global route until extracted.
+set eco_setup_margin   0.03
 set eco_hold_margin    0.02
 set eco_setup_passes   200
 
@@ -328,10 +331,139 @@ set clock_trim_sites 0
 set core_clock_net [[$block findBTerm core_clk] getNet]
 lassign [clock_span $core_clock_net] clock_earliest clock_latest
 set clock_floor [expr {$clock_latest - $clock_spread_goal}]
-lift_early $core_clock_net 0.0
+
+# A pad moves an arrival by 0.12 ns, and rerouting the padded clock nets
+# moves the others by tens of ps, so a spread that is already near the goal
+# is left as it is. On the 1318d68 ECO output (0.278 ns) a second trim of 49
+# pads ended at 0.307 ns.
+set clock_trim_tolerance 0.05
+if {$clock_latest - $clock_earliest > $clock_spread_goal + $clock_trim_tolerance} {
+  lift_early $core_clock_net 0.0
+}
 utl::info FLW 105 [format "clock trim: registers %.3f to %.3f ns extracted, %d pad buffers at %d places lift those before %.3f ns" \
   $clock_earliest $clock_latest $clock_trims $clock_trim_sites $clock_floor]
 report_step "clock arrivals trimmed"
+
+# ----------------------------------------------------------------------------
+# Capacitance and slew
+# ----------------------------------------------------------------------------
+
+# The long data nets were buffered on their global route, and extracted at
+# slow some carry three times their Steiner estimate (net28474 is estimated
+# at 0.10 pF and extracted at 0.32 pF). repair_design places its buffers by
+# the same estimate and leaves most of these nets as they are, so each
+# violating net is split here instead. The limit of 0.3 pF is set on the
+# whole design, so a larger driver never clears it. A net with one load gets
+# a buffer halfway along, which halves its wire, and a stronger one when the
+# load has little slow setup slack. Of a net with several loads, only those
+# with slack to spare are handed to one buffer halfway to them, so that no
+# critical load gets another stage. A net whose loads are all critical is
+# left as it is. An input over its slew limit gets a buffer of its own.
+# Clock nets are left to the trim above, and ports keep the load that the
+# constraints give them.
+set split_buffer        sg13g2_buf_4
+set split_strong_buffer sg13g2_buf_8
+set split_slack         0.3
+set split_count         0
+set split_skipped       {}
+set slow_scene          [sta::find_scene slow]
+
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] _ x y
+  return [list $x $y]
+}
+
+proc pin_span {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [pin_location $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# The split net keeps its extracted parasitics, wire and all, while the new
+# net has none and would be timed as pin load alone. The new net is given
+# the share of the extracted wire that its span takes, so that the setup
+# repair below sees the stage that the split adds. The wire is then counted
+# twice, which errs on the slow side.
+proc split_off {net driver loads buffer} {
+  set wire [expr {1e12 * [sta::Net_wire_capacitance $net $::slow_scene max]}]
+  set span [pin_span [concat $driver $loads]]
+  lassign [pin_location $driver] x y
+  set load_x 0.0
+  set load_y 0.0
+  foreach load $loads {
+    lassign [pin_location $load] pin_x pin_y
+    set load_x [expr {$load_x + $pin_x}]
+    set load_y [expr {$load_y + $pin_y}]
+  }
+  set x [expr {($x + $load_x / [llength $loads]) / 2.0 / $::dbu}]
+  set y [expr {($y + $load_y / [llength $loads]) / 2.0 / $::dbu}]
+  set name eco_split_[incr ::split_count]
+  insert_buffer -buffer_cell $buffer -net $net -load_pins $loads -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  set new_net [get_nets -of_objects [lindex $loads 0]]
+  set new_pins [get_pins -of_objects $new_net]
+  if {$span > 0} {
+    set_load [format %.4f [expr {$wire * [pin_span $new_pins] / $span}]] $new_net
+  }
+}
+
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -violators -no_line_splits
+set electrical_report [utl::redirectStringEnd]
+set split_nets {}
+foreach line [split $electrical_report \n] {
+  if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq "" || [dict exists $split_nets [get_full_name $net]]
+      || [[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} {
+    continue
+  }
+  dict set split_nets [get_full_name $net] 1
+
+  if {[get_property $pin direction] eq "input"} {
+    split_off $net $driver $pin $split_buffer
+    continue
+  }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 1} {
+    set buffer [expr {[get_property $loads slack_max] < $split_slack ? $split_strong_buffer : $split_buffer}]
+    split_off $net $driver $loads $buffer
+    continue
+  }
+  set spare [lmap load $loads {
+    if {[get_property $load slack_max] < $split_slack} {
+      continue
+    }
+    set load
+  }]
+  if {![llength $spare]} {
+    lappend split_skipped [get_full_name $net]
+    continue
+  }
+  split_off $net $driver $spare $split_buffer
+}
+utl::info FLW 106 "capacitance and slew: [expr {[dict size $split_nets] - [llength $split_skipped]}] nets split by $split_count buffers"
+if {[llength $split_skipped]} {
+  utl::warn FLW 107 "capacitance and slew: nets left with critical loads only: [join $split_skipped {, }]"
+}
+report_step "violating nets split"
+
+# ----------------------------------------------------------------------------
+# Setup and hold
+# ----------------------------------------------------------------------------
 
 # Setup is mended by sizing alone, hold by buffers of the approved cells
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes -skip_pin_swap \

@@ -170,3 +170,12 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none
      - DRC and LVS clean; 0 router violations; no antenna net
      - 1,303,600 um2 of cells, 4.79 m of wire, 71.2 mW
+   * - 2026-12-27-eco-second-pass
+     - ECO stage of this record on the final ECO database of release 1.0
+     - ECO stage, kept; sign-off of timing and electrical only
+     - +0.043 ns
+     - 0
+     - +0.175 ns slow, +0.030 ns fast (sign-off)
+     - none
+     - 0 router violations; no antenna net; not checked by DRC
+     - 13 cells changed; 1 SRAM output pin at 64.62 fF against 64

@@ -89,6 +89,12 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
 - Setup: the ECO stage met it on the route of 0c4cccb (+0.003 ns) before it had a clock trim. On
   release 1.0 the trim moved the worst path to a clock-gate enable, and the stage's sizing-only repair
   left 21 ps.
+- Both: the ECO stage now repairs setup to +0.03 ns, splits the nets over their capacitance limit with
+  buffers chosen by the loads' slack, and trims the clock only when the spread is 0.05 ns over its
+  goal. A second pass of that stage on the release 1.0 database (run record ECO stage on the release
+  1.0 database) gave setup +0.043 ns and no data net over 0.30 pF, and the sign-off of timing and
+  electrical alone left one SRAM output at 64.62 fF against 64 fF with its antenna diodes counted.
+  These changes have not been through a whole run.
 
 ## Known weaknesses
 
