@@ -389,11 +389,13 @@ class Block:
                                  None if key is None else key[1], entry_address)
         return result
 
-    def segment(self, beats, memory, statuses, duplicates):
+    def segment(self, beats, memory, statuses, duplicates, enable_from=None):
         """Run one segment of descriptors.
 
         statuses and duplicates give, for each message in order, the engine's
         18-bit status word and whether the engine repeats it as a stray.
+        enable_from maps the index of a descriptor in the segment to an
+        ENGINE_ENABLE value that is in force from that job on.
         Returns (messages, records, table_reads); the line fills in job order
         are in line_fills while the cache contents are known.
         """
@@ -401,7 +403,9 @@ class Block:
         messages = []
         records = []
         table_reads = []
-        for descriptor in frame_descriptors(beats):
+        for number, descriptor in enumerate(frame_descriptors(beats)):
+            if enable_from and number in enable_from:
+                self.registers.write_engine_enable(enable_from[number])
             result = self.job(descriptor, memory)
             slot = self.sequence % (1 << self.registers.ring_log2)
             descriptor_address = (self.registers.ring_base + 32 * slot) & ADDRESS_MASK
@@ -537,6 +541,16 @@ def self_test():
     check("abort", (messages[0].abort, messages[0].entry_beat, messages[0].status), (True, 1 << 121, 0))
     check("abort record", records[0][0], 0x0003 | (4 << 16) | (5 << 24))
     check("abort counters", block.counters.words(), [1, 1, 1, 1, 0, 0, 0, 0, 0, 1, 0, 0])
+
+    # Enable cleared between two jobs of one engine
+    memory.write(0x66_0000_0110, 0xBBBB, 0, KIND_TABLE)
+    block = Block()
+    block.registers.write_engine_enable(0xFF)
+    beats = _descriptor(0x0004, 5, 1, 0x12_3456_7840, 0x66_0000_0100, 0x10)
+    beats += _descriptor(0x0005, 5, 1, 0x12_3456_7840, 0x66_0000_0100, 0x10)
+    messages, records, reads = block.segment(beats, memory, [0x1, 0x2], [False, False], {1: 0xDF})
+    check("enable change", [(r[0] >> 16) & 0xFF for r in records], [ERROR_NONE, ERROR_DISABLED])
+    check("enable change messages", len(messages), 1)
 
     # Victim choice: invalid ways in order, then the tree, which every use points away
     cache = DescriptorCache()
