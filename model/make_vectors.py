@@ -42,7 +42,7 @@ FIELDS = [
     "dsp_low_period", "dsp_low_length", "cpl_low_period", "cpl_low_length",
     "measure_first", "measure_last", "figure", "stray_gap", "status_burst",
     "fill_first", "fill_count", "table_lat_min", "table_lat_max", "freeze", "edge_status",
-    "key_fill_first", "key_fill_count",
+    "key_fill_first", "key_fill_count", "access",
 ]
 
 FLAG_INVALIDATE = 1 << 0
@@ -67,6 +67,13 @@ FLAG_CHECK_ROW_REUSE = 1 << 18
 FLAG_FROZEN_INVALIDATE = 1 << 19
 FLAG_CHECK_KEY_FILLS = 1 << 20
 FLAG_RESET_STRAYS = 1 << 21
+FLAG_CREDIT_WRAP = 1 << 22
+
+# Register access of a segment: [31] present, [30] write, [25:16] address, [15:0] data
+ACCESS_PRESENT = 1 << 31
+ACCESS_WRITE = 1 << 30
+
+REGISTER_CREDIT = 0x020
 
 FIGURE_NONE = 0
 FIGURE_CYCLES_PER_JOB = 1
@@ -81,7 +88,7 @@ DEFAULT_KNOBS = dict(
     slow_mask=0, slow_credit_delay=0,
     dsp_low_period=0, dsp_low_length=0, cpl_low_period=0, cpl_low_length=0,
     measure_first=0, measure_last=0, figure=FIGURE_NONE, stray_gap=4, status_burst=0,
-    int_lo=0, int_hi=0, table_lat_min=0, table_lat_max=0, freeze=0, edge_status=0,
+    int_lo=0, int_hi=0, table_lat_min=0, table_lat_max=0, freeze=0, edge_status=0, access=0,
 )
 
 
@@ -1324,6 +1331,45 @@ def case_mixed(case):
         case.end()
 
 
+def access_word(address, data=None):
+    """A register access of a segment, a read when data is None."""
+    word = ACCESS_PRESENT | (address << 16)
+    if data is not None:
+        word |= ACCESS_WRITE | (data & 0xFFFF)
+    return word
+
+
+def case_credit_wrap(case):
+    """An engine's 4-bit credit counter at 15 takes one more credit pulse.
+
+    The first segment writes 15 with nothing in flight, and the engine then
+    returns one credit more than it took. The other two load CREDIT while
+    int_lo messages are in flight, so their credits take the counter past 15.
+    The engine's next job is taken after the wrap and must wait with no header
+    until the bench returns int_hi spare credits, and then at most that many
+    may be in use. The job after the CREDIT write is held back at the ring DMA
+    until the counter has wrapped.
+    """
+    rng = case.rng
+    engines = rng.sample(range(8), 3)
+    routes = [(engines[0], 15, 0, None, 3), (engines[1], 4, 2, 14, 2),
+              (engines[2], 2, 1, 15, 1)]
+    for engine, initial, ahead, value, returned in routes:
+        credits = [4] * 8
+        credits[engine] = initial
+        others = [e for e in range(8) if e != engine]
+        access = 0 if value is None else access_word(REGISTER_CREDIT + 4 * engine, value)
+        case.begin(enable=0xFF, credits=credits, slow_mask=1 << engine, slow_credit_delay=300,
+                   flags=FLAG_CREDIT_WRAP | FLAG_CHECK_CREDIT_PEAK, int_lo=ahead, int_hi=returned,
+                   access=access)
+        for _ in range(ahead):
+            case.good_job(engine=engine)
+        case.good_job(engine=engine, gaps=(255, 255, 255, 0) if ahead else None)
+        for number in range(10):
+            case.good_job(engine=engine if number % 2 == 0 else rng.choice(others))
+        case.end()
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1336,11 +1382,12 @@ CASES = {
     "reset_both": case_reset_both,
     "mixed": case_mixed,
     "reset_random": case_reset_random,
+    "credit_wrap": case_credit_wrap,
 }
 
 # Each case is seeded from its place in this list, so that a new case moves no other
 SEED_ORDER = ["backpressure", "errors", "latency", "mixed", "registers", "reset_both", "reset_cfg",
-              "reset_core", "stale", "workload", "reset_random"]
+              "reset_core", "stale", "workload", "reset_random", "credit_wrap"]
 
 
 def main():

@@ -973,6 +973,9 @@ module jrp_tb;
     kind = (flags >> 8) & 3;
     if (!started[segment]) begin
       setup_segment(segment);
+      if ((flags & FLAG_CREDIT_WRAP) != 0 && field(segment, F_ACCESS) == 0) begin
+        return_spare_credit(segment);
+      end
       start_traffic(segment);
     end
     segment_start = core_cycle;
@@ -982,6 +985,9 @@ module jrp_tb;
     interrupt_low = field(segment, F_INT_LO);
     interrupt_high = field(segment, F_INT_HI);
     interrupt_cycle = random_range(sequence_state, interrupt_low, interrupt_high);
+    if ((flags & FLAG_CREDIT_WRAP) != 0) begin
+      credit_wrap(segment);
+    end
 
     while (!segment_complete() || !reset_done) begin
       if (!reset_done && (flags & FLAG_OFFSET_LOOP) != 0) begin
@@ -1019,6 +1025,124 @@ module jrp_tb;
     if (!interrupted) begin
       check_segment_end(segment);
     end
+  endtask
+
+  // ==========================================================================
+  // Credit counter wrap
+  // ==========================================================================
+
+  localparam int WRAP_HOLD_CYCLES = 400;
+
+  // The engine under test is the segment's only slow engine
+  function automatic int slow_engine(int segment);
+    for (int e = 0; e < 8; e++) begin
+      if (field(segment, F_SLOW_MASK) == (1 << e)) begin
+        return e;
+      end
+    end
+    fail($sformatf("vectors: segment %0d needs exactly one slow engine", segment));
+    return 0;
+  endfunction
+
+  task automatic wait_until_message(int message);
+    while (message_pointer < message) begin
+      wait_core(1);
+      check_progress();
+    end
+  endtask
+
+  // The engine returns one credit more than it took, with nothing in flight
+  task automatic return_spare_credit(int segment);
+    int e;
+    e = slow_engine(segment);
+    spare_credits[e] = 1;
+    wait (spare_credits[e] == 0);
+    wait_core(4);
+    $display("segment %0d: engine %0d returned a spare credit with its counter at %0d", segment,
+             e, shadow_credit[e]);
+  endtask
+
+  // A credit pulse at a count of 15 leaves the engine without a credit. Its
+  // next job must wait at dispatch, with no header offered, until more
+  // credits return, and then use only those.
+  task automatic credit_wrap(int segment);
+    int          e;
+    int          access;
+    int          ahead;
+    int          held;
+    int          returned;
+    logic [31:0] value;
+    longint      hold_end;
+    longint      release_cycle;
+    e       = slow_engine(segment);
+    access  = field(segment, F_ACCESS);
+    ahead   = field(segment, F_INT_LO);
+    returned = field(segment, F_INT_HI);
+    held    = message_first + ahead;
+    wait (dma_start_segment < 0);
+
+    // CREDIT write with messages in flight
+    if (access != 0) begin
+      value = 32'(access & 16'hFFFF);
+      if ((access & ACCESS_WRITE) == 0 || 10'(access >> 16) != R_CREDIT + 10'(4 * e)) begin
+        fail($sformatf("vectors: segment %0d access %08x is not a CREDIT_%0d write", segment,
+                       access, e));
+      end
+      wait_until_message(held);
+      if (u_engines.outstanding[e] != ahead) begin
+        fail($sformatf("vectors: engine %0d has %0d credits in use at its CREDIT write, expected %0d",
+                       e, u_engines.outstanding[e], ahead));
+      end
+      write_register(R_CREDIT + 10'(4 * e), value);
+      if (u_engines.outstanding[e] != ahead || message_pointer != held) begin
+        fail($sformatf("vectors: engine %0d returned a credit or took a header during its CREDIT write",
+                       e));
+      end
+      shadow_credit[e] = value[3:0];
+      credit_limit[e] = int'(value[3:0]) + ahead;
+      $display("segment %0d: CREDIT_%0d loaded with %0d with %0d messages in flight, cycle %0d",
+               segment, e, value[3:0], ahead, core_cycle);
+    end
+
+    // Wrap on the last returned credit
+    while (u_engines.outstanding[e] > 0) begin
+      wait_core(1);
+      check_progress();
+    end
+    if (credit_limit[e] != 0) begin
+      fail($sformatf("vectors: the credit counter of engine %0d ends at %0d instead of wrapping to 0",
+                     e, credit_limit[e]));
+    end
+    if (message_pointer != held || (access != 0 && beats_taken >= 4 * (ahead + 1))) begin
+      fail($sformatf("vectors: the job held on engine %0d was taken before its counter wrapped",
+                     e));
+    end
+    $display("segment %0d: credit counter of engine %0d wrapped to 0 in cycle %0d", segment, e,
+             core_cycle);
+
+    // Hold with no header offered
+    while (beats_taken < 4 * (ahead + 1)) begin
+      wait_core(1);
+      check_progress();
+    end
+    hold_end = core_cycle + WRAP_HOLD_CYCLES;
+    while (core_cycle < hold_end) begin
+      wait_core(1);
+      if (dsp_valid || message_pointer != held) begin
+        fail($sformatf("engine %0d offered a header with its credit counter wrapped to 0 (dsp_valid %0d, %0d messages sent, %0d expected)",
+                       e, dsp_valid, message_pointer - message_first, held - message_first));
+        break;
+      end
+    end
+    read_register(R_CREDIT + 10'(4 * e), 32'(shadow_credit[e]));
+
+    // Spare credits release the job
+    credit_peak[e] = 0;
+    spare_credits[e] = returned;
+    release_cycle = core_cycle;
+    wait_until_message(held + 1);
+    $display("segment %0d: %0d spare credits returned to engine %0d, its job sent %0d cycles later",
+             segment, returned, e, header_cycle[held] - release_cycle);
   endtask
 
   // ==========================================================================

@@ -166,6 +166,7 @@ module jrp_tb_engines
       for (int e = 0; e < 8; e++) begin
         credits[e].delete();
         outstanding[e] = 0;
+        spare_credits[e] = 0;
       end
       for (int t = 0; t < 64; t++) begin
         waiting[t] = 1'b0;
@@ -505,22 +506,37 @@ module jrp_tb_engines
         reset_stray_from = -1;
       end
 
-      // Credit pulses, one per engine and cycle
+      // Credit pulses, one per engine and cycle. Spare pulses go when no
+      // message's credit is due.
       for (int e = 0; e < 8; e++) begin
         int pick;
+        bit spare;
         pick = -1;
         for (int i = 0; i < credits[e].size(); i++) begin
           if (pick < 0 && credits[e][i] <= core_cycle) begin
             pick = i;
           end
         end
-        dsp_credit[e] <= pick >= 0;
-        if (pick >= 0 && trace) begin
-          $display("%0d credit %0d", core_cycle, e);
+        spare = pick < 0 && spare_credits[e] > 0;
+        dsp_credit[e] <= pick >= 0 || spare;
+        if ((pick >= 0 || spare) && trace) begin
+          $display("%0d credit %0d%s", core_cycle, e, spare ? " spare" : "");
         end
         if (pick >= 0) begin
           credits[e].delete(pick);
           outstanding[e]--;
+        end
+        if (spare) begin
+          spare_credits[e]--;
+          credit_limit[e]++;
+        end
+
+        // The 4-bit counter wraps from 15 to 0, which leaves the engine no credit
+        if (credit_limit[e] - outstanding[e] > 15) begin
+          credit_limit[e] -= 16;
+          if (trace) begin
+            $display("%0d credit counter of engine %0d wraps to 0", core_cycle, e);
+          end
         end
       end
 
@@ -548,7 +564,7 @@ module jrp_tb_engines
 
       engines_idle = statuses.size() == 0 && beat == 0 && !holding_status;
       for (int e = 0; e < 8; e++) begin
-        if (credits[e].size() > 0) begin
+        if (credits[e].size() > 0 || spare_credits[e] > 0) begin
           engines_idle = 1'b0;
         end
       end

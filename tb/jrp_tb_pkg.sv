@@ -70,6 +70,7 @@ package jrp_tb_pkg;
   localparam int F_EDGE_STATUS        = 44;
   localparam int F_KEY_FILL_FIRST     = 45;
   localparam int F_KEY_FILL_COUNT     = 46;
+  localparam int F_ACCESS             = 47;
 
   // Segment flags
   localparam int FLAG_INVALIDATE        = 1 << 0;
@@ -91,6 +92,11 @@ package jrp_tb_pkg;
   localparam int FLAG_FROZEN_INVALIDATE = 1 << 19;
   localparam int FLAG_CHECK_KEY_FILLS   = 1 << 20;
   localparam int FLAG_RESET_STRAYS      = 1 << 21;
+  localparam int FLAG_CREDIT_WRAP       = 1 << 22;
+
+  // Register access of a segment: [31] present, [30] write, [25:16] address, [15:0] data
+  localparam int ACCESS_PRESENT = 1 << 31;
+  localparam int ACCESS_WRITE   = 1 << 30;
 
   localparam int INTERRUPT_NONE = 0;
   localparam int INTERRUPT_CORE = 1;
@@ -336,6 +342,9 @@ package jrp_tb_pkg;
   int credit_limit [8];
   int credit_peak  [8];
 
+  // Credit pulses that an engine returns beyond its messages, one per cycle
+  int spare_credits [8];
+
   // Events seen at the pins, for bounds on counter snapshots
   int unsigned seen [COUNTER_WORDS];
 
@@ -398,6 +407,7 @@ package jrp_tb_pkg;
       read_pointer[e] = 0;
       credit_limit[e] = 4;
       credit_peak[e] = 0;
+      spare_credits[e] = 0;
     end
     for (int i = 0; i < COUNTER_WORDS; i++) begin
       seen[i] = 0;
