@@ -68,11 +68,13 @@ FLAG_FROZEN_INVALIDATE = 1 << 19
 FLAG_CHECK_KEY_FILLS = 1 << 20
 FLAG_RESET_STRAYS = 1 << 21
 FLAG_CREDIT_WRAP = 1 << 22
+FLAG_ENABLE_HELD = 1 << 23
 
 # Register access of a segment: [31] present, [30] write, [25:16] address, [15:0] data
 ACCESS_PRESENT = 1 << 31
 ACCESS_WRITE = 1 << 30
 
+REGISTER_ENGINE_ENABLE = 0x014
 REGISTER_CREDIT = 0x020
 
 FIGURE_NONE = 0
@@ -183,6 +185,7 @@ class Segment:
         self.beats = []
         self.memory_writes = []
         self.duplicate_pct = 0
+        self.enable_from = {}
 
 
 class Case:
@@ -295,7 +298,8 @@ class Case:
         statuses = [self.rng.getrandbits(18) for _ in range(count)]
         duplicates = [self.rng.randrange(100) < segment.duplicate_pct for _ in range(count)]
         messages, records, table_reads = self.block.segment(
-            [(data, last) for data, last, _ in segment.beats], self.memory, statuses, duplicates)
+            [(data, last) for data, last, _ in segment.beats], self.memory, statuses, duplicates,
+            segment.enable_from)
 
         for message in messages:
             message.record_index += len(self.records)
@@ -562,6 +566,12 @@ class Case:
 
     def job_id(self):
         return self.rng.getrandbits(16)
+
+    def enable_change(self, value):
+        """ENGINE_ENABLE written during the segment, in force from the next descriptor on."""
+        count = sum(1 for _, last, _ in self.segment.beats if last)
+        self.segment.enable_from[count] = value
+        self.engine_enable = value
 
     def enabled_engines(self):
         return [e for e in range(8) if (self.engine_enable >> e) & 1]
@@ -1370,6 +1380,32 @@ def case_credit_wrap(case):
         case.end()
 
 
+def case_enable_held(case):
+    """ENGINE_ENABLE cleared while a header waits on the pins for dsp_ready.
+
+    Dispatch is frozen from the segment's start, so the first job's header
+    waits on the pins while the bench clears its engine's enable, and that
+    message goes out whole. The engine's later jobs reach the dispatch head
+    only after the write and end with DISABLED. With one credit, the second
+    job is waiting at the head for it when the enable falls.
+    """
+    rng = case.rng
+    for engine in rng.sample(range(8), 3):
+        enable = 0xFF & ~(1 << engine)
+        credits = [4] * 8
+        credits[engine] = 1
+        others = [e for e in range(8) if e != engine]
+        case.begin(enable=0xFF, credits=credits, slow_mask=1 << engine, slow_credit_delay=1500,
+                   freeze=500, flags=FLAG_ENABLE_HELD,
+                   access=access_word(REGISTER_ENGINE_ENABLE, enable))
+        case.good_job(engine=engine)
+        case.enable_change(enable)
+        case.good_job(engine=engine)
+        for number in range(8):
+            case.good_job(engine=engine if number % 3 == 0 else rng.choice(others))
+        case.end()
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1383,11 +1419,12 @@ CASES = {
     "mixed": case_mixed,
     "reset_random": case_reset_random,
     "credit_wrap": case_credit_wrap,
+    "enable_held": case_enable_held,
 }
 
 # Each case is seeded from its place in this list, so that a new case moves no other
 SEED_ORDER = ["backpressure", "errors", "latency", "mixed", "registers", "reset_both", "reset_cfg",
-              "reset_core", "stale", "workload", "reset_random", "credit_wrap"]
+              "reset_core", "stale", "workload", "reset_random", "credit_wrap", "enable_held"]
 
 
 def main():

@@ -988,6 +988,9 @@ module jrp_tb;
     if ((flags & FLAG_CREDIT_WRAP) != 0) begin
       credit_wrap(segment);
     end
+    if ((flags & FLAG_ENABLE_HELD) != 0) begin
+      enable_held(segment);
+    end
 
     while (!segment_complete() || !reset_done) begin
       if (!reset_done && (flags & FLAG_OFFSET_LOOP) != 0) begin
@@ -1143,6 +1146,53 @@ module jrp_tb;
     wait_until_message(held + 1);
     $display("segment %0d: %0d spare credits returned to engine %0d, its job sent %0d cycles later",
              segment, returned, e, header_cycle[held] - release_cycle);
+  endtask
+
+  // ==========================================================================
+  // Engine enable falling under a waiting header
+  // ==========================================================================
+
+  // The first message's header waits on the pins with dsp_ready held low
+  // while the engine's enable is cleared. That message must go out whole.
+  // The engine's later jobs reach the dispatch head after the write and end
+  // with DISABLED, without waiting for the credit that the first one took.
+  task automatic enable_held(int segment);
+    int          e;
+    int          access;
+    longint      write_start;
+    e = slow_engine(segment);
+    access = field(segment, F_ACCESS);
+    if (int'(message_words[message_first][218:216]) != e || 10'(access >> 16) != R_ENABLE
+        || (access & ACCESS_WRITE) == 0 || freeze_until <= core_cycle) begin
+      fail($sformatf("vectors: segment %0d does not hold a header of engine %0d for an ENGINE_ENABLE write",
+                     segment, e));
+    end
+
+    // Write under the held header
+    while (!(dsp_valid && message_pointer == message_first)) begin
+      wait_core(1);
+      check_progress();
+    end
+    write_start = core_cycle;
+    shadow_enable = 32'(access & 16'h00FF);
+    write_register(R_ENABLE, shadow_enable);
+    $display("segment %0d: ENGINE_ENABLE %02x written in cycles %0d to %0d with the header of engine %0d on the pins",
+             segment, shadow_enable, write_start, core_cycle, e);
+    if (core_cycle >= freeze_until) begin
+      fail($sformatf("vectors: segment %0d released dsp_ready before the ENGINE_ENABLE write ended",
+                     segment));
+    end
+
+    // Records ahead of the returned credit
+    wait_until_message(message_first + 1);
+    while (record_pointer < record_end && u_engines.outstanding[e] > 0) begin
+      wait_core(1);
+      check_progress();
+    end
+    if (record_pointer < record_end) begin
+      fail($sformatf("segment %0d: %0d records not retired when engine %0d got its credit back; a DISABLED job waited for it",
+                     segment, record_end - record_pointer, e));
+    end
   endtask
 
   // ==========================================================================

@@ -93,6 +93,7 @@ package jrp_tb_pkg;
   localparam int FLAG_CHECK_KEY_FILLS   = 1 << 20;
   localparam int FLAG_RESET_STRAYS      = 1 << 21;
   localparam int FLAG_CREDIT_WRAP       = 1 << 22;
+  localparam int FLAG_ENABLE_HELD       = 1 << 23;
 
   // Register access of a segment: [31] present, [30] write, [25:16] address, [15:0] data
   localparam int ACCESS_PRESENT = 1 << 31;
