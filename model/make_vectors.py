@@ -69,13 +69,23 @@ FLAG_CHECK_KEY_FILLS = 1 << 20
 FLAG_RESET_STRAYS = 1 << 21
 FLAG_CREDIT_WRAP = 1 << 22
 FLAG_ENABLE_HELD = 1 << 23
+FLAG_RELEASE_ACCESS = 1 << 24
 
 # Register access of a segment: [31] present, [30] write, [25:16] address, [15:0] data
 ACCESS_PRESENT = 1 << 31
 ACCESS_WRITE = 1 << 30
 
+OUTCOME_EITHER = 0
+OUTCOME_ERROR = 1
+OUTCOME_DONE = 2
+
+REGISTER_ID = 0x000
+REGISTER_RING_BASE_LO = 0x008
+REGISTER_RING_LOG2 = 0x010
 REGISTER_ENGINE_ENABLE = 0x014
 REGISTER_CREDIT = 0x020
+REGISTER_DISPATCHED = 0x040
+REGISTER_ACCEPTED = 0x060
 
 FIGURE_NONE = 0
 FIGURE_CYCLES_PER_JOB = 1
@@ -1406,6 +1416,60 @@ def case_enable_held(case):
         case.end()
 
 
+# The core's release may still be crossing to the register port for 5 cfg_clk cycles
+RELEASE_WINDOW_PS = 5 * 20000
+
+
+def case_reset_window(case):
+    """Register accesses whose csr_req rises at set times around a core reset's end.
+
+    Each segment resets the core alone and releases it int_lo ps before
+    csr_req rises (after it, when negative). An access other than ID made in
+    reset ends with csr_err, one in the window may end either way, and one
+    after it completes. A read of ID completes in every case. The offsets
+    step through the window every 2.5 ns, so that the bench can report where
+    the errors end, and crowd both of its ends.
+    """
+    rng = case.rng
+    window = RELEASE_WINDOW_PS
+    offsets = [-19500, -10000, -3000, -1000, -200, 200, 1000]
+    offsets += [step * 2500 + rng.randrange(-1000, 1000) for step in range(1, 40)]
+    offsets += [window - 1000, window - 500, window - 100]
+    offsets += [window + 100, window + 200, window + 500]
+    offsets += sorted(window + rng.randrange(100, 3000) for _ in range(12))
+    offsets += [window + 5000, window + 10000, window + 20000, window + 40000]
+    for offset in offsets:
+        choice = rng.randrange(10)
+        engine = rng.randrange(8)
+        if choice == 0:
+            address, data = REGISTER_ID, None
+        elif choice < 4:
+            address, data = rng.choice([REGISTER_RING_LOG2, REGISTER_RING_BASE_LO,
+                                        REGISTER_ENGINE_ENABLE, REGISTER_CREDIT + 4 * engine,
+                                        REGISTER_DISPATCHED + 4 * engine,
+                                        REGISTER_ACCEPTED]), None
+        else:
+            address, data = rng.choice([
+                (REGISTER_RING_LOG2, rng.choice([n for n in range(17) if n != 8])),
+                (REGISTER_RING_BASE_LO, rng.getrandbits(11) << 5 | 0x20),
+                (REGISTER_ENGINE_ENABLE, rng.randrange(1, 256)),
+                (REGISTER_CREDIT + 4 * engine, rng.choice([n for n in range(16) if n != 4]))])
+        if address == REGISTER_ID:
+            outcome = OUTCOME_DONE
+        elif offset < 0:
+            outcome = OUTCOME_ERROR
+        elif offset <= window:
+            outcome = OUTCOME_EITHER
+        else:
+            outcome = OUTCOME_DONE
+        case.begin(flags=FLAG_AFTER_RESET | FLAG_SKIP_SETUP | FLAG_RELEASE_ACCESS | FLAG_NOISE,
+                   int_lo=offset, int_hi=outcome, access=access_word(address, data))
+        case.end()
+    case.begin(enable=0xFF)
+    traffic(case, 30)
+    case.end()
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1420,11 +1484,13 @@ CASES = {
     "reset_random": case_reset_random,
     "credit_wrap": case_credit_wrap,
     "enable_held": case_enable_held,
+    "reset_window": case_reset_window,
 }
 
 # Each case is seeded from its place in this list, so that a new case moves no other
 SEED_ORDER = ["backpressure", "errors", "latency", "mixed", "registers", "reset_both", "reset_cfg",
-              "reset_core", "stale", "workload", "reset_random", "credit_wrap", "enable_held"]
+              "reset_core", "stale", "workload", "reset_random", "credit_wrap", "enable_held",
+              "reset_window"]
 
 
 def main():

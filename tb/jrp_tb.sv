@@ -972,6 +972,9 @@ module jrp_tb;
     flags = field(segment, F_FLAGS);
     kind = (flags >> 8) & 3;
     if (!started[segment]) begin
+      if ((flags & FLAG_RELEASE_ACCESS) != 0) begin
+        release_access(segment);
+      end
       setup_segment(segment);
       if ((flags & FLAG_CREDIT_WRAP) != 0 && field(segment, F_ACCESS) == 0) begin
         return_spare_credit(segment);
@@ -1196,6 +1199,146 @@ module jrp_tb;
   endtask
 
   // ==========================================================================
+  // Register access against the core reset's release
+  // ==========================================================================
+
+  realtime core_release_time;
+  realtime request_rise_time;
+  realtime ack_rise_time;
+  real     window_error_latest = -1.0e9;
+  real     window_done_earliest = 1.0e9;
+  int      window_accesses = 0;
+
+  always @(posedge core_rst_n) core_release_time = $realtime;
+  always @(posedge csr_req) request_rise_time = $realtime;
+  always @(posedge csr_ack) ack_rise_time = $realtime;
+
+  function automatic logic [31:0] idle_value(logic [9:0] address);
+    if (address == R_ID) begin
+      return ID_VALUE;
+    end
+    if (address >= R_DISPATCHED) begin
+      return 32'd0;
+    end
+    return shadow_value(address);
+  endfunction
+
+  task automatic write_shadow(logic [9:0] address, logic [31:0] data);
+    case (address)
+      R_RING_BASE_LO: shadow_base_lo = data;
+      R_RING_BASE_HI: shadow_base_hi = data;
+      R_RING_LOG2:    shadow_log2 = data;
+      R_ENABLE:       shadow_enable = data;
+      default: begin
+        shadow_credit[(address - R_CREDIT) >> 2] = data[3:0];
+        credit_limit[(address - R_CREDIT) >> 2] = int'(data[3:0]);
+      end
+    endcase
+  endtask
+
+  // A core reset alone at the minimum length, released a set time before
+  // csr_req rises. The master raises csr_req 1 ns after a cfg_clk edge, so
+  // the release is placed from that edge. A negative offset releases after
+  // the request.
+  task automatic release_access(int segment);
+    int          access;
+    int          outcome;
+    bit          write;
+    logic [9:0]  address;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    bit          error;
+    bit          done;
+    real         offset;
+    real         measured;
+    real         cycles;
+    realtime     edge_time;
+    realtime     request_time;
+    realtime     release_time;
+    access  = field(segment, F_ACCESS);
+    outcome = field(segment, F_INT_HI);
+    offset  = real'(field(segment, F_INT_LO)) / 1000.0;
+    write   = (access & ACCESS_WRITE) != 0;
+    address = 10'(access >> 16);
+    data    = 32'(access & 16'hFFFF);
+
+    reset_noise = (field(segment, F_FLAGS) & FLAG_NOISE) != 0;
+    assert_reset(INTERRUPT_CORE);
+    hold_reset();
+
+    // Release and request
+    @(posedge cfg_clk);
+    edge_time = $realtime;
+    request_time = edge_time + CFG_PERIOD_NS + 1.0;
+    while (request_time - offset < edge_time) begin
+      request_time += CFG_PERIOD_NS;
+    end
+    release_time = request_time - offset;
+    fork
+      begin
+        #(release_time - $realtime);
+        release_reset(INTERRUPT_CORE);
+      end
+      begin
+        #(request_time - CFG_PERIOD_NS - 0.5 - $realtime);
+        u_csr.access(write, address, data, read_data, error, done);
+      end
+    join
+
+    measured = request_rise_time - core_release_time;
+    cycles = (ack_rise_time - request_rise_time) / CFG_PERIOD_NS;
+    $display("csr_req %0.3f ns after core_rst_n rose: %s 0x%03x, csr_err %0d, data %08x, csr_ack after %0.2f cfg cycles",
+             measured, write ? "write" : "read", address, error, read_data, cycles);
+    window_accesses++;
+    if (measured < offset - 0.001 || measured > offset + 0.001) begin
+      fail($sformatf("csr_req rose %0.3f ns after the release, the vectors ask for %0.3f ns",
+                     measured, offset));
+    end
+
+    // Completion and allowed outcome
+    if (!done) begin
+      fail($sformatf("access %0.3f ns after the core release did not end", offset));
+    end else if (cycles > 16.0) begin
+      fail($sformatf("access %0.3f ns after the core release ended after %0.2f cfg cycles, at most 16",
+                     offset, cycles));
+    end
+    if (error && read_data != 32'd0) begin
+      fail($sformatf("access %0.3f ns after the core release: csr_err with data %08x", offset,
+                     read_data));
+    end
+    if (outcome == OUTCOME_ERROR && done && !error) begin
+      fail($sformatf("access %0.3f ns after the core release, with the core in reset when csr_req rose: no csr_err",
+                     offset));
+    end
+    if (outcome == OUTCOME_DONE && done && error) begin
+      fail($sformatf("access to 0x%03x %0.3f ns after the core release, outside the %0.0f ns window: csr_err",
+                     address, offset, 5.0 * CFG_PERIOD_NS));
+    end
+    if (done && !error && !write && read_data != idle_value(address)) begin
+      fail($sformatf("read of 0x%03x %0.3f ns after the core release returned %08x, expected %08x",
+                     address, offset, read_data, idle_value(address)));
+    end
+    if (address != R_ID && error) begin
+      window_error_latest = offset > window_error_latest ? offset : window_error_latest;
+    end
+    if (address != R_ID && !error && offset >= 0.0) begin
+      window_done_earliest = offset < window_done_earliest ? offset : window_done_earliest;
+    end
+
+    // A write took effect exactly when it ended without csr_err. The read-back
+    // waits for the window to pass, or it could end with csr_err itself.
+    if (write && done && !error) begin
+      write_shadow(address, data);
+    end
+    while ($realtime < core_release_time + 5.0 * CFG_PERIOD_NS) begin
+      @(posedge cfg_clk);
+    end
+    if (write) begin
+      read_register(address, shadow_value(address));
+    end
+  endtask
+
+  // ==========================================================================
   // Register checks
   // ==========================================================================
 
@@ -1349,6 +1492,10 @@ module jrp_tb;
 
   task automatic finish();
     $display("peak jobs waiting for a status: %0d", waiting_peak);
+    if (window_accesses > 0) begin
+      $display("release window: latest csr_err %0.3f ns, earliest access without it %0.3f ns after core_rst_n rose",
+               window_error_latest, window_done_earliest);
+    end
     if (hit_latency_seen) begin
       $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
     end

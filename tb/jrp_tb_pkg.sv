@@ -94,10 +94,16 @@ package jrp_tb_pkg;
   localparam int FLAG_RESET_STRAYS      = 1 << 21;
   localparam int FLAG_CREDIT_WRAP       = 1 << 22;
   localparam int FLAG_ENABLE_HELD       = 1 << 23;
+  localparam int FLAG_RELEASE_ACCESS    = 1 << 24;
 
   // Register access of a segment: [31] present, [30] write, [25:16] address, [15:0] data
   localparam int ACCESS_PRESENT = 1 << 31;
   localparam int ACCESS_WRITE   = 1 << 30;
+
+  // Outcome of an access near the core reset's release
+  localparam int OUTCOME_EITHER = 0;
+  localparam int OUTCOME_ERROR  = 1;
+  localparam int OUTCOME_DONE   = 2;
 
   localparam int INTERRUPT_NONE = 0;
   localparam int INTERRUPT_CORE = 1;
