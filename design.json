@@ -72,7 +72,10 @@
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=errors +seed=3",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=credit_wrap",
+      "+test=enable_held",
+      "+test=reset_window"
     ]
   },
   "spec": "doc/specification.rst",
