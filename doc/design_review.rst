@@ -564,7 +564,11 @@ correction of the documents or a weakness that stays listed.
      - None in the RTL, which is frozen. The interface document states the
        wrap, and the integration notes require an engine never to return
        more credits than messages. It stays a known weakness.
-     - No test. The bench's engines never over-return credits.
+     - ``+test=credit_wrap``: the wrap after a credit returned beyond the
+       messages and after CREDIT writes with messages in flight. No header
+       is offered for 400 cycles, and then only the returned credits are
+       used. A wrap in the cycle of a header acceptance or a CREDIT load is
+       not tested.
    * - 42
      - DISABLED was documented as decided before the header is accepted.
        The RTL decides it when the header enters the output or skid
@@ -572,8 +576,10 @@ correction of the documents or a weakness that stays listed.
        ``dsp_ready`` does not stop that message.
      - Minor
      - The interface document now states the RTL's rule.
-     - No test. The bench changes the enables only between segments
-       (``+test=errors``, ``+test=mixed``), never while a header waits.
+     - ``+test=enable_held``: the enable falls while the header waits on
+       the pins, the message goes out whole, and the engine's later jobs
+       end with DISABLED without waiting for its credit. A header held in
+       the skid register cannot be told apart at the pins.
    * - 43
      - A register access other than ID whose ``csr_req`` rises within 5
        ``cfg_clk`` cycles after ``core_rst_n`` rises may still end with
@@ -582,8 +588,10 @@ correction of the documents or a weakness that stays listed.
      - The interface document and the integration notes state the rule.
        The figure is derived from the RTL (two synchronizer stages on each
        side of the handshake), not measured.
-     - The reset runs accept either outcome in that window, so no test
-       separates the two.
+     - ``+test=reset_window``: 68 accesses from 19.5 ns before to 140 ns
+       after the release. Those started in reset end with ``csr_err``, and
+       those after the window complete. Either outcome passes inside it.
+       On the RTL the last ``csr_err`` came 52 to 56 ns after the release.
 
 Release findings
 ================

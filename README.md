@@ -133,10 +133,17 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
   release run 3d1f985 (+0.049 ns through the view). The acceptance's TopMetal2 spacing check has not
   been seen to fail.
 - An engine's credit counter wraps from 15 to 0 on a further credit pulse (design review finding 41).
-  It takes a CREDIT write during traffic or an engine that returns more credits than messages. The RTL
-  is frozen and no test drives the case. No test drops an engine enable while a header waits for
-  `dsp_ready` (finding 42), and none separates the two outcomes of a register access in the five
-  `cfg_clk` cycles after a core reset (finding 43).
+  It takes a CREDIT write during traffic or an engine that returns more credits than messages, and the
+  RTL is frozen, so the wrap stays in the design. `+test=credit_wrap` reaches it both ways and shows
+  that the engine then gets no header until further credits return, and then uses only those. No test
+  meets the wrap with a header acceptance or a CREDIT load in the same cycle. `+test=enable_held` clears
+  an engine's enable while its header waits on the pins for `dsp_ready` (finding 42). The message goes
+  out whole and the engine's later jobs end with DISABLED. A header held in the skid register is not
+  visible at the pins, so that case is not tested on its own. `+test=reset_window` starts register
+  accesses from 19.5 ns before to 140 ns after `core_rst_n` rises (finding 43). Accesses started in
+  reset end with `csr_err` and every access after the five `cfg_clk` cycles completes. Inside them
+  either outcome is allowed, so no test can require one. On the RTL at the nominal clocks the last
+  `csr_err` came 52 to 56 ns after the release.
 - The random-start reset runs (`make check-reset-random`) pass with resets shorter than the 160 ns
   minimum, down to 20 ns, so they do not show that the minimum is needed. A lost reset of the cache or
   key-slot valid bits passes them too, since random valid bits sit beside tags that no job matches.
