@@ -587,7 +587,8 @@ correction of the documents or a weakness that stays listed.
      - Minor
      - The interface document and the integration notes state the rule.
        The figure is derived from the RTL (two synchronizer stages on each
-       side of the handshake), not measured.
+       side of the handshake). ``+test=reset_window`` measures where the
+       errors stop.
      - ``+test=reset_window``: 68 accesses from 19.5 ns before to 140 ns
        after the release. Those started in reset end with ``csr_err``, and
        those after the window complete. Either outcome passes inside it.
