@@ -266,6 +266,7 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory accept-top check-accept-cases
 	$(MAKE) --no-print-directory check-reset-random check-reset-random-cases
+	$(MAKE) --no-print-directory check-directed check-directed-cases
 
 # Synthesis through global placement with its health checks, then the
 # sign-off tool's early constraint checks
@@ -369,15 +370,15 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 
 .PHONY: check-reset-random check-reset-random-cases
 
-# The testbench on sources $(1), results in folder $(2). Every flop, latch and
-# memory starts from the run's seed, and each run applies one reset scenario at
-# the minimum length. A run passes on BENCH PASS with no error line.
-reset_random = mkdir -p $(2) && rm -f $(2)/result.txt && \
+# The testbench on sources $(1), results in folder $(2), each of tests $(3)
+# with each of seeds $(4). Every flop, latch and memory starts from the run's
+# seed. A run passes on BENCH PASS with no error line.
+bench_runs = mkdir -p $(2) && rm -f $(2)/result.txt && \
   { $(VERILATOR_BENCH) --Mdir $(2)/obj -o bench $(RTL_SIM_MODELS) $(1) > $(2)/build.log 2>&1 \
     || { tail -20 $(2)/build.log; exit 1; }; } && \
   passed=0; failed=0; \
-  for test in $(RANDOM_TESTS); do \
-    for seed in $(RANDOM_SEEDS); do \
+  for test in $(3); do \
+    for seed in $(4); do \
       log=$(2)/$$test.seed$$seed.log; \
       timeout 120 $(2)/obj/bench +test=$$test +seed=$$seed +verilator+rand+reset+2 \
         +verilator+seed+$$seed > $$log 2>&1; status=$$?; \
@@ -393,6 +394,9 @@ reset_random = mkdir -p $(2) && rm -f $(2)/result.txt && \
   done; \
   echo "$$passed passed, $$failed failed" >> $(2)/result.txt; \
   cat $(2)/result.txt; test $$failed -eq 0
+
+# Each random run applies one reset scenario at the minimum length
+reset_random = $(call bench_runs,$(1),$(2),$(RANDOM_TESTS),$(RANDOM_SEEDS))
 
 check-reset-random:
 	@$(call reset_random,$(BENCH_SOURCES),$(RANDOM_RESET)/rtl)
@@ -410,6 +414,32 @@ check-reset-random-cases:
 	@grep -m 3 -E "^FAIL random_.*(unexpected completion beat|counter 0x06c read)" \
 	  $(RANDOM_RESET)/lost_busy_reset/result.txt
 	@echo "check-reset-random-cases: the check failed on the lost reset, as it must"
+
+# ----------------------------------------------------------------------------
+# Directed edge cases
+# ----------------------------------------------------------------------------
+
+# The sign-off's bench takes at most 12 runs, so these cases of the same
+# testbench run here, on the RTL.
+DIRECTED       := build/directed
+DIRECTED_TESTS := credit_wrap enable_held reset_window
+
+.PHONY: check-directed check-directed-cases
+
+check-directed:
+	@$(call bench_runs,$(BENCH_SOURCES),$(DIRECTED)/rtl,$(DIRECTED_TESTS),1)
+
+# The check must fail when the credit counter saturates at 15 in place of
+# wrapping to 0.
+check-directed-cases:
+	@mkdir -p $(DIRECTED)/saturating_credit
+	sed "s/credit_q\[e\] <= credit_q\[e\] + 4'(credit_pulse_q\[e\]) - 4'(taken);/credit_q[e] <= (\&credit_q[e] \&\& !taken) ? credit_q[e] : credit_q[e] + 4'(credit_pulse_q[e]) - 4'(taken);/" \
+	  rtl/jrp_dispatch.sv > $(DIRECTED)/saturating_credit/jrp_dispatch.sv
+	@test $$(diff rtl/jrp_dispatch.sv $(DIRECTED)/saturating_credit/jrp_dispatch.sv | grep -c "^>") -eq 1
+	@! ($(call bench_runs,$(filter-out rtl/jrp_dispatch.sv,$(BENCH_SOURCES)) \
+	  $(DIRECTED)/saturating_credit/jrp_dispatch.sv,$(DIRECTED)/saturating_credit,credit_wrap,1)) > /dev/null
+	@grep -m 3 -E "^FAIL credit_wrap seed 1: .*wrapped to 0" $(DIRECTED)/saturating_credit/result.txt
+	@echo "check-directed-cases: the check failed on the saturating counter, as it must"
 
 # ----------------------------------------------------------------------------
 # Mutant proofs, outside CI
@@ -433,7 +463,7 @@ SIGNOFF_RUN    := signoff run signoff/jrp.toml --record --out $(SIGNOFF_OUT)
 SIGNOFF_CHECKS := check-approved check-floorplan check-scan-final check-four-state-final \
                   check-hold-buffers check-clock-tree check-clock-detour check-cases check-simulation-cases \
                   check-own-cases check-mutant-proofs check-views accept-top check-accept-cases clock-image \
-                  check-reset-random check-reset-random-cases
+                  check-reset-random check-reset-random-cases check-directed check-directed-cases
 
 # Every step runs even after another has failed, and a step that could not
 # run counts as failed. Each step's output is in $(SIGNOFF_LOGS).

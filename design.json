@@ -72,10 +72,7 @@
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=errors +seed=3",
-      "+test=mixed",
-      "+test=credit_wrap",
-      "+test=enable_held",
-      "+test=reset_window"
+      "+test=mixed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -564,7 +564,7 @@ correction of the documents or a weakness that stays listed.
      - None in the RTL, which is frozen. The interface document states the
        wrap, and the integration notes require an engine never to return
        more credits than messages. It stays a known weakness.
-     - ``+test=credit_wrap``: the wrap after a credit returned beyond the
+     - ``+test=credit_wrap`` in ``make check-directed``: the wrap after a credit returned beyond the
        messages and after CREDIT writes with messages in flight. No header
        is offered for 400 cycles, and then only the returned credits are
        used. A wrap in the cycle of a header acceptance or a CREDIT load is
@@ -576,7 +576,7 @@ correction of the documents or a weakness that stays listed.
        ``dsp_ready`` does not stop that message.
      - Minor
      - The interface document now states the RTL's rule.
-     - ``+test=enable_held``: the enable falls while the header waits on
+     - ``+test=enable_held`` in ``make check-directed``: the enable falls while the header waits on
        the pins, the message goes out whole, and the engine's later jobs
        end with DISABLED without waiting for its credit. A header held in
        the skid register cannot be told apart at the pins.
@@ -589,7 +589,7 @@ correction of the documents or a weakness that stays listed.
        The figure is derived from the RTL (two synchronizer stages on each
        side of the handshake). ``+test=reset_window`` measures where the
        errors stop.
-     - ``+test=reset_window``: 68 accesses from 19.5 ns before to 140 ns
+     - ``+test=reset_window`` in ``make check-directed``: 68 accesses from 19.5 ns before to 140 ns
        after the release. Those started in reset end with ``csr_err``, and
        those after the window complete. Either outcome passes inside it.
        On the RTL the last ``csr_err`` came 52 to 56 ns after the release.

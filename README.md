@@ -143,7 +143,8 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
   accesses from 19.5 ns before to 140 ns after `core_rst_n` rises (finding 43). Accesses started in
   reset end with `csr_err` and every access after the five `cfg_clk` cycles completes. Inside them
   either outcome is allowed, so no test can require one. On the RTL at the nominal clocks the last
-  `csr_err` came 52 to 56 ns after the release.
+  `csr_err` came 52 to 56 ns after the release. The sign-off's bench takes at most 12 runs, so these three
+  cases run in `make check-directed`, in CI and in `make signoff`, on the RTL only.
 - The random-start reset runs (`make check-reset-random`) pass with resets shorter than the 160 ns
   minimum, down to 20 ns, so they do not show that the minimum is needed. A lost reset of the cache or
   key-slot valid bits passes them too, since random valid bits sit beside tags that no job matches.
@@ -181,6 +182,7 @@ Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `
 | `make signoff` | Everything from a clean checkout to GDS, the whole sign-off and every own check, outside CI; the thread count is pinned at `THREADS=8` (the default), at which release 1.0 took 3 h 50 min and run A of release 1.1 3 h 26 min |
 | `make accept-top check-accept-cases` | The top level takes the committed abstract and timing views (in CI), and fails on two bad abstracts |
 | `make check-reset-random check-reset-random-cases` | Resets from a random start state at the minimum length (in CI), and the same runs failing on a lost reset |
+| `make check-directed check-directed-cases` | The testbench's directed edge cases `credit_wrap`, `enable_held` and `reset_window` on the RTL (in CI), and the credit case failing on a counter that saturates |
 | `make check-mutant-proofs` | Proofs of the equivalent mutant survivors (outside CI, about 12 min) |
 | `make clock-image` | Draws `doc/clock_tree.png` from the final database |
 | `make commit-views` | Copies the built hand-off views into `views/`, which are generated files |
