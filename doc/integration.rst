@@ -26,8 +26,10 @@ The measured figures in these notes come from release 1.0 (run of
 1318d68), the whole run of ``make signoff THREADS=8`` from a clean clone:
 its final layout after the ECO stage, the hand-off views written from it,
 its own clock, scan and hold-buffer checks, and the release sign-off of that
-layout (``signoff run signoff/jrp.toml --release``). The block is not signed
-off. Figures that rest on an abstract or a typical-only SRAM model are
+layout (``signoff run signoff/jrp.toml --release``). The block was signed
+off later, on one ``make signoff`` of commit e4debd4 from a clean clone,
+whose final layout and views are those of release 1.1 bit for bit (Section
+`Timing views`_). Release 1.1 moved the port figures by at most 9 ps. Figures that rest on an abstract or a typical-only SRAM model are
 estimates, as listed in Section `Estimates`_.
 
 Pins

@@ -197,3 +197,12 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none
      - DRC and LVS clean; 0 router violations; no antenna net
      - 1,303,900 um2 of cells, 4.80 m of wire, 71.2 mW (run B)
+   * - 2026-12-27-closing-run
+     - e4debd4, clean clone, ``make signoff THREADS=8``; release sign-off at 35ff1d1 on its build
+     - SIGNOFF PASS, 29 passed, and all 18 own checks in one run of 8,510 s; release sign-off SIGNOFF PASS, 31 passed with the lock
+     - +0.020 ns
+     - 0
+     - +0.184 ns slow, +0.032 ns fast (databases of release 1.1 run B)
+     - none
+     - DRC and LVS clean; 0 router violations; no antenna net
+     - 1,303,900 um2 of cells, 4.80 m of wire, 71.2 mW

@@ -18,16 +18,22 @@ clock distribution, drawn by `scripts/clock_image.py` from the same database, is
 
 ## Status
 
-The build of release 1.1 gives **SIGNOFF PASS** for `jrp`: `signoff run signoff/jrp.toml --release`
-on run B's build at c938674 passed 31 checks, the lock among them, with frozen, levels and faults not
-applicable (nothing frozen, no hardened macro, no listed fault), and the whole
-`signoff run signoff/jrp.toml` on the same build, with the kit's extra DRC rules (2,549 s), passed 30
-checks (the lock not applicable in that clone, outside the project folder). Every own check of
-`make signoff` passed on the same build in run B (18 of 18). The block is not yet closed in the sense of
-its closure plan, which asks for the pass from one `make signoff` of a clean checkout in one piece:
-run B reused run A's databases up to the route (see below).
+`jrp` is **signed off**. One `make signoff THREADS=8` from a clean checkout of e4debd4 (27 December
+2026, 2 h 22 min; run record Closing run of e4debd4) gave SIGNOFF PASS with 29 checks passed, the kit's
+extra DRC rules included, and every one of its 18 own checks passed. Its synthesized netlist and its
+placed, routed, ECO and final databases have the MD5 of release 1.1 (run B for the ECO and final
+databases), and its five rebuilt views and recorded figures equal the committed ones, so the figures of
+release 1.1 below are those of the signed-off layout. The lock is not compared in a clone outside the
+project folder, so `signoff run signoff/jrp.toml --release` then ran on the same build from a clone of
+35ff1d1 beside the project folder: SIGNOFF PASS with 31 checks passed, the lock among them, and frozen,
+levels and faults not applicable (nothing frozen, no hardened macro, no listed fault). Commits after
+e4debd4 change the testbench, the reference model, its vectors, the Makefile and documents, but no RTL,
+constraint or flow script. The two own checks that they add (`make check-directed check-directed-cases`)
+passed in CI at 35ff1d1 and have not run inside a `make signoff`.
 
-Release 1.1 is four runs (run record Release 1.1):
+CI (`.ci/run` from an empty environment, `make ci`) passed at 35ff1d1 in 630 s.
+
+Release 1.1, whose layout was signed off, came from four runs (run record Release 1.1):
 
 - Run A: one `make signoff THREADS=8` from a clean checkout of 3e4127f (27 December 2026, 3 h 26 min).
   SIGNOFF FAIL with 26 checks passed: setup, hold, clocks, DRC (with the kit's extra rules), LVS,
@@ -37,25 +43,18 @@ Release 1.1 is four runs (run record Release 1.1):
 - Run B: `make signoff THREADS=8` of ee3e287, which judges capacitance in the ECO stage with a 3% margin,
   in a clean clone holding run A's databases up to the route, so that the ECO stage and everything
   after it ran again. Setup +0.020 ns, hold +0.032 ns, no pin over its capacitance limit (worst SRAM
-  output 60.5 fF); it failed only on the two pending rows, which nothing failed under any more, and on
+  output 60.5 fF). It failed only on the two pending rows, which nothing failed under any more, and on
   the views committed from release 1.0.
 - Run C: `make views` of ee3e287 from the same databases gave the same ECO and final databases (MD5)
   and the same five views that the sign-off compares.
 - Run D: the sign-off of run B's build at c938674, which commits run B's views and figures and removes
-  the pending rows: once whole and once with `--release` in a clone in the cache folder, and once with
-  `--release` in a clone beside the project folder, where the lock is compared.
-
-CI (`.ci/run` from an empty environment, `make ci`) passed at c938674 in 1,273 s.
-
-The stages up to the route repeat bit for bit at 8 threads (run A's routed database has the MD5 of
-release 1.0's), so run B's build should be what a whole `make signoff` of ee3e287 gives; no such run has yet
-been made in one piece, and that is the run that remains to close the block.
+  the pending rows, gave SIGNOFF PASS whole and with `--release`.
 
 The RTL is frozen at commit 16e0f82, and the outline with it (core 2344.32 x 1379.70 um, die
 2364.48 x 1402.38 um, 3.316 mm2). Later RTL changes need a reason from a report, a review or a failing
 test. None has been made.
 
-Figures below come from release 1.1 (run B, of ee3e287, and its own checks) unless a row names another run. The sign-off's own timing is
+Figures below come from release 1.1 (run B, of ee3e287, and its own checks), whose layout the closing run of e4debd4 rebuilt bit for bit, unless a row names another run. The sign-off's own timing is
 flat, because the block is one level. The following table gives each target of the specification
 against its measured result.
 
@@ -75,7 +74,7 @@ against its measured result.
 | Clock fanout | at most 8 | no pin over | release 1.1 | met |
 | Global routing without overflow | no overflow | none | release 1.1 (run A's route) | met |
 | Slew, capacitance and fanout | Liberty and SDC limits | no pin over; worst capacitance an SRAM output at 60.5 fF against 64 fF, worst slew an SRAM input at 0.402 ns against 0.595 ns, both at slow | release 1.1 (run A: 1 SRAM output at 64.62 fF) | met |
-| DRC and LVS (kit decks, no waiver) | clean | clean (SRAMs as the kit's black boxes; DRC with the extra rules 2,337 s) | release 1.1 | met |
+| DRC and LVS (kit decks, no waiver) | clean | clean (SRAMs as the kit's black boxes; DRC with the extra rules 2,337 s; density not checked, since the block carries no metal fill) | release 1.1 | met |
 | Antennas, routing, power grid | clean | no antenna net, routing and grid clean | release 1.1 | met |
 | Static IR drop | 2% per rail | 0.162% (VSS), 0.145% (VDD) | release 1.1, feed points of the integration notes | met |
 | Cell count (`cells` ceiling 62,000) | about 31,000 planned | 43,962 synthesized; 41,475 buffers and ties aside | release 1.1 | open, see below |
@@ -179,7 +178,7 @@ Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `
 | `make route` | Synthesis, floorplan, scan, power grid, placement, clock trees, global and detailed routing |
 | `make finish gds views` | Final database, GDS and the hand-off views |
 | `make eco` | Repair on extracted parasitics of the routed database, kept only when no figure gets worse |
-| `make signoff` | Everything from a clean checkout to GDS, the whole sign-off and every own check, outside CI; the thread count is pinned at `THREADS=8` (the default), at which release 1.0 took 3 h 50 min and run A of release 1.1 3 h 26 min |
+| `make signoff` | Everything from a clean checkout to GDS, the whole sign-off and every own check, outside CI; the thread count is pinned at `THREADS=8` (the default), at which the closing run of e4debd4 took 2 h 22 min (release 1.0 3 h 50 min) |
 | `make accept-top check-accept-cases` | The top level takes the committed abstract and timing views (in CI), and fails on two bad abstracts |
 | `make check-reset-random check-reset-random-cases` | Resets from a random start state at the minimum length (in CI), and the same runs failing on a lost reset |
 | `make check-directed check-directed-cases` | The testbench's directed edge cases `credit_wrap`, `enable_held` and `reset_window` on the RTL (in CI), and the credit case failing on a counter that saturates |
