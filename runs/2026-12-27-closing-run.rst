@@ -124,11 +124,31 @@ The summary of ``make signoff``::
 this ``make signoff``. They passed in CI at 35ff1d1 (``.ci/run`` from an
 empty environment, 630 s in all).
 
+Repeat at 0d4a7c9
+=================
+
+``make signoff THREADS=8`` ran again from a clean clone of 0d4a7c9, which
+holds the directed checks and this record's first version, 18:03 to 20:27
+UTC (8,611 s: build 4,867 s, sign-off 1,878 s with DRC and the extra rules
+in 1,872 s, own checks 1,866 s). No other run shared the machine. The
+synthesized netlist and the placed, routed, ECO and final databases have
+the MD5 values listed above, the five views equal the committed ones, and
+the clone had no changed file after the run. The sign-off gave
+``SIGNOFF PASS jrp: 29 passed; not applicable: lock, frozen, levels,
+faults, record``, and all 20 own checks passed::
+
+    check-mutant-proofs      PASS     714 s
+    check-reset-random       PASS      33 s
+    check-reset-random-cases PASS      31 s
+    check-directed           PASS      28 s
+    check-directed-cases     PASS      26 s
+    signoff: every step passed
+
 Not run
 =======
 
 The sign-off did not check density, since the block carries no metal fill.
 The strict variant of the antenna deck did not run on this GDS. Its
 databases are those of release 1.1 run B, on whose GDS it found 7 gates at
-cumulative ratios of 200.2 to 209.0 against 200. No ``make signoff`` of
-35ff1d1 ran in one piece.
+cumulative ratios of 200.2 to 209.0 against 200. The lock was compared
+only by the release sign-off at 35ff1d1.

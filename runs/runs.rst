@@ -206,3 +206,12 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none
      - DRC and LVS clean; 0 router violations; no antenna net
      - 1,303,900 um2 of cells, 4.80 m of wire, 71.2 mW
+   * - 2026-12-27-closing-run (repeat)
+     - 0d4a7c9, clean clone, ``make signoff THREADS=8``
+     - SIGNOFF PASS, 29 passed, and all 20 own checks in one run of 8,611 s; every database equal to that of e4debd4
+     - +0.020 ns
+     - 0
+     - +0.184 ns slow, +0.032 ns fast
+     - none
+     - DRC and LVS clean; 0 router violations; no antenna net
+     - 1,303,900 um2 of cells, 4.80 m of wire, 71.2 mW

@@ -28,8 +28,9 @@ project folder, so `signoff run signoff/jrp.toml --release` then ran on the same
 35ff1d1 beside the project folder: SIGNOFF PASS with 31 checks passed, the lock among them, and frozen,
 levels and faults not applicable (nothing frozen, no hardened macro, no listed fault). Commits after
 e4debd4 change the testbench, the reference model, its vectors, the Makefile and documents, but no RTL,
-constraint or flow script. The two own checks that they add (`make check-directed check-directed-cases`)
-passed in CI at 35ff1d1 and have not run inside a `make signoff`.
+constraint or flow script. A second `make signoff THREADS=8` from a clean checkout of 0d4a7c9 (2 h 24 min)
+rebuilt the same databases and gave SIGNOFF PASS with 29 checks passed and all 20 of its own checks,
+the two directed checks that 35ff1d1 adds (`make check-directed check-directed-cases`) among them.
 
 CI (`.ci/run` from an empty environment, `make ci`) passed at 35ff1d1 in 630 s.
 
