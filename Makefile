@@ -49,10 +49,12 @@ STAMP_INPUTS_route        := flow/route.tcl flow/antenna.tcl $(COMMON) $(BUILD)/
 STAMP_INPUTS_eco          := flow/eco.tcl flow/eco_timing.tcl flow/eco_capacitance.tcl flow/extract.tcl flow/antenna.tcl $(COMMON) $(BUILD)/routed.odb
 STAMP_INPUTS_finish       := flow/finish.tcl $(COMMON) $(BUILD)/eco.odb
 STAMP_INPUTS_gds          := scripts/stream_gds.py $(BUILD)/final.def
-STAMP_INPUTS_views        := flow/views.tcl flow/pin_order.txt $(BUILD)/final.odb
-STAMP_INPUTS_views_slow   := flow/corner_views.tcl scripts/liberty_view.py $(COMMON) $(BUILD)/final.odb
-STAMP_INPUTS_views_typ    := flow/corner_views.tcl scripts/liberty_view.py $(COMMON) $(BUILD)/final.odb
-STAMP_INPUTS_views_fast   := flow/corner_views.tcl scripts/liberty_view.py $(COMMON) $(BUILD)/final.odb
+
+# The hand-off views are release 1.2's, written from the ECO's final database
+STAMP_INPUTS_views        := flow/views.tcl flow/pin_order.txt build/jrp_credit_eco/final.odb
+STAMP_INPUTS_views_slow   := flow/corner_views.tcl scripts/liberty_view.py $(COMMON) build/jrp_credit_eco/final.odb
+STAMP_INPUTS_views_typ    := flow/corner_views.tcl scripts/liberty_view.py $(COMMON) build/jrp_credit_eco/final.odb
+STAMP_INPUTS_views_fast   := flow/corner_views.tcl scripts/liberty_view.py $(COMMON) build/jrp_credit_eco/final.odb
 
 # ----------------------------------------------------------------------------
 # Approved cells and run-time views
@@ -163,30 +165,32 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds.stamp
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEWS   := $(BUILD)/views
-CORNERS := slow typ fast
+VIEW_BUILD := build/jrp_credit_eco
+VIEWS      := $(VIEW_BUILD)/views
+CORNERS    := slow typ fast
 MODES   := jrp_func jrp_shift jrp_interfaces
 
 views: $(VIEWS)/jrp.lef $(VIEWS)/jrp.gds $(CORNERS:%=$(VIEWS)/jrp_%.lib) \
        $(VIEWS)/jrp_slow_ports.txt $(VIEWS)/jrp_fast_ports.txt $(MODES:%=$(VIEWS)/%.sdc)
 
-.SECONDARY: $(CORNERS:%=$(BUILD)/stamps/views_%.stamp)
+.SECONDARY: $(CORNERS:%=$(VIEW_BUILD)/stamps/views_%.stamp)
 
-$(VIEWS)/jrp.lef: $(BUILD)/stamps/views.stamp
-	@mkdir -p $(LOGS)
-	$(OPENROAD) -log $(LOGS)/views.log flow/views.tcl > $(LOGS)/views.out 2>&1 \
-	  || (tail -20 $(LOGS)/views.out; false)
+$(VIEWS)/jrp.lef: $(VIEW_BUILD)/stamps/views.stamp
+	@mkdir -p $(VIEW_BUILD)/logs
+	BUILD_DIR=$(VIEW_BUILD) $(OPENROAD) -log $(VIEW_BUILD)/logs/views.log flow/views.tcl > $(VIEW_BUILD)/logs/views.out 2>&1 \
+	  || (tail -20 $(VIEW_BUILD)/logs/views.out; false)
 
 $(VIEWS)/jrp.v $(VIEWS)/jrp_pg.v $(VIEWS)/pin_order.txt: $(VIEWS)/jrp.lef ;
 
-$(VIEWS)/jrp.gds: $(BUILD)/final.gds
+$(VIEWS)/jrp.gds: $(VIEW_BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
 # Port slack of the block beside each Liberty view
 $(VIEWS)/jrp_%_ports.txt: $(VIEWS)/jrp_%.lib
-	VIEW_CORNER=$* REFERENCE_OUT=$@ $(OPENROAD) -log $(LOGS)/ports_$*.log scripts/accept_top_reference.tcl \
-	  > $(LOGS)/ports_$*.out 2>&1 || (tail -20 $(LOGS)/ports_$*.out; false)
+	BUILD_DIR=$(VIEW_BUILD) VIEW_CORNER=$* REFERENCE_OUT=$@ $(OPENROAD) -log $(VIEW_BUILD)/logs/ports_$*.log \
+	  scripts/accept_top_reference.tcl > $(VIEW_BUILD)/logs/ports_$*.out 2>&1 \
+	  || (tail -20 $(VIEW_BUILD)/logs/ports_$*.out; false)
 
 check-views: views
 	$(PYTHON) scripts/check_views.py $(VIEWS)
@@ -214,16 +218,23 @@ check-accept-cases:
 	@! $(PYTHON) scripts/accept_top.py --lef $(SCRATCH)/covered_pin.lef --out $(SCRATCH)/covered_pin \
 	  --threads $(THREADS) > $(SCRATCH)/covered_pin.txt 2>&1
 	@grep "FAIL pin dsp_valid is covered by an obstruction on Metal3" $(SCRATCH)/covered_pin.txt
-	@echo "check-accept-cases: the acceptance failed on both bad abstracts, as it must"
+	@! $(PYTHON) scripts/accept_top.py --straps tests/cases/wide_straps.tcl --out $(SCRATCH)/wide_straps \
+	  --threads $(THREADS) > $(SCRATCH)/wide_straps.txt 2>&1
+	@grep "FAIL TopMetal2 straps at y 277.20 and 428.40 are 3.20 um apart, TM2.bR needs 5.00" $(SCRATCH)/wide_straps.txt
+	tclsh tests/cases/nominal_output_arcs.tcl views $(SCRATCH)/nominal_output_arcs
+	@! $(PYTHON) scripts/accept_top.py --views $(SCRATCH)/nominal_output_arcs --out $(SCRATCH)/nominal_output_arcs_top \
+	  --threads $(THREADS) > $(SCRATCH)/nominal_output_arcs.txt 2>&1
+	@grep "FAIL setup at slow: dsp_valid slack" $(SCRATCH)/nominal_output_arcs_top/failures.txt
+	@echo "check-accept-cases: the acceptance failed on both bad abstracts, close straps and nominal clock-to-output, as it must"
 
 # Liberty and SPEF of one corner, in an OpenROAD session of its own
-$(VIEWS)/jrp_%.lib: $(BUILD)/stamps/views_%.stamp
-	@mkdir -p $(LOGS) $(BUILD)/reports
-	@date +%s > $(LOGS)/views_$*.start
-	VIEW_CORNER=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/corner_views.tcl > $(LOGS)/views_$*.out 2>&1 \
-	  || (tail -20 $(LOGS)/views_$*.out; false)
-	@echo "views $*: $$(( $$(date +%s) - $$(cat $(LOGS)/views_$*.start) )) s"
-	@cat $(BUILD)/reports/views_$*.txt
+$(VIEWS)/jrp_%.lib: $(VIEW_BUILD)/stamps/views_%.stamp
+	@mkdir -p $(VIEW_BUILD)/logs $(VIEW_BUILD)/reports
+	@date +%s > $(VIEW_BUILD)/logs/views_$*.start
+	BUILD_DIR=$(VIEW_BUILD) VIEW_CORNER=$* $(OPENROAD) -log $(VIEW_BUILD)/logs/views_$*.log flow/corner_views.tcl \
+	  > $(VIEW_BUILD)/logs/views_$*.out 2>&1 || (tail -20 $(VIEW_BUILD)/logs/views_$*.out; false)
+	@echo "views $*: $$(( $$(date +%s) - $$(cat $(VIEW_BUILD)/logs/views_$*.start) )) s"
+	@cat $(VIEW_BUILD)/reports/views_$*.txt
 
 $(VIEWS)/jrp_%.spef: $(VIEWS)/jrp_%.lib ;
 
@@ -261,12 +272,29 @@ check-cases: $(APPROVED) $(BUILD)/floorplan.odb $(BUILD)/stitch.odb
 early: $(BUILD)/stitch.odb
 	signoff run signoff/jrp.toml --early $(BUILD)/stitch.odb
 
+# The ECO level is placed only from the final database, so CI judges its
+# synthesized netlist
+early-eco: build/jrp_credit_eco/synth.v
+	signoff run signoff/jrp_credit_eco.toml --early build/jrp_credit_eco/synth.v --out build/signoff/early_credit_eco
+
+# The function checks of both levels run side by side, each into a log
+# that is printed when both have ended
+CI_ONLY := lock,design,bench,coverage,mutants
+
 ci:
-	signoff run signoff/jrp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory eco-source
+	@mkdir -p build/signoff
+	@signoff run signoff/jrp.toml --only $(CI_ONLY) --out build/signoff/ci > build/signoff/ci.log 2>&1 & jrp=$$!; \
+	signoff run signoff/jrp_credit_eco.toml --only $(CI_ONLY) --out build/signoff/ci_credit_eco \
+	  > build/signoff/ci_credit_eco.log 2>&1; eco=$$?; \
+	wait $$jrp; jrp=$$?; \
+	cat build/signoff/ci.log build/signoff/ci_credit_eco.log; \
+	test $$jrp -eq 0 && test $$eco -eq 0
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory accept-top check-accept-cases
 	$(MAKE) --no-print-directory check-reset-random check-reset-random-cases
 	$(MAKE) --no-print-directory check-directed check-directed-cases
+	$(MAKE) --no-print-directory early-eco check-eco-vectors check-eco-directed check-eco-directed-cases
 
 # Synthesis through global placement with its health checks, then the
 # sign-off tool's early constraint checks
@@ -371,7 +399,7 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 .PHONY: check-reset-random check-reset-random-cases
 
 # The testbench on sources $(1), results in folder $(2), each of tests $(3)
-# with each of seeds $(4). Every flop, latch and memory starts from the run's
+# with each of seeds $(4), and plusargs $(5) if given. Every flop, latch and memory starts from the run's
 # seed. A run passes on BENCH PASS with no error line.
 bench_runs = mkdir -p $(2) && rm -f $(2)/result.txt && \
   { $(VERILATOR_BENCH) --Mdir $(2)/obj -o bench $(RTL_SIM_MODELS) $(1) > $(2)/build.log 2>&1 \
@@ -380,7 +408,7 @@ bench_runs = mkdir -p $(2) && rm -f $(2)/result.txt && \
   for test in $(3); do \
     for seed in $(4); do \
       log=$(2)/$$test.seed$$seed.log; \
-      timeout 120 $(2)/obj/bench +test=$$test +seed=$$seed +verilator+rand+reset+2 \
+      timeout 120 $(2)/obj/bench +test=$$test +seed=$$seed $(5) +verilator+rand+reset+2 \
         +verilator+seed+$$seed > $$log 2>&1; status=$$?; \
       if [ $$status -eq 0 ] && grep -q "^BENCH PASS$$" $$log \
          && ! grep -q "^ERROR\|^BENCH FAIL\|^%Error" $$log; then \
@@ -452,24 +480,164 @@ check-mutant-proofs:
 	$(PYTHON) tests/proofs/mutant_proofs.py --control
 
 # ----------------------------------------------------------------------------
+# Release 1.2: credit-counter ECO on the final database
+# ----------------------------------------------------------------------------
+
+# Release 1.1 stays as built above. The ECO's RTL, testbench, model and
+# vectors are release 1.1's with the patches of eco/credit applied, in a copy.
+ECO          := build/jrp_credit_eco
+ECO_SOURCE   := $(ECO)/source
+ECO_PATCHES  := $(sort $(wildcard eco/credit/*.patch))
+ECO_RELEASE  := rtl tb model tests design.json
+
+.PHONY: eco-source eco-synth eco-layout eco-gds credit-eco
+
+$(ECO)/stamps/%.stamp: $$(STAMP_INPUTS_$$*) FORCE
+	@$(STAMP) $@ $(STAMP_INPUTS_$*)
+
+STAMP_INPUTS_eco_source := $(ECO_PATCHES) $(shell find $(ECO_RELEASE) -type f -not -path '*/__pycache__/*' | sort)
+ECO_RTL                 := $(RTL:%=$(ECO_SOURCE)/%)
+STAMP_INPUTS_eco_synth  := flow/synth.tcl flow/abc.script $(APPROVED) $(ECO_SOURCE)/design.json $(ECO_RTL)
+STAMP_INPUTS_eco_layout := flow/eco_credit.tcl flow/extract.tcl flow/eco_timing.tcl flow/eco_capacitance.tcl \
+                           flow/antenna.tcl $(COMMON) $(BUILD)/final.odb
+STAMP_INPUTS_eco_gds    := scripts/stream_gds.py $(ECO)/final.def
+
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_RTL): $(ECO_SOURCE)/design.json ;
+
+# A patch that needs fuzz or leaves a reject stops the build
+$(ECO_SOURCE)/design.json: $(ECO)/stamps/eco_source.stamp
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_RELEASE) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -F0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	@! find $(ECO_SOURCE) -name "*.rej" | grep .
+
+# The synthesis script reads design.json and flow/ from where it runs, and
+# the patched description names its files from the project's root, so it
+# runs in a folder that links both.
+eco-synth: $(ECO)/synth.v
+
+$(ECO)/synth.v: $(ECO)/stamps/eco_synth.stamp
+	@mkdir -p $(ECO)/logs $(ECO)/reports $(ECO)/synth_root
+	ln -sfn $(CURDIR)/$(BUILD)/approved $(ECO)/approved
+	ln -sfn $(CURDIR)/$(BUILD)/kit $(ECO)/kit
+	ln -sfn $(CURDIR)/flow $(ECO)/synth_root/flow
+	ln -sfn $(CURDIR)/build $(ECO)/synth_root/build
+	ln -sfn $(CURDIR)/$(ECO_SOURCE)/design.json $(ECO)/synth_root/design.json
+	cd $(ECO)/synth_root && BUILD_DIR=$(CURDIR)/$(ECO) $(YOSYS) -c flow/synth.tcl > $(CURDIR)/$(ECO)/logs/synth.log 2>&1 \
+	  || (tail -20 $(CURDIR)/$(ECO)/logs/synth.log; false)
+	@cat $(ECO)/reports/synth_cells.txt
+
+eco-layout: $(ECO)/final.odb
+
+$(ECO)/final.odb: $(ECO)/stamps/eco_layout.stamp
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	ln -sfn $(CURDIR)/$(BUILD)/approved $(ECO)/approved
+	ln -sfn $(CURDIR)/$(BUILD)/kit $(ECO)/kit
+	@date +%s > $(ECO)/logs/eco_credit.start
+	BUILD_DIR=$(ECO) ECO_START=$(BUILD)/final.odb $(OPENROAD) -log $(ECO)/logs/eco_credit.log flow/eco_credit.tcl \
+	  > $(ECO)/logs/eco_credit.out 2>&1 || (tail -20 $(ECO)/logs/eco_credit.out; false)
+	@echo "eco_credit: $$(( $$(date +%s) - $$(cat $(ECO)/logs/eco_credit.start) )) s"
+	@cat $(ECO)/reports/eco_credit.txt
+
+$(ECO)/final.v $(ECO)/final.def: $(ECO)/final.odb ;
+
+eco-gds: $(ECO)/final.gds
+
+$(ECO)/final.gds: $(ECO)/stamps/eco_gds.stamp
+	@mkdir -p $(ECO)/logs
+	$(PYTHON_EXE) scripts/stream_gds.py $(ECO)/final.def $@ > $(ECO)/logs/gds.log 2>&1 \
+	  || (rm -f $@; tail -20 $(ECO)/logs/gds.log; false)
+	@tail -3 $(ECO)/logs/gds.log
+
+credit-eco: eco-source eco-synth eco-gds
+
+# ----------------------------------------------------------------------------
+# Own checks of the ECO level
+# ----------------------------------------------------------------------------
+
+.PHONY: check-eco-approved check-eco-scan check-eco-four-state check-eco-hold-buffers check-eco-clock-tree \
+        check-eco-vectors check-eco-directed check-eco-directed-cases
+
+# The ECO adds no flop and keeps every chain, so release 1.1's chain list holds
+check-eco-approved: $(ECO)/synth.v $(ECO)/final.odb
+	$(PYTHON) scripts/check_approved.py --dont-use $(APPROVED) $(ECO)/synth.v $(ECO)/final.v $(ECO)/final.odb
+
+check-eco-scan: $(ECO)/final.odb
+	@$(call scan_shift,$(ECO)/final.v,$(DFT)/eco_scan)
+
+check-eco-four-state: $(ECO)/final.odb
+	@$(call four_state,$(ECO)/final.v,$(DFT)/eco_four_state)
+
+check-eco-hold-buffers: $(ECO)/final.odb
+	$(PYTHON) scripts/hold_buffer_area.py $(ECO)/final.odb
+
+check-eco-clock-tree: $(ECO)/final.odb
+	$(PYTHON) scripts/clock_tree.py --odb $(ECO)/final.odb --threads $(THREADS) --out $(ECO)/reports/clock_tree
+
+# The patched model must write the patched vectors, byte for byte
+check-eco-vectors: $(ECO_SOURCE)/design.json
+	rm -rf $(ECO)/vectors_check
+	$(PYTHON) -B $(ECO_SOURCE)/model/jrp_model.py
+	$(PYTHON) -B $(ECO_SOURCE)/model/make_vectors.py --out $(ECO)/vectors_check > /dev/null
+	ls $(ECO)/vectors_check > $(ECO)/vectors_made.txt
+	cd $(ECO_SOURCE)/tests/cases && ls *.hex > $(CURDIR)/$(ECO)/vectors_patched.txt
+	diff $(ECO)/vectors_made.txt $(ECO)/vectors_patched.txt
+	@for file in $$(cat $(ECO)/vectors_made.txt); do \
+	  cmp $(ECO)/vectors_check/$$file $(ECO_SOURCE)/tests/cases/$$file || exit 1; \
+	done
+	@echo "check-eco-vectors: $$(wc -l < $(ECO)/vectors_made.txt) vector files equal"
+
+# The sign-off's bench of the ECO takes the credit cases in place of the
+# second errors seed, so that run and the other directed cases run here, on
+# the patched RTL.
+ECO_CASES          := +cases=$(ECO_SOURCE)/tests/cases
+ECO_BENCH_SOURCES   = $$($(PYTHON) -c "import json; d = json.load(open('$(ECO_SOURCE)/design.json')); \
+                        print(' '.join(d['files'] + d['bench']['files']))")
+ECO_DIRECTED_TESTS := errors enable_held reset_window credit_wrap
+
+check-eco-directed: $(ECO_SOURCE)/design.json
+	@$(call bench_runs,$(ECO_BENCH_SOURCES),$(DIRECTED)/eco,$(ECO_DIRECTED_TESTS),1 3,$(ECO_CASES))
+
+# The credit cases must fail on release 1.1's wrapping counter
+check-eco-directed-cases: $(ECO_SOURCE)/design.json
+	@! ($(call bench_runs,$$(echo $(ECO_BENCH_SOURCES) | sed "s|$(ECO_SOURCE)/rtl/jrp_dispatch.sv|rtl/jrp_dispatch.sv|"),$(DIRECTED)/eco_wrapping_credit,credits,1,$(ECO_CASES))) > /dev/null
+	@grep -E "^FAIL credits seed 1: .*its counter is not at 15" $(DIRECTED)/eco_wrapping_credit/result.txt
+	@echo "check-eco-directed-cases: the credit cases failed on the wrapping counter, as they must"
+
+
+# ----------------------------------------------------------------------------
 # Sign-off, outside CI
 # ----------------------------------------------------------------------------
 
 SIGNOFF_OUT    := build/signoff/jrp
 SIGNOFF_LOGS   := $(LOGS)/signoff
+SIGNOFF_CORES  ?= 5
+CHECK_THREADS  ?= 4
 # The whole run writes its main figures to runs/signoff.csv, which is then
 # committed; the sign-off's record check compares later runs with it.
-SIGNOFF_RUN    := signoff run signoff/jrp.toml --record --out $(SIGNOFF_OUT)
-SIGNOFF_CHECKS := check-approved check-floorplan check-scan-final check-four-state-final \
-                  check-hold-buffers check-clock-tree check-clock-detour check-cases check-simulation-cases \
-                  check-own-cases check-mutant-proofs check-views accept-top check-accept-cases clock-image \
-                  check-reset-random check-reset-random-cases check-directed check-directed-cases
+SIGNOFF_RUN     := signoff run signoff/jrp.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+SIGNOFF_ECO_RUN := signoff run signoff/jrp_credit_eco.toml --record -j $(SIGNOFF_CORES) \
+                   --out build/signoff/jrp_credit_eco
+SIGNOFF_CHECKS  := check-approved check-floorplan check-scan-final check-four-state-final \
+                   check-hold-buffers check-clock-tree check-clock-detour check-cases check-simulation-cases \
+                   check-own-cases check-mutant-proofs clock-image \
+                   check-reset-random check-reset-random-cases check-directed check-directed-cases
+ECO_CHECKS      := check-eco-approved check-eco-scan check-eco-four-state check-eco-hold-buffers \
+                   check-eco-clock-tree check-eco-vectors check-eco-directed check-eco-directed-cases \
+                   check-views accept-top check-accept-cases
 
-# Every step runs even after another has failed, and a step that could not
-# run counts as failed. Each step's output is in $(SIGNOFF_LOGS).
+# Both levels are built first, with the views' corners side by side. Their
+# sign-offs and the two groups of own checks then run side by side. Every step runs even after another has
+# failed, and a step that could not run counts as failed. Each step's output
+# is in $(SIGNOFF_LOGS).
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary.txt; \
-	record() { printf "%-24s %-5s %6s s  %s\n" "$$1" "$$2" "$$3" "$$4" >> $(SIGNOFF_LOGS)/summary.txt; }; \
+	record() { printf "%-26s %-5s %6s s  %s\n" "$$1" "$$2" "$$3" "$$4" >> $(SIGNOFF_LOGS)/summary.txt; }; \
 	step() { \
 	  name=$$1; shift; start=$$(date +%s); echo "signoff: $$name"; \
 	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then result=PASS; else result=FAIL; fi; \
@@ -477,15 +645,26 @@ signoff:
 	  record $$name $$result $$(( $$(date +%s) - start )) "$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$name.log | tail -1 | cut -d: -f1)"; \
 	  test $$result = PASS; \
 	}; \
-	failed=0; \
-	if step build $(MAKE) --no-print-directory route finish gds views; then \
-	  step signoff-run $(SIGNOFF_RUN) || failed=1; \
-	  for check in $(SIGNOFF_CHECKS); do \
-	    step $$check $(MAKE) --no-print-directory $$check || failed=1; \
+	group() { \
+	  status=0; \
+	  for check in "$$@"; do \
+	    step $$check $(MAKE) --no-print-directory THREADS=$(CHECK_THREADS) $$check || status=1; \
 	  done; \
+	  return $$status; \
+	}; \
+	failed=0; started=$$(date +%s); \
+	if step build sh -c '$(MAKE) --no-print-directory route finish gds credit-eco && $(MAKE) --no-print-directory -j 4 views'; then \
+	  step signoff-jrp $(SIGNOFF_RUN) & jobs="$$!"; \
+	  step signoff-jrp-credit-eco $(SIGNOFF_ECO_RUN) & jobs="$$jobs $$!"; \
+	  group $(SIGNOFF_CHECKS) & jobs="$$jobs $$!"; \
+	  group $(ECO_CHECKS) & jobs="$$jobs $$!"; \
+	  for job in $$jobs; do wait $$job || failed=1; done; \
 	else \
 	  failed=1; \
-	  for check in signoff-run $(SIGNOFF_CHECKS); do record $$check FAIL 0 "not run: the build failed"; done; \
+	  for check in signoff-jrp signoff-jrp-credit-eco $(SIGNOFF_CHECKS) $(ECO_CHECKS); do \
+	    record $$check FAIL 0 "not run: the build failed"; \
+	  done; \
 	fi; \
 	echo; cat $(SIGNOFF_LOGS)/summary.txt; \
+	echo "signoff: $$(( $$(date +%s) - started )) s in all"; \
 	if [ $$failed -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: FAILED"; exit 1; fi

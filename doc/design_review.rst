@@ -561,14 +561,17 @@ correction of the documents or a weakness that stays listed.
        15. The case needs a CREDIT write during traffic, or an engine that
        returns more credits than it received messages.
      - Minor
-     - None in the RTL, which is frozen. The interface document states the
-       wrap, and the integration notes require an engine never to return
-       more credits than messages. It stays a known weakness.
-     - ``+test=credit_wrap`` in ``make check-directed``: the wrap after a credit returned beyond the
-       messages and after CREDIT writes with messages in flight. No header
-       is offered for 400 cycles, and then only the returned credits are
-       used. A wrap in the cycle of a header acceptance or a CREDIT load is
-       not tested.
+     - The release 1.2 ECO makes the count saturate at 15, and a CREDIT
+       load wins over a pulse in its cycle. Release 1.1 keeps the wrap,
+       which its interface document states.
+     - ``+test=credits`` in the release 1.2 bench: the pulse after a credit
+       returned beyond the messages and after CREDIT writes with messages
+       in flight, where the next job must go out at once and 15 messages
+       fill the count, an excess pulse from 2 cycles before to 2 cycles
+       after a header acceptance, and two excess pulses stepped across a
+       CREDIT write of 15. ``+test=credit_wrap`` runs the first part alone
+       in ``make check-directed``. The pins cannot show which pulse met the
+       load.
    * - 42
      - DISABLED was documented as decided before the header is accepted.
        The RTL decides it when the header enters the output or skid

@@ -278,8 +278,9 @@ Each engine connected to the dispatch bus must:
 The block detects a stray status word only when the entry it names is free,
 done or aborted one cycle after the word is sampled. A stray word for a tag
 that has just been allocated again completes the new job with the wrong
-status. The 4-bit credit counter of an engine wraps when a credit returns at
-15, so an engine must never return more credits than messages.
+status. The 4-bit credit counter of an engine stops at 15 in release 1.2, and
+a credit returned at 15 is dropped. Release 1.1 wraps the count to 0 instead,
+so with that release an engine must never return more credits than messages.
 
 Software writes CREDIT_e only while engine e has no message in flight, and
 invalidates the cache (CONTROL.INVALIDATE) before it reuses a changed key or
@@ -365,22 +366,20 @@ written from the final layout with the parasitics of their corner. The kit
 has one set of extraction rules, so the slow corner takes 12% more and the
 fast corner 12% less capacitance than that nominal extraction, as the block's
 sign-off extraction counts its corners, and the SPEF of each corner carries
-those values. The arcs of the views are nominal, because the timing model is
-written without derates. Each view states the derates that the block was
-signed off with (0.95 early and 1.05 late, on clock and data) in an
-``ocv_derate`` group of the cell, and the chip applies that 5% derate to the
-view. Port budgets count from the block's register clock arrival given at the
+those values. The setup, hold and clock-to-output arcs of the views include
+the derates that the block was signed off with (0.95 early and 1.05 late, on
+clock and data). The slow view carries the late clock-to-output and the fast
+view the early one. Each view states derates of 1.0 in an ``ocv_derate``
+group of the cell, so the chip applies no derate of its own to the block.
+Port budgets count from the block's register clock arrival given at the
 head of ``views/jrp_slow_ports.txt`` and ``views/jrp_fast_ports.txt``, which
-also list the block's own slack at every port. A top level that times the
-views with the 5% derate agrees with those figures within 5% of the port
-clock's insertion delay plus 1.0 ns, plus 0.05 ns. The first term is the
-variation that the views leave out of an input's setup or hold, over its
-capture insertion and at most 1.0 ns of data delay to the first register, and
-the second is the external driver loading the view's lumped pin capacitance
-instead of the block's wire. This gives 0.264 ns at slow and 0.170 ns at
-fast on ``core_clk``, and 0.136 ns and 0.115 ns on ``cfg_clk``. The figures
-for the reset inputs, which the block bounds by a maximum delay, are not
-comparable with the block's.
+also list the block's own slack at every port. A top level that drives each
+input with an ``sg13g2_buf_2`` and loads each output with its budget's load
+agrees with those figures within the tolerance of the Cassowary-JRP
+Specification (Section Timing views), which is 0.028 ns for a typical data
+input and 0.095 ns for a north output at slow. The figures for the reset
+inputs, which the block bounds by a maximum delay, are not comparable with
+the block's.
 
 ``VDD`` and ``VSS`` are ``pg_pin`` groups at the corner's voltage, and every
 signal pin names them as its related supply pins. Every signal pin carries a

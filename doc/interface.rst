@@ -654,7 +654,7 @@ offered once the selected table entry has arrived and a window entry is
 free, and the entry is allocated in the cycle after beat 3 is accepted.
 Beats of one message are never interleaved with another message, and
 ``dsp_valid`` may be low between beats. The initial credit count of each engine is the
-CREDIT register, 4 after reset, and the counter holds 0 to 15 and wraps
+CREDIT register, 4 after reset, and the count stops at 15
 (Section `Credits and registers`_).
 
 An engine must:
@@ -922,18 +922,20 @@ events that meet on a counter, have the outcomes in the following table.
    * - Case
      - Outcome
    * - A credit pulse and a header acceptance for one engine in one cycle
-     - Both apply, and the counter is unchanged.
+     - Both apply, and the count is unchanged, even at 15.
    * - A credit pulse with the counter at 15
-     - The 4-bit counter wraps to 0, and the engine then gets no header
-       until it returns further credits. This can happen only after a
-       CREDIT write during traffic or when an engine returns more credits
-       than messages.
+     - The pulse is dropped and the count stays at 15. This can happen
+       only after a CREDIT write during traffic or when an engine returns
+       more credits than messages. Release 1.1 wrapped the count to 0
+       instead, so that the engine got no header until it returned further
+       credits.
    * - CREDIT write against messages in flight
      - The counter is loaded with the written value, and credits returned
-       later are added to it. The load takes precedence, so a pulse or a
-       header acceptance that the counter would apply in the cycle of the
-       load is not counted. Software writes CREDIT only while the engine
-       has no message in flight.
+       later are added to it up to 15. The load takes precedence, so a
+       pulse or a header acceptance that the counter would apply in the
+       cycle of the load is not counted. The count does not stop at 0, so a
+       header accepted after a load of 0 takes it to 15. Software writes
+       CREDIT only while the engine has no message in flight.
    * - ENGINE_ENABLE write against jobs in flight
      - A job accepted after ``csr_ack`` sees the new value. For jobs accepted
        before, the order is free. The enable is sampled in every cycle in

@@ -298,9 +298,20 @@ error sends its header when:
 * the interpreter finished the job without error, and
 * its key, if it has one, is in hand.
 
-The credit is taken when the header beat is accepted. Beats 1 and 2 carry the
-key. Beat 3 carries the selected table entry, the abort flag and the window
-tag. It waits until the entry has arrived and a window entry is free, and the
+Each engine has a 4-bit credit counter, which its CREDIT register loads and
+which starts at 4 after reset. One credit is taken when a header beat is
+accepted, and one is returned by each pulse on the engine's ``dsp_credit``
+bit. Both events are registered at the pins and reach the counter one cycle
+later. A pulse and a header acceptance for one engine in the same cycle
+therefore leave the count unchanged. The count stops at 15, and a pulse that
+would take it past 15 is dropped. A CREDIT write loads the written value in
+one core cycle between ``csr_req`` and ``csr_ack``, and a pulse or a header
+acceptance that would reach the counter in that cycle is lost. Release 1.1
+wrapped the count from 15 to 0 instead. The saturating count of release 1.2
+adds no register, port or flop.
+
+Beats 1 and 2 carry the key. Beat 3 carries the selected table entry, the
+abort flag and the window tag. It waits until the entry has arrived and a window entry is free, and the
 window entry is allocated in the cycle after beat 3 is accepted. The window check is made
 at beat 3 and not at the header, which is what lets the window cover every
 engine latency under 256 cycles (Section `Window size`_). Beats of one message
@@ -1437,6 +1448,81 @@ release 1.0 (run of 1318d68) the worst tree pin was 155 ps at slow (a tree
 buffer input in the tracker's status tree), 108 ps at typical and
 81 ps at fast, and every register clock pin was within 150 ps at typical
 (85.9 ps worst in the sign-off).
+
+Timing views
+------------
+
+The Liberty views are written from the final layout with
+``write_timing_model``, one corner in each OpenROAD session. The command
+leaves ``set_timing_derate`` out of its arcs. On the final layout of release
+1.1 (run B) its slow model was the same byte for byte at derates of 1.0,
+0.95 and 1.05, and 0.5 and 1.5, while the block's setup slack at
+``m_axi_rdata[115]`` read 3.306, 2.978 and 0.033 ns. Every port is therefore
+timed twice in the session of the view, with the constraints' derates and
+without them, and each arc is moved by the difference. A setup value is the
+capture edge less the uncertainty, the start arrival of the worst path
+through the port and its slack, so it moves by the change in the last two,
+and a hold value likewise. A clock-to-output table is scaled by the ratio of
+the port's arrivals, which is exactly 1.05 at slow and 0.95 at fast, because
+a derate scales every cell and net delay of the path. The slow view carries
+the late clock-to-output, for setup at the chip, and the fast view the early
+one, for hold. The views state derates of 1.0, and the chip applies none of
+its own to the block. The insertion delays of the clock pins stay nominal.
+On the final layout of release 1.1 (run B) the derates moved the setup
+values by +0.008 to +0.231 ns at slow and +0.003 to +0.098 ns at fast, and
+the hold values by +0.036 to +0.206 ns and +0.016 to +0.087 ns.
+
+What is left between a view and the block is the drive at each pin. An
+input's values hold the block's own timing, with the ``sg13g2_buf_2`` driver
+of the port budgets loading the block's wire, and a chip that drives the pin
+adds its driver's delay into the view's lumped pin capacitance once more. An
+output's table at the chip's load reads later than the block at the same
+load, by about the driver's slope times that load. Both are bounded by the
+slope of ``sg13g2_buf_2`` at the corner times the capacitance (the pin
+capacitance of an input in the view, the budget's load of an output), with
+20 ps for the block's wire taken as one capacitance, output drivers slightly
+weaker than ``sg13g2_buf_2`` and table interpolation. The top-level
+acceptance holds every port to this tolerance at slow and at fast, as the
+following table derives. The measured figures are those of the views
+written from the final layout of release 1.1 (run B) with derated arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Slow
+     - Fast
+   * - ``sg13g2_buf_2`` rising delay at 1 and 46.8 fF, fastest input slew
+     - 0.084, 0.193 ns
+     - 0.041, 0.086 ns
+   * - Slope, (0.193 - 0.084) ns / 45.8 fF
+     - 2.38 ns/pF
+     - 1.00 ns/pF
+   * - Slope with the output arcs' derate (1.05 late, 0.95 early kept at 1.0)
+     - 2.50 ns/pF
+     - 1.00 ns/pF
+   * - Tolerance, slope times capacitance plus 0.020 ns, data input of 3.2 fF
+     - 0.028 ns
+     - 0.023 ns
+   * - Tolerance, outputs at 10, 20 and 30 fF
+     - 0.045, 0.070, 0.095 ns
+     - 0.030, 0.040, 0.050 ns
+   * - Tolerance, ``m_cpl_tready`` (72.4 fF at slow, 57.7 fF at fast)
+     - 0.201 ns
+     - 0.078 ns
+   * - Measured difference, inputs
+     - 0.007 to 0.176 ns
+     - 0.003 to 0.053 ns
+   * - Measured difference, outputs
+     - 0.023 to 0.081 ns
+     - 0.008 to 0.027 ns
+   * - Least margin to the tolerance
+     - 0.011 ns (``dsp_data[14]``)
+     - 0.020 ns (``m_axi_arready``)
+
+The views with nominal arcs of release 1.1 fail this tolerance at 1,005 of
+the 1,070 port figures compared.
 
 Flow run figures
 ----------------

@@ -116,12 +116,84 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 close $handle
+
+# ----------------------------------------------------------------------------
+# Derated port arcs
+# ----------------------------------------------------------------------------
+
+# write_timing_model leaves set_timing_derate out of its arcs: its model is
+# the same at derates of 1.0, 0.95/1.05 and 0.5/1.5. Every port is therefore
+# timed here with the constraints' derates and again without them, and
+# scripts/liberty_view.py moves each setup and hold value by the difference
+# and scales each clock-to-output table by the ratio. A setup value is the
+# capture edge less uncertainty, the path's start arrival and its slack, so
+# its difference needs only the last two. The fast view carries the early
+# clock-to-output that hold at the chip needs, the others the late one.
+# This is the session's last timing, since the derates are not restored.
+set output_side [expr {$corner eq "fast" ? "min" : "max"}]
+proc port_timing {output_side} {
+  set figures {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[llength [get_clocks -quiet $name]]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set checks {setup max hold min}
+      set through from
+    } else {
+      set checks [list output $output_side]
+      set through to
+    }
+    foreach {check side} $checks {
+      foreach edge {rise fall} {
+        set ends [find_timing_paths -${edge}_$through $port -path_delay $side -group_path_count 1 \
+          -endpoint_path_count 1]
+        if {![llength $ends]} {
+          continue
+        }
+        set path_end [lindex $ends 0]
+        if {$check eq "output"} {
+          dict set figures $name $check $edge [$path_end data_arrival_time]
+        } else {
+          dict set figures $name $check $edge \
+            [list [[[$path_end path] start_path] arrival] [$path_end slack]]
+        }
+      }
+    }
+  }
+  return $figures
+}
+set derated [port_timing $output_side]
+unset_timing_derate
+set nominal [port_timing $output_side]
+
+set arcs $build/reports/views_${corner}_derated_arcs.txt
+set handle [open $arcs w]
+dict for {name checks} $derated {
+  dict for {check edges} $checks {
+    dict for {edge value} $edges {
+      if {![dict exists $nominal $name $check $edge]} {
+        utl::error FLW 84 "$name has a $check path with derates and none without"
+      }
+      set plain [dict get $nominal $name $check $edge]
+      switch $check {
+        setup  { set change [expr {1e9 * (-([lindex $value 0] - [lindex $plain 0]) - ([lindex $value 1] - [lindex $plain 1]))}] }
+        hold   { set change [expr {1e9 * (([lindex $value 0] - [lindex $plain 0]) - ([lindex $value 1] - [lindex $plain 1]))}] }
+        output { set change [expr {$value / $plain}] }
+      }
+      puts $handle [format "arc %s %s %s %.6f" $name $check $edge $change]
+    }
+  }
+}
+close $handle
+
 set libraries [list $platform/lib/$cell_library.lib]
 foreach macro $macros {
   lappend libraries $build/kit/${macro}_$macro_corner.lib
 }
 set view $build/views/jrp_$corner.lib
-set summary [exec python3 scripts/liberty_view.py --view $view --facts $facts \
+set summary [exec python3 scripts/liberty_view.py --view $view --facts $facts --arcs $arcs \
   --constraints $build/reports/views_${corner}_held.sdc --report $build/reports/views_${corner}_limits.txt \
   {*}$libraries]
 utl::info FLW 83 $summary

@@ -21,20 +21,22 @@ CFG_PORTS = ["csr_*", "cfg_rst_n", "scan_in[[]7]", "scan_out[[]7]"]
 # are not the same quantity and are not compared
 RESETS = ["core_rst_n", "cfg_rst_n"]
 
-# Tolerance between the top's port slack and the block's own. The views carry
-# no on-chip variation, so the 5% derate of the block's timing is missing from
-# an input's setup and hold value over its data delay (at most DATA_BOUND, as
-# every port is registered at the edge) and its clock insertion. The external
-# driver sees the view's lumped pin capacitance instead of the block's net.
-DERATE = 0.05
-DATA_BOUND = 1.0
-DRIVER_BOUND = 0.05
+# Tolerance between the top's port slack and the block's own (Cassowary-JRP
+# Specification, Section Timing views). The views' arcs carry the block's
+# derates. What is left is the drive at each pin: the top's driver loads an
+# input's lumped pin capacitance after the view's value has counted the
+# block's own driver, and an output's table meets the chip's load. Each is
+# bounded by the drive slope of the budget's driver at the corner, in ns per
+# pF, times that capacitance, plus a margin for lumped against distributed wire.
+DRIVE_SLOPE = {"slow": 2.50, "fast": 1.00}
+MARGIN = 0.020
 
 
 def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", default="views")
     parser.add_argument("--lef", help="abstract to accept, default the committed one")
+    parser.add_argument("--straps", help="strap settings in place of the integration notes' own")
     parser.add_argument("--out", default="build/accept_top")
     parser.add_argument("--margin", type=float, default=201.6)
     parser.add_argument("--threads", type=int, default=2)
@@ -89,10 +91,12 @@ def write_constraints(path, ports, budgets, periods, uncertainty, reference):
         lines.append(f"set_clock_uncertainty -hold {hold} [get_clocks {name}]")
     lines.append("set_propagated_clock [all_clocks]")
 
-    # The chip's 5% on-chip variation, as the block's sign-off applies it
+    # The chip's 5% on-chip variation, as the block's sign-off applies it. The
+    # block's arcs already include it, so the block is left out.
     for side, factor in (("early", 0.95), ("late", 1.05)):
         lines.append(f"set_timing_derate -{side} -cell_delay {factor}")
         lines.append(f"set_timing_derate -{side} -net_delay {factor}")
+        lines.append(f"set_timing_derate -{side} -cell_delay 1.0 [get_cells u_jrp]")
     constrained = 0
     for name, direction in sorted(ports.items()):
         entry = next((entry for entry in budgets if fnmatch.fnmatchcase(name, entry["name"])), None)
@@ -168,25 +172,23 @@ def main():
             elif fields[:1] == ["USE"] and fields[1] in ("POWER", "GROUND") and name:
                 ports.pop(name, None)
     budgets, periods, uncertainty = port_budgets()
-    tolerance = {}
+    capacitance = {}
     for corner in CORNERS:
         with open(os.path.join(arguments.views, f"jrp_{corner}.lib")) as handle:
             text = handle.read()
-        for clock in periods:
-            found = re.search(r'pin\("' + clock + r'"\).*?max_clock_tree_path.*?values\("([0-9.]+)"\)', text, re.S)
-            if found is None:
-                print(f"FAIL jrp_{corner}.lib gives no insertion delay of {clock}")
-                return 1
-            insertion = float(found.group(1))
-            tolerance[(corner, clock)] = DERATE * (insertion + DATA_BOUND) + DRIVER_BOUND
-            print(f"tolerance {corner} {clock}: 5% of ({insertion:.3f} + {DATA_BOUND:.1f}) ns + "
-                  f"{DRIVER_BOUND:.2f} ns = {tolerance[(corner, clock)]:.3f} ns")
+        for match in re.finditer(r'pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*input\s*;[^{}]*?\bcapacitance\s*:\s*([0-9.]+)',
+                                 text):
+            capacitance[(corner, match.group(1))] = float(match.group(2))
+        print(f"tolerance {corner}: {DRIVE_SLOPE[corner]:.2f} ns/pF times an input's pin capacitance or an "
+              f"output's load, plus {MARGIN:.3f} ns")
     constraints = os.path.join(arguments.out, "top.sdc")
     constrained = write_constraints(constraints, ports, budgets, periods, uncertainty, reference)
     print(f"{len(ports)} signal pins in {lef}, {constrained} with a port budget")
 
     environment = dict(os.environ, ACCEPT_LEF=lef, ACCEPT_OUT=arguments.out, ACCEPT_VIEWS=arguments.views,
                        ACCEPT_MARGIN=str(arguments.margin), ACCEPT_SDC=constraints)
+    if arguments.straps:
+        environment["ACCEPT_STRAPS"] = os.path.abspath(arguments.straps)
     for stale in ("build.txt", "ports.txt"):
         if os.path.exists(os.path.join(arguments.out, stale)):
             os.remove(os.path.join(arguments.out, stale))
@@ -241,7 +243,15 @@ def main():
                               max(old[2], abs(difference)), old[3] + 1)
                 if top_value < 0:
                     failures.append(f"{check} at {corner}: {name} misses its budget at the top by {-top_value:.4f} ns")
-                limit = tolerance[(corner, port_clock(name))]
+                if ports[name] == "input":
+                    load = capacitance.get((corner, name))
+                    if load is None:
+                        failures.append(f"{check} at {corner}: jrp_{corner}.lib gives {name} no capacitance")
+                        continue
+                else:
+                    entry = next((entry for entry in budgets if fnmatch.fnmatchcase(name, entry["name"])), {})
+                    load = entry.get("load_ff", 0.0) / 1000
+                limit = DRIVE_SLOPE[corner] * load + MARGIN
                 if abs(difference) > limit:
                     failures.append(f"{check} at {corner}: {name} slack {top_value:.4f} ns at the top, "
                                     f"{block_value:.4f} ns in the block, {difference:+.4f} ns apart "
@@ -255,6 +265,8 @@ def main():
         failures.append(f"no port figures in {top_file}")
 
     print(f"accept-top: {time.time() - start:.0f} s")
+    with open(os.path.join(arguments.out, "failures.txt"), "w") as handle:
+        handle.write("".join(f"FAIL {failure}\n" for failure in failures))
     if failures:
         shown = [failure for failure in failures if failure.startswith(("setup", "hold"))][:20]
         for failure in shown:

@@ -16,6 +16,11 @@ file mkdir $out
 set strap_pitch  302.4
 set strap_width  10.0
 set vdd_strap_y  75.6
+
+# A settings file may replace the straps, so that a case can break the rule
+if {[info exists ::env(ACCEPT_STRAPS)]} {
+  source $::env(ACCEPT_STRAPS)
+}
 set vss_strap_y  [expr {$vdd_strap_y + $strap_pitch / 2}]
 
 set failures {}

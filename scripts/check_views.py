@@ -297,12 +297,13 @@ def check_liberty(findings, views, corner, signals):
             value = re.search(r'values\s*\(\s*"([0-9.]+)"', body)
             if side and path and value and path.group(1) == "clock_and_data":
                 factors[side.group(1)] = float(value.group(1))
-        wanted = {side: values for side, values in derates.items()}
+        # The arcs already hold the constraints' derates, so the view's own
+        # group must be 1 on each side, or a tool that reads it derates twice
         used = re.search(r"\b(?:default_)?ocv_derate_group\s*:", text) is not None
-        findings.check(used and all(len(values) == 1 and factors.get(side) in values
-                                    for side, values in wanted.items()),
-                       f"jrp_{corner}.lib carries the constraints' derates "
-                       f"({', '.join(f'{side} {sorted(values)}' for side, values in sorted(wanted.items()))})",
+        findings.check(used and all(len(values) == 1 and factors.get(side) == 1.0
+                                    for side, values in derates.items()),
+                       f"jrp_{corner}.lib states a factor of 1 on each derated side "
+                       f"({', '.join(f'{side} {sorted(values)}' for side, values in sorted(derates.items()))} in its arcs)",
                        f"view {factors or 'none'}, group {'used' if used else 'not used'}")
     else:
         print(f"NOTE the constraints set no derate, so jrp_{corner}.lib needs none")

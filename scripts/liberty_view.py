@@ -16,6 +16,7 @@ def parse_arguments():
     parser.add_argument("--view", required=True, help="Liberty from write_timing_model, edited in place")
     parser.add_argument("--facts", required=True, help="supplies, ports and the pins on their nets")
     parser.add_argument("--constraints", required=True, help="the constraints as the timer holds them")
+    parser.add_argument("--arcs", required=True, help="each port's arc change under the derates")
     parser.add_argument("--report", help="derivation of every pin's limit")
     parser.add_argument("libraries", nargs="+", help="cell and macro Liberty of the corner")
     return parser.parse_args()
@@ -201,10 +202,11 @@ def edit_view(text, supplies, limits, derates):
     added = [f"{indent}voltage_map ({power[0]}, {voltage.group(2)});",
              f"{indent}voltage_map ({ground[0]}, 0.0);"]
     if derates:
+        signed = ", ".join(f"{side} {value:g}" for side, value in sorted(derates.items()))
         added += [
             "",
-            f"{indent}/* The block's sign-off derates, for the chip to apply to this cell's",
-            f"{indent}   arcs. The arcs themselves are nominal. */",
+            f"{indent}/* The setup, hold and clock-to-output arcs include the block's sign-off",
+            f"{indent}   derates ({signed}), so no further derate applies to this cell. */",
             f"{indent}ocv_table_template ({OCV_GROUP}_depth) {{",
             f"{indent}  variable_1 : path_depth;",
             f"{indent}  index_1 (\"1\");",
@@ -216,7 +218,7 @@ def edit_view(text, supplies, limits, derates):
                 f"{indent}    rf_type     : rise_and_fall;",
                 f"{indent}    derate_type : {side};",
                 f"{indent}    path_type   : clock_and_data;",
-                f"{indent}    values (\"{derates.get(side, 1.0):g}\");",
+                f"{indent}    values (\"1\");",
                 f"{indent}  }}"]
         added += [f"{indent}}}"]
     text = text[:voltage.end()] + "\n".join(added) + "\n" + text[voltage.end():]
@@ -256,6 +258,82 @@ def edit_view(text, supplies, limits, derates):
     return "".join(pieces)
 
 
+# ----------------------------------------------------------------------------
+# Derated arcs
+# ----------------------------------------------------------------------------
+
+ARC_KINDS = {"setup_rising": ("setup", "add", {"rise_constraint": "rise", "fall_constraint": "fall"}),
+             "hold_rising": ("hold", "add", {"rise_constraint": "rise", "fall_constraint": "fall"}),
+             "rising_edge": ("output", "scale", {"cell_rise": "rise", "cell_fall": "fall"})}
+
+
+def read_arcs(path):
+    arcs = {}
+    with open(path) as handle:
+        for line in handle:
+            _, name, check, edge, value = line.split()
+            arcs[(name, check, edge)] = float(value)
+    return arcs
+
+
+def move_values(body, table, change, how):
+    group = re.search(rf"\b{table}\s*\([^)]*\)\s*\{{", body)
+    if group is None:
+        return body, False
+    inner = group_body(body, group.end() - 1)
+    values = re.search(r'values\s*\(\s*"([^"]+)"\s*\)', inner)
+    if values is None:
+        fail(f"{table} without values")
+    numbers = [float(value) for value in values.group(1).split(",")]
+    moved = [value + change if how == "add" else value * change for value in numbers]
+    text = ",".join(f"{value:.5f}" for value in moved)
+    start = group.end() + values.start(1)
+    end = group.end() + values.end(1)
+    return body[:start] + text + body[end:], True
+
+
+# Setup and hold values take the change of their port's figure under the
+# derates, and clock-to-output tables its ratio. A pin's arc without a figure,
+# or a figure for a pin without that arc, stops the view. The resets' setup
+# arcs hold only the rising edge, so their falling figures go unused.
+def derate_arcs(text, arcs):
+    used = set()
+    kinds_found = set()
+    pieces = []
+    last = 0
+    for match in re.finditer(r'\bpin\("([^"]+)"\)\s*\{', text):
+        name = match.group(1)
+        body = group_body(text, match.end() - 1)
+        kinds = re.findall(r"timing_type\s*:\s*(\w+)", body)
+        moved = body
+        for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+            group = group_body(body, timing.end() - 1)
+            kind = re.search(r"timing_type\s*:\s*(\w+)", group).group(1)
+            if kind not in ARC_KINDS:
+                continue
+            if kinds.count(kind) != 1:
+                fail(f"pin {name} has {kinds.count(kind)} {kind} arcs")
+            check, how, tables = ARC_KINDS[kind]
+            kinds_found.add((name, check))
+            edited = group
+            for table, edge in tables.items():
+                key = (name, check, edge)
+                edited, found = move_values(edited, table, arcs.get(key, 0.0), how)
+                if found and key not in arcs:
+                    fail(f"no derated figure for the {edge} {check} arc of {name}")
+                if found:
+                    used.add(key)
+            moved = moved.replace(group, edited, 1)
+        pieces.append(text[last:match.end()])
+        pieces.append(moved)
+        last = match.end() + len(body)
+    pieces.append(text[last:])
+    unused = sorted(key for key in set(arcs) - used if key[:2] not in kinds_found)
+    if unused:
+        fail(f"derated figures without an arc in the view: {unused[:5]}")
+    return "".join(pieces), used
+
+
 def main():
     arguments = parse_arguments()
     supplies, ports = read_facts(arguments.facts)
@@ -267,6 +345,8 @@ def main():
 
     with open(arguments.view) as handle:
         text = handle.read()
+    arcs = read_arcs(arguments.arcs)
+    text, used = derate_arcs(text, arcs)
     with open(arguments.view, "w") as handle:
         handle.write(edit_view(text, supplies, limits, derates))
 
@@ -283,8 +363,14 @@ def main():
     ranges = ", ".join(f"{len(values)} {key} pins {min(values):.4f} to {max(values):.4f} ns"
                        for key, values in sorted(by_direction.items()))
     derate_text = ", ".join(f"{side} {value:g}" for side, value in sorted(derates.items())) or "none"
+    moves = []
+    for check, unit in (("setup", "ns"), ("hold", "ns"), ("output", "times")):
+        values = [arcs[key] for key in used if key[1] == check]
+        if values:
+            moves.append(f"{check} {min(values):+.4f} to {max(values):+.4f} {unit}" if unit == "ns"
+                         else f"clock-to-output {min(values):.4f} to {max(values):.4f} {unit}")
     print(f"{arguments.view}: supplies {', '.join(sorted(supplies))} as pg_pin, slew limits on {ranges}, "
-          f"derates {derate_text}")
+          f"derates {derate_text} in {len(used)} arcs ({', '.join(moves)})")
     return 0
 
 

@@ -125,26 +125,48 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
   violation shows. Five SRAM inputs of the flow run of 0c4cccb stood at ratios of 180 to 190 against
   200 by the luck of the route, and this rule has been exercised only with Metal3 as the violating
   layer.
-- The arcs of the hand-off Liberty views are nominal, because the timing model is written without
-  derates. The views state the 5% derate as an `ocv_derate` group for the chip to apply, which leaves
-  the block's own variation out of the inputs' setup and hold values. The top-level acceptance
-  therefore allows 5% of the clock insertion plus 1 ns, and 50 ps, between the view's port figures
-  and the block's. On the `m_axi_` inputs the view hides a block hold figure of -0.019 ns at fast on
-  release run 3d1f985 (+0.049 ns through the view). The acceptance's TopMetal2 spacing check has not
-  been seen to fail.
-- An engine's credit counter wraps from 15 to 0 on a further credit pulse (design review finding 41).
-  It takes a CREDIT write during traffic or an engine that returns more credits than messages, and the
-  RTL is frozen, so the wrap stays in the design. `+test=credit_wrap` reaches it both ways and shows
-  that the engine then gets no header until further credits return, and then uses only those. No test
-  meets the wrap with a header acceptance or a CREDIT load in the same cycle. `+test=enable_held` clears
-  an engine's enable while its header waits on the pins for `dsp_ready` (finding 42). The message goes
-  out whole and the engine's later jobs end with DISABLED. A header held in the skid register is not
+- `write_timing_model` leaves the 5% derate out of the hand-off views, so `flow/corner_views.tcl` times
+  every port again with and without it and moves each setup, hold and clock-to-output arc by the
+  difference. The input values are scalars found at the block's `sg13g2_buf_2` driver, and the slow
+  view carries only the late clock-to-output and the fast view only the early one. The acceptance
+  allows the drive slope of `sg13g2_buf_2` times the pin capacitance or load, plus 20 ps, between the
+  top's port figures and the block's (specification, Section Timing views), and its least margin is
+  11 ps at slow on `dsp_data[14]`. On the `m_axi_` inputs the worst hold at fast is +0.035 ns in the
+  block and +0.039 ns through the derated views of release 1.1 run B (+0.112 ns through its nominal
+  views). The 20 ps in the tolerance is set from the outputs' measured offset (2.7 to 2.9 ps
+  per fF later than the block), whose cause is not known, not derived. The inputs' values include the
+  block's own `sg13g2_buf_2` driver, to which the top adds its driver's delay into the lumped pin
+  capacitance once more, so they are pessimistic at slow and optimistic at fast by up to 53 ps on
+  `m_cpl_tready`, whose 72.4 fF of pin capacitance gives it a tolerance of 0.201 ns at slow. The slow
+  view carries only the late clock-to-output and the fast view only the early one, so hold at slow and
+  setup at fast through them are off by about 5% of the clock-to-output.
+- Release 1.1's credit counter wraps from 15 to 0 on a further credit pulse (design review finding 41),
+  and release 1.2 makes it saturate. The load of a CREDIT write cannot be seen at the pins, so the
+  load rounds of `+test=credits` send two pulses at each of 24 offsets after `csr_req` with a load
+  value of 15. They show that the count never wraps, but with 15 a load that wins cannot be told from
+  a load followed by a dropped pulse, and the bench cannot tell when an offset has met the load cycle.
+  A load value below 15 meeting a pulse is not tested, and neither is the count's downward wrap when a
+  header is accepted after a load of 0 (the specification allows that load only with no message in
+  flight). `+test=enable_held` clears an engine's enable while its header waits on the pins for
+  `dsp_ready` (finding 42). The message goes out whole and the engine's later jobs end with DISABLED. A header held in the skid register is not
   visible at the pins, so that case is not tested on its own. `+test=reset_window` starts register
   accesses from 19.5 ns before to 140 ns after `core_rst_n` rises (finding 43). Accesses started in
   reset end with `csr_err` and every access after the five `cfg_clk` cycles completes. Inside them
   either outcome is allowed, so no test can require one. On the RTL at the nominal clocks the last
-  `csr_err` came 52 to 56 ns after the release. The sign-off's bench takes at most 12 runs, so these three
-  cases run in `make check-directed`, in CI and in `make signoff`, on the RTL only.
+  `csr_err` came 52 to 56 ns after the release. The sign-off's bench takes at most 12 runs, so these
+  cases run in `make check-directed` on release 1.1's RTL and `make check-eco-directed` on the patched
+  RTL, in CI and in `make signoff`.
+- The credit ECO script (`flow/eco_credit.tcl`) finds the counters by the names of release 1.1's netlist
+  (`credit_load`, `credit_init`, `count_engine`) and expects exactly one inverted flop in each counter
+  (the bit of weight 2, since the counters reset to 4). It checks every counter against the wrapping and
+  the saturating next-state functions by evaluating the cells' Liberty functions, and stops on any other
+  structure. Its repair of the changed paths (sizing and hold buffers) had nothing to do on this
+  database, so that path has not been exercised, and a miss found after extraction stops the script
+  rather than being repaired.
+- Another mutant draw of the ECO's bench (`--seed 2`) caught 24 of 30 over all modules, under the bar
+  of 26. Its one mutant in the changed counter logic was caught; the six survivors are in `jrp_interp`,
+  `jrp_key_store`, the register port's request synchronizer, the `cfg_clk` reset synchronizer and a
+  clock gate. Release 1.1's bench was not run at that seed.
 - The random-start reset runs (`make check-reset-random`) pass with resets shorter than the 160 ns
   minimum, down to 20 ns, so they do not show that the minimum is needed. A lost reset of the cache or
   key-slot valid bits passes them too, since random valid bits sit beside tags that no job matches.
@@ -175,14 +197,18 @@ Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: lock, design, bench, coverage and mutants, then synthesis through global placement with its checks and `signoff run --early`, then the top-level acceptance |
+| `make ci` | The test command of CI: lock, design, bench, coverage and mutants of both configurations (`jrp` and `jrp_credit_eco`), then synthesis through global placement with its checks and `signoff run --early`, the top-level acceptance, the directed cases and the ECO's vectors |
 | `make route` | Synthesis, floorplan, scan, power grid, placement, clock trees, global and detailed routing |
-| `make finish gds views` | Final database, GDS and the hand-off views |
+| `make route finish gds` | Release 1.1's final database and GDS, as released |
+| `make credit-eco` | Release 1.2: the patched copy of the sources, its synthesis, the credit-counter ECO on release 1.1's final database (`flow/eco_credit.tcl`) and its GDS, in `build/jrp_credit_eco` |
+| `make views` | The hand-off views of release 1.2, from the ECO's final database |
 | `make eco` | Repair on extracted parasitics of the routed database, kept only when no figure gets worse |
-| `make signoff` | Everything from a clean checkout to GDS, the whole sign-off and every own check, outside CI; the thread count is pinned at `THREADS=8` (the default), at which the closing run of e4debd4 took 2 h 22 min (release 1.0 3 h 50 min) |
-| `make accept-top check-accept-cases` | The top level takes the committed abstract and timing views (in CI), and fails on two bad abstracts |
+| `make signoff` | Both levels from a clean checkout to GDS, release 1.1 and the ECO, then both sign-offs and both groups of own checks side by side, outside CI; the build's thread count is pinned at `THREADS=8` (the default), the sign-offs take 5 cores each (`SIGNOFF_CORES`) and the own checks 4 threads (`CHECK_THREADS`) |
+| `make accept-top check-accept-cases` | The top level takes the committed abstract and timing views (in CI), and fails on two bad abstracts, on chip straps that break TM2.bR and on views with nominal clock-to-output |
 | `make check-reset-random check-reset-random-cases` | Resets from a random start state at the minimum length (in CI), and the same runs failing on a lost reset |
-| `make check-directed check-directed-cases` | The testbench's directed edge cases `credit_wrap`, `enable_held` and `reset_window` on the RTL (in CI), and the credit case failing on a counter that saturates |
+| `make check-directed check-directed-cases` | Release 1.1's directed edge cases `credit_wrap`, `enable_held` and `reset_window` on its RTL (in CI), and the credit case failing on a counter that saturates |
+| `make check-eco-directed check-eco-directed-cases` | The patched testbench's `errors`, `enable_held`, `reset_window` and `credit_wrap` at seeds 1 and 3 on the patched RTL (in CI), and `+test=credits` failing on release 1.1's wrapping counter |
+| `make check-eco-vectors` | The patched model's self-test, and its vectors equal to the patched ones byte for byte (in CI) |
 | `make check-mutant-proofs` | Proofs of the equivalent mutant survivors (outside CI, about 12 min) |
 | `make clock-image` | Draws `doc/clock_tree.png` from the final database |
 | `make commit-views` | Copies the built hand-off views into `views/`, which are generated files |
