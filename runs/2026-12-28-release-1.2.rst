@@ -96,4 +96,116 @@ change's size before the release run:
      - 9 changed nets for each counter (72), one for each buffer (48), and
        one neighbour for each new signal pin (88 and 96)
 
-RUN_RESULTS_GO_HERE
+First run
+=========
+
+``make credit-eco`` ran at 7c73e4a in the project folder, on a build folder
+that holds release 1.1's final database (MD5 a7cbc5a7...). The synthesis of
+the patched RTL took 33 s (43,994 cells, 32 more than release 1.1's, since
+synthesis re-optimises the whole netlist), and the ECO stage took 1,110 s at
+8 threads. Its stages, from its log::
+
+    [INFO FLW-0140] start extracted and timed          at   185 s
+    [INFO FLW-0140] counters found                     at   277 s
+    [INFO FLW-0140] gates changed                      at   323 s
+    [INFO FLW-0140] changed paths repaired             at   341 s
+    [INFO FLW-0140] placed                             at   351 s
+    [INFO FLW-0140] globally routed                    at   355 s
+    [INFO FLW-0140] detailed route, 0 violations       at   829 s
+    [INFO FLW-0140] routed, filled and written         at   919 s
+    [INFO FLW-0140] result extracted and timed         at  1109 s
+
+Two earlier runs of the same script in another folder gave a final database
+with the same MD5 (97ec572f...). The stage found every counter with the bit
+of weight 2 inverted, and added 26 cells (24 gates and 2 bit buffers) in the
+sites of 39 fillers, which 42 fill cells replace round them. It removed,
+moved and resized no cell and rerouted 82 nets (74 changed nets and 8
+neighbours). The router left no violation and no antenna net. The repair of
+the changed paths had nothing to do. Every slack of the stage's own timing
+is unchanged, and the paths through the new cells have at least 3.579 ns
+of setup at slow and 0.303 ns of hold at fast:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - Mode
+     - Corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - func
+     - slow
+     - +0.0199 ns
+     - +0.0199 ns
+     - +0.1837 ns
+     - +0.1837 ns
+   * - func
+     - typ
+     - +1.7716 ns
+     - +1.7716 ns
+     - +0.1000 ns
+     - +0.1000 ns
+   * - func
+     - fast
+     - +2.2567 ns
+     - +2.2567 ns
+     - +0.0310 ns
+     - +0.0310 ns
+   * - shift
+     - slow
+     - +1.4876 ns
+     - +1.4876 ns
+     - +0.1837 ns
+     - +0.1837 ns
+   * - shift
+     - typ
+     - +2.8806 ns
+     - +2.8806 ns
+     - +0.1000 ns
+     - +0.1000 ns
+   * - shift
+     - fast
+     - +3.6333 ns
+     - +3.6333 ns
+     - +0.0310 ns
+     - +0.0310 ns
+
+An earlier version of the gate change built ``full`` from the four flop
+outputs. Routing and timing passed, and ``equiv`` failed on all 32 counter
+registers, because the flop of weight 2 holds its bit inverted. The script
+now finds each bit's weight and polarity and checks the counters' functions
+itself before it writes a database.
+
+``signoff run signoff/jrp_credit_eco.toml`` on that build, with the lock
+(2,592 s at 4 cores), passed every check but ``record``, which had no row
+for the new configuration yet::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 299 s
+    PASS  equiv        6 of 6 items passed, 389 s
+    PASS  bench        16 of 16 items passed, 734 s
+    PASS  lvs          11 of 11 items passed, 745 s
+    PASS  slack        39 of 39 items passed, 968 s
+    PASS  coverage     3 of 3 items passed, 1409 s
+    PASS  gatesim      24 of 24 items passed, 2284 s
+    PASS  rtl          7 of 7 items passed, 2403 s
+    PASS  mutants      2 of 2 items passed, 2537 s
+    PASS  drc          3 of 3 items passed, 2586 s
+    PASS  goals        9 of 9 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for jrp_credit_eco: run once with --record, and commit it
+    SIGNOFF FAIL jrp_credit_eco (not signed off): 31 passed; failed: record; not applicable: levels, faults
+
+Its frozen figures were cells_added 26, cells_removed 0, cells_resized 0,
+cells_moved 0 and nets_rerouted 82, and its setup and hold slack +0.019904
+and +0.031603 ns (release 1.1: +0.019904 and +0.031598 ns).
+
+Release run
+===========
+
+One ``make signoff THREADS=8`` started at 04:31 UTC on 28 December 2026
+from a clean clone of 7c73e4a beside the project folder, so that both
+sign-offs compare the lock. Its results are added here when it ends.

@@ -216,6 +216,7 @@ def main():
     if os.path.isfile(top_file):
         top = read_figures(top_file)
         worst = {}
+        least = {}
         compared = 0
         for corner, check in CORNERS.items():
             for name in sorted(ports):
@@ -252,6 +253,8 @@ def main():
                     entry = next((entry for entry in budgets if fnmatch.fnmatchcase(name, entry["name"])), {})
                     load = entry.get("load_ff", 0.0) / 1000
                 limit = DRIVE_SLOPE[corner] * load + MARGIN
+                if corner not in least or limit - abs(difference) < least[corner][0]:
+                    least[corner] = (limit - abs(difference), name, check)
                 if abs(difference) > limit:
                     failures.append(f"{check} at {corner}: {name} slack {top_value:.4f} ns at the top, "
                                     f"{block_value:.4f} ns in the block, {difference:+.4f} ns apart "
@@ -261,6 +264,8 @@ def main():
             print(f"{corner:6} {CORNERS[corner]:5} {group:8} {count:5d} {top_worst:10.4f} {block_worst:12.4f} "
                   f"{difference:9.4f}")
         print(f"{compared} port figures compared, resets left out")
+        for corner, (margin, name, check) in sorted(least.items()):
+            print(f"least margin at {corner}: {margin:+.4f} ns, {check} of {name}")
     elif status == 0:
         failures.append(f"no port figures in {top_file}")
 

@@ -18,7 +18,36 @@ clock distribution, drawn by `scripts/clock_image.py` from the same database, is
 
 ## Status
 
-`jrp` is **signed off**. One `make signoff THREADS=8` from a clean checkout of e4debd4 (27 December
+Release 1.2 is release 1.1 with one functional ECO: each engine's credit counter now stops at 15 in
+place of wrapping to 0 (design review finding 41). The RTL, testbench, model and vector changes are
+patches in `eco/credit/`, applied to a copy, and `flow/eco_credit.tcl` makes the gate change on release
+1.1's final database. Release 1.1's RTL, flow scripts and constraints are unchanged, and `make route
+finish gds` still builds it. The sign-off configuration of the ECO level is
+`signoff/jrp_credit_eco.toml`, and the hand-off views in `views/` are release 1.2's.
+
+Release 1.2 is **not yet signed off**. The sign-off of the ECO level on a build of 7c73e4a, with the
+lock, passed 31 checks and failed only `record`, since `runs/signoff.csv` had no row for
+`jrp_credit_eco` yet (run record Release 1.2, Section First run). The release run, one `make signoff`
+from a clean checkout that records both levels, had not ended when this was written.
+
+The ECO added 26 cells (24 approved gates, three for each counter, and two buffers on counter bits
+that were at the fanout limit) in the sites of 39 fillers, removed, moved and resized none, and
+rerouted 82 nets. Every slack of the ECO's own timing, both modes at three corners, is the same
+before and after it, because the worst paths are elsewhere; the paths through the new cells have at
+least 3.579 ns of setup at slow and 0.303 ns of hold at fast.
+
+| Mode | Corner | Setup WNS before | after | Hold WNS before | after |
+|---|---|---|---|---|---|
+| func | slow | +0.0199 ns | +0.0199 ns | +0.1837 ns | +0.1837 ns |
+| func | typical | +1.7716 ns | +1.7716 ns | +0.1000 ns | +0.1000 ns |
+| func | fast | +2.2567 ns | +2.2567 ns | +0.0310 ns | +0.0310 ns |
+| shift | slow | +1.4876 ns | +1.4876 ns | +0.1837 ns | +0.1837 ns |
+| shift | typical | +2.8806 ns | +2.8806 ns | +0.1000 ns | +0.1000 ns |
+| shift | fast | +3.6333 ns | +3.6333 ns | +0.0310 ns | +0.0310 ns |
+
+### Release 1.1
+
+Release 1.1 is **signed off**. One `make signoff THREADS=8` from a clean checkout of e4debd4 (27 December
 2026, 2 h 22 min; run record Closing run of e4debd4) gave SIGNOFF PASS with 29 checks passed, the kit's
 extra DRC rules included, and every one of its 18 own checks passed. Its synthesized netlist and its
 placed, routed, ECO and final databases have the MD5 of release 1.1 (run B for the ECO and final
