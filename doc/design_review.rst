@@ -570,7 +570,8 @@ correction of the documents or a weakness that stays listed.
        fill the count, an excess pulse from 2 cycles before to 2 cycles
        after a header acceptance, and two excess pulses stepped across a
        CREDIT write of 15. ``+test=credit_wrap`` runs the first part alone
-       in ``make check-directed``. The pins cannot show which pulse met the
+       in ``make check-eco-directed``, and ``make check-eco-directed-cases``
+       shows ``+test=credits`` failing on release 1.1's counter. The pins cannot show which pulse met the
        load.
    * - 42
      - DISABLED was documented as decided before the header is accepted.

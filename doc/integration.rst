@@ -29,7 +29,11 @@ its own clock, scan and hold-buffer checks, and the release sign-off of that
 layout (``signoff run signoff/jrp.toml --release``). The block was signed
 off later, on one ``make signoff`` of commit e4debd4 from a clean clone,
 whose final layout and views are those of release 1.1 bit for bit (Section
-`Timing views`_). Release 1.1 moved the port figures by at most 9 ps. Figures that rest on an abstract or a typical-only SRAM model are
+`Timing views`_). Release 1.1 moved the port figures by at most 9 ps.
+Release 1.2 adds the credit-counter ECO to release 1.1's final layout (26
+cells beside the dispatch unit's counters, no cell moved, every port
+unchanged), and its views carry the block's derates (Section `Timing
+views`_). Figures that rest on an abstract or a typical-only SRAM model are
 estimates, as listed in Section `Estimates`_.
 
 Pins

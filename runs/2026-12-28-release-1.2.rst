@@ -206,6 +206,66 @@ and +0.031603 ns (release 1.1: +0.019904 and +0.031598 ns).
 Release run
 ===========
 
-One ``make signoff THREADS=8`` started at 04:31 UTC on 28 December 2026
-from a clean clone of 7c73e4a beside the project folder, so that both
-sign-offs compare the lock. Its results are added here when it ends.
+One ``make signoff THREADS=8`` ran from a clean clone of 7c73e4a beside the
+project folder, so that both sign-offs compare the lock, 04:31 to 07:45 UTC
+on 28 December 2026 (11,670 s). Beside it ran the ECO's sign-off above and
+one CI run until 05:15, and the release sign-off of ``jrp`` from 06:38, so
+the build took 8,366 s against 4,867 s with the machine to itself at
+0d4a7c9 (route 3,517 s, the post-route repair 1,418 s, the credit ECO 1,196
+s, the views' three corners side by side 234 s). The sign-offs (5 cores
+each) and the two groups of own checks (4 threads) then ran side by side for
+3,304 s, with the kit's extra DRC rules the longest step of both sign-offs::
+
+    build                      PASS    8366 s
+    check-eco-scan             PASS     379 s
+    check-scan-final           PASS     403 s
+    check-eco-four-state       PASS      71 s
+    check-four-state-final     PASS      66 s
+    check-eco-clock-tree       PASS     346 s
+    check-clock-tree           PASS     351 s
+    check-eco-directed         PASS      41 s
+    check-eco-directed-cases   PASS      39 s
+    accept-top                 PASS      18 s
+    check-accept-cases         PASS      77 s
+    check-mutant-proofs        PASS     882 s
+    signoff-jrp                PASS    3252 s  SIGNOFF PASS jrp
+    signoff-jrp-credit-eco     PASS    3304 s  SIGNOFF PASS jrp_credit_eco
+    signoff: 11670 s in all
+    signoff: every step passed
+
+All 30 steps passed (the build, 11 own checks of the ECO level and its views, 16 of release 1.1 and
+both sign-offs). Release 1.1's synthesized netlist and its placed, routed,
+ECO and final databases have the MD5 of the closing run (c0d491e0...,
+909fffdf..., 463999df..., d1c97e02..., a7cbc5a7...). The ECO's final
+database (97ec572f...), its synthesized netlist and the five committed views
+equal those of the first run. The sign-offs::
+
+    SIGNOFF PASS jrp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jrp_credit_eco: 31 passed; not applicable: levels, faults, record
+
+Both compared the lock, and both wrote their figures to
+``runs/signoff.csv``, which gained its ``jrp_credit_eco`` rows. The ECO's
+frozen figures were cells_added 26, cells_removed 0, cells_resized 0,
+cells_moved 0 and nets_rerouted 82, inside their bounds, and its sign-off
+slacks +0.019904 ns setup and +0.031603 ns hold.
+
+``signoff run --release`` on the same build, in the same clone::
+
+    SIGNOFF PASS jrp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jrp_credit_eco: 32 passed; not applicable: levels, faults
+
+On a machine of the same kind where one ``make signoff THREADS=8`` of
+2333d36 took 5 h 27 min (build 12,159 s, sign-off 4,698 s), the build here
+took 2.5 times as long as the closing run's 4,867 s. Scaled by that
+factor, release 1.1's build, the credit ECO and the views (1,430 s here)
+come to about 4.4 h there, and the side-by-side sign-offs (3,304 s here)
+to about 2.3 h more, so ``make signoff`` is not expected to stay under five
+hours there. That estimate was not measured.
+
+Not run
+=======
+
+The strict antenna deck of the README was not run on the ECO's GDS.
+``check-eco-vectors`` was seen to fail once, by hand, on a patched vector
+file with its first character changed (``credits_msg.hex ... differ: byte 1,
+line 1``). That case is not a make target.

@@ -215,3 +215,21 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none
      - DRC and LVS clean; 0 router violations; no antenna net
      - 1,303,900 um2 of cells, 4.80 m of wire, 71.2 mW
+   * - 2026-12-28-release-1.2 (first run)
+     - 7c73e4a, ``make credit-eco`` and ``signoff run signoff/jrp_credit_eco.toml``
+     - ECO stage 1,110 s: 26 cells added, 0 removed or moved, 82 nets rerouted; sign-off 31 passed, record failed (no row yet)
+     - +0.020 ns
+     - 0
+     - +0.184 ns slow, +0.032 ns fast
+     - none
+     - DRC and LVS clean; 0 router violations; no antenna net
+     - 1,304,180 um2 of cells, 4.80 m of wire, 71.2 mW
+   * - 2026-12-28-release-1.2
+     - 7c73e4a, clean clone, ``make signoff THREADS=8``
+     - SIGNOFF PASS for jrp (29 passed) and jrp_credit_eco (31 passed), all 30 steps in 11,670 s; release sign-offs passed
+     - +0.020 ns
+     - 0
+     - +0.184 ns slow, +0.032 ns fast
+     - none
+     - DRC and LVS clean; 0 router violations; no antenna net
+     - 1,304,180 um2 of cells, 4.80 m of wire, 71.2 mW

@@ -11,7 +11,8 @@ approved cell list.
 ![Final layout of jrp, release 1.1](doc/layout.png)
 
 The picture is the final layout of release 1.1 (run B, of ee3e287; run record Release 1.1 in `runs/`),
-drawn by `scripts/layout_image.py`. The descriptor-cache and prefetch macros form the west column, the
+drawn by `scripts/layout_image.py`. Release 1.2 adds 26 cells beside the dispatch unit's credit
+counters and moves none, which does not show at this scale. The descriptor-cache and prefetch macros form the west column, the
 key-store and record macros the east column, and the hit path runs west to east between them. Its
 clock distribution, drawn by `scripts/clock_image.py` from the same database, is in
 `doc/clock_tree.png`.
@@ -25,15 +26,24 @@ patches in `eco/credit/`, applied to a copy, and `flow/eco_credit.tcl` makes the
 finish gds` still builds it. The sign-off configuration of the ECO level is
 `signoff/jrp_credit_eco.toml`, and the hand-off views in `views/` are release 1.2's.
 
-Release 1.2 is **not yet signed off**. The sign-off of the ECO level on a build of 7c73e4a, with the
-lock, passed 31 checks and failed only `record`, since `runs/signoff.csv` had no row for
-`jrp_credit_eco` yet (run record Release 1.2, Section First run). The release run, one `make signoff`
-from a clean checkout that records both levels, had not ended when this was written.
+Release 1.2 is **signed off** at both levels. One `make signoff THREADS=8` from a clean checkout of
+7c73e4a (28 December 2026, 3 h 15 min with other runs beside it; run record Release 1.2) gave SIGNOFF
+PASS for `jrp` (29 passed) and for `jrp_credit_eco` (31 passed, `frozen`, `equiv` against the patched
+RTL's synthesis and the `[[rebuilt]]` views among them), both with the lock, and all 27 own checks of
+both levels passed. Release 1.1's databases came out with the MD5 of the closing run, and the ECO's
+final database and the five views equal those committed. `signoff run --release` on that build then
+gave SIGNOFF PASS for both (`jrp` 30 passed, `jrp_credit_eco` 32 passed, the record compared). The build took 8,366 s and the two
+sign-offs and own-check groups, side by side, 3,304 s. On the machine of the same kind where release
+1.1 alone took 5 h 27 min, the same run is estimated at about 6.7 h, not under five hours; that was not
+measured. Later commits change documents, run records and a printed line of the acceptance only.
+CI (`.ci/run` from an empty environment) passed at 7c73e4a in 1,065 s, with the release run's build
+beside it.
 
 The ECO added 26 cells (24 approved gates, three for each counter, and two buffers on counter bits
 that were at the fanout limit) in the sites of 39 fillers, removed, moved and resized none, and
-rerouted 82 nets. Every slack of the ECO's own timing, both modes at three corners, is the same
-before and after it, because the worst paths are elsewhere; the paths through the new cells have at
+rerouted 82 nets (the sign-off's frozen figures, within the goals of 80, 0, 0, 0 and 304 set before the
+run). The following table gives the ECO stage's own extracted timing. Every slack is the same
+before and after the change, because the worst paths are elsewhere; the paths through the new cells have at
 least 3.579 ns of setup at slow and 0.303 ns of hold at fast.
 
 | Mode | Corner | Setup WNS before | after | Hold WNS before | after |
@@ -84,7 +94,9 @@ The RTL is frozen at commit 16e0f82, and the outline with it (core 2344.32 x 137
 2364.48 x 1402.38 um, 3.316 mm2). Later RTL changes need a reason from a report, a review or a failing
 test. None has been made.
 
-Figures below come from release 1.1 (run B, of ee3e287, and its own checks), whose layout the closing run of e4debd4 rebuilt bit for bit, unless a row names another run. The sign-off's own timing is
+Figures below come from release 1.1 (run B, of ee3e287, and its own checks), whose layout the closing run of e4debd4 rebuilt bit for bit, unless a row names another run. Release 1.2's sign-off in the release run of 7c73e4a read the same setup slack (+0.0199 ns), hold
++0.0316 ns, 1,304,180 um2 of cells, 4.797 m of wire and 71.2 mW, and every own check of both levels
+passed, so the table stands for release 1.2 as well. The sign-off's own timing is
 flat, because the block is one level. The following table gives each target of the specification
 against its measured result.
 
@@ -196,6 +208,9 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
   of 26. Its one mutant in the changed counter logic was caught; the six survivors are in `jrp_interp`,
   `jrp_key_store`, the register port's request synchronizer, the `cfg_clk` reset synchronizer and a
   clock gate. Release 1.1's bench was not run at that seed.
+- `make signoff` took 3 h 15 min here with other runs beside it. On a machine of the same kind where
+  release 1.1's build alone took 2.5 times as long, the run with the ECO level is estimated at about
+  6.7 h, over the five hours planned for it. That estimate was not measured.
 - The random-start reset runs (`make check-reset-random`) pass with resets shorter than the 160 ns
   minimum, down to 20 ns, so they do not show that the minimum is needed. A lost reset of the cache or
   key-slot valid bits passes them too, since random valid bits sit beside tags that no job matches.
@@ -232,7 +247,7 @@ Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `
 | `make credit-eco` | Release 1.2: the patched copy of the sources, its synthesis, the credit-counter ECO on release 1.1's final database (`flow/eco_credit.tcl`) and its GDS, in `build/jrp_credit_eco` |
 | `make views` | The hand-off views of release 1.2, from the ECO's final database |
 | `make eco` | Repair on extracted parasitics of the routed database, kept only when no figure gets worse |
-| `make signoff` | Both levels from a clean checkout to GDS, release 1.1 and the ECO, then both sign-offs and both groups of own checks side by side, outside CI; the build's thread count is pinned at `THREADS=8` (the default), the sign-offs take 5 cores each (`SIGNOFF_CORES`) and the own checks 4 threads (`CHECK_THREADS`) |
+| `make signoff` | Both levels from a clean checkout to GDS, release 1.1 and the ECO, then both sign-offs and both groups of own checks side by side, outside CI; the build's thread count is pinned at `THREADS=8` (the default), the sign-offs take 5 cores each (`SIGNOFF_CORES`) and the own checks 4 threads (`CHECK_THREADS`); the release run of 7c73e4a took 3 h 15 min |
 | `make accept-top check-accept-cases` | The top level takes the committed abstract and timing views (in CI), and fails on two bad abstracts, on chip straps that break TM2.bR and on views with nominal clock-to-output |
 | `make check-reset-random check-reset-random-cases` | Resets from a random start state at the minimum length (in CI), and the same runs failing on a lost reset |
 | `make check-directed check-directed-cases` | Release 1.1's directed edge cases `credit_wrap`, `enable_held` and `reset_window` on its RTL (in CI), and the credit case failing on a counter that saturates |
