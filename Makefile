@@ -294,7 +294,8 @@ ci:
 	$(MAKE) --no-print-directory accept-top check-accept-cases
 	$(MAKE) --no-print-directory check-reset-random check-reset-random-cases
 	$(MAKE) --no-print-directory check-directed check-directed-cases
-	$(MAKE) --no-print-directory early-eco check-eco-vectors check-eco-directed check-eco-directed-cases
+	$(MAKE) --no-print-directory early-eco check-eco-vectors check-eco-vectors-cases check-eco-credit-proof
+	$(MAKE) --no-print-directory check-eco-directed check-eco-directed-cases
 
 # Synthesis through global placement with its health checks, then the
 # sign-off tool's early constraint checks
@@ -561,7 +562,7 @@ credit-eco: eco-source eco-synth eco-gds
 # ----------------------------------------------------------------------------
 
 .PHONY: check-eco-approved check-eco-scan check-eco-four-state check-eco-hold-buffers check-eco-clock-tree \
-        check-eco-vectors check-eco-directed check-eco-directed-cases
+        check-eco-vectors check-eco-vectors-cases check-eco-credit-proof check-eco-directed check-eco-directed-cases
 
 # The ECO adds no flop and keeps every chain, so release 1.1's chain list holds
 check-eco-approved: $(ECO)/synth.v $(ECO)/final.odb
@@ -579,18 +580,43 @@ check-eco-hold-buffers: $(ECO)/final.odb
 check-eco-clock-tree: $(ECO)/final.odb
 	$(PYTHON) scripts/clock_tree.py --odb $(ECO)/final.odb --threads $(THREADS) --out $(ECO)/reports/clock_tree
 
-# The patched model must write the patched vectors, byte for byte
+# The patched model must write the patched vectors, byte for byte.
+# compare_vectors takes the folder of vectors to compare with the model's.
+define compare_vectors
+ls $(ECO)/vectors_check > $(ECO)/vectors_made.txt && \
+(cd $(1) && ls *.hex) > $(ECO)/vectors_patched.txt && \
+diff $(ECO)/vectors_made.txt $(ECO)/vectors_patched.txt && \
+for file in $$(cat $(ECO)/vectors_made.txt); do \
+  cmp $(ECO)/vectors_check/$$file $(1)/$$file || exit 1; \
+done && \
+echo "vectors: $$(wc -l < $(ECO)/vectors_made.txt) vector files equal"
+endef
+
 check-eco-vectors: $(ECO_SOURCE)/design.json
 	rm -rf $(ECO)/vectors_check
 	$(PYTHON) -B $(ECO_SOURCE)/model/jrp_model.py
 	$(PYTHON) -B $(ECO_SOURCE)/model/make_vectors.py --out $(ECO)/vectors_check > /dev/null
-	ls $(ECO)/vectors_check > $(ECO)/vectors_made.txt
-	cd $(ECO_SOURCE)/tests/cases && ls *.hex > $(CURDIR)/$(ECO)/vectors_patched.txt
-	diff $(ECO)/vectors_made.txt $(ECO)/vectors_patched.txt
-	@for file in $$(cat $(ECO)/vectors_made.txt); do \
-	  cmp $(ECO)/vectors_check/$$file $(ECO_SOURCE)/tests/cases/$$file || exit 1; \
-	done
-	@echo "check-eco-vectors: $$(wc -l < $(ECO)/vectors_made.txt) vector files equal"
+	@$(call compare_vectors,$(ECO_SOURCE)/tests/cases)
+
+# The comparison must fail on a vector file with one character changed and
+# on a missing vector file
+check-eco-vectors-cases: check-eco-vectors
+	rm -rf $(SCRATCH)/eco_vectors && mkdir -p $(SCRATCH)/eco_vectors
+	cp -r $(ECO_SOURCE)/tests/cases $(SCRATCH)/eco_vectors/changed
+	sed -i '1s/^./x/' $(SCRATCH)/eco_vectors/changed/credit_wrap_msg.hex
+	@! ($(call compare_vectors,$(SCRATCH)/eco_vectors/changed)) > $(SCRATCH)/eco_vectors/changed.log 2>&1
+	@grep -q "differ" $(SCRATCH)/eco_vectors/changed.log
+	cp -r $(ECO_SOURCE)/tests/cases $(SCRATCH)/eco_vectors/missing
+	rm $(SCRATCH)/eco_vectors/missing/credit_wrap_msg.hex
+	@! ($(call compare_vectors,$(SCRATCH)/eco_vectors/missing)) > $(SCRATCH)/eco_vectors/missing.log 2>&1
+	@grep -q "credit_wrap_msg.hex" $(SCRATCH)/eco_vectors/missing.log
+	@echo "check-eco-vectors-cases: the comparison failed on a changed and on a missing vector file, as it must"
+
+# The credit counters against the specification's next-state rules, then the
+# two controls, which must differ (tests/proofs/credit_counter_proof.py)
+check-eco-credit-proof: $(ECO_SOURCE)/design.json
+	$(PYTHON) tests/proofs/credit_counter_proof.py --patched $(ECO_SOURCE)
+	$(PYTHON) tests/proofs/credit_counter_proof.py --patched $(ECO_SOURCE) --control
 
 # The sign-off's bench of the ECO takes the credit cases in place of the
 # second errors seed, so that run and the other directed cases run here, on
@@ -628,8 +654,8 @@ SIGNOFF_CHECKS  := check-approved check-floorplan check-scan-final check-four-st
                    check-own-cases check-mutant-proofs clock-image \
                    check-reset-random check-reset-random-cases check-directed check-directed-cases
 ECO_CHECKS      := check-eco-approved check-eco-scan check-eco-four-state check-eco-hold-buffers \
-                   check-eco-clock-tree check-eco-vectors check-eco-directed check-eco-directed-cases \
-                   check-views accept-top check-accept-cases
+                   check-eco-clock-tree check-eco-vectors check-eco-vectors-cases check-eco-credit-proof \
+                   check-eco-directed check-eco-directed-cases check-views accept-top check-accept-cases
 
 # Both levels are built first, with the views' corners side by side. Their
 # sign-offs and the two groups of own checks then run side by side. Every step runs even after another has

@@ -191,6 +191,36 @@ def bits_of(cell, port):
     return cell["connections"][port]
 
 
+def new_bit(netlist):
+    """A signal number that no module of the netlist uses yet."""
+    if "_next_bit" not in netlist:
+        highest = 1
+        for module in netlist["modules"].values():
+            for item in list(module.get("cells", {}).values()) + list(module.get("ports", {}).values()) \
+                    + list(module.get("netnames", {}).values()):
+                groups = item["connections"].values() if "connections" in item else [item["bits"]]
+                for bits in groups:
+                    highest = max([highest] + [bit for bit in bits if isinstance(bit, int)])
+        netlist["_next_bit"] = highest + 1
+    bit = netlist["_next_bit"]
+    netlist["_next_bit"] += 1
+    return bit
+
+
+def logic_cell(kind, inputs, output):
+    """A one-bit $and or $not cell in Yosys's JSON form."""
+    parameters = {"Y_WIDTH": "1"}
+    directions = {"Y": "output"}
+    for port in inputs:
+        parameters[f"{port}_SIGNED"] = "0"
+        parameters[f"{port}_WIDTH"] = "1"
+        directions[port] = "input"
+    connections = dict(inputs)
+    connections["Y"] = output
+    return {"hide_name": 1, "type": kind, "parameters": parameters, "attributes": {},
+            "port_directions": directions, "connections": connections}
+
+
 def ungate(netlist):
     """Turn every latch clock gate into a clock enable on the flops it drives.
 
@@ -250,8 +280,15 @@ def ungate(netlist):
                 raise RuntimeError(f"flop {name} is on the falling edge of a gated clock")
             cell["connections"]["CLK"] = clock
             if kind in ("$dffe", "$adffe"):
-                raise RuntimeError(f"flop {name} on a gated clock already has an enable")
-            cell["type"] = "$dffe" if kind == "$dff" else "$adffe"
+                # A flop with its own enable loads when both enables are high
+                own = bits_of(cell, "EN")
+                if int(cell["parameters"]["EN_POLARITY"], 2) != 1:
+                    own = [new_bit(netlist)]
+                    cells[f"{name}$ungate_not"] = logic_cell("$not", {"A": bits_of(cell, "EN")}, own)
+                both = [new_bit(netlist)]
+                cells[f"{name}$ungate_and"] = logic_cell("$and", {"A": enable, "B": own}, both)
+                enable = both
+            cell["type"] = "$dffe" if kind in ("$dff", "$dffe") else "$adffe"
             cell["parameters"]["EN_POLARITY"] = "1"
             cell["connections"]["EN"] = enable
             cell["port_directions"]["EN"] = "input"
@@ -382,6 +419,7 @@ def run_case(name, control, seconds):
         if not yosys(folder, "gated", property_script(case, path, folder)):
             return "ERROR", f"yosys failed, see {folder / 'gated.log.full'}"
         netlist = ungate(json.loads((folder / "gated.json").read_text()))
+        netlist.pop("_next_bit", None)
         (folder / "enabled.json").write_text(json.dumps(netlist))
         if not yosys(folder, "aiger", property_aiger_script(case, folder)):
             return "ERROR", f"yosys failed, see {folder / 'aiger.log.full'}"
@@ -393,6 +431,7 @@ def run_case(name, control, seconds):
     if not yosys(folder, "gated", yosys_script(case, files, tie_low, folder)):
         return "ERROR", f"yosys failed, see {folder / 'gated.log.full'}"
     netlist = ungate(json.loads((folder / "gated.json").read_text()))
+    netlist.pop("_next_bit", None)
     (folder / "enabled.json").write_text(json.dumps(netlist))
     if not yosys(folder, "miter", miter_script(case, folder)):
         return "ERROR", f"yosys failed, see {folder / 'miter.log.full'}"
