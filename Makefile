@@ -636,6 +636,12 @@ check-eco-directed-cases: $(ECO_SOURCE)/design.json
 	@echo "check-eco-directed-cases: the credit cases failed on the wrapping counter, as they must"
 
 
+# How the block's own timing counts an output port's load, by delay
+# calculator (outside CI; the run record of release 1.2 quotes it)
+.PHONY: probe-output-load
+probe-output-load: $(ECO)/final.odb $(VIEWS)/jrp_slow.lib
+	BUILD_DIR=$(ECO) $(OPENROAD) scripts/output_load_probe.tcl 2>&1 | grep '^probe '
+
 # ----------------------------------------------------------------------------
 # Sign-off, outside CI
 # ----------------------------------------------------------------------------

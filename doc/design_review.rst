@@ -450,8 +450,12 @@ them. They are listed in the following table.
      - The block behaves as under a cfg reset one cycle shorter, which still
        covers the specified minimum, and only the first access after the
        reset ends a cycle sooner. The specification gives no register-port
-       latency. Not killed.
-     - No test. Listed among the known weaknesses.
+       latency, so no bench test can require the later release. Not killed
+       by the bench.
+     - ``reset_sync_release`` in ``make check-mutant-proofs``: a proof that
+       the synchronizer releases exactly at the second rising edge after
+       its pin rises in functional mode, which the mutant breaks at the
+       first edge
    * - 33
      - The interpreter's stall for a key load in the second command word is
        inverted.
@@ -572,7 +576,12 @@ correction of the documents or a weakness that stays listed.
        CREDIT write of 15. ``+test=credit_wrap`` runs the first part alone
        in ``make check-eco-directed``, and ``make check-eco-directed-cases``
        shows ``+test=credits`` failing on release 1.1's counter. The pins cannot show which pulse met the
-       load.
+       load, so ``make check-eco-credit-proof`` proves the patched counters
+       equal to a counter block written from the specification's rules in
+       every reachable state: a load of any value wins over a pulse and an
+       acceptance, a pulse at 15 is dropped, and an acceptance at 0 wraps to
+       15. Release 1.1's counter and one that adds a pulse to the load
+       differ from it.
    * - 42
      - DISABLED was documented as decided before the header is accepted.
        The RTL decides it when the header enters the output or skid

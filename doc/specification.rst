@@ -1477,7 +1477,14 @@ input's values hold the block's own timing, with the ``sg13g2_buf_2`` driver
 of the port budgets loading the block's wire, and a chip that drives the pin
 adds its driver's delay into the view's lumped pin capacitance once more. An
 output's table at the chip's load reads later than the block at the same
-load, by about the driver's slope times that load. Both are bounded by the
+load, by about the driver's slope times that load. The view gives the port the
+block's wire as its pin capacitance and its table counts the chip's load on
+top of it, while the block's own timing, with OpenSTA's default delay
+calculator on the extracted port net, hardly counts the port's load (on
+``dsp_valid`` at slow the same arrival at 0 and at 20 fF; the Arnoldi
+calculator gives 53 ps more, within 10 ps of the view at the top). The block's
+output figures are the optimistic side, and their setup margins at slow cover
+the difference. Both are bounded by the
 slope of ``sg13g2_buf_2`` at the corner times the capacitance (the pin
 capacitance of an input in the view, the budget's load of an output), with
 20 ps for the block's wire taken as one capacitance, output drivers slightly

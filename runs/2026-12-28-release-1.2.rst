@@ -262,10 +262,93 @@ come to about 4.4 h there, and the side-by-side sign-offs (3,304 s here)
 to about 2.3 h more, so ``make signoff`` is not expected to stay under five
 hours there. That estimate was not measured.
 
-Not run
-=======
+Checks added after the release run
+==================================
 
-The strict antenna deck of the README was not run on the ECO's GDS.
-``check-eco-vectors`` was seen to fail once, by hand, on a patched vector
-file with its first character changed (``credits_msg.hex ... differ: byte 1,
-line 1``). That case is not a make target.
+These ran on the release run's build or on the working build of the
+project folder, whose databases and views have the release run's MD5, at
+e3ebea9 and the commit that records them.
+
+Strict antenna deck on the ECO's GDS
+------------------------------------
+
+The stricter variant of the kit's antenna deck that the README gives ran on
+the ECO's final GDS in 20 minutes. It reports the same 14 polygons of the
+same 7 gates as on release 1.1 run B, at the same cumulative ratios of 200.2
+to 209.0 against 200. The ECO's 26 cells and 82 rerouted nets added none.
+
+Second mutant draw of both levels
+---------------------------------
+
+``signoff run ... --only mutants --seed 2`` in a clone of e3ebea9, 4 cores
+each, for ``jrp`` (217 s) and ``jrp_credit_eco`` (221 s)::
+
+    FAIL  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+Both draws left the same six survivors: ``jrp_interp.sv:271`` (the key stall
+of the second command word), ``jrp_key_store.sv:181`` (the tag gate of slot
+31), ``jrp_csr.sv:242`` (the sticky core-down term), ``jrp_sync.sv:16`` (the
+request synchronizer without reset), ``jrp_reset_sync.sv:15`` (the cfg reset
+synchronizer's first stage stuck at 1) and ``jrp_clock_gate.sv:12`` (the
+status gate of window entry 16 on the inverted clock). None is in the
+changed counter logic. ``make check-mutant-proofs`` proved the four
+equivalent ones again, and its new case ``reset_sync_release`` proves that
+the reset synchronizer releases exactly at the second rising edge after its
+pin rises in functional mode; with the mutant's edit it fails at frame 1.
+All six controls differ. The key stall stays without a test or a proof.
+
+Credit counter proof
+--------------------
+
+``make check-eco-credit-proof`` (about 15 s)::
+
+    PASS  patched_counter: PROVED (expected PROVED), the failure output stays low in every state reached from zero
+    PASS  release_1_1_counter: DIFFERS (expected DIFFERS), outputs differ, frame 3
+    PASS  pulse_added_to_load: DIFFERS (expected DIFFERS), outputs differ, frame 3
+
+The miter compares ``jrp_dispatch`` of the patched RTL with a copy whose
+counter block is written from the specification's rules. Signal
+correspondence merged every register of the patched counter with the
+reference (no flop left for the final check), and PDR found a difference
+within three cycles for both controls.
+
+Vector comparison seen to fail
+------------------------------
+
+``make check-eco-vectors-cases`` changes the first character of
+``credit_wrap_msg.hex`` in a copy of the patched vectors and removes the
+file in another; the comparison with the model's vectors fails on both.
+
+Output offset of the views
+--------------------------
+
+At the top the outputs read 2.7 to 2.9 ps per fF of budget load later than
+in the block. ``make probe-output-load`` times ``dsp_valid`` on the ECO's
+final layout at slow, without derates, with the views' slow extraction::
+
+    probe dmp_ceff_elmore  dsp_valid    load   0.0 fF  rise 4.1994 ns  fall 4.1395 ns
+    probe dmp_ceff_elmore  dsp_valid    load  10.0 fF  rise 4.1994 ns  fall 4.1395 ns
+    probe dmp_ceff_elmore  dsp_valid    load  20.0 fF  rise 4.1994 ns  fall 4.1395 ns
+    probe dmp_ceff_elmore  dsp_valid    load  40.0 fF  rise 4.2031 ns  fall 4.1431 ns
+    probe dmp_ceff_elmore  dsp_valid    load  80.0 fF  rise 4.2929 ns  fall 4.2212 ns
+    probe arnoldi          dsp_valid    load   0.0 fF  rise 4.1894 ns  fall 4.1347 ns
+    probe arnoldi          dsp_valid    load  10.0 fF  rise 4.2160 ns  fall 4.1585 ns
+    probe arnoldi          dsp_valid    load  20.0 fF  rise 4.2424 ns  fall 4.1844 ns
+    probe arnoldi          dsp_valid    load  40.0 fF  rise 4.2912 ns  fall 4.2280 ns
+    probe arnoldi          dsp_valid    load  80.0 fF  rise 4.3784 ns  fall 4.2995 ns
+    probe prima            dsp_valid    load   0.0 fF  rise 4.1546 ns  fall 4.0948 ns
+    probe prima            dsp_valid    load  80.0 fF  rise 4.1546 ns  fall 4.0948 ns
+
+(prima gives the same figures at every load.) OpenSTA's default calculator,
+which the flow and the views use, counts almost nothing of the port's
+``set_load`` up to 20 fF on this net, and prima counts none. The slow view
+gives ``dsp_valid`` a pin capacitance of 18.0 fF, the block's wire, and a
+table that rises 2.64 ps per fF from the arrival at that wire alone. At the
+top its 20 fF budget load makes 38 fF, which reads 4.252 ns before the
+derate, 53 ps over the block's own 4.1994 ns and 10 ps over the Arnoldi
+arrival at 20 fF (4.2424 ns). ``make accept-top`` at e3ebea9 gives
+``dsp_valid`` a setup slack of 2.6121 ns at the top against 2.6674 ns in the
+block. The block's output figures are the optimistic side; no output is
+near its budget at slow (+0.72 ns at least through the views). The
+acceptance's tolerance is unchanged.

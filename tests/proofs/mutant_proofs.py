@@ -79,6 +79,31 @@ CASES = {
         "property": "(status_match[16] && retire_fire && retire_select[16])",
         "control_property": "(status_match[16] && retire_select[16])",
     },
+    # Not an equivalence: the cfg reset synchronizer with its first stage
+    # stuck at 1 releases one edge early, which the register port's rules
+    # allow. The property states the specification's two-stage release in
+    # functional mode, exactly at the second rising edge after the pin rises,
+    # and the control is that mutant, which must break it.
+    "reset_sync_release": {
+        "file": "rtl/jrp_reset_sync.sv",
+        "module": "jrp_reset_sync",
+        "tie_low": ["test_mode"],
+        "single_clock": True,
+        "monitor": """  // Rising edges since the pin rose, counted to 2
+  logic [1:0] proof_edges;
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      proof_edges <= 2'd0;
+    end else if (proof_edges != 2'd2) begin
+      proof_edges <= proof_edges + 2'd1;
+    end
+  end
+
+""",
+        "property": "(rst_n_out != (proof_edges == 2'd2))",
+        "control_find": "      stage <= {stage[0], 1'b1};",
+        "control_replace": "      stage <= {1'b1, 1'b1};",
+    },
 }
 
 # Synchronizer copies for the request synchronizer alone
@@ -354,12 +379,18 @@ def abc(folder, name, command, seconds):
 def property_copy(case, control, folder):
     source = (ROOT / case["file"]).read_text()
     module = case["module"]
-    failure = case["control_property" if control else "property"]
+    failure = case.get("control_property", case["property"]) if control else case["property"]
+    # A control may instead be the mutant itself, one edit of the source
+    if control and "control_find" in case:
+        if source.count(case["control_find"]) != 1:
+            raise RuntimeError(f"{case['file']}: the control's text is not found exactly once")
+        source = source.replace(case["control_find"], case["control_replace"])
     ports = re.search(r"\n\);\n", source)
     end = source.rindex("endmodule")
     if ports is None:
         raise RuntimeError("port list end not found")
     changed = (source[:ports.start()] + ",\n  output logic         proof_fail" + source[ports.start():end]
+               + case.get("monitor", "")
                + f"  assign proof_fail = {failure};\n\n" + source[end:])
     changed = re.sub(rf"\bmodule\s+{module}\b", f"module {module}_property", changed, count=1)
     path = folder / f"{module}_property.sv"

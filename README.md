@@ -152,16 +152,20 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
 ## Known weaknesses
 
 - A second mutant draw (`signoff run signoff/jrp.toml --only mutants --seed 2`) catches 24 of 30, two
-  short of the bar that the default draw meets. No test built on the specification can catch the six
-  survivors. Four are equivalent in functional mode, and `make check-mutant-proofs` proves each one
-  (the sign-off's own prover gives up on them at its time limit): the key-store tag load of slot 31,
-  the lost reset of the register-port request synchronizer, the sticky core-down term of the register
-  port (under the specified clocks, resets and protocol), and a window status flop that loads on the
-  falling edge but is never read before the next rising edge. The other two change only timing that
-  the specification leaves free: the cfg reset synchronizer releasing one edge early, and the
-  interpreter's key stall for a key load in the second command word, which moves a key request or
-  the end of a malformed job by one cycle. The second is an argument, not a proof. The design review
-  record (findings 28 to 33) gives the reasons.
+  short of the bar of 85% that the default draw meets, and the same draw of the ECO's configuration
+  (`signoff/jrp_credit_eco.toml`) leaves the same six survivors (run of e3ebea9, 2026-12-28; none
+  is in the changed counter logic). No bench test built on the specification can catch them. Four are
+  equivalent in functional mode, and `make check-mutant-proofs` proves each one (the sign-off's own
+  prover gives up on them at its time limit): the key-store tag load of slot 31, the lost reset of the
+  register-port request synchronizer, the sticky core-down term of the register port (under the
+  specified clocks, resets and protocol), and a window status flop that loads on the falling edge but
+  is never read before the next rising edge. The other two change only timing that the specification
+  leaves free at the pins. The cfg reset synchronizer releasing one edge early is caught by an own
+  check: `make check-mutant-proofs` proves that the synchronizer releases exactly at the second rising
+  edge after its pin rises, as the specification's two-stage synchronizer does, and the mutant breaks
+  that at the first edge. The interpreter's key stall for a key load in the second command word, which
+  moves a key request or the end of a malformed job by one cycle, has no test and no proof, only an
+  argument. The design review record (findings 28 to 33) gives the reasons.
 - The antenna rounds keep an SRAM input's route below its violating layer near the pin only after a
   violation shows. Five SRAM inputs of the flow run of 0c4cccb stood at ratios of 180 to 190 against
   200 by the luck of the route, and this rule has been exercised only with Metal3 as the violating
@@ -173,9 +177,19 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
   allows the drive slope of `sg13g2_buf_2` times the pin capacitance or load, plus 20 ps, between the
   top's port figures and the block's (specification, Section Timing views), and its least margin is
   11 ps at slow on `dsp_data[14]`. On the `m_axi_` inputs the worst hold at fast is +0.035 ns in the
-  block and +0.039 ns through the derated views of release 1.1 run B (+0.112 ns through its nominal
-  views). The 20 ps in the tolerance is set from the outputs' measured offset (2.7 to 2.9 ps
-  per fF later than the block), whose cause is not known, not derived. The inputs' values include the
+  block and +0.039 ns through release 1.2's views (`make accept-top` at e3ebea9; +0.112 ns through
+  release 1.1's nominal views of run B). The outputs read 2.7 to 2.9 ps per fF of budget load later
+  at the top than in the block, and the cause is now known (run record of release 1.2, section Output
+  offset of the views). The block's own timing, with OpenSTA's default delay calculator on the
+  extracted port net, hardly counts the port's `set_load`: on `dsp_valid` at slow the arrival is
+  4.1994 ns at 0, 10 and 20 fF and 4.2031 ns at 40 fF, while the Arnoldi calculator gives 4.1894,
+  4.2160, 4.2424 and 4.2912 ns. The view gives the port the block's wire as an 18.0 fF pin
+  capacitance, and the top looks its table up at that plus the load, 38 fF, which reads 53 ps over
+  the table's value at the wire alone, within 10 ps of the Arnoldi arrival. The view is therefore the
+  closer of the two, and the block's own output figures at the budget loads are optimistic by about
+  the drive slope times the load (69 ps at slow on `m_cpl_tvalid` with its 30 fF), which the
+  outputs' setup margin at slow (+0.72 ns at least, through the views) covers. The 20 ps in the
+  tolerance is still set from the measured offsets, not derived. The inputs' values include the
   block's own `sg13g2_buf_2` driver, to which the top adds its driver's delay into the lumped pin
   capacitance once more, so they are pessimistic at slow and optimistic at fast by up to 53 ps on
   `m_cpl_tready`, whose 72.4 fF of pin capacitance gives it a tolerance of 0.201 ns at slow. The slow
@@ -186,9 +200,14 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
   load rounds of `+test=credits` send two pulses at each of 24 offsets after `csr_req` with a load
   value of 15. They show that the count never wraps, but with 15 a load that wins cannot be told from
   a load followed by a dropped pulse, and the bench cannot tell when an offset has met the load cycle.
-  A load value below 15 meeting a pulse is not tested, and neither is the count's downward wrap when a
-  header is accepted after a load of 0 (the specification allows that load only with no message in
-  flight). `+test=enable_held` clears an engine's enable while its header waits on the pins for
+  A load value below 15 meeting a pulse, and the count's downward wrap when a header is accepted after
+  a load of 0 (the specification allows that load only with no message in flight), are not tested
+  through the pins. `make check-eco-credit-proof` covers them on the patched RTL instead: it proves the
+  eight counters equal, in every state reached from any input sequence, to a counter block written from
+  the specification's rules, with both events named as the RTL registers them (`credit_pulse_q` and
+  `header_taken_q`), and it sees release 1.1's counter and a counter that adds a pulse to its load
+  differ. The proof is of the RTL; the ECO's netlist carries it only through the sign-off's `equiv`.
+  `+test=enable_held` clears an engine's enable while its header waits on the pins for
   `dsp_ready` (finding 42). The message goes out whole and the engine's later jobs end with DISABLED. A header held in the skid register is not
   visible at the pins, so that case is not tested on its own. `+test=reset_window` starts register
   accesses from 19.5 ns before to 140 ns after `core_rst_n` rises (finding 43). Accesses started in
@@ -204,10 +223,6 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
   structure. Its repair of the changed paths (sizing and hold buffers) had nothing to do on this
   database, so that path has not been exercised, and a miss found after extraction stops the script
   rather than being repaired.
-- Another mutant draw of the ECO's bench (`--seed 2`) caught 24 of 30 over all modules, under the bar
-  of 26. Its one mutant in the changed counter logic was caught; the six survivors are in `jrp_interp`,
-  `jrp_key_store`, the register port's request synchronizer, the `cfg_clk` reset synchronizer and a
-  clock gate. Release 1.1's bench was not run at that seed.
 - `make signoff` took 3 h 15 min here with other runs beside it. On a machine of the same kind where
   release 1.1's build alone took 2.5 times as long, the run with the ECO level is estimated at about
   6.7 h, over the five hours planned for it. That estimate was not measured.
@@ -224,8 +239,8 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
   limit, because OpenSTA leaves misses under about 1 fF out of its violators; a miss that the
   extraction of the stage reads more than 3% low would still pass it.
 - The kit's antenna deck decides whether a gate has a diode from the whole net. A stricter variant of
-  it, which decides it from the net as built up to each layer, was run by hand on the GDS of release 1.0
-  and of release 1.1 run B (8 to 20 minutes): on both the same 7 gates read cumulative ratios of 200.2
+  it, which decides it from the net as built up to each layer, was run by hand on the GDS of release 1.0,
+  of release 1.1 run B and of the release 1.2 ECO (8 to 20 minutes): on all three the same 7 gates read cumulative ratios of 200.2
   to 209.0 against 200 on Metal4 and above, none over 210; the kit's deck, OpenROAD's check and the
   sign-off pass them. The variant is not part of `make signoff`.
 
@@ -252,8 +267,9 @@ Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `
 | `make check-reset-random check-reset-random-cases` | Resets from a random start state at the minimum length (in CI), and the same runs failing on a lost reset |
 | `make check-directed check-directed-cases` | Release 1.1's directed edge cases `credit_wrap`, `enable_held` and `reset_window` on its RTL (in CI), and the credit case failing on a counter that saturates |
 | `make check-eco-directed check-eco-directed-cases` | The patched testbench's `errors`, `enable_held`, `reset_window` and `credit_wrap` at seeds 1 and 3 on the patched RTL (in CI), and `+test=credits` failing on release 1.1's wrapping counter |
-| `make check-eco-vectors` | The patched model's self-test, and its vectors equal to the patched ones byte for byte (in CI) |
-| `make check-mutant-proofs` | Proofs of the equivalent mutant survivors (outside CI, about 12 min) |
+| `make check-eco-vectors check-eco-vectors-cases` | The patched model's self-test, and its vectors equal to the patched ones byte for byte; the comparison failing on a changed and on a missing vector file (in CI) |
+| `make check-eco-credit-proof` | Proof that the patched credit counters equal a counter written from the specification's rules in every reachable state, and that release 1.1's counter and one that adds a pulse to a load differ from it (in CI, about 15 s) |
+| `make check-mutant-proofs` | Proofs of the equivalent mutant survivors, and of the cfg reset synchronizer's release at the second edge, each with a control that must fail (outside CI, about 12 min) |
 | `make clock-image` | Draws `doc/clock_tree.png` from the final database |
 | `make commit-views` | Copies the built hand-off views into `views/`, which are generated files |
 | `make model` | Both Murphi models (outside CI) |
