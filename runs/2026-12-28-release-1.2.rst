@@ -352,3 +352,39 @@ arrival at 20 fF (4.2424 ns). ``make accept-top`` at e3ebea9 gives
 block. The block's output figures are the optimistic side; no output is
 near its budget at slow (+0.72 ns at least through the views). The
 acceptance's tolerance is unchanged.
+
+Repeat of the release run at 1f00de2
+====================================
+
+One ``make signoff THREADS=8`` from a clean clone of 1f00de2 beside the
+project folder, 10:20 to 13:54 UTC on 28 December 2026 (12,840 s), with one
+CI run beside it for its first 16 minutes. 1f00de2 adds two own checks of
+the ECO level (``check-eco-vectors-cases`` and ``check-eco-credit-proof``)
+and the case ``reset_sync_release`` of ``check-mutant-proofs``, and changes
+no RTL, constraint, flow script or view generator. All 32 steps passed::
+
+    build                      PASS    9543 s
+    check-eco-vectors-cases    PASS       3 s
+    check-eco-credit-proof     PASS      16 s
+    check-mutant-proofs        PASS    1031 s
+    signoff-jrp                PASS    3234 s  SIGNOFF PASS jrp
+    signoff-jrp-credit-eco     PASS    3297 s  SIGNOFF PASS jrp_credit_eco
+    signoff: 12840 s in all
+    signoff: every step passed
+
+(the other 26 steps as in the release run). Release 1.1's synthesized
+netlist and its placed, routed, ECO and final databases, the ECO's
+synthesized netlist and final database have the MD5 of the release run
+(c0d491e0..., 909fffdf..., 463999df..., d1c97e02..., a7cbc5a7...,
+97e56537..., 97ec572f...), the rebuilt views equal the committed ones, and
+``runs/signoff.csv`` was written unchanged. Both sign-offs compared the lock::
+
+    SIGNOFF PASS jrp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jrp_credit_eco: 31 passed; not applicable: levels, faults, record
+
+``signoff run --release`` was not run on this build; it passed for both
+levels on the build of 7c73e4a, whose databases are the same. The build took
+9,543 s here against 8,366 s in the release run, so the estimate for the
+slower machine of the same kind (about 6.7 h) stands, not measured.
+
+CI (``.ci/run`` from an empty environment) passed at 1f00de2 in 964 s.

@@ -233,3 +233,12 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none
      - DRC and LVS clean; 0 router violations; no antenna net
      - 1,304,180 um2 of cells, 4.80 m of wire, 71.2 mW
+   * - 2026-12-28-release-1.2 (repeat)
+     - 1f00de2, clean clone, ``make signoff THREADS=8``
+     - SIGNOFF PASS for jrp (29 passed) and jrp_credit_eco (31 passed), all 32 steps in 12,840 s; every database and view equal to the release run's
+     - +0.020 ns
+     - 0
+     - +0.184 ns slow, +0.032 ns fast
+     - none
+     - DRC and LVS clean; 0 router violations; no antenna net
+     - 1,304,180 um2 of cells, 4.80 m of wire, 71.2 mW
