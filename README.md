@@ -29,7 +29,7 @@ finish gds` still builds it. The sign-off configuration of the ECO level is
 Release 1.2 is **signed off** at both levels. The latest `make signoff THREADS=8`, from a clean
 checkout of 1f00de2 (28 December 2026, 3 h 34 min with CI beside it for 16 minutes; run record
 Release 1.2, section Repeat of the release run at 1f00de2), gave SIGNOFF PASS for `jrp` (29 passed) and
-`jrp_credit_eco` (31 passed), both with the lock, and all 30 own checks of both levels passed, the new
+`jrp_credit_eco` (31 passed), both with the lock, and all 29 own checks of both levels passed, the new
 `check-eco-credit-proof`, `check-eco-vectors-cases` and the reset-synchronizer proof of
 `check-mutant-proofs` among them. Every database and view came out with the MD5 of the release run
 below, so its figures stand. CI passed at 1f00de2 in 964 s. One `make signoff THREADS=8` from a clean checkout of
