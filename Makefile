@@ -50,11 +50,10 @@ STAMP_INPUTS_eco          := flow/eco.tcl flow/eco_timing.tcl flow/eco_capacitan
 STAMP_INPUTS_finish       := flow/finish.tcl $(COMMON) $(BUILD)/eco.odb
 STAMP_INPUTS_gds          := scripts/stream_gds.py $(BUILD)/final.def
 
-# The hand-off views are release 1.2's, written from the ECO's final database
-STAMP_INPUTS_views        := flow/views.tcl flow/pin_order.txt build/jrp_credit_eco/final.odb
-STAMP_INPUTS_views_slow   := flow/corner_views.tcl scripts/liberty_view.py $(COMMON) build/jrp_credit_eco/final.odb
-STAMP_INPUTS_views_typ    := flow/corner_views.tcl scripts/liberty_view.py $(COMMON) build/jrp_credit_eco/final.odb
-STAMP_INPUTS_views_fast   := flow/corner_views.tcl scripts/liberty_view.py $(COMMON) build/jrp_credit_eco/final.odb
+STAMP_INPUTS_views        := flow/views.tcl flow/pin_order.txt $(BUILD)/final.odb
+STAMP_INPUTS_views_slow   := flow/corner_views.tcl scripts/liberty_view.py $(COMMON) $(BUILD)/final.odb
+STAMP_INPUTS_views_typ    := flow/corner_views.tcl scripts/liberty_view.py $(COMMON) $(BUILD)/final.odb
+STAMP_INPUTS_views_fast   := flow/corner_views.tcl scripts/liberty_view.py $(COMMON) $(BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
 # Approved cells and run-time views
@@ -165,7 +164,7 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds.stamp
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEW_BUILD := build/jrp_credit_eco
+VIEW_BUILD := $(BUILD)
 VIEWS      := $(VIEW_BUILD)/views
 CORNERS    := slow typ fast
 MODES   := jrp_func jrp_shift jrp_interfaces
@@ -272,30 +271,16 @@ check-cases: $(APPROVED) $(BUILD)/floorplan.odb $(BUILD)/stitch.odb
 early: $(BUILD)/stitch.odb
 	signoff run signoff/jrp.toml --early $(BUILD)/stitch.odb
 
-# The ECO level is placed only from the final database, so CI judges its
-# synthesized netlist
-early-eco: build/jrp_credit_eco/synth.v
-	signoff run signoff/jrp_credit_eco.toml --early build/jrp_credit_eco/synth.v --out build/signoff/early_credit_eco
-
-# The function checks of both levels run side by side, each into a log
-# that is printed when both have ended
 CI_ONLY := lock,design,bench,coverage,mutants
 
 ci:
-	$(MAKE) --no-print-directory eco-source
 	@mkdir -p build/signoff
-	@signoff run signoff/jrp.toml --only $(CI_ONLY) --out build/signoff/ci > build/signoff/ci.log 2>&1 & jrp=$$!; \
-	signoff run signoff/jrp_credit_eco.toml --only $(CI_ONLY) --out build/signoff/ci_credit_eco \
-	  > build/signoff/ci_credit_eco.log 2>&1; eco=$$?; \
-	wait $$jrp; jrp=$$?; \
-	cat build/signoff/ci.log build/signoff/ci_credit_eco.log; \
-	test $$jrp -eq 0 && test $$eco -eq 0
+	signoff run signoff/jrp.toml --only $(CI_ONLY) --out build/signoff/ci
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory accept-top check-accept-cases
 	$(MAKE) --no-print-directory check-reset-random check-reset-random-cases
 	$(MAKE) --no-print-directory check-directed check-directed-cases
-	$(MAKE) --no-print-directory early-eco check-eco-vectors check-eco-vectors-cases check-eco-credit-proof
-	$(MAKE) --no-print-directory check-eco-directed check-eco-directed-cases
+	$(MAKE) --no-print-directory check-vectors check-vectors-cases check-credit-proof
 
 # Synthesis through global placement with its health checks, then the
 # sign-off tool's early constraint checks
@@ -448,27 +433,27 @@ check-reset-random-cases:
 # Directed edge cases
 # ----------------------------------------------------------------------------
 
-# The sign-off's bench takes at most 12 runs, so these cases of the same
-# testbench run here, on the RTL.
+# The sign-off's bench takes at most 12 runs, so the second errors seed and
+# the other directed cases of the same testbench run here, on the RTL.
 DIRECTED       := build/directed
-DIRECTED_TESTS := credit_wrap enable_held reset_window
+DIRECTED_TESTS := errors enable_held reset_window credit_wrap
 
 .PHONY: check-directed check-directed-cases
 
 check-directed:
-	@$(call bench_runs,$(BENCH_SOURCES),$(DIRECTED)/rtl,$(DIRECTED_TESTS),1)
+	@$(call bench_runs,$(BENCH_SOURCES),$(DIRECTED)/rtl,$(DIRECTED_TESTS),1 3)
 
-# The check must fail when the credit counter saturates at 15 in place of
-# wrapping to 0.
+# The credit cases must fail on release 1.1's wrapping counter, which a
+# one-line edit of the dispatch unit restores
 check-directed-cases:
-	@mkdir -p $(DIRECTED)/saturating_credit
-	sed "s/credit_q\[e\] <= credit_q\[e\] + 4'(credit_pulse_q\[e\]) - 4'(taken);/credit_q[e] <= (\&credit_q[e] \&\& !taken) ? credit_q[e] : credit_q[e] + 4'(credit_pulse_q[e]) - 4'(taken);/" \
-	  rtl/jrp_dispatch.sv > $(DIRECTED)/saturating_credit/jrp_dispatch.sv
-	@test $$(diff rtl/jrp_dispatch.sv $(DIRECTED)/saturating_credit/jrp_dispatch.sv | grep -c "^>") -eq 1
+	@mkdir -p $(DIRECTED)/wrapping_credit
+	sed "s/assign pulse = credit_pulse_q\[e\] \&\& !(full \&\& !taken);/assign pulse = credit_pulse_q[e];/" \
+	  rtl/jrp_dispatch.sv > $(DIRECTED)/wrapping_credit/jrp_dispatch.sv
+	@test $$(diff rtl/jrp_dispatch.sv $(DIRECTED)/wrapping_credit/jrp_dispatch.sv | grep -c "^>") -eq 1
 	@! ($(call bench_runs,$(filter-out rtl/jrp_dispatch.sv,$(BENCH_SOURCES)) \
-	  $(DIRECTED)/saturating_credit/jrp_dispatch.sv,$(DIRECTED)/saturating_credit,credit_wrap,1)) > /dev/null
-	@grep -m 3 -E "^FAIL credit_wrap seed 1: .*wrapped to 0" $(DIRECTED)/saturating_credit/result.txt
-	@echo "check-directed-cases: the check failed on the saturating counter, as it must"
+	  $(DIRECTED)/wrapping_credit/jrp_dispatch.sv,$(DIRECTED)/wrapping_credit,credits,1)) > /dev/null
+	@grep -E "^FAIL credits seed 1: .*its counter is not at 15" $(DIRECTED)/wrapping_credit/result.txt
+	@echo "check-directed-cases: the credit cases failed on the wrapping counter, as they must"
 
 # ----------------------------------------------------------------------------
 # Mutant proofs, outside CI
@@ -481,166 +466,56 @@ check-mutant-proofs:
 	$(PYTHON) tests/proofs/mutant_proofs.py --control
 
 # ----------------------------------------------------------------------------
-# Release 1.2: credit-counter ECO on the final database
+# Vectors and the credit counters
 # ----------------------------------------------------------------------------
 
-# Release 1.1 stays as built above. The ECO's RTL, testbench, model and
-# vectors are release 1.1's with the patches of eco/credit applied, in a copy.
-ECO          := build/jrp_credit_eco
-ECO_SOURCE   := $(ECO)/source
-ECO_PATCHES  := $(sort $(wildcard eco/credit/*.patch))
-ECO_RELEASE  := rtl tb model tests design.json
+VECTORS := build/vectors
 
-.PHONY: eco-source eco-synth eco-layout eco-gds credit-eco
+.PHONY: check-vectors check-vectors-cases check-credit-proof
 
-$(ECO)/stamps/%.stamp: $$(STAMP_INPUTS_$$*) FORCE
-	@$(STAMP) $@ $(STAMP_INPUTS_$*)
-
-STAMP_INPUTS_eco_source := $(ECO_PATCHES) $(shell find $(ECO_RELEASE) -type f -not -path '*/__pycache__/*' | sort)
-ECO_RTL                 := $(RTL:%=$(ECO_SOURCE)/%)
-STAMP_INPUTS_eco_synth  := flow/synth.tcl flow/abc.script $(APPROVED) $(ECO_SOURCE)/design.json $(ECO_RTL)
-STAMP_INPUTS_eco_layout := flow/eco_credit.tcl flow/extract.tcl flow/eco_timing.tcl flow/eco_capacitance.tcl \
-                           flow/antenna.tcl $(COMMON) $(BUILD)/final.odb
-STAMP_INPUTS_eco_gds    := scripts/stream_gds.py $(ECO)/final.def
-
-eco-source: $(ECO_SOURCE)/design.json
-
-$(ECO_RTL): $(ECO_SOURCE)/design.json ;
-
-# A patch that needs fuzz or leaves a reject stops the build
-$(ECO_SOURCE)/design.json: $(ECO)/stamps/eco_source.stamp
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_RELEASE) $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -F0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
-	done
-	@! find $(ECO_SOURCE) -name "*.rej" | grep .
-
-# The synthesis script reads design.json and flow/ from where it runs, and
-# the patched description names its files from the project's root, so it
-# runs in a folder that links both.
-eco-synth: $(ECO)/synth.v
-
-$(ECO)/synth.v: $(ECO)/stamps/eco_synth.stamp
-	@mkdir -p $(ECO)/logs $(ECO)/reports $(ECO)/synth_root
-	ln -sfn $(CURDIR)/$(BUILD)/approved $(ECO)/approved
-	ln -sfn $(CURDIR)/$(BUILD)/kit $(ECO)/kit
-	ln -sfn $(CURDIR)/flow $(ECO)/synth_root/flow
-	ln -sfn $(CURDIR)/build $(ECO)/synth_root/build
-	ln -sfn $(CURDIR)/$(ECO_SOURCE)/design.json $(ECO)/synth_root/design.json
-	cd $(ECO)/synth_root && BUILD_DIR=$(CURDIR)/$(ECO) $(YOSYS) -c flow/synth.tcl > $(CURDIR)/$(ECO)/logs/synth.log 2>&1 \
-	  || (tail -20 $(CURDIR)/$(ECO)/logs/synth.log; false)
-	@cat $(ECO)/reports/synth_cells.txt
-
-eco-layout: $(ECO)/final.odb
-
-$(ECO)/final.odb: $(ECO)/stamps/eco_layout.stamp
-	@mkdir -p $(ECO)/logs $(ECO)/reports
-	ln -sfn $(CURDIR)/$(BUILD)/approved $(ECO)/approved
-	ln -sfn $(CURDIR)/$(BUILD)/kit $(ECO)/kit
-	@date +%s > $(ECO)/logs/eco_credit.start
-	BUILD_DIR=$(ECO) ECO_START=$(BUILD)/final.odb $(OPENROAD) -log $(ECO)/logs/eco_credit.log flow/eco_credit.tcl \
-	  > $(ECO)/logs/eco_credit.out 2>&1 || (tail -20 $(ECO)/logs/eco_credit.out; false)
-	@echo "eco_credit: $$(( $$(date +%s) - $$(cat $(ECO)/logs/eco_credit.start) )) s"
-	@cat $(ECO)/reports/eco_credit.txt
-
-$(ECO)/final.v $(ECO)/final.def: $(ECO)/final.odb ;
-
-eco-gds: $(ECO)/final.gds
-
-$(ECO)/final.gds: $(ECO)/stamps/eco_gds.stamp
-	@mkdir -p $(ECO)/logs
-	$(PYTHON_EXE) scripts/stream_gds.py $(ECO)/final.def $@ > $(ECO)/logs/gds.log 2>&1 \
-	  || (rm -f $@; tail -20 $(ECO)/logs/gds.log; false)
-	@tail -3 $(ECO)/logs/gds.log
-
-credit-eco: eco-source eco-synth eco-gds
-
-# ----------------------------------------------------------------------------
-# Own checks of the ECO level
-# ----------------------------------------------------------------------------
-
-.PHONY: check-eco-approved check-eco-scan check-eco-four-state check-eco-hold-buffers check-eco-clock-tree \
-        check-eco-vectors check-eco-vectors-cases check-eco-credit-proof check-eco-directed check-eco-directed-cases
-
-# The ECO adds no flop and keeps every chain, so release 1.1's chain list holds
-check-eco-approved: $(ECO)/synth.v $(ECO)/final.odb
-	$(PYTHON) scripts/check_approved.py --dont-use $(APPROVED) $(ECO)/synth.v $(ECO)/final.v $(ECO)/final.odb
-
-check-eco-scan: $(ECO)/final.odb
-	@$(call scan_shift,$(ECO)/final.v,$(DFT)/eco_scan)
-
-check-eco-four-state: $(ECO)/final.odb
-	@$(call four_state,$(ECO)/final.v,$(DFT)/eco_four_state)
-
-check-eco-hold-buffers: $(ECO)/final.odb
-	$(PYTHON) scripts/hold_buffer_area.py $(ECO)/final.odb
-
-check-eco-clock-tree: $(ECO)/final.odb
-	$(PYTHON) scripts/clock_tree.py --odb $(ECO)/final.odb --threads $(THREADS) --out $(ECO)/reports/clock_tree
-
-# The patched model must write the patched vectors, byte for byte.
+# The model must write the committed vectors, byte for byte.
 # compare_vectors takes the folder of vectors to compare with the model's.
 define compare_vectors
-ls $(ECO)/vectors_check > $(ECO)/vectors_made.txt && \
-(cd $(1) && ls *.hex) > $(ECO)/vectors_patched.txt && \
-diff $(ECO)/vectors_made.txt $(ECO)/vectors_patched.txt && \
-for file in $$(cat $(ECO)/vectors_made.txt); do \
-  cmp $(ECO)/vectors_check/$$file $(1)/$$file || exit 1; \
+ls $(VECTORS)/made > $(VECTORS)/made.txt && \
+(cd $(1) && ls *.hex) > $(VECTORS)/committed.txt && \
+diff $(VECTORS)/made.txt $(VECTORS)/committed.txt && \
+for file in $$(cat $(VECTORS)/made.txt); do \
+  cmp $(VECTORS)/made/$$file $(1)/$$file || exit 1; \
 done && \
-echo "vectors: $$(wc -l < $(ECO)/vectors_made.txt) vector files equal"
+echo "vectors: $$(wc -l < $(VECTORS)/made.txt) vector files equal"
 endef
 
-check-eco-vectors: $(ECO_SOURCE)/design.json
-	rm -rf $(ECO)/vectors_check
-	$(PYTHON) -B $(ECO_SOURCE)/model/jrp_model.py
-	$(PYTHON) -B $(ECO_SOURCE)/model/make_vectors.py --out $(ECO)/vectors_check > /dev/null
-	@$(call compare_vectors,$(ECO_SOURCE)/tests/cases)
+check-vectors:
+	rm -rf $(VECTORS)/made && mkdir -p $(VECTORS)
+	$(PYTHON) -B model/jrp_model.py
+	$(PYTHON) -B model/make_vectors.py --out $(VECTORS)/made > /dev/null
+	@$(call compare_vectors,tests/cases)
 
 # The comparison must fail on a vector file with one character changed and
 # on a missing vector file
-check-eco-vectors-cases: check-eco-vectors
-	rm -rf $(SCRATCH)/eco_vectors && mkdir -p $(SCRATCH)/eco_vectors
-	cp -r $(ECO_SOURCE)/tests/cases $(SCRATCH)/eco_vectors/changed
-	sed -i '1s/^./x/' $(SCRATCH)/eco_vectors/changed/credit_wrap_msg.hex
-	@! ($(call compare_vectors,$(SCRATCH)/eco_vectors/changed)) > $(SCRATCH)/eco_vectors/changed.log 2>&1
-	@grep -q "differ" $(SCRATCH)/eco_vectors/changed.log
-	cp -r $(ECO_SOURCE)/tests/cases $(SCRATCH)/eco_vectors/missing
-	rm $(SCRATCH)/eco_vectors/missing/credit_wrap_msg.hex
-	@! ($(call compare_vectors,$(SCRATCH)/eco_vectors/missing)) > $(SCRATCH)/eco_vectors/missing.log 2>&1
-	@grep -q "credit_wrap_msg.hex" $(SCRATCH)/eco_vectors/missing.log
-	@echo "check-eco-vectors-cases: the comparison failed on a changed and on a missing vector file, as it must"
+check-vectors-cases: check-vectors
+	rm -rf $(SCRATCH)/vectors && mkdir -p $(SCRATCH)/vectors
+	cp -r tests/cases $(SCRATCH)/vectors/changed
+	sed -i '1s/^./x/' $(SCRATCH)/vectors/changed/credit_wrap_msg.hex
+	@! ($(call compare_vectors,$(SCRATCH)/vectors/changed)) > $(SCRATCH)/vectors/changed.log 2>&1
+	@grep -q "differ" $(SCRATCH)/vectors/changed.log
+	cp -r tests/cases $(SCRATCH)/vectors/missing
+	rm $(SCRATCH)/vectors/missing/credit_wrap_msg.hex
+	@! ($(call compare_vectors,$(SCRATCH)/vectors/missing)) > $(SCRATCH)/vectors/missing.log 2>&1
+	@grep -q "credit_wrap_msg.hex" $(SCRATCH)/vectors/missing.log
+	@echo "check-vectors-cases: the comparison failed on a changed and on a missing vector file, as it must"
 
 # The credit counters against the specification's next-state rules, then the
 # two controls, which must differ (tests/proofs/credit_counter_proof.py)
-check-eco-credit-proof: $(ECO_SOURCE)/design.json
-	$(PYTHON) tests/proofs/credit_counter_proof.py --patched $(ECO_SOURCE)
-	$(PYTHON) tests/proofs/credit_counter_proof.py --patched $(ECO_SOURCE) --control
-
-# The sign-off's bench of the ECO takes the credit cases in place of the
-# second errors seed, so that run and the other directed cases run here, on
-# the patched RTL.
-ECO_CASES          := +cases=$(ECO_SOURCE)/tests/cases
-ECO_BENCH_SOURCES   = $$($(PYTHON) -c "import json; d = json.load(open('$(ECO_SOURCE)/design.json')); \
-                        print(' '.join(d['files'] + d['bench']['files']))")
-ECO_DIRECTED_TESTS := errors enable_held reset_window credit_wrap
-
-check-eco-directed: $(ECO_SOURCE)/design.json
-	@$(call bench_runs,$(ECO_BENCH_SOURCES),$(DIRECTED)/eco,$(ECO_DIRECTED_TESTS),1 3,$(ECO_CASES))
-
-# The credit cases must fail on release 1.1's wrapping counter
-check-eco-directed-cases: $(ECO_SOURCE)/design.json
-	@! ($(call bench_runs,$$(echo $(ECO_BENCH_SOURCES) | sed "s|$(ECO_SOURCE)/rtl/jrp_dispatch.sv|rtl/jrp_dispatch.sv|"),$(DIRECTED)/eco_wrapping_credit,credits,1,$(ECO_CASES))) > /dev/null
-	@grep -E "^FAIL credits seed 1: .*its counter is not at 15" $(DIRECTED)/eco_wrapping_credit/result.txt
-	@echo "check-eco-directed-cases: the credit cases failed on the wrapping counter, as they must"
-
+check-credit-proof:
+	$(PYTHON) tests/proofs/credit_counter_proof.py
+	$(PYTHON) tests/proofs/credit_counter_proof.py --control
 
 # How the block's own timing counts an output port's load, by delay
 # calculator (outside CI; the run record of release 1.2 quotes it)
 .PHONY: probe-output-load
-probe-output-load: $(ECO)/final.odb $(VIEWS)/jrp_slow.lib
-	BUILD_DIR=$(ECO) $(OPENROAD) scripts/output_load_probe.tcl 2>&1 | grep '^probe '
+probe-output-load: $(BUILD)/final.odb $(VIEWS)/jrp_slow.lib
+	$(OPENROAD) scripts/output_load_probe.tcl 2>&1 | grep '^probe '
 
 # ----------------------------------------------------------------------------
 # Sign-off, outside CI
@@ -653,20 +528,16 @@ CHECK_THREADS  ?= 4
 # The whole run writes its main figures to runs/signoff.csv, which is then
 # committed; the sign-off's record check compares later runs with it.
 SIGNOFF_RUN     := signoff run signoff/jrp.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
-SIGNOFF_ECO_RUN := signoff run signoff/jrp_credit_eco.toml --record -j $(SIGNOFF_CORES) \
-                   --out build/signoff/jrp_credit_eco
-SIGNOFF_CHECKS  := check-approved check-floorplan check-scan-final check-four-state-final \
+LAYOUT_CHECKS   := check-approved check-floorplan check-scan-final check-four-state-final \
                    check-hold-buffers check-clock-tree check-clock-detour check-cases check-simulation-cases \
-                   check-own-cases check-mutant-proofs clock-image \
-                   check-reset-random check-reset-random-cases check-directed check-directed-cases
-ECO_CHECKS      := check-eco-approved check-eco-scan check-eco-four-state check-eco-hold-buffers \
-                   check-eco-clock-tree check-eco-vectors check-eco-vectors-cases check-eco-credit-proof \
-                   check-eco-directed check-eco-directed-cases check-views accept-top check-accept-cases
+                   check-own-cases clock-image check-views accept-top check-accept-cases
+FUNCTION_CHECKS := check-mutant-proofs check-reset-random check-reset-random-cases \
+                   check-directed check-directed-cases check-vectors check-vectors-cases check-credit-proof
 
-# Both levels are built first, with the views' corners side by side. Their
-# sign-offs and the two groups of own checks then run side by side. Every step runs even after another has
-# failed, and a step that could not run counts as failed. Each step's output
-# is in $(SIGNOFF_LOGS).
+# The block and its views' corners are built first. The sign-off and the two
+# groups of own checks then run side by side. Every step runs even after
+# another has failed, and a step that could not run counts as failed. Each
+# step's output is in $(SIGNOFF_LOGS).
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary.txt; \
 	record() { printf "%-26s %-5s %6s s  %s\n" "$$1" "$$2" "$$3" "$$4" >> $(SIGNOFF_LOGS)/summary.txt; }; \
@@ -685,15 +556,14 @@ signoff:
 	  return $$status; \
 	}; \
 	failed=0; started=$$(date +%s); \
-	if step build sh -c '$(MAKE) --no-print-directory route finish gds credit-eco && $(MAKE) --no-print-directory -j 4 views'; then \
+	if step build sh -c '$(MAKE) --no-print-directory route finish gds && $(MAKE) --no-print-directory -j 4 views'; then \
 	  step signoff-jrp $(SIGNOFF_RUN) & jobs="$$!"; \
-	  step signoff-jrp-credit-eco $(SIGNOFF_ECO_RUN) & jobs="$$jobs $$!"; \
-	  group $(SIGNOFF_CHECKS) & jobs="$$jobs $$!"; \
-	  group $(ECO_CHECKS) & jobs="$$jobs $$!"; \
+	  group $(LAYOUT_CHECKS) & jobs="$$jobs $$!"; \
+	  group $(FUNCTION_CHECKS) & jobs="$$jobs $$!"; \
 	  for job in $$jobs; do wait $$job || failed=1; done; \
 	else \
 	  failed=1; \
-	  for check in signoff-jrp signoff-jrp-credit-eco $(SIGNOFF_CHECKS) $(ECO_CHECKS); do \
+	  for check in signoff-jrp $(LAYOUT_CHECKS) $(FUNCTION_CHECKS); do \
 	    record $$check FAIL 0 "not run: the build failed"; \
 	  done; \
 	fi; \

@@ -71,7 +71,7 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_both",
-      "+test=errors +seed=3",
+      "+test=credits",
       "+test=mixed"
     ]
   },

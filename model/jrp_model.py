@@ -27,6 +27,7 @@ OPCODE_JUMP = 0x5
 STEP_LIMIT = 16
 RING_LOG2_MAX = 16
 RESET_CREDIT = 4
+CREDIT_MAX = 15
 
 KIND_LINE = 0
 KIND_KEY = 1
@@ -224,6 +225,43 @@ class DescriptorCache:
         self.tags[index][way] = tag
         self.valid[index][way] = not error
         return True
+
+
+# ============================================================================
+# Credit counter
+# ============================================================================
+
+def credit_next(count, pulse, taken, load=None):
+    """An engine's credit count after one core cycle of its events.
+
+    pulse is a credit pulse and taken a header acceptance, each as the
+    counter sees it, and load the value of a CREDIT write loaded in that cycle.
+    """
+    if load is not None:
+        return load & 0xF
+    if pulse and not taken and count == CREDIT_MAX:
+        return count
+    return (count + int(pulse) - int(taken)) & 0xF
+
+
+def credit_run(count, cycles):
+    """The count after a list of (pulse, taken, load) cycles."""
+    for pulse, taken, load in cycles:
+        count = credit_next(count, pulse, taken, load)
+    return count
+
+
+def credit_around(count, offsets, load=None):
+    """Credit pulses at the given offsets from a header acceptance or a load.
+
+    A header acceptance is the event when load is None. Offsets are in
+    cycles, negative before the event.
+    """
+    cycles = []
+    for cycle in range(min([0] + offsets) - 1, max([0] + offsets) + 2):
+        event = cycle == 0
+        cycles.append((cycle in offsets, event and load is None, load if event else None))
+    return credit_run(count, cycles)
 
 
 # ============================================================================
@@ -564,6 +602,22 @@ def self_test():
     check("refill after error", cache.access(lines["A"], False) and cache.valid[5][1], True)
     cache.forget()
     check("unknown contents", cache.known, False)
+
+    # Credit counter stops at 15, and a load wins over a pulse or a header
+    check("credit pulse", credit_next(14, True, False), 15)
+    check("credit saturates", credit_next(15, True, False), 15)
+    check("credit pulse and header at 15", credit_next(15, True, True), 15)
+    check("credit header", credit_next(15, False, True), 14)
+    check("credit load wins", credit_next(15, True, True, 3), 3)
+    check("credit header after load of 0", credit_next(0, False, True), 15)
+    check("credit pulse before header", credit_around(15, [-1]), 14)
+    check("credit pulse with header", credit_around(15, [0]), 15)
+    check("credit pulse after header", credit_around(15, [1]), 15)
+    check("credit pulses around a load of 15",
+          {credit_around(15, [offset, offset + 1], 15) for offset in range(-3, 3)}, {15})
+    check("credit pulses around a load of 14",
+          [credit_around(15, [offset, offset + 1], 14) for offset in range(-3, 2)],
+          [14, 14, 14, 15, 15])
 
     check("ring log2 clamp", [Registers() for _ in range(1)][0].ring_log2, 8)
     registers = Registers()

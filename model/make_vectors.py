@@ -70,6 +70,8 @@ FLAG_RESET_STRAYS = 1 << 21
 FLAG_CREDIT_WRAP = 1 << 22
 FLAG_ENABLE_HELD = 1 << 23
 FLAG_RELEASE_ACCESS = 1 << 24
+FLAG_CREDIT_HEADER = 1 << 25
+FLAG_CREDIT_LOAD = 1 << 26
 
 # Register access of a segment: [31] present, [30] write, [25:16] address, [15:0] data
 ACCESS_PRESENT = 1 << 31
@@ -1359,35 +1361,114 @@ def access_word(address, data=None):
     return word
 
 
+def credit_jobs(case, engine, number):
+    """Jobs of one engine on one line, so that all but the first hit."""
+    rng = case.rng
+    key = (rng.randrange(64), case.key())
+    line = (case.line(case.good_words(key, 0)), 0)
+    for _ in range(number):
+        case.good_job(engine=engine, line=line, count=rng.randrange(1, 4))
+
+
 def case_credit_wrap(case):
-    """An engine's 4-bit credit counter at 15 takes one more credit pulse.
+    """An engine's credit counter at 15 takes one more credit pulse, which is dropped.
 
     The first segment writes 15 with nothing in flight, and the engine then
     returns one credit more than it took. The other two load CREDIT while
-    int_lo messages are in flight, so their credits take the counter past 15.
-    The engine's next job is taken after the wrap and must wait with no header
-    until the bench returns int_hi spare credits, and then at most that many
-    may be in use. The job after the CREDIT write is held back at the ring DMA
-    until the counter has wrapped.
+    int_lo messages are in flight, so that their credits take the count past
+    15. The job after the CREDIT write is held back at the ring DMA until
+    those credits are back. The engine's next job must go out without
+    waiting, and int_hi of its messages (the model's count) fill its credits.
     """
     rng = case.rng
     engines = rng.sample(range(8), 3)
-    routes = [(engines[0], 15, 0, None, 3), (engines[1], 4, 2, 14, 2),
-              (engines[2], 2, 1, 15, 1)]
-    for engine, initial, ahead, value, returned in routes:
+    routes = [(engines[0], 15, 0, None), (engines[1], 4, 2, 14), (engines[2], 2, 1, 15)]
+    for engine, initial, ahead, value in routes:
         credits = [4] * 8
         credits[engine] = initial
         others = [e for e in range(8) if e != engine]
-        access = 0 if value is None else access_word(REGISTER_CREDIT + 4 * engine, value)
-        case.begin(enable=0xFF, credits=credits, slow_mask=1 << engine, slow_credit_delay=300,
-                   flags=FLAG_CREDIT_WRAP | FLAG_CHECK_CREDIT_PEAK, int_lo=ahead, int_hi=returned,
-                   access=access)
+        if value is None:
+            access = 0
+            count = model.credit_next(initial, True, False)
+        else:
+            access = access_word(REGISTER_CREDIT + 4 * engine, value)
+            count = model.credit_run(value, [(True, False, None)] * ahead)
+        case.begin(enable=0xFF, credits=credits, slow_mask=1 << engine, slow_credit_delay=500,
+                   flags=FLAG_CREDIT_WRAP, int_lo=ahead, int_hi=count, access=access)
         for _ in range(ahead):
             case.good_job(engine=engine)
         case.good_job(engine=engine, gaps=(255, 255, 255, 0) if ahead else None)
-        for number in range(10):
-            case.good_job(engine=engine if number % 2 == 0 else rng.choice(others))
+        credit_jobs(case, engine, count)
+        for _ in range(3):
+            case.good_job(engine=rng.choice(others))
         case.end()
+
+
+# Excess credit pulses from 2 cycles before a header acceptance to 2 after it
+CREDIT_HEADER_OFFSETS = range(-2, 3)
+
+
+def case_credit_header(case):
+    """An excess credit pulse at a count of 15, placed against a header acceptance.
+
+    The engine's first header waits on the pins with its count at 15 and no
+    credit in flight. The bench takes it in a set cycle and sends one credit
+    pulse int_lo cycles after that cycle. int_hi, from the model, is the most
+    messages the engine may then have in flight: 15 when the pulse comes
+    first and is dropped, 16 when it meets the header or follows it.
+    """
+    rng = case.rng
+    for offset in CREDIT_HEADER_OFFSETS:
+        engine = rng.randrange(8)
+        credits = [4] * 8
+        credits[engine] = 15
+        count = model.credit_around(15, [offset])
+        case.begin(enable=0xFF, credits=credits, slow_mask=1 << engine, slow_credit_delay=800,
+                   dsp_ready_pct=100, freeze=3000, flags=FLAG_CREDIT_HEADER, int_lo=offset,
+                   int_hi=1 + count)
+        credit_jobs(case, engine, count + 2)
+        case.end()
+
+
+# Core cycles from csr_req to the first pulse, across the whole CREDIT write,
+# and pulses in a row from there, as the testbench sends them
+CREDIT_LOAD_OFFSETS = range(1, 25)
+CREDIT_LOAD_PULSES = 2
+
+
+def case_credit_load(case):
+    """Excess credit pulses against a CREDIT write of 15, with nothing in flight.
+
+    Two pulses in a row start int_lo core cycles after csr_req rises. The load
+    crosses from cfg_clk in a cycle that the pins do not show, and that cycle
+    moves by one with the phase of the clocks from one write to the next. The
+    offsets step through the whole access, and a pair of pulses meets the
+    load at either of its two cycles. The model gives one count wherever the
+    load falls, which int_hi holds.
+    """
+    rng = case.rng
+    span = len(CREDIT_LOAD_OFFSETS)
+    counts = {model.credit_around(15, [shift + p for p in range(CREDIT_LOAD_PULSES)], 15)
+              for shift in range(-span, span + 1)}
+    if len(counts) != 1:
+        raise model.AmbiguousCase("the count after a CREDIT load depends on the load's cycle")
+    count = counts.pop()
+    for offset in CREDIT_LOAD_OFFSETS:
+        engine = rng.randrange(8)
+        credits = [4] * 8
+        credits[engine] = 15
+        case.begin(enable=0xFF, credits=credits, slow_mask=1 << engine, slow_credit_delay=600,
+                   dsp_ready_pct=100, flags=FLAG_CREDIT_LOAD, int_lo=offset, int_hi=count,
+                   access=access_word(REGISTER_CREDIT + 4 * engine, 15))
+        credit_jobs(case, engine, count + 1)
+        case.end()
+
+
+def case_credits(case):
+    """The three credit cases in one run, for the sign-off's bench."""
+    case_credit_wrap(case)
+    case_credit_header(case)
+    case_credit_load(case)
 
 
 def case_enable_held(case):
@@ -1485,12 +1566,13 @@ CASES = {
     "credit_wrap": case_credit_wrap,
     "enable_held": case_enable_held,
     "reset_window": case_reset_window,
+    "credits": case_credits,
 }
 
 # Each case is seeded from its place in this list, so that a new case moves no other
 SEED_ORDER = ["backpressure", "errors", "latency", "mixed", "registers", "reset_both", "reset_cfg",
               "reset_core", "stale", "workload", "reset_random", "credit_wrap", "enable_held",
-              "reset_window"]
+              "reset_window", "credits"]
 
 
 def main():

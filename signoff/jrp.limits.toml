@@ -116,3 +116,13 @@ max    = 11
 figure = "die_area_um2"
 min    = 3315000
 max    = 3316800
+
+# ----------------------------------------------------------------------------
+# Power at the sustained workload
+# ----------------------------------------------------------------------------
+
+# Typical corner, activity of the testbench's sustained hit workload; release
+# 1.1 and 1.2 measured 71.2 mW, 35% of it in the clock network
+[[goal]]
+figure = "power_mw"
+max    = 60.0

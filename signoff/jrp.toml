@@ -295,3 +295,29 @@ sources.VSS = [
   ["TopMetal1", 1838.08, 1134.0], ["TopMetal1", 1913.68, 1134.0], ["TopMetal1", 1989.28, 1134.0], ["TopMetal1", 2064.88, 1134.0],
   ["TopMetal1", 2140.48, 1134.0], ["TopMetal1", 2216.08, 1134.0], ["TopMetal1", 2291.68, 1134.0]
 ]
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+
+# The views that chip integration takes, as make views writes them from the
+# final database
+[[rebuilt]]
+committed = "views/jrp.lef"
+built     = "build/jrp/views/jrp.lef"
+
+[[rebuilt]]
+committed = "views/jrp_slow.lib"
+built     = "build/jrp/views/jrp_slow.lib"
+
+[[rebuilt]]
+committed = "views/jrp_fast.lib"
+built     = "build/jrp/views/jrp_fast.lib"
+
+[[rebuilt]]
+committed = "views/jrp_slow_ports.txt"
+built     = "build/jrp/views/jrp_slow_ports.txt"
+
+[[rebuilt]]
+committed = "views/jrp_fast_ports.txt"
+built     = "build/jrp/views/jrp_fast_ports.txt"

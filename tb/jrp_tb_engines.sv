@@ -32,6 +32,7 @@ module jrp_tb_engines
   status_t     statuses [$];
   longint      credits  [8][$];
   int          outstanding [8];
+  bit          pulse_sent [8];
   bit          waiting  [64];
   longint      tag_free_cycle [64];
   int unsigned state;
@@ -167,6 +168,7 @@ module jrp_tb_engines
         credits[e].delete();
         outstanding[e] = 0;
         spare_credits[e] = 0;
+        pulse_sent[e] = 1'b0;
       end
       for (int t = 0; t < 64; t++) begin
         waiting[t] = 1'b0;
@@ -507,18 +509,32 @@ module jrp_tb_engines
       end
 
       // Credit pulses, one per engine and cycle. Spare pulses go when no
-      // message's credit is due.
+      // message's credit is due, and pulses set for a run of cycles go in them.
       for (int e = 0; e < 8; e++) begin
         int pick;
         bit spare;
+        bit exact;
+
+        // The block's counter stops at 15. The pulse that it samples at this
+        // edge is lost when the count is 15 and no header of the engine is
+        // taken at the same edge.
+        if (pulse_sent[e] && credit_limit[e] - outstanding[e] > 15) begin
+          credit_limit[e]--;
+          if (trace) begin
+            $display("%0d credit pulse of engine %0d dropped at 15", core_cycle, e);
+          end
+        end
+
+        exact = core_cycle >= spare_pulse_first[e] && core_cycle <= spare_pulse_last[e];
         pick = -1;
         for (int i = 0; i < credits[e].size(); i++) begin
-          if (pick < 0 && credits[e][i] <= core_cycle) begin
+          if (pick < 0 && !exact && credits[e][i] <= core_cycle) begin
             pick = i;
           end
         end
-        spare = pick < 0 && spare_credits[e] > 0;
+        spare = exact || (pick < 0 && spare_credits[e] > 0);
         dsp_credit[e] <= pick >= 0 || spare;
+        pulse_sent[e] = pick >= 0 || spare;
         if ((pick >= 0 || spare) && trace) begin
           $display("%0d credit %0d%s", core_cycle, e, spare ? " spare" : "");
         end
@@ -527,16 +543,10 @@ module jrp_tb_engines
           outstanding[e]--;
         end
         if (spare) begin
-          spare_credits[e]--;
-          credit_limit[e]++;
-        end
-
-        // The 4-bit counter wraps from 15 to 0, which leaves the engine no credit
-        if (credit_limit[e] - outstanding[e] > 15) begin
-          credit_limit[e] -= 16;
-          if (trace) begin
-            $display("%0d credit counter of engine %0d wraps to 0", core_cycle, e);
+          if (!exact) begin
+            spare_credits[e]--;
           end
+          credit_limit[e]++;
         end
       end
 

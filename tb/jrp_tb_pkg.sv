@@ -95,6 +95,8 @@ package jrp_tb_pkg;
   localparam int FLAG_CREDIT_WRAP       = 1 << 22;
   localparam int FLAG_ENABLE_HELD       = 1 << 23;
   localparam int FLAG_RELEASE_ACCESS    = 1 << 24;
+  localparam int FLAG_CREDIT_HEADER     = 1 << 25;
+  localparam int FLAG_CREDIT_LOAD       = 1 << 26;
 
   // Register access of a segment: [31] present, [30] write, [25:16] address, [15:0] data
   localparam int ACCESS_PRESENT = 1 << 31;
@@ -164,9 +166,14 @@ package jrp_tb_pkg;
 
   int segment_count;
 
+  // Vectors come from tests/cases, or from the folder given by +cases=
   function automatic void load_case(string name);
+    string folder;
     string prefix;
-    prefix = {"tests/cases/", name};
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = "tests/cases";
+    end
+    prefix = {folder, "/", name};
     $readmemh({prefix, "_seg.hex"}, segment_words);
     $readmemh({prefix, "_cnt.hex"}, counter_words);
     $readmemh({prefix, "_desc.hex"}, beat_words);
@@ -349,8 +356,11 @@ package jrp_tb_pkg;
   int credit_limit [8];
   int credit_peak  [8];
 
-  // Credit pulses that an engine returns beyond its messages, one per cycle
-  int spare_credits [8];
+  // Credit pulses that an engine returns beyond its messages, one per cycle,
+  // and more in every cycle of a set run
+  int     spare_credits [8];
+  longint spare_pulse_first [8];
+  longint spare_pulse_last [8];
 
   // Events seen at the pins, for bounds on counter snapshots
   int unsigned seen [COUNTER_WORDS];
@@ -415,6 +425,8 @@ package jrp_tb_pkg;
       credit_limit[e] = 4;
       credit_peak[e] = 0;
       spare_credits[e] = 0;
+      spare_pulse_first[e] = -1;
+      spare_pulse_last[e] = -2;
     end
     for (int i = 0; i < COUNTER_WORDS; i++) begin
       seen[i] = 0;

@@ -24,10 +24,12 @@
 # header_taken_q with the engine on dsp_engine. Everything outside the
 # counter block is the design's own text in both copies.
 #
-# Controls: release 1.1's counter, which wraps at 15, and the patched
-# counter with a pulse added to the loaded value must both differ from the
-# reference, which shows that the proof can fail on the saturation and on
-# the load's precedence.
+# Controls: release 1.1's counter, which wraps at 15, and the counter with a
+# pulse added to the loaded value must both differ from the reference, which
+# shows that the proof can fail on the saturation and on the load's
+# precedence. Release 1.1's counter is the design's text with the pulse no
+# longer dropped at 15, a one-line edit that gives release 1.1's next-state
+# function.
 
 import argparse
 import pathlib
@@ -62,10 +64,14 @@ REFERENCE = """  for (genvar e = 0; e < 8; e++) begin : g_credit
   end
 """
 
-# The load-precedence control: the patched counter with a pulse added to the
+# The load-precedence control: the counter with a pulse added to the
 # loaded value
 LOAD_FIND = "        credit_q[e] <= credit_init[4 * e +: 4];\n"
 LOAD_CONTROL = "        credit_q[e] <= credit_init[4 * e +: 4] + 4'(pulse);\n"
+
+# Release 1.1's wrapping counter
+PULSE_FIND = "    assign pulse = credit_pulse_q[e] && !(full && !taken);\n"
+PULSE_WRAP = "    assign pulse = credit_pulse_q[e];\n"
 
 
 def counter_block(text, where):
@@ -102,27 +108,22 @@ def run(name, source_root, dispatch_text, seconds):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--patched", default="build/jrp_credit_eco/source",
-                        help="folder holding the patched rtl/")
-    parser.add_argument("--released", default=".", help="folder holding release 1.1's rtl/")
     parser.add_argument("--control", action="store_true",
                         help="run the two controls, which must differ from the reference")
     parser.add_argument("--seconds", type=int, default=600)
     arguments = parser.parse_args()
 
     mp.WORK = ROOT / "build" / "proofs" / "credit"
-    patched_root = (ROOT / arguments.patched).resolve()
-    released_root = (ROOT / arguments.released).resolve()
-    patched = (patched_root / "rtl/jrp_dispatch.sv").read_text()
-    released = (released_root / "rtl/jrp_dispatch.sv").read_text()
+    design = (ROOT / "rtl/jrp_dispatch.sv").read_text()
 
     if arguments.control:
-        if patched.count(LOAD_FIND) != 1:
-            raise RuntimeError("the patched counter's load is not found exactly once")
-        runs = [("release_1_1_counter", released_root, released, "DIFFERS"),
-                ("pulse_added_to_load", patched_root, patched.replace(LOAD_FIND, LOAD_CONTROL), "DIFFERS")]
+        for find in (LOAD_FIND, PULSE_FIND):
+            if design.count(find) != 1:
+                raise RuntimeError(f"{find.strip()!r} is not found exactly once")
+        runs = [("release_1_1_counter", ROOT, design.replace(PULSE_FIND, PULSE_WRAP), "DIFFERS"),
+                ("pulse_added_to_load", ROOT, design.replace(LOAD_FIND, LOAD_CONTROL), "DIFFERS")]
     else:
-        runs = [("patched_counter", patched_root, patched, "PROVED")]
+        runs = [("saturating_counter", ROOT, design, "PROVED")]
 
     failed = 0
     for name, root, text, expected in runs:

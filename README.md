@@ -19,12 +19,29 @@ clock distribution, drawn by `scripts/clock_image.py` from the same database, is
 
 ## Status
 
-Release 1.2 is release 1.1 with one functional ECO: each engine's credit counter now stops at 15 in
-place of wrapping to 0 (design review finding 41). The RTL, testbench, model and vector changes are
-patches in `eco/credit/`, applied to a copy, and `flow/eco_credit.tcl` makes the gate change on release
-1.1's final database. Release 1.1's RTL, flow scripts and constraints are unchanged, and `make route
-finish gds` still builds it. The sign-off configuration of the ECO level is
-`signoff/jrp_credit_eco.toml`, and the hand-off views in `views/` are release 1.2's.
+Main holds release 1.2's function with the credit-counter change merged into the sources: `rtl/`, the
+reference model, the vectors and the testbench are release 1.1's with the saturating counter, and the
+sign-off bench runs `+test=credits` in place of the second `errors` seed, which `make check-directed`
+runs instead. The merged RTL synthesizes to the netlist of release 1.2's patched copy, bit for bit
+(`build/jrp/synth.v`, MD5 97e56537, which the sign-off's `equiv` of release 1.2 proved against the ECO's
+final netlist). Release 1.3, the same function at 60 mW or less on the sustained workload, is under
+way and is not signed off. Until its release run, the layout figures below are release 1.1's and 1.2's.
+
+### Building releases 1.1 and 1.2
+
+Both releases are built from commit 1f00de2. In a clean checkout of it, with `build/` empty,
+`make signoff THREADS=8` builds release 1.1 in `build/jrp/` and release 1.2 (the ECO on release 1.1's
+final database) in `build/jrp_credit_eco/`, and signs off both. The repeat run of 28 December 2026
+did exactly that in 3 h 34 min and rebuilt every database and view of both releases bit for bit.
+A run that compares the lock must be in a checkout beside the project folder.
+
+### Release 1.2
+
+Release 1.2 was release 1.1 with one functional ECO: each engine's credit counter stops at 15 in
+place of wrapping to 0 (design review finding 41). The RTL, testbench, model and vector changes were
+patches applied to a copy, and an ECO script made the gate change on release 1.1's final database.
+The sign-off configuration of the ECO level was `signoff/jrp_credit_eco.toml` of 1f00de2, and the
+hand-off views in `views/` are release 1.2's.
 
 Release 1.2 is **signed off** at both levels. The latest `make signoff THREADS=8`, from a clean
 checkout of 1f00de2 (28 December 2026, 3 h 34 min with CI beside it for 16 minutes; run record
@@ -208,11 +225,11 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
   a load followed by a dropped pulse, and the bench cannot tell when an offset has met the load cycle.
   A load value below 15 meeting a pulse, and the count's downward wrap when a header is accepted after
   a load of 0 (the specification allows that load only with no message in flight), are not tested
-  through the pins. `make check-eco-credit-proof` covers them on the patched RTL instead: it proves the
+  through the pins. `make check-credit-proof` covers them on the RTL instead: it proves the
   eight counters equal, in every state reached from any input sequence, to a counter block written from
   the specification's rules, with both events named as the RTL registers them (`credit_pulse_q` and
   `header_taken_q`), and it sees release 1.1's counter and a counter that adds a pulse to its load
-  differ. The proof is of the RTL; the ECO's netlist carries it only through the sign-off's `equiv`.
+  differ. The proof is of the RTL; a netlist carries it only through the sign-off's `equiv`.
   `+test=enable_held` clears an engine's enable while its header waits on the pins for
   `dsp_ready` (finding 42). The message goes out whole and the engine's later jobs end with DISABLED. A header held in the skid register is not
   visible at the pins, so that case is not tested on its own. `+test=reset_window` starts register
@@ -220,16 +237,15 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
   reset end with `csr_err` and every access after the five `cfg_clk` cycles completes. Inside them
   either outcome is allowed, so no test can require one. On the RTL at the nominal clocks the last
   `csr_err` came 52 to 56 ns after the release. The sign-off's bench takes at most 12 runs, so these
-  cases run in `make check-directed` on release 1.1's RTL and `make check-eco-directed` on the patched
-  RTL, in CI and in `make signoff`.
-- The credit ECO script (`flow/eco_credit.tcl`) finds the counters by the names of release 1.1's netlist
+  cases run in `make check-directed`, in CI and in `make signoff`.
+- Release 1.2's credit ECO script (`flow/eco_credit.tcl` of 1f00de2) finds the counters by the names of release 1.1's netlist
   (`credit_load`, `credit_init`, `count_engine`) and expects exactly one inverted flop in each counter
   (the bit of weight 2, since the counters reset to 4). It checks every counter against the wrapping and
   the saturating next-state functions by evaluating the cells' Liberty functions, and stops on any other
   structure. Its repair of the changed paths (sizing and hold buffers) had nothing to do on this
   database, so that path has not been exercised, and a miss found after extraction stops the script
   rather than being repaired.
-- `make signoff` took 3 h 15 min here with other runs beside it. On a machine of the same kind where
+- Release 1.2's `make signoff` took 3 h 15 min here with other runs beside it. On a machine of the same kind where
   release 1.1's build alone took 2.5 times as long, the run with the ECO level is estimated at about
   6.7 h, over the five hours planned for it. That estimate was not measured.
 - The random-start reset runs (`make check-reset-random`) pass with resets shorter than the 160 ns
@@ -262,19 +278,17 @@ Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: lock, design, bench, coverage and mutants of both configurations (`jrp` and `jrp_credit_eco`), then synthesis through global placement with its checks and `signoff run --early`, the top-level acceptance, the directed cases and the ECO's vectors |
+| `make ci` | The test command of CI: lock, design, bench, coverage and mutants, then synthesis through global placement with its checks and `signoff run --early`, the top-level acceptance, the directed cases, the vectors and the credit-counter proof |
 | `make route` | Synthesis, floorplan, scan, power grid, placement, clock trees, global and detailed routing |
-| `make route finish gds` | Release 1.1's final database and GDS, as released |
-| `make credit-eco` | Release 1.2: the patched copy of the sources, its synthesis, the credit-counter ECO on release 1.1's final database (`flow/eco_credit.tcl`) and its GDS, in `build/jrp_credit_eco` |
-| `make views` | The hand-off views of release 1.2, from the ECO's final database |
+| `make route finish gds` | The final database and GDS |
+| `make views` | The hand-off views, from the final database |
 | `make eco` | Repair on extracted parasitics of the routed database, kept only when no figure gets worse |
-| `make signoff` | Both levels from a clean checkout to GDS, release 1.1 and the ECO, then both sign-offs and both groups of own checks side by side, outside CI; the build's thread count is pinned at `THREADS=8` (the default), the sign-offs take 5 cores each (`SIGNOFF_CORES`) and the own checks 4 threads (`CHECK_THREADS`); the release run of 7c73e4a took 3 h 15 min |
+| `make signoff` | The block from a clean checkout to GDS and its views, then the sign-off and two groups of own checks side by side, outside CI; the build's thread count is pinned at `THREADS=8` (the default), the sign-off takes 5 cores (`SIGNOFF_CORES`) and the own checks 4 threads (`CHECK_THREADS`) |
 | `make accept-top check-accept-cases` | The top level takes the committed abstract and timing views (in CI), and fails on two bad abstracts, on chip straps that break TM2.bR and on views with nominal clock-to-output |
 | `make check-reset-random check-reset-random-cases` | Resets from a random start state at the minimum length (in CI), and the same runs failing on a lost reset |
-| `make check-directed check-directed-cases` | Release 1.1's directed edge cases `credit_wrap`, `enable_held` and `reset_window` on its RTL (in CI), and the credit case failing on a counter that saturates |
-| `make check-eco-directed check-eco-directed-cases` | The patched testbench's `errors`, `enable_held`, `reset_window` and `credit_wrap` at seeds 1 and 3 on the patched RTL (in CI), and `+test=credits` failing on release 1.1's wrapping counter |
-| `make check-eco-vectors check-eco-vectors-cases` | The patched model's self-test, and its vectors equal to the patched ones byte for byte; the comparison failing on a changed and on a missing vector file (in CI) |
-| `make check-eco-credit-proof` | Proof that the patched credit counters equal a counter written from the specification's rules in every reachable state, and that release 1.1's counter and one that adds a pulse to a load differ from it (in CI, about 15 s) |
+| `make check-directed check-directed-cases` | The directed cases `errors`, `enable_held`, `reset_window` and `credit_wrap` at seeds 1 and 3 on the RTL (in CI), and `+test=credits` failing on release 1.1's wrapping counter, which a one-line edit restores |
+| `make check-vectors check-vectors-cases` | The model's self-test, and its vectors equal to the committed ones byte for byte; the comparison failing on a changed and on a missing vector file (in CI) |
+| `make check-credit-proof` | Proof that the credit counters equal a counter written from the specification's rules in every reachable state, and that release 1.1's counter and one that adds a pulse to a load differ from it (in CI, about 15 s) |
 | `make check-mutant-proofs` | Proofs of the equivalent mutant survivors, and of the cfg reset synchronizer's release at the second edge, each with a control that must fail (outside CI, about 12 min) |
 | `make clock-image` | Draws `doc/clock_tree.png` from the final database |
 | `make commit-views` | Copies the built hand-off views into `views/`, which are generated files |
