@@ -518,6 +518,33 @@ probe-output-load: $(BUILD)/final.odb $(VIEWS)/jrp_slow.lib
 	$(OPENROAD) scripts/output_load_probe.tcl 2>&1 | grep '^probe '
 
 # ----------------------------------------------------------------------------
+# Power of the sign-off's workload
+# ----------------------------------------------------------------------------
+
+# By unit, kind, gate and pin, from the sign-off's activity and power table
+POWER_SIGNOFF ?= build/signoff/jrp
+POWER_NETLIST ?= $(BUILD)/final.v
+POWER_INPUTS   = --netlist $(POWER_NETLIST) --activity $(POWER_SIGNOFF)/activity/activity.tcl \
+                 --report $(POWER_SIGNOFF)/report.json --bench-log $(POWER_SIGNOFF)/activity/run.log \
+                 --records tests/cases/workload_rec.hex \
+                 --macro-liberty $(POWER_SIGNOFF)/power/macro0.lib $(POWER_SIGNOFF)/power/macro1.lib
+
+.PHONY: power-breakdown check-power-breakdown-cases
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_INPUTS) --instances $(POWER_SIGNOFF)/power/instances.tsv \
+	  --out $(BUILD)/reports/power
+
+# A power table cut short must stop the breakdown
+check-power-breakdown-cases:
+	@mkdir -p $(SCRATCH)
+	head -n 100000 $(POWER_SIGNOFF)/power/instances.tsv > $(SCRATCH)/instances_cut.tsv
+	@! $(PYTHON) scripts/power_breakdown.py $(POWER_INPUTS) --instances $(SCRATCH)/instances_cut.tsv \
+	  --out $(SCRATCH)/power_cut > $(SCRATCH)/power_cut.txt 2>&1
+	@grep "FAIL [0-9]* netlist instances are not in the power table" $(SCRATCH)/power_cut.txt
+	@echo "check-power-breakdown-cases: the cut power table failed, as it must"
+
+# ----------------------------------------------------------------------------
 # Sign-off, outside CI
 # ----------------------------------------------------------------------------
 

@@ -574,9 +574,9 @@ correction of the documents or a weakness that stays listed.
        fill the count, an excess pulse from 2 cycles before to 2 cycles
        after a header acceptance, and two excess pulses stepped across a
        CREDIT write of 15. ``+test=credit_wrap`` runs the first part alone
-       in ``make check-eco-directed``, and ``make check-eco-directed-cases``
+       in ``make check-directed``, and ``make check-directed-cases``
        shows ``+test=credits`` failing on release 1.1's counter. The pins cannot show which pulse met the
-       load, so ``make check-eco-credit-proof`` proves the patched counters
+       load, so ``make check-credit-proof`` proves the counters
        equal to a counter block written from the specification's rules in
        every reachable state: a load of any value wins over a pulse and an
        acceptance, a pulse at 15 is dropped, and an acceptance at 0 wraps to
@@ -678,3 +678,115 @@ The runs toward release 1.0 gave the findings in the following table.
      - Diodes of a later pass carry the labels ``eco2``, ``eco3`` and so
        on.
      - Run record ECO stage: capacitance with a margin (passes 2 and 3)
+
+Power review findings
+=====================
+
+The power plan of release 1.3 (specification, Section Power) was reviewed
+against the RTL of release 1.2 before any RTL change. Slack figures are
+release 1.2's sign-off figures at the slow corner, less about 0.78 ns for
+the gate's earlier clock and its latch's setup, as measured on the worst
+gate enable of release 1.2 (``u_ingress.u_pending_gate``). The review ran
+no simulation or timing run of its own. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 50
+     - Taken exactly, the load conditions of the AXI read address bank
+       (``output_load`` with ``m_axi_arready`` and the table reservation),
+       the prefetch allocate pointers (``reserve_accept``), the cache LRU
+       (``lru_update``) and the key-slot valid bits would reach their gates
+       with about -0.58, -0.32, -0.14 and -0.05 ns at slow.
+     - Serious
+     - An enable whose paths had less than 1.0 ns of slack at the bank's
+       flops is replaced by a superset taken from flops, and each bit keeps
+       its exact condition in its data logic.
+     - Setup at slow in the sign-off; the equivalence proof of each unit
+   * - 51
+     - The plan did not define a bank. Gated as a whole block on a write
+       strobe, the register block's ``credit_load`` pulse would stay high
+       after a CREDIT write, so engine 3's counter would reload in every
+       cycle and the engine would be overrun. In the dispatch unit a gate on
+       ``pack_leave || send_key_high`` would hold ``alloc_valid`` high and
+       would miss ``send_entry``, which loads ``alloc_done`` and
+       ``alloc_error``.
+     - Serious
+     - A bank is a group of flops with one load condition. Pulses and flops
+       that are recomputed in every cycle keep the ungated clock.
+     - ``+test=credits``, ``+test=credit_wrap`` and ``+test=errors``; the
+       equivalence proof and its control cases
+   * - 52
+     - The prefetch's free and pending counts are assigned in every cycle,
+       so a gate on ``free_valid`` alone would leave a ring short by the
+       frees that wait for their entries to arrive.
+     - Minor
+     - Their enable is ``free_valid`` or any pending count not zero; the
+       arrival pointers load on a table beat.
+     - The equivalence proof; ``+test=backpressure``
+   * - 53
+     - Capture of the read data and the status word on their handshakes
+       could be read in a cycle without a beat.
+     - None
+     - Every reader of ``r_data``, ``r_id``, ``r_last``, ``r_error`` and
+       ``status_word`` qualifies it with ``r_valid`` or ``status_valid``,
+       which are set by the same handshakes.
+     - The equivalence proof of the AXI read unit and the completion
+       tracker; ``make check-four-state-final``
+   * - 54
+     - The worst hold endpoints at fast are the read-data flops from
+       ``m_axi_rdata`` (+0.032 ns). Behind a gate their clock comes from a
+       new branch.
+     - Minor
+     - The hold repair runs after the gates exist, and the hold buffers
+       stay under 8% of cell area.
+     - Hold at fast in the sign-off; ``make check-hold-buffers``
+   * - 55
+     - ``descriptor_address`` has no reset. A registered enable would be
+       low through a core reset, so the first record after it would carry
+       the sequence number from before the reset.
+     - Minor
+     - The bank is enabled when its next value differs from its current
+       one, which opens the gate during the reset.
+     - ``+test=reset_core`` and ``+test=reset_both``
+   * - 56
+     - A gate whose test enable is not ``scan_en`` stops its chain in shift
+       mode. The AXI read unit has no ``scan_en`` input yet.
+     - Minor
+     - The unit takes ``scan_en``, as every other gate does.
+     - ``make check-scan-final``
+   * - 57
+     - The equivalence check was not specified closely enough to run or to
+       fail: the capture banks differ from release 1.2's by design, and
+       the SRAMs and gates need models.
+     - Minor
+     - The check compares each changed unit with release 1.2's at its
+       ports, with gates as enables, and must fail on the bad cases of
+       findings 51 and 52.
+     - ``make check-power-equivalence`` and its control cases
+   * - 58
+     - The clock budget counted sinks but not the delay buffers ahead of
+       the gates (306 buffers, 4.57 mW in release 1.2, about 0.45 for each
+       gate copy), and some planned banks are enabled in most cycles
+       (``entry_busy`` and ``entry_done`` about 3/4, the AXI skid about 1).
+     - Minor
+     - Banks enabled in more than about 70% of the cycles keep the ungated
+       clock. The power probe judges the clock tree by part before
+       routing.
+     - ``make probe-power`` at the clock tree stage; the sign-off's power
+       check
+   * - 59
+     - The SRAM macros' clock energy could be charged while they are idle.
+     - None
+     - In every wrapper a write implies the enable, and the macro's
+       Liberty charges clock energy only with the enable or the write, so
+       the 11.3 mW is access power.
+     - ``make check-four-state-final``; ``make check-clock-tree`` for the
+       SRAM lead

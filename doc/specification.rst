@@ -755,6 +755,110 @@ In shift mode the functional ports keep their functional delays, and
 Both resets are asynchronous inputs with a ``set_max_delay`` bound and no hold
 check in both modes.
 
+Power
+=====
+
+Power is judged at the typical corner on the testbench's sustained hit
+workload (``+test=workload``, 5,964 ``core_clk`` cycles at 7.142 ns and 4.0
+cycles per job), with the activity of every pin from a simulation of the
+final netlist and extracted parasitics. The block must draw at most 60 mW
+there.
+
+Release 1.2 drew 71.2 mW (sign-off run of 1f00de2). The run record titled
+Power of release 1.2 on the bench workload traces it to the following
+causes.
+
+* The ``core_clk`` tree above the clock gates runs in every cycle. It holds
+  1,454 buffers (337 ``sg13g2_buf_16``, 512 ``sg13g2_buf_8`` and 605
+  ``sg13g2_buf_2`` arrival pads) and draws 20.9 mW of the clock network's
+  24.8 mW. Its sinks are 1,430 ungated flops, 467 gate copies and the ten
+  SRAM clock taps. The 4,084 buffers behind the gates draw 2.7 mW.
+* 1,448 flops have no gate and are clocked in every cycle, at about 5.4 uW
+  each for the clock pin alone. Most of them hold state that changes
+  seldom (valid, busy and done vectors, one-hot pointers, ring pointers,
+  configuration copies).
+* The data pin of a scan flop costs about 40 fJ a toggle, twice the clock
+  pin's 19 fJ, even while its clock is stopped. The testbench drives random
+  data on ``m_axi_rdata``, ``m_axi_rid``, ``m_axi_rresp``, ``m_axi_rlast``
+  and ``sts_data`` while their valid is low, as a bus may. The read-data
+  registers of the AXI read unit and the status word of the completion
+  tracker capture these pins in every cycle, so half their bits toggle in
+  every cycle and the toggles reach the data pins of the banks behind them
+  (1,152 status flops of the window alone). Data pins account for 8.5 mW of
+  the registers' 21.1 mW.
+* The SRAM macros draw 11.3 mW. Their accesses are those that the function
+  needs, and they are not changed.
+
+Clock gating rules
+------------------
+
+Release 1.3 applies the following rules. The function at the pins, the
+pipeline and the cycle of every output are those of release 1.2.
+
+* A register that captures an input bus is loaded only on that bus's
+  handshake. The read-data bank (``r_data``, ``r_id``, ``r_error``,
+  ``r_last``) is loaded on ``m_axi_rvalid && m_axi_rready``, and the status
+  word on ``sts_valid && sts_ready``. Their contents are used only in the
+  cycle after such a handshake (``r_valid`` and ``status_valid``), so a
+  value held from an older beat is never read.
+* A bank is a group of flops with one load condition. Every bank of 16
+  bits or more gets a gate. Its enable is asserted in every cycle in which
+  any bit can change (the OR of the bits' load conditions, or a registered
+  superset of it), and each bit keeps its own condition in its data logic.
+  A bank whose bits load in every cycle from other registers (a
+  configuration copy or a sum registered a cycle ahead) is enabled when
+  its next value differs from its current one.
+* Flops that clear themselves or are recomputed in every cycle (load and
+  event pulses, valid flags of a pipeline stage) are not part of a bank
+  and keep the ungated clock, since a closed gate would hold them. So do
+  banks under 16 bits, state machines, synchronizers and banks whose
+  enable is high in more than about 70% of the workload's cycles.
+* The gate's clock arrives about 0.8 ns before its flops' clock at the slow
+  corner, and its latch needs 0.2 ns of setup. An enable whose paths had
+  less than 1.0 ns of setup slack at the bank's flops in release 1.2 is
+  therefore replaced by a superset taken from flops. An enable is never
+  the output of an SRAM macro.
+* ``scan_en`` drives every gate's test enable, so that every chain shifts.
+  Resets are asynchronous and reach gated flops without a clock.
+
+Gates stay at the bank level in the RTL and are copied into each clock
+region by the flow, as described in Section `Clock distribution`_. The
+tree above the gates then has about 40% of its present sinks, and the
+pads of the arrival trim shrink with it. The following table gives the
+budget by part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Part
+     - Release 1.2 (mW)
+     - Budget (mW)
+   * - Clock network
+     - 24.8
+     - 13.0
+   * - Registers
+     - 21.1
+     - 11.0
+   * - Combinational cells
+     - 14.1
+     - 11.0
+   * - SRAM macros
+     - 11.3
+     - 11.3
+   * - Total
+     - 71.2
+     - 46.3
+
+The 13.7 mW between the budget and the 60 mW limit is left for routing,
+hold buffers and the repair on extracted parasitics. The flow's power
+probe (``make probe-power``) estimates the figure from the clock tree
+stage onwards, and a run goes to detailed routing only when its estimate
+is inside the budget.
+
+Each changed unit is proved equal to release 1.2's at its ports in every
+reachable state in functional mode (``make check-power-equivalence``).
+
 Floorplan and clocking
 ======================
 
@@ -1121,8 +1225,8 @@ macro input at slow. Release 1.0 (run of 1318d68) measured a lead of
 0.674 ns at slow on its final layout (``make check-clock-tree``), and its
 hold buffers took 1.81% of cell area (3,212 buffers).
 
-Clock gates are ``sg13g2_slgcp_1`` on register banks of 16 bits or more with a
-common enable, chiefly the window, the queue and the tag banks.
+Clock gates are ``sg13g2_slgcp_1`` on register banks of 16 bits or more, by
+the rules of Section `Clock gating rules`_.
 
 Clock distribution
 ------------------

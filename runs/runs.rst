@@ -242,3 +242,12 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none
      - DRC and LVS clean; 0 router violations; no antenna net
      - 1,304,180 um2 of cells, 4.80 m of wire, 71.2 mW
+   * - 2026-12-28-power-analysis
+     - 1f00de2 (build of the release 1.2 repeat run), ``make power-breakdown``
+     - power breakdown of release 1.2's sign-off power; no flow stage run
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 71.2 mW: clock 24.8 (ungated tree 21.0), sequential 21.1, combinational 14.1, SRAM 11.3
