@@ -281,6 +281,7 @@ ci:
 	$(MAKE) --no-print-directory check-reset-random check-reset-random-cases
 	$(MAKE) --no-print-directory check-directed check-directed-cases
 	$(MAKE) --no-print-directory check-vectors check-vectors-cases check-credit-proof
+	$(MAKE) --no-print-directory check-power-equivalence
 
 # Synthesis through global placement with its health checks, then the
 # sign-off tool's early constraint checks
@@ -297,6 +298,8 @@ ci-flow:
 
 include model/model.mk
 include scripts/checks.mk
+include scripts/power_probe.mk
+include scripts/power_equivalence.mk
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -559,7 +562,8 @@ LAYOUT_CHECKS   := check-approved check-floorplan check-scan-final check-four-st
                    check-hold-buffers check-clock-tree check-clock-detour check-cases check-simulation-cases \
                    check-own-cases clock-image check-views accept-top check-accept-cases
 FUNCTION_CHECKS := check-mutant-proofs check-reset-random check-reset-random-cases \
-                   check-directed check-directed-cases check-vectors check-vectors-cases check-credit-proof
+                   check-directed check-directed-cases check-vectors check-vectors-cases check-credit-proof \
+                   check-power-equivalence
 
 # The block and its views' corners are built first. The sign-off and the two
 # groups of own checks then run side by side. Every step runs even after

@@ -332,6 +332,7 @@ module jrp
   jrp_axi_read u_axi_read (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .m_axi_arid       (m_axi_arid),
     .m_axi_araddr     (m_axi_araddr),
     .m_axi_arlen      (m_axi_arlen),
@@ -351,6 +352,7 @@ module jrp
     .key_ar_valid     (key_ar_valid),
     .key_ar_ready     (key_ar_ready),
     .key_ar_address   (key_ar_address),
+    .table_req_valid  (table_req_valid),
     .table_ar_valid   (table_ar_valid),
     .table_ar_ready   (table_ar_ready),
     .table_ar_address (table_ar_address),

@@ -7,6 +7,7 @@ module jrp_axi_read
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // AXI4 read address channel
   output logic [3:0]   m_axi_arid,
@@ -36,6 +37,7 @@ module jrp_axi_read
   input  logic [39:5]  key_ar_address,
 
   // Table requests
+  input  logic         table_req_valid,
   input  logic         table_ar_valid,
   output logic         table_ar_ready,
   input  logic [39:4]  table_ar_address,
@@ -93,6 +95,8 @@ module jrp_axi_read
 
   // The requesters see only the skid state, so arready stops at these flops
   logic        output_load;
+  logic        output_enable;
+  logic        output_clk;
   logic [39:4] output_address;
   logic [2:0]  output_length;
 
@@ -100,14 +104,33 @@ module jrp_axi_read
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_axi_arvalid  <= 1'b0;
-      m_axi_arid     <= 4'd0;
-      output_address <= '0;
-      output_length  <= 3'd0;
-      skid_valid     <= 1'b0;
+      m_axi_arvalid <= 1'b0;
+      skid_valid    <= 1'b0;
     end else if (output_load) begin
       m_axi_arvalid <= skid_valid || request_valid;
       skid_valid    <= 1'b0;
+    end else if (request_valid) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // The gate opens on any request, ahead of arready and of the table
+  // request's ring space check, which both arrive too late for its latch
+  assign output_enable = skid_valid || line_ar_valid || key_ar_valid || table_req_valid;
+
+  jrp_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_arid     <= 4'd0;
+      output_address <= '0;
+      output_length  <= 3'd0;
+    end else if (output_load) begin
       if (skid_valid) begin
         m_axi_arid     <= skid_id;
         output_address <= skid_address;
@@ -117,13 +140,11 @@ module jrp_axi_read
         output_address <= request_address;
         output_length  <= request_length;
       end
-    end else if (request_valid) begin
-      skid_valid <= 1'b1;
     end
   end
 
   // The empty skid entry follows the request in every cycle. Its load then
-  // depends on neither arready nor the table request valid, which is late.
+  // depends on neither arready nor table_ar_valid, which is late.
   always_ff @(posedge clk) begin
     if (!skid_valid) begin
       skid_id      <= request_id;
@@ -151,8 +172,17 @@ module jrp_axi_read
     end
   end
 
+  logic read_clk;
+
+  jrp_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (m_axi_rvalid && m_axi_rready),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   // SLVERR and DECERR both have rresp[1] set
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     r_id    <= m_axi_rid;
     r_data  <= m_axi_rdata;
     r_error <= m_axi_rresp[1];

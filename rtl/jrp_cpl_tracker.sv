@@ -88,7 +88,10 @@ module jrp_cpl_tracker #(
   logic [63:0] high_read_data;
   logic [39:5] base_copy;
   logic [15:0] slot_mask;
+  logic [15:0] slot_mask_next;
+  logic        ring_changed;
   logic [39:5] descriptor_address;
+  logic [39:5] descriptor_next;
 
   // Record register beside the macros
   logic        read_pending;
@@ -117,6 +120,10 @@ module jrp_cpl_tracker #(
   logic        output_error;
 
   // Gated clocks
+  logic        entry_clk;
+  logic        word_clk;
+  logic        ring_clk;
+  logic        descriptor_clk;
   logic        write_clk;
   logic        retire_clk;
   logic        record_clk;
@@ -141,31 +148,34 @@ module jrp_cpl_tracker #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      alloc_pointer   <= '0;
-      retire_pointer  <= '0;
-      occupancy       <= '0;
-      window_free     <= 1'b1;
-      sequence_number <= '0;
+      occupancy   <= '0;
+      window_free <= 1'b1;
     end else begin
       occupancy   <= occupancy_next;
       window_free <= retire_fire || (alloc_valid ? (occupancy != FULL_COUNT - 1'b1) : (occupancy != FULL_COUNT));
-      if (alloc_valid) begin
-        alloc_pointer   <= (alloc_pointer == LAST_INDEX) ? 6'd0 : alloc_pointer + 1'b1;
-        sequence_number <= sequence_number + 1'b1;
-      end
-      if (retire_fire) begin
-        retire_pointer <= (retire_pointer == LAST_INDEX) ? 6'd0 : retire_pointer + 1'b1;
-      end
     end
   end
 
-  // One-hot copy of the retire pointer, so the retire decision and the
-  // status select need no pointer decode
-  always_ff @(posedge clk or negedge rst_n) begin
+  // On the record write gate, which opens on alloc_valid
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
-      retire_select <= WINDOW_DEPTH'(1);
+      alloc_pointer   <= '0;
+      sequence_number <= '0;
+    end else if (alloc_valid) begin
+      alloc_pointer   <= (alloc_pointer == LAST_INDEX) ? 6'd0 : alloc_pointer + 1'b1;
+      sequence_number <= sequence_number + 1'b1;
+    end
+  end
+
+  // On the retire gate. The one-hot copy of the retire pointer spares the
+  // retire decision and the status select a pointer decode.
+  always_ff @(posedge retire_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retire_pointer <= '0;
+      retire_select  <= WINDOW_DEPTH'(1);
     end else if (retire_fire) begin
-      retire_select <= {retire_select[WINDOW_DEPTH-2:0], retire_select[WINDOW_DEPTH-1]};
+      retire_pointer <= (retire_pointer == LAST_INDEX) ? 6'd0 : retire_pointer + 1'b1;
+      retire_select  <= {retire_select[WINDOW_DEPTH-2:0], retire_select[WINDOW_DEPTH-1]};
     end
   end
 
@@ -186,7 +196,14 @@ module jrp_cpl_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  jrp_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (sts_valid && sts_ready),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     status_word <= sts_data;
   end
 
@@ -202,6 +219,14 @@ module jrp_cpl_tracker #(
   // Window entries
   // ==========================================================================
 
+  // status_valid covers every status match with a shorter path
+  jrp_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (alloc_valid || retire_fire || status_valid),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
   for (genvar e = 0; e < WINDOW_DEPTH; e++) begin : g_entry
     logic        alloc_hit;
     logic        retire_hit;
@@ -211,7 +236,7 @@ module jrp_cpl_tracker #(
     assign alloc_hit  = alloc_valid && (alloc_pointer == 6'(e));
     assign retire_hit = retire_fire && retire_select[e];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_busy[e] <= 1'b0;
         entry_done[e] <= 1'b0;
@@ -278,23 +303,48 @@ module jrp_cpl_tracker #(
 
   // Local copies of the ring configuration, so the address adder starts
   // from flops beside it rather than from the register block
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      slot_mask_next[i] = (5'(i) < ring_log2);
+    end
+  end
+
+  assign ring_changed = (ring_base != base_copy) || (slot_mask_next != slot_mask);
+
+  jrp_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (ring_changed),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       base_copy <= '0;
       slot_mask <= '0;
     end else begin
       base_copy <= ring_base;
-      for (int i = 0; i < 16; i++) begin
-        slot_mask[i] <= (5'(i) < ring_log2);
-      end
+      slot_mask <= slot_mask_next;
     end
   end
 
   // The address of the next record is summed a cycle ahead. This relies on
   // the dispatch unit leaving at least two cycles between allocations, so
   // the sum always holds the current sequence number when it is written.
-  always_ff @(posedge clk) begin
-    descriptor_address <= base_copy + 35'(sequence_number & slot_mask);
+  assign descriptor_next = base_copy + 35'(sequence_number & slot_mask);
+
+  // The sum has no reset, so the gate opens whenever it is stale. A gate on
+  // the allocation or a configuration write would stay shut through a core
+  // reset and keep the old sum.
+  jrp_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (descriptor_next != descriptor_address),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    descriptor_address <= descriptor_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

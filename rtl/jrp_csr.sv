@@ -119,6 +119,8 @@ module jrp_csr (
   logic [31:0]  core_read_data;
   logic         read_clk;
   logic         ring_base_low_clk;
+  logic         setting_clk;
+  logic         credit_clk;
   logic [31:5]  ring_base_low;
   logic [39:32] ring_base_high;
 
@@ -394,41 +396,65 @@ module jrp_csr (
 
   assign ring_base = {ring_base_high, ring_base_low};
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  jrp_clock_gate u_setting_gate (
+    .clk         (core_clk),
+    .enable      (accept_write),
+    .test_enable (scan_en),
+    .gated_clk   (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ring_base_high <= '0;
       ring_log2      <= RING_LOG2_RESET;
       engine_enable  <= '0;
-      credit_init    <= {8{CREDIT_RESET}};
-      credit_load    <= '0;
+    end else begin
+      case (held_index)
+        INDEX_RING_BASE_HI: begin
+          ring_base_high <= held_wdata[7:0];
+        end
+        INDEX_RING_LOG2: begin
+          ring_log2 <= (held_wdata[4:0] > RING_LOG2_MAX) ? RING_LOG2_MAX : held_wdata[4:0];
+        end
+        INDEX_ENGINE_ENABLE: begin
+          engine_enable <= held_wdata[7:0];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  jrp_clock_gate u_credit_gate (
+    .clk         (core_clk),
+    .enable      (accept_write && (held_index[4:3] == GROUP_CREDIT)),
+    .test_enable (scan_en),
+    .gated_clk   (credit_clk)
+  );
+
+  // Write each credit field at a constant offset. A write at a variable
+  // offset becomes a select with a negative base in the Yosys netlist,
+  // which Verilator simulates as if the base were zero.
+  always_ff @(posedge credit_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      credit_init <= {8{CREDIT_RESET}};
+    end else begin
+      for (int e = 0; e < 8; e++) begin
+        if (held_index[2:0] == 3'(e)) begin
+          credit_init[4 * e +: 4] <= held_wdata[3:0];
+        end
+      end
+    end
+  end
+
+  // The load pulse clears itself, so it stays on the ungated clock
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      credit_load <= '0;
     end else begin
       credit_load <= '0;
-      if (accept_write) begin
-        case (held_index)
-          INDEX_RING_BASE_HI: begin
-            ring_base_high <= held_wdata[7:0];
-          end
-          INDEX_RING_LOG2: begin
-            ring_log2 <= (held_wdata[4:0] > RING_LOG2_MAX) ? RING_LOG2_MAX : held_wdata[4:0];
-          end
-          INDEX_ENGINE_ENABLE: begin
-            engine_enable <= held_wdata[7:0];
-          end
-          default: begin
-          end
-        endcase
-
-        // Write each credit field at a constant offset. A write at a variable
-        // offset becomes a select with a negative base in the Yosys netlist,
-        // which Verilator simulates as if the base were zero.
-        if (held_index[4:3] == GROUP_CREDIT) begin
-          for (int e = 0; e < 8; e++) begin
-            if (held_index[2:0] == 3'(e)) begin
-              credit_init[4 * e +: 4] <= held_wdata[3:0];
-            end
-          end
-          credit_load[held_index[2:0]] <= 1'b1;
-        end
+      if (accept_write && (held_index[4:3] == GROUP_CREDIT)) begin
+        credit_load[held_index[2:0]] <= 1'b1;
       end
     end
   end

@@ -402,7 +402,20 @@ module jrp_desc_cache
   assign lru_set    = (stage_state == STAGE_IDLE) ? job_line[9:6] : stage_set;
   assign lru_way    = (stage_state == STAGE_IDLE) ? job_way : stage_way;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Valid and filling bits
+  logic valid_enable;
+  logic valid_clock;
+
+  assign valid_enable = invalidate_results || tag_write || (fill_beat && r_last);
+
+  jrp_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (valid_enable),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clock)
+  );
+
+  always_ff @(posedge valid_clock or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid   <= '0;
       tag_filling <= '0;
@@ -417,12 +430,28 @@ module jrp_desc_cache
     end
   end
 
+  // The gate opens on the states that can update, a superset of lru_update.
+  // lru_update itself arrives too late for the gate's latch.
+  logic lru_enable;
+  logic lru_clock;
+
+  assign lru_enable = (stage_state == STAGE_IDLE && job_valid)
+                   || stage_state == STAGE_READY
+                   || stage_state == STAGE_CLAIM;
+
+  jrp_clock_gate u_lru_gate (
+    .clk         (clk),
+    .enable      (lru_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lru_clock)
+  );
+
   // The tree bits point away from the way just used
   for (genvar s = 0; s < 16; s++) begin : g_lru
 
     logic [2:0] lru_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lru_clock or negedge rst_n) begin
       if (!rst_n) begin
         lru_q <= 3'd0;
       end else if (lru_update && lru_set == s) begin

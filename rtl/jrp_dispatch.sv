@@ -415,24 +415,17 @@ module jrp_dispatch
   // (or from a stopped job leaving), when the previous allocation has already
   // been sent. The entries are freed in the cycle after the allocation, so
   // free_valid does not depend on dsp_ready.
+  logic alloc_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      alloc_valid  <= 1'b0;
-      alloc_done   <= 1'b0;
-      alloc_error  <= ERROR_NONE;
-      alloc_engine <= 3'd0;
-      alloc_job_id <= 16'd0;
-      free_valid   <= 1'b0;
-      free_count   <= 4'd0;
+      alloc_valid <= 1'b0;
+      alloc_done  <= 1'b0;
+      alloc_error <= ERROR_NONE;
+      free_valid  <= 1'b0;
     end else begin
       alloc_valid <= pack_leave || (dsp_valid && dsp_ready && dsp_last);
       free_valid  <= alloc_valid && (free_count != 4'd0);
-
-      if (pack_leave || send_key_high) begin
-        alloc_engine <= pack_engine_q;
-        alloc_job_id <= pack_job_id_q;
-        free_count   <= pack_table_count_q;
-      end
 
       if (pack_leave) begin
         alloc_done  <= 1'b1;
@@ -444,6 +437,25 @@ module jrp_dispatch
     end
   end
 
+  jrp_clock_gate u_alloc_gate (
+    .clk         (clk),
+    .enable      (pack_leave || send_key_high),
+    .test_enable (scan_en),
+    .gated_clk   (alloc_clk)
+  );
+
+  always_ff @(posedge alloc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_engine <= 3'd0;
+      alloc_job_id <= 16'd0;
+      free_count   <= 4'd0;
+    end else begin
+      alloc_engine <= pack_engine_q;
+      alloc_job_id <= pack_job_id_q;
+      free_count   <= pack_table_count_q;
+    end
+  end
+
   assign free_engine = alloc_engine;
 
   // ==========================================================================
@@ -452,6 +464,7 @@ module jrp_dispatch
 
   logic [7:0] credit_pulse_q;
   logic       header_taken_q;
+  logic       credit_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -462,6 +475,13 @@ module jrp_dispatch
       header_taken_q <= dsp_valid && dsp_ready && out_header_q;
     end
   end
+
+  jrp_clock_gate u_credit_gate (
+    .clk         (clk),
+    .enable      ((credit_load != 8'd0) || (credit_pulse_q != 8'd0) || header_taken_q),
+    .test_enable (scan_en),
+    .gated_clk   (credit_clk)
+  );
 
   // A credit pulse at 15 is dropped, so the count saturates. A pulse in the
   // same cycle as a header acceptance still cancels it.
@@ -474,7 +494,7 @@ module jrp_dispatch
     assign full  = &credit_q[e];
     assign pulse = credit_pulse_q[e] && !(full && !taken);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge credit_clk or negedge rst_n) begin
       if (!rst_n) begin
         credit_q[e] <= 4'd4;
       end else if (credit_load[e]) begin

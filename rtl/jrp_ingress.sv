@@ -56,6 +56,7 @@ module jrp_ingress
   logic        beat_valid;
   logic [39:0] beat_data;
   logic        beat_last;
+  logic        beat_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -65,7 +66,15 @@ module jrp_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Loaded on a transfer alone, since every reader waits for beat_valid
+  jrp_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (s_desc_tvalid && s_desc_tready),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
     beat_data <= s_desc_tdata[39:0];
     beat_last <= s_desc_tlast;
   end
@@ -270,6 +279,25 @@ module jrp_ingress
   wire [DEPTH-1:0]       entry_result_valid;
   wire [DEPTH-1:0]       entry_clear;
 
+  logic flag_clock;
+  logic table_start_clock;
+
+  // Any claim opens the flag gate, because the set compare of each entry is
+  // left to its own clear
+  jrp_clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (descriptor_end || invalidate_results || claim_valid),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clock)
+  );
+
+  jrp_clock_gate u_table_start_gate (
+    .clk         (clk),
+    .enable      (reserve_request),
+    .test_enable (scan_en),
+    .gated_clk   (table_start_clock)
+  );
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
 
     logic        entry_write;
@@ -317,7 +345,7 @@ module jrp_ingress
     assign entry_way[i]           = way_q;
 
     // The clear applies up to and including the edge that writes the entry
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge flag_clock or negedge rst_n) begin
       if (!rst_n) begin
         format_q       <= 1'b0;
         result_valid_q <= 1'b0;
@@ -332,7 +360,7 @@ module jrp_ingress
     // The entry awaiting its reservation samples the start slot in every cycle
     // of its request and keeps the value of the accepting cycle. The enable
     // then comes from flops alone.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge table_start_clock) begin
       if (reserve_request && reserve_entry == i) begin
         table_start_q <= table_req_start;
       end

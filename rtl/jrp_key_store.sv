@@ -154,11 +154,19 @@ module jrp_key_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      read_slot_q    <= key_req_slot;
-      read_address_q <= key_req_address;
-    end
+  // Request held for the fill
+  logic request_clk;
+
+  jrp_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    read_slot_q    <= key_req_slot;
+    read_address_q <= key_req_address;
   end
 
   // ==========================================================================
@@ -192,9 +200,34 @@ module jrp_key_store
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_valid_q          <= 64'd0;
       invalidate_pending_q <= 1'b0;
       invalidate_done      <= 1'b0;
+    end else begin
+      invalidate_pending_q <= (invalidate_pending_q || invalidate_request) && !invalidate_now;
+      invalidate_done      <= invalidate_now;
+    end
+  end
+
+  // Slot valid bits. The gate opens on a superset of the loads taken from
+  // flops, because fill_last arrives too late for the gate's latch.
+  logic valid_enable;
+  logic valid_clk;
+
+  assign valid_enable = (read_state_q == READ_REQUEST)
+                     || ((read_state_q == READ_FILL) && r_valid)
+                     || invalidate_pending_q
+                     || invalidate_request;
+
+  jrp_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (valid_enable),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid_q <= 64'd0;
     end else begin
       if (read_state_q == READ_REQUEST) begin
         tag_valid_q[read_slot_q] <= 1'b0;
@@ -205,9 +238,6 @@ module jrp_key_store
       if (invalidate_now) begin
         tag_valid_q <= 64'd0;
       end
-
-      invalidate_pending_q <= (invalidate_pending_q || invalidate_request) && !invalidate_now;
-      invalidate_done      <= invalidate_now;
     end
   end
 

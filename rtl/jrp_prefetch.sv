@@ -320,6 +320,36 @@ module jrp_prefetch
   // Pointer updates
   // ==========================================================================
 
+  logic [7:0] pending_any;
+  logic       allocate_clock;
+  logic       arrival_clock;
+  logic       free_clock;
+
+  // The gate opens on the request alone, because reserve_space and
+  // table_ar_ready settle too late for its latch
+  jrp_clock_gate u_allocate_gate (
+    .clk         (clk),
+    .enable      (table_req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (allocate_clock)
+  );
+
+  jrp_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clock)
+  );
+
+  // A held free moves into free_q in later cycles, so the gate stays open
+  // while any engine holds one
+  jrp_clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (free_valid || pending_any != 8'd0),
+    .test_enable (scan_en),
+    .gated_clk   (free_clock)
+  );
+
   // Frees are held until their entries have arrived, so a slot whose read is
   // still outstanding is never handed out again
   for (genvar e = 0; e < 8; e++) begin : g_engine
@@ -339,31 +369,36 @@ module jrp_prefetch
     assign ring_negative = free_q - allocate_q;
     assign ring_room[e]  = {~ring_negative[5], ring_negative[4:0]};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge allocate_clock or negedge rst_n) begin
       if (!rst_n) begin
         allocate_q <= 6'd0;
-        arrival_q  <= 6'd0;
-        free_q     <= 6'd0;
-        pending_q  <= 6'd0;
-      end else begin
-        if (reserve_accept && table_req_engine == e) begin
-          allocate_q <= allocate_q + {2'd0, table_req_count};
-        end
-
-        if (beat_valid && beat_engine == e) begin
-          arrival_q <= arrival_q + 6'd1;
-        end
-
-        if (pending_q <= available) begin
-          free_q    <= free_q + pending_q;
-          pending_q <= {2'd0, incoming};
-        end else begin
-          free_q    <= arrival_q;
-          pending_q <= pending_q - available + {2'd0, incoming};
-        end
+      end else if (reserve_accept && table_req_engine == e) begin
+        allocate_q <= allocate_q + {2'd0, table_req_count};
       end
     end
 
+    always_ff @(posedge arrival_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        arrival_q <= 6'd0;
+      end else if (beat_valid && beat_engine == e) begin
+        arrival_q <= arrival_q + 6'd1;
+      end
+    end
+
+    always_ff @(posedge free_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        free_q    <= 6'd0;
+        pending_q <= 6'd0;
+      end else if (pending_q <= available) begin
+        free_q    <= free_q + pending_q;
+        pending_q <= {2'd0, incoming};
+      end else begin
+        free_q    <= arrival_q;
+        pending_q <= pending_q - available + {2'd0, incoming};
+      end
+    end
+
+    assign pending_any[e]      = pending_q != 6'd0;
     assign allocate_pointer[e] = allocate_q;
     assign arrival_pointer[e]  = arrival_q;
     assign free_pointer[e]     = free_q;
