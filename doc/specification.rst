@@ -823,41 +823,61 @@ pipeline and the cycle of every output are those of release 1.2.
 
 Gates stay at the bank level in the RTL and are copied into each clock
 region by the flow, as described in Section `Clock distribution`_. The
-tree above the gates then has about 40% of its present sinks, and the
-pads of the arrival trim shrink with it. The following table gives the
-budget by part.
+following table gives the budget by part, and beside it the power probe's
+estimate for the clock tree stage of the release 1.3 RTL (run record
+Release 1.3 RTL at the clock tree stage). The probe reads about 3.6 mW low
+at that stage, mostly in logic that the later stages add.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 34 18 18 30
 
    * - Part
      - Release 1.2 (mW)
      - Budget (mW)
+     - Probe, clock tree stage (mW)
    * - Clock network
      - 24.8
      - 13.0
+     - 19.3
    * - Registers
      - 21.1
      - 11.0
+     - 11.4
    * - Combinational cells
      - 14.1
      - 11.0
+     - 7.6
    * - SRAM macros
      - 11.3
      - 11.3
+     - 7.1
    * - Total
      - 71.2
      - 46.3
+     - 45.4
 
 The 13.7 mW between the budget and the 60 mW limit is left for routing,
-hold buffers and the repair on extracted parasitics. The flow's power
-probe (``make probe-power``) estimates the figure from the clock tree
-stage onwards, and a run goes to detailed routing only when its estimate
-is inside the budget.
+hold buffers and the repair on extracted parasitics. The clock network
+stayed over its part. The trees below the region roots lost 60% of their
+clock pins (743 against 1,897), but the arrival trim padded the ungated
+registers and gates beside the new gated branches with more pads than
+before (1,570 against 1,452), and every pad ahead of a gate runs in every
+cycle. The registers, the logic and the SRAMs came out under their parts,
+because the held read data no longer reaches the SRAM inputs. With the
+probe's offset the estimate is about 49 mW, and the release run went ahead
+on that figure.
 
-Each changed unit is proved equal to release 1.2's at its ports in every
-reachable state in functional mode (``make check-power-equivalence``).
+Each changed unit is proved equal to release 1.2's at its ports in
+functional mode (``make check-power-equivalence``). Both sides start from
+reset with ``scan_en`` and ``test_mode`` low, clock gates become enables,
+and the SRAM macros become ports whose pins are compared while the macro
+is enabled. The read-data and descriptor-beat outputs, which now hold
+between beats, are compared only while their valid is high, and each unit
+that reads them is proved to ignore them while it is low. The AXI read
+unit's proof assumes that ``table_ar_valid`` comes only with
+``table_req_valid``, and a separate proof shows that the prefetch unit
+keeps to it.
 
 Floorplan and clocking
 ======================

@@ -251,3 +251,12 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none
      - none
      - 71.2 mW: clock 24.8 (ungated tree 21.0), sequential 21.1, combinational 14.1, SRAM 11.3
+   * - 2026-12-28-release-1.3-clock-tree-trial
+     - 19a37dc, ``make cts THREADS=8``, ``make probe-power PROBE_STAGE=cts``
+     - clock tree
+     - +0.056 ns
+     - 0
+     - +0.252 ns slow, +0.099 ns fast
+     - not routed
+     - not routed
+     - 44,490 synthesized cells; probe 45.4 mW at the clock tree stage (release 1.2: 67.6 mW)

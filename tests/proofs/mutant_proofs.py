@@ -78,6 +78,9 @@ CASES = {
         "single_clock": True,
         "property": "(status_match[16] && retire_fire && retire_select[16])",
         "control_property": "(status_match[16] && retire_select[16])",
+        # PDR alone no longer closes on the gated window of release 1.3, so
+        # the retire pointer's at most one set bit is proved with the property
+        "lemma": "(retire_select & (retire_select - 1'b1)) != '0",
     },
     # Not an equivalence: the cfg reset synchronizer with its first stage
     # stuck at 1 releases one edge early, which the register port's rules
@@ -380,6 +383,8 @@ def property_copy(case, control, folder):
     source = (ROOT / case["file"]).read_text()
     module = case["module"]
     failure = case.get("control_property", case["property"]) if control else case["property"]
+    if not control and "lemma" in case:
+        failure = f"({failure}) || ({case['lemma']})"
     # A control may instead be the mutant itself, one edit of the source
     if control and "control_find" in case:
         if source.count(case["control_find"]) != 1:
@@ -488,6 +493,11 @@ def prove(folder, seconds):
         if text is not None and re.search(r"^SATISFIABLE", text, re.M):
             return "DIFFERS", "outputs differ"
         return "UNDECIDED", f"no verdict, see {folder / 'engine.log'}"
+    # A shallow difference is found by a bounded search first
+    text = abc(folder, "search", f"read_aiger {reduced}; bmc3 -F 100 -T 120; print_status", 240)
+    frame = re.search(r"asserted in frame (\d+)", text or "")
+    if frame:
+        return "DIFFERS", f"outputs differ, frame {frame.group(1)}"
     text = abc(folder, "engine", f"read_aiger {reduced}; pdr -T {seconds}; print_status", seconds + 120)
     if text is None:
         return "ERROR", f"abc failed, see {folder / 'engine.log'}"

@@ -24,8 +24,31 @@ reference model, the vectors and the testbench are release 1.1's with the satura
 sign-off bench runs `+test=credits` in place of the second `errors` seed, which `make check-directed`
 runs instead. The merged RTL synthesizes to the netlist of release 1.2's patched copy, bit for bit
 (`build/jrp/synth.v`, MD5 97e56537, which the sign-off's `equiv` of release 1.2 proved against the ECO's
-final netlist). Release 1.3, the same function at 60 mW or less on the sustained workload, is under
-way and is not signed off. Until its release run, the layout figures below are release 1.1's and 1.2's.
+final netlist).
+
+### Release 1.3 (power recovery, under way)
+
+Release 1.3 is release 1.2's function, unchanged at the pins, at 60 mW or less on the testbench's
+sustained workload, where release 1.2 drew 71.2 mW. It is **not signed off yet**. The power analysis of
+release 1.2 (run record Power of release 1.2 on the bench workload, `make power-breakdown`) found
+20.9 mW in the always-on clock tree above the gates, 9.2 mW in 1,448 flops with no gate, and about
+18 mW caused by two registers that captured the testbench's idle random data on `m_axi_rdata` and
+`sts_data` in every cycle. The specification's Section Power gives the rules and the budget, and the
+design review of the plan (findings 50 to 59) refined them before any RTL change.
+
+The RTL of 19a37dc puts 20 new clock gates on the seldom-written banks of 16 bits or more (about
+1,100 flops leave the always-on clock) and loads the read-data, status-word and descriptor-beat
+registers only on their handshakes. `make check-power-equivalence` proves every changed unit equal to
+release 1.2's at its ports in functional mode (15 proofs; 7 control edits told apart), and the bench
+(16 runs), coverage (100% of 1,122 lines, 494 of 497 branches) and the mutants (30 of 30, and 20 of
+20 in control logic) pass (`signoff run --only lock,design,bench,coverage,mutants` at 19a37dc). At the clock tree stage
+the power probe (`make probe-power`) reads 45.4 mW against 67.6 mW for release 1.2's clock tree
+database, with setup +0.056 ns at slow and hold met (run record Release 1.3 RTL at the clock tree
+stage). The probe reads about 3.6 mW low at that stage, so about 49 mW is expected at sign-off.
+
+The release run, `make signoff THREADS=8` from a clean checkout of 81abb67, is in progress. Until it
+ends, the layout figures below are release 1.1's and 1.2's. The committed views are release 1.2's,
+and `tb/pending` lists the sign-off's `rebuilt` check for that reason.
 
 ### Building releases 1.1 and 1.2
 
@@ -174,6 +197,31 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
 
 ## Known weaknesses
 
+- Release 1.3's clock network stayed over its part of the budget (probe, 19.3 mW against 13.0). The
+  arrival trim pads the registers and gates beside each gated branch, and a pad ahead of a gate runs
+  in every cycle (1,570 pads against 1,452 in release 1.2). Pads behind the gates would save most of
+  that but bring each gate's clock earlier, taking setup from its enable; this was not tried.
+- The sign-off's power check gives each SRAM macro's clock energy from the duties of its enable, read
+  and write pins taken as independent. For release 1.2 that counts 5.45 mW of access energy where
+  every access at its Liberty energy gives 16.84 mW, so the macro figure reads about 11 mW low
+  (`make power-breakdown`). The 60 mW goal is judged on the sign-off's figure.
+- Dropping `invalidate_request` from the key store's valid-bit gate enable passes every bench run;
+  only `make check-power-equivalence` catches it. The `STAGE_CLAIM` term of the cache's LRU gate
+  enable appears to have no effect at the pins (the claim's LRU write is repeated later), so a mutant
+  of it could not be caught by any test. Three `else` branches are unreachable now that their gate
+  opens on exactly the `if`'s condition (`jrp_cpl_tracker.sv` lines 164 and 176,
+  `jrp_desc_cache.sv` line 427); branch coverage is 99.4%.
+- `make check-power-equivalence` closes every proof by signal correspondence; its PDR route has run
+  only on the AXI read unit. Inputs are free apart from one stated assumption, flops without reset
+  start at zero and equal on both sides, scan mode is not proved, and the tables of qualified outputs
+  and readers are kept by hand (their wiring is checked against `jrp.sv`). A difference deeper than
+  about 65 cycles at `WINDOW_DEPTH` 64 was not found within 900 s in a trial.
+- With release 1.3's gated window, PDR no longer closes the `status_gate_read` case of `make
+  check-mutant-proofs` alone. The case now proves, with the property, that the retire pointer has at
+  most one bit set, and every case runs a bounded search (bmc3) before PDR.
+- The power probe cannot use the kit's Verilog cell models under Verilator 5.046 (their flops never
+  clock), so it writes its own from the typical Liberty functions; it runs the netlist inside a small
+  wrapper because Verilator fails on the traced netlist driven straight from the testbench.
 - A second mutant draw (`signoff run signoff/jrp.toml --only mutants --seed 2`) catches 24 of 30, two
   short of the bar of 85% that the default draw meets, and the same draw of the ECO's configuration
   (`signoff/jrp_credit_eco.toml`) leaves the same six survivors (run of e3ebea9, 2026-12-28; none
@@ -289,6 +337,9 @@ Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `
 | `make check-directed check-directed-cases` | The directed cases `errors`, `enable_held`, `reset_window` and `credit_wrap` at seeds 1 and 3 on the RTL (in CI), and `+test=credits` failing on release 1.1's wrapping counter, which a one-line edit restores |
 | `make check-vectors check-vectors-cases` | The model's self-test, and its vectors equal to the committed ones byte for byte; the comparison failing on a changed and on a missing vector file (in CI) |
 | `make check-credit-proof` | Proof that the credit counters equal a counter written from the specification's rules in every reachable state, and that release 1.1's counter and one that adds a pulse to a load differ from it (in CI, about 15 s) |
+| `make check-power-equivalence` | Proofs that every unit changed since release 1.2 equals release 1.2's at its ports in functional mode, and that seven control edits differ (in CI, about 3 min) |
+| `make power-breakdown` | The sign-off's workload power by unit, kind, clock gate and pin (`POWER_SIGNOFF` and `POWER_NETLIST` choose the run); `make check-power-breakdown-cases` shows it failing on a cut power table |
+| `make probe-power PROBE_STAGE=cts` | An estimate of the workload power of a stage's database before routing, from a simulation of its netlist (a probe for ranking ideas; the sign-off's power check gives the release figure); `make probe-power-cases` shows it failing without activity and with too few pins annotated |
 | `make check-mutant-proofs` | Proofs of the equivalent mutant survivors, and of the cfg reset synchronizer's release at the second edge, each with a control that must fail (outside CI, about 12 min) |
 | `make clock-image` | Draws `doc/clock_tree.png` from the final database |
 | `make commit-views` | Copies the built hand-off views into `views/`, which are generated files |
