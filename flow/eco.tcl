@@ -315,7 +315,9 @@ proc lift_early {net added} {
     lassign $load iterm kind child
     if {$kind eq "register"} {
       set arrival [pin_arrival $iterm]
-      pad_ahead $iterm [pad_count $arrival $arrival $added]
+      set count [pad_count $arrival $arrival $added]
+      pad_ahead $iterm $count
+      set ::clock_lift [expr {$::clock_lift + $added + $count * $::clock_pad_delay}]
     } elseif {$kind eq "stage"} {
       lassign [clock_span $child] earliest latest macro
       set count [expr {$macro ? 0 : [pad_count $earliest $latest $added]}]
@@ -325,13 +327,90 @@ proc lift_early {net added} {
   }
 }
 
+# Register and SRAM clock pins below a net, with their arrivals
+proc clock_sinks {net} {
+  set sinks {}
+  foreach load [clock_loads $net] {
+    lassign $load iterm kind child
+    if {$kind eq "stage"} {
+      lappend sinks {*}[clock_sinks $child]
+    } else {
+      lappend sinks [list $iterm $kind [pin_arrival $iterm]]
+    }
+  }
+  return $sinks
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set clock_spans [dict create]
 set clock_trims 0
 set clock_trim_sites 0
+set clock_lift 0.0
 set core_clock_net [[$block findBTerm core_clk] getNet]
 lassign [clock_span $core_clock_net] clock_earliest clock_latest
 set clock_floor [expr {$clock_latest - $clock_spread_goal}]
+
+set register_count 0
+set register_sum 0.0
+set sram_clock_pins {}
+foreach sink [clock_sinks $core_clock_net] {
+  lassign $sink iterm kind arrival
+  if {$kind eq "register"} {
+    incr register_count
+    set register_sum [expr {$register_sum + $arrival}]
+  } else {
+    lappend sram_clock_pins [list $iterm $arrival]
+  }
+}
+set register_mean [expr {$register_sum / $register_count}]
+
+# Clock-path slew
+# The resizer leaves clock nets alone, so a tree buffer whose net reaches a
+# pin over the limit less 15 ps at slow, extracted, is sized up here. On
+# release 1.3's routed layout a pad buffer that the clock tree stage left
+# driving two SRAM tap buffers across a channel read 0.176 ns.
+set clock_slew_ceiling [expr {$clock_path_slew - $clock_slew_margin}]
+set clock_resized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match *clk* [$net getName]] && ![string match clock_* [$net getName]]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  # A buffer behind a clock gate stays as it is, since a larger one would
+  # load the gate, which has the kit's weakest drive
+  set input [[$driver getInst] findITerm A]
+  set feeder [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "" : [net_driver [$input getNet]]}]
+  if {$feeder ne "" && [string match sg13g2_*lgcp_* [[[$feeder getInst] getMaster] getName]]} {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  set larger [dict get {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 ""} $master]
+  if {$worst > $clock_slew_ceiling && $larger ne ""} {
+    replace_cell [[$driver getInst] getName] $larger
+    incr clock_resized
+    utl::info FLW 111 [format "clock net %s reached %.3f ns at slow, driver %s made %s" \
+      [$net getName] $worst [[$driver getInst] getName] $larger]
+  }
+}
 
 # A pad moves an arrival by 0.12 ns, and rerouting the padded clock nets
 # moves the others by tens of ps, so a spread that is already near the goal
@@ -343,6 +422,29 @@ if {$clock_latest - $clock_earliest > $clock_spread_goal + $clock_trim_tolerance
 }
 utl::info FLW 105 [format "clock trim: registers %.3f to %.3f ns extracted, %d pad buffers at %d places lift those before %.3f ns" \
   $clock_earliest $clock_latest $clock_trims $clock_trim_sites $clock_floor]
+
+# SRAM clock lead
+# The trim never pads an SRAM's subtree, so it widens each SRAM's lead by the
+# mean lift of the registers. Release 1.3's trim took the lead from about
+# 0.64 to 0.756 ns. Each SRAM whose lead would end more than half a pad over
+# the goal gets pads ahead of its tap buffer.
+set sram_lead_goal 0.6
+set register_mean_after [expr {$register_mean + $clock_lift / $register_count}]
+set sram_pads 0
+foreach entry $sram_clock_pins {
+  lassign $entry iterm arrival
+  set lead [expr {$register_mean_after - $arrival}]
+  set count [expr {int(round(($lead - $sram_lead_goal) / $clock_pad_delay))}]
+  set tap [net_driver [$iterm getNet]]
+  if {$count > 0 && $tap ne ""} {
+    pad_ahead [[$tap getInst] findITerm A] $count
+    incr sram_pads $count
+  }
+  utl::info FLW 112 [format "SRAM %s: arrival %.3f ns, lead %.3f ns after the trim, %d pads" \
+    [[$iterm getInst] getName] $arrival $lead [expr {max($count, 0)}]]
+}
+utl::info FLW 113 [format "clock: %d drivers sized up, mean register lift %.3f ns, %d SRAM pads" \
+  $clock_resized [expr {$clock_lift / $register_count}] $sram_pads]
 report_step "clock arrivals trimmed"
 
 # ----------------------------------------------------------------------------

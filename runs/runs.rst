@@ -260,3 +260,12 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - not routed
      - not routed
      - 44,490 synthesized cells; probe 45.4 mW at the clock tree stage (release 1.2: 67.6 mW)
+   * - 2026-12-28-release-1.3
+     - 81abb67, clean clone, ``make signoff THREADS=8`` (own checks of e5f3aae)
+     - SIGNOFF OPEN (29 passed, ``rebuilt`` pending); 23 of 24 own checks, ``check-clock-tree`` failed (4 pins at 0.176 ns against 0.160); SRAM lead 0.756 ns
+     - +0.027 ns
+     - 0
+     - +0.164 ns slow, +0.040 ns fast
+     - none
+     - DRC and LVS clean; 0 router violations; no antenna net
+     - 1,308,993 um2 of cells, 4.87 m of wire, 47.3 mW

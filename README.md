@@ -46,9 +46,19 @@ the power probe (`make probe-power`) reads 45.4 mW against 67.6 mW for release 1
 database, with setup +0.056 ns at slow and hold met (run record Release 1.3 RTL at the clock tree
 stage). The probe reads about 3.6 mW low at that stage, so about 49 mW is expected at sign-off.
 
-The release run, `make signoff THREADS=8` from a clean checkout of 81abb67, is in progress. Until it
-ends, the layout figures below are release 1.1's and 1.2's. The committed views are release 1.2's,
-and `tb/pending` lists the sign-off's `rebuilt` check for that reason.
+The first release run, `make signoff THREADS=8` from a clean checkout of 81abb67 (28 December 2026,
+2 h 39 min; run record Release 1.3, release run of 81abb67), gave **SIGNOFF OPEN**: 29 checks passed,
+`power_mw` **47.3 mW** (clock 19.6, registers 11.6, logic 8.9, SRAMs 7.2) against the 60 mW goal, setup
++0.027 ns and hold +0.040 ns, and only `rebuilt` open, which `tb/pending` lists because the committed
+views are still release 1.2's. Of its 24 own checks, `check-clock-tree` failed: four clock pins at
+0.175 to 0.176 ns against the 160 ps clock-path limit at slow, behind one pad buffer that drives two SRAM
+tap buffers. The SRAM lead came out at 0.756 ns against 0.6 +- 0.1 ns, because the ECO stage's clock
+trim lifted the registers by a mean 0.158 ns and never pads an SRAM. The ECO stage now sizes such a
+pad buffer up and pads each SRAM tap for the lead (flow of this commit). A trial on the same routed
+database gave a lead of 0.626 ns but a new slew miss behind two clock gates whose buffers it had sized;
+such buffers are now left alone, and that version has not yet run. Release 1.3 is therefore **not signed off** at this commit. The release run of
+the fix, from the first run's databases up to the route, is the next step. Until a run is signed off,
+the layout figures below are release 1.1's and 1.2's.
 
 ### Building releases 1.1 and 1.2
 
