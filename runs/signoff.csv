@@ -3,7 +3,7 @@ jrp,bench_cycles_per_job,4
 jrp,bench_full_window_cycles_per_job,4
 jrp,bench_hit_latency_cycles,9
 jrp,bench_long_table_read_cycles_per_job,6.197
-jrp,cell_area_um2,1.30899e+06
+jrp,cell_area_um2,1.30931e+06
 jrp,core_area_um2,3.23446e+06
 jrp,die_area_um2,3.3159e+06
 jrp,excepted_endpoints,3910
@@ -11,11 +11,11 @@ jrp,exceptions,10
 jrp,hold_slack_ns,0.040414
 jrp,max_delays_ns,52.142
 jrp,period_ns,7.142
-jrp,power_mw,47.2877
-jrp,setup_slack_ns,0.027469
+jrp,power_mw,47.3433
+jrp,setup_slack_ns,0.045462
 jrp,synth_cells,44462
 jrp,timed_endpoints,53158
-jrp,wire_length_um,4.8693e+06
+jrp,wire_length_um,4.86983e+06
 jrp_credit_eco,bench_cycles_per_job,4
 jrp_credit_eco,bench_full_window_cycles_per_job,4
 jrp_credit_eco,bench_hit_latency_cycles,9
