@@ -33,8 +33,14 @@ whose final layout and views are those of release 1.1 bit for bit (Section
 Release 1.2 adds the credit-counter ECO to release 1.1's final layout (26
 cells beside the dispatch unit's counters, no cell moved, every port
 unchanged), and its views carry the block's derates (Section `Timing
-views`_). Figures that rest on an abstract or a typical-only SRAM model are
-estimates, as listed in Section `Estimates`_.
+views`_). Release 1.3 is release 1.2's function at the pins with its power
+recovered, on a new layout of the same floorplan and pins. Its power, IR
+drop and hand-off views are given here (sign-off of release 1.3, run of
+f948063). The port table of Section `Pins`_ is still release 1.0's, and
+the committed port files beside the views (``views/jrp_slow_ports.txt``
+and ``views/jrp_fast_ports.txt``) give release 1.3's port slacks. Figures
+that rest on an abstract or a typical-only SRAM model are estimates, as
+listed in Section `Estimates`_.
 
 Pins
 ====
@@ -327,37 +333,50 @@ of the abstract (``make accept-top``) places 10 um straps at these positions,
 141.2 um apart, routes to every pin and measures the spacing against the
 kit's rule.
 
-The drops of the chip and the block add. The release sign-off of the final
-layout of release 1.0 (run of 1318d68) measured 0.147% on VDD (1.76 mV) and
-0.162% on VSS (1.95 mV) inside the block at the workload's power (run
-figure, estimate), so the chip's network down to the crossings may drop up
-to 1.8% for 2% at the cells.
+The drops of the chip and the block add. The sign-off of release 1.3 (run
+of f948063) measured 0.085% on VDD (1.03 mV) and 0.161% on VSS (1.93 mV)
+inside the block at the workload's power (run figure, estimate), so the
+chip's network down to the crossings may drop up to 1.8% for 2% at the
+cells.
 
-The power of the block is 71.2 mW at the typical corner (1.20 V, 25 C),
+The power of the block is 47.3 mW at the typical corner (1.20 V, 25 C),
 with the switching activity of the testbench's sustained workload run
 (``+test=workload``, one job every 4 cycles on hits, 42.6 us) at 140 MHz and
-50 MHz, on the final netlist with its parasitics (release sign-off of
-release 1.0, run of 1318d68). It is a run figure and an estimate. Its parts
-are given in the following table.
+50 MHz, on the final netlist with its parasitics (sign-off of release 1.3,
+run of f948063). Release 1.2 drew 71.2 mW on the same workload. It is a
+run figure and an estimate. Its parts are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Part
-     - mW
+     - Release 1.3 (mW)
+     - Release 1.2 (mW)
    * - Clock network
+     - 19.7
      - 24.8
    * - Registers
+     - 11.6
      - 21.1
    * - Combinational cells
+     - 8.9
      - 14.1
    * - SRAM macros
+     - 7.2
      - 11.3
    * - Leakage
      - 0.02
+     - 0.02
    * - Total
+     - 47.3
      - 71.2
+
+The read-data, status and descriptor-beat registers load only on their
+handshakes, so the block's power does not depend on what a bus drives while
+its valid is low. The SRAM part counts each macro's clock energy from the
+duties of its enable, read and write pins taken as independent, which reads
+the access energy low (the README lists this).
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out.
@@ -458,9 +477,9 @@ Estimates
 The following figures rest on an abstract or a typical-only model of the
 SRAMs and are estimates:
 
-* power (71.2 mW), whose SRAM part comes from the typical-corner Liberty
+* power (47.3 mW), whose SRAM part comes from the typical-corner Liberty
   views of the macros, and the activity of a simulation without delays,
-* static IR drop (0.147% and 0.162%), computed at that power with each
+* static IR drop (0.085% and 0.161%), computed at that power with each
   SRAM's current drawn through its supply pins, since the macros are
   abstracts without their internal grid, and
 * DRC and LVS, which are clean with each SRAM taken as the kit's black box,

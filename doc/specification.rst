@@ -867,6 +867,9 @@ cycle. The registers, the logic and the SRAMs came out under their parts,
 because the held read data no longer reaches the SRAM inputs. With the
 probe's offset the estimate is about 49 mW, and the release run went ahead
 on that figure.
+The sign-off of release 1.3 (run of f948063) measured 47.3 mW: clock
+network 19.7 mW, registers 11.6 mW, combinational cells 8.9 mW and SRAM
+macros 7.2 mW.
 
 Each changed unit is proved equal to release 1.2's at its ports in
 functional mode (``make check-power-equivalence``). Both sides start from

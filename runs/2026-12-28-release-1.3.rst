@@ -1,6 +1,6 @@
-=====================================
-Release 1.3, release run of 81abb67
-=====================================
+==========================
+Release 1.3 release runs
+==========================
 
 .. sectnum::
 
@@ -115,3 +115,83 @@ buffers sat behind clock gates, which then drove an ``sg13g2_buf_16``.
 The stage now leaves a buffer behind a gate as it is, as the clock tree
 stage does; that version has not yet run. The trial's hold margin at fast
 (+0.008 ns on the stage's own timing) is thinner than this run's.
+
+Release run of f948063
+======================
+
+``make signoff THREADS=8`` ran in a clean clone of f948063 whose build
+folder held the first run's databases, so that the ECO stage and everything
+after it ran again, from 20:50 to 21:52 (3,701 s in all, of which the ECO
+stage, final database, GDS and views took 1,507 s). Synthesis through routing were
+the first run's, whose inputs f948063 leaves unchanged.
+
+The ECO stage sized the one pad buffer (0.148 ns on its own extraction, made
+``sg13g2_buf_4``), added 74 trim pads at 70 places (mean register lift
+0.158 ns) and 14 pads ahead of the SRAM taps. Its own timing read setup
++0.045 ns at slow, hold +0.040 ns at fast and a spread of 0.365 ns.
+
+The sign-off gave SIGNOFF OPEN with 29 checks passed and only ``rebuilt``
+open, because the committed views were still release 1.2's. All 24 own
+checks passed. ``make check-clock-tree`` read::
+
+    core_clk func/slow  11676 registers  min 3.189  mean 3.366  max 3.533
+                        skew 0.344  lead 0.622  slew 0.139  limit 0.160  over 0  pass
+
+The main figures are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run of 81abb67
+     - Run of f948063
+   * - ``power_mw``
+     - 47.29
+     - 47.34
+   * - ``clock_power_mw``
+     - 19.61
+     - 19.66
+   * - Setup slack, func slow
+     - \+0.0275 ns
+     - \+0.0455 ns
+   * - Hold slack, fast
+     - \+0.0404 ns
+     - \+0.0404 ns
+   * - SRAM lead at slow
+     - 0.756 ns
+     - 0.622 ns
+   * - Worst clock-path slew at slow
+     - 0.176 ns
+     - 0.139 ns
+   * - Register arrival spread at slow
+     - 0.344 ns
+     - 0.344 ns
+   * - Cell area
+     - 1,308,993 um2
+     - 1,309,306 um2
+
+The views of this run were then committed (1eeef01), and ``signoff run
+--release`` ran on the same build from a clone of that commit beside the
+project folder, in 11 minutes::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS jrp: 31 passed; not applicable: frozen, levels, faults
+
+The register arrival spread stays at 0.344 ns against the specification's
+aim of about 0.3 ns (release 1.1 0.259 ns). The routed spread was 0.477 ns,
+since the new gated branches end later than the ungated registers, and the
+trim stops 0.05 ns over its 0.25 ns goal by design.
+
+Strict antenna deck
+===================
+
+The stricter variant of the kit's antenna deck, which decides a gate's
+diode from the net as built up to each layer, ran by hand on this run's
+GDS in 13 minutes. It flags 4 gates (8 gate polygons, at x = 557.6,
+1,580.1, 1,591.4 and 1,501.5 um), one of them from Metal2 up and the others
+from Metal3 up, against 7 gates on release 1.1 and 1.2. Their ratios were
+not extracted from the report. The kit's deck, OpenROAD's check and the
+sign-off's antenna check pass.

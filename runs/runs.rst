@@ -269,3 +269,21 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none
      - DRC and LVS clean; 0 router violations; no antenna net
      - 1,308,993 um2 of cells, 4.87 m of wire, 47.3 mW
+   * - 2026-12-28-release-1.3 (run of f948063)
+     - f948063, clean clone with the first run's databases up to the route, ``make signoff THREADS=8``
+     - SIGNOFF OPEN (29 passed, ``rebuilt`` pending until the views were committed); all 24 own checks passed; SRAM lead 0.622 ns, clock slew 0.139 ns
+     - +0.045 ns
+     - 0
+     - +0.165 ns slow, +0.040 ns fast
+     - none
+     - DRC and LVS clean; 0 router violations; no antenna net
+     - 1,309,306 um2 of cells, 4.87 m of wire, 47.3 mW
+   * - 2026-12-28-release-1.3 (release sign-off)
+     - 1eeef01, ``signoff run --release`` on the build of f948063
+     - SIGNOFF PASS (31 passed, lock, rebuilt views and record among them)
+     - +0.045 ns
+     - 0
+     - +0.165 ns slow, +0.040 ns fast
+     - none
+     - DRC and LVS clean; 0 router violations; no antenna net
+     - 1,309,306 um2 of cells, 4.87 m of wire, 47.3 mW

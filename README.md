@@ -8,12 +8,11 @@ order and is retired in ring order as completion records. The block is implement
 140 MHz (`core_clk`, 7.142 ns) with a 50 MHz register port (`cfg_clk`), ten SRAM macros and the fab's
 approved cell list.
 
-![Final layout of jrp, release 1.1](doc/layout.png)
+![Final layout of jrp, release 1.3](doc/layout.png)
 
-The picture is the final layout of release 1.1 (run B, of ee3e287; run record Release 1.1 in `runs/`),
-drawn by `scripts/layout_image.py`. Release 1.2 adds 26 cells beside the dispatch unit's credit
-counters and moves none, which does not show at this scale. The descriptor-cache and prefetch macros form the west column, the
-key-store and record macros the east column, and the hit path runs west to east between them. Its
+The picture is the final layout of release 1.3 (release run of f948063; run record Release 1.3 release
+runs), drawn by `scripts/layout_image.py`. The descriptor-cache and prefetch macros form the west column,
+the key-store and record macros the east column, and the hit path runs west to east between them. Its
 clock distribution, drawn by `scripts/clock_image.py` from the same database, is in
 `doc/clock_tree.png`.
 
@@ -26,39 +25,73 @@ runs instead. The merged RTL synthesizes to the netlist of release 1.2's patched
 (`build/jrp/synth.v`, MD5 97e56537, which the sign-off's `equiv` of release 1.2 proved against the ECO's
 final netlist).
 
-### Release 1.3 (power recovery, under way)
+### Release 1.3 (power recovery)
 
-Release 1.3 is release 1.2's function, unchanged at the pins, at 60 mW or less on the testbench's
-sustained workload, where release 1.2 drew 71.2 mW. It is **not signed off yet**. The power analysis of
-release 1.2 (run record Power of release 1.2 on the bench workload, `make power-breakdown`) found
-20.9 mW in the always-on clock tree above the gates, 9.2 mW in 1,448 flops with no gate, and about
-18 mW caused by two registers that captured the testbench's idle random data on `m_axi_rdata` and
-`sts_data` in every cycle. The specification's Section Power gives the rules and the budget, and the
-design review of the plan (findings 50 to 59) refined them before any RTL change.
+Release 1.3 is release 1.2's function, unchanged at the pins, with its power recovered: **47.3 mW**
+at the testbench's sustained workload against release 1.2's 71.2 mW and the specification's 60 mW.
+Its release run is `make signoff THREADS=8` of **f948063** (28 December 2026; run record Release 1.3
+release runs): in a clean clone holding the databases of the first release run of 81abb67 up to the
+route, the ECO stage and everything after it ran again in 3,701 s, and gave SIGNOFF OPEN with 29 checks
+passed and only `rebuilt` open, because the committed views were still release 1.2's, and all 24 own
+checks passed. The first run, whose synthesis through routing it reused, took 9,544 s (2 h 39 min)
+from an empty build folder. Its views were then committed (1eeef01) and `signoff run signoff/jrp.toml --release` on the same build, from a clone of 1eeef01 beside the project folder, gave **SIGNOFF PASS** with 31 checks passed, the lock, the rebuilt views and the record among them. Release 1.3 is **signed off**.
 
-The RTL of 19a37dc puts 20 new clock gates on the seldom-written banks of 16 bits or more (about
-1,100 flops leave the always-on clock) and loads the read-data, status-word and descriptor-beat
-registers only on their handshakes. `make check-power-equivalence` proves every changed unit equal to
-release 1.2's at its ports in functional mode (15 proofs; 7 control edits told apart), and the bench
-(16 runs), coverage (100% of 1,122 lines, 494 of 497 branches) and the mutants (30 of 30, and 20 of
-20 in control logic) pass (`signoff run --only lock,design,bench,coverage,mutants` at 19a37dc). At the clock tree stage
-the power probe (`make probe-power`) reads 45.4 mW against 67.6 mW for release 1.2's clock tree
-database, with setup +0.056 ns at slow and hold met (run record Release 1.3 RTL at the clock tree
-stage). The probe reads about 3.6 mW low at that stage, so about 49 mW is expected at sign-off.
+The power analysis of release 1.2 (run record Power of release 1.2 on the bench workload, `make
+power-breakdown`) found 20.9 mW in the always-on clock tree above the gates, 9.2 mW in 1,448 flops with
+no gate, and about 18 mW caused by two registers that captured the testbench's idle random data on
+`m_axi_rdata` and `sts_data` in every cycle. The specification's Section Power gives the rules and the
+budget, and the design review of the plan (findings 50 to 59) refined them before any RTL change. The
+RTL of 19a37dc puts 20 new clock gates on the seldom-written banks of 16 bits or more (about 1,100 flops
+leave the always-on clock) and loads the read-data, status-word and descriptor-beat registers only on
+their handshakes. `make check-power-equivalence` proves every changed unit equal to release 1.2's at
+its ports in functional mode. At the clock tree stage the power probe (`make probe-power`) read 45.4 mW
+against 67.6 mW for release 1.2 (run record Release 1.3 RTL at the clock tree stage). The first release
+run (81abb67) gave 47.3 mW but failed `check-clock-tree` (four clock pins at 0.176 ns against 160 ps)
+and left the SRAM lead at 0.756 ns; the ECO stage of f948063 sizes that pad buffer and pads the SRAM
+taps for the trim's lift.
 
-The first release run, `make signoff THREADS=8` from a clean checkout of 81abb67 (28 December 2026,
-2 h 39 min; run record Release 1.3, release run of 81abb67), gave **SIGNOFF OPEN**: 29 checks passed,
-`power_mw` **47.3 mW** (clock 19.6, registers 11.6, logic 8.9, SRAMs 7.2) against the 60 mW goal, setup
-+0.027 ns and hold +0.040 ns, and only `rebuilt` open, which `tb/pending` lists because the committed
-views are still release 1.2's. Of its 24 own checks, `check-clock-tree` failed: four clock pins at
-0.175 to 0.176 ns against the 160 ps clock-path limit at slow, behind one pad buffer that drives two SRAM
-tap buffers. The SRAM lead came out at 0.756 ns against 0.6 +- 0.1 ns, because the ECO stage's clock
-trim lifted the registers by a mean 0.158 ns and never pads an SRAM. The ECO stage now sizes such a
-pad buffer up and pads each SRAM tap for the lead (flow of this commit). A trial on the same routed
-database gave a lead of 0.626 ns but a new slew miss behind two clock gates whose buffers it had sized;
-such buffers are now left alone, and that version has not yet run. Release 1.3 is therefore **not signed off** at this commit. The release run of
-the fix, from the first run's databases up to the route, is the next step. Until a run is signed off,
-the layout figures below are release 1.1's and 1.2's.
+The following table gives the power by part and the size, before and after, each from its release run
+(release 1.2: 7c73e4a; release 1.3: f948063).
+
+| Part | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Clock network | 24.8 mW | 19.7 mW |
+| Registers | 21.1 mW | 11.6 mW |
+| Combinational cells | 14.1 mW | 8.9 mW |
+| SRAM macros | 11.3 mW | 7.2 mW |
+| Total (`power_mw`) | 71.2 mW | 47.3 mW |
+| Synthesized cells (`synth_cells`) | 43,962 | 44,462 |
+| Cell area | 1,304,180 um2 | 1,309,306 um2 |
+| Clock gates in the RTL | 257 | 277 |
+
+The following table gives each target of the specification against release 1.3's release run of
+f948063 and its own checks.
+
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| Sustained rate on hits | at most 4.0 cycles per job | 4.000 | met |
+| Hit latency | at most 11 cycles | 9 | met |
+| Rate at engine latency 255, window 64 | 4.0 cycles per job | 4.000 | met |
+| Power, typical, workload (`power_mw`) | at most 60 mW | 47.3 mW | met |
+| Setup, every mode and corner, extracted, 5% OCV | 0 ns | +0.045 ns (slow, func); typical +1.708 ns; fast +2.217 ns; shift +1.439 ns at slow | met |
+| Hold, every mode and corner | 0 ns | +0.040 ns (fast), +0.093 ns (typical), +0.165 ns (slow) | met |
+| Clock-pin slew at typical, port-register skew | 150 ps, 0.5 ns | 88.6 ps; port skew 0.170 ns | met |
+| SRAM clock pins ahead of the registers | 0.6 ns +- 0.1 ns at slow | 0.622 ns; registers 3.189 to 3.533 ns, mean 3.366 ns | met |
+| Register arrival spread of each clock at slow | about 0.3 ns | core_clk 0.344 ns, cfg_clk 0.109 ns | over the aim, see weaknesses |
+| Clock-path slew at every tree pin, every corner and mode | 160 ps | 139 ps at slow | met |
+| Clock detour round an SRAM, global route | 50 um or less | none over | met |
+| Slew, capacitance and fanout | Liberty and SDC limits | no pin over | met |
+| DRC and LVS (kit decks, no waiver) | clean | clean (SRAMs as the kit's black boxes, extra rules included; density not checked) | met |
+| Antennas, routing, power grid | clean | no antenna net, 0 router violations, grid clean | met |
+| Static IR drop | 2% per rail | 0.161% (VSS), 0.085% (VDD) | met |
+| Hold buffers | under 8% of cell area | 1.81% (3,225 buffers) | met |
+| Approved list | no withdrawn cell | none in the synthesized, placed and final netlists and the final database | met |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | met |
+| Coverage | 90% of lines and branches | 100% of 1,122 lines, 99.4% of 497 branches | met |
+| Scan shift through every chain | no lost or extra bit | 9 passed, 0 failed | met |
+| Four-state reset | no unknown control output | 21 passed, 0 failed | met |
+| Resets from a random start state | every scenario passes | 24 passed, 0 failed | met |
+| Cell count | about 31,000 planned | 44,462 synthesized | open, see Release 1.1 |
 
 ### Building releases 1.1 and 1.2
 
@@ -207,6 +240,16 @@ only for engine latencies under 128 cycles. The corrected planned size is about 
 
 ## Known weaknesses
 
+- Release 1.3's release run of f948063 started from the first run's databases up to the route, which
+  f948063 does not change; a `make signoff` of f948063 from an empty build folder has not run. The
+  first run (81abb67) built synthesis through routing from empty in the same session.
+- The `core_clk` register arrivals of release 1.3 spread over 0.344 ns at slow against the
+  specification's aim of about 0.3 ns (release 1.1: 0.259 ns). The new gated branches end later than
+  the ungated registers beside them, the routed spread was 0.477 ns, and the ECO stage's trim stops
+  0.05 ns over its 0.25 ns goal. No check judges the spread; the sign-off's clock checks and every
+  setup and hold figure pass.
+- The strict antenna variant on release 1.3's GDS flags 4 gates (7 on releases 1.1 and 1.2); their
+  ratios were not extracted from its report (run record Release 1.3 release runs).
 - Release 1.3's clock network stayed over its part of the budget (probe, 19.3 mW against 13.0). The
   arrival trim pads the registers and gates beside each gated branch, and a pad ahead of a gate runs
   in every cycle (1,570 pads against 1,452 in release 1.2). Pads behind the gates would save most of
