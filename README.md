@@ -34,7 +34,8 @@ release runs): in a clean clone holding the databases of the first release run o
 route, the ECO stage and everything after it ran again in 3,701 s, and gave SIGNOFF OPEN with 29 checks
 passed and only `rebuilt` open, because the committed views were still release 1.2's, and all 24 own
 checks passed. The first run, whose synthesis through routing it reused, took 9,544 s (2 h 39 min)
-from an empty build folder. Its views were then committed (1eeef01) and `signoff run signoff/jrp.toml --release` on the same build, from a clone of 1eeef01 beside the project folder, gave **SIGNOFF PASS** with 31 checks passed, the lock, the rebuilt views and the record among them. Release 1.3 is **signed off**.
+from an empty build folder. Its views were then committed (1eeef01) and `signoff run signoff/jrp.toml --release` on the same build, from a clone of 1eeef01 beside the project folder, gave **SIGNOFF PASS** with 31 checks passed, the lock, the rebuilt views and the record among them. Release 1.3 is **signed off**. CI (`.ci/run` from an empty
+environment) passed at cd3698d in 700 s.
 
 The power analysis of release 1.2 (run record Power of release 1.2 on the bench workload, `make
 power-breakdown`) found 20.9 mW in the always-on clock tree above the gates, 9.2 mW in 1,448 flops with
