@@ -210,7 +210,8 @@ are listed in the following table.
    * - ``dsp_credit``
      - in
      - 8
-     - One bit per engine, a one-cycle pulse per returned credit
+     - One bit per engine, a one-cycle pulse per returned credit. A bit
+       high in n consecutive cycles returns n credits.
 
 Engine status
 -------------
@@ -444,6 +445,8 @@ opcode in bits [63:60]. The opcodes are given in the following table.
      - none
      - Malformed
 
+Bits outside a word's listed fields are ignored.
+
 Execution starts at word 0 and advances by one word unless a JUMP moves it.
 Each executed word is one step, END and JUMP included. The rules are:
 
@@ -503,8 +506,8 @@ are given in the following table.
      - abort
    * - 3
      - [127:122]
-     - Window tag, the index of the job's window entry. Upper bits are zero
-       when ``WINDOW_DEPTH`` is below 64.
+     - Window tag, the sequence number modulo ``WINDOW_DEPTH``. Upper bits
+       are zero when ``WINDOW_DEPTH`` is below 64.
 
 Status word
 -----------
@@ -653,7 +656,8 @@ The block takes one credit when the header beat is accepted. Beat 3 is
 offered once the selected table entry has arrived and a window entry is
 free, and the entry is allocated in the cycle after beat 3 is accepted.
 Beats of one message are never interleaved with another message, and
-``dsp_valid`` may be low between beats. The initial credit count of each engine is the
+``dsp_valid`` may be low between beats. A beat stays unchanged on ``dsp_``
+until ``dsp_ready`` is high. The initial credit count of each engine is the
 CREDIT register, 4 after reset, and the count stops at 15
 (Section `Credits and registers`_).
 
@@ -685,8 +689,11 @@ stable and holds them until ``csr_ack`` is high for one cycle with
 ``csr_rdata`` and ``csr_err``. It drops ``csr_req`` in the cycle after
 ``csr_ack`` and keeps it low for at least one cycle before the next request.
 An access ends within 16 ``cfg_clk`` cycles of ``csr_req``, except a CONTROL
-write with INVALIDATE, which ends within 16 cycles after the last line or key
-fill in progress has ended.
+write with INVALIDATE, which ends within 16 cycles after the end of the last
+line or key fill in progress when the core side takes the request, at most
+4 ``cfg_clk`` cycles after ``csr_req``. A fill is in progress from its claim to its last
+beat. An access after a cfg reset that abandoned an INVALIDATE the core has
+started also waits for that invalidation.
 
 An access ends with ``csr_err`` = 1, ``csr_rdata`` = 0 and no effect when:
 
@@ -696,6 +703,9 @@ An access ends with ``csr_err`` = 1, ``csr_rdata`` = 0 and no effect when:
 * it is not to ID and the core logic is in reset, or enters reset before
   the access completes, or its ``csr_req`` rises within 5 ``cfg_clk`` cycles
   after ``core_rst_n`` rises (the core's release is still crossing).
+
+An access whose ``csr_req`` rises less than one ``cfg_clk`` cycle before
+``core_rst_n`` rises may end either way.
 
 Registers
 =========
@@ -952,10 +962,12 @@ events that meet on a counter, have the outcomes in the following table.
        between them may see either half new. Software changes the ring only
        while the block is idle.
    * - INVALIDATE against fills in progress
-     - The invalidation waits until no line or key fill is in progress, and
-       no new claim is made meanwhile. It then clears every valid bit and
-       every stored lookup result in one cycle, and the write is
-       acknowledged.
+     - The descriptor cache waits until no line fill is in progress, and
+       the key store until no key fill is in progress. Each then clears its
+       valid bits in one cycle (the cache also every stored lookup result,
+       which counts as a claim of every set), and makes no claim of its own
+       while it waits. The write is acknowledged once both have cleared.
+       Claims of the unit that has cleared go on while the other waits.
    * - INVALIDATE against jobs in flight
      - Jobs accepted after ``csr_ack`` see only memory read after the
        invalidation. Jobs accepted before may use either. A lookup made in
@@ -1009,7 +1021,9 @@ Cassowary-JRP Specification, Section Resets.
      - An access that the reset overtakes ends with ``csr_err`` and
        ``csr_rdata`` 0, whether or not the core had performed it, and every
        core register holds its reset value. An access whose acknowledge had
-       already crossed to the cfg side ends normally (order free).
+       already crossed to the cfg side ends normally (order free). Only an
+       access whose ``csr_ack`` comes within 3 ``cfg_clk`` cycles after
+       ``core_rst_n`` falls may end normally.
    * - Register access in the first cycles after a core reset
      - An access other than ID whose ``csr_req`` rises within 5
        ``cfg_clk`` cycles after ``core_rst_n`` rises may end with
@@ -1020,7 +1034,9 @@ Cassowary-JRP Specification, Section Resets.
        started completes there without an acknowledge.
    * - Register access in the first cycle after a cfg reset
      - It is held until the cfg side has settled and the core side is seen
-       idle, then completes normally.
+       idle, then completes normally. When the cfg reset abandoned an
+       INVALIDATE that the core has started, the access also waits for that
+       invalidation.
    * - Cfg reset during core traffic
      - No effect on the core registers or on any core port.
    * - Both resets together

@@ -213,10 +213,13 @@ These four rules cover the whole life of a result, from the lookup cycle to
 the cycle in which its descriptor leaves the queue. A lookup made in the cycle
 after a claim already sees the new tag.
 
-An invalidation (CONTROL.INVALIDATE) waits until no line or key fill is in
-progress, and no new claim is made while it waits. It then clears every valid
-bit of the tags and key slots and every stored lookup result in one cycle, and
-counts as a claim of every set for the four rules above.
+On an invalidation (CONTROL.INVALIDATE) the descriptor cache waits until no
+line fill is in progress, and the key store until no key fill is in progress.
+Each then clears its valid bits in one cycle (the cache also every stored
+lookup result, which counts as a claim of every set for the four rules above),
+and makes no claim of its own while it waits. The write is acknowledged once
+both have cleared. Claims of the unit that has cleared go on while the other
+waits.
 
 Only the job at the cache head claims. A job that reaches the head with a
 hit goes to the read stage. A job with a stored miss claims in its next
@@ -321,7 +324,9 @@ beats.
 
 Only the dispatch output register and a one-beat skid register in front of it
 see ``dsp_ready``. A beat goes straight to the output register when that
-register is free, so the skid adds no latency. A job's table entries are freed
+register is free, so the skid adds no latency. A beat leaves the dispatch head
+whenever the skid register is empty, and waits there while the output register
+holds a beat not yet taken. A job's table entries are freed
 in the cycle after its window entry is allocated.
 
 A job whose engine enable bit is low in any cycle in which it is at the
@@ -482,7 +487,9 @@ mix of the workload run).
      - 4.32
 
 The queue fills after the first stall of a burst of jobs, and the rate holds
-from then on.
+from then on. With every job to one engine the rate holds at this bound for
+tables of one or two entries, since a job holds its ring entries from its
+reservation until after its allocation.
 
 The bound is a number of core cycles, so it shortens with the period. It is
 200 ns in the 160 MHz grade and was 228.5 ns in release 1.3. A memory whose
@@ -494,9 +501,12 @@ engine latency bound of 255 cycles (Section `Window size`_) is likewise
 Latency
 -------
 
-The hit latency is 9 cycles (Section `Hit path`_). A descriptor that reaches
-the cache head on a miss adds the line fill (claim, four cycles to the first
-R beat at zero memory latency, four beats) and the same again for a key miss.
+The hit latency is 9 cycles (Section `Hit path`_). With the R beat of a fill
+in the cycle after its AR beat and no other traffic, a line miss gives
+19 cycles, one of them because the read stage starts in the cycle after the
+last fill write, and each further cycle of memory latency adds one. A key
+miss alone gives 15 cycles, because the key fill has two beats, and a line
+and key miss together give 25.
 ``s_desc_tready`` is high at most 4 core cycles after the core reset ends.
 
 Memories
@@ -896,8 +906,10 @@ error in pipeline order stops the job, and later checks are not made.
 The interpreter errors rank ahead of KEY_ERROR because the interpreter
 finishes the job before its key is checked. A job that issued a key request
 and then stops still takes its key from the key store, which keeps the keys
-in job order. A FORMAT job makes no table request and no memory read, its
-``table_count`` is 0, and the result of its lookup is ignored.
+in job order. The request is issued when KEY_LOAD executes, so a job that
+stops later in the interpreter still fetches its key on a miss. A FORMAT job
+makes no table request and no memory read, its ``table_count`` is 0, and the
+result of its lookup is ignored.
 
 A status word for an entry that is free, done or aborted, or with a tag at or
 above ``WINDOW_DEPTH``, is dropped and counted in STRAY. A status word for a
