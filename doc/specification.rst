@@ -2074,12 +2074,13 @@ register and SRAM clock pins.
 
 The slew at a pin is the output transition of the stage that drives it,
 degraded by the wire to the pin. The stage part scales between corners as
-the Liberty tables do, while the wire part hardly scales at all, because the
-project's own check reads one extraction at every corner. The pins near the
-limit are those at the end of long wires, so the lowest ratio found there
-binds, not the median. Pin figures come from the final layout of release run
-3d1f985 (``make check-clock-tree``, functional mode), and the derivation is
-given in the following table.
+the Liberty tables do, and the wire part scales only with the extraction.
+The derivation reads one nominal extraction at every corner, so the pins
+near the limit are those at the end of long wires, and the lowest ratio
+found there binds, not the median. Pin figures come from the final layout of
+release run 3d1f985 (``make check-clock-tree``, functional mode, which then
+read the nominal extraction at every corner), and the derivation is given in
+the following table.
 
 .. list-table::
    :header-rows: 1
@@ -2114,19 +2115,36 @@ inputs at the end of the longest wires reached a ratio of 1.06
 at the limit could show 151 ps at the typical corner. The typical limit
 applies to register clock pins only, and those inputs are held to 160 ps
 like every other tree pin. The sign-off extracts the slow corner at maximum
-RC, which raises the lowest register ratio to 1.21 on the same pin, so one
-extraction at every corner is the safer basis for the limit.
+RC, which raises the lowest register ratio to 1.21 on the same pin, so the
+ratio on the nominal extraction is the lower and safer basis for the limit.
 
 The timer of the flow reads the limit but checks no pin of a propagated tree
 against it, and the resizer does not touch clock nets. The clock tree stage
 therefore sizes the tree to the limit less 15 ps itself (Section `Clock
-distribution`_), and the limit is judged by the project's clock tree check on
-the final layout, at every corner and in both modes. A mode whose
-constraints set no clock-path limit fails that check. On the final layout of
-release 1.0 (run of 1318d68) the worst tree pin was 155 ps at slow (a tree
+distribution`_). The ECO stage mends it again on the slow extraction of the
+routed layout, against the same 145 ps and before it measures the arrivals
+for its trim, because a larger buffer moves every register below it. A
+clock gate whose net is over sheds load (its ``sg13g2_buf_16`` loads become
+``sg13g2_buf_8``). The first buffer behind a gate is taken one size up only
+when the gate's own net stays within 145 ps with the larger input, and any
+other tree buffer is taken one size up. The pads of the trim and the capture
+pads are judged again once placed, and a net that stays over is listed in
+the log (FLW 123).
+
+The limit is judged by the project's clock tree check on the final layout,
+at every corner and in both modes. Each corner is timed on its own
+parasitics, extracted by ``flow/extract.tcl`` as in the ECO stage: the
+kit's nominal rules at the typical corner, and 1.12 and 0.88 times the
+extracted capacitance at the slow and fast corners. The report names the
+SPEF that each scene read, and a scene without its SPEF fails, as does a
+mode whose constraints set no clock-path limit.
+
+On the final layout of release 1.0 (run of 1318d68), measured on the nominal
+extraction at every corner, the worst tree pin was 155 ps at slow (a tree
 buffer input in the tracker's status tree), 108 ps at typical and
 81 ps at fast, and every register clock pin was within 150 ps at typical
-(85.9 ps worst in the sign-off).
+(85.9 ps worst in the sign-off). No figure at the slow corner on its own
+extraction has been taken on a release layout yet.
 
 Timing views
 ------------

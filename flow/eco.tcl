@@ -364,6 +364,125 @@ proc net_driver {net} {
   return ""
 }
 
+# Clock-path slew
+# The resizer leaves clock nets alone, so every tree net that reaches a pin
+# over the limit less 15 ps at slow, extracted, is mended here. A clock
+# gate's net sheds load, since the gate has the kit's weakest drive: its
+# sg13g2_buf_16 loads become sg13g2_buf_8. The first buffer behind a gate is
+# taken one size up only while the gate's own net stays under the ceiling
+# with the larger input, and is put back otherwise. Any other tree buffer is
+# taken one size up. On release 1.3's routed layout a pad buffer that the
+# clock tree stage left driving two SRAM tap buffers across a channel read
+# 0.176 ns.
+set clock_slew_ceiling [expr {$clock_path_slew - $clock_slew_margin}]
+set clock_resized 0
+set clock_shed 0
+
+proc clock_tree_nets {net} {
+  set nets [list $net]
+  foreach load [clock_loads $net] {
+    lassign $load iterm kind child
+    if {$kind eq "stage"} {
+      lappend nets {*}[clock_tree_nets $child]
+    }
+  }
+  return $nets
+}
+
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc clock_slew_misses {} {
+  set misses {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set root [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]
+      foreach net [clock_tree_nets $root] {
+        set worst [clock_net_slew $net]
+        if {$worst > $::clock_slew_ceiling} {
+          lappend misses [list $net $worst]
+        }
+      }
+    }
+  }
+  return $misses
+}
+
+proc repair_clock_slew {stage} {
+  set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set kept {}
+  set misses [clock_slew_misses]
+  for {set round 1} {$round <= 3 && [llength $misses]} {incr round} {
+    set mended 0
+    foreach miss $misses {
+      lassign $miss net worst
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+
+      if {[string match sg13g2_*lgcp_* $master]} {
+        foreach iterm [$net getITerms] {
+          set load [$iterm getInst]
+          if {[$iterm isInputSignal] && [[$load getMaster] getName] eq "sg13g2_buf_16"} {
+            replace_cell [$load getName] sg13g2_buf_8
+            incr ::clock_shed
+            incr mended
+            utl::info FLW 121 [format "clock net %s reached %.3f ns at slow, load %s of gate %s made sg13g2_buf_8" \
+              [$net getName] $worst [$load getName] [$inst getName]]
+          }
+        }
+        continue
+      }
+      if {![dict exists $larger $master] || [dict exists $kept [$inst getName]]} {
+        continue
+      }
+
+      replace_cell [$inst getName] [dict get $larger $master]
+      set input [$inst findITerm A]
+      set feeder [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "" : [net_driver [$input getNet]]}]
+      if {$feeder ne "" && [string match sg13g2_*lgcp_* [[[$feeder getInst] getMaster] getName]]} {
+        set gate_slew [clock_net_slew [$input getNet]]
+        if {$gate_slew > $::clock_slew_ceiling} {
+          replace_cell [$inst getName] $master
+          dict set kept [$inst getName] 1
+          utl::info FLW 122 [format "clock net %s reached %.3f ns at slow, driver %s kept, since %s would take gate %s to %.3f ns" \
+            [$net getName] $worst [$inst getName] [dict get $larger $master] [[$feeder getInst] getName] $gate_slew]
+          continue
+        }
+      }
+      incr ::clock_resized
+      incr mended
+      utl::info FLW 111 [format "clock net %s reached %.3f ns at slow, driver %s made %s" \
+        [$net getName] $worst [$inst getName] [dict get $larger $master]]
+    }
+    set misses [clock_slew_misses]
+    if {!$mended} {
+      break
+    }
+  }
+  if {[llength $misses]} {
+    utl::warn FLW 123 [format "clock slew %s: %d tree nets stay over %.3f ns at slow: %s" $stage [llength $misses] \
+      $::clock_slew_ceiling [join [lmap miss $misses {format "%s %.3f" [[lindex $miss 0] getName] [lindex $miss 1]}] {, }]]
+  }
+}
+
+# The tree is mended before the arrivals are measured, because a buffer
+# taken one size up is faster and moves every register below it, and the
+# trim and the SRAM lead below must work from the final sizes. The pads are
+# judged again once placed, with the same rules.
+repair_clock_slew tree
+
 set dbu [$block getDbUnitsPerMicron]
 set clock_spans [dict create]
 set clock_trims 0
@@ -386,45 +505,6 @@ foreach sink [clock_sinks $core_clock_net] {
   }
 }
 set register_mean [expr {$register_sum / $register_count}]
-
-# Clock-path slew
-# The resizer leaves clock nets alone, so a tree buffer whose net reaches a
-# pin over the limit less 15 ps at slow, extracted, is sized up here. On
-# release 1.3's routed layout a pad buffer that the clock tree stage left
-# driving two SRAM tap buffers across a channel read 0.176 ns.
-set clock_slew_ceiling [expr {$clock_path_slew - $clock_slew_margin}]
-set clock_resized 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match *clk* [$net getName]] && ![string match clock_* [$net getName]]} {
-    continue
-  }
-  set driver [net_driver $net]
-  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-  }
-  # A buffer behind a clock gate stays as it is, since a larger one would
-  # load the gate, which has the kit's weakest drive
-  set input [[$driver getInst] findITerm A]
-  set feeder [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "" : [net_driver [$input getNet]]}]
-  if {$feeder ne "" && [string match sg13g2_*lgcp_* [[[$feeder getInst] getMaster] getName]]} {
-    continue
-  }
-  set master [[[$driver getInst] getMaster] getName]
-  set larger [dict get {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 ""} $master]
-  if {$worst > $clock_slew_ceiling && $larger ne ""} {
-    replace_cell [[$driver getInst] getName] $larger
-    incr clock_resized
-    utl::info FLW 111 [format "clock net %s reached %.3f ns at slow, driver %s made %s" \
-      [$net getName] $worst [[$driver getInst] getName] $larger]
-  }
-}
 
 # A pad moves an arrival by 0.12 ns, and rerouting the padded clock nets
 # moves the others by tens of ps, so a spread that is already near the goal
@@ -457,8 +537,13 @@ foreach entry $sram_clock_pins {
   utl::info FLW 112 [format "SRAM %s: arrival %.3f ns, lead %.3f ns after the trim, %d pads" \
     [[$iterm getInst] getName] $arrival $lead [expr {max($count, 0)}]]
 }
-utl::info FLW 113 [format "clock: %d drivers sized up, mean register lift %.3f ns, %d SRAM pads" \
-  $clock_resized [expr {$clock_lift / $register_count}] $sram_pads]
+
+# A pad of sg13g2_buf_2 that now drives a large input or a long wire is
+# taken up here. It loses part of its delay, which the spread of the result
+# counts.
+repair_clock_slew pads
+utl::info FLW 113 [format "clock: %d drivers sized up, %d gate loads made smaller, mean register lift %.3f ns, %d SRAM pads" \
+  $clock_resized $clock_shed [expr {$clock_lift / $register_count}] $sram_pads]
 report_step "clock arrivals trimmed"
 
 # ----------------------------------------------------------------------------
@@ -766,6 +851,10 @@ foreach row [short_endpoints] {
   }
 }
 utl::info FLW 118 "short endpoints: $weak_nets weak drivers split, $capture_pads capture pads at $capture_sites clock pins"
+
+# A capture pad taken up lifts its registers less than counted above, which
+# only eases the launch and hold bounds
+repair_clock_slew capture
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes -skip_pin_swap \
   -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap
 report_step "short endpoints repaired"

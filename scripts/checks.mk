@@ -10,7 +10,8 @@ GLOBAL_ROUTE_ODB := $(BUILD)/global_route.odb
 check-hold-buffers: $(FINAL_ODB)
 	$(PYTHON) scripts/hold_buffer_area.py $(FINAL_ODB)
 
-# Both modes at the slow, typical and fast corners, limits from the SDC
+# Both modes at the slow, typical and fast corners, each on the corner's own
+# extraction by flow/extract.tcl, limits from the SDC
 check-clock-tree: $(FINAL_ODB)
 	$(PYTHON) scripts/clock_tree.py --odb $(FINAL_ODB) --threads $(THREADS) --out $(BUILD)/reports/clock_tree
 

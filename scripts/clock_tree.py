@@ -13,8 +13,8 @@ from pathlib import Path
 
 PLATFORM = Path(os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2"))
 MACROS = ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist")
-RULES = PLATFORM / "IHP_rcx_patterns.rules"
 MEASURE = Path(__file__).with_name("clock_tree.tcl")
+PROJECT = Path(__file__).resolve().parent.parent
 
 # Liberty of the standard cells and of the SRAMs at each corner
 CORNERS = {
@@ -35,6 +35,7 @@ class Scene:
     def __init__(self, mode, corner):
         self.mode = mode
         self.corner = corner
+        self.spef = None
         self.limits = {}
         self.ideal = []
         self.pins = collections.defaultdict(list)
@@ -54,28 +55,56 @@ def liberty_files(corner):
     return files
 
 
+def openroad(script, environment, log, threads, cwd=None):
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(["openroad", "-no_splash", "-threads", str(threads), "-exit", str(script)],
+                                    env=dict(os.environ, **environment), cwd=cwd, stdout=handle,
+                                    stderr=subprocess.STDOUT, timeout=1800)
+        except subprocess.TimeoutExpired:
+            return False
+    return result.returncode == 0
+
+
+# The corners are extracted by the flow's own script, so that the check and
+# the ECO stage time the same parasitics (typical on the nominal rules, slow
+# and fast at 1.12 and 0.88 times them). It is run from the project folder,
+# since it sources flow/load.tcl.
+def extract(odb, out, threads):
+    prefix = out / "final"
+    spefs = {corner: Path(f"{prefix}_{corner}.spef") for corner in CORNERS}
+    for spef in spefs.values():
+        spef.unlink(missing_ok=True)
+    log = out / "extract.log"
+    environment = {"BUILD_DIR": os.environ.get("BUILD_DIR", str(odb.parent)),
+                   "EXTRACT_DB": str(odb),
+                   "EXTRACT_SPEF": str(prefix)}
+    if not openroad("flow/extract.tcl", environment, log, threads, cwd=PROJECT):
+        raise SystemExit(f"clock_tree: FAIL extraction stopped, see {log}")
+    return spefs
+
+
 def measure(odb, mode, sdc, corner, out, spef, threads):
     """Run one OpenROAD session for a mode and corner and read its records."""
+    if not spef.is_file():
+        raise SystemExit(f"clock_tree: FAIL {mode}/{corner}: no SPEF {spef}")
     records = out / f"{mode}_{corner}.tsv"
     log = out / f"{mode}_{corner}.log"
     records.unlink(missing_ok=True)
-    environment = dict(os.environ,
-                       CLOCK_TREE_ODB=str(odb),
-                       CLOCK_TREE_SDC=" ".join(sdc),
-                       CLOCK_TREE_LIBERTY=" ".join(str(file) for file in liberty_files(corner)),
-                       CLOCK_TREE_RULES=str(RULES),
-                       CLOCK_TREE_SPEF=str(spef),
-                       CLOCK_TREE_OUT=str(records))
-    with open(log, "w") as handle:
-        result = subprocess.run(["openroad", "-no_splash", "-threads", str(threads), "-exit", str(MEASURE)],
-                                env=environment, stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
-    if result.returncode != 0 or not records.is_file():
+    environment = {"CLOCK_TREE_ODB": str(odb),
+                   "CLOCK_TREE_SDC": " ".join(sdc),
+                   "CLOCK_TREE_LIBERTY": " ".join(str(file) for file in liberty_files(corner)),
+                   "CLOCK_TREE_SPEF": str(spef),
+                   "CLOCK_TREE_OUT": str(records)}
+    if not openroad(MEASURE, environment, log, threads) or not records.is_file():
         raise SystemExit(f"clock_tree: FAIL {mode}/{corner}: openroad stopped, see {log}")
 
     scene = Scene(mode, corner)
     for line in records.read_text().splitlines():
         fields = line.split("\t")
-        if fields[0] == "limit":
+        if fields[0] == "spef":
+            scene.spef = fields[1]
+        elif fields[0] == "limit":
             clock, limit = fields[1], float(fields[2])
             scene.limits[clock] = min(limit, scene.limits.get(clock, limit))
         elif fields[0] == "ideal":
@@ -83,6 +112,8 @@ def measure(odb, mode, sdc, corner, out, spef, threads):
         else:
             clock, kind, pin, cell, slew, arrival = fields
             scene.pins[clock].append((kind, pin, float(slew), float(arrival), cell))
+    if scene.spef != str(spef):
+        raise SystemExit(f"clock_tree: FAIL {mode}/{corner}: the session read {scene.spef}, not {spef}")
     return scene
 
 
@@ -145,14 +176,12 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
-    odb = Path(args.odb)
+    odb = Path(args.odb).resolve()
     if not odb.is_file():
         print(f"clock_tree: FAIL no database {odb}")
         return 1
-    out = Path(args.out)
+    out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    spef = out / "nominal.spef"
-    spef.unlink(missing_ok=True)
 
     modes = MODES
     if args.mode:
@@ -166,11 +195,14 @@ def main():
                 print(f"clock_tree: FAIL mode {mode}: no constraint file {file}")
                 return 1
 
+    spefs = extract(odb, out, args.threads)
     failures = []
     rows = []
+    scenes = []
     for mode, files in modes.items():
         for corner in args.corners:
-            scene = measure(odb, mode, files, corner, out, spef, args.threads)
+            scene = measure(odb, mode, files, corner, out, spefs[corner], args.threads)
+            scenes.append(scene)
             for clock in scene.ideal:
                 failures.append(f"{scene.name} {clock}: the clock is not propagated")
             if not scene.pins:
@@ -193,7 +225,11 @@ def main():
     # Insertion delay (min, mean, max) and skew are taken over register clock
     # pins from the late arrivals, with the SDC's derates. Lead is how much
     # earlier the SRAM clock pins are reached than the registers on average.
-    print("clock_tree: times in ns, parasitics extracted by OpenRCX from the layout")
+    print("clock_tree: parasitics of each scene, extracted from the layout by flow/extract.tcl")
+    for scene in scenes:
+        print(f"{scene.name:<12} {scene.spef}")
+    print()
+    print("clock_tree: times in ns")
     print(f"{'scene':<12} {'clock':<9} {'registers':>9} {'macros':>6} {'pins':>6} {'min':>7} {'mean':>7} {'max':>7} "
           f"{'skew':>7} {'lead':>7} {'slew':>7} {'limit':>7} {'over':>5} {'result':>6}  worst slew pin")
     for scene, clock, summary in rows:

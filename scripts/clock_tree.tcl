@@ -8,7 +8,6 @@
 set odb      $::env(CLOCK_TREE_ODB)
 set sdc      $::env(CLOCK_TREE_SDC)
 set liberty  $::env(CLOCK_TREE_LIBERTY)
-set rules    $::env(CLOCK_TREE_RULES)
 set spef     $::env(CLOCK_TREE_SPEF)
 set out      $::env(CLOCK_TREE_OUT)
 
@@ -21,11 +20,9 @@ foreach file $liberty {
   read_liberty $file
 }
 
-# The first session extracts, and the others read its SPEF
+# The SPEF is the scene's own corner, written by flow/extract.tcl
 if {![file exists $spef]} {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
+  error "no SPEF $spef"
 }
 read_spef $spef
 
@@ -88,6 +85,7 @@ proc record {handle clock kind pin} {
 }
 
 set handle [open $out w]
+puts $handle "spef\t$spef"
 foreach {clock limit} $clock_path_limits {
   puts $handle "limit\t$clock\t$limit"
 }
