@@ -285,6 +285,7 @@ ci:
 	$(MAKE) --no-print-directory accept-top check-accept-cases
 	$(MAKE) --no-print-directory check-reset-random check-reset-random-cases
 	$(MAKE) --no-print-directory check-directed check-directed-cases
+	$(MAKE) --no-print-directory check-jump-pairs-cases check-jump-pairs-vectors
 	$(MAKE) --no-print-directory check-vectors check-vectors-cases check-credit-proof
 	$(MAKE) --no-print-directory check-power-equivalence
 
@@ -465,6 +466,68 @@ check-directed-cases:
 	@echo "check-directed-cases: the credit cases failed on the wrapping counter, as they must"
 
 # ----------------------------------------------------------------------------
+# Rate of command lists with JUMPs
+# ----------------------------------------------------------------------------
+
+# The case is outside the default vector set, so its vectors are generated
+# into a folder of their own and the testbench reads them with +cases=
+JUMP_PAIRS       := build/jump_pairs
+JUMP_PAIRS_CASES := tests/jump_pairs
+JUMP_PAIRS_LIMIT := 4.0
+
+.PHONY: check-jump-pairs check-jump-pairs-cases check-jump-pairs-vectors
+
+# The testbench on sources $(1), results in folder $(2). The bench prints the
+# cycles per job of each measured segment without judging it, so every
+# figure is judged here and a measured segment without one fails. Word 36 of
+# a segment's 48-word header is its figure code, 1 for cycles per job, and
+# the first header follows 48 words of file header.
+jump_pair_rates = { $(call bench_runs,$(1),$(2),jump_pairs,1,+cases=$(JUMP_PAIRS_CASES)); }; \
+  bench=$$?; \
+  awk -v limit=$(JUMP_PAIRS_LIMIT) -v bench=$$bench ' \
+    FNR == 1 { file++ } \
+    file == 1 && !/^\/\// { \
+      if (word >= 48 && word % 48 == 36 && $$1 == "00000001") segment[++measured] = int(word / 48) - 1; \
+      word++ } \
+    file == 2 && /^FIGURE cycles_per_job / { \
+      figure++; \
+      verdict = $$3 + 0 > limit + 0 ? "FAIL" : "PASS"; \
+      if (verdict == "FAIL") failed++; \
+      printf "%s segment %d: %s cycles per job%s\n", verdict, segment[figure], $$3, \
+        verdict == "FAIL" ? ", over " limit : "" } \
+    END { \
+      if (measured == 0) { print "FAIL no measured segment in the vectors"; failed++ } \
+      if (figure != measured) { printf "FAIL %d measured segments, %d figures\n", measured, figure; failed++ } \
+      if (bench != 0) failed++; \
+      exit (failed ? 1 : 0) }' $(JUMP_PAIRS_CASES)/jump_pairs_seg.hex $(2)/jump_pairs.seed1.log
+
+check-jump-pairs:
+	@$(call jump_pair_rates,$(BENCH_SOURCES),$(JUMP_PAIRS)/rtl)
+
+# The rate check must fail when a JUMP first in a pair executes alone, which
+# a one-line edit of the interpreter gives, and the controls must still pass
+check-jump-pairs-cases:
+	@mkdir -p $(JUMP_PAIRS)/jump_alone
+	sed "s/assign second_go\( *\)= first_go \&\& /assign second_go\1= first_go \&\& !first.jump \&\& /" \
+	  rtl/jrp_interp.sv > $(JUMP_PAIRS)/jump_alone/jrp_interp.sv
+	@test $$(diff rtl/jrp_interp.sv $(JUMP_PAIRS)/jump_alone/jrp_interp.sv | grep -c "^>") -eq 1
+	@! ($(call jump_pair_rates,$(filter-out rtl/jrp_interp.sv,$(BENCH_SOURCES)) \
+	  $(JUMP_PAIRS)/jump_alone/jrp_interp.sv,$(JUMP_PAIRS)/jump_alone)) > $(JUMP_PAIRS)/jump_alone.txt
+	@grep "^BENCH PASS$$" $(JUMP_PAIRS)/jump_alone/jump_pairs.seed1.log
+	@test $$(grep -c "^FAIL segment [123]: .* over" $(JUMP_PAIRS)/jump_alone.txt) -eq 3
+	@test $$(grep -c "^PASS segment [45]: " $(JUMP_PAIRS)/jump_alone.txt) -eq 2
+	@grep "segment" $(JUMP_PAIRS)/jump_alone.txt
+	@echo "check-jump-pairs-cases: the three lists failed with a JUMP alone in its cycle, as they must"
+
+# The model must write the committed vectors of the case, byte for byte.
+# compare_vectors works in $(VECTORS), which is a folder of this check's own.
+check-jump-pairs-vectors: VECTORS := $(JUMP_PAIRS)/vectors
+check-jump-pairs-vectors:
+	rm -rf $(VECTORS)/made && mkdir -p $(VECTORS)
+	$(PYTHON) -B model/make_vectors.py --out $(VECTORS)/made jump_pairs > /dev/null
+	@$(call compare_vectors,$(JUMP_PAIRS_CASES))
+
+# ----------------------------------------------------------------------------
 # Mutant proofs, outside CI
 # ----------------------------------------------------------------------------
 
@@ -587,7 +650,8 @@ LAYOUT_CHECKS   := check-approved check-floorplan check-scan-final check-four-st
                    check-own-cases clock-image check-views accept-top check-accept-cases \
                    strict-antenna strict-antenna-cases
 FUNCTION_CHECKS := check-mutant-proofs check-reset-random check-reset-random-cases \
-                   check-directed check-directed-cases check-vectors check-vectors-cases check-credit-proof \
+                   check-directed check-directed-cases check-jump-pairs check-jump-pairs-cases \
+                   check-jump-pairs-vectors check-vectors check-vectors-cases check-credit-proof \
                    check-power-equivalence
 # The SRAM access power added to the sign-off's figure is checked against the
 # sign-off's own run, so these follow it

@@ -1551,6 +1551,74 @@ def case_reset_window(case):
     case.end()
 
 
+# Descriptors of each measured list, all on one cached line, and the first
+# and last header of the measured run
+JUMP_PAIR_JOBS = 80
+JUMP_PAIR_MEASURE = (16, 79)
+
+
+def jump_pair_lists(case, key):
+    """Shared descriptors of 8 executed steps or fewer, by word.
+
+    The first three put a JUMP first in a pair of executed words, the last two
+    are controls: a straight list and one whose JUMPs are all second in a pair.
+    """
+    def jump(target):
+        return word(model.OPCODE_JUMP, target | (case.rng.getrandbits(57) << 3))
+
+    return [
+        [jump(7), case.operation(), case.key_load(*key), jump(5), jump(1), case.store(),
+         case.end_word(), jump(4)],
+        [case.operation(), case.operation(), case.table_fetch(0), case.store(), jump(7),
+         case.key_load(*key), case.end_word(), jump(5)],
+        [jump(1), jump(2), jump(3), jump(4), case.operation(), case.end_word(), case.garbage(),
+         case.garbage()],
+        [case.key_load(*key), case.table_fetch(0), case.operation(), case.store(),
+         case.operation(), case.operation(), case.store(), case.end_word()],
+        [case.operation(), jump(4), case.store(), jump(6), case.key_load(*key), jump(2),
+         case.table_fetch(0), case.end_word()],
+    ]
+
+
+def case_jump_pairs(case):
+    """Cycles per job on cache and key hits for command lists with JUMPs.
+
+    Each list has its own line in a set of its own, and one segment loads the
+    lines and the key. Each list then runs on 80 descriptors back to back with
+    every ready high, a table round trip of 10 cycles and an engine latency of
+    60. The engines take the jobs in turn, so that credits never hold one back.
+    """
+    rng = case.rng
+    case.begin(enable=0xFF, log2=6)
+    key = (rng.randrange(64), case.key())
+    lines = []
+    for index, words in enumerate(jump_pair_lists(case, key)):
+        if model.interpret(words, 1)[0] != model.ERROR_NONE:
+            raise RuntimeError("jump pair list %d does not end cleanly" % index)
+        for _ in range(1000):
+            address = (case.free_address(64, 4) & ~(0xF << 6)) | (index << 6)
+            if all(((address >> 4) + g) not in case.used for g in range(4)):
+                break
+        lines.append(case.line(words, address))
+    for line in lines:
+        count = rng.randrange(1, 4)
+        case.descriptor(case.job_id(), rng.randrange(8), count, line, case.table(count),
+                        rng.getrandbits(32))
+    case.end()
+
+    first, last = JUMP_PAIR_MEASURE
+    for line in lines:
+        case.begin(enable=0xFF, log2=6, eng_lat_min=60, eng_lat_max=60, dsp_ready_pct=100,
+                   cpl_ready_pct=100, ar_ready_pct=100, r_gap_pct=0, table_lat_min=10,
+                   table_lat_max=10, measure_first=first, measure_last=last,
+                   figure=FIGURE_CYCLES_PER_JOB, flags=FLAG_CHECK_FORWARD)
+        for number in range(JUMP_PAIR_JOBS):
+            count = rng.randrange(1, 4)
+            case.descriptor(case.job_id(), number % 8, count, line, case.table(count),
+                            rng.getrandbits(32))
+        case.end()
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1569,10 +1637,16 @@ CASES = {
     "credits": case_credits,
 }
 
+# Cases outside the default set, each written to a folder of its own with
+# --out and its name
+DIRECTED_CASES = {
+    "jump_pairs": case_jump_pairs,
+}
+
 # Each case is seeded from its place in this list, so that a new case moves no other
 SEED_ORDER = ["backpressure", "errors", "latency", "mixed", "registers", "reset_both", "reset_cfg",
               "reset_core", "stale", "workload", "reset_random", "credit_wrap", "enable_held",
-              "reset_window", "credits"]
+              "reset_window", "credits", "jump_pairs"]
 
 
 def main():
@@ -1582,10 +1656,14 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("cases", nargs="*", default=sorted(CASES))
     arguments = parser.parse_args()
+    builders = dict(CASES, **DIRECTED_CASES)
+    for name in arguments.cases:
+        if name not in builders:
+            parser.error("no case %s" % name)
     os.makedirs(arguments.out, exist_ok=True)
     for name in arguments.cases:
         case = Case(name, arguments.seed * 1000 + SEED_ORDER.index(name))
-        CASES[name](case)
+        builders[name](case)
         case.save(arguments.out)
         print("%-12s %3d segments %5d descriptors %5d messages" % (
             name, len(case.headers), len(case.records), len(case.messages)))
