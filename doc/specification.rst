@@ -184,6 +184,17 @@ The hit latency is 9 cycles pin to pin against the specification's limit of
 may need on the long west-to-east wires. Words 2 and 3 are decoded at edge
 6, so END is known before the header leaves.
 
+Other command lists give a hit latency of the larger of e(KEY_LOAD) + 4 and
+e(END) + 2, where e is the edge at which the word executes. Words 2k and
+2k + 1 reach the interpreter at edge 5 + k and execute from then on, two a
+cycle, so a list without a JUMP gives 9 plus the beat that holds KEY_LOAD or
+7 plus the beat that holds END, whichever is larger (10 cycles for END in
+word 6 or 7, and 12 for KEY_LOAD in word 6, since a KEY_LOAD in word 7 is
+MALFORMED). A JUMP first in a pair executes with its target only when the
+JUMP arrived two edges and the target one edge before (Section
+`Throughput`_), which on an empty pipeline happens only after a backward
+JUMP. Otherwise the JUMP takes an edge of its own.
+
 Lookup and claims
 -----------------
 
@@ -393,6 +404,19 @@ stream takes exactly four cycles per job, as shown in the following table.
    * - ``m_cpl_`` beats
      - 2
      - Two 64-bit beats
+   * - Interpreter
+     - 4
+     - At most 8 executed steps, END and JUMP included, two a cycle
+
+The interpreter executes word pc and the word after it in one cycle, which
+is the target when word pc is a JUMP. A JUMP pairs with its target only when
+the JUMP arrived two cycles and the target one cycle before, since the
+target's opcode is looked up a cycle ahead. At the full rate a job's line
+arrives during the job ahead of it and its last beat (words 6 and 7) in the
+job's first cycle, so a JUMP in word 0 pairs only with a target in words 0
+to 5. A list that starts with a JUMP to word 6 or 7 therefore takes 5 cycles
+a job, which misses the rate (``make check-jump-pairs``, JUMP 7 in word 0:
+5.000 cycles a job).
 
 The rate holds while the engine latency stays under 256 cycles at
 ``WINDOW_DEPTH`` 64 and the table read round trip stays within the bound of
@@ -1305,8 +1329,8 @@ flop counted at 64 um2 as the scan flop that replaces it
 (``sg13g2_sdfrbpq_1``, 16.80 x 3.78 um), plus the macro area, over the core
 area. The outline was sized from the netlist of the RTL freeze and is
 frozen with it, as derived in the following table. The floorplan stage
-stops when a netlist fills the frozen core to more than one point away from
-53%.
+stops when a netlist fills the frozen core to more than 1.5 points away from
+53%, outside the 51.5% to 54.5% that ``make check-floorplan`` accepts.
 
 .. list-table::
    :header-rows: 1

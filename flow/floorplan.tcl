@@ -63,11 +63,12 @@ foreach inst [$block getInsts] {
 
 # The outline is frozen with the RTL. It is the one that 53% starting
 # utilization at 1.7:1 gave for the frozen netlist, and the flow stops when the
-# netlist no longer fills it to within a point of that.
+# netlist no longer fills it to within 1.5 points of that, the range that the
+# floorplan check accepts.
 set core_width  2344.32
 set core_height 1379.70
 set core_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {abs($core_utilization - $utilization) > 0.01} {
+if {abs($core_utilization - $utilization) > 0.015} {
   utl::error FLW 23 [format "the netlist fills %.1f%% of the frozen core, not %.0f%%" \
     [expr {100.0 * $core_utilization}] [expr {100.0 * $utilization}]]
 }

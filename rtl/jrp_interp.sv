@@ -44,6 +44,16 @@ module jrp_interp
     logic jump;
   } decode_t;
 
+  typedef struct packed {
+    decode_t kind;
+    logic    fault;
+    logic    sequential;
+    logic    malformed;
+    logic    done;
+    logic    ends;
+    logic    stall;
+  } step_t;
+
   function automatic word_t pack_word(input logic [63:0] data);
     word_t word;
     word.opcode = data[63:60];
@@ -73,6 +83,7 @@ module jrp_interp
   logic            exec_q;
   logic [1:0]      occupied_q;
   logic [1:0][3:0] present_q;
+  logic [1:0][3:0] present_next;
 
   jrp_job_t        buffer_job [2];
   word_t           buffer_even [2][4];
@@ -131,7 +142,8 @@ module jrp_interp
   // Word fetch
   // ==========================================================================
 
-  // The executed pair is words pc and pc + 1. The even port reads the first
+  // The executed pair is word pc and the word after it, which is the target
+  // when word pc is a JUMP and pc + 1 otherwise. The even port reads the first
   // even word at or after pc and the odd port the first odd word, and either
   // takes the beat arriving in this cycle in place of the buffer.
   logic [2:0] pc_q;
@@ -146,8 +158,11 @@ module jrp_interp
 
   word_t      even_word;
   word_t      odd_word;
+  word_t      target_word;
   logic       even_available;
   logic       odd_available;
+  logic       target_available;
+  logic [2:0] target;
 
   assign even_beat       = 3'((4'(pc_q) + 4'd1) >> 1);
   assign odd_beat        = pc_q[2:1];
@@ -169,11 +184,104 @@ module jrp_interp
     end
   end
 
+  // A JUMP's target pairs with it only once stored, so its port reads the
+  // buffer alone
+  assign target_word = target[0] ? buffer_odd[exec_q][target[2:1]] : buffer_even[exec_q][target[2:1]];
+
   assign even_available = !even_beat[2]
                        && ((arriving && (line_beat == even_beat[1:0]))
                         || (current_stored && current_present[even_beat[1:0]]));
   assign odd_available  = (arriving && (line_beat == odd_beat))
                        || (current_stored && current_present[odd_beat]);
+
+  // A JUMP pairs with its target when the JUMP arrived two cycles before and
+  // the target at least one. The target's opcode and value are found a cycle
+  // ahead for every stored word of a buffer, from the buffer as it will
+  // stand, so that the pair's control sees them as early as those of word
+  // pc + 1. The target's index is taken from the stored word alone, which
+  // keeps the line's bits off the selects.
+  typedef struct packed {
+    logic       last;
+    logic [3:0] opcode;
+    logic [2:0] value;
+  } target_t;
+
+  target_t    target_held [2][8];
+  logic [7:0] target_ready [2];
+  target_t    target_info;
+  logic [1:0] stored_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_q <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        stored_q[b] <= line_valid && (beat_target == 1'(b));
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_target
+    logic       landing_any;
+    logic       target_clk;
+    logic [3:0] next_opcode [8];
+    logic [2:0] next_value [8];
+
+    assign landing_any = line_valid && (beat_target == 1'(b));
+
+    jrp_clock_gate u_target_gate (
+      .clk         (clk),
+      .enable      (landing_any || stored_q[b]),
+      .test_enable (scan_en),
+      .gated_clk   (target_clk)
+    );
+
+    for (genvar i = 0; i < 8; i++) begin : g_word
+      logic  landing;
+      word_t word;
+
+      assign landing = landing_any && (line_beat == 2'(i / 2));
+      if (i % 2 == 0) begin : g_even
+        assign word = landing ? line_even : buffer_even[b][i / 2];
+      end else begin : g_odd
+        assign word = landing ? line_odd : buffer_odd[b][i / 2];
+      end
+      assign next_opcode[i] = word.opcode;
+      assign next_value[i]  = word.field[2:0];
+    end
+
+    for (genvar i = 0; i < 8; i++) begin : g_position
+      logic [2:0] index;
+      logic       present;
+      target_t    held;
+
+      if (i % 2 == 0) begin : g_even
+        assign index = buffer_even[b][i / 2].field[2:0];
+      end else begin : g_odd
+        assign index = buffer_odd[b][i / 2].field[2:0];
+      end
+
+      always_ff @(posedge target_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          present <= 1'b0;
+        end else begin
+          present <= !g_word[i].landing && present_next[b][i / 2] && present_next[b][index[2:1]];
+        end
+      end
+
+      always_ff @(posedge target_clk) begin
+        held.last   <= (index == 3'd7);
+        held.opcode <= next_opcode[index];
+        held.value  <= next_value[index];
+      end
+
+      assign target_held[b][i]  = held;
+      assign target_ready[b][i] = present;
+    end
+  end
+
+  assign target_info      = target_held[exec_q][pc_q];
+  assign target_available = current_stored && target_ready[exec_q][pc_q];
 
   // ==========================================================================
   // Execution of two words
@@ -203,18 +311,16 @@ module jrp_interp
   logic        first_go;
   logic        first_exec;
 
-  logic [3:0]  second_opcode;
+  word_t       first_word;
+  word_t       next_word;
+  word_t       second_word;
   logic [2:0]  second_value;
   logic        second_available;
   decode_t     second;
   logic        second_limit;
-  logic        second_has_key;
-  logic        second_has_operation;
   logic        second_fault;
-  logic        second_sequential;
   logic        second_malformed;
   logic        second_done;
-  logic        second_ends;
   logic        second_stall;
   logic        second_go;
   logic        second_exec;
@@ -227,9 +333,11 @@ module jrp_interp
   assign handoff    = cmd_valid && cmd_ready;
 
   // First word (pc)
-  assign first_opcode    = pc_q[0] ? odd_word.opcode : even_word.opcode;
-  assign first_value     = pc_q[0] ? odd_word.field[2:0] : even_word.field[2:0];
+  assign first_word      = pc_q[0] ? odd_word : even_word;
+  assign first_opcode    = first_word.opcode;
+  assign first_value     = first_word.field[2:0];
   assign first_available = pc_q[0] ? odd_available : even_available;
+  assign target          = first_value;
   assign first           = decode(first_opcode);
   assign first_limit     = (steps_q == 5'(STEP_LIMIT));
 
@@ -242,36 +350,58 @@ module jrp_interp
   assign first_sequential = first.key || first.table_fetch || first.operation || first.store;
   assign first_malformed  = !first_limit && (first_fault || (first_sequential && (pc_q == 3'd7)));
   assign first_done       = !first_limit && !first_fault && first.finish;
-  assign first_continue   = !first_limit && !first_fault && first_sequential && (pc_q != 3'd7);
+  assign first_continue   = !first_limit && !first_fault && (first.jump || (first_sequential && (pc_q != 3'd7)));
   assign first_ends       = first_limit || first_malformed || first_done;
   assign first_stall      = (first.key && !has_key_q && key_req_valid && !first_limit)
                          || (first_ends && cmd_valid);
   assign first_go         = job_present && !job_failed && first_available && !first_stall;
   assign first_exec       = first_go && !first_limit && !first_fault;
 
-  // Second word (pc + 1)
-  assign second_opcode        = pc_q[0] ? even_word.opcode : odd_word.opcode;
-  assign second_value         = pc_q[0] ? even_word.field[2:0] : odd_word.field[2:0];
-  assign second_available     = pc_q[0] ? even_available : odd_available;
-  assign second               = decode(second_opcode);
-  assign second_limit         = (steps_q == 5'(STEP_LIMIT - 1));
-  assign second_has_key       = has_key_q || first.key;
-  assign second_has_operation = has_operation_q || first.operation;
+  // Second word. It is judged both as word pc + 1 and as the target of a
+  // JUMP, and the first word's opcode then picks one, because the target is
+  // known only once word pc is read.
+  function automatic step_t judge_second(input logic [3:0] opcode, input logic [2:0] value,
+                                         input logic last, input logic has_key, input logic has_operation);
+    step_t step;
+    step.kind       = decode(opcode);
+    step.fault      = !(step.kind.finish || step.kind.key || step.kind.table_fetch
+                        || step.kind.operation || step.kind.store || step.kind.jump)
+                   || (step.kind.table_fetch && ({1'b0, value} >= current_job.table_count))
+                   || (step.kind.key && has_key)
+                   || (step.kind.finish && !has_operation);
+    step.sequential = step.kind.key || step.kind.table_fetch || step.kind.operation || step.kind.store;
+    step.malformed  = !second_limit && (step.fault || (step.sequential && last));
+    step.done       = !second_limit && !step.fault && step.kind.finish;
+    step.ends       = second_limit || step.malformed || step.done;
+    step.stall      = (step.kind.key && !has_key && key_req_valid && !second_limit)
+                   || (step.ends && cmd_valid);
+    return step;
+  endfunction
 
-  assign second_fault = !(second.finish || second.key || second.table_fetch
-                       || second.operation || second.store || second.jump)
-                     || (second.table_fetch && ({1'b0, second_value} >= current_job.table_count))
-                     || (second.key && second_has_key)
-                     || (second.finish && !second_has_operation);
+  step_t next_step;
+  step_t target_step;
+  step_t second_step;
+  logic  next_available;
 
-  assign second_sequential = second.key || second.table_fetch || second.operation || second.store;
-  assign second_malformed  = !second_limit && (second_fault || (second_sequential && (pc_q == 3'd6)));
-  assign second_done       = !second_limit && !second_fault && second.finish;
-  assign second_ends       = second_limit || second_malformed || second_done;
-  assign second_stall      = (second.key && !second_has_key && key_req_valid && !second_limit)
-                          || (second_ends && cmd_valid);
-  assign second_go         = first_go && first_continue && second_available && !second_stall;
-  assign second_exec       = second_go && !second_limit && !second_fault;
+  assign second_limit   = (steps_q == 5'(STEP_LIMIT - 1));
+  assign next_word      = pc_q[0] ? even_word : odd_word;
+  assign next_available = pc_q[0] ? even_available : odd_available;
+  assign next_step      = judge_second(next_word.opcode, next_word.field[2:0], pc_q == 3'd6,
+                                       has_key_q || first.key, has_operation_q || first.operation);
+  assign target_step    = judge_second(target_info.opcode, target_info.value, target_info.last,
+                                       has_key_q, has_operation_q);
+
+  assign second_word      = first.jump ? target_word : next_word;
+  assign second_step      = first.jump ? target_step : next_step;
+  assign second_available = first.jump ? target_available : next_available;
+  assign second_value     = first.jump ? target_info.value : next_word.field[2:0];
+  assign second           = second_step.kind;
+  assign second_fault     = second_step.fault;
+  assign second_stall     = second_step.stall;
+  assign second_malformed = second_step.malformed;
+  assign second_done      = second_step.done;
+  assign second_go        = first_go && first_continue && second_available && !second_stall;
+  assign second_exec      = second_go && !second_limit && !second_fault;
 
   // Job end and its error, first error in execution order
   always_comb begin
@@ -303,9 +433,7 @@ module jrp_interp
   // Field capture
   // ==========================================================================
 
-  // A field is taken from the later of the two words that carry it. The
-  // later word is on the odd port when pc is even, and on the even port when
-  // pc is odd.
+  // A field is taken from the later of the two words that carry it
   logic  key_issue;
   logic  operation_load;
   logic  store_load;
@@ -320,17 +448,16 @@ module jrp_interp
   assign store_load     = (first_exec && first.store) || (second_exec && second.store);
   assign table_load     = (first_exec && first.table_fetch) || (second_exec && second.table_fetch);
 
-  assign key_word       = ((second_exec && second.key) ^ pc_q[0]) ? odd_word : even_word;
-  assign operation_word = ((second_exec && second.operation) ^ pc_q[0]) ? odd_word : even_word;
-  assign store_word     = ((second_exec && second.store) ^ pc_q[0]) ? odd_word : even_word;
-  assign table_word     = ((second_exec && second.table_fetch) ^ pc_q[0]) ? odd_word : even_word;
+  assign key_word       = (second_exec && second.key) ? second_word : first_word;
+  assign operation_word = (second_exec && second.operation) ? second_word : first_word;
+  assign store_word     = (second_exec && second.store) ? second_word : first_word;
+  assign table_word     = (second_exec && second.table_fetch) ? second_word : first_word;
 
   // ==========================================================================
   // Control registers
   // ==========================================================================
 
   logic [1:0]      occupied_next;
-  logic [1:0][3:0] present_next;
   logic            fill_next;
 
   always_comb begin
@@ -389,12 +516,12 @@ module jrp_interp
       has_operation_q <= 1'b0;
       has_table_q     <= 1'b0;
     end else if (first_go) begin
-      if (first.jump) begin
-        pc_q <= first_value;
-      end else if (second_go && second.jump) begin
+      if (second_go && second.jump) begin
         pc_q <= second_value;
       end else if (second_go) begin
-        pc_q <= pc_q + 3'd2;
+        pc_q <= (first.jump ? first_value : pc_q + 3'd1) + 3'd1;
+      end else if (first.jump) begin
+        pc_q <= first_value;
       end else begin
         pc_q <= pc_q + 3'd1;
       end
