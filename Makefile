@@ -191,7 +191,7 @@ $(VIEWS)/jrp.gds: $(VIEW_BUILD)/final.gds
 	cp $< $@
 
 # Port slack of the block beside each Liberty view
-$(VIEWS)/jrp_%_ports.txt: $(VIEWS)/jrp_%.lib
+$(VIEWS)/jrp_%_ports.txt: $(VIEWS)/jrp_%.lib scripts/accept_top_reference.tcl scripts/scan_enable.tcl
 	BUILD_DIR=$(VIEW_BUILD) VIEW_CORNER=$* REFERENCE_OUT=$@ $(OPENROAD) -log $(VIEW_BUILD)/logs/ports_$*.log \
 	  scripts/accept_top_reference.tcl > $(VIEW_BUILD)/logs/ports_$*.out 2>&1 \
 	  || (tail -20 $(VIEW_BUILD)/logs/ports_$*.out; false)
@@ -647,8 +647,8 @@ CHECK_THREADS  ?= 4
 SIGNOFF_RUN     := signoff run signoff/jrp.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
 LAYOUT_CHECKS   := check-approved check-floorplan check-scan-final check-four-state-final \
                    check-hold-buffers check-clock-tree check-clock-detour check-cases check-simulation-cases \
-                   check-own-cases clock-image check-views accept-top check-accept-cases \
-                   strict-antenna strict-antenna-cases
+                   check-own-cases check-scan-enable check-scan-enable-cases clock-image check-views accept-top \
+                   check-accept-cases strict-antenna strict-antenna-cases
 FUNCTION_CHECKS := check-mutant-proofs check-reset-random check-reset-random-cases \
                    check-directed check-directed-cases check-jump-pairs check-jump-pairs-cases \
                    check-jump-pairs-vectors check-vectors check-vectors-cases check-credit-proof \

@@ -419,6 +419,14 @@ input and 0.095 ns for a north output at slow. The figures for the reset
 inputs, which the block bounds by a maximum delay, are not comparable with
 the block's.
 
+``scan_en`` is held at 0 in functional mode, so the timing model alone would
+give it no arc. Its setup and hold against ``core_clk`` and against
+``cfg_clk``, whose flops and clock gates it also enables, are found with that
+case analysis lifted, in the same way and with the same derates as the other
+inputs' arcs, and are added to both views. The port files give its slack
+against the bound of Section `Scan and test mode`_, together with that bound
+and its input delays, and the acceptance times it at the top in the same way.
+
 ``VDD`` and ``VSS`` are ``pg_pin`` groups at the corner's voltage, and every
 signal pin names them as its related supply pins. Every signal pin carries a
 ``max_transition``, taken from the pins that the port meets inside the block,
@@ -484,6 +492,16 @@ reset pins reach the flops directly and must be held high during shift and
 capture. ``test_mode`` is held at 0 in functional operation. The SRAM macros
 are outside the chains, their BIST inputs are tied low inside the block, and
 no memory test is provided.
+
+The 20 ns bound is the flow constraints' ``set_max_delay 20.0 -from
+scan_en``, counted from the edge of ``core_clk`` that launches ``scan_en``,
+with 20% of the clock's period as its input delay. ``make check-scan-enable``
+times it on the final layout in shift mode with the case analysis on
+``scan_en`` lifted, at the slow and fast corners with the parasitics of each
+corner's view. It fails when a scan flop or clock gate is reached after the
+bound or is not timed from ``scan_en``. The endpoint count, the worst slack
+and the delay from the pin to the last enable at each corner are those that
+this check reports on the final layout.
 
 Estimates
 =========

@@ -118,6 +118,54 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 close $handle
 
 # ----------------------------------------------------------------------------
+# scan_en arcs
+# ----------------------------------------------------------------------------
+
+# The functional constraints hold scan_en at 0, so write_timing_model gives it
+# no arc. Its setup and hold against each clock are found here as that command
+# finds them for other inputs (delay from the pin, less the clock latency,
+# plus the check), but with the constraints' derates, and
+# scripts/liberty_view.py adds them to the view. Lifting the case analysis
+# for the whole model would also change the clock-to-output arcs, since the
+# scan flops' clock-to-Q arcs depend on SCE.
+set scan_enable [get_ports scan_en]
+set scan_value [sta::pin_case_logic_value [sta::get_port_pin $scan_enable]]
+unset_case_analysis $scan_enable
+set added_arcs $build/reports/views_${corner}_added_arcs.txt
+set handle [open $added_arcs w]
+foreach clock [all_clocks] {
+  set clock_name [get_full_name $clock]
+  set_input_delay 0.0 -clock $clock $scan_enable
+  foreach {check side} {setup max hold min} {
+    foreach edge {rise fall} {
+      set worst {}
+      foreach path_end [find_timing_paths -${edge}_from $scan_enable -path_delay $side \
+                          -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[get_full_name [$path_end target_clk]] ne $clock_name} {
+          continue
+        }
+        if {![$path_end is_check]} {
+          utl::error FLW 126 "scan_en reaches [get_full_name [$path_end pin]] on $clock_name by no register check"
+        }
+        set delay [$path_end data_arrival_time]
+        set latency [$path_end target_clk_delay]
+        set value [expr {$check eq "setup" ? $delay - $latency : $latency - $delay}]
+        set value [expr {1e9 * ($value + [$path_end margin])}]
+        if {$worst eq "" || $value > $worst} {
+          set worst $value
+        }
+      }
+      if {$worst ne ""} {
+        puts $handle [format "arc scan_en %s %s %s %.6f" $clock_name $check $edge $worst]
+      }
+    }
+  }
+  unset_input_delay -clock $clock $scan_enable
+}
+close $handle
+set_case_analysis $scan_value $scan_enable
+
+# ----------------------------------------------------------------------------
 # Derated port arcs
 # ----------------------------------------------------------------------------
 
@@ -193,7 +241,7 @@ foreach macro $macros {
   lappend libraries $build/kit/${macro}_$macro_corner.lib
 }
 set view $build/views/jrp_$corner.lib
-set summary [exec python3 scripts/liberty_view.py --view $view --facts $facts --arcs $arcs \
+set summary [exec python3 scripts/liberty_view.py --view $view --facts $facts --arcs $arcs --added-arcs $added_arcs \
   --constraints $build/reports/views_${corner}_held.sdc --report $build/reports/views_${corner}_limits.txt \
   {*}$libraries]
 utl::info FLW 83 $summary

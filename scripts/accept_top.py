@@ -21,6 +21,11 @@ CFG_PORTS = ["csr_*", "cfg_rst_n", "scan_in[[]7]", "scan_out[[]7]"]
 # are not the same quantity and are not compared
 RESETS = ["core_rst_n", "cfg_rst_n"]
 
+# scan_en is held constant in functional mode. The views carry its setup and
+# hold, and the port files its figure against the flow constraints' bound,
+# which the top applies too.
+SCAN_ENABLE = "scan_en"
+
 # Tolerance between the top's port slack and the block's own (Cassowary-JRP
 # Specification, Section Timing views). The views count the budget's drive
 # once more. An input's values already hold the block's own sg13g2_buf_2, and
@@ -139,6 +144,25 @@ def write_constraints(path, ports, budgets, periods, uncertainty, reference):
     # Resets as in the block's constraints, a bound from the pin and no hold
     lines.append("set_max_delay 5.0 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]")
     lines.append("set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]")
+
+    # scan_en with the bound and input delays that the block's port files give
+    # it, the late slow and early fast reference arrival added as for a
+    # budget. The clocks are asynchronous, so it keeps no hold check against
+    # the clock that does not launch it, as in the block.
+    bound = reference.get(("slow", f"{SCAN_ENABLE}_max_delay"))
+    if bound is not None:
+        launching = set()
+        for (corner, name), value in sorted(reference.items()):
+            match = re.fullmatch(rf"{SCAN_ENABLE}_input_(max|min)_(\w+)", name)
+            if not match or corner != ("slow" if match.group(1) == "max" else "fast"):
+                continue
+            side, clock = match.groups()
+            arrival = value + reference[(corner, f"{'late' if side == 'max' else 'early'}_{clock}")]
+            lines.append(f"set_input_delay -clock {clock} -{side} {arrival:.4f} -add_delay [get_ports {{{SCAN_ENABLE}}}]")
+            launching.add(clock)
+        lines.append(f"set_max_delay {bound:.4f} -from [get_ports {{{SCAN_ENABLE}}}]")
+        for clock in sorted(set(periods) - launching):
+            lines.append(f"set_false_path -hold -from [get_ports {{{SCAN_ENABLE}}}] -to [get_clocks {clock}]")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return constrained
@@ -183,12 +207,14 @@ def main():
     budgets, periods, uncertainty = port_budgets()
     capacitance = {}
     clock_to_output = {}
+    scan_arcs = {}
     for corner in CORNERS:
         with open(os.path.join(arguments.views, f"jrp_{corner}.lib")) as handle:
             text = handle.read()
         for match in re.finditer(r'pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*(input|output)\s*;[^{}]*?\bcapacitance\s*:\s*([0-9.]+)',
                                  text):
             capacitance[(corner, match.group(1))] = float(match.group(3))
+        scan_arcs[corner] = re.search(rf'pin\("{SCAN_ENABLE}"\)\s*\{{[^{{}}]*timing\(\)\s*\{{\s*related_pin', text) is not None
         for match in re.finditer(r'pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*output\s*;', text):
             body = text[match.end():text.find("\n    pin(", match.end())]
             for table in re.finditer(r'cell_(?:rise|fall)\(\w+\)\s*\{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)', body):
@@ -197,6 +223,13 @@ def main():
                 clock_to_output.setdefault((corner, match.group(1)), []).append((axis, values))
         print(f"tolerance {corner}: {DRIVE_SLOPE[corner]:.2f} ns/pF times an input's pin capacitance, or an "
               f"output's table from its pin capacitance to that plus its load, plus {ROUNDING:.3f} ns")
+    bounded = [corner for corner in CORNERS if (corner, f"{SCAN_ENABLE}_max_delay") in reference]
+    if any(scan_arcs.values()) or bounded:
+        if sorted(bounded) != sorted(CORNERS) or not all(scan_arcs.values()):
+            failures.append(f"{SCAN_ENABLE} has arcs in the views at {[c for c, arc in scan_arcs.items() if arc]} "
+                            f"and a bound in the port files at {bounded}, so it cannot be compared at every corner")
+    else:
+        print(f"NOTE {SCAN_ENABLE} has no arc in the views and no bound in the port files, so the top does not time it")
     constraints = os.path.join(arguments.out, "top.sdc")
     constrained = write_constraints(constraints, ports, budgets, periods, uncertainty, reference)
     print(f"{len(ports)} signal pins in {lef}, {constrained} with a port budget")
@@ -251,7 +284,7 @@ def main():
                 difference = top_value - block_value
                 group = name.split("[")[0]
                 for prefix in ("s_desc_", "m_axi_", "dsp_", "sts_", "m_cpl_", "csr_", "scan_"):
-                    if name.startswith(prefix):
+                    if name.startswith(prefix) and name != SCAN_ENABLE:
                         group = prefix
                 key = (corner, group)
                 old = worst.get(key, (None, None, 0.0, 0))

@@ -423,7 +423,9 @@ foreach corner {slow fast} {
 }
 
 # Timed before routing, so that the top wires stay ideal: the budgets cover
-# everything outside the block and the top port stands for the block pin
+# everything outside the block and the top port stands for the block pin.
+# scan_en reaches setup arcs on both clocks, so the worst of all path groups
+# is taken.
 read_sdc $::env(ACCEPT_SDC)
 set handle [open $out/ports.txt w]
 puts $handle [format "%-8s %-20s %s" corner name value]
@@ -432,7 +434,7 @@ foreach {corner side} {slow max fast min} {
     set port [get_full_name $object]
     set through [expr {[get_property $object direction] eq "input" ? "-from" : "-to"}]
     set ends [find_timing_paths $through $object -path_delay $side -group_path_count 1 \
-      -endpoint_path_count 1 -scenes $corner]
+      -endpoint_path_count 1 -sort_by_slack -scenes $corner]
     set slack none
     if {[llength $ends]} {
       set slack [format %.4f [expr {1e9 * [[lindex $ends 0] slack]}]]

@@ -61,6 +61,9 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
 set side [expr {$corner eq "slow" ? "max" : "min"}]
 foreach object [get_ports *] {
   set port [get_full_name $object]
+  if {$port eq "scan_en"} {
+    continue
+  }
   set direction [get_property $object direction]
   set through [expr {$direction eq "input" ? "-from" : "-to"}]
   set ends [find_timing_paths $through $object -path_delay $side -group_path_count 1 -endpoint_path_count 1]
@@ -70,5 +73,28 @@ foreach object [get_ports *] {
   }
   puts $handle [format "%-8s %-20s %s" $corner $port $slack]
 }
+
+# ----------------------------------------------------------------------------
+# scan_en against the flow bound
+# ----------------------------------------------------------------------------
+
+# The case analysis on scan_en is lifted last, so that the figures above stay
+# functional. Its bound and input delays are written beside its figure, so
+# that the top times it alike.
+source scripts/scan_enable.tcl
+unset_case_analysis [get_ports scan_en]
+set applied [scan_enable::apply_flow_constraints $flow_sdc]
+puts $handle [format "%-8s %-20s %.4f" $corner scan_en_max_delay [dict get $applied bound]]
+foreach input [dict get $applied inputs] {
+  lassign $input input_side clock value
+  puts $handle [format "%-8s %-20s %.4f" $corner scan_en_input_${input_side}_$clock $value]
+}
+set ends [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
+  -sort_by_slack]
+set slack none
+if {[llength $ends]} {
+  set slack [format %.4f [expr {1e9 * [[lindex $ends 0] slack]}]]
+}
+puts $handle [format "%-8s %-20s %s" $corner scan_en $slack]
 close $handle
 utl::info ACC 10 "port slack at $corner written to $output"

@@ -18,9 +18,12 @@ MACROS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
 TOP_METAL2 = 134
 
 # Ports whose functional-mode timing is fixed by the constraints rather than
-# by a budget: constants by case analysis, resets by a bound from the pin
-STATIC_INPUTS = ["scan_en", "test_mode"]
+# by a budget: test_mode by case analysis, resets by a bound from the pin.
+# scan_en is held by case analysis too, but the views carry its setup and
+# hold against both clocks, since its flops and clock gates are on both.
+STATIC_INPUTS = ["test_mode"]
 RESETS = ["core_rst_n", "cfg_rst_n"]
+SCAN_ENABLE = "scan_en"
 CLOCKS = ["core_clk", "cfg_clk"]
 CFG_PORTS = ["csr_*", "cfg_rst_n", "scan_in[[]7]", "scan_out[[]7]"]
 
@@ -182,6 +185,7 @@ def liberty_pins(text):
                 re.findall(r'(?:related_pin\s*:\s*"([^"]+)";\s*)?timing_type\s*:\s*(\w+)', body)]
         pins[match.group(1)] = {
             "direction": re.search(r"direction\s*:\s*(\w+)", body).group(1),
+            "body": body,
             "arcs": arcs,
             "capacitance": re.search(r"\n\s*capacitance\s*:", body) is not None,
             "max_transition": re.search(r"max_transition\s*:", body) is not None,
@@ -266,6 +270,15 @@ def check_liberty(findings, views, corner, signals):
         if name in CLOCKS:
             if not {"min_clock_tree_path", "max_clock_tree_path"} <= set(kinds):
                 faults["insertion delay"].append(name)
+        elif name == SCAN_ENABLE:
+            needed = {(kind, clock) for kind in ("setup_rising", "hold_rising") for clock in CLOCKS}
+            groups = re.findall(r'timing\(\)\s*\{\s*related_pin\s*:\s*"(\w+)";\s*timing_type\s*:\s*(\w+);'
+                                r'\s*rise_constraint\(scalar\)\s*\{\s*values\("[-0-9.]+"\);\s*\}'
+                                r'\s*fall_constraint\(scalar\)\s*\{\s*values\("[-0-9.]+"\);\s*\}', pin["body"])
+            complete = {(kind, clock) for clock, kind in groups}
+            if not needed <= complete:
+                faults["setup and hold"].append(f"{name} without a rising and falling "
+                                                f"{', '.join(sorted(f'{kind} on {clock}' for kind, clock in needed - complete))}")
         elif pin["direction"] == "input" and name not in unread and name not in STATIC_INPUTS:
             needed = {"setup_rising"} if name in RESETS else {"setup_rising", "hold_rising"}
             related = {kinds.get(kind) for kind in needed}

@@ -34,3 +34,26 @@ check-own-cases: $(FINAL_ODB)
 	  --corners slow --threads $(THREADS) --out $(SCRATCH)/unlimited_clock_slew > $(SCRATCH)/unlimited_clock_slew.txt 2>&1
 	@grep "FAIL func/slow core_clk: no clock-path slew limit in the constraints" $(SCRATCH)/unlimited_clock_slew.txt
 	@echo "check-own-cases: every bad case failed for its planted reason, as it must"
+
+# ----------------------------------------------------------------------------
+# scan_en on the final layout
+# ----------------------------------------------------------------------------
+
+.PHONY: check-scan-enable check-scan-enable-cases
+
+# Shift mode with scan_en free and the flow constraints' bound, on each
+# corner's hand-off parasitics
+check-scan-enable: $(FINAL_ODB) $(KIT_VIEWS) $(VIEWS)/jrp_slow.spef $(VIEWS)/jrp_fast.spef
+	$(PYTHON) scripts/scan_enable.py --odb $(FINAL_ODB) --views $(VIEWS) --build $(BUILD) --threads $(THREADS) \
+	  --out $(BUILD)/reports/scan_enable
+
+# A 1 ns bound, which the scan_en tree cannot meet, and parasitics that are not there
+check-scan-enable-cases: $(FINAL_ODB) $(KIT_VIEWS) $(VIEWS)/jrp_slow.spef
+	@mkdir -p $(SCRATCH)
+	@! $(PYTHON) scripts/scan_enable.py --odb $(FINAL_ODB) --views $(VIEWS) --build $(BUILD) --corners slow \
+	  --bound 1.0 --threads $(THREADS) --out $(SCRATCH)/scan_enable_tight > $(SCRATCH)/scan_enable_tight.txt 2>&1
+	@grep -m 1 "FAIL slow: scan_en reaches .* against the bound of 1.000 ns" $(SCRATCH)/scan_enable_tight.txt
+	@! $(PYTHON) scripts/scan_enable.py --odb $(FINAL_ODB) --views $(SCRATCH)/no_views --build $(BUILD) \
+	  --corners slow --out $(SCRATCH)/scan_enable_missing > $(SCRATCH)/scan_enable_missing.txt 2>&1
+	@grep "FAIL missing $(SCRATCH)/no_views/jrp_slow.spef" $(SCRATCH)/scan_enable_missing.txt
+	@echo "check-scan-enable-cases: the tight bound and the missing parasitics failed, as they must"

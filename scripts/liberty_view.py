@@ -17,6 +17,7 @@ def parse_arguments():
     parser.add_argument("--facts", required=True, help="supplies, ports and the pins on their nets")
     parser.add_argument("--constraints", required=True, help="the constraints as the timer holds them")
     parser.add_argument("--arcs", required=True, help="each port's arc change under the derates")
+    parser.add_argument("--added-arcs", required=True, help="setup and hold arcs that the timing model leaves out")
     parser.add_argument("--report", help="derivation of every pin's limit")
     parser.add_argument("libraries", nargs="+", help="cell and macro Liberty of the corner")
     return parser.parse_args()
@@ -334,6 +335,47 @@ def derate_arcs(text, arcs):
     return "".join(pieces), used
 
 
+# ----------------------------------------------------------------------------
+# Added arcs
+# ----------------------------------------------------------------------------
+
+# Setup and hold values found outside write_timing_model, already derated,
+# each with a rising and a falling value for its pin and clock
+def read_added_arcs(path):
+    groups = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 6 or fields[0] != "arc" or fields[3] not in ("setup", "hold") \
+                    or fields[4] not in ("rise", "fall"):
+                fail(f"{path}: line not understood: {line.strip()}")
+            _, name, clock, check, edge, value = fields
+            groups.setdefault((name, clock, check), {})[edge] = float(value)
+    for key, edges in groups.items():
+        if set(edges) != {"rise", "fall"}:
+            fail(f"{path}: the {key[2]} arc of {key[0]} on {key[1]} has no {({'rise', 'fall'} - set(edges)).pop()} value")
+    return groups
+
+
+def add_arcs(text, groups):
+    for (name, clock, check), edges in groups.items():
+        match = re.search(rf'\n([ \t]*)pin\("{re.escape(name)}"\)\s*\{{', text)
+        if match is None:
+            fail(f"the view has no pin {name} for its added arcs")
+        body = group_body(text, match.end() - 1)
+        kind = f"{check}_rising"
+        if re.search(rf'related_pin\s*:\s*"{re.escape(clock)}";\s*timing_type\s*:\s*{kind}\b', body):
+            fail(f"pin {name} already has a {kind} arc on {clock}")
+        pad = match.group(1) + "  "
+        lines = [f"{pad}timing() {{", f"{pad}  related_pin : \"{clock}\";", f"{pad}  timing_type : {kind};"]
+        for edge in ("rise", "fall"):
+            lines += [f"{pad}  {edge}_constraint(scalar) {{", f"{pad}    values(\"{edges[edge]:.5f}\");", f"{pad}  }}"]
+        lines.append(f"{pad}}}")
+        closing = text.rfind("\n", 0, match.end() + len(body)) + 1
+        text = text[:closing] + "\n".join(lines) + "\n" + text[closing:]
+    return text
+
+
 def main():
     arguments = parse_arguments()
     supplies, ports = read_facts(arguments.facts)
@@ -347,6 +389,8 @@ def main():
         text = handle.read()
     arcs = read_arcs(arguments.arcs)
     text, used = derate_arcs(text, arcs)
+    added = read_added_arcs(arguments.added_arcs)
+    text = add_arcs(text, added)
     with open(arguments.view, "w") as handle:
         handle.write(edit_view(text, supplies, limits, derates))
 
@@ -370,7 +414,8 @@ def main():
             moves.append(f"{check} {min(values):+.4f} to {max(values):+.4f} {unit}" if unit == "ns"
                          else f"clock-to-output {min(values):.4f} to {max(values):.4f} {unit}")
     print(f"{arguments.view}: supplies {', '.join(sorted(supplies))} as pg_pin, slew limits on {ranges}, "
-          f"derates {derate_text} in {len(used)} arcs ({', '.join(moves)})")
+          f"derates {derate_text} in {len(used)} arcs ({', '.join(moves)}), "
+          f"{len(added)} arcs added ({', '.join(f'{name} {check} on {clock}' for name, clock, check in added)})")
     return 0
 
 
