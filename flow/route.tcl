@@ -60,7 +60,22 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/re
 # violations for a second detailed route. Diodes now also go on the final
 # global route, with a ratio margin of 30: on that run's database this found
 # 62 nets and inserted 9 diodes (setup +0.056 ns, hold +0.045 ns at fast after).
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+#
+# On the netlist of release 1.5 the router's incremental state, rebuilt from
+# the stored guides, stopped repair_antennas with GRT-0228 (an edge usage of
+# 65535, an unsigned count taken below zero) after it had inserted its
+# diodes. The design is then routed globally again in full, which rebuilds
+# that state, and the repair is run once more.
+if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30} message]} {
+  utl::warn FLW 124 "repair_antennas stopped on the incremental route ($message); routing globally again"
+  global_route -congestion_report_file $build/reports/route_reroute_congestion.rpt
+  if {[file exists $build/reports/route_reroute_congestion.rpt]} {
+    utl::error FLW 125 "the second global route has overflow ($build/reports/route_reroute_congestion.rpt)"
+  }
+  estimate_parasitics -global_routing
+  report_corner_timing global_route_rerouted
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+}
 check_placement -verbose
 
 set route_arguments [list -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1]
