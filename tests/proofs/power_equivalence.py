@@ -81,6 +81,22 @@ MACRO_PINS = {
 }
 
 # ----------------------------------------------------------------------------
+# Function changed on purpose
+# ----------------------------------------------------------------------------
+
+# A unit whose function was changed on purpose after release 1.2 is proved
+# with the change switched off by a one-line edit, so that the rest of the
+# unit is still proved equal to release 1.2. The controls prove that the
+# unit differs with the change left on.
+SWITCHED_OFF = {
+    "jrp_interp": {
+        "change": "JUMP pairs",
+        "find": r"^( *assign second_go *= )first_go && first_continue",
+        "replace": r"\1first_go && !first.jump && first_continue",
+    },
+}
+
+# ----------------------------------------------------------------------------
 # Controls
 # ----------------------------------------------------------------------------
 
@@ -658,6 +674,11 @@ def main():
 
     proofs = []
     if arguments.control:
+        for unit, switch in SWITCHED_OFF.items():
+            if arguments.units and unit not in arguments.units:
+                continue
+            proofs.append(equivalence(unit, rtl, "DIFFERS", f"{unit} control {switch['change']} left on",
+                                      f"control_{unit}_on"))
         for name, control in CONTROLS.items():
             unit = control["unit"]
             if arguments.units and unit not in arguments.units:
@@ -689,7 +710,18 @@ def main():
                 failed += 1
                 continue
             reason = reasons.get(unit, "equal to release 1.2, proved as asked")
-            proofs.append(equivalence(unit, rtl, "PROVED", f"{unit} ({reason})"))
+            if unit in SWITCHED_OFF:
+                switch = SWITCHED_OFF[unit]
+                label = f"{unit} ({reason}, {switch['change']} switched off)"
+                try:
+                    text = apply_edit((rtl / f"{unit}.sv").read_text(), switch, label)
+                except RuntimeError as error:
+                    print(f"FAIL  {error}")
+                    failed += 1
+                    continue
+                proofs.append(equivalence(unit, rtl, "PROVED", label, f"{unit}_switched_off", text))
+            else:
+                proofs.append(equivalence(unit, rtl, "PROVED", f"{unit} ({reason})"))
             for name in READERS.get(unit, []):
                 proofs.append(reader(name, unit, rtl, "PROVED", f"{name} ignores {unit}'s qualified outputs"))
             for taken, needed, producer in assumptions(rtl, unit):

@@ -145,7 +145,7 @@ Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: lock, design, bench, coverage and mutants, then synthesis through global placement with its checks and `signoff run --early`, the top-level acceptance, the directed cases, the vectors and the credit-counter proof |
+| `make ci` | The test command of CI: lock, design, bench, coverage and mutants, then synthesis through global placement with its checks and `signoff run --early`, the top-level acceptance, the directed cases, the JUMP-pair check's cases and vectors, the vectors and the credit-counter proof |
 | `make route` | Synthesis, floorplan, scan, power grid, placement, clock trees, global and detailed routing |
 | `make route finish gds` | The final database and GDS |
 | `make views` | The hand-off views, from the final database |
@@ -154,9 +154,11 @@ Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `
 | `make accept-top check-accept-cases` | The top level takes the committed abstract and timing views (in CI), and fails on two bad abstracts, on chip straps that break TM2.bR and on views with nominal clock-to-output |
 | `make check-reset-random check-reset-random-cases` | Resets from a random start state at the minimum length (in CI), and the same runs failing on a lost reset |
 | `make check-directed check-directed-cases` | The directed cases `errors`, `enable_held`, `reset_window` and `credit_wrap` at seeds 1 and 3 on the RTL (in CI), and `+test=credits` failing on release 1.1's wrapping counter, which a one-line edit restores |
+| `make check-jump-pairs check-jump-pairs-cases check-jump-pairs-vectors` | The rate of five command lists with JUMPs on cache and key hits, failing over 4.0 cycles per job (in `make signoff`); the check failing on an interpreter whose JUMP runs alone, and the case's vectors equal to the model's (both in CI) |
+| `make check-scan-enable check-scan-enable-cases` | `scan_en` against its 20 ns bound on the final layout, slow and fast, in shift mode with the case analysis lifted (in `make signoff`); the check failing on a 1 ns bound and on missing parasitics |
 | `make check-vectors check-vectors-cases` | The model's self-test, and its vectors equal to the committed ones byte for byte; the comparison failing on a changed and on a missing vector file (in CI) |
 | `make check-credit-proof` | Proof that the credit counters equal a counter written from the specification's rules in every reachable state, and that release 1.1's counter and one that adds a pulse to a load differ from it (in CI, about 15 s) |
-| `make check-power-equivalence` | Proofs that every unit changed since release 1.2 equals release 1.2's at its ports in functional mode, and that seven control edits differ (in CI, about 3 min) |
+| `make check-power-equivalence` | Proofs that every unit changed since release 1.2 equals release 1.2's at its ports in functional mode, the interpreter with its JUMP pairs switched off by a one-line edit, and that eight control edits differ (in CI, about 3 min) |
 | `make power-breakdown` | The sign-off's workload power by unit, kind, clock gate and pin (`POWER_SIGNOFF` and `POWER_NETLIST` choose the run); `make check-power-breakdown-cases` shows it failing on a cut power table |
 | `make probe-power PROBE_STAGE=cts` | An estimate of the workload power of a stage's database before routing, from a simulation of its netlist (a probe for ranking ideas; the sign-off's power check gives the release figure); `make probe-power-cases` shows it failing without activity and with too few pins annotated |
 | `make strict-antenna strict-antenna-cases` | The per-layer diode variant of the kit's antenna deck on the final GDS, generated at run time, with each flagged gate's ratio, pin and net (in `make signoff`), and the check failing on five bad inputs |
@@ -166,7 +168,7 @@ Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `
 | `make clock-image` | Draws `doc/clock_tree.png` from the final database |
 | `make commit-views` | Copies the built hand-off views into `views/`, which are generated files |
 | `make model` | Both Murphi models (outside CI) |
-| `python3 model/make_vectors.py` | Regenerates the test vectors in `tests/cases/` |
+| `python3 model/make_vectors.py` | Regenerates the test vectors in `tests/cases/`; `python3 model/make_vectors.py --out tests/jump_pairs jump_pairs` those of the JUMP-pair case |
 
 Build results go to `build/`, which may be a link to a cache folder. Every result is rebuilt from the
 committed files.
