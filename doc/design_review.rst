@@ -967,3 +967,47 @@ bench``. The findings are listed in the following table.
        every chain still shifts.
      - Hold at fast in the sign-off; ``make check-hold-buffers``; ``make
        check-scan-final``
+
+Release 1.5 review findings
+===========================
+
+Release 1.5 keeps the 160 MHz grade, outline and pins of release 1.4 and
+mends three faults found in it, given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 70
+     - A JUMP first in an execution pair ran alone, because the second word
+       was always word pc + 1. Lists of 8 executed steps with such JUMPs
+       took 6.0 and 5.0 cycles a job on cache and key hits, against 4.
+     - Serious
+     - The JUMP's target is the second word of its pair, with its opcode
+       and value held a cycle ahead for every stored word. A JUMP in word 0
+       still pairs only with a target in words 0 to 5 at the full rate
+       (Specification, Section Throughput), so one of the three lists
+       stays at 5.0 cycles a job.
+     - ``make check-jump-pairs``, ``make check-jump-pairs-cases``
+   * - 71
+     - The clock tree check read one nominal extraction at every corner, so
+       no clock-path slew was measured at the slow corner's maximum RC, and
+       the ECO stage left every net behind a clock gate and the trim pads
+       unjudged.
+     - Serious
+     - Each corner is timed on its own extraction, and the ECO stage mends
+       every tree net over 145 ps at slow, gated nets by shedding load.
+     - ``make check-clock-tree``, ``make check-own-cases``
+   * - 72
+     - ``scan_en`` was timed against its 20 ns bound only before detailed
+       routing, and the views gave it no arc.
+     - Serious
+     - ``make check-scan-enable`` times it on the final layout at slow and
+       fast, and the views carry its setup and hold against both clocks.
+     - ``make check-scan-enable``, ``make check-scan-enable-cases``,
+       ``make check-views``, ``make accept-top``

@@ -857,6 +857,37 @@ Power budget of the 160 MHz grade), and the total stays within 60 mW by
 1.3's 1,570. The clock network draws less because the grade's tree has no
 delay chains and smaller buffers above the gates.
 
+Release 1.5
+===========
+
+Change
+------
+
+Release 1.5 keeps the 160 MHz grade, the outline, the pins and every
+target of release 1.4, and mends three faults in one layout (Cassowary-JRP
+Design Review Record, findings 70 to 72).
+
+* A JUMP first in an execution pair now runs with its target, so a list of
+  at most 8 executed steps fits in 4 cycles (Cassowary-JRP Specification,
+  Section Throughput). The target's opcode and value are held in flops a
+  cycle ahead for every word of both line buffers. A JUMP in word 0 pairs
+  only with a target in words 0 to 5 at the full rate, because the line's
+  last beat arrives in the job's first cycle, so a list that starts with
+  JUMP 7 still takes 5.000 cycles a job (``make check-jump-pairs``). The
+  hit latency stays 9 cycles. The change adds 3,274 synthesized cells
+  (47,736), and the netlist fills 54.3% of the frozen core.
+* The clock tree check times each corner on its own extraction (slow at
+  1.12 and fast at 0.88 times the nominal capacitance), and the ECO stage
+  mends every tree net over 145 ps at slow, nets behind clock gates and
+  the pads included.
+* ``make check-scan-enable`` times ``scan_en`` against its 20 ns bound on
+  the final layout at slow and fast, and the views carry its setup and
+  hold against both clocks.
+
+The route stage also routes the design globally again when
+``repair_antennas`` stops on the incremental route (GRT-0228, met on a
+trial layout of the new netlist; run record Release 1.5 runs).
+
 Known weaknesses
 ================
 

@@ -3,19 +3,19 @@ jrp,bench_cycles_per_job,4
 jrp,bench_full_window_cycles_per_job,4
 jrp,bench_hit_latency_cycles,9
 jrp,bench_long_table_read_cycles_per_job,6.288
-jrp,cell_area_um2,1.31015e+06
+jrp,cell_area_um2,1.36406e+06
 jrp,core_area_um2,3.23446e+06
 jrp,die_area_um2,3.3159e+06
-jrp,excepted_endpoints,3914
+jrp,excepted_endpoints,3942
 jrp,exceptions,10
-jrp,hold_slack_ns,0.020956
+jrp,hold_slack_ns,0.018721
 jrp,max_delays_ns,51.25
 jrp,period_ns,6.25
-jrp,power_mw,59.7285
-jrp,setup_slack_ns,-0.033262
-jrp,synth_cells,44462
-jrp,timed_endpoints,53204
-jrp,wire_length_um,4.8614e+06
+jrp,power_mw,61.6223
+jrp,setup_slack_ns,0.028831
+jrp,synth_cells,47708
+jrp,timed_endpoints,53696
+jrp,wire_length_um,5.04242e+06
 jrp_credit_eco,bench_cycles_per_job,4
 jrp_credit_eco,bench_full_window_cycles_per_job,4
 jrp_credit_eco,bench_hit_latency_cycles,9

@@ -19,38 +19,53 @@ clock distribution, drawn by `scripts/clock_image.py` from the same database, is
 
 ## Status
 
-Release 1.4, the 160 MHz grade, is **not signed off**: setup misses by **0.033 ns** at slow in functional
-mode on 3 interpreter endpoints after three attempts, and that item stays open in `signoff/pending`
-(`jrp:slack`). Every other target that a check judges holds at 6.25 ns, power among them (59.7 mW
-against 60 mW, with the SRAM accesses counted). The figures below come from the release run of
-**3604f3f**: `make signoff THREADS=8` in a clean clone beside the project folder with an empty build
-folder, 29 to 30 December 2026, 19,136 s (5 h 19 min). Its sign-off gave **SIGNOFF OPEN** with 28
-checks passed, the lock among them, and two open, both on that commit's pending list: `slack`, and
-`rebuilt`, because the views of the release were not yet committed. Of the 29 steps of `make signoff`,
-28 passed; `accept-top` failed on the views committed in that checkout, which were still release 1.3's.
-The run's views were then committed (2525c71), `make accept-top` passed on them, and `signoff run signoff/jrp.toml
---release` on that build, from a clone of 392bcab beside the project folder, gave **SIGNOFF FAIL** with 30
-checks passed, the lock, the rebuilt views and the record among them, and only `slack` failed, as the
-release bars allow no open item (1,593 s). CI (`.ci/run` with an empty environment and
-`THREADS=4`, in a clone of 392bcab) passed in 30 min, with the release sign-off running beside it.
+Release 1.5, the 160 MHz grade, is **not signed off**. Its release run, `make signoff THREADS=8` of
+**3e191fa** in a clean clone beside the project folder with an empty build folder (the clone brought to
+ba8941f during the build, which changes a proof script and this README only), 30 to 31 December 2026,
+build 9,514 s, gave **SIGNOFF FAIL** with 27 checks passed. Setup is now met (+0.0288 ns at slow) and
+`jrp:slack` is no longer pending. Three checks failed: `goals` on power (**61.622 mW** against 60 mW),
+`rebuilt` because the run's views were not yet committed (they are committed now, from that run), and
+`slack` only because its pending row had nothing left to excuse. Of the own checks, these failed:
+`check-clock-tree` (27 `core_clk` tree pins over 160 ps at slow, worst 0.241 ns at
+`u_cpl_tracker.g_entry[11].u_status_gate`, now measured on the slow extraction), `check-clock-detour`
+(16 clock connections round an SRAM, worst 778 um) and `check-jump-pairs` (5.000 cycles per job on the
+list that starts with JUMP 7). `signoff run --release` was not run on this build.
 
-Release 1.3, the 140 MHz grade, is **signed off**: SIGNOFF PASS with 31 checks under `--release` at
-1eeef01 on its release run of f948063, 47.3 mW. Built again from an empty build folder at 6dee4f5 it gave
-SIGNOFF PASS and every database and view equal by MD5 but for time stamps and one stored id list (run
-record Release 1.3 rebuilt from an empty build).
+Release 1.4 is built from 3604f3f (setup -0.033 ns, SIGNOFF FAIL under `--release` at 392bcab). Release
+1.3, the 140 MHz grade, is **signed off**: SIGNOFF PASS with 31 checks under `--release` at 1eeef01 on its
+release run of f948063, 47.3 mW.
 
-Open items, each in full in the Cassowary-JRP Release Notes (Section Known weaknesses):
+Open items of release 1.5:
 
-- Setup of release 1.4 (`jrp:slack`, pending): -0.033 ns on 3 paths from `u_interp.pc_q[0]` to the
-  interpreter's command register, about 30 gates and 5.5 ns of logic from the middle clock region to the
-  east one, where the 5% derate on the unshared clock path costs about 0.26 ns and the capture pads
-  already reach the latest register.
-- The `cfg_clk` register arrival spread of release 1.4: 0.549 ns at slow against an aim of about 0.3 ns
-  (release 1.3: 0.109 ns). No check judges the spread.
-- The cell count: 44,462 synthesized cells against the plan's 31,000 (Release Notes, Section Cell count).
+- Power 61.622 mW against 60 mW (release 1.4: 59.729 mW). The JUMP pairs added 3,246 synthesized cells
+  and 146 flops, and the ECO stage's clock slew repair sized up 21 tree buffers; the parts were not yet
+  broken down (`make power-breakdown` not run).
+- Clock-path slew at slow on its own extraction: 27 pins over 160 ps, on the tree of
+  `clock_region_east_2` and behind the status gate of window entry 11. The ECO stage sizes to
+  `sg13g2_buf_16` and still leaves these long nets over. A repeater stage for such nets was written and
+  tried on this run's routed database after the run; it is not in the flow and its result was not judged.
+- Clock detours round an SRAM (16 connections over 50 um, worst 778 um), new with this layout.
+- The JUMP limit: a JUMP in word 0 pairs only with a target in words 0 to 5 at the full rate, so a list
+  that starts with JUMP 7 takes 5.000 cycles per job (Cassowary-JRP Specification, Section Throughput).
+- The `cfg_clk` register spread (0.750 ns at slow in this run) and the cell count (47,708 synthesized
+  against the plan's 31,000).
 
-The following table gives each target of the specification against release 1.4's release run of 3604f3f
-and its own checks.
+The following table gives release 1.5's figures from that run where they were read; the rest of the
+table below it is release 1.4's (release run of 3604f3f) and was not updated.
+
+| Target | Limit | Release 1.5 (3e191fa) | State |
+|---|---|---|---|
+| Setup, every mode and corner | 0 ns | +0.0288 ns | met |
+| Hold, every mode and corner | 0 ns | +0.0187 ns | met |
+| Power (`power_mw`) | at most 60 mW | 61.622 mW | **open** |
+| Clock-path slew at every tree pin, each corner on its own extraction | 160 ps | 0.241 ns at slow (27 pins over); 0.131 ns at fast | **open** |
+| Clock detour round an SRAM | 50 um or less | 16 over, worst 778 um | **open** |
+| `scan_en` to every scan flop and clock-gate enable, final layout | 20 ns | 18.556 ns at slow (slack 1.444 ns), 12.038 ns at fast, 12,411 endpoints | met |
+| Rate of command lists with JUMPs (`make check-jump-pairs`) | at most 4.0 cycles per job | 5.000 (JUMP 7 in word 0), 4.000 on the other four lists | **open** |
+| Sustained rate, hit latency, rate at engine latency 255 | 4.0, 11, 4.0 | 4.000, 9, 4.000 (bench 16 of 16) | met |
+| Synthesized cells | about 31,000 planned | 47,708 | open |
+
+Release 1.4's table:
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
