@@ -5,14 +5,14 @@ descriptors from the job-ring DMA, looks up each job's shared descriptor in a 64
 command words, fetches missing keys and scatter-gather tables over a 128-bit AXI4 read port, and
 dispatches every job to one of eight cipher engines as a four-beat message. Engine status returns out of
 order and is retired in ring order as completion records. The block is implemented flat in IHP SG13G2
-with ten SRAM macros and the fab's approved cell list. Main is the 160 MHz grade, release 1.4 (`core_clk`
+with ten SRAM macros and the fab's approved cell list. Main is the 160 MHz grade, release 1.5 (`core_clk`
 at 6.25 ns); release 1.3 is the 140 MHz grade (7.142 ns), built from its own commit. Both have a 50 MHz
 register port (`cfg_clk`).
 
 ![Final layout of jrp, release 1.4](doc/layout.png)
 
 The picture is the final layout of release 1.4 (release run of 3604f3f; run record Release 1.4 release
-runs), drawn by `scripts/layout_image.py`. The descriptor-cache and prefetch macros form the west column,
+runs), not yet redrawn for release 1.5, drawn by `scripts/layout_image.py`. The descriptor-cache and prefetch macros form the west column,
 the key-store and record macros the east column, and the hit path runs west to east between them. Its
 clock distribution, drawn by `scripts/clock_image.py` from the same database, is in
 `doc/clock_tree.png`.
