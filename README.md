@@ -13,9 +13,9 @@ register port (`cfg_clk`).
 
 The picture is the final layout of release 1.4 (release run of 3604f3f; run record Release 1.4 release
 runs), not yet redrawn for release 1.5, drawn by `scripts/layout_image.py`. The descriptor-cache and prefetch macros form the west column,
-the key-store and record macros the east column, and the hit path runs west to east between them. Its
-clock distribution, drawn by `scripts/clock_image.py` from the same database, is in
-`doc/clock_tree.png`.
+the key-store and record macros the east column, and the hit path runs west to east between them. The
+clock distribution of release 1.5, drawn by `scripts/clock_image.py` from the final database of its
+release run (3e191fa), is in `doc/clock_tree.png`.
 
 ## Status
 
