@@ -1843,7 +1843,8 @@ one for the middle bands, five in all, each at the centre of its roots, and
 each branch drives the ``sg13g2_buf_16`` root buffers of its regions. Branch
 and region counts are held to the fanout limit of 8, or the stage stops
 (FLW-82, FLW-83). Every trunk and branch wire thus runs in the centre strip,
-and every net below a region root stays inside its region.
+and every net below a region root stays inside its region, the channel
+placement step below keeping the legalizer from moving a tree cell out.
 
 The tree builder then starts at ``core_clk``. It keeps the single-load
 trunk nets as placed, builds the leaf trees inside the regions with
@@ -1884,6 +1885,14 @@ its own delay model. The counts are those of release 1.0 (run of 1318d68).
        its loads split west to east into groups of at most 8, each behind a
        new ``sg13g2_buf_8``.
      - 10 added
+   * - Channel placement
+     - The legalizer puts a tree cell on the nearest free site, which can be
+       across the SRAM that bounds its channel. A buffer, pad or gate whose
+       registers all lie in one channel and that stands in another is
+       moved to the mean of its loads, within the channel's height, and
+       placed again, after the tree is built, after each trim round and
+       after the SRAM taps (FLW-128; FLW-129 warns of any left).
+     - CHANNEL_COUNT
    * - Clock-path slew
      - The resizer does not touch clock nets, so a tree pin over the
        clock-path limit less 15 ps (145 ps) is mended by sizing. A buffer

@@ -117,6 +117,94 @@ proc pin_region {iterm} {
   return [region_of {*}[pin_center $iterm]]
 }
 
+# A tree cell whose registers all lie in one channel must stand in that
+# channel. The legalizer puts a tree buffer on the nearest free site, which
+# can be across the SRAM that bounds the channel, and the wires to its loads
+# then run round the column's end: on the run of 3e191fa three buffers of
+# clock_region_east_2 stood 110 um above their channel, and their nets were
+# the ones over the clock-path slew limit and the detour limit.
+proc tree_cell_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_(buf_\d+|inv_\d+|slgcp_1)$} $master]} {
+    return ""
+  }
+  set iterm [$inst findITerm [expr {[string match sg13g2_slgcp_* $master] ? "GCLK" : "X"}]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+    return ""
+  }
+  return $iterm
+}
+
+proc sink_regions {net} {
+  set key [$net getName]
+  if {[dict exists $::sink_region_memo $key]} {
+    return [dict get $::sink_region_memo $key]
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set output [tree_cell_output [$iterm getInst]]
+    if {$output ne ""} {
+      lappend found {*}[sink_regions [$output getNet]]
+    } else {
+      lappend found [pin_region $iterm]
+    }
+  }
+  set found [lsort -unique $found]
+  dict set ::sink_region_memo $key $found
+  return $found
+}
+
+proc keep_tree_in_regions {stage} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 3} {incr round} {
+    set ::sink_region_memo [dict create]
+    set moved 0
+    foreach inst [$block getInsts] {
+      set output [tree_cell_output $inst]
+      if {$output eq ""} {
+        continue
+      }
+      set sinks [sink_regions [$output getNet]]
+      if {[llength $sinks] != 1 || [string match middle_* [lindex $sinks 0]]} {
+        continue
+      }
+      set own [region_of {*}[pin_center $output]]
+      if {$own eq [lindex $sinks 0] || [string match middle_* $own]} {
+        continue
+      }
+      # To the mean of its loads, inside the channel's height
+      set box [lrange [lindex $::regions [lsearch -index 0 $::regions [lindex $sinks 0]]] 3 6]
+      lassign $box x0 y0 x1 y1
+      set x 0
+      set y 0
+      set count 0
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [pin_center $iterm] pin_x pin_y
+          incr x $pin_x
+          incr y $pin_y
+          incr count
+        }
+      }
+      set inset [expr {round(5.0 * $::dbu)}]
+      set x [expr {$x / $count}]
+      set y [expr {max($y0 + $inset, min($y1 - $inset, $y / $count))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+    utl::info FLW 128 "channel placement, $stage, round $round: $moved clock tree cells brought back into the channel of their registers"
+    if {!$moved} {
+      return
+    }
+    detailed_placement
+  }
+  utl::warn FLW 129 "channel placement, $stage: clock tree cells still stand outside the channel of their registers"
+}
+
 foreach region $regions {
   lassign $region name mouth_x mouth_y x0 y0 x1 y1
   utl::info FLW 76 [format "clock region %-9s mouth %7.1f %7.1f  box %7.1f %7.1f %7.1f %7.1f" $name \
@@ -385,6 +473,7 @@ foreach port {core_clk cfg_clk} {
 }
 detailed_placement
 utl::info FLW 81 "$pulled clock buffers moved beside the gate or pin that drives them"
+keep_tree_in_regions "tree"
 
 # ----------------------------------------------------------------------------
 # Clock fanout
@@ -685,6 +774,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set before $pads
   trim $root_net $target 0.0
   detailed_placement
+  keep_tree_in_regions "trim round $round"
   estimate_parasitics -placement
   set delays {}
   foreach inst [$block getInsts] {
@@ -857,6 +947,7 @@ foreach item $buffers {
 }
 
 detailed_placement
+keep_tree_in_regions "SRAM taps"
 estimate_parasitics -placement
 
 repair_clock_slew taps

@@ -877,8 +877,56 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# A clock buffer taken a size up keeps its site, and the unchanged cells that
+# its wider footprint now covers move instead. Left to the legalizer, the
+# buffer itself went to the nearest free site: on the run of 3e191fa the
+# buffer behind the status gate of window entry 11 moved away from its gate,
+# which then drove the wire to it at 0.241 ns of slew at slow.
+set clock_kept {}
+set clock_made_room 0
+foreach name $changed_cells {
+  if {![dict exists $placement_before $name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set covered {}
+  set movable 1
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] >= [$box xMax] || [$other_box xMax] <= [$box xMin]
+        || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} {
+      continue
+    }
+    if {[lsearch -exact $locked $other] < 0} {
+      set movable 0
+      break
+    }
+    lappend covered $other
+  }
+  if {!$movable} {
+    continue
+  }
+  foreach other $covered {
+    $other setPlacementStatus PLACED
+    set index [lsearch -exact $locked $other]
+    set locked [lreplace $locked $index $index]
+    incr clock_made_room
+  }
+  $inst setPlacementStatus LOCKED
+  lappend clock_kept $inst
+}
+utl::info FLW 130 "[llength $clock_kept] resized clock buffers keep their sites, $clock_made_room cells moved aside"
 detailed_placement
-foreach inst $locked {
+foreach inst [concat $locked $clock_kept] {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
