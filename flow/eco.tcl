@@ -264,9 +264,12 @@ proc clock_loads {net} {
       if {[$output getNet] ne "NULL"} {
         lappend loads [list $iterm stage [$output getNet]]
       }
-    } else {
+    } elseif {[get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_register_clock]} {
       lappend loads [list $iterm register ""]
     }
+    # Any other load is no sink of the tree. An antenna diode on the trunk
+    # read as a register at 1.019 ns on a trial of 9a53c37, and the trim
+    # padded it and moved the latest register from 3.360 to 3.546 ns.
   }
   return $loads
 }
