@@ -296,6 +296,9 @@ def trace_clocks(netlist):
                 if not name:
                     clocks.other.append((f"port {pin}", clock))
                     continue
+                # An antenna diode on a clock net is no sink of the tree
+                if PHYSICAL.match(cell):
+                    continue
                 clocks.children[parent].append(name)
                 record = (clock, bank, parent)
                 if TREE_CELL.match(cell) and pin == "A":
@@ -313,8 +316,6 @@ def trace_clocks(netlist):
                 elif cell.startswith("RM_") and pin == "A_CLK":
                     clocks.sram[name] = record
                     clocks.pins.append(f"{name}.A_CLK")
-                elif PHYSICAL.match(cell):
-                    continue
                 else:
                     clocks.other.append((f"{name}/{pin} ({cell})", clock))
     return clocks
