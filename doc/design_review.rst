@@ -972,7 +972,8 @@ Release 1.5 review findings
 ===========================
 
 Release 1.5 keeps the 160 MHz grade, outline and pins of release 1.4 and
-mends three faults found in it, given in the following table.
+mends three faults found in it (70 to 72) and three found in its first
+release run (73 to 75), given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1011,3 +1012,29 @@ mends three faults found in it, given in the following table.
        fast, and the views carry its setup and hold against both clocks.
      - ``make check-scan-enable``, ``make check-scan-enable-cases``,
        ``make check-views``, ``make accept-top``
+   * - 73
+     - The legalizer put clock tree buffers on the nearest free site, across
+       the SRAM that bounds their channel, so their nets ran round the
+       column: 27 tree pins over 160 ps at slow and 16 detours over 50 um
+       in the release run of 3e191fa.
+     - Serious
+     - The clock tree stage brings every tree cell whose registers lie in
+       one channel back into it after each legalization.
+     - ``make check-clock-tree``, ``make check-clock-detour``
+   * - 74
+     - The ECO stage locked every unchanged cell, so a clock buffer taken a
+       size up was itself moved, 119 um from the gate that drives it on a
+       trial, and the gate's net went over the limit.
+     - Serious
+     - A resized clock buffer keeps its site and the cells it covers move
+       aside.
+     - ``make check-clock-tree``
+   * - 75
+     - The arrival trim gave every early register on a net shared with a
+       later subtree a pad of its own: 961 such pads, 728 of them beside a
+       register of the same net and count. Release 1.5 was 1.6 mW over its
+       60 mW power limit.
+     - Moderate
+     - Registers of one net that need the same number of pads share one
+       chain.
+     - the sign-off's ``power`` check

@@ -482,7 +482,7 @@ check-scan-final``, every chain shifted and compared on the final netlist).
      - ``cfg_clk``, 25 MHz
      - 93 flops
 
-The 11,769 scan flops of the netlist are all in the chains. In shift mode
+The 11,915 scan flops of the netlist are all in the chains. In shift mode
 ``scan_en`` and ``test_mode`` are both 1 and both clocks run at 25 MHz.
 ``scan_en`` also enables every clock gate so that every flop shifts.
 ``scan_in`` and ``scan_out`` are timed on their chain's clock in both modes,

@@ -1892,7 +1892,7 @@ its own delay model. The counts are those of release 1.0 (run of 1318d68).
        moved to the mean of its loads, within the channel's height, and
        placed again, after the tree is built, after each trim round and
        after the SRAM taps (FLW-128; FLW-129 warns of any left).
-     - CHANNEL_COUNT
+     - 5 and 1 moved (release run of 054bd7b)
    * - Clock-path slew
      - The resizer does not touch clock nets, so a tree pin over the
        clock-path limit less 15 ps (145 ps) is mended by sizing. A buffer
@@ -1903,8 +1903,10 @@ its own delay model. The counts are those of release 1.0 (run of 1318d68).
    * - Arrival trim
      - Every subtree whose latest register arrives early against the latest
        register of ``core_clk`` gets ``sg13g2_buf_2`` pad buffers ahead of
-       it, at the widest point where the whole subtree is early. A register
-       that shares its net with a later subtree is padded alone. A second
+       it, at the widest point where the whole subtree is early. The
+       registers that share their net with a later subtree are padded apart
+       from it, those that need the same number of pads behind one chain of
+       pads. A second
        round pads what the first left, with the pad delay that the first
        measured (0.122 ns, against 0.12 ns assumed).
      - 494 and 958 pads
@@ -2160,7 +2162,10 @@ for its trim, because a larger buffer moves every register below it. A
 clock gate whose net is over sheds load (its ``sg13g2_buf_16`` loads become
 ``sg13g2_buf_8``). The first buffer behind a gate is taken one size up only
 when the gate's own net stays within 145 ps with the larger input, and any
-other tree buffer is taken one size up. The pads of the trim and the capture
+other tree buffer is taken one size up. A buffer taken a size up keeps its
+site, and the unchanged cells that its footprint then covers move aside
+(FLW 130), since the legalizer would otherwise move the buffer itself: 119 um
+away from its gate on a trial of 9a53c37. The pads of the trim and the capture
 pads are judged again once placed, and a net that stays over is listed in
 the log (FLW 123).
 
@@ -2176,8 +2181,12 @@ On the final layout of release 1.0 (run of 1318d68), measured on the nominal
 extraction at every corner, the worst tree pin was 155 ps at slow (a tree
 buffer input in the tracker's status tree), 108 ps at typical and
 81 ps at fast, and every register clock pin was within 150 ps at typical
-(85.9 ps worst in the sign-off). No figure at the slow corner on its own
-extraction has been taken on a release layout yet.
+(85.9 ps worst in the sign-off). Measured each on its own extraction, the
+release run of 3e191fa had 27 ``core_clk`` tree pins over 160 ps at slow,
+worst 0.241 ns at the output of the status gate of window entry 11, whose
+resized buffer the ECO legalization had moved away, and most of the rest on the
+nets of four ``clock_region_east_2`` buffers that the legalizer had put
+across the key-store macro; its worst at fast was 0.131 ns.
 
 Timing views
 ------------

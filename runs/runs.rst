@@ -350,3 +350,30 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none
      - DRC and LVS clean; 0 router violations; no antenna net
      - 1.3102 mm2 of cells, 4.86 m of wire, 59.7 mW
+   * - 2026-12-30-release-1.5 (release run)
+     - 3e191fa, clean clone beside the project folder with an empty build folder, ``make signoff THREADS=8`` (build 9,514 s)
+     - SIGNOFF FAIL (27 passed; ``goals`` on power, ``rebuilt`` on release 1.4's views, ``slack`` on its stale pending row); own checks ``check-clock-tree``, ``check-clock-detour`` and ``check-jump-pairs`` failed
+     - +0.0288 ns
+     - 0
+     - +0.0187 ns
+     - none
+     - DRC and LVS clean; 0 router violations; no antenna net
+     - 1.3641 mm2 of cells, 5.04 m of wire, 61.6 mW
+   * - 2026-12-31-clock-channels (rebuild)
+     - 54c7b3a, clean clone, ``make signoff THREADS=8``, stopped in the ECO stage
+     - ECO stage, first pass
+     - -0.515 ns at global route after its repair (flow constraints)
+     - -7.940 ns
+     - +0.072 ns fast at global route
+     - none
+     - not reached
+     - not reached
+   * - 2026-12-31-clock-channels (trial C)
+     - the clock tree change of 9a53c37 alone from the rebuild's placement, ``make finish THREADS=6``; the ECO change of 9a53c37 from the second ECO pass
+     - final database; ``scripts/clock_tree.py`` and ``scripts/clock_detour.py`` run by hand
+     - -0.073 ns after the first ECO pass (its extraction)
+     - -0.134 ns
+     - +0.036 ns fast (ECO's extraction)
+     - none
+     - not run
+     - not recorded

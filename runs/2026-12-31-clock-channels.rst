@@ -1,0 +1,168 @@
+==============================================
+Release 1.5, clock tree channels and pad sharing
+==============================================
+
+.. sectnum::
+
+Runs
+====
+
+The release run of 3e191fa left 27 ``core_clk`` tree pins over the 160 ps
+clock-path limit at slow, each corner measured on its own extraction, 16
+clock connections that ran round an SRAM, and 61.622 mW of power against
+60 mW. Its build folder was lost with its machine, so it was built again,
+the causes were found on that build, and the mends were laid out in one
+release run. The runs are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Run
+     - Commit
+     - What it is
+   * - Rebuild
+     - 54c7b3a
+     - ``make signoff THREADS=8`` in a clean clone with an empty build
+       folder, stopped in the first pass of the ECO stage once the clock
+       tree, global route and routed database had been read; its stage
+       figures repeat those of the release run of 3e191fa exactly
+       (clock tree +0.037 ns, global route after its repair -0.515 ns)
+   * - Trial C
+     - the clock tree change of 9a53c37 alone, its ECO change from the
+       second ECO pass
+     - the rebuild's placement, clock tree stage onwards with
+       ``THREADS=6`` (``make finish``) in a clone of its own
+   * - Release run
+     - 9a53c37, brought to 054bd7b before its clock tree stage and to
+       dd3488b before its ECO stage
+     - ``make signoff THREADS=8`` in a clean clone beside the project
+       folder with an empty build folder, from 31 December 2026,
+       05:48 UTC
+
+Causes
+======
+
+Tree buffers across an SRAM
+---------------------------
+
+On the rebuild's clock tree four buffers of ``clock_region_east_2``
+(``clkbuf_1_1_0``, ``clkbuf_3_4_0``, ``clkbuf_3_5_0`` and ``clkbuf_3_6_0``)
+and one pad stood at y = 1,022.6 um, in ``east_3``, while every register
+below them lay in ``east_2`` (y = 810.1 to 913.7 um). The legalizer had put
+them on the nearest free site, which was across the key-store macro
+between the two channels, although the channel itself was filled to only
+50 to 68%. Their nets ran round the column on 696 to 961 um of Metal5
+guides, and the global-route estimate of ``clknet_0_clock_region_east_2_net``
+was 0.185 ns at slow. These were the nets over the limit and the detours of
+the release run. The clock tree stage now moves every tree cell whose
+registers all lie in one channel back into it after each legalization
+(Cassowary-JRP Specification, Section Clock distribution).
+
+Trial C moved 5 cells after the tree and 1 after the second trim round.
+At global route its worst tree pin was 0.146 ns at slow on the
+global-route estimate (rebuild: 0.185 ns), no tree cell stood in another
+channel than its registers, and the global route after its repair gave
+-0.394 ns (rebuild: -0.515 ns).
+
+A resized buffer moved from its gate
+------------------------------------
+
+The ECO stage took ``clkbuf_0_u_cpl_tracker.g_entry[11].status_clk``, the
+first buffer behind the status gate of window entry 11, from
+``sg13g2_buf_8`` to ``sg13g2_buf_16`` (FLW-111, net at 0.170 ns). It locks
+every unchanged cell before legalizing, so the wider buffer itself moved.
+In trial C, whose first ECO pass ran the stage's earlier code, it moved
+from (1,831.3, 1,139.5) beside its gate to (1,874.2, 1,063.9), 119 um
+away; the rebuild's legalization moved one cell 134.4 um. The gate then
+drove the wire to the buffer, 0.241 ns at slow in the release run of
+3e191fa. A resized clock buffer now
+keeps its site and the unchanged cells that it covers move aside
+(FLW-130). Applied alone to the rebuild's routed database, the buffer kept
+its site, three cells moved aside and the farthest moved 49.6 um.
+
+Power
+-----
+
+The workload power probe (``make probe-power PROBE_STAGE=cts``) on the
+rebuild's clock tree gave 43.60 mW at typical on the placement estimate,
+without the SRAM access power that the sign-off adds (clock 15.50,
+sequential 11.89, combinational 8.34, SRAM 7.87 mW). By instance name,
+the 2,794 pad buffers of the arrival trim took 5.65 mW and the 3,749 other
+tree buffers 8.59 mW. The interpreter's 1,354 flops took 2.36 mW, of which
+the 144 flops of the JUMP targets took 0.27 mW.
+
+Of the pads, 961 stood alone ahead of one register, on 233 nets, and 728
+of them beside another register of the same net that took the same number
+of pads. The trim now puts one chain of pads ahead of each such group
+(Section Clock distribution, row Arrival trim). In the release run the
+trim placed 1,442 pads (869 and 573 in its two rounds) against 2,794, of
+which 817 ahead of no clock gate against 1,207.
+
+Trial C
+=======
+
+Trial C ran the channel placement from the rebuild's placement. Its first
+ECO pass ran the stage's earlier code, and its second pass the ECO change
+of Section `A resized buffer moved from its gate`_. Its figures at slow (flow constraints, ns) were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Rebuild (54c7b3a)
+     - Trial C
+   * - Clock tree stage, setup
+     - +0.037
+     - -0.457
+   * - Global route, after its repair
+     - -0.515
+     - -0.394
+   * - ECO first pass, functional, slow (its extraction)
+     - not reached
+     - -0.073 (6 endpoints), spread 0.461
+   * - Clock detour round an SRAM over 50 um, global route
+     - 16 in the release run of 3e191fa
+     - none (``scripts/clock_detour.py``)
+   * - Tree pins over 160 ps at slow, final layout
+     - 27 in the release run of 3e191fa
+     - 13, worst 0.224 ns (``scripts/clock_tree.py``)
+
+The clock tree stage's -0.457 ns lay on the enables of the descriptor
+cache's tag gates, which the global route stage repaired. The 13 pins over
+the limit were the moved buffer of entry 11, its four loads after the
+second pass gave the buffer back its smaller size, and the subtree of
+``u_interp.g_buffer[1].g_beat[3]``, whose first buffer had moved the same
+way. Its fast corner was 0.097 ns at worst and ``cfg_clk`` 0.133 ns at slow.
+
+Both ECO passes of trial C also read an antenna diode on the clock trunk
+(``ANTENNA_ROUTE_eco_1_0`` on ``clknet_1_0_0_clock_trunk_hub_net`` in the
+second) as a register at 1.492 and 1.019 ns, padded it (99 and 125 pads)
+and took the latest register from 3.360 to 3.546 ns. The trim now takes
+only register clock pins as sinks (dd3488b), and the release run's clone
+was brought to that commit before its ECO stage.
+
+Release run
+===========
+
+The release run's stage figures at slow (flow constraints) were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Stage
+     - Setup WNS
+   * - Clock tree stage
+     - -0.414 ns (TNS -2.820 ns)
+   * - Global route, after its repair
+     - -0.536 ns (TNS -4.110 ns)
+   * - Global route, after the last repair
+     - -0.119 ns (TNS -0.185 ns)
+
+The clock tree stage moved 5 tree cells back into their channel after the
+tree and 1 after the second trim round, as in trial C. Its trim measured a
+pad delay of 0.132 and 0.128 ns (0.115 and 0.116 ns on the rebuild, whose
+pads each drove one register or subtree), and its register arrivals at
+slow ran from 2.985 to 3.327 ns (rebuild: 3.008 to 3.193 ns).
