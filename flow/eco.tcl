@@ -380,6 +380,9 @@ proc net_driver {net} {
 set clock_slew_ceiling [expr {$clock_path_slew - $clock_slew_margin}]
 set clock_resized 0
 set clock_shed 0
+# First buffers behind a gate taken a size up although the gate's net then
+# passes the ceiling, which its gate must not shed again
+set gate_sized [dict create]
 
 proc clock_tree_nets {net} {
   set nets [list $net]
@@ -437,7 +440,8 @@ proc repair_clock_slew {stage} {
       if {[string match sg13g2_*lgcp_* $master]} {
         foreach iterm [$net getITerms] {
           set load [$iterm getInst]
-          if {[$iterm isInputSignal] && [[$load getMaster] getName] eq "sg13g2_buf_16"} {
+          if {[$iterm isInputSignal] && [[$load getMaster] getName] eq "sg13g2_buf_16"
+              && ![dict exists $::gate_sized [$load getName]]} {
             replace_cell [$load getName] sg13g2_buf_8
             incr ::clock_shed
             incr mended
@@ -457,10 +461,21 @@ proc repair_clock_slew {stage} {
       if {$feeder ne "" && [string match sg13g2_*lgcp_* [[[$feeder getInst] getMaster] getName]]} {
         set gate_slew [clock_net_slew [$input getNet]]
         if {$gate_slew > $::clock_slew_ceiling} {
-          replace_cell [$inst getName] $master
-          dict set kept [$inst getName] 1
-          utl::info FLW 122 [format "clock net %s reached %.3f ns at slow, driver %s kept, since %s would take gate %s to %.3f ns" \
-            [$net getName] $worst [$inst getName] [dict get $larger $master] [[$feeder getInst] getName] $gate_slew]
+          # The larger buffer stays when the worse of the two nets is then
+          # better than the buffer's net was, and the gate's net keeps it
+          set after [clock_net_slew $net]
+          if {max($gate_slew, $after) >= $worst} {
+            replace_cell [$inst getName] $master
+            dict set kept [$inst getName] 1
+            utl::info FLW 122 [format "clock net %s reached %.3f ns at slow, driver %s kept, since %s would take gate %s to %.3f ns" \
+              [$net getName] $worst [$inst getName] [dict get $larger $master] [[$feeder getInst] getName] $gate_slew]
+            continue
+          }
+          dict set ::gate_sized [$inst getName] 1
+          incr ::clock_resized
+          incr mended
+          utl::info FLW 131 [format "clock net %s reached %.3f ns at slow, driver %s made %s, which takes it to %.3f ns and gate %s to %.3f ns" \
+            [$net getName] $worst [$inst getName] [dict get $larger $master] $after [[$feeder getInst] getName] $gate_slew]
           continue
         }
       }
