@@ -2160,9 +2160,11 @@ distribution`_). The ECO stage mends it again on the slow extraction of the
 routed layout, against the same 145 ps and before it measures the arrivals
 for its trim, because a larger buffer moves every register below it. A
 clock gate whose net is over sheds load (its ``sg13g2_buf_16`` loads become
-``sg13g2_buf_8``). The first buffer behind a gate is taken one size up only
-when the gate's own net stays within 145 ps with the larger input, and any
-other tree buffer is taken one size up. A buffer taken a size up keeps its
+``sg13g2_buf_8``). The first buffer behind a gate is taken one size up when
+the gate's own net stays within 145 ps with the larger input, or else when
+the worse of the two nets is then below the buffer's net as it was, and the
+gate does not shed it again (FLW 131). Any other tree buffer is taken one
+size up. A buffer taken a size up keeps its
 site, and the unchanged cells that its footprint then covers move aside
 (FLW 130), since the legalizer would otherwise move the buffer itself: 119 um
 away from its gate on a trial of 9a53c37. The pads of the trim and the capture
