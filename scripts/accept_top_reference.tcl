@@ -89,11 +89,17 @@ foreach input [dict get $applied inputs] {
   lassign $input input_side clock value
   puts $handle [format "%-8s %-20s %.4f" $corner scan_en_input_${input_side}_$clock $value]
 }
-set ends [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
-  -sort_by_slack]
+# Only register checks count, as in the view's arc. An antenna diode on the
+# scan_en tree is an endpoint of the bound without a clock, so its required
+# time leaves out the capture latency, and the top cannot see it.
+set ends [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1000000 \
+  -endpoint_path_count 1 -sort_by_slack]
 set slack none
-if {[llength $ends]} {
-  set slack [format %.4f [expr {1e9 * [[lindex $ends 0] slack]}]]
+foreach path_end $ends {
+  if {[$path_end target_clk] ne "NULL"} {
+    set slack [format %.4f [expr {1e9 * [$path_end slack]}]]
+    break
+  }
 }
 puts $handle [format "%-8s %-20s %s" $corner scan_en $slack]
 close $handle

@@ -139,10 +139,13 @@ def main():
     for corner, scene in rows:
         if not scene["ends"]:
             continue
-        worst = min(scene["ends"], key=lambda end: end["slack"])
+        # Antenna diodes on the tree end paths of the bound too, without a
+        # capture clock, so the figure is that of the enable pins
+        enables = [end for end in scene["ends"] if end["pin"] in scene["pins"]] or scene["ends"]
+        worst = min(enables, key=lambda end: end["slack"])
         flops = sum(1 for cell in scene["pins"].values() if cell.startswith("sg13g2_sdf"))
         gates = len(scene["pins"]) - flops
-        latest = max(end["arrival"] - end["start"] for end in scene["ends"])
+        latest = max(end["arrival"] - end["start"] for end in enables)
         print(f"{corner:<7} {len(scene['ends']):>9} {flops:>6} {gates:>6} {scene['bound'] or float('nan'):>7.3f} "
               f"{worst['arrival']:>8.3f} {worst['required']:>9.3f} {worst['slack']:>7.3f} {latest:>8.3f}  "
               f"{worst['pin']} ({worst['cell']})")
