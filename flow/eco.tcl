@@ -143,9 +143,76 @@ proc keep_input {reason} {
   exit
 }
 
+# Nets whose extracted network leaves a pin apart from the rest. The
+# extractor reorders each net's wires before it measures them and can lose a
+# branch that starts part way along a segment: on the release run of 9698146
+# the tie net of the key-store SRAM 3's test inputs was routed whole (LVS
+# clean), yet its A_BIST_ADDR[0] stub came out unconnected, and the sign-off
+# failed the net as partly extracted. Such a net is routed again.
+proc split_extraction_nets {spef} {
+  set handle [open $spef]
+  set names {}
+  set split {}
+  set net ""
+  set section ""
+  while {[gets $handle line] >= 0} {
+    switch -glob -- $line {
+      "\\*D_NET *" {
+        set net [lindex $line 1]
+        set section ""
+        set pins {}
+        array unset parent
+      }
+      "\\*CONN*" { set section conn }
+      "\\*CAP*" { set section cap }
+      "\\*RES*" { set section res }
+      "\\*END*" {
+        if {$net ne "" && [llength $pins] > 1} {
+          set roots {}
+          foreach pin $pins {
+            while {[info exists parent($pin)]} {
+              set pin $parent($pin)
+            }
+            dict set roots $pin 1
+          }
+          if {[dict size $roots] > 1} {
+            lappend split $net
+          }
+        }
+        set net ""
+      }
+      default {
+        if {$net eq "" && [regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+          dict set names $index [string map {\\ ""} $name]
+        } elseif {$section eq "conn" && [regexp {^\*[IP] (\S+)} $line -> pin]} {
+          lappend pins $pin
+        } elseif {$section eq "res" && [llength $line] >= 3} {
+          set from [lindex $line 1]
+          set to [lindex $line 2]
+          while {[info exists parent($from)]} {
+            set from $parent($from)
+          }
+          while {[info exists parent($to)]} {
+            set to $parent($to)
+          }
+          if {$from ne $to} {
+            set parent($from) $to
+          }
+        }
+      }
+    }
+  }
+  close $handle
+  return [lmap net $split {dict get $names $net}]
+}
+
 file delete $eco_output $build/${eco_name}_candidate.odb
 report_step "start"
 extract $eco_input ${eco_name}_routed
+set extraction_split [split_extraction_nets $build/${eco_name}_routed_typ.spef]
+if {[llength $extraction_split]} {
+  utl::warn FLW 132 "extraction leaves pins apart on [llength $extraction_split] nets, routed again: [join $extraction_split {, }]"
+}
 set before [mode_timing $eco_input ${eco_name}_routed]
 report_figures routed $before
 report_step "input extracted and timed"
@@ -578,7 +645,7 @@ report_step "clock arrivals trimmed"
 # load has little slow setup slack. Of a net with several loads, only those
 # with slack to spare are handed to one buffer halfway to them, so that no
 # critical load gets another stage. A net whose loads are all critical is
-# left as it is. An input over its slew limit gets a buffer of its own.
+# left as it is. An input near its slew limit gets a buffer of its own.
 # Clock nets are left to the trim above, and ports keep the load that the
 # constraints give them.
 set split_buffer        sg13g2_buf_4
@@ -665,15 +732,21 @@ proc split_violating {pin} {
   split_off $net $driver $spare $::split_buffer
 }
 
-# Slew misses as the report gives them; capacitance within eco_cap_margin
-# of the limit at slow (flow/eco_capacitance.tcl says why)
+# Slews within eco_slew_margin of their limit at slow, and capacitance
+# within eco_cap_margin of it (flow/eco_capacitance.tcl says why). Routing
+# the changed nets moves the coupling of the nets beside them. On the release
+# run of 9698146 the first pass left u_cpl_tracker.u_record_high.u_macro/
+# A_DIN[17] at its 0.4166 ns limit, the second pass took it just over, and
+# that pass was not kept, with three SRAM outputs over their capacitance.
+set eco_slew_margin 0.05
 set split_nets {}
 utl::redirectStringBegin
-report_check_types -max_slew -violators -no_line_splits
+report_check_types -max_slew -max_count 1000 -digits 4 -no_line_splits -scenes slow
 set slew_report [utl::redirectStringEnd]
 set violating_pins {}
 foreach line [split $slew_report \n] {
-  if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> pin_name]} {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+\s+\((VIOLATED|MET)\)$} $line -> pin_name limit slew]
+      && $slew > $limit * (1.0 - $eco_slew_margin)} {
     lappend violating_pins $pin_name
   }
 }
@@ -684,7 +757,7 @@ foreach pin_name [concat $violating_pins $near_limit] {
     split_violating $pin
   }
 }
-utl::info FLW 110 "capacitance: [llength $near_limit] pins within [expr {100 * $eco_cap_margin}]% of their limit at slow, [llength $violating_pins] over their slew limit"
+utl::info FLW 110 "capacitance: [llength $near_limit] pins within [expr {100 * $eco_cap_margin}]% of their limit at slow, [llength $violating_pins] within [expr {100 * $eco_slew_margin}]% of their slew limit"
 utl::info FLW 106 "capacitance and slew: [expr {[dict size $split_nets] - [llength $split_skipped]}] nets split by $split_count buffers"
 if {[llength $split_skipped]} {
   utl::warn FLW 107 "capacitance and slew: nets left with critical loads only: [join $split_skipped {, }]"
@@ -966,6 +1039,9 @@ dict for {name pins} [connection_snapshot] {
     }
   }
 }
+foreach name $extraction_split {
+  dict set changed_nets $name 1
+}
 set moved 0
 dict for {name place} $placement_after {
   if {[dict exists $placement_before $name] && [dict get $placement_before $name] ne $place
@@ -1139,6 +1215,10 @@ report_step "routed and written"
 # ----------------------------------------------------------------------------
 
 extract $build/${eco_name}_candidate.odb $eco_name
+set still_split [split_extraction_nets $build/${eco_name}_typ.spef]
+if {[llength $still_split]} {
+  utl::warn FLW 133 "extraction still leaves pins apart on [llength $still_split] nets: [join $still_split {, }]"
+}
 set after [mode_timing $build/${eco_name}_candidate.odb $eco_name]
 report_figures routed $before
 report_figures $eco_name $after
