@@ -972,8 +972,9 @@ Release 1.5 review findings
 ===========================
 
 Release 1.5 keeps the 160 MHz grade, outline and pins of release 1.4 and
-mends three faults found in it (70 to 72) and three found in its first
-release run (73 to 75), given in the following table.
+mends three faults found in it (70 to 72), three found in its first
+release run (73 to 75) and three in its second (76 to 78), given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -1038,3 +1039,27 @@ release run (73 to 75), given in the following table.
      - Registers of one net that need the same number of pads share one
        chain.
      - the sign-off's ``power`` check
+   * - 76
+     - The block's port figure for ``scan_en`` took an antenna diode on its
+       tree as the worst endpoint, whose required time lacks the capture
+       clock latency, while the view's arc counts register checks only. The
+       top-level acceptance failed by 0.773 ns.
+     - Moderate
+     - The port figure, like the arc, is taken over register checks, and
+       the scan-enable check names the worst scan flop or clock gate.
+     - ``make accept-top``, ``make check-scan-enable``
+   * - 77
+     - The ECO stage split only nets over their slew limit, so a pin left
+       just under it by the first pass went over in the second, which was
+       then refused with three SRAM outputs over their capacitance limit.
+     - Serious
+     - A pin within 5% of its slew limit at slow has its net split.
+     - the sign-off's ``electrical`` check, ``make check-clock-tree``
+   * - 78
+     - The extractor left the ``A_BIST_ADDR[0]`` stub of a tie net apart
+       from the rest of a net routed whole, and the sign-off failed it as
+       partly extracted.
+     - Moderate
+     - The ECO stage routes again every net whose extraction leaves a pin
+       apart, and warns when its result still holds one.
+     - the sign-off's ``parasitics`` check

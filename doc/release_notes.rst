@@ -888,6 +888,22 @@ The route stage also routes the design globally again when
 ``repair_antennas`` stops on the incremental route (GRT-0228, met on a
 trial layout of the new netlist; run record Release 1.5 runs).
 
+The first release run of the new netlist missed power (61.622 mW) and the
+clock-path slew at slow (27 pins), and its layout put clock buffers across
+the key-store column (Design Review Record, findings 73 to 78). Release 1.5
+therefore also changes the clock tree and ECO stages.
+
+* The clock tree stage keeps every tree cell in the channel of its
+  registers, and registers of one net that need the same number of arrival
+  pads share one pad chain (1,442 pads at the stage against 2,794).
+* The ECO stage keeps a resized clock buffer on its site, takes the first
+  buffer behind a gate up a size when that lowers the worse of the two
+  nets, counts only register clock pins as sinks of its trim, splits every
+  net within 5% of its slew limit at slow, and routes again every net whose
+  extraction leaves a pin apart.
+* The port files give ``scan_en`` its slack at register checks only, as the
+  views' arcs do.
+
 Known weaknesses
 ================
 
