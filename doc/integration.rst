@@ -142,9 +142,9 @@ Port budgets as met
 The block's own slack at its ports, in functional mode with the parasitics
 of each view's corner and the block's derates, is given in the following
 table (setup at slow, hold at fast, worst timed port of each interface).
-These are run figures of the final layout of release 1.4 at 6.25 ns
-(release run of 3604f3f), taken from the port files that ``make views``
-wrote in that run
+These are run figures of the final layout of release 1.5 (release run of
+9a53c37, ECO stage and later of 0f3e5e2), taken from the port files that
+``make views`` wrote in that run
 (``views/jrp_slow_ports.txt`` and ``views/jrp_fast_ports.txt``), which list
 every port.
 
@@ -158,36 +158,40 @@ every port.
      - Hold slack at fast
    * - ``s_desc_``
      - 2.9 ns
-     - 1.610 ns (``s_desc_tvalid``)
-     - 0.093 ns (``s_desc_tvalid``)
+     - 1.381 ns (``s_desc_tvalid``)
+     - 0.123 ns (``s_desc_tvalid``)
    * - ``m_axi_``
      - 2.9 ns
-     - 0.812 ns (``m_axi_arready``)
-     - 0.026 ns (``m_axi_rdata[111]``)
+     - 0.840 ns (``m_axi_arready``)
+     - 0.036 ns (``m_axi_rdata[104]``)
    * - ``dsp_``
      - 3.2 ns
-     - 0.344 ns (``dsp_ready``)
-     - 0.024 ns (``dsp_credit[6]``)
+     - 0.295 ns (``dsp_ready``)
+     - 0.055 ns (``dsp_ready``)
    * - ``sts_``
      - 3.2 ns
-     - 1.220 ns (``sts_valid``)
-     - 0.109 ns (``sts_data[17]``)
+     - 1.208 ns (``sts_valid``)
+     - 0.123 ns (``sts_data[18]``)
    * - ``m_cpl_``
      - 3.9 ns
-     - 0.229 ns (``m_cpl_tready``)
-     - 0.168 ns (``m_cpl_tdata[39]``)
+     - 0.156 ns (``m_cpl_tready``)
+     - 0.119 ns (``m_cpl_tready``)
    * - ``csr_``
      - 8.0 ns
-     - 10.462 ns (``csr_req``)
-     - 0.102 ns (``csr_wdata[15]``)
+     - 10.104 ns (``csr_req``)
+     - 0.124 ns (``csr_wdata[1]``)
    * - ``scan_in``, ``scan_out``
      - 20% of the chain clock's period
-     - 3.403 ns (``scan_in[2]``)
-     - 0.086 ns (``scan_in[6]``)
+     - 3.497 ns (``scan_in[2]``)
+     - 0.080 ns (``scan_in[5]``)
    * - ``core_rst_n``, ``cfg_rst_n``
      - 5.0 ns maximum delay
-     - 4.590 ns (``core_rst_n``)
+     - 4.592 ns (``core_rst_n``)
      - no hold check
+   * - ``scan_en``
+     - 20.0 ns maximum delay, 20% of the ``core_clk`` period outside
+     - 9.133 ns (against the bound)
+     - 0.098 ns
 
 Every budget is met. The 25 inputs that reach no register (24 bits of
 ``s_desc_tdata`` and ``m_axi_rresp[0]``) and the 32 outputs driven by tie
@@ -215,8 +219,9 @@ most 160 ps at the pin at slow.
 The insertion delays from each clock pin to the register clock pins, and
 the lead of the SRAM clock pins over the mean register arrival, are given in
 the following table. They are run figures of the final layout of release
-1.4 at 6.25 ns (release run of 3604f3f) (``make check-clock-tree``,
-extracted, functional and shift mode alike).
+1.5 (release run of 9a53c37, ECO stage and later of 0f3e5e2) (``make
+check-clock-tree``, each corner on its own extraction, functional and shift
+mode alike).
 
 .. list-table::
    :header-rows: 1
@@ -227,24 +232,24 @@ extracted, functional and shift mode alike).
      - Typical
      - Fast
    * - ``core_clk`` registers, min, mean, max
-     - 3.210, 3.329, 3.479 ns
-     - 2.044, 2.134, 2.233 ns
-     - 1.401, 1.465, 1.536 ns
+     - 3.157, 3.266, 3.435 ns
+     - 1.974, 2.050, 2.147 ns
+     - 1.314, 1.378, 1.442 ns
    * - ``core_clk`` SRAM lead
-     - 0.590 ns
-     - 0.377 ns
-     - 0.253 ns
+     - 0.614 ns
+     - 0.390 ns
+     - 0.261 ns
    * - ``cfg_clk`` registers, min, mean, max
-     - 0.361, 0.782, 0.910 ns
-     - 0.229, 0.498, 0.579 ns
-     - 0.155, 0.335, 0.389 ns
+     - 0.366, 0.871, 1.027 ns
+     - 0.227, 0.544, 0.641 ns
+     - 0.150, 0.360, 0.426 ns
 
 The port budgets count from the clock arrival at the register pin nearest
 the mean of each clock, which the views' port files give at their head
-(``core_clk`` 3.000 to 3.316 ns at slow, 1.267 to 1.400 ns at fast,
-``cfg_clk`` 0.752 to 0.832 ns at slow, 0.317 to 0.351 ns at fast, early to
-late). The ``core_clk`` register spread of 0.269 ns at slow is within the
-specification's aim of about 0.3 ns. The ``cfg_clk`` spread of 0.549 ns at
+(``core_clk`` 2.874 to 3.177 ns at slow, 1.217 to 1.345 ns at fast,
+``cfg_clk`` 0.822 to 0.909 ns at slow, 0.337 to 0.373 ns at fast, early to
+late). The ``core_clk`` register spread of 0.278 ns at slow is within the
+specification's aim of about 0.3 ns. The ``cfg_clk`` spread of 0.661 ns at
 slow is over it (release 1.3: 0.109 ns). The ``csr_`` ports keep more
 than 10 ns of setup slack at the 20 ns period, the sign-off's setup and hold
 figures include every ``cfg_clk`` path, and the README lists the spread as
@@ -501,7 +506,12 @@ times it on the final layout in shift mode with the case analysis on
 corner's view. It fails when a scan flop or clock gate is reached after the
 bound or is not timed from ``scan_en``. The endpoint count, the worst slack
 and the delay from the pin to the last enable at each corner are those that
-this check reports on the final layout.
+this check reports on the final layout. On the final layout of release 1.5
+(release run of 9a53c37, ECO stage and later of 0f3e5e2) ``scan_en``
+reaches all 12,373 enables (11,915 scan flops and 458 clock gates) at
+most 7.951 ns after the pin at slow and 2.922 ns at fast, and the least
+slack against the bound is 2.374 ns at slow, at the status gate of window
+entry 30.
 
 Estimates
 =========

@@ -1312,12 +1312,13 @@ Floorplan and clocking
 The figures in this section are those of release 1.0 (run of 1318d68,
 Section `Flow run figures`_), read from its floorplan, clock tree stage log
 and final layout, unless a figure names another run. The final layout of
-the flow run of 0c4cccb is shown in the following figure.
+release 1.5 (release run of 9a53c37, ECO stage and later of 0f3e5e2) is
+shown in the following figure.
 
 .. figure:: layout.png
    :width: 100%
 
-   Final layout of release 1.0. Macros are hatched with their
+   Final layout of release 1.5. Macros are hatched with their
    halos, and the standard cells are coloured by unit.
 
 Outline
@@ -1729,9 +1730,9 @@ SRAM divides. The tree as built is shown in the following figure.
 .. figure:: clock_tree.png
    :width: 100%
 
-   Clock distribution of the final layout of release 1.0:
-   trunk, branches, region roots, SRAM clock buffers, clock gates and the
-   tree buffers below them.
+   Clock distribution of the final layout of release 1.5 (release run of
+   9a53c37, ECO stage of 0f3e5e2): trunk, branches, region roots, SRAM
+   clock buffers, clock gates and the tree buffers below them.
 
 The clock tree stage finds the regions from the macro boxes, so they follow
 any change of the macro placement. Macros that overlap in x form a column,
@@ -2188,7 +2189,11 @@ release run of 3e191fa had 27 ``core_clk`` tree pins over 160 ps at slow,
 worst 0.241 ns at the output of the status gate of window entry 11, whose
 resized buffer the ECO legalization had moved away, and most of the rest on the
 nets of four ``clock_region_east_2`` buffers that the legalizer had put
-across the key-store macro; its worst at fast was 0.131 ns.
+across the key-store macro; its worst at fast was 0.131 ns. The final
+layout of release 1.5 (release run of 9a53c37, ECO stage and later of
+0f3e5e2) meets the limit at every corner in both modes, with its worst
+``core_clk`` tree pin at 0.149 ns at slow, 0.100 ns at typical and
+0.087 ns at fast, and its worst ``cfg_clk`` pin at 0.107 ns at slow.
 
 Timing views
 ------------

@@ -166,3 +166,108 @@ tree and 1 after the second trim round, as in trial C. Its trim measured a
 pad delay of 0.132 and 0.128 ns (0.115 and 0.116 ns on the rebuild, whose
 pads each drove one register or subtree), and its register arrivals at
 slow ran from 2.985 to 3.327 ns (rebuild: 3.008 to 3.193 ns).
+
+The run's ECO stage kept its first pass. Its second pass took the three
+SRAM outputs over their capacitance limit and the one clock pad net over
+its slew limit below them, but moved
+``u_cpl_tracker.u_record_high.u_macro/A_DIN[17]`` from 0.4156 to just over
+its 0.4166 ns limit, so the pass was refused as a whole::
+
+   [WARNING FLW-0098] ECO not kept, eco.odb is eco_first.odb: worse than the input in func/slow/slew, shift/slow/slew
+
+``make signoff`` (16,415 s) ended with SIGNOFF FAIL, 27 checks passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result
+   * - ``rebuilt``
+     - the run's views differ from the committed ones (those of 3e191fa)
+   * - ``parasitics``
+     - ``net12166`` partly extracted at every corner
+   * - ``electrical``
+     - ``u_desc_cache.u_data_high.u_macro/A_DOUT[39]`` at 69.83 fF and
+       ``u_desc_cache.u_data_low.u_macro/A_DOUT[51]`` at 69.53 fF against
+       64 fF, at slow in both modes
+   * - ``goals``
+     - passed, power 58.844 mW
+   * - ``slack``
+     - passed, setup +0.0029 ns, hold +0.0283 ns
+   * - ``check-clock-tree``
+     - 5 pins over 160 ps at slow, 0.177 ns on the net of
+       ``clock_pad_34539898``; fast 0.087 ns, ``cfg_clk`` 0.107 ns at slow
+   * - ``check-clock-detour``
+     - passed, no detour over 50 um
+   * - ``check-jump-pairs``
+     - 5.000 cycles per job on the list that starts with JUMP 7
+   * - ``accept-top``
+     - ``scan_en`` 9.056 ns at the top against 8.282 ns in the block
+
+Three causes lay behind the failures. The second ECO pass split only nets
+already over their slew limit, so a pin that the first pass left just
+under it could go over once the changed nets beside it were routed. The
+extractor left the ``A_BIST_ADDR[0]`` stub of ``net12166``, the tie net of
+the key-store SRAM 3's test inputs, apart from the rest of the net, whose
+route is whole (LVS clean). The branch starts part way along a Metal2
+segment, and the extractor's reordering of the net's wires lost it. Routing
+that net alone again on the ECO database gave a connected extraction and
+no router violation. The block's port figure for ``scan_en`` took an
+antenna diode on its tree as the worst endpoint, whose required time is the
+bare 20 ns bound, while the views' arc counts register checks only.
+
+ECO repeat
+==========
+
+The ECO stage now splits every net within 5% of its slew limit at slow,
+routes again every net whose extraction leaves a pin apart (0f3e5e2), and
+the port files take ``scan_en`` at register checks only (f2b57fa).
+``make signoff THREADS=8`` was run again in the same clone at 0f3e5e2, which
+redid the ECO stage and every stage after it on the run's routed database
+(build 3,125 s).
+
+.. code-block:: text
+
+   [WARNING FLW-0132] extraction leaves pins apart on 1 nets, routed again: net12166
+   [INFO FLW-0110] capacitance: 32 pins within 3.0% of their limit at slow, 1 within 5.0% of their slew limit
+   [INFO FLW-0104] ECO kept, better in func/slow/cap, func/slow/setup_wns, ...
+   [INFO FLW-0110] capacitance: 4 pins within 3.0% of their limit at slow, 0 within 5.0% of their slew limit
+   [INFO FLW-0111] clock net clock_pad_345_net39895 reached 0.177 ns at slow, driver clock_pad_34539898 made sg13g2_buf_4
+   [INFO FLW-0104] ECO kept, better in func/slow/cap, func/slow/setup_wns, ...
+
+The stage figures on its own extraction (functional mode, slow) were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Database
+     - Setup WNS
+     - Capacitance pins
+     - Register spread
+   * - Routed
+     - -0.158 ns (41)
+     - 32
+     - 0.633 ns
+   * - First pass (416 cells, 865 nets)
+     - -0.004 ns (1)
+     - 4
+     - 0.331 ns
+   * - Second pass, kept (72 cells, 127 nets)
+     - +0.030 ns
+     - 0
+     - 0.278 ns
+
+The clock tree check passed at every corner in both modes. The worst
+``core_clk`` tree pin was 0.149 ns at slow (the input of a buffer behind
+the gate of ``u_interp.g_buffer[1].g_beat[1]``), 0.100 ns at typical and
+0.087 ns at fast, and the worst ``cfg_clk`` pin 0.107 ns at slow. The
+``core_clk`` registers arrived at 3.157 to 3.435 ns at slow (spread
+0.278 ns, SRAM lead 0.614 ns), and the ``cfg_clk`` registers at 0.366 to
+1.027 ns. No clock connection detoured round an SRAM by more than 50 um.
+``scan_en`` reached its last enable 7.951 ns after the pin at slow and
+2.922 ns at fast, with 2.374 ns of slack against the 20 ns bound at the
+status gate of window entry 30 (12,373 scan flops and clock gates).
+``check-jump-pairs`` still gave 5.000 cycles per job on the list that
+starts with JUMP 7.

@@ -3,19 +3,19 @@ jrp,bench_cycles_per_job,4
 jrp,bench_full_window_cycles_per_job,4
 jrp,bench_hit_latency_cycles,9
 jrp,bench_long_table_read_cycles_per_job,6.288
-jrp,cell_area_um2,1.36406e+06
+jrp,cell_area_um2,1.35275e+06
 jrp,core_area_um2,3.23446e+06
 jrp,die_area_um2,3.3159e+06
-jrp,excepted_endpoints,3942
+jrp,excepted_endpoints,3938
 jrp,exceptions,10
-jrp,hold_slack_ns,0.018721
+jrp,hold_slack_ns,0.032833
 jrp,max_delays_ns,51.25
 jrp,period_ns,6.25
-jrp,power_mw,61.6223
-jrp,setup_slack_ns,0.028831
+jrp,power_mw,58.999
+jrp,setup_slack_ns,0.029781
 jrp,synth_cells,47708
-jrp,timed_endpoints,53696
-jrp,wire_length_um,5.04242e+06
+jrp,timed_endpoints,53694
+jrp,wire_length_um,5.00763e+06
 jrp_credit_eco,bench_cycles_per_job,4
 jrp_credit_eco,bench_full_window_cycles_per_job,4
 jrp_credit_eco,bench_hit_latency_cycles,9
