@@ -904,8 +904,87 @@ therefore also changes the clock tree and ECO stages.
 * The port files give ``scan_en`` its slack at register checks only, as the
   views' arcs do.
 
+Sign-off
+--------
+
+Release 1.5's layout comes from the release run of 9a53c37 (``make signoff
+THREADS=8`` in a clean clone beside the project folder with an empty build
+folder; the clone was brought to 054bd7b before the clock tree stage and to
+9698146 before the ECO stage). That run gave SIGNOFF FAIL with 27 checks
+passed. One tie net was partly extracted, two SRAM outputs were at
+69.8 fF against 64 fF, and 5 clock tree pins were at 0.177 ns at slow,
+because the second ECO pass, which mended them, was refused for one SRAM
+input 1 ps over its slew limit. The ECO stage was mended at 0f3e5e2, and
+``make signoff THREADS=8`` in the same clone redid the ECO stage and every
+stage after it on the same routed database. Its sign-off passed 29 checks
+and failed ``rebuilt`` alone, since the views were committed (052ed61)
+after it had started. {RELEASE_RESULT}
+
+The release's figures from that run are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Setup slack, slow, functional
+     - -0.033 ns
+     - +0.0298 ns
+   * - Hold slack, fast
+     - +0.021 ns
+     - +0.0328 ns
+   * - Power (``power_mw``)
+     - 59.7 mW
+     - 58.999 mW
+   * - Clock network, registers, combinational cells
+     - 16.3, 12.8, 10.2 mW
+     - 14.6, 13.1, 10.8 mW
+   * - Worst clock tree pin, slow, own extraction
+     - not measured
+     - 0.149 ns
+   * - Worst clock tree pin, fast, own extraction
+     - not measured
+     - 0.087 ns
+   * - ``core_clk`` registers at slow, min, mean, max
+     - 3.210, 3.329, 3.479 ns
+     - 3.157, 3.266, 3.435 ns
+   * - ``scan_en`` to the last enable, slow and fast
+     - not timed on the final layout
+     - 7.951 and 2.922 ns (slack 2.374 ns)
+   * - Synthesized cells
+     - 44,462
+     - 47,708
+   * - Cell area
+     - 1.3102 mm2
+     - 1.3527 mm2
+
 Known weaknesses
 ================
+
+Release 1.5
+-----------
+
+* A list whose first word is a JUMP to word 6 or 7 takes 5.000 cycles per
+  job on hits against 4.0, since the line's last beat arrives in the job's
+  first cycle and the target's opcode is looked up a cycle ahead
+  (Cassowary-JRP Specification, Section Throughput). ``make
+  check-jump-pairs`` fails on it, so ``make signoff`` ends with a failure.
+* The layout comes from a run whose ECO stage and later stages were run
+  again on its routed database at 0f3e5e2 (Section Release 1.5). A clean
+  run of 0f3e5e2 gave the same routed database bit for bit.
+* The ``cfg_clk`` register arrivals spread over 0.661 ns at slow. The cause
+  was not analysed, and no check judges the spread.
+* The registers (13.1 mW) and combinational cells (10.8 mW) run over their
+  lines of the power budget (12.0 and 10.0 mW), and the total is within
+  60 mW by 1.0 mW.
+* The ECO stage's own timing leaves two gated clock nets at 0.147 and
+  0.152 ns at slow against its 145 ps aim, under the 160 ps limit, and the
+  clock tree check read 0.149 ns at worst on the final layout.
+* A net whose extraction leaves a pin apart is routed again once in each
+  ECO pass. A route that the extractor misreads again is only warned of
+  (FLW 133), and the sign-off's ``parasitics`` check would fail it.
 
 Release 1.4
 -----------

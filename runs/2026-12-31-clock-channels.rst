@@ -271,3 +271,18 @@ the gate of ``u_interp.g_buffer[1].g_beat[1]``), 0.100 ns at typical and
 status gate of window entry 30 (12,373 scan flops and clock gates).
 ``check-jump-pairs`` still gave 5.000 cycles per job on the list that
 starts with JUMP 7.
+
+The repeat's sign-off passed 29 checks and failed ``rebuilt`` alone, since
+it had started before the views were committed (052ed61). Its figures were
+these::
+
+   power_mw=58.999 setup_slack_ns=0.029781 hold_slack_ns=0.032833 cell_area_um2=1.3527e+06 wire_length_um=5.0076e+06
+   SIGNOFF FAIL jrp (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, levels, faults, record
+
+The power breakdown (``make power-breakdown``) gave 14.631 mW for the clock
+network (16.847 mW in trial C), 13.148 mW for the registers and 10.808 mW
+for the combinational cells, beside 20.412 mW for the SRAMs. The ungated
+tree drew 8.79 mW in 1,154 cells and the gated tree 4.57 mW. The own checks
+all passed but ``check-jump-pairs``, and the top level accepted the new
+views with least margins of +0.0008 ns at slow and +0.0015 ns at fast
+(``scan_en`` 9.1235 ns at the top against 9.1325 ns in the block).

@@ -9,90 +9,101 @@ with ten SRAM macros and the fab's approved cell list. Main is the 160 MHz grade
 at 6.25 ns); release 1.3 is the 140 MHz grade (7.142 ns), built from its own commit. Both have a 50 MHz
 register port (`cfg_clk`).
 
-![Final layout of jrp, release 1.4](doc/layout.png)
+![Final layout of jrp, release 1.5](doc/layout.png)
 
-The picture is the final layout of release 1.4 (release run of 3604f3f; run record Release 1.4 release
-runs), not yet redrawn for release 1.5, drawn by `scripts/layout_image.py`. The descriptor-cache and prefetch macros form the west column,
-the key-store and record macros the east column, and the hit path runs west to east between them. The
-clock distribution of release 1.5, drawn by `scripts/clock_image.py` from the final database of its
-release run (3e191fa), is in `doc/clock_tree.png`.
+The picture is the final layout of release 1.5, drawn by `scripts/layout_image.py` from the final
+database of its release run (Section Status). The descriptor-cache and prefetch macros form the west
+column, the key-store and record macros the east column, and the hit path runs west to east between
+them. The clock distribution of the same layout, drawn by `scripts/clock_image.py`, is in
+`doc/clock_tree.png`.
 
 ## Status
 
-Release 1.5, the 160 MHz grade, is **not signed off**. Its release run, `make signoff THREADS=8` of
-**3e191fa** in a clean clone beside the project folder with an empty build folder (the clone brought to
-ba8941f during the build, which changes a proof script and this README only), 30 to 31 December 2026,
-build 9,514 s, gave **SIGNOFF FAIL** with 27 checks passed. Setup is now met (+0.0288 ns at slow) and
-`jrp:slack` is no longer pending. Three checks failed: `goals` on power (**61.622 mW** against 60 mW),
-`rebuilt` because the run's views were not yet committed (they are committed now, from that run), and
-`slack` only because its pending row had nothing left to excuse. Of the own checks, these failed:
-`check-clock-tree` (27 `core_clk` tree pins over 160 ps at slow, worst 0.241 ns at
-`u_cpl_tracker.g_entry[11].u_status_gate`, now measured on the slow extraction), `check-clock-detour`
-(16 clock connections round an SRAM, worst 778 um) and `check-jump-pairs` (5.000 cycles per job on the
-list that starts with JUMP 7). `signoff run --release` was not run on this build.
+Release 1.5, the 160 MHz grade, is {VERDICT_LINE}
+
+Its layout comes from the release run of **9a53c37**: `make signoff THREADS=8` in a clean clone beside
+the project folder with an empty build folder, 31 December 2026, the clone brought to 054bd7b before the
+clock tree stage and to 9698146 before the ECO stage. That run gave SIGNOFF FAIL (views not yet
+committed, one net partly extracted, two SRAM outputs over 64 fF) and 5 clock tree pins over 160 ps at
+slow, because its second ECO pass was refused for one SRAM input that went 1 ps over its slew limit. The
+ECO stage was mended (0f3e5e2), and `make signoff THREADS=8` was run again in the same clone at
+0f3e5e2, which redid the ECO stage and every stage after it on the same routed database (build
+3,125 s). The figures below come from that run and its views, committed at 052ed61. {RELEASE_LINE}
+{CLEAN_LINE}
+
+Open items of release 1.5:
+
+- The JUMP limit: a JUMP in word 0 pairs only with a target in words 0 to 5 at the full rate, so a list
+  that starts with JUMP 7 takes 5.000 cycles per job against 4.0 (`make check-jump-pairs` fails on it;
+  Cassowary-JRP Specification, Section Throughput). The other four lists of the check run at 4.000.
+- The `cfg_clk` register spread (0.661 ns at slow) is over the aim of about 0.3 ns; no check judges it,
+  and the `cfg_clk` paths meet setup and hold.
+- The cell count: 47,708 synthesized against the plan's 31,000 (Release Notes, Section Cell count).
+
+The following table gives release 1.5's targets as that run measured them.
+
+| Target | Limit | Release 1.5 | State |
+|---|---|---|---|
+| Sustained rate on hits | at most 4.0 cycles per job | 4.000 (40.0 jobs per us at 160 MHz) | met |
+| Hit latency | at most 11 cycles | 9 | met |
+| Rate at engine latency 255, window 64 | 4.0 cycles per job | 4.000 | met |
+| Rate of command lists with JUMPs (`make check-jump-pairs`) | at most 4.0 cycles per job | 5.000 (JUMP 7 in word 0), 4.000 on the other four lists | **open** |
+| Power, typical, workload (`power_mw`, SRAM accesses counted) | at most 60 mW | 58.999 mW | met |
+| Setup, every mode and corner, extracted, 5% OCV | 0 ns | +0.0298 ns | met |
+| Hold, every mode and corner | 0 ns | +0.0328 ns | met |
+| Clock-path slew at every tree pin, each corner on its own extraction, both modes | 160 ps | `core_clk` 0.149 ns at slow, 0.100 ns at typical, 0.087 ns at fast; `cfg_clk` 0.107 ns at slow | met |
+| SRAM clock pins ahead of the registers | 0.6 ns +- 0.1 ns at slow | 0.614 ns; registers 3.157 to 3.435 ns | met |
+| Register arrival spread of each clock at slow | about 0.3 ns | `core_clk` 0.278 ns, `cfg_clk` 0.661 ns | `cfg_clk` over the aim |
+| Clock detour round an SRAM | 50 um or less | none over | met |
+| `scan_en` to every scan flop and clock-gate enable, final layout | 20 ns | 7.951 ns from the pin at slow (slack 2.374 ns), 2.922 ns at fast, 12,373 enables | met |
+| Slew, capacitance and fanout | Liberty and SDC limits | no pin over | met |
+| DRC and LVS (kit decks, no waiver) | clean | clean (SRAMs as the kit's black boxes; density not checked) | met |
+| Antennas, routing, power grid | clean | no antenna net, 0 router violations, grid clean; strict variant: no marker | met |
+| Hold buffers | under 8% of cell area | 1.62% (2,964 buffers) | met |
+| Top-level acceptance of the views, slow and fast | within the derived tolerance | least margins +0.0008 ns (slow), +0.0015 ns (fast) | met |
+| Static IR drop | 2% per rail | 0.085% (VSS), 0.076% (VDD) | met |
+| Approved list | no withdrawn cell | none in the synthesized, placed and final netlists and the final database | met |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | met |
+| Coverage | 90% of lines and branches | 100% of 1,156 lines, 99.4% of 511 branches | met |
+| Scan shift through every chain | no lost or extra bit | 9 passed, 0 failed | met |
+| Four-state reset | no unknown control output | 21 passed, 0 failed | met |
+| Resets from a random start state | every scenario passes | 24 passed, 0 failed | met |
+| Synthesized cells | about 31,000 planned | 47,708 | open |
 
 Release 1.4 is built from 3604f3f (setup -0.033 ns, SIGNOFF FAIL under `--release` at 392bcab). Release
 1.3, the 140 MHz grade, is **signed off**: SIGNOFF PASS with 31 checks under `--release` at 1eeef01 on its
 release run of f948063, 47.3 mW.
 
-Open items of release 1.5:
+## Release 1.5
 
-- Power 61.622 mW against 60 mW (release 1.4: 59.729 mW). The JUMP pairs added 3,246 synthesized cells
-  and 146 flops, and the ECO stage's clock slew repair sized up 21 tree buffers; the parts were not yet
-  broken down (`make power-breakdown` not run).
-- Clock-path slew at slow on its own extraction: 27 pins over 160 ps, on the tree of
-  `clock_region_east_2` and behind the status gate of window entry 11. The ECO stage sizes to
-  `sg13g2_buf_16` and still leaves these long nets over. A repeater stage for such nets was written and
-  tried on this run's routed database after the run; it is not in the flow and its result was not judged.
-- Clock detours round an SRAM (16 connections over 50 um, worst 778 um), new with this layout.
-- The JUMP limit: a JUMP in word 0 pairs only with a target in words 0 to 5 at the full rate, so a list
-  that starts with JUMP 7 takes 5.000 cycles per job (Cassowary-JRP Specification, Section Throughput).
-- The `cfg_clk` register spread (0.750 ns at slow in this run) and the cell count (47,708 synthesized
-  against the plan's 31,000).
+Release 1.5 keeps the 160 MHz grade, the outline, the pins and every target of release 1.4. A JUMP first
+in an execution pair now runs with its target, the clock tree check times each corner on its own
+extraction, and `scan_en` is timed on the final layout and carried in the views (Release Notes, Section
+Release 1.5). Its first release run (3e191fa) missed power and the clock-path slew at slow. The clock
+tree stage now keeps tree cells in the channel of their registers and lets registers share arrival pads,
+and the ECO stage keeps resized clock buffers on their sites, splits nets near their slew limit and
+routes again a net whose extraction is split (run record Clock channels and shared pads). The clock
+repeater stage tried after the run of 3e191fa was not needed; it stays on the branch `clock-repeaters`
+at 33a5625, outside the flow and CI.
 
-The following table gives release 1.5's figures from that run where they were read; the rest of the
-table below it is release 1.4's (release run of 3604f3f) and was not updated.
+Release 1.4 against release 1.5, each from its release run (3604f3f, and 9a53c37 with the ECO stage
+of 0f3e5e2):
 
-| Target | Limit | Release 1.5 (3e191fa) | State |
-|---|---|---|---|
-| Setup, every mode and corner | 0 ns | +0.0288 ns | met |
-| Hold, every mode and corner | 0 ns | +0.0187 ns | met |
-| Power (`power_mw`) | at most 60 mW | 61.622 mW | **open** |
-| Clock-path slew at every tree pin, each corner on its own extraction | 160 ps | 0.241 ns at slow (27 pins over); 0.131 ns at fast | **open** |
-| Clock detour round an SRAM | 50 um or less | 16 over, worst 778 um | **open** |
-| `scan_en` to every scan flop and clock-gate enable, final layout | 20 ns | 18.556 ns at slow (slack 1.444 ns), 12.038 ns at fast, 12,411 endpoints | met |
-| Rate of command lists with JUMPs (`make check-jump-pairs`) | at most 4.0 cycles per job | 5.000 (JUMP 7 in word 0), 4.000 on the other four lists | **open** |
-| Sustained rate, hit latency, rate at engine latency 255 | 4.0, 11, 4.0 | 4.000, 9, 4.000 (bench 16 of 16) | met |
-| Synthesized cells | about 31,000 planned | 47,708 | open |
-
-Release 1.4's table:
-
-| Target | Limit | Measured | State |
-|---|---|---|---|
-| Sustained rate on hits | at most 4.0 cycles per job | 4.000 (40.0 jobs per us at 160 MHz) | met |
-| Hit latency | at most 11 cycles | 9 | met |
-| Rate at engine latency 255, window 64 | 4.0 cycles per job | 4.000 | met |
-| Power, typical, workload (`power_mw`, SRAM accesses counted) | at most 60 mW | 59.7 mW | met |
-| Setup, every mode and corner, extracted, 5% OCV | 0 ns | **-0.033 ns** (slow, func, 3 endpoints); typical +0.991 ns; fast +1.422 ns; shift +3.158 ns at slow | **open** |
-| Hold, every mode and corner | 0 ns | +0.021 ns (fast), +0.079 ns (typical), +0.154 ns (slow) | met |
-| Clock-pin slew at typical, port-register skew | 150 ps, 0.5 ns | 86.1 ps; port skew 0.123 ns (core_clk), 0.406 ns (cfg_clk, limit 0.6 ns) | met |
-| SRAM clock pins ahead of the registers | 0.6 ns +- 0.1 ns at slow | 0.590 ns; registers 3.210 to 3.479 ns, mean 3.329 ns | met |
-| Register arrival spread of each clock at slow | about 0.3 ns | core_clk 0.269 ns, cfg_clk 0.549 ns | cfg_clk over the aim |
-| Clock-path slew at every tree pin, every corner and mode | 160 ps | 154 ps at slow | met |
-| Clock detour round an SRAM, global route | 50 um or less | none over | met |
-| Slew, capacitance and fanout | Liberty and SDC limits | no pin over | met |
-| DRC and LVS (kit decks, no waiver) | clean | clean (SRAMs as the kit's black boxes, extra rules included; density not checked) | met |
-| Antennas, routing, power grid | clean | no antenna net, 0 router violations, grid clean; strict variant: no marker | met |
-| Static IR drop | 2% per rail | 0.156% (VSS), 0.088% (VDD) | met |
-| Hold buffers | under 8% of cell area | 1.67% (2,969 buffers) | met |
-| Approved list | no withdrawn cell | none in the synthesized, placed and final netlists and the final database | met |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | met |
-| Coverage | 90% of lines and branches | 100% of 1,122 lines, 99.4% of 497 branches | met |
-| Scan shift through every chain | no lost or extra bit | 9 passed, 0 failed | met |
-| Four-state reset | no unknown control output | 21 passed, 0 failed | met |
-| Resets from a random start state | every scenario passes | 24 passed, 0 failed | met |
-| Top-level acceptance of the views, slow and fast | within the derived tolerance | least margins +0.0008 ns (slow), +0.0009 ns (fast) | met |
-| Cell count | about 31,000 planned | 44,462 synthesized | open, see Release Notes, Section Cell count |
+| Figure | Release 1.4 | Release 1.5 |
+|---|---|---|
+| Setup slack, slow, functional | -0.033 ns (3 endpoints) | +0.0298 ns |
+| Hold slack, fast | +0.021 ns | +0.0328 ns |
+| `core_clk` insertion at slow, min, mean, max | 3.210, 3.329, 3.479 ns | 3.157, 3.266, 3.435 ns |
+| `core_clk` register spread at slow | 0.269 ns | 0.278 ns |
+| Worst clock tree pin at slow, own extraction | not measured (154 ps on the nominal extraction) | 0.149 ns |
+| Power (`power_mw`) | 59.7 mW | 58.999 mW |
+| of which clock network, registers, combinational | 16.3, 12.8, 10.2 mW | 14.6, 13.1, 10.8 mW |
+| of which SRAMs, weighted and added | 7.7 and 12.7 mW | 7.7 and 12.7 mW |
+| Arrival pads of the clock tree stage | 1,982 | 1,442 (shared chains) |
+| Synthesized cells | 44,462 | 47,708 |
+| Cell area | 1.3102 mm2 | 1.3527 mm2 |
+| Wire length | 4.86 m | 5.01 m |
+| Bench rate on hits | 4.000 cycles per job | 4.000 cycles per job |
 
 ## Release 1.4
 
@@ -130,6 +141,35 @@ Release 1.3 against release 1.4, each from its release run (f948063 and 3604f3f)
 | Cell area | 1.3093 mm2 | 1.3102 mm2 |
 | Bench rate on hits | 4.000 cycles per job, 35.0 jobs per us | 4.000 cycles per job, 40.0 jobs per us |
 
+Release 1.4's targets as its release run of 3604f3f measured them are given in the following table.
+
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| Sustained rate on hits | at most 4.0 cycles per job | 4.000 (40.0 jobs per us at 160 MHz) | met |
+| Hit latency | at most 11 cycles | 9 | met |
+| Rate at engine latency 255, window 64 | 4.0 cycles per job | 4.000 | met |
+| Power, typical, workload (`power_mw`, SRAM accesses counted) | at most 60 mW | 59.7 mW | met |
+| Setup, every mode and corner, extracted, 5% OCV | 0 ns | **-0.033 ns** (slow, func, 3 endpoints); typical +0.991 ns; fast +1.422 ns; shift +3.158 ns at slow | **open** |
+| Hold, every mode and corner | 0 ns | +0.021 ns (fast), +0.079 ns (typical), +0.154 ns (slow) | met |
+| Clock-pin slew at typical, port-register skew | 150 ps, 0.5 ns | 86.1 ps; port skew 0.123 ns (core_clk), 0.406 ns (cfg_clk, limit 0.6 ns) | met |
+| SRAM clock pins ahead of the registers | 0.6 ns +- 0.1 ns at slow | 0.590 ns; registers 3.210 to 3.479 ns, mean 3.329 ns | met |
+| Register arrival spread of each clock at slow | about 0.3 ns | core_clk 0.269 ns, cfg_clk 0.549 ns | cfg_clk over the aim |
+| Clock-path slew at every tree pin, every corner and mode | 160 ps | 154 ps at slow | met |
+| Clock detour round an SRAM, global route | 50 um or less | none over | met |
+| Slew, capacitance and fanout | Liberty and SDC limits | no pin over | met |
+| DRC and LVS (kit decks, no waiver) | clean | clean (SRAMs as the kit's black boxes, extra rules included; density not checked) | met |
+| Antennas, routing, power grid | clean | no antenna net, 0 router violations, grid clean; strict variant: no marker | met |
+| Static IR drop | 2% per rail | 0.156% (VSS), 0.088% (VDD) | met |
+| Hold buffers | under 8% of cell area | 1.67% (2,969 buffers) | met |
+| Approved list | no withdrawn cell | none in the synthesized, placed and final netlists and the final database | met |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | met |
+| Coverage | 90% of lines and branches | 100% of 1,122 lines, 99.4% of 497 branches | met |
+| Scan shift through every chain | no lost or extra bit | 9 passed, 0 failed | met |
+| Four-state reset | no unknown control output | 21 passed, 0 failed | met |
+| Resets from a random start state | every scenario passes | 24 passed, 0 failed | met |
+| Top-level acceptance of the views, slow and fast | within the derived tolerance | least margins +0.0008 ns (slow), +0.0009 ns (fast) | met |
+| Cell count | about 31,000 planned | 44,462 synthesized | open, see Release Notes, Section Cell count |
+
 ## Building the releases
 
 Each release is built by `make signoff THREADS=8` in a clean checkout of the commit that the following
@@ -141,12 +181,15 @@ beside the project folder; release 1.3 is judged by its own committed limits, in
 | 1.1 | 140 MHz | 1f00de2 | Release 1.1 in `build/jrp/` |
 | 1.2 | 140 MHz | 1f00de2 | In the same run, the credit ECO on release 1.1's final database in `build/jrp_credit_eco/` |
 | 1.3 | 140 MHz | 6dee4f5 | Release 1.3 in `build/jrp/`, in a checkout not beside the project folder |
-| 1.4 | 160 MHz | main (release run of 3604f3f) | Release 1.4 in `build/jrp/`, beside the project folder |
+| 1.4 | 160 MHz | 3604f3f | Release 1.4 in `build/jrp/`, beside the project folder |
+| 1.5 | 160 MHz | main (0f3e5e2 or later) | Release 1.5 in `build/jrp/`, beside the project folder |
 
 The repeat run of 28 December 2026 built releases 1.1 and 1.2 from 1f00de2 in 3 h 34 min and rebuilt
 every database and view of both releases bit for bit. Release 1.3's rebuild of 29 December 2026 took
 2 h 51 min. Release 1.4's release run took 19,136 s (5 h 19 min); its build took 15,069 s, twice the 7,523 s of
 the first release run of the grade on an earlier machine of the same kind, with the same stage results.
+Release 1.5's release run of 9a53c37 took 16,415 s, and the repeat of its ECO stage and everything after
+it at 0f3e5e2 took 5,442 s (build 3,125 s).
 
 ## Tools
 
@@ -196,29 +239,34 @@ committed files.
 | doc/interface.rst | Ports, formats, registers and collision outcomes |
 | doc/design_review.rst | Review findings, fixes and the runs that cover them |
 | doc/integration.rst | Integration notes |
-| doc/release_notes.rst | Releases 1.0 to 1.4 with their runs and figures, and the known weaknesses in full |
+| doc/release_notes.rst | Releases 1.0 to 1.5 with their runs and figures, and the known weaknesses in full |
 | runs/ | Run table and records |
-| runs/signoff.csv | Main figures of the last whole sign-off of each level, written by `signoff run --record`: `jrp` from release 1.4's release run of 3604f3f, `jrp_credit_eco` from release 1.2's release run of 7c73e4a |
+| runs/signoff.csv | Main figures of the last whole sign-off of each level, written by `signoff run --record`: `jrp` from release 1.5's release run (ECO stage and later at 0f3e5e2), `jrp_credit_eco` from release 1.2's release run of 7c73e4a |
 | tb/pending | Items not met yet (none at present, so the file is absent) |
 
 ## Known weaknesses
 
 Each is given in full in the Cassowary-JRP Release Notes, Section Known weaknesses.
 
-- Release 1.4 misses setup by 0.033 ns on 3 interpreter paths (pending); the next step is the placement
-  of the command register or skew on the launch side, whose register has 0.127 ns of its own slack.
-- Release 1.4's `cfg_clk` registers spread over 0.549 ns at slow (release 1.3: 0.109 ns); the cause was
-  not analysed. Release 1.3's `core_clk` spread was 0.344 ns. No check judges the spread.
-- Release 1.4's power parts each run a little over their budget lines (clock network, registers,
-  combinational cells; Release Notes, Section Release 1.4); the total is within 60 mW by 0.27 mW.
-- The top-level acceptance of release 1.4's views passes with least margins of +0.0008 and +0.0009 ns.
+- Release 1.5 misses the rate on command lists whose first word is a JUMP to word 6 or 7 (5.000 cycles
+  per job against 4.0), because the line's last beat arrives in the job's first cycle. `make signoff`
+  fails on it through `make check-jump-pairs`.
+- Release 1.5's layout comes from a release run whose ECO stage and later stages were run again on its
+  routed database at 0f3e5e2; a clean run of 0f3e5e2 reproduced the run's routed database bit for bit.
+- Release 1.5's `cfg_clk` registers spread over 0.661 ns at slow (release 1.3: 0.109 ns); the cause was
+  not analysed. No check judges the spread.
+- Release 1.5's power is within 60 mW by 1.0 mW. Its registers (13.1 mW) and combinational cells
+  (10.8 mW) run over their budget lines, and the clock network (14.6 mW) is within its own.
+- The top-level acceptance of release 1.5's views passes with least margins of +0.0008 and +0.0015 ns.
   Its tolerance is derived, but it counts the budget's drive twice by design of the views, whose input
   values are scalars.
 - The ECO stage's capture pads are judged on its own timing estimates (one pad at 0.12 ns at slow), and
   its clock trim does not protect clock-gate enables on an unpadded branch. Its acceptance lets a fixed
-  and a new antenna net cancel, and a capacitance miss read over 3% low would pass it.
+  and a new antenna net cancel, and a capacitance miss read over 3% low or a slew miss over 5% low
+  would pass it. A net whose extraction leaves a pin apart is routed again, and one the router lays out
+  the same way again is only warned of (FLW 133).
 - Release 1.3's strict antenna variant flags 4 SRAM inputs (202.1 to 212.4 against 200), which
-  OpenROAD's check passes; release 1.3 is not rebuilt with the 160 MHz flow's protection. Release 1.4's
+  OpenROAD's check passes; release 1.3 is not rebuilt with the 160 MHz flow's protection. Release 1.5's
   GDS has no marker.
 - `[power] macro_mw` adds the SRAM access power that the sign-off's power check misses as one mean per
   macro, derived at 6.25 ns, so each record macro is given 0.38 mW too little and each key macro 0.19 mW
