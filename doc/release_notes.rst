@@ -910,7 +910,7 @@ Sign-off
 Release 1.5's layout comes from the release run of 9a53c37 (``make signoff
 THREADS=8`` in a clean clone beside the project folder with an empty build
 folder; the clone was brought to 054bd7b before the clock tree stage and to
-9698146 before the ECO stage). That run gave SIGNOFF FAIL with 27 checks
+9698146 during the ECO stage). That run gave SIGNOFF FAIL with 27 checks
 passed. One tie net was partly extracted, two SRAM outputs were at
 69.8 fF against 64 fF, and 5 clock tree pins were at 0.177 ns at slow,
 because the second ECO pass, which mended them, was refused for one SRAM
@@ -918,7 +918,10 @@ input 1 ps over its slew limit. The ECO stage was mended at 0f3e5e2, and
 ``make signoff THREADS=8`` in the same clone redid the ECO stage and every
 stage after it on the same routed database. Its sign-off passed 29 checks
 and failed ``rebuilt`` alone, since the views were committed (052ed61)
-after it had started. {RELEASE_RESULT}
+after it had started. ``signoff run signoff/jrp.toml --release`` at e6aa7c5
+on that build then gave SIGNOFF PASS with 31 checks passed, the lock,
+the rebuilt views and the record among them. Release 1.5 is signed off,
+with the JUMP limit below listed as a miss of the Specification's rate.
 
 The release's figures from that run are given in the following table.
 

@@ -286,3 +286,15 @@ tree drew 8.79 mW in 1,154 cells and the gated tree 4.57 mW. The own checks
 all passed but ``check-jump-pairs``, and the top level accepted the new
 views with least margins of +0.0008 ns at slow and +0.0015 ns at fast
 (``scan_en`` 9.1235 ns at the top against 9.1325 ns in the block).
+
+Release sign-off
+================
+
+With the views and ``runs/signoff.csv`` of the repeat committed,
+``signoff run signoff/jrp.toml --release`` at e6aa7c5 on the same build
+gave this verdict::
+
+   SIGNOFF PASS jrp: 31 passed; not applicable: frozen, levels, faults
+
+Release 1.5 is signed off. ``make check-jump-pairs`` still fails on the list
+that starts with JUMP 7, outside the sign-off.

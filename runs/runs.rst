@@ -378,7 +378,7 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - not run
      - not recorded
    * - 2026-12-31-clock-channels (release run)
-     - 9a53c37, clean clone beside the project folder with an empty build folder, brought to 054bd7b before the clock tree stage and to 9698146 before the ECO stage, ``make signoff THREADS=8`` (16,415 s)
+     - 9a53c37, clean clone beside the project folder with an empty build folder, brought to 054bd7b before the clock tree stage and to 9698146 during the ECO stage, ``make signoff THREADS=8`` (16,415 s)
      - SIGNOFF FAIL (27 passed; ``rebuilt``, ``parasitics`` on one tie net, ``electrical`` on two SRAM outputs); own checks ``check-clock-tree`` (5 pins, 0.177 ns), ``check-jump-pairs`` and ``accept-top`` (``scan_en``) failed
      - +0.0029 ns
      - 0
@@ -389,6 +389,15 @@ record. Timing is at the slow corner for setup and at both corners for hold.
    * - 2026-12-31-clock-channels (ECO repeat)
      - 0f3e5e2 in the same clone, ``make signoff THREADS=8``, ECO stage and later on the run's routed database (5,442 s)
      - SIGNOFF FAIL (29 passed; only ``rebuilt``, views committed after it started); own check ``check-jump-pairs`` failed
+     - +0.0298 ns
+     - 0
+     - +0.0328 ns
+     - none
+     - DRC and LVS clean; 0 router violations; no antenna net
+     - 1.3527 mm2 of cells, 5.01 m of wire, 58.999 mW
+   * - 2026-12-31-clock-channels (release sign-off)
+     - e6aa7c5, ``signoff run --release`` on the build of the ECO repeat (about 23 min)
+     - SIGNOFF PASS (31 passed, lock, rebuilt views and record among them)
      - +0.0298 ns
      - 0
      - +0.0328 ns

@@ -19,17 +19,22 @@ them. The clock distribution of the same layout, drawn by `scripts/clock_image.p
 
 ## Status
 
-Release 1.5, the 160 MHz grade, is {VERDICT_LINE}
+Release 1.5, the 160 MHz grade, is **signed off**: `signoff run signoff/jrp.toml --release` at e6aa7c5 on
+the build of its release run gave **SIGNOFF PASS** with 31 checks passed (lock, rebuilt views and record
+among them; frozen, levels and faults not applicable), 31 December 2026. One target is still missed
+outside the sign-off: the rate of a command list that starts with a JUMP to word 6 or 7, on which
+`make signoff` fails through `make check-jump-pairs`.
 
 Its layout comes from the release run of **9a53c37**: `make signoff THREADS=8` in a clean clone beside
 the project folder with an empty build folder, 31 December 2026, the clone brought to 054bd7b before the
-clock tree stage and to 9698146 before the ECO stage. That run gave SIGNOFF FAIL (views not yet
+clock tree stage and to 9698146 during its ECO stage. That run gave SIGNOFF FAIL (views not yet
 committed, one net partly extracted, two SRAM outputs over 64 fF) and 5 clock tree pins over 160 ps at
 slow, because its second ECO pass was refused for one SRAM input that went 1 ps over its slew limit. The
 ECO stage was mended (0f3e5e2), and `make signoff THREADS=8` was run again in the same clone at
 0f3e5e2, which redid the ECO stage and every stage after it on the same routed database (build
-3,125 s). The figures below come from that run and its views, committed at 052ed61. {RELEASE_LINE}
-{CLEAN_LINE}
+3,125 s). The figures below come from that run and its views, committed at 052ed61.
+A clean run of 0f3e5e2 (`make signoff THREADS=8` from an empty build folder beside the project folder)
+repeated the release run's routed database bit for bit; the rest of that run is not yet recorded.
 
 Open items of release 1.5:
 
