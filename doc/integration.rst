@@ -22,14 +22,12 @@ Its pins stand on the technology LEF's routing grid from the block's origin,
 so the block is placed on a 3.36 um grid (a multiple of the 0.48 um and
 0.42 um track pitches).
 
-The measured figures in these notes come from release 1.4, the 160 MHz
-grade (``core_clk`` at 6.25 ns), from its release run of 3604f3f: the whole
-run of ``make signoff THREADS=8`` in a clean clone with an empty build
-folder, its final layout after the ECO stage, the hand-off views written
-from it, its own clock, scan and hold-buffer checks, and the sign-off of
-that layout. Release 1.4 is release 1.3's function and pins on a new layout
-of the same floorplan. It is not signed off: setup misses by 0.033 ns at
-three registers inside the interpreter, and no port path is short (README,
+The measured figures in these notes come from release 1.5, the 160 MHz
+grade (``core_clk`` at 6.25 ns), from its release run of 9a53c37 in a clean
+clone with an empty build folder, whose ECO stage and later stages were run
+again at 0f3e5e2 on the same routed database: its final layout, the
+hand-off views written from it, its own clock, scan and hold-buffer checks,
+and the sign-off of that layout. Release 1.5 is signed off (README,
 Status). Where a figure comes from an earlier release, its run is named.
 Release 1.3, the 140 MHz grade, is signed off on its release run of
 f948063, and its figures are given in the Cassowary-JRP Release Notes.
@@ -197,10 +195,8 @@ Every budget is met. The 25 inputs that reach no register (24 bits of
 ``s_desc_tdata`` and ``m_axi_rresp[0]``) and the 32 outputs driven by tie
 cells (18 bits of ``m_cpl_tdata`` and 14 of the ``m_axi_`` read address
 channel) have no timed path. The sign-off of the same layout, with
-extracted parasitics at every corner and 5% OCV, met hold in both modes
-(+0.021 ns at fast) and setup in shift mode, and missed setup by 0.033 ns
-at slow in functional mode on three paths between registers inside the
-interpreter. Every port path meets its budget.
+extracted parasitics at every corner and 5% OCV, met setup (+0.0298 ns at
+slow) and hold (+0.0328 ns at fast) in both modes.
 
 Clocks
 ======
@@ -345,17 +341,16 @@ of the abstract (``make accept-top``) places 10 um straps at these positions,
 141.2 um apart, routes to every pin and measures the spacing against the
 kit's rule.
 
-The drops of the chip and the block add. The sign-off of release 1.4
-(release run of 3604f3f) measured 0.088% on VDD (1.06 mV) and 0.156% on VSS
-(1.87 mV) inside the block at the workload's power (run figure, estimate),
+The drops of the chip and the block add. The sign-off of release 1.5
+measured 0.076% on VDD (0.91 mV) and 0.085% on VSS (1.02 mV) inside the
+block at the workload's power (run figure, estimate),
 so the chip's network down to the crossings may drop up to 1.8% for 2% at
 the cells.
 
-The power of release 1.4 is 59.7 mW at the typical corner (1.20 V, 25 C),
+The power of release 1.5 is 59.0 mW at the typical corner (1.20 V, 25 C),
 with the switching activity of the testbench's sustained workload run
 (``+test=workload``, one job every 4 cycles on hits) at 160 MHz and 50 MHz,
-on the final netlist with its parasitics (sign-off of the release run of
-3604f3f). It counts every SRAM access at its Liberty energy: the sign-off's
+on the final netlist with its parasitics (sign-off of release 1.5). It counts every SRAM access at its Liberty energy: the sign-off's
 power table weights the SRAM enables as independent and misses 12.7 mW of
 access power, which ``[power] macro_mw`` adds (Cassowary-JRP
 Specification, Section SRAM access power). Release 1.3 drew 47.3 mW by its
@@ -367,16 +362,16 @@ run figure and an estimate. Its parts are given in the following table.
    :widths: 50 25 25
 
    * - Part
-     - Release 1.4, 160 MHz (mW)
+     - Release 1.5, 160 MHz (mW)
      - Release 1.3, 140 MHz (mW)
    * - Clock network
-     - 16.3
+     - 14.6
      - 19.7
    * - Registers
-     - 12.8
+     - 13.1
      - 11.6
    * - Combinational cells
-     - 10.2
+     - 10.8
      - 8.9
    * - SRAM macros, as the power table weights them
      - 7.7
@@ -388,7 +383,7 @@ run figure and an estimate. Its parts are given in the following table.
      - 0.02
      - 0.02
    * - Total with the SRAM accesses counted
-     - 59.7
+     - 59.0
      - 58.7
 
 The read-data, status and descriptor-beat registers load only on their
@@ -462,15 +457,14 @@ as the following table gives.
 The setup and hold values of the inputs are scalars, found with the
 ``sg13g2_buf_2`` driver of the block's constraints. A slower edge within the
 limit is accepted by the block's cells, but those values do not cover it. The committed views
-are those of release 1.4 (release run of 3604f3f), whose port figures are
+are those of release 1.5, whose port figures are
 given in Section `Port budgets as met`_.
 
 Scan and test mode
 ==================
 
 The block has 8 scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``,
-listed in the following table with the lengths of release 1.4 (release run
-of 3604f3f), the same as release 1.0's (run of 1318d68) (``make
+listed in the following table with the lengths of release 1.5 (``make
 check-scan-final``, every chain shifted and compared on the final netlist).
 
 .. list-table::
@@ -482,7 +476,7 @@ check-scan-final``, every chain shifted and compared on the final netlist).
      - Length
    * - 0 to 6
      - ``core_clk``, 25 MHz
-     - 1,668 flops each
+     - 1,689 flops each, 1,688 in chain 6
    * - 7
      - ``cfg_clk``, 25 MHz
      - 93 flops
@@ -519,9 +513,9 @@ Estimates
 The following figures rest on an abstract or a typical-only model of the
 SRAMs and are estimates:
 
-* power (47.3 mW), whose SRAM part comes from the typical-corner Liberty
+* power (59.0 mW), whose SRAM part comes from the typical-corner Liberty
   views of the macros, and the activity of a simulation without delays,
-* static IR drop (0.085% and 0.161%), computed at that power with each
+* static IR drop (0.076% and 0.085%), computed at that power with each
   SRAM's current drawn through its supply pins, since the macros are
   abstracts without their internal grid, and
 * DRC and LVS, which are clean with each SRAM taken as the kit's black box,
