@@ -57,6 +57,7 @@ The following table gives release 1.5's targets as that run measured them.
 | Setup, every mode and corner, extracted, 5% OCV | 0 ns | +0.0298 ns | met |
 | Hold, every mode and corner | 0 ns | +0.0328 ns | met |
 | Clock-path slew at every tree pin, each corner on its own extraction, both modes | 160 ps | `core_clk` 0.149 ns at slow, 0.100 ns at typical, 0.087 ns at fast; `cfg_clk` 0.107 ns at slow | met |
+| Clock-pin slew at typical, port-register skew | 150 ps, 0.5 ns | 92.2 ps; port skew 0.091 ns (core_clk), 0.464 ns (cfg_clk, limit 0.6 ns) | met |
 | SRAM clock pins ahead of the registers | 0.6 ns +- 0.1 ns at slow | 0.614 ns; registers 3.157 to 3.435 ns | met |
 | Register arrival spread of each clock at slow | about 0.3 ns | `core_clk` 0.278 ns, `cfg_clk` 0.661 ns | `cfg_clk` over the aim |
 | Clock detour round an SRAM | 50 um or less | none over | met |
@@ -87,7 +88,7 @@ extraction, and `scan_en` is timed on the final layout and carried in the views 
 Release 1.5). Its first release run (3e191fa) missed power and the clock-path slew at slow. The clock
 tree stage now keeps tree cells in the channel of their registers and lets registers share arrival pads,
 and the ECO stage keeps resized clock buffers on their sites, splits nets near their slew limit and
-routes again a net whose extraction is split (run record Clock channels and shared pads). The clock
+routes again a net whose extraction is split (run record Release 1.5, clock tree channels and pad sharing). The clock
 repeater stage tried after the run of 3e191fa was not needed; it stays on the branch `clock-repeaters`
 at 33a5625, outside the flow and CI.
 
