@@ -921,7 +921,11 @@ and failed ``rebuilt`` alone, since the views were committed (052ed61)
 after it had started. ``signoff run signoff/jrp.toml --release`` at e6aa7c5
 on that build then gave SIGNOFF PASS with 31 checks passed, the lock,
 the rebuilt views and the record among them. Release 1.5 is signed off,
-with the JUMP limit below listed as a miss of the Specification's rate.
+with the JUMP limit below listed as a miss of the Specification's rate. A clean
+run of 0f3e5e2 (``make signoff THREADS=8`` in a clean clone beside the
+project folder with an empty build folder, 11,268 s) rebuilt the same
+routed and final databases bit for bit and the same views, and its
+sign-off passed 30 checks.
 
 The release's figures from that run are given in the following table.
 
@@ -974,9 +978,6 @@ Release 1.5
   first cycle and the target's opcode is looked up a cycle ahead
   (Cassowary-JRP Specification, Section Throughput). ``make
   check-jump-pairs`` fails on it, so ``make signoff`` ends with a failure.
-* The layout comes from a run whose ECO stage and later stages were run
-  again on its routed database at 0f3e5e2 (Section Release 1.5). A clean
-  run of 0f3e5e2 gave the same routed database bit for bit.
 * The ``cfg_clk`` register arrivals spread over 0.661 ns at slow. The cause
   was not analysed, and no check judges the spread.
 * The registers (13.1 mW) and combinational cells (10.8 mW) run over their

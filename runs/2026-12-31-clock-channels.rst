@@ -298,3 +298,17 @@ gave this verdict::
 
 Release 1.5 is signed off. ``make check-jump-pairs`` still fails on the list
 that starts with JUMP 7, outside the sign-off.
+
+Clean run
+=========
+
+``make signoff THREADS=8`` of 0f3e5e2 in a clean clone beside the project
+folder with an empty build folder took 11,268 s (build 8,935 s, with the
+release sign-off and other runs beside it). The clone was brought to
+6b23124, which changes views and documents only, during its ECO stage.
+Its ``routed.odb``, ``eco_first.odb`` and ``final.odb`` have the MD5 sums
+of the release run's and its five committed views are equal to them
+(``global_route.odb`` differs, as on earlier rebuilds, and the detailed
+route is the same). Its sign-off gave SIGNOFF PASS with 30 checks passed,
+and of the own checks only ``check-jump-pairs`` failed, on the list that
+starts with JUMP 7 (5.000 cycles per job).

@@ -404,3 +404,12 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none
      - DRC and LVS clean; 0 router violations; no antenna net
      - 1.3527 mm2 of cells, 5.01 m of wire, 58.999 mW
+   * - 2026-12-31-clock-channels (clean run)
+     - 0f3e5e2, clean clone beside the project folder with an empty build folder (brought to 6b23124, views and documents only, during the ECO stage), ``make signoff THREADS=8`` (11,268 s, build 8,935 s)
+     - SIGNOFF PASS (30 passed); own check ``check-jump-pairs`` failed; routed and final databases and views equal to the release run's
+     - +0.0298 ns
+     - 0
+     - +0.0328 ns
+     - none
+     - DRC and LVS clean; 0 router violations; no antenna net
+     - 1.3527 mm2 of cells, 5.01 m of wire, 58.999 mW

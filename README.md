@@ -33,8 +33,10 @@ slow, because its second ECO pass was refused for one SRAM input that went 1 ps 
 ECO stage was mended (0f3e5e2), and `make signoff THREADS=8` was run again in the same clone at
 0f3e5e2, which redid the ECO stage and every stage after it on the same routed database (build
 3,125 s). The figures below come from that run and its views, committed at 052ed61.
-A clean run of 0f3e5e2 (`make signoff THREADS=8` from an empty build folder beside the project folder)
-repeated the release run's routed database bit for bit; the rest of that run is not yet recorded.
+A clean run of 0f3e5e2 (`make signoff THREADS=8` in a clean clone beside the project folder with an
+empty build folder, 11,268 s; the clone was brought to 6b23124, which changes views and documents only,
+during its ECO stage) rebuilt the same routed and final databases bit for bit and the same views, and
+its sign-off gave **SIGNOFF PASS** with 30 checks passed; of the own checks only `check-jump-pairs` failed.
 
 Open items of release 1.5:
 
@@ -188,7 +190,7 @@ beside the project folder; release 1.3 is judged by its own committed limits, in
 | 1.2 | 140 MHz | 1f00de2 | In the same run, the credit ECO on release 1.1's final database in `build/jrp_credit_eco/` |
 | 1.3 | 140 MHz | 6dee4f5 | Release 1.3 in `build/jrp/`, in a checkout not beside the project folder |
 | 1.4 | 160 MHz | 3604f3f | Release 1.4 in `build/jrp/`, beside the project folder |
-| 1.5 | 160 MHz | main (0f3e5e2 or later) | Release 1.5 in `build/jrp/`, beside the project folder |
+| 1.5 | 160 MHz | 0f3e5e2 or later on main | Release 1.5 in `build/jrp/`, beside the project folder (11,268 s at 0f3e5e2) |
 
 The repeat run of 28 December 2026 built releases 1.1 and 1.2 from 1f00de2 in 3 h 34 min and rebuilt
 every database and view of both releases bit for bit. Release 1.3's rebuild of 29 December 2026 took
@@ -257,8 +259,6 @@ Each is given in full in the Cassowary-JRP Release Notes, Section Known weakness
 - Release 1.5 misses the rate on command lists whose first word is a JUMP to word 6 or 7 (5.000 cycles
   per job against 4.0), because the line's last beat arrives in the job's first cycle. `make signoff`
   fails on it through `make check-jump-pairs`.
-- Release 1.5's layout comes from a release run whose ECO stage and later stages were run again on its
-  routed database at 0f3e5e2; a clean run of 0f3e5e2 reproduced the run's routed database bit for bit.
 - Release 1.5's `cfg_clk` registers spread over 0.661 ns at slow (release 1.3: 0.109 ns); the cause was
   not analysed. No check judges the spread.
 - Release 1.5's power is within 60 mW by 1.0 mW. Its registers (13.1 mW) and combinational cells
