@@ -505,7 +505,10 @@ check-jump-pairs:
 	@$(call jump_pair_rates,$(BENCH_SOURCES),$(JUMP_PAIRS)/rtl)
 
 # The rate check must fail when a JUMP first in a pair executes alone, which
-# a one-line edit of the interpreter gives, and the controls must still pass
+# a one-line edit of the interpreter gives, and the controls must still pass.
+# It must also fail with two line buffers, as in release 1.5, on the list
+# that starts with JUMP 7, the five lists whose JUMP meets the job's line
+# still landing and the lists in turn.
 check-jump-pairs-cases:
 	@mkdir -p $(JUMP_PAIRS)/jump_alone
 	sed "s/assign second_go\( *\)= first_go \&\& /assign second_go\1= first_go \&\& !first.jump \&\& /" \
@@ -514,10 +517,20 @@ check-jump-pairs-cases:
 	@! ($(call jump_pair_rates,$(filter-out rtl/jrp_interp.sv,$(BENCH_SOURCES)) \
 	  $(JUMP_PAIRS)/jump_alone/jrp_interp.sv,$(JUMP_PAIRS)/jump_alone)) > $(JUMP_PAIRS)/jump_alone.txt
 	@grep "^BENCH PASS$$" $(JUMP_PAIRS)/jump_alone/jump_pairs.seed1.log
-	@test $$(grep -c "^FAIL segment [123]: .* over" $(JUMP_PAIRS)/jump_alone.txt) -eq 3
+	@test $$(grep -c -E "^FAIL segment ([1236789]|1[01]): .* over" $(JUMP_PAIRS)/jump_alone.txt) -eq 9
 	@test $$(grep -c "^PASS segment [45]: " $(JUMP_PAIRS)/jump_alone.txt) -eq 2
 	@grep "segment" $(JUMP_PAIRS)/jump_alone.txt
-	@echo "check-jump-pairs-cases: the three lists failed with a JUMP alone in its cycle, as they must"
+	@echo "check-jump-pairs-cases: the eight lists and the lists in turn failed with a JUMP alone in its cycle, as they must"
+	@mkdir -p $(JUMP_PAIRS)/two_buffers
+	sed "s/^\( *localparam int BUFFERS = \)3;$$/\12;/" rtl/jrp_interp.sv > $(JUMP_PAIRS)/two_buffers/jrp_interp.sv
+	@test $$(diff rtl/jrp_interp.sv $(JUMP_PAIRS)/two_buffers/jrp_interp.sv | grep -c "^>") -eq 1
+	@! ($(call jump_pair_rates,$(filter-out rtl/jrp_interp.sv,$(BENCH_SOURCES)) \
+	  $(JUMP_PAIRS)/two_buffers/jrp_interp.sv,$(JUMP_PAIRS)/two_buffers)) > $(JUMP_PAIRS)/two_buffers.txt
+	@grep "^BENCH PASS$$" $(JUMP_PAIRS)/two_buffers/jump_pairs.seed1.log
+	@test $$(grep -c -E "^FAIL segment ([16789]|1[01]): .* over" $(JUMP_PAIRS)/two_buffers.txt) -eq 7
+	@test $$(grep -c "^PASS segment [2345]: " $(JUMP_PAIRS)/two_buffers.txt) -eq 4
+	@grep "segment" $(JUMP_PAIRS)/two_buffers.txt
+	@echo "check-jump-pairs-cases: with two line buffers the lists whose JUMP meets a landing line failed, as they must"
 
 # The model must write the committed vectors of the case, byte for byte.
 # compare_vectors works in $(VECTORS), which is a folder of this check's own.

@@ -1560,8 +1560,12 @@ JUMP_PAIR_MEASURE = (16, 79)
 def jump_pair_lists(case, key):
     """Shared descriptors of 8 executed steps or fewer, by word.
 
-    The first three put a JUMP first in a pair of executed words, the last two
+    The first three put a JUMP first in a pair of executed words, the next two
     are controls: a straight list and one whose JUMPs are all second in a pair.
+    The last five put a JUMP first in a pair in the cycles in which the job's
+    line is still landing at the full rate: a JUMP whose own word or whose
+    target's word is in the line's last two beats, and a JUMP in word 0 to
+    word 4 or 6.
     """
     def jump(target):
         return word(model.OPCODE_JUMP, target | (case.rng.getrandbits(57) << 3))
@@ -1577,6 +1581,16 @@ def jump_pair_lists(case, key):
          case.operation(), case.operation(), case.store(), case.end_word()],
         [case.operation(), jump(4), case.store(), jump(6), case.key_load(*key), jump(2),
          case.table_fetch(0), case.end_word()],
+        [case.operation(), jump(6), case.key_load(*key), case.store(), case.table_fetch(0),
+         jump(7), jump(2), case.end_word()],
+        [jump(4), case.operation(), case.store(), case.end_word(), case.key_load(*key),
+         case.table_fetch(0), case.store(), jump(1)],
+        [case.operation(), jump(7), case.key_load(*key), case.store(), case.table_fetch(0),
+         case.store(), case.end_word(), jump(2)],
+        [jump(1), jump(5), case.operation(), case.table_fetch(0), case.end_word(),
+         case.table_fetch(0), case.table_fetch(0), jump(2)],
+        [jump(6), case.key_load(*key), case.table_fetch(0), case.store(), case.store(),
+         case.end_word(), case.operation(), jump(1)],
     ]
 
 
@@ -1587,6 +1601,8 @@ def case_jump_pairs(case):
     lines and the key. Each list then runs on 80 descriptors back to back with
     every ready high, a table round trip of 10 cycles and an engine latency of
     60. The engines take the jobs in turn, so that credits never hold one back.
+    A last segment runs the lists in turn on 80 descriptors, so that each
+    list's line lands behind jobs of every other list.
     """
     rng = case.rng
     case.begin(enable=0xFF, log2=6)
@@ -1607,15 +1623,15 @@ def case_jump_pairs(case):
     case.end()
 
     first, last = JUMP_PAIR_MEASURE
-    for line in lines:
+    for run in [[line] for line in lines] + [lines]:
         case.begin(enable=0xFF, log2=6, eng_lat_min=60, eng_lat_max=60, dsp_ready_pct=100,
                    cpl_ready_pct=100, ar_ready_pct=100, r_gap_pct=0, table_lat_min=10,
                    table_lat_max=10, measure_first=first, measure_last=last,
                    figure=FIGURE_CYCLES_PER_JOB, flags=FLAG_CHECK_FORWARD)
         for number in range(JUMP_PAIR_JOBS):
             count = rng.randrange(1, 4)
-            case.descriptor(case.job_id(), number % 8, count, line, case.table(count),
-                            rng.getrandbits(32))
+            case.descriptor(case.job_id(), number % 8, count, run[number % len(run)],
+                            case.table(count), rng.getrandbits(32))
         case.end()
 
 
