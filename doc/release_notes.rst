@@ -9,7 +9,7 @@ Releases
 
 Every release of ``jrp`` is the flat block with a 50 MHz register port, at
 140 MHz (``core_clk``, 7.142 ns) up to release 1.3 and at 160 MHz
-(6.25 ns) in release 1.4, the 160 MHz grade, on the outline that was fixed by the
+(6.25 ns) from release 1.4 on, the 160 MHz grade, on the outline that was fixed by the
 first synthesis and frozen with the RTL at 16e0f82 (core 2344.32 x
 1379.70 um, die 2364.48 x 1402.38 um, 3.316 mm2). Later RTL changes need a
 reason from a report, a review or a failing test. The releases are listed in
@@ -46,10 +46,19 @@ from.
      - Release run of 3604f3f
      - SIGNOFF OPEN, 28 passed, setup -0.033 ns pending; ``--release`` at
        392bcab: SIGNOFF FAIL, 30 passed, ``slack`` failed
+   * - 1.5
+     - JUMP pairs in the interpreter; clock tree cells kept in their
+       channel, ECO stage mends nets near their slew limit and nets that
+       extract apart
+     - Release run of 9a53c37, its ECO stage and every stage after it
+       redone at 0f3e5e2 on the same routed database
+     - SIGNOFF PASS, 31 passed with ``--release`` at e6aa7c5 (the clean run
+       of 0f3e5e2: SIGNOFF PASS, 30 passed); ``make check-jump-pairs``
+       failed on the JUMP-first list rate
 
 Release 1.0 was built from 1318d68. Releases 1.1 and 1.2 are built
-together from 1f00de2, release 1.3 from 6dee4f5 and release 1.4 from main
-(release run of 3604f3f), each by ``make signoff
+together from 1f00de2, release 1.3 from 6dee4f5, release 1.4 from 3604f3f
+and release 1.5 from main (0f3e5e2 or later), each by ``make signoff
 THREADS=8`` in a clean checkout with an empty build folder. A run that
 compares the lock must be in a checkout beside the project folder.
 
