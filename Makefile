@@ -506,9 +506,9 @@ check-jump-pairs:
 
 # The rate check must fail when a JUMP first in a pair executes alone, which
 # a one-line edit of the interpreter gives, and the controls must still pass.
-# It must also fail with two line buffers, as in release 1.5, on the list
-# that starts with JUMP 7, the five lists whose JUMP meets the job's line
-# still landing and the lists in turn.
+# It must also fail when the cache reads a line only once a buffer is free,
+# as in release 1.5, on the list that starts with JUMP 7, the five lists
+# whose JUMP meets the job's line still landing and the lists in turn.
 check-jump-pairs-cases:
 	@mkdir -p $(JUMP_PAIRS)/jump_alone
 	sed "s/assign second_go\( *\)= first_go \&\& /assign second_go\1= first_go \&\& !first.jump \&\& /" \
@@ -521,16 +521,21 @@ check-jump-pairs-cases:
 	@test $$(grep -c "^PASS segment [45]: " $(JUMP_PAIRS)/jump_alone.txt) -eq 2
 	@grep "segment" $(JUMP_PAIRS)/jump_alone.txt
 	@echo "check-jump-pairs-cases: the eight lists and the lists in turn failed with a JUMP alone in its cycle, as they must"
-	@mkdir -p $(JUMP_PAIRS)/two_buffers
-	sed "s/^\( *localparam int BUFFERS = \)3;$$/\12;/" rtl/jrp_interp.sv > $(JUMP_PAIRS)/two_buffers/jrp_interp.sv
-	@test $$(diff rtl/jrp_interp.sv $(JUMP_PAIRS)/two_buffers/jrp_interp.sv | grep -c "^>") -eq 1
-	@! ($(call jump_pair_rates,$(filter-out rtl/jrp_interp.sv,$(BENCH_SOURCES)) \
-	  $(JUMP_PAIRS)/two_buffers/jrp_interp.sv,$(JUMP_PAIRS)/two_buffers)) > $(JUMP_PAIRS)/two_buffers.txt
-	@grep "^BENCH PASS$$" $(JUMP_PAIRS)/two_buffers/jump_pairs.seed1.log
-	@test $$(grep -c -E "^FAIL segment ([16789]|1[01]): .* over" $(JUMP_PAIRS)/two_buffers.txt) -eq 7
-	@test $$(grep -c "^PASS segment [2345]: " $(JUMP_PAIRS)/two_buffers.txt) -eq 4
-	@grep "segment" $(JUMP_PAIRS)/two_buffers.txt
-	@echo "check-jump-pairs-cases: with two line buffers the lists whose JUMP meets a landing line failed, as they must"
+	@mkdir -p $(JUMP_PAIRS)/read_waits
+	sed "s/^\( *assign line_take *= \)line_valid \&\& .*;$$/\1line_valid;/" rtl/jrp_interp.sv \
+	  > $(JUMP_PAIRS)/read_waits/jrp_interp.sv
+	sed -e "s/^\( *assign line_hold *= \).*;$$/\11'b0;/" -e "s/^\( *assign read_free *= \).*;$$/\1line_ready;/" \
+	  rtl/jrp_desc_cache.sv > $(JUMP_PAIRS)/read_waits/jrp_desc_cache.sv
+	@test $$(diff rtl/jrp_interp.sv $(JUMP_PAIRS)/read_waits/jrp_interp.sv | grep -c "^>") -eq 1
+	@test $$(diff rtl/jrp_desc_cache.sv $(JUMP_PAIRS)/read_waits/jrp_desc_cache.sv | grep -c "^>") -eq 2
+	@! ($(call jump_pair_rates,$(filter-out rtl/jrp_interp.sv rtl/jrp_desc_cache.sv,$(BENCH_SOURCES)) \
+	  $(JUMP_PAIRS)/read_waits/jrp_interp.sv $(JUMP_PAIRS)/read_waits/jrp_desc_cache.sv,$(JUMP_PAIRS)/read_waits)) \
+	  > $(JUMP_PAIRS)/read_waits.txt
+	@grep "^BENCH PASS$$" $(JUMP_PAIRS)/read_waits/jump_pairs.seed1.log
+	@test $$(grep -c -E "^FAIL segment ([16789]|1[01]): .* over" $(JUMP_PAIRS)/read_waits.txt) -eq 7
+	@test $$(grep -c "^PASS segment [2345]: " $(JUMP_PAIRS)/read_waits.txt) -eq 4
+	@grep "segment" $(JUMP_PAIRS)/read_waits.txt
+	@echo "check-jump-pairs-cases: with the line read waiting for a free buffer the lists whose JUMP meets a landing line failed, as they must"
 
 # The model must write the committed vectors of the case, byte for byte.
 # compare_vectors works in $(VECTORS), which is a folder of this check's own.

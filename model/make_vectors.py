@@ -1103,8 +1103,8 @@ def case_backpressure(case):
     case.end()
 
     # Dispatch frozen on hits, then on misses. A miss at the cache head fills
-    # while the interpreter has no free line buffer, so one descriptor more is
-    # taken than with hits.
+    # while the interpreter has no free line buffer, so as many descriptors
+    # are taken as with hits, whose lines are read ahead.
     def cold_lines():
         lines = []
         for index in range(24):

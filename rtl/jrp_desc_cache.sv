@@ -193,20 +193,32 @@ module jrp_desc_cache
   logic read_macro;
   logic [1:0] read_beat;
   logic issue_error;
+  logic line_hold;
+  logic macro_hold;
+  logic read_free;
+  logic macro_valid;
+  logic macro_read;
+  logic [1:0] macro_beat;
+
+  // A line is read ahead of the interpreter. Its beat 0 waits in the line
+  // register until line_ready, and the beat behind it in the macros' outputs,
+  // which hold while the macros are idle.
+  assign line_hold  = line_valid && line_beat == 2'd0 && !line_ready;
+  assign macro_hold = line_hold && macro_valid;
+  assign read_free  = !macro_hold;
 
   assign head_direct  = job.error != ERROR_NONE || (job_result_valid && job_hit);
-  assign job_ready    = stage_state == STAGE_IDLE && (!head_direct || line_ready);
+  assign job_ready    = stage_state == STAGE_IDLE && (!head_direct || read_free);
   assign job_accept   = job_valid && job_ready;
   assign direct_start = job_accept && head_direct;
-  assign stage_start  = stage_state == STAGE_READY && line_ready;
+  assign stage_start  = stage_state == STAGE_READY && read_free;
 
   // ==========================================================================
   // Read issue
   // ==========================================================================
 
-  // Every job holds the read port for 4 cycles, error beats included, so that
-  // line_ready has caught up with the previous job before the next start
-  assign read_issue  = direct_start || stage_start || stage_state == STAGE_READ;
+  // Every job holds the read port for four beats, error beats included
+  assign read_issue  = direct_start || stage_start || (stage_state == STAGE_READ && !macro_hold);
   assign issue_error = direct_start ? job.error != ERROR_NONE : stage_error != ERROR_NONE;
   assign read_beat   = (stage_state == STAGE_READ) ? stage_beat : 2'd0;
   assign read_output = read_issue && (read_beat == 2'd0 || !issue_error);
@@ -363,9 +375,11 @@ module jrp_desc_cache
         end
 
         STAGE_READ: begin
-          stage_beat <= stage_beat + 2'd1;
-          if (stage_beat == 2'd3) begin
-            stage_state <= STAGE_IDLE;
+          if (!macro_hold) begin
+            stage_beat <= stage_beat + 2'd1;
+            if (stage_beat == 2'd3) begin
+              stage_state <= STAGE_IDLE;
+            end
           end
         end
 
@@ -503,10 +517,6 @@ module jrp_desc_cache
   // Line beat output
   // ==========================================================================
 
-  logic       macro_valid;
-  logic       macro_read;
-  logic [1:0] macro_beat;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_valid <= 1'b0;
@@ -515,11 +525,15 @@ module jrp_desc_cache
       line_valid  <= 1'b0;
       line_beat   <= 2'd0;
     end else begin
-      macro_valid <= read_output;
-      macro_read  <= read_macro;
-      macro_beat  <= read_beat;
-      line_valid  <= macro_valid;
-      line_beat   <= macro_beat;
+      if (!macro_hold) begin
+        macro_valid <= read_output;
+        macro_read  <= read_macro;
+        macro_beat  <= read_beat;
+      end
+      if (!line_hold) begin
+        line_valid <= macro_valid;
+        line_beat  <= macro_beat;
+      end
     end
   end
 
@@ -529,7 +543,7 @@ module jrp_desc_cache
 
   jrp_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (macro_read),
+    .enable      (macro_read && !line_hold),
     .test_enable (scan_en),
     .gated_clk   (data_clock)
   );
@@ -541,7 +555,7 @@ module jrp_desc_cache
   // The stage still holds this job when its beat 0 leaves the macros
   jrp_clock_gate u_context_gate (
     .clk         (clk),
-    .enable      (macro_valid && macro_beat == 2'd0),
+    .enable      (macro_valid && macro_beat == 2'd0 && !line_hold),
     .test_enable (scan_en),
     .gated_clk   (context_clock)
   );

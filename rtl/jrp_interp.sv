@@ -77,50 +77,38 @@ module jrp_interp
   // Line buffers
   // ==========================================================================
 
-  // Three line buffers are taken in turn, so that a job's line can land while
-  // the two jobs ahead of it hold the other two. A job's beat 0 goes to
-  // fill_q, which then moves on to the next buffer, so beats 1 to 3 go to the
-  // buffer before the one that fill_q points at. exec_q follows in the same
-  // order.
-  localparam int BUFFERS = 3;
+  // A job's beat 0 goes to fill_q, which then turns to the other buffer, so
+  // beats 1 to 3 go to the buffer that fill_q no longer points at.
+  logic            fill_q;
+  logic            exec_q;
+  logic [1:0]      occupied_q;
+  logic [1:0][3:0] present_q;
+  logic [1:0][3:0] present_next;
 
-  typedef logic [1:0] buffer_t;
+  jrp_job_t        buffer_job [2];
+  word_t           buffer_even [2][4];
+  word_t           buffer_odd [2][4];
 
-  function automatic buffer_t buffer_after(input buffer_t b);
-    return (b == buffer_t'(BUFFERS - 1)) ? buffer_t'(0) : b + buffer_t'(1);
-  endfunction
-
-  function automatic buffer_t buffer_before(input buffer_t b);
-    return (b == buffer_t'(0)) ? buffer_t'(BUFFERS - 1) : b - buffer_t'(1);
-  endfunction
-
-  buffer_t                 fill_q;
-  buffer_t                 exec_q;
-  logic [BUFFERS-1:0]      occupied_q;
-  logic [BUFFERS-1:0][3:0] present_q;
-  logic [BUFFERS-1:0][3:0] present_next;
-
-  jrp_job_t        buffer_job [BUFFERS];
-  word_t           buffer_even [BUFFERS][4];
-  word_t           buffer_odd [BUFFERS][4];
-
+  logic            line_take;
   logic            beat_start;
-  buffer_t         beat_target;
+  logic            beat_target;
   word_t           line_even;
   word_t           line_odd;
 
-  assign beat_start  = line_valid && (line_beat == 2'd0);
-  assign beat_target = beat_start ? fill_q : buffer_before(fill_q);
+  // The cache reads a line ahead and holds its beat 0 until a buffer is free
+  assign line_take   = line_valid && ((line_beat != 2'd0) || line_ready);
+  assign beat_start  = line_take && (line_beat == 2'd0);
+  assign beat_target = beat_start ? fill_q : !fill_q;
   assign line_even   = pack_word(line_data[63:0]);
   assign line_odd    = pack_word(line_data[127:64]);
 
-  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic     job_clk;
     jrp_job_t job_stored;
 
     jrp_clock_gate u_job_gate (
       .clk         (clk),
-      .enable      (beat_start && (fill_q == buffer_t'(b))),
+      .enable      (beat_start && (fill_q == 1'(b))),
       .test_enable (scan_en),
       .gated_clk   (job_clk)
     );
@@ -138,7 +126,7 @@ module jrp_interp
 
       jrp_clock_gate u_beat_gate (
         .clk         (clk),
-        .enable      (line_valid && (beat_target == buffer_t'(b)) && (line_beat == 2'(k))),
+        .enable      (line_take && (beat_target == 1'(b)) && (line_beat == 2'(k))),
         .test_enable (scan_en),
         .gated_clk   (beat_clk)
       );
@@ -181,7 +169,7 @@ module jrp_interp
 
   assign even_beat       = 3'((4'(pc_q) + 4'd1) >> 1);
   assign odd_beat        = pc_q[2:1];
-  assign arriving        = line_valid && (beat_target == exec_q);
+  assign arriving        = line_take && (beat_target == exec_q);
   assign current_stored  = occupied_q[exec_q];
   assign current_present = present_q[exec_q];
   assign job_present     = current_stored || (beat_start && (fill_q == exec_q));
@@ -221,28 +209,28 @@ module jrp_interp
     logic [2:0] value;
   } target_t;
 
-  target_t            target_held [BUFFERS][8];
-  logic [7:0]         target_ready [BUFFERS];
-  target_t            target_info;
-  logic [BUFFERS-1:0] stored_q;
+  target_t    target_held [2][8];
+  logic [7:0] target_ready [2];
+  target_t    target_info;
+  logic [1:0] stored_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stored_q <= '0;
+      stored_q <= 2'b00;
     end else begin
-      for (int b = 0; b < BUFFERS; b++) begin
-        stored_q[b] <= line_valid && (beat_target == buffer_t'(b));
+      for (int b = 0; b < 2; b++) begin
+        stored_q[b] <= line_take && (beat_target == 1'(b));
       end
     end
   end
 
-  for (genvar b = 0; b < BUFFERS; b++) begin : g_target
+  for (genvar b = 0; b < 2; b++) begin : g_target
     logic       landing_any;
     logic       target_clk;
     logic [3:0] next_opcode [8];
     logic [2:0] next_value [8];
 
-    assign landing_any = line_valid && (beat_target == buffer_t'(b));
+    assign landing_any = line_take && (beat_target == 1'(b));
 
     jrp_clock_gate u_target_gate (
       .clk         (clk),
@@ -472,26 +460,26 @@ module jrp_interp
   // Control registers
   // ==========================================================================
 
-  logic [BUFFERS-1:0] occupied_next;
-  buffer_t            fill_next;
+  logic [1:0]      occupied_next;
+  logic            fill_next;
 
   always_comb begin
     occupied_next = occupied_q;
     fill_next     = fill_q;
     if (beat_start) begin
       occupied_next[fill_q] = 1'b1;
-      fill_next             = buffer_after(fill_q);
+      fill_next             = !fill_q;
     end
     if (job_end) begin
       occupied_next[exec_q] = 1'b0;
     end
 
     // Beat 0 restarts the buffer's record of arrived beats
-    for (int b = 0; b < BUFFERS; b++) begin
+    for (int b = 0; b < 2; b++) begin
       present_next[b] = present_q[b];
-      if (beat_start && (fill_q == buffer_t'(b))) begin
+      if (beat_start && (fill_q == 1'(b))) begin
         present_next[b] = 4'b0001;
-      end else if (line_valid && (beat_target == buffer_t'(b))) begin
+      end else if (line_take && (beat_target == 1'(b))) begin
         present_next[b] = present_q[b] | (4'b0001 << line_beat);
       end
     end
@@ -499,9 +487,9 @@ module jrp_interp
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_q     <= buffer_t'(0);
-      exec_q     <= buffer_t'(0);
-      occupied_q <= '0;
+      fill_q     <= 1'b0;
+      exec_q     <= 1'b0;
+      occupied_q <= 2'b00;
       present_q  <= '0;
       line_ready <= 1'b0;
     end else begin
@@ -511,7 +499,7 @@ module jrp_interp
       line_ready <= !occupied_next[fill_next];
 
       if (job_end) begin
-        exec_q <= buffer_after(exec_q);
+        exec_q <= !exec_q;
       end
     end
   end

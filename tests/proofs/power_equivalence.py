@@ -85,28 +85,36 @@ MACRO_PINS = {
 # ----------------------------------------------------------------------------
 
 # A unit whose function was changed on purpose after release 1.2 is proved
-# with each change switched off by a one-line edit, so that the rest of the
+# with each change switched off by one-line edits, so that the rest of the
 # unit is still proved equal to release 1.2. The controls prove that the
 # unit differs with any one change left on and the others switched off.
 SWITCHED_OFF = {
     "jrp_interp": [
         {
             "change": "JUMP pairs",
-            "find": r"^( *assign second_go *= )first_go && first_continue",
-            "replace": r"\1first_go && !first.jump && first_continue",
+            "edits": [(r"^( *assign second_go *= )first_go && first_continue",
+                       r"\1first_go && !first.jump && first_continue")],
         },
         {
-            "change": "third line buffer",
-            "find": r"^( *localparam int BUFFERS = )3;$",
-            "replace": r"\g<1>2;",
+            "change": "line read ahead",
+            "edits": [(r"^( *assign line_take *= )line_valid && .*;$", r"\1line_valid;")],
+        },
+    ],
+    "jrp_desc_cache": [
+        {
+            "change": "line read ahead",
+            "edits": [(r"^( *assign line_hold *= ).*;$", r"\g<1>1'b0;"),
+                      (r"^( *assign read_free *= ).*;$", r"\1line_ready;")],
         },
     ],
 }
 
 
-def switch_off(text, edits, where):
-    for edit in edits:
-        text = apply_edit(text, edit, f"{where}, {edit['change']}")
+def switch_off(text, changes, where):
+    for change in changes:
+        for find, replace in change["edits"]:
+            edit = {"find": find, "replace": replace}
+            text = apply_edit(text, edit, f"{where}, {change['change']}")
     return text
 
 
