@@ -537,6 +537,32 @@ check-jump-pairs-cases:
 	@grep "segment" $(JUMP_PAIRS)/read_waits.txt
 	@echo "check-jump-pairs-cases: with the line read waiting for a free buffer the lists whose JUMP meets a landing line failed, as they must"
 
+# Random lists of at most 8 executed steps with a JUMP, outside the sign-off
+# and CI. The probe must find slow lists when the line read waits for a free
+# buffer, as in release 1.5.
+JUMP_PROBE := build/jump_probe
+
+.PHONY: probe-jump-pairs probe-jump-pairs-cases
+
+probe-jump-pairs:
+	@mkdir -p $(JUMP_PROBE)/rtl
+	$(VERILATOR_BENCH) --Mdir $(JUMP_PROBE)/rtl/obj -o bench $(RTL_SIM_MODELS) $(BENCH_SOURCES) \
+	  > $(JUMP_PROBE)/rtl/build.log 2>&1 || { tail -20 $(JUMP_PROBE)/rtl/build.log; exit 1; }
+	$(PYTHON) -B scripts/jump_pair_probe.py --bench $(JUMP_PROBE)/rtl/obj/bench --out $(JUMP_PROBE)/rtl/sets
+
+probe-jump-pairs-cases: check-jump-pairs-cases
+	@mkdir -p $(JUMP_PROBE)/read_waits
+	$(VERILATOR_BENCH) --Mdir $(JUMP_PROBE)/read_waits/obj -o bench $(RTL_SIM_MODELS) \
+	  $(filter-out rtl/jrp_interp.sv rtl/jrp_desc_cache.sv,$(BENCH_SOURCES)) \
+	  $(JUMP_PAIRS)/read_waits/jrp_interp.sv $(JUMP_PAIRS)/read_waits/jrp_desc_cache.sv \
+	  > $(JUMP_PROBE)/read_waits/build.log 2>&1 || { tail -20 $(JUMP_PROBE)/read_waits/build.log; exit 1; }
+	@! $(PYTHON) -B scripts/jump_pair_probe.py --bench $(JUMP_PROBE)/read_waits/obj/bench \
+	  --out $(JUMP_PROBE)/read_waits/sets > $(JUMP_PROBE)/read_waits.txt
+	@cat $(JUMP_PROBE)/read_waits.txt
+	@grep -q "^SLOW " $(JUMP_PROBE)/read_waits.txt
+	@! grep -q "^FAIL " $(JUMP_PROBE)/read_waits.txt
+	@echo "probe-jump-pairs-cases: the probe found slow lists with the line read waiting for a free buffer, as it must"
+
 # The model must write the committed vectors of the case, byte for byte.
 # compare_vectors works in $(VECTORS), which is a folder of this check's own.
 check-jump-pairs-vectors: VECTORS := $(JUMP_PAIRS)/vectors
