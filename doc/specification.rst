@@ -423,10 +423,14 @@ ended. A job behind a job of 4 cycles or more then finds its whole line
 landed before its first cycle, and every JUMP first in a pair runs with its
 target. A job whose line lands later, behind a shorter job or while the
 interpreter waits for descriptors, can take a fifth cycle, and the lines
-behind it then land a cycle further ahead of their jobs. Every list of at
-most 8 executed steps therefore holds one job every 4 cycles
-(``make check-jump-pairs``: 4.000 cycles a job on each of ten lists with
-JUMPs or none, and on the ten lists in turn).
+behind it then land a cycle further ahead of their jobs, up to the four
+cycles that the read ahead gives. Every list of at most 8 executed steps
+therefore holds one job every 4 cycles (``make check-jump-pairs``: 4.000
+cycles a job on each of its ten lists and on the ten lists in turn). A mix
+of lists in which the interpreter catches up with the descriptors loses a
+cycle at the header each time the lines then move a cycle further ahead,
+a few cycles in all, which a measured window can show (``make
+probe-jump-pairs``: one of 36 random mixes at 4.016 cycles a job).
 
 The rate holds while the engine latency stays under 256 cycles at
 ``WINDOW_DEPTH`` 64 and the table read round trip stays within the bound of
