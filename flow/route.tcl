@@ -34,6 +34,17 @@ set_global_routing_layer_adjustment Metal4 $route_adjust_upper
 set_global_routing_layer_adjustment Metal5 $metal5_adjust
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
+
+# On the netlist of release 1.6 the router's incremental state, rebuilt from
+# the stored guides, stopped this round's repair_timing with GRT-0229 (an
+# edge usage of 65535, the fault met by repair_antennas below). The design is
+# routed globally again first, which builds that state afresh.
+set start_congestion $build/reports/route_start_congestion.rpt
+file delete -force $start_congestion
+global_route -congestion_report_file $start_congestion
+if {[file exists $start_congestion]} {
+  utl::error FLW 134 "the route stage's first global route has overflow ($start_congestion)"
+}
 estimate_parasitics -global_routing
 report_corner_timing global_route_final
 global_route -start_incremental
