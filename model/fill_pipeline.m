@@ -197,19 +197,16 @@ begin
   return (j.start + j.count - 1) % POSITIONS;
 end;
 
-function jobs(s : state_t) : 0..QUEUE_DEPTH+6;
-var n : 0..QUEUE_DEPTH+6;
+function jobs(s : state_t) : 0..QUEUE_DEPTH+5;
+var n : 0..QUEUE_DEPTH+5;
 begin
   n := s.queue_count;
   if s.assembly_beat != 0 then n := n + 1; endif;
-  if s.head_valid then n := n + 1; endif;
-  -- A job with a line error leaves the read stage while its beat 0 can still
-  -- wait in the line register. Any other beat 0 there is the head's own once
-  -- the head has issued beat 1.
-  if s.line_out_valid & s.line_out_beat = 0
-     & !(s.head_valid & s.head_state = READ & s.head_beat >= 2) then
+  -- Once the head has issued beat 1, its job is counted by its beat 0
+  if s.head_valid & !(s.head_state = READ & s.head_beat >= 2) then
     n := n + 1;
   endif;
+  if s.line_out_valid & s.line_out_beat = 0 then n := n + 1; endif;
   if s.buffer_valid then n := n + 1; endif;
   if s.dsp_valid then n := n + 1; endif;
   return n;
@@ -716,6 +713,8 @@ begin
   -- Read stage: data macros, their outputs, line register and buffer
   -- ==========================================================================
 
+  -- A hold needs a job in the buffer and one behind it, and a fill needs a
+  -- third job past the queue, so at RING = 2 this check cannot fail
   if write_line then
     assert !macro_hold "line fill write meets a beat held in the macros' outputs";
   endif;
