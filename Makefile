@@ -522,7 +522,7 @@ check-jump-pairs-cases:
 	@grep "segment" $(JUMP_PAIRS)/jump_alone.txt
 	@echo "check-jump-pairs-cases: the eight lists and the lists in turn failed with a JUMP alone in its cycle, as they must"
 	@mkdir -p $(JUMP_PAIRS)/read_waits
-	sed "s/^\( *assign line_take *= \)line_valid \&\& .*;$$/\1line_valid;/" rtl/jrp_interp.sv \
+	sed "s/^\( *assign fill_free *= \)line_ready;$$/\11'b1;/" rtl/jrp_interp.sv \
 	  > $(JUMP_PAIRS)/read_waits/jrp_interp.sv
 	sed -e "s/^\( *assign line_hold *= \).*;$$/\11'b0;/" -e "s/^\( *assign read_free *= \).*;$$/\1line_ready;/" \
 	  rtl/jrp_desc_cache.sv > $(JUMP_PAIRS)/read_waits/jrp_desc_cache.sv

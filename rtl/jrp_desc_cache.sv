@@ -193,6 +193,7 @@ module jrp_desc_cache
   logic read_macro;
   logic [1:0] read_beat;
   logic issue_error;
+  logic line_first;
   logic line_hold;
   logic macro_hold;
   logic read_free;
@@ -202,8 +203,9 @@ module jrp_desc_cache
 
   // A line is read ahead of the interpreter. Its beat 0 waits in the line
   // register until line_ready, and the beat behind it in the macros' outputs,
-  // which hold while the macros are idle.
-  assign line_hold  = line_valid && line_beat == 2'd0 && !line_ready;
+  // which hold while the macros are idle. line_first copies the line
+  // register's beat 0, so that its flops drive the interpreter alone.
+  assign line_hold  = line_first && !line_ready;
   assign macro_hold = line_hold && macro_valid;
   assign read_free  = !macro_hold;
 
@@ -524,6 +526,7 @@ module jrp_desc_cache
       macro_beat  <= 2'd0;
       line_valid  <= 1'b0;
       line_beat   <= 2'd0;
+      line_first  <= 1'b0;
     end else begin
       if (!macro_hold) begin
         macro_valid <= read_output;
@@ -533,6 +536,7 @@ module jrp_desc_cache
       if (!line_hold) begin
         line_valid <= macro_valid;
         line_beat  <= macro_beat;
+        line_first <= macro_valid && macro_beat == 2'd0;
       end
     end
   end

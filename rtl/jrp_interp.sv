@@ -89,6 +89,7 @@ module jrp_interp
   word_t           buffer_even [2][4];
   word_t           buffer_odd [2][4];
 
+  logic            fill_free;
   logic            line_take;
   logic            beat_start;
   logic            beat_target;
@@ -96,7 +97,8 @@ module jrp_interp
   word_t           line_odd;
 
   // The cache reads a line ahead and holds its beat 0 until a buffer is free
-  assign line_take   = line_valid && ((line_beat != 2'd0) || line_ready);
+  assign fill_free   = line_ready;
+  assign line_take   = line_valid && ((line_beat != 2'd0) || fill_free);
   assign beat_start  = line_take && (line_beat == 2'd0);
   assign beat_target = beat_start ? fill_q : !fill_q;
   assign line_even   = pack_word(line_data[63:0]);
@@ -169,7 +171,8 @@ module jrp_interp
 
   assign even_beat       = 3'((4'(pc_q) + 4'd1) >> 1);
   assign odd_beat        = pc_q[2:1];
-  assign arriving        = line_take && (beat_target == exec_q);
+  assign arriving        = line_valid && ((line_beat == 2'd0) ? (fill_free && (fill_q == exec_q))
+                                                            : (fill_q != exec_q));
   assign current_stored  = occupied_q[exec_q];
   assign current_present = present_q[exec_q];
   assign job_present     = current_stored || (beat_start && (fill_q == exec_q));

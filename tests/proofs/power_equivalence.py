@@ -97,7 +97,7 @@ SWITCHED_OFF = {
         },
         {
             "change": "line read ahead",
-            "edits": [(r"^( *assign line_take *= )line_valid && .*;$", r"\1line_valid;")],
+            "edits": [(r"^( *assign fill_free *= )line_ready;$", r"\g<1>1'b1;")],
         },
     ],
     "jrp_desc_cache": [
