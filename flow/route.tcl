@@ -35,16 +35,6 @@ set_global_routing_layer_adjustment Metal5 $metal5_adjust
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
 
-# On the netlist of release 1.6 the router's incremental state, rebuilt from
-# the stored guides, stopped this round's repair_timing with GRT-0229 (an
-# edge usage of 65535, the fault met by repair_antennas below). The design is
-# routed globally again first, which builds that state afresh.
-set start_congestion $build/reports/route_start_congestion.rpt
-file delete -force $start_congestion
-global_route -congestion_report_file $start_congestion
-if {[file exists $start_congestion]} {
-  utl::error FLW 134 "the route stage's first global route has overflow ($start_congestion)"
-}
 estimate_parasitics -global_routing
 report_corner_timing global_route_final
 global_route -start_incremental
@@ -54,7 +44,12 @@ global_route -start_incremental
 # bound of 1.0 ns for this round cleared all seven.
 set_max_transition 1.0 [current_design]
 repair_design -slew_margin $routed_repair_margin -cap_margin $routed_repair_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
+# Buffer removal stays off in this round. On the netlist of ea24592 the
+# incremental router failed to restore a removed buffer's net from its
+# guides and stopped repair_timing with GRT-0229 (an edge usage of 65535),
+# also after the design was routed globally again. Without it the round gave
+# release 1.5's global route the same -0.119 ns as before.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200 -skip_buffer_removal
 repair_timing -hold -hold_margin $clock_hold_margin -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_incremental_congestion.rpt

@@ -220,11 +220,12 @@ Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `
 | `make accept-top check-accept-cases` | The top level takes the committed abstract and timing views (in CI), and fails on two bad abstracts, on chip straps that break TM2.bR and on views with nominal clock-to-output |
 | `make check-reset-random check-reset-random-cases` | Resets from a random start state at the minimum length (in CI), and the same runs failing on a lost reset |
 | `make check-directed check-directed-cases` | The directed cases `errors`, `enable_held`, `reset_window` and `credit_wrap` at seeds 1 and 3 on the RTL (in CI), and `+test=credits` failing on release 1.1's wrapping counter, which a one-line edit restores |
-| `make check-jump-pairs check-jump-pairs-cases check-jump-pairs-vectors` | The rate of five command lists with JUMPs on cache and key hits, failing over 4.0 cycles per job (in `make signoff`); the check failing on an interpreter whose JUMP runs alone, and the case's vectors equal to the model's (both in CI) |
+| `make check-jump-pairs check-jump-pairs-cases check-jump-pairs-vectors` | The rate of ten command lists with JUMPs or none on cache and key hits, each on its own and all in turn, failing over 4.0 cycles per job (in `make signoff`); the check failing on an interpreter whose JUMP runs alone and on a cache whose line read waits for a free buffer, and the case's vectors equal to the model's (both in CI) |
+| `make probe-jump-pairs probe-jump-pairs-cases` | 396 random command lists of at most 8 executed steps with a JUMP, 11 to a segment and then in turn, failing on any segment over 4.0 cycles per job; the probe finding slow lists when the line read waits for a free buffer (outside the sign-off and CI, about 5 min each) |
 | `make check-scan-enable check-scan-enable-cases` | `scan_en` against its 20 ns bound on the final layout, slow and fast, in shift mode with the case analysis lifted (in `make signoff`); the check failing on a 1 ns bound and on missing parasitics |
 | `make check-vectors check-vectors-cases` | The model's self-test, and its vectors equal to the committed ones byte for byte; the comparison failing on a changed and on a missing vector file (in CI) |
 | `make check-credit-proof` | Proof that the credit counters equal a counter written from the specification's rules in every reachable state, and that release 1.1's counter and one that adds a pulse to a load differ from it (in CI, about 15 s) |
-| `make check-power-equivalence` | Proofs that every unit changed since release 1.2 equals release 1.2's at its ports in functional mode, the interpreter with its JUMP pairs switched off by a one-line edit, and that eight control edits differ (in CI, about 3 min) |
+| `make check-power-equivalence` | Proofs that every unit changed since release 1.2 equals release 1.2's at its ports in functional mode, the interpreter with its JUMP pairs and line read ahead and the cache with its read ahead switched off by one-line edits, and that each change left on alone and eight control edits differ (in CI, about 4 min) |
 | `make power-breakdown` | The sign-off's workload power by unit, kind, clock gate and pin (`POWER_SIGNOFF` and `POWER_NETLIST` choose the run); `make check-power-breakdown-cases` shows it failing on a cut power table |
 | `make probe-power PROBE_STAGE=cts` | An estimate of the workload power of a stage's database before routing, from a simulation of its netlist (a probe for ranking ideas; the sign-off's power check gives the release figure); `make probe-power-cases` shows it failing without activity and with too few pins annotated |
 | `make strict-antenna strict-antenna-cases` | The per-layer diode variant of the kit's antenna deck on the final GDS, generated at run time, with each flagged gate's ratio, pin and net (in `make signoff`), and the check failing on five bad inputs |
