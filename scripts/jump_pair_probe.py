@@ -55,7 +55,8 @@ def random_list(rng):
                  for _ in range(8)]
         result = executed(words)
         # Long lists are the ones that fill the interpreter's 4 cycles
-        if result and result[1] > 0 and (result[0] >= 7 or rng.random() < 0.25):
+        keep = {8: 1.0, 7: 0.5}.get(result[0], 0.1) if result and result[1] > 0 else 0.0
+        if rng.random() < keep:
             return words, result[0]
 
 
