@@ -991,9 +991,10 @@ following table.
        took 6.0 and 5.0 cycles a job on cache and key hits, against 4.
      - Serious
      - The JUMP's target is the second word of its pair, with its opcode
-       and value held a cycle ahead for every stored word. At the full
-       rate this needs the line landed before the job's first cycle
-       (finding 79).
+       and value held a cycle ahead for every stored word. A JUMP in word 0
+       still pairs only with a target in words 0 to 5 at the full rate
+       (Specification, Section Throughput), so one of the three lists
+       stays at 5.0 cycles a job.
      - ``make check-jump-pairs``, ``make check-jump-pairs-cases``
    * - 71
      - The clock tree check read one nominal extraction at every corner, so
@@ -1063,11 +1064,12 @@ following table.
        apart, and warns when its result still holds one.
      - the sign-off's ``parasitics`` check
 
-Release 1.6 review findings
-===========================
+Findings after release 1.5
+==========================
 
-Release 1.6 keeps the 160 MHz grade, outline and pins of release 1.5 and
-mends the fault in the following table.
+Release 1.5's rate of command lists with JUMPs was found short of the
+Specification's in more cases than its documents listed, as given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -1079,19 +1081,18 @@ mends the fault in the following table.
      - Fix or reason for none
      - Covered by
    * - 79
-     - A hit at the queue head waited for ``line_ready`` before its first
-       read, so at the full rate a job's line began to land two cycles
-       after the job two places ahead had ended, and behind a job of 4
-       cycles its last two beats (words 4 to 7) landed in the job's first
-       and second cycles. A JUMP first in a pair runs with its target only
-       when its own word landed two cycles and the target one cycle
-       before, so a JUMP early in the job whose own word or target was in
-       words 4 to 7 ran alone, and lists with such a JUMP took 4.5 or 5.0
-       cycles a job.
+     - A hit at the queue head waits for ``line_ready`` before its first
+       read, so at the full rate a job's line begins to land two cycles
+       after the job two places ahead has ended, and behind a job of 4
+       cycles its last two beats (words 4 to 7) land in the job's first
+       and second cycles. A JUMP early in the job whose own word or target
+       is in words 4 to 7 runs alone, and lists with such a JUMP take 4.5
+       or 5.0 cycles a job.
      - Serious
-     - The cache reads a job's line ahead of a free line buffer. Beat 0
-       waits in the line register until ``line_ready`` and beat 1 in the
-       macros' outputs, so the line lands before the job's first cycle
-       behind a job of 4 cycles.
-     - ``make check-jump-pairs``, ``make check-jump-pairs-cases``,
-       ``make check-power-equivalence``
+     - Not mended. A third line buffer mends it but fills the frozen core
+       to 55.9%. Reading a hit's line ahead of a free buffer mends it but
+       takes the hit out of the queue, so the testbench's backpressure
+       case, which needs a hit to wait in the queue, fails. Reading ahead
+       from the queue head without taking the job is the candidate (run
+       record Line landing and the JUMP pairs).
+     - ``make check-jump-pairs``, ``make probe-jump-pairs``

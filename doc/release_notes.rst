@@ -54,7 +54,7 @@ from.
        redone at 0f3e5e2 on the same routed database
      - SIGNOFF PASS, 31 passed with ``--release`` at e6aa7c5 (the clean run
        of 0f3e5e2: SIGNOFF PASS, 30 passed); ``make check-jump-pairs``
-       failed on the JUMP-first list rate
+       fails on the rate of lists with JUMPs
 
 Release 1.0 was built from 1318d68. Releases 1.1 and 1.2 are built
 together from 1f00de2, release 1.3 from 6dee4f5, release 1.4 from 3604f3f
@@ -878,12 +878,12 @@ Design Review Record, findings 70 to 72).
 
 * A JUMP first in an execution pair now runs with its target, so a list of
   at most 8 executed steps fits in 4 cycles (Cassowary-JRP Specification,
-  Section Throughput). The target's opcode and value are held in flops a
-  cycle ahead for every word of both line buffers. A JUMP in word 0 pairs
-  only with a target in words 0 to 5 at the full rate, because the line's
-  last beat arrives in the job's first cycle, so a list that starts with
-  JUMP 7 still takes 5.000 cycles a job (``make check-jump-pairs``). The
-  hit latency stays 9 cycles. The change adds 3,274 synthesized cells
+  Section Throughput) once its line has landed. The target's opcode and
+  value are held in flops a cycle ahead for every word of both line
+  buffers. At the full rate a job's line is still landing in its first two
+  cycles, so a JUMP early in the job whose own word or target is in words 4
+  to 7 still runs alone, and such lists take 4.397 to 5.000 cycles a job
+  (``make check-jump-pairs``). The hit latency stays 9 cycles. The change adds 3,274 synthesized cells
   (47,736), and the netlist fills 54.3% of the frozen core.
 * The clock tree check times each corner on its own extraction (slow at
   1.12 and fast at 0.88 times the nominal capacitance), and the ECO stage
@@ -930,7 +930,7 @@ and failed ``rebuilt`` alone, since the views were committed (052ed61)
 after it had started. ``signoff run signoff/jrp.toml --release`` at e6aa7c5
 on that build then gave SIGNOFF PASS with 31 checks passed, the lock,
 the rebuilt views and the record among them. Release 1.5 is signed off,
-with the JUMP limit below listed as a miss of the Specification's rate. A clean
+with the JUMP rate of Section Known weaknesses listed as a miss. A clean
 run of 0f3e5e2 (``make signoff THREADS=8`` in a clean clone beside the
 project folder with an empty build folder, 11,268 s) rebuilt the same
 routed and final databases bit for bit and the same views, and its
@@ -982,11 +982,16 @@ Known weaknesses
 Release 1.5
 -----------
 
-* A list whose first word is a JUMP to word 6 or 7 takes 5.000 cycles per
-  job on hits against 4.0, since the line's last beat arrives in the job's
-  first cycle and the target's opcode is looked up a cycle ahead
-  (Cassowary-JRP Specification, Section Throughput). ``make
+* Lists with a JUMP early in the job whose own word or target is in words
+  4 to 7 take 4.397 to 5.000 cycles per job on hits against 4.0 (seven of
+  the eleven segments of ``make check-jump-pairs``, 23 of 432 random
+  segments of ``make probe-jump-pairs``). The read stage starts a line only
+  once a line buffer is free, so at the full rate a job's last two beats
+  land in its first two cycles, and the target's opcode is looked up a
+  cycle ahead (Cassowary-JRP Specification, Section Throughput). ``make
   check-jump-pairs`` fails on it, so ``make signoff`` ends with a failure.
+  Two mends were laid out and withdrawn (Cassowary-JRP Design Review
+  Record, finding 79).
 * The ``cfg_clk`` register arrivals spread over 0.661 ns at slow. The cause
   was not analysed, and no check judges the spread.
 * The registers (13.1 mW) and combinational cells (10.8 mW) run over their

@@ -101,9 +101,9 @@ descriptor queue with its lookup result, and the ingress reserves space for
 its scatter-gather table in the engine's prefetch ring and issues the table
 read. The table therefore arrives while the descriptor waits in the queue.
 
-The queue head is handed to the cache. On a hit the cache reads the line,
-two command words per cycle, into one of the interpreter's two line buffers,
-and reads it ahead while both are in use. On a miss the cache claims a way, fills it with one burst,
+The queue head is handed to the cache. On a hit the cache reads the line in
+four consecutive cycles, two command words per cycle, into a line buffer of
+the interpreter. On a miss the cache claims a way, fills it with one burst,
 and reads it after the fill. The interpreter executes the command words,
 issues at most one key request per job and passes one command per job to
 dispatch. The key store returns the key from its slot or fills the slot
@@ -246,15 +246,10 @@ row of the two data macros in the cycle after it is sampled at the west pins.
 The way becomes valid when the last beat is written without an error. A read
 error on any beat leaves the way invalid and stops the job with LINE_ERROR.
 
-The read stage starts a job's four reads in the cycle it takes the job, or
-for a job that waited for its own fill in the cycle after the last fill
-write, whether or not the interpreter has a free line buffer. Beat 0 waits
-in the line register until the interpreter has a free buffer
-(``line_ready``), and the interpreter takes it only then. Beat 1 waits in
-the data macros' outputs, which hold while the macros are idle, and no read
-is issued while it waits. Beats 1 to 3 follow beat 0 on consecutive cycles.
-The stage keeps the job until its last read, so no fill write meets a
-waiting beat. The data macros have one port and the R channel cannot be
+The read stage reads the four rows of a job on four consecutive cycles. It
+starts a job only when the interpreter has a free line buffer (``line_ready``)
+and, for a job that waited for its own fill, in the cycle after the last
+fill write. The data macros have one port and the R channel cannot be
 stalled, so a fill write never meets a read by construction. The claim is made
 no earlier than one cycle after the previous job's first read, and the first
 fill write comes no earlier than four cycles after the claim (line request
@@ -414,23 +409,45 @@ stream takes exactly four cycles per job, as shown in the following table.
      - At most 8 executed steps, END and JUMP included, two a cycle
 
 The interpreter executes word pc and the word after it in one cycle, which
-is the target when word pc is a JUMP. A JUMP pairs with its target when the
-JUMP arrived two cycles and the target one cycle before, since the target's
-opcode is looked up a cycle ahead. While descriptors wait in the queue, the
-cache reads each line ahead (Section `Line fill and read stage`_), so a
-job's line lands in the four cycles after the job two places ahead has
-ended. A job behind a job of 4 cycles or more then finds its whole line
-landed before its first cycle, and every JUMP first in a pair runs with its
-target. A job whose line lands later, behind a shorter job or while the
-interpreter waits for descriptors, can take a fifth cycle, and the lines
-behind it then land a cycle further ahead of their jobs, up to the four
-cycles that the read ahead gives. Every list of at most 8 executed steps
-therefore holds one job every 4 cycles (``make check-jump-pairs``: 4.000
-cycles a job on each of its ten lists and on the ten lists in turn). A mix
-of lists in which the interpreter catches up with the descriptors loses a
-cycle at the header each time the lines then move a cycle further ahead,
-a few cycles in all, which a measured window can show (``make
-probe-jump-pairs``: one of 36 random mixes at 4.016 cycles a job).
+is the target when word pc is a JUMP. A JUMP pairs with its target only when
+the JUMP arrived two cycles and the target one cycle before, since the
+target's opcode is looked up a cycle ahead. The read stage starts a line only
+when a line buffer is free, that is two cycles after the job two places
+ahead has ended, so at the full rate the line is still landing when its job
+starts. Behind a job of 4 cycles beat 2 (words 4 and 5) lands in the job's
+first cycle and beat 3 (words 6 and 7) in its second; behind a job of 5
+cycles beat 3 lands in the job's first cycle. A JUMP first in a pair early in
+the job whose own word or target is in words 4 to 7 then runs alone, and the
+list takes a fifth cycle. Such lists miss the rate, as the following table
+gives (``make check-jump-pairs``, cycles a job over 64 jobs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - List
+     - Cycles a job
+   * - JUMP 7 in word 0
+     - 5.000
+   * - OPERATION, JUMP 6, KEY_LOAD, STORE, TABLE_FETCH 0, JUMP 7, JUMP 2, END
+     - 5.000
+   * - JUMP 4, OPERATION, STORE, END, KEY_LOAD, TABLE_FETCH 0, STORE, JUMP 1
+     - 4.508
+   * - OPERATION, JUMP 7, KEY_LOAD, STORE, TABLE_FETCH 0, STORE, END, JUMP 2
+     - 5.000
+   * - JUMP 1, JUMP 5, OPERATION, TABLE_FETCH 0, END, TABLE_FETCH 0,
+       TABLE_FETCH 0, JUMP 2
+     - 4.508
+   * - JUMP 6, KEY_LOAD, TABLE_FETCH 0, STORE, STORE, END, OPERATION, JUMP 1
+     - 5.000
+   * - The ten lists of the case in turn
+     - 4.397
+   * - Lists without a JUMP, and JUMPs second in a pair only
+     - 4.000
+
+A list that starts with a JUMP to word 6 or 7 cannot pair in the job's first
+cycle while beat 3 lands in its second, so the rate needs the line landed
+before the job starts, not only a wider lookup.
 
 The rate holds while the engine latency stays under 256 cycles at
 ``WINDOW_DEPTH`` 64 and the table read round trip stays within the bound of

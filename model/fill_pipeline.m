@@ -50,7 +50,7 @@ type
 
   result_t    : enum { NO_RESULT, HIT, MISS };
   fault_t     : enum { NONE, LINE_ERROR, KEY_ERROR };
-  head_t      : enum { LOOKUP, CLAIM, FILL, READ };
+  head_t      : enum { LOOKUP, CLAIM, FILL, READ, STOPPED };
   ar_kind_t   : enum { AR_LINE, AR_KEY, AR_TABLE };
   key_state_t : enum { COMPARE, KEY_FILL, KEY_READ };
   dsp_state_t : enum { WAIT_KEY, HEADER, ENTRY, BEAT3 };
@@ -100,23 +100,14 @@ type
     head            : job_t;
     head_state      : head_t;
     head_way        : way_t;
-    head_beat       : beat_t;
     fill_beat       : beat_t;
     fill_error      : boolean;
     line_ar         : boolean;
 
-    -- Data macro outputs and line register
-    macro_valid     : boolean;
-    macro_beat      : beat_t;
-    macro_out       : line_data_t;
-    line_out_valid  : boolean;
-    line_out_beat   : beat_t;
-    line_out        : line_data_t;
-    line_out_job    : job_t;
-
-    -- Interpreter line buffer, beats landed
+    -- Interpreter line buffer, written by the read stage
     buffer_valid    : boolean;
     buffer          : job_t;
+    buffer_way      : way_t;
     buffer_beat     : 0..LINE_BEATS;
     buffer_key_sent : boolean;
 
@@ -202,11 +193,7 @@ var n : 0..QUEUE_DEPTH+5;
 begin
   n := s.queue_count;
   if s.assembly_beat != 0 then n := n + 1; endif;
-  -- Once the head has issued beat 1, its job is counted by its beat 0
-  if s.head_valid & !(s.head_state = READ & s.head_beat >= 2) then
-    n := n + 1;
-  endif;
-  if s.line_out_valid & s.line_out_beat = 0 then n := n + 1; endif;
+  if s.head_valid then n := n + 1; endif;
   if s.buffer_valid then n := n + 1; endif;
   if s.dsp_valid then n := n + 1; endif;
   return n;
@@ -231,8 +218,7 @@ end;
 function idle(s : state_t) : boolean;
 begin
   return s.assembly_beat = 0 & !s.lookup_valid & s.queue_count = 0
-    & !s.head_valid & !s.macro_valid & !s.line_out_valid & !s.buffer_valid
-    & !s.key_request & !s.key_out_valid
+    & !s.head_valid & !s.buffer_valid & !s.key_request & !s.key_out_valid
     & !s.dsp_valid & !s.entry_valid & s.used = 0 & s.pending_free = 0
     & !s.ar_valid & !s.r_valid & s.line_left = 0 & s.key_left = 0
     & s.table_count = 0 & !s.line_ar & !s.key_ar;
@@ -261,8 +247,6 @@ begin
   end;
   st.head_valid := false;
   st.line_ar := false;
-  st.macro_valid := false;
-  st.line_out_valid := false;
   st.buffer_valid := false;
 
   st.key_tag := 0;
@@ -341,11 +325,11 @@ var
   reserve     : 0..QUEUE_DEPTH;
   offset      : 0..POSITIONS-1;
   found       : boolean;
-  line_hold   : boolean;
-  macro_hold  : boolean;
-  line_take   : boolean;
   read_job    : job_t;
+  read_way    : way_t;
   read_beat   : beat_t;
+  reading     : boolean;
+  start_read  : boolean;
   key_read    : boolean;
   freeing     : boolean;
   take_key    : boolean;
@@ -357,14 +341,11 @@ begin
   write_table := false;
   r_taken := false;
   handoff := false;
+  reading := false;
+  start_read := false;
   key_read := false;
   take_key := false;
   finish := false;
-
-  -- Beat 0 waits in the line register until the buffer is free, and the beat
-  -- behind it in the macros' outputs, which hold while the macros are idle
-  line_hold := c.line_out_valid & c.line_out_beat = 0 & c.buffer_valid;
-  macro_hold := line_hold & c.macro_valid;
 
   -- ==========================================================================
   -- R beat registered at the pins, sent to its owner
@@ -392,11 +373,11 @@ begin
           for b : beat_t do
             st.line_data[c.head_way][b] := LINES;
           end;
+          st.head_state := STOPPED;
           st.head.fault := LINE_ERROR;
-          undefine st.head_way;
+        else
+          st.head_state := READ;
         endif;
-        st.head_state := READ;
-        st.head_beat := 0;
       else
         st.fill_beat := c.fill_beat + 1;
         st.fill_error := c.fill_error | c.r_error;
@@ -538,7 +519,6 @@ begin
         if c.valid[w] then
           st.head_state := READ;
           st.head_way := w;
-          st.head_beat := 0;
         endif;
       endif;
     end;
@@ -648,10 +628,8 @@ begin
     endif;
   endif;
 
-  -- Handoff of the queue head to an empty cache head. A hit is taken only
-  -- when it can start its read in the same cycle.
-  if !c.head_valid & c.queue_count > 0 & c.queue[0].reserved
-     & (st.queue[0].result != HIT | !macro_hold) then
+  -- Handoff of the queue head to an empty cache head
+  if !c.head_valid & c.queue_count > 0 & c.queue[0].reserved then
     handoff := true;
     st.head_valid := true;
     st.head := c.queue[0].job;
@@ -659,7 +637,6 @@ begin
     case HIT:
       st.head_state := READ;
       st.head_way := c.queue[0].way;
-      st.head_beat := 0;
     case MISS:
       st.head_state := CLAIM;
     case NO_RESULT:
@@ -710,88 +687,51 @@ begin
   endif;
 
   -- ==========================================================================
-  -- Read stage: data macros, their outputs, line register and buffer
+  -- Read stage: one data macro read per cycle into the line buffer
   -- ==========================================================================
 
-  -- A hold needs a job in the buffer and one behind it, and a fill needs a
-  -- third job past the queue, so at RING = 2 this check cannot fail
-  if write_line then
-    assert !macro_hold "line fill write meets a beat held in the macros' outputs";
-  endif;
-
-  -- Beats 1 to 3 land behind beat 0 without waiting
-  line_take := c.line_out_valid & (c.line_out_beat != 0 | !c.buffer_valid);
-
-  if line_take & c.line_out_beat = 0 then
-    st.buffer_valid := true;
-    st.buffer := c.line_out_job;
-    st.buffer_key_sent := false;
-    if c.line_out_job.fault = NONE then
-      assert c.line_out = c.line_out_job.line "job got another line's beat";
-      st.buffer_beat := 1;
-    else
-      -- A job with a line error lands as a single beat
-      st.buffer_beat := LINE_BEATS;
-    endif;
-  elsif line_take then
-    assert c.buffer_valid & c.buffer_beat = c.line_out_beat "beat without its line buffer";
-    assert c.line_out = c.buffer.line "job got another line's beat";
+  if c.buffer_valid & c.buffer_beat < LINE_BEATS then
+    reading := true;
+    read_job := c.buffer;
+    read_way := c.buffer_way;
+    read_beat := c.buffer_beat;
     st.buffer_beat := c.buffer_beat + 1;
-  endif;
-
-  -- Line register
-  if !line_hold then
-    st.line_out_valid := c.macro_valid;
-    if c.macro_valid then
-      st.line_out_beat := c.macro_beat;
-      st.line_out := c.macro_out;
-    else
-      undefine st.line_out_beat;
-      undefine st.line_out;
-    endif;
-    if c.macro_valid & c.macro_beat = 0 then
-      assert c.head_valid & c.head_state = READ & c.head_beat != 0 "beat 0 without its job";
-      st.line_out_job := c.head;
-    else
-      undefine st.line_out_job;
-    endif;
-  endif;
-
-  -- Macro reads, none while the outputs hold a beat. A hit starts its read in
-  -- the cycle it is handed off.
-  if !macro_hold then
-    st.macro_valid := false;
-    undefine st.macro_beat;
-    undefine st.macro_out;
-  endif;
-
-  if st.head_valid & st.head_state = READ & (handoff | c.head_state = READ) & !macro_hold then
+  elsif !c.buffer_valid & st.head_valid & st.head_state = READ
+        & (handoff | c.head_state = READ) then
+    -- A head job with a hit starts its read in the cycle it is handed off
+    reading := true;
+    start_read := true;
     read_job := st.head;
-    read_beat := st.head_beat;
+    read_way := st.head_way;
+    read_beat := 0;
+  elsif !c.buffer_valid & c.head_valid & c.head_state = STOPPED then
+    -- A job with a line error takes a line buffer for a single beat
+    st.buffer_valid := true;
+    st.buffer := c.head;
+    undefine st.buffer_way;
+    st.buffer_beat := LINE_BEATS;
+    st.buffer_key_sent := false;
+    st.head_valid := false;
+    undefine st.head;
+    undefine st.head_state;
+    undefine st.head_way;
+  endif;
 
-    -- A job with a line error passes beat 0 alone, and holds the read port
-    -- for four cycles like any other job
-    if read_job.fault = NONE then
-      assert !write_line "line fill write meets a read on the data macros";
-      assert c.line_data[st.head_way][read_beat] = read_job.line "job read another line";
-      st.macro_valid := true;
-      st.macro_beat := read_beat;
-      st.macro_out := c.line_data[st.head_way][read_beat];
-    elsif read_beat = 0 then
-      st.macro_valid := true;
-      st.macro_beat := 0;
-      st.macro_out := LINES;
-    endif;
+  if reading then
+    assert !write_line "line fill write meets a read on the data macros";
+    assert c.line_data[read_way][read_beat] = read_job.line "job read another line";
+  endif;
 
-    if read_beat = LINE_BEATS-1 then
-      st.head_valid := false;
-      undefine st.head;
-      undefine st.head_state;
-      undefine st.head_way;
-      undefine st.head_beat;
-    else
-      st.head_beat := read_beat + 1;
-    endif;
+  if start_read then
+    st.buffer_valid := true;
+    st.buffer := read_job;
+    st.buffer_way := read_way;
+    st.buffer_beat := 1;
+    st.buffer_key_sent := false;
+    st.head_valid := false;
+    undefine st.head;
+    undefine st.head_state;
+    undefine st.head_way;
   endif;
 
   -- ==========================================================================
@@ -819,6 +759,7 @@ begin
     endif;
     st.buffer_valid := false;
     undefine st.buffer;
+    undefine st.buffer_way;
     undefine st.buffer_beat;
     undefine st.buffer_key_sent;
   endif;

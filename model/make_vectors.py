@@ -1103,8 +1103,8 @@ def case_backpressure(case):
     case.end()
 
     # Dispatch frozen on hits, then on misses. A miss at the cache head fills
-    # while the interpreter has no free line buffer, so as many descriptors
-    # are taken as with hits, whose lines are read ahead.
+    # while the interpreter has no free line buffer, so one descriptor more is
+    # taken than with hits.
     def cold_lines():
         lines = []
         for index in range(24):
@@ -1563,9 +1563,8 @@ def jump_pair_lists(case, key):
     The first three put a JUMP first in a pair of executed words, the next two
     are controls: a straight list and one whose JUMPs are all second in a pair.
     The last five put a JUMP first in a pair in the cycles in which the job's
-    line is still landing at the full rate: a JUMP whose own word or whose
-    target's word is in the line's last two beats, and a JUMP in word 0 to
-    word 4 or 6.
+    line is still landing at the full rate, a JUMP whose own word or whose
+    target's word is in the line's last two beats.
     """
     def jump(target):
         return word(model.OPCODE_JUMP, target | (case.rng.getrandbits(57) << 3))

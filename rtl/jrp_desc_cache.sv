@@ -193,34 +193,20 @@ module jrp_desc_cache
   logic read_macro;
   logic [1:0] read_beat;
   logic issue_error;
-  logic line_first;
-  logic line_hold;
-  logic macro_hold;
-  logic read_free;
-  logic macro_valid;
-  logic macro_read;
-  logic [1:0] macro_beat;
-
-  // A line is read ahead of the interpreter. Its beat 0 waits in the line
-  // register until line_ready, and the beat behind it in the macros' outputs,
-  // which hold while the macros are idle. line_first copies the line
-  // register's beat 0, so that its flops drive the interpreter alone.
-  assign line_hold  = line_first && !line_ready;
-  assign macro_hold = line_hold && macro_valid;
-  assign read_free  = !macro_hold;
 
   assign head_direct  = job.error != ERROR_NONE || (job_result_valid && job_hit);
-  assign job_ready    = stage_state == STAGE_IDLE && (!head_direct || read_free);
+  assign job_ready    = stage_state == STAGE_IDLE && (!head_direct || line_ready);
   assign job_accept   = job_valid && job_ready;
   assign direct_start = job_accept && head_direct;
-  assign stage_start  = stage_state == STAGE_READY && read_free;
+  assign stage_start  = stage_state == STAGE_READY && line_ready;
 
   // ==========================================================================
   // Read issue
   // ==========================================================================
 
-  // Every job holds the read port for four beats, error beats included
-  assign read_issue  = direct_start || stage_start || (stage_state == STAGE_READ && !macro_hold);
+  // Every job holds the read port for 4 cycles, error beats included, so that
+  // line_ready has caught up with the previous job before the next start
+  assign read_issue  = direct_start || stage_start || stage_state == STAGE_READ;
   assign issue_error = direct_start ? job.error != ERROR_NONE : stage_error != ERROR_NONE;
   assign read_beat   = (stage_state == STAGE_READ) ? stage_beat : 2'd0;
   assign read_output = read_issue && (read_beat == 2'd0 || !issue_error);
@@ -377,11 +363,9 @@ module jrp_desc_cache
         end
 
         STAGE_READ: begin
-          if (!macro_hold) begin
-            stage_beat <= stage_beat + 2'd1;
-            if (stage_beat == 2'd3) begin
-              stage_state <= STAGE_IDLE;
-            end
+          stage_beat <= stage_beat + 2'd1;
+          if (stage_beat == 2'd3) begin
+            stage_state <= STAGE_IDLE;
           end
         end
 
@@ -519,6 +503,10 @@ module jrp_desc_cache
   // Line beat output
   // ==========================================================================
 
+  logic       macro_valid;
+  logic       macro_read;
+  logic [1:0] macro_beat;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_valid <= 1'b0;
@@ -526,18 +514,12 @@ module jrp_desc_cache
       macro_beat  <= 2'd0;
       line_valid  <= 1'b0;
       line_beat   <= 2'd0;
-      line_first  <= 1'b0;
     end else begin
-      if (!macro_hold) begin
-        macro_valid <= read_output;
-        macro_read  <= read_macro;
-        macro_beat  <= read_beat;
-      end
-      if (!line_hold) begin
-        line_valid <= macro_valid;
-        line_beat  <= macro_beat;
-        line_first <= macro_valid && macro_beat == 2'd0;
-      end
+      macro_valid <= read_output;
+      macro_read  <= read_macro;
+      macro_beat  <= read_beat;
+      line_valid  <= macro_valid;
+      line_beat   <= macro_beat;
     end
   end
 
@@ -547,7 +529,7 @@ module jrp_desc_cache
 
   jrp_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (macro_read && !line_hold),
+    .enable      (macro_read),
     .test_enable (scan_en),
     .gated_clk   (data_clock)
   );
@@ -559,7 +541,7 @@ module jrp_desc_cache
   // The stage still holds this job when its beat 0 leaves the macros
   jrp_clock_gate u_context_gate (
     .clk         (clk),
-    .enable      (macro_valid && macro_beat == 2'd0 && !line_hold),
+    .enable      (macro_valid && macro_beat == 2'd0),
     .test_enable (scan_en),
     .gated_clk   (context_clock)
   );

@@ -413,3 +413,30 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none
      - DRC and LVS clean; 0 router violations; no antenna net
      - 1.3527 mm2 of cells, 5.01 m of wire, 58.999 mW
+   * - 2026-12-31-jump-landing (third line buffer)
+     - cdf0be9, clean clone beside the project folder with an empty build folder, ``make signoff THREADS=8``
+     - floorplan stopped: FLW 23, the netlist fills 55.9% of the frozen core
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - interpreter 177,588 um2 synthesized (release 1.5: 131,304)
+   * - 2026-12-31-jump-landing (read ahead)
+     - ea24592, clean clone beside the project folder with an empty build folder, ``make signoff THREADS=8``; route stage again at 854a64b
+     - route stage stopped twice in its last repair round: GRT-0229 (usage 65535)
+     - -0.713 ns after the global route stage's repair (flow constraints)
+     - -123.400 ns
+     - +0.288 ns slow
+     - none
+     - not reached
+     - 47,619 cells synthesized
+   * - 2026-12-31-jump-landing (trials of the last repair round)
+     - the global route database of ea24592, and of the clean run of 0f3e5e2, ``openroad -threads 4`` on the route stage's first part
+     - global route, last repair round
+     - -0.634 to -0.656 ns on ea24592, or GRT-0229; -0.119 ns on 0f3e5e2 with buffer removal off
+     - -97.3 to -107.0 ns on ea24592
+     - +0.285 to +0.296 ns slow
+     - none
+     - not reached
+     - not recorded

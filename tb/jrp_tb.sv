@@ -624,11 +624,9 @@ module jrp_tb;
   // Descriptors taken while dispatch is frozen
   // ==========================================================================
 
-  // A job at the cache head leaves the queue while the interpreter has no
-  // free line buffer, a hit to read its line ahead and a miss to fill it and
-  // then read it ahead, so a frozen pipeline holds as many descriptors with
-  // misses as with hits. A miss that waited for a free buffer would hold one
-  // fewer.
+  // A job at the cache head that misses leaves the queue and fills while the
+  // interpreter has no free line buffer, and a hit waits in the queue, so a
+  // frozen pipeline holds one descriptor more with misses than with hits.
   always @(negedge core_clk) begin
     if (core_rst_n && freeze_until > 0 && core_cycle == freeze_until) begin
       int flags;
@@ -641,7 +639,7 @@ module jrp_tb;
       if ((flags & FLAG_FREEZE_MORE) != 0) begin
         $display("segment %0d: %0d descriptor beats taken with dispatch frozen on misses",
                  freeze_segment, beats_taken);
-        if (freeze_base_beats < 0 || beats_taken < freeze_base_beats) begin
+        if (freeze_base_beats < 0 || beats_taken < freeze_base_beats + 4) begin
           fail($sformatf("segment %0d: %0d descriptor beats taken with dispatch frozen on misses, %0d on hits. A miss at the cache head must fill without a free line buffer.",
                          freeze_segment, beats_taken, freeze_base_beats));
         end

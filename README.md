@@ -22,8 +22,8 @@ them. The clock distribution of the same layout, drawn by `scripts/clock_image.p
 Release 1.5, the 160 MHz grade, is **signed off**: `signoff run signoff/jrp.toml --release` at e6aa7c5 on
 the build of its release run gave **SIGNOFF PASS** with 31 checks passed (lock, rebuilt views and record
 among them; frozen, levels and faults not applicable), 31 December 2026. One target is still missed
-outside the sign-off: the rate of a command list that starts with a JUMP to word 6 or 7, on which
-`make signoff` fails through `make check-jump-pairs`.
+outside the sign-off: the rate of command lists with a JUMP early in the job, on which `make signoff`
+fails through `make check-jump-pairs` (Section JUMP rate).
 
 Its layout comes from the release run of **9a53c37**: `make signoff THREADS=8` in a clean clone beside
 the project folder with an empty build folder, 31 December 2026, the clone brought to 054bd7b before the
@@ -40,9 +40,11 @@ its sign-off gave **SIGNOFF PASS** with 30 checks passed; of the own checks only
 
 Open items of release 1.5:
 
-- The JUMP limit: a JUMP in word 0 pairs only with a target in words 0 to 5 at the full rate, so a list
-  that starts with JUMP 7 takes 5.000 cycles per job against 4.0 (`make check-jump-pairs` fails on it;
-  Cassowary-JRP Specification, Section Throughput). The other four lists of the check run at 4.000.
+- The JUMP rate: at the full rate a job's line is still landing in its first two cycles, and a JUMP
+  first in a pair whose own word or target is in words 4 to 7 then runs alone. Seven of the eleven
+  segments of `make check-jump-pairs` run at 4.397 to 5.000 cycles per job against 4.0, and 23 of 432
+  random segments of `make probe-jump-pairs` are over 4.0 (Cassowary-JRP Specification, Section
+  Throughput; Section JUMP rate below).
 - The `cfg_clk` register spread (0.661 ns at slow) is over the aim of about 0.3 ns; no check judges it,
   and the `cfg_clk` paths meet setup and hold.
 - The cell count: 47,708 synthesized against the plan's 31,000 (Release Notes, Section Cell count).
@@ -54,7 +56,7 @@ The following table gives release 1.5's targets as that run measured them.
 | Sustained rate on hits | at most 4.0 cycles per job | 4.000 (40.0 jobs per us at 160 MHz) | met |
 | Hit latency | at most 11 cycles | 9 | met |
 | Rate at engine latency 255, window 64 | 4.0 cycles per job | 4.000 | met |
-| Rate of command lists with JUMPs (`make check-jump-pairs`) | at most 4.0 cycles per job | 5.000 (JUMP 7 in word 0), 4.000 on the other four lists | **open** |
+| Rate of command lists with JUMPs (`make check-jump-pairs`) | at most 4.0 cycles per job | 5.000 (JUMP 7 in word 0), 4.508 to 5.000 on lists A to E, 4.397 in turn; 4.000 on the other four lists | **open** |
 | Power, typical, workload (`power_mw`, SRAM accesses counted) | at most 60 mW | 58.999 mW | met |
 | Setup, every mode and corner, extracted, 5% OCV | 0 ns | +0.0298 ns | met |
 | Hold, every mode and corner | 0 ns | +0.0328 ns | met |
@@ -81,6 +83,20 @@ The following table gives release 1.5's targets as that run measured them.
 Release 1.4 is built from 3604f3f (setup -0.033 ns, SIGNOFF FAIL under `--release` at 392bcab). Release
 1.3, the 140 MHz grade, is **signed off**: SIGNOFF PASS with 31 checks under `--release` at 1eeef01 on its
 release run of f948063, 47.3 mW.
+
+## JUMP rate
+
+Two mends of the JUMP rate were built after release 1.5 and laid out, and neither is in main (run record
+Line landing and the JUMP pairs; Design Review Record, finding 79).
+
+| Mend | Rate (`make check-jump-pairs`) | Why it is not in main |
+|---|---|---|
+| A third line buffer in the interpreter (cdf0be9) | 4.000 on all eleven segments | the netlist fills 55.9% of the frozen core, outside 51.5% to 54.5%, and the floorplan stage stops (FLW 23) |
+| The cache reads a hit's line ahead of a free buffer (5ffdeb8, branch `line-read-ahead`) | 4.000 on all eleven segments; 1 of 432 random segments at 4.016 | the hit leaves the queue, so the testbench's backpressure case, which is locked and needs the hit to wait in the queue, fails |
+
+The branch also holds the route stage's guard against GRT-0229 in its last repair round (1ea352c), which
+the netlist of ea24592 met. A read ahead that leaves the hit in the queue until a buffer is free keeps
+both the rate and the testbench, and is the next step.
 
 ## Release 1.5
 
@@ -220,12 +236,12 @@ Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `
 | `make accept-top check-accept-cases` | The top level takes the committed abstract and timing views (in CI), and fails on two bad abstracts, on chip straps that break TM2.bR and on views with nominal clock-to-output |
 | `make check-reset-random check-reset-random-cases` | Resets from a random start state at the minimum length (in CI), and the same runs failing on a lost reset |
 | `make check-directed check-directed-cases` | The directed cases `errors`, `enable_held`, `reset_window` and `credit_wrap` at seeds 1 and 3 on the RTL (in CI), and `+test=credits` failing on release 1.1's wrapping counter, which a one-line edit restores |
-| `make check-jump-pairs check-jump-pairs-cases check-jump-pairs-vectors` | The rate of ten command lists with JUMPs or none on cache and key hits, each on its own and all in turn, failing over 4.0 cycles per job (in `make signoff`); the check failing on an interpreter whose JUMP runs alone and on a cache whose line read waits for a free buffer, and the case's vectors equal to the model's (both in CI) |
-| `make probe-jump-pairs probe-jump-pairs-cases` | 396 random command lists of at most 8 executed steps with a JUMP, 11 to a segment and then in turn, failing on any segment over 4.0 cycles per job; the probe finding slow lists when the line read waits for a free buffer (outside the sign-off and CI, about 5 min each) |
+| `make check-jump-pairs check-jump-pairs-cases check-jump-pairs-vectors` | The rate of ten command lists with JUMPs or none on cache and key hits, each on its own and all in turn, failing over 4.0 cycles per job (in `make signoff`; it fails on release 1.5); the check failing on an interpreter whose JUMP runs alone, and the case's vectors equal to the model's (both in CI) |
+| `make probe-jump-pairs` | 396 random command lists of at most 8 executed steps with a JUMP, 11 to a segment and then in turn, failing on any segment over 4.0 cycles per job (outside the sign-off and CI, about 5 min; it fails on release 1.5) |
 | `make check-scan-enable check-scan-enable-cases` | `scan_en` against its 20 ns bound on the final layout, slow and fast, in shift mode with the case analysis lifted (in `make signoff`); the check failing on a 1 ns bound and on missing parasitics |
 | `make check-vectors check-vectors-cases` | The model's self-test, and its vectors equal to the committed ones byte for byte; the comparison failing on a changed and on a missing vector file (in CI) |
 | `make check-credit-proof` | Proof that the credit counters equal a counter written from the specification's rules in every reachable state, and that release 1.1's counter and one that adds a pulse to a load differ from it (in CI, about 15 s) |
-| `make check-power-equivalence` | Proofs that every unit changed since release 1.2 equals release 1.2's at its ports in functional mode, the interpreter with its JUMP pairs and line read ahead and the cache with its read ahead switched off by one-line edits, and that each change left on alone and eight control edits differ (in CI, about 4 min) |
+| `make check-power-equivalence` | Proofs that every unit changed since release 1.2 equals release 1.2's at its ports in functional mode, the interpreter with its JUMP pairs switched off by a one-line edit, and that eight control edits differ (in CI, about 3 min) |
 | `make power-breakdown` | The sign-off's workload power by unit, kind, clock gate and pin (`POWER_SIGNOFF` and `POWER_NETLIST` choose the run); `make check-power-breakdown-cases` shows it failing on a cut power table |
 | `make probe-power PROBE_STAGE=cts` | An estimate of the workload power of a stage's database before routing, from a simulation of its netlist (a probe for ranking ideas; the sign-off's power check gives the release figure); `make probe-power-cases` shows it failing without activity and with too few pins annotated |
 | `make strict-antenna strict-antenna-cases` | The per-layer diode variant of the kit's antenna deck on the final GDS, generated at run time, with each flagged gate's ratio, pin and net (in `make signoff`), and the check failing on five bad inputs |
@@ -257,9 +273,9 @@ committed files.
 
 Each is given in full in the Cassowary-JRP Release Notes, Section Known weaknesses.
 
-- Release 1.5 misses the rate on command lists whose first word is a JUMP to word 6 or 7 (5.000 cycles
-  per job against 4.0), because the line's last beat arrives in the job's first cycle. `make signoff`
-  fails on it through `make check-jump-pairs`.
+- Release 1.5 misses the rate on command lists with a JUMP early in the job whose own word or target is
+  in words 4 to 7 (4.397 to 5.000 cycles per job against 4.0), because the read stage starts a line only
+  once a line buffer is free. `make signoff` fails on it through `make check-jump-pairs`.
 - Release 1.5's `cfg_clk` registers spread over 0.661 ns at slow (release 1.3: 0.109 ns); the cause was
   not analysed. No check judges the spread.
 - Release 1.5's power is within 60 mW by 1.0 mW. Its registers (13.1 mW) and combinational cells
