@@ -1089,10 +1089,12 @@ following table.
        is in words 4 to 7 runs alone, and lists with such a JUMP take 4.5
        or 5.0 cycles a job.
      - Serious
-     - Not mended. A third line buffer mends it but fills the frozen core
-       to 55.9%. Reading a hit's line ahead of a free buffer mends it but
-       takes the hit out of the queue, so the testbench's backpressure
-       case, which needs a hit to wait in the queue, fails. Reading ahead
-       from the queue head without taking the job is the candidate (run
-       record Line landing and the JUMP pairs).
+     - Not mended in a release. A third line buffer mends it but fills
+       the frozen core to 55.9%. Reading a hit's line ahead of a free
+       buffer mends it but takes the hit out of the queue, so the
+       testbench's backpressure case, which needs a hit to wait in the
+       queue, fails. Reading beats 0 and 1 ahead while the hit waits at
+       the queue head mends it with the testbench passing (branch
+       ``queue-read-ahead``); its layout was not finished (run record Line
+       landing and the JUMP pairs).
      - ``make check-jump-pairs``, ``make probe-jump-pairs``

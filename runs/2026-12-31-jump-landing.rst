@@ -5,12 +5,13 @@ Line landing and the JUMP pairs
 .. sectnum::
 
 Release 1.5 was found short of the Specification's rate on more command
-lists with JUMPs than its documents listed. Two mends were built and laid
-out in clones beside the project folder, and neither is in main: the first
-overfilled the frozen core, and the second conflicts with the testbench.
+lists with JUMPs than its documents listed. Three mends were built and laid
+out in clones beside the project folder, and none is in main: the first
+overfilled the frozen core, the second conflicts with the testbench, and
+the third, which passes every functional check, did not finish its layout.
 The runs are given in the following sections. Main keeps release 1.5's RTL
-and flow, with the new lists in the JUMP-pair case, and the second mend is
-on the branch ``line-read-ahead``.
+and flow, with the new lists in the JUMP-pair case. The second mend is on
+the branch ``line-read-ahead`` and the third on ``queue-read-ahead``.
 
 Cause
 =====
@@ -271,3 +272,70 @@ the job waits, holds them as the branch does, and takes the job from the
 queue only with ``line_ready``, reading on from beat 2. An invalidation
 that clears the head's result must then drop the beats read ahead. It was
 not built in this round.
+
+Read ahead from the queue head
+==============================
+
+The third mend (c899de0 and 47a1d5d on the branch ``queue-read-ahead``)
+keeps the hit in the queue, as the testbench requires, and reads its first
+two beats from the queue head's line and way while it waits. Beat 0 waits
+in the line register and beat 1 in the macros' outputs as before. The job
+is taken from the queue with ``line_ready``, in the cycle in which the
+interpreter takes its beat 0, and the stage reads on from beat 2. The line
+register takes the head's context for a beat 0 read ahead, and an
+invalidation drops the beats read ahead for a head that is not taken in
+its cycle. Misses read after their fill once a buffer is free, as in
+release 1.5. The interpreter and the cache's line register copy are those
+of 5ffdeb8.
+
+The frozen pipeline of the backpressure case again takes one descriptor
+more with misses than with hits, and the locked testbench passes. ``make
+check-jump-pairs`` gives 4.000 cycles a job on all eleven segments, ``make
+probe-jump-pairs`` the same figures as 5ffdeb8 (one in-turn segment of 36
+at 4.016), and the sign-off's lock, design, bench, coverage and mutant
+checks pass on the RTL, with a hit latency of 9 cycles and 6.273 cycles a
+job on the long table read case (release 1.5: 6.288). The power
+equivalence proof holds for both units with the read ahead switched off.
+The fill pipeline model holds the new read stage (5,033,760 states in
+139 s, every rule shown necessary); at two jobs it does not reach a read
+ahead behind a line-error beat, and it leaves out invalidation, so the
+dropped beats are tested by the bench only.
+
+Its release run (``make signoff THREADS=8`` in a clean clone beside the
+project folder, from 22:06 UTC) gave the stage figures in the following
+table (slow, flow constraints).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - Release 1.5 (0f3e5e2)
+     - 5ffdeb8
+     - c899de0
+   * - Placement
+     - -0.157 ns
+     - -0.143 ns
+     - -0.035 ns
+   * - Clock tree stage
+     - -0.414 ns
+     - +0.043 ns
+     - +0.042 ns
+   * - Global route, after its repair
+     - -0.536 ns
+     - -0.237 ns
+     - -0.296 ns
+   * - Route stage, after its last repair
+     - -0.119 ns
+     - -0.069 ns
+     - -0.280 ns
+
+The worst path of c899de0 at global route was not in the changed units: a
+clock-gate enable of the prefetch buffer from ``u_dispatch.entry_req_engine``,
+launched 1.145 ns after its capture clock and driven through one
+``sg13g2_nor2_2`` on 0.127 pF (0.657 ns), the kind of weak driver that the
+ECO stage splits. The run of 5ffdeb8 was stopped in detailed routing once
+the testbench conflict was found. The detailed route of c899de0 went from
+484 to 71 violations in five iterations, and its sixth iteration then ran
+for more than 35 minutes at 30% (release 1.5's took under 3 minutes), so
+its layout was not finished in this round and release 1.6 was not built.

@@ -440,3 +440,21 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none
      - not reached
      - not recorded
+   * - 2026-12-31-jump-landing (read ahead, second netlist)
+     - 5ffdeb8, clean clone beside the project folder with an empty build folder, ``make signoff THREADS=8``, brought to 1ea352c before the route stage
+     - stopped in detailed routing: the locked testbench fails on this RTL
+     - -0.069 ns after the route stage's last repair (flow constraints)
+     - -0.382 ns
+     - +0.246 ns slow
+     - none
+     - not reached
+     - 54.4% of the frozen core
+   * - 2026-12-31-jump-landing (read ahead from the queue head)
+     - c899de0 (branch ``queue-read-ahead``), clean clone beside the project folder with an empty build folder, ``make signoff THREADS=8``
+     - detailed routing, sixth iteration at 71 violations for over 35 min; not finished in this round
+     - -0.280 ns after the route stage's last repair (flow constraints)
+     - -1.421 ns
+     - +0.306 ns slow
+     - none
+     - not reached
+     - 54.3% of the frozen core

@@ -86,17 +86,19 @@ release run of f948063, 47.3 mW.
 
 ## JUMP rate
 
-Two mends of the JUMP rate were built after release 1.5 and laid out, and neither is in main (run record
+Three mends of the JUMP rate were built after release 1.5 and laid out, and none is in main (run record
 Line landing and the JUMP pairs; Design Review Record, finding 79).
 
 | Mend | Rate (`make check-jump-pairs`) | Why it is not in main |
 |---|---|---|
 | A third line buffer in the interpreter (cdf0be9) | 4.000 on all eleven segments | the netlist fills 55.9% of the frozen core, outside 51.5% to 54.5%, and the floorplan stage stops (FLW 23) |
 | The cache reads a hit's line ahead of a free buffer (5ffdeb8, branch `line-read-ahead`) | 4.000 on all eleven segments; 1 of 432 random segments at 4.016 | the hit leaves the queue, so the testbench's backpressure case, which is locked and needs the hit to wait in the queue, fails |
+| Beats 0 and 1 read ahead while the hit waits at the queue head (c899de0, branch `queue-read-ahead`) | 4.000 on all eleven segments; 1 of 432 random segments at 4.016 | every functional check passes, the locked testbench included, but its release run's detailed route stalled (71 violations, one iteration over 35 min) and the layout was not finished |
 
-The branch also holds the route stage's guard against GRT-0229 in its last repair round (1ea352c), which
-the netlist of ea24592 met. A read ahead that leaves the hit in the queue until a buffer is free keeps
-both the rate and the testbench, and is the next step.
+Both branches hold the route stage's guard against GRT-0229 in its last repair round (1ea352c), which the
+netlist of ea24592 met. The next step is the release run of `queue-read-ahead`: its stage figures at
+global route (-0.296 ns before the route stage, on a prefetch clock-gate enable outside the change) are
+given in the run record.
 
 ## Release 1.5
 
