@@ -1094,7 +1094,7 @@ following table.
        buffer mends it but takes the hit out of the queue, so the
        testbench's backpressure case, which needs a hit to wait in the
        queue, fails. Reading beats 0 and 1 ahead while the hit waits at
-       the queue head mends it with the testbench passing (branch
-       ``queue-read-ahead``); its layout was not finished (run record Line
-       landing and the JUMP pairs).
+       the queue head mends it with the testbench passing
+       (``patches/queue_read_ahead.patch``); its layout was not finished
+       (run record Line landing and the JUMP pairs).
      - ``make check-jump-pairs``, ``make probe-jump-pairs``

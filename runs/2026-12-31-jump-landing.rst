@@ -10,8 +10,10 @@ out in clones beside the project folder, and none is in main: the first
 overfilled the frozen core, the second conflicts with the testbench, and
 the third, which passes every functional check, did not finish its layout.
 The runs are given in the following sections. Main keeps release 1.5's RTL
-and flow, with the new lists in the JUMP-pair case. The second mend is on
-the branch ``line-read-ahead`` and the third on ``queue-read-ahead``.
+and flow, with the new lists in the JUMP-pair case. The second mend is in
+main's history (5ffdeb8 and 1ea352c), and the third is kept as
+``patches/queue_read_ahead.patch``, which ``git apply`` puts on main at
+1854eee or later.
 
 Cause
 =====
@@ -206,7 +208,8 @@ constraints).
      - release 1.5's run of 0f3e5e2
      - -0.119 ns, as that run's own round
 
-Buffer removal stays off in the branch's round (1ea352c). No round brought
+Buffer removal stays off in the round of the second and third mends
+(1ea352c). No round brought
 the netlist of ea24592 near zero, so the RTL was changed before its layout
 went on. Main's route stage is release 1.5's, whose netlist does not meet
 the fault.
@@ -276,7 +279,8 @@ not built in this round.
 Read ahead from the queue head
 ==============================
 
-The third mend (c899de0 and 47a1d5d on the branch ``queue-read-ahead``)
+The third mend (``patches/queue_read_ahead.patch``, built as c899de0 and
+47a1d5d on 51c93c0)
 keeps the hit in the queue, as the testbench requires, and reads its first
 two beats from the queue head's line and way while it waits. Beat 0 waits
 in the line register and beat 1 in the macros' outputs as before. The job

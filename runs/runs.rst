@@ -450,7 +450,7 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - not reached
      - 54.4% of the frozen core
    * - 2026-12-31-jump-landing (read ahead from the queue head)
-     - c899de0 (branch ``queue-read-ahead``), clean clone beside the project folder with an empty build folder, ``make signoff THREADS=8``
+     - c899de0 (``patches/queue_read_ahead.patch``), clean clone beside the project folder with an empty build folder, ``make signoff THREADS=8``
      - detailed routing, sixth iteration at 71 violations for over 35 min; not finished in this round
      - -0.280 ns after the route stage's last repair (flow constraints)
      - -1.421 ns
