@@ -340,6 +340,12 @@ launched 1.145 ns after its capture clock and driven through one
 ``sg13g2_nor2_2`` on 0.127 pF (0.657 ns), the kind of weak driver that the
 ECO stage splits. The run of 5ffdeb8 was stopped in detailed routing once
 the testbench conflict was found. The detailed route of c899de0 went from
-484 to 71 violations in five iterations, and its sixth iteration then ran
-for more than 35 minutes at 30% (release 1.5's took under 3 minutes), so
-its layout was not finished in this round and release 1.6 was not built.
+484 to 71 violations in five iterations, and its sixth iteration then took
+about 70 minutes (release 1.5's took under 3) before the route ended with
+no violation after three antenna rounds (116, 7 and 1 diodes). The routed
+and extracted layout gave -0.158 ns of setup at slow (TNS -0.565 ns) and
+-0.013 ns of hold at fast. The ECO stage then found the prefetch
+clock-gate enables at -0.276 ns with no capture pad allowed by hold, and
+split the two weak drivers on them. The run was in that stage's reroute
+when this round ended, so its layout was not finished and release 1.6 was
+not built.

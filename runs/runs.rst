@@ -451,10 +451,10 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - 54.4% of the frozen core
    * - 2026-12-31-jump-landing (read ahead from the queue head)
      - c899de0 (``patches/queue_read_ahead.patch``), clean clone beside the project folder with an empty build folder, ``make signoff THREADS=8``
-     - detailed routing, sixth iteration at 71 violations for over 35 min; not finished in this round
-     - -0.280 ns after the route stage's last repair (flow constraints)
-     - -1.421 ns
-     - +0.306 ns slow
+     - ECO stage, first pass, when the round ended; detailed routing took one iteration of about 70 min
+     - -0.158 ns routed and extracted (slow)
+     - -0.565 ns
+     - -0.013 ns fast
      - none
-     - not reached
+     - 0 router violations after three antenna rounds
      - 54.3% of the frozen core
