@@ -505,7 +505,10 @@ check-jump-pairs:
 	@$(call jump_pair_rates,$(BENCH_SOURCES),$(JUMP_PAIRS)/rtl)
 
 # The rate check must fail when a JUMP first in a pair executes alone, which
-# a one-line edit of the interpreter gives, and the controls must still pass
+# a one-line edit of the interpreter gives, and the controls must still pass.
+# It must also fail when the cache reads a line only once a buffer is free,
+# as in release 1.5, on the list that starts with JUMP 7, the five lists
+# whose JUMP meets the job's line still landing and the lists in turn.
 check-jump-pairs-cases:
 	@mkdir -p $(JUMP_PAIRS)/jump_alone
 	sed "s/assign second_go\( *\)= first_go \&\& /assign second_go\1= first_go \&\& !first.jump \&\& /" \
@@ -518,18 +521,47 @@ check-jump-pairs-cases:
 	@test $$(grep -c "^PASS segment [45]: " $(JUMP_PAIRS)/jump_alone.txt) -eq 2
 	@grep "segment" $(JUMP_PAIRS)/jump_alone.txt
 	@echo "check-jump-pairs-cases: the eight lists and the lists in turn failed with a JUMP alone in its cycle, as they must"
+	@mkdir -p $(JUMP_PAIRS)/read_waits
+	sed "s/^\( *assign fill_free *= \)line_ready;$$/\11'b1;/" rtl/jrp_interp.sv \
+	  > $(JUMP_PAIRS)/read_waits/jrp_interp.sv
+	sed -e "s/^\( *assign line_hold *= \).*;$$/\11'b0;/" -e "s/^\( *assign ahead_open *= \).*;$$/\11'b0;/" \
+	  rtl/jrp_desc_cache.sv > $(JUMP_PAIRS)/read_waits/jrp_desc_cache.sv
+	@test $$(diff rtl/jrp_interp.sv $(JUMP_PAIRS)/read_waits/jrp_interp.sv | grep -c "^>") -eq 1
+	@test $$(diff rtl/jrp_desc_cache.sv $(JUMP_PAIRS)/read_waits/jrp_desc_cache.sv | grep -c "^>") -eq 2
+	@! ($(call jump_pair_rates,$(filter-out rtl/jrp_interp.sv rtl/jrp_desc_cache.sv,$(BENCH_SOURCES)) \
+	  $(JUMP_PAIRS)/read_waits/jrp_interp.sv $(JUMP_PAIRS)/read_waits/jrp_desc_cache.sv,$(JUMP_PAIRS)/read_waits)) \
+	  > $(JUMP_PAIRS)/read_waits.txt
+	@grep "^BENCH PASS$$" $(JUMP_PAIRS)/read_waits/jump_pairs.seed1.log
+	@test $$(grep -c -E "^FAIL segment ([16789]|1[01]): .* over" $(JUMP_PAIRS)/read_waits.txt) -eq 7
+	@test $$(grep -c "^PASS segment [2345]: " $(JUMP_PAIRS)/read_waits.txt) -eq 4
+	@grep "segment" $(JUMP_PAIRS)/read_waits.txt
+	@echo "check-jump-pairs-cases: with the line read waiting for a free buffer the lists whose JUMP meets a landing line failed, as they must"
 
 # Random lists of at most 8 executed steps with a JUMP, outside the sign-off
-# and CI
+# and CI. The probe must find slow lists when the line read waits for a free
+# buffer, as in release 1.5.
 JUMP_PROBE := build/jump_probe
 
-.PHONY: probe-jump-pairs
+.PHONY: probe-jump-pairs probe-jump-pairs-cases
 
 probe-jump-pairs:
 	@mkdir -p $(JUMP_PROBE)/rtl
 	$(VERILATOR_BENCH) --Mdir $(JUMP_PROBE)/rtl/obj -o bench $(RTL_SIM_MODELS) $(BENCH_SOURCES) \
 	  > $(JUMP_PROBE)/rtl/build.log 2>&1 || { tail -20 $(JUMP_PROBE)/rtl/build.log; exit 1; }
 	$(PYTHON) -B scripts/jump_pair_probe.py --bench $(JUMP_PROBE)/rtl/obj/bench --out $(JUMP_PROBE)/rtl/sets
+
+probe-jump-pairs-cases: check-jump-pairs-cases
+	@mkdir -p $(JUMP_PROBE)/read_waits
+	$(VERILATOR_BENCH) --Mdir $(JUMP_PROBE)/read_waits/obj -o bench $(RTL_SIM_MODELS) \
+	  $(filter-out rtl/jrp_interp.sv rtl/jrp_desc_cache.sv,$(BENCH_SOURCES)) \
+	  $(JUMP_PAIRS)/read_waits/jrp_interp.sv $(JUMP_PAIRS)/read_waits/jrp_desc_cache.sv \
+	  > $(JUMP_PROBE)/read_waits/build.log 2>&1 || { tail -20 $(JUMP_PROBE)/read_waits/build.log; exit 1; }
+	@! $(PYTHON) -B scripts/jump_pair_probe.py --bench $(JUMP_PROBE)/read_waits/obj/bench \
+	  --out $(JUMP_PROBE)/read_waits/sets > $(JUMP_PROBE)/read_waits.txt
+	@cat $(JUMP_PROBE)/read_waits.txt
+	@grep -q "^SLOW " $(JUMP_PROBE)/read_waits.txt
+	@! grep -q "^FAIL " $(JUMP_PROBE)/read_waits.txt
+	@echo "probe-jump-pairs-cases: the probe found slow lists with the line read waiting for a free buffer, as it must"
 
 # The model must write the committed vectors of the case, byte for byte.
 # compare_vectors works in $(VECTORS), which is a folder of this check's own.

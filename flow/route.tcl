@@ -34,6 +34,7 @@ set_global_routing_layer_adjustment Metal4 $route_adjust_upper
 set_global_routing_layer_adjustment Metal5 $metal5_adjust
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
+
 estimate_parasitics -global_routing
 report_corner_timing global_route_final
 global_route -start_incremental
@@ -43,7 +44,12 @@ global_route -start_incremental
 # bound of 1.0 ns for this round cleared all seven.
 set_max_transition 1.0 [current_design]
 repair_design -slew_margin $routed_repair_margin -cap_margin $routed_repair_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
+# Buffer removal stays off in this round. On the netlist of ea24592 the
+# incremental router failed to restore a removed buffer's net from its
+# guides and stopped repair_timing with GRT-0229 (an edge usage of 65535),
+# also after the design was routed globally again. Without it the round gave
+# release 1.5's global route the same -0.119 ns as before.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200 -skip_buffer_removal
 repair_timing -hold -hold_margin $clock_hold_margin -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_incremental_congestion.rpt

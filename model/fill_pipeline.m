@@ -50,7 +50,7 @@ type
 
   result_t    : enum { NO_RESULT, HIT, MISS };
   fault_t     : enum { NONE, LINE_ERROR, KEY_ERROR };
-  head_t      : enum { LOOKUP, CLAIM, FILL, READ, STOPPED };
+  head_t      : enum { LOOKUP, CLAIM, FILL, READ };
   ar_kind_t   : enum { AR_LINE, AR_KEY, AR_TABLE };
   key_state_t : enum { COMPARE, KEY_FILL, KEY_READ };
   dsp_state_t : enum { WAIT_KEY, HEADER, ENTRY, BEAT3 };
@@ -100,14 +100,29 @@ type
     head            : job_t;
     head_state      : head_t;
     head_way        : way_t;
+    head_beat       : beat_t;
     fill_beat       : beat_t;
     fill_error      : boolean;
     line_ar         : boolean;
 
-    -- Interpreter line buffer, written by the read stage
+    -- Data macro outputs and line register
+    macro_valid     : boolean;
+    macro_beat      : beat_t;
+    macro_out       : line_data_t;
+    line_out_valid  : boolean;
+    line_out_beat   : beat_t;
+    line_out        : line_data_t;
+    line_out_job    : job_t;
+
+    -- Beats read ahead for the queue head
+    ahead_beats     : 0..2;
+    ahead_way       : way_t;
+    macro_ahead     : boolean;
+    line_ahead      : boolean;
+
+    -- Interpreter line buffer, beats landed
     buffer_valid    : boolean;
     buffer          : job_t;
-    buffer_way      : way_t;
     buffer_beat     : 0..LINE_BEATS;
     buffer_key_sent : boolean;
 
@@ -193,7 +208,12 @@ var n : 0..QUEUE_DEPTH+5;
 begin
   n := s.queue_count;
   if s.assembly_beat != 0 then n := n + 1; endif;
-  if s.head_valid then n := n + 1; endif;
+  -- Once the head has issued beat 1, its job is counted by its beat 0, and a
+  -- beat 0 read ahead is counted with its queued job
+  if s.head_valid & !(s.head_state = READ & s.head_beat >= 2) then
+    n := n + 1;
+  endif;
+  if s.line_out_valid & s.line_out_beat = 0 & !s.line_ahead then n := n + 1; endif;
   if s.buffer_valid then n := n + 1; endif;
   if s.dsp_valid then n := n + 1; endif;
   return n;
@@ -218,7 +238,8 @@ end;
 function idle(s : state_t) : boolean;
 begin
   return s.assembly_beat = 0 & !s.lookup_valid & s.queue_count = 0
-    & !s.head_valid & !s.buffer_valid & !s.key_request & !s.key_out_valid
+    & !s.head_valid & !s.macro_valid & !s.line_out_valid & !s.buffer_valid
+    & !s.key_request & !s.key_out_valid
     & !s.dsp_valid & !s.entry_valid & s.used = 0 & s.pending_free = 0
     & !s.ar_valid & !s.r_valid & s.line_left = 0 & s.key_left = 0
     & s.table_count = 0 & !s.line_ar & !s.key_ar;
@@ -247,6 +268,11 @@ begin
   end;
   st.head_valid := false;
   st.line_ar := false;
+  st.macro_valid := false;
+  st.line_out_valid := false;
+  st.ahead_beats := 0;
+  st.macro_ahead := false;
+  st.line_ahead := false;
   st.buffer_valid := false;
 
   st.key_tag := 0;
@@ -322,14 +348,15 @@ var
   table_slot  : slot_t;
   r_taken     : boolean;
   handoff     : boolean;
+  read_ahead  : boolean;
   reserve     : 0..QUEUE_DEPTH;
   offset      : 0..POSITIONS-1;
   found       : boolean;
+  line_hold   : boolean;
+  macro_hold  : boolean;
+  line_take   : boolean;
   read_job    : job_t;
-  read_way    : way_t;
   read_beat   : beat_t;
-  reading     : boolean;
-  start_read  : boolean;
   key_read    : boolean;
   freeing     : boolean;
   take_key    : boolean;
@@ -341,11 +368,19 @@ begin
   write_table := false;
   r_taken := false;
   handoff := false;
-  reading := false;
-  start_read := false;
   key_read := false;
   take_key := false;
   finish := false;
+
+  -- Beat 0 waits in the line register until the buffer is free, and the beat
+  -- behind it in the macros' outputs, which hold while the macros are idle
+  line_hold := c.line_out_valid & c.line_out_beat = 0 & c.buffer_valid;
+  macro_hold := line_hold & c.macro_valid;
+
+  -- A hit at the queue head waits there until the buffer is free, and
+  -- meanwhile its beats 0 and 1 are read ahead from its own line and way
+  read_ahead := !c.head_valid & c.queue_count > 0 & c.queue[0].reserved
+    & c.queue[0].result = HIT & c.buffer_valid & !macro_hold & c.ahead_beats < 2;
 
   -- ==========================================================================
   -- R beat registered at the pins, sent to its owner
@@ -373,11 +408,11 @@ begin
           for b : beat_t do
             st.line_data[c.head_way][b] := LINES;
           end;
-          st.head_state := STOPPED;
           st.head.fault := LINE_ERROR;
-        else
-          st.head_state := READ;
+          undefine st.head_way;
         endif;
+        st.head_state := READ;
+        st.head_beat := 0;
       else
         st.fill_beat := c.fill_beat + 1;
         st.fill_error := c.fill_error | c.r_error;
@@ -519,6 +554,7 @@ begin
         if c.valid[w] then
           st.head_state := READ;
           st.head_way := w;
+          st.head_beat := 0;
         endif;
       endif;
     end;
@@ -628,15 +664,21 @@ begin
     endif;
   endif;
 
-  -- Handoff of the queue head to an empty cache head
-  if !c.head_valid & c.queue_count > 0 & c.queue[0].reserved then
+  -- Handoff of the queue head to an empty cache head. A hit is taken only
+  -- with a free buffer, and reads on from its first beat not read ahead.
+  if !c.head_valid & c.queue_count > 0 & c.queue[0].reserved
+     & (st.queue[0].result != HIT | !c.buffer_valid) then
     handoff := true;
     st.head_valid := true;
     st.head := c.queue[0].job;
     switch st.queue[0].result
     case HIT:
+      assert !c.buffer_valid "hit left the queue without a free buffer";
+      assert c.ahead_beats = 0 | c.ahead_way = c.queue[0].way
+        "beats read ahead from another way";
       st.head_state := READ;
       st.head_way := c.queue[0].way;
+      st.head_beat := c.ahead_beats;
     case MISS:
       st.head_state := CLAIM;
     case NO_RESULT:
@@ -687,51 +729,125 @@ begin
   endif;
 
   -- ==========================================================================
-  -- Read stage: one data macro read per cycle into the line buffer
+  -- Read stage: data macros, their outputs, line register and buffer
   -- ==========================================================================
 
-  if c.buffer_valid & c.buffer_beat < LINE_BEATS then
-    reading := true;
-    read_job := c.buffer;
-    read_way := c.buffer_way;
-    read_beat := c.buffer_beat;
+  -- A hold needs a job in the buffer and a second one reading behind it, and
+  -- a fill needs the stage for a third, so with two jobs this cannot fail
+  if write_line then
+    assert !macro_hold "line fill write meets a beat held in the macros' outputs";
+  endif;
+
+  -- Beats 1 to 3 land behind beat 0 without waiting
+  line_take := c.line_out_valid & (c.line_out_beat != 0 | !c.buffer_valid);
+
+  if line_take & c.line_out_beat = 0 then
+    assert !c.line_ahead | handoff "beat 0 read ahead taken without its job";
+    st.buffer_valid := true;
+    st.buffer := c.line_out_job;
+    st.buffer_key_sent := false;
+    if c.line_out_job.fault = NONE then
+      assert c.line_out = c.line_out_job.line "job got another line's beat";
+      st.buffer_beat := 1;
+    else
+      -- A job with a line error lands as a single beat
+      st.buffer_beat := LINE_BEATS;
+    endif;
+  elsif line_take then
+    assert c.buffer_valid & c.buffer_beat = c.line_out_beat "beat without its line buffer";
+    assert c.line_out = c.buffer.line "job got another line's beat";
     st.buffer_beat := c.buffer_beat + 1;
-  elsif !c.buffer_valid & st.head_valid & st.head_state = READ
-        & (handoff | c.head_state = READ) then
-    -- A head job with a hit starts its read in the cycle it is handed off
-    reading := true;
-    start_read := true;
-    read_job := st.head;
-    read_way := st.head_way;
-    read_beat := 0;
-  elsif !c.buffer_valid & c.head_valid & c.head_state = STOPPED then
-    -- A job with a line error takes a line buffer for a single beat
-    st.buffer_valid := true;
-    st.buffer := c.head;
-    undefine st.buffer_way;
-    st.buffer_beat := LINE_BEATS;
-    st.buffer_key_sent := false;
-    st.head_valid := false;
-    undefine st.head;
-    undefine st.head_state;
-    undefine st.head_way;
   endif;
 
-  if reading then
+  -- Line register
+  if !line_hold then
+    st.line_out_valid := c.macro_valid;
+    st.line_ahead := c.macro_ahead;
+    if c.macro_valid then
+      st.line_out_beat := c.macro_beat;
+      st.line_out := c.macro_out;
+    else
+      undefine st.line_out_beat;
+      undefine st.line_out;
+    endif;
+    if c.macro_valid & c.macro_beat = 0 & c.macro_ahead then
+      -- Beat 0 read ahead carries the queue head's context
+      assert !c.head_valid & c.queue_count > 0 & c.queue[0].result = HIT
+        "beat 0 without its job";
+      st.line_out_job := c.queue[0].job;
+    elsif c.macro_valid & c.macro_beat = 0 then
+      assert c.head_valid & c.head_state = READ & c.head_beat != 0 "beat 0 without its job";
+      st.line_out_job := c.head;
+    else
+      undefine st.line_out_job;
+    endif;
+  endif;
+
+  -- Macro reads, none while the outputs hold a beat
+  if !macro_hold then
+    st.macro_valid := false;
+    st.macro_ahead := false;
+    undefine st.macro_beat;
+    undefine st.macro_out;
+  endif;
+
+  -- Read ahead. Invalidation is left out, so beats read ahead are never
+  -- dropped and the head never looks up again.
+  if read_ahead then
     assert !write_line "line fill write meets a read on the data macros";
-    assert c.line_data[read_way][read_beat] = read_job.line "job read another line";
+    assert c.ahead_beats = 0 | c.ahead_way = c.queue[0].way
+      "beats read ahead from another way";
+    assert c.line_data[c.queue[0].way][c.ahead_beats] = c.queue[0].job.line
+      "job read another line";
+    st.macro_valid := true;
+    st.macro_beat := c.ahead_beats;
+    st.macro_out := c.line_data[c.queue[0].way][c.ahead_beats];
+    st.macro_ahead := true;
+    st.ahead_beats := c.ahead_beats + 1;
+    st.ahead_way := c.queue[0].way;
   endif;
 
-  if start_read then
-    st.buffer_valid := true;
-    st.buffer := read_job;
-    st.buffer_way := read_way;
-    st.buffer_beat := 1;
-    st.buffer_key_sent := false;
-    st.head_valid := false;
-    undefine st.head;
-    undefine st.head_state;
-    undefine st.head_way;
+  -- Stage reads. A job's reads start only with a free buffer, and a hit reads
+  -- its first beat not read ahead in the cycle it is handed off.
+  if st.head_valid & st.head_state = READ & !macro_hold
+     & (handoff | (c.head_state = READ & (c.head_beat != 0 | !c.buffer_valid))) then
+    read_job := st.head;
+    read_beat := st.head_beat;
+    if read_beat = 0 then
+      assert !c.buffer_valid "beat 0 read without a free buffer";
+    endif;
+
+    -- A job with a line error passes beat 0 alone, and holds the read port
+    -- for four cycles like any other job
+    if read_job.fault = NONE then
+      assert !write_line "line fill write meets a read on the data macros";
+      assert c.line_data[st.head_way][read_beat] = read_job.line "job read another line";
+      st.macro_valid := true;
+      st.macro_beat := read_beat;
+      st.macro_out := c.line_data[st.head_way][read_beat];
+    elsif read_beat = 0 then
+      st.macro_valid := true;
+      st.macro_beat := 0;
+      st.macro_out := LINES;
+    endif;
+
+    if read_beat = LINE_BEATS-1 then
+      st.head_valid := false;
+      undefine st.head;
+      undefine st.head_state;
+      undefine st.head_way;
+      undefine st.head_beat;
+    else
+      st.head_beat := read_beat + 1;
+    endif;
+  endif;
+
+  -- Beats read ahead belong to the job once it is taken
+  if handoff then
+    st.ahead_beats := 0;
+    undefine st.ahead_way;
+    st.macro_ahead := false;
+    st.line_ahead := false;
   endif;
 
   -- ==========================================================================
@@ -759,7 +875,6 @@ begin
     endif;
     st.buffer_valid := false;
     undefine st.buffer;
-    undefine st.buffer_way;
     undefine st.buffer_beat;
     undefine st.buffer_key_sent;
   endif;
@@ -920,6 +1035,23 @@ invariant "valid ways hold their line"
   forall w : way_t do
     st.valid[w] -> forall b : beat_t do st.line_data[w][b] = st.tag[w] end
   end;
+
+-- Data: beats read ahead are held for the queue head, from its line and way
+invariant "read ahead for the queue head"
+  st.ahead_beats = (st.macro_ahead ? 1 : 0) + (st.line_ahead ? 1 : 0)
+  & (st.ahead_beats > 0
+     -> (st.queue_count > 0 & st.queue[0].reserved & st.queue[0].result = HIT
+         & !st.head_valid & st.queue[0].way = st.ahead_way
+         & st.valid[st.ahead_way] & st.tag[st.ahead_way] = st.queue[0].job.line))
+  & (st.macro_ahead
+     -> (st.macro_valid & st.macro_beat < st.ahead_beats
+         & st.macro_out = st.queue[0].job.line))
+  & (st.line_ahead
+     -> (st.line_out_valid & st.line_out_beat = 0
+         & st.line_out = st.queue[0].job.line
+         & st.line_out_job.line = st.queue[0].job.line
+         & st.line_out_job.count = st.queue[0].job.count
+         & st.line_out_job.start = st.queue[0].job.start));
 
 invariant "prefetch bookkeeping"
   st.used <= RING | !RESERVE_RING;

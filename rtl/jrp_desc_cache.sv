@@ -193,6 +193,34 @@ module jrp_desc_cache
   logic read_macro;
   logic [1:0] read_beat;
   logic issue_error;
+  logic line_first;
+  logic line_hold;
+  logic macro_hold;
+  logic ahead_open;
+  logic read_ahead;
+  logic [1:0] ahead_beats;
+  logic ahead_drop;
+  logic macro_valid;
+  logic macro_read;
+  logic [1:0] macro_beat;
+  logic macro_ahead;
+  logic line_ahead;
+
+  // A job with an error or a usable hit waits at the queue head until the
+  // interpreter has a free line buffer, and meanwhile its beats 0 and 1 are
+  // read ahead. Beat 0 waits in the line register until line_ready, and beat
+  // 1 in the macros' outputs, which hold while the macros are idle. The job
+  // is taken with line_ready and reads on from the next beat. line_first
+  // copies the line register's beat 0, so that its flops drive the
+  // interpreter alone.
+  assign line_hold  = line_first && !line_ready;
+  assign macro_hold = line_hold && macro_valid;
+  assign ahead_open = stage_state == STAGE_IDLE && job_valid && head_direct && !line_ready;
+  assign read_ahead = ahead_open && !macro_hold && ahead_beats != 2'd2 && !invalidate_results;
+
+  // An invalidation clears the head's stored result, so the beats read ahead
+  // for a head that is not taken in that cycle are dropped
+  assign ahead_drop = invalidate_results && !job_accept;
 
   assign head_direct  = job.error != ERROR_NONE || (job_result_valid && job_hit);
   assign job_ready    = stage_state == STAGE_IDLE && (!head_direct || line_ready);
@@ -204,11 +232,12 @@ module jrp_desc_cache
   // Read issue
   // ==========================================================================
 
-  // Every job holds the read port for 4 cycles, error beats included, so that
-  // line_ready has caught up with the previous job before the next start
-  assign read_issue  = direct_start || stage_start || stage_state == STAGE_READ;
-  assign issue_error = direct_start ? job.error != ERROR_NONE : stage_error != ERROR_NONE;
-  assign read_beat   = (stage_state == STAGE_READ) ? stage_beat : 2'd0;
+  // Every job holds the read port for four beats, error beats included
+  assign read_issue  = direct_start || read_ahead || stage_start
+                    || (stage_state == STAGE_READ && !macro_hold);
+  assign issue_error = (stage_state == STAGE_IDLE) ? job.error != ERROR_NONE : stage_error != ERROR_NONE;
+  assign read_beat   = (stage_state == STAGE_READ) ? stage_beat
+                     : (stage_state == STAGE_IDLE) ? ahead_beats : 2'd0;
   assign read_output = read_issue && (read_beat == 2'd0 || !issue_error);
   assign read_macro  = read_output && !issue_error;
 
@@ -296,7 +325,7 @@ module jrp_desc_cache
             stage_way   <= job_way;
             stage_error <= job.error;
             if (head_direct) begin
-              stage_beat  <= 2'd1;
+              stage_beat  <= ahead_beats + 2'd1;
               stage_state <= STAGE_READ;
             end else if (job_result_valid) begin
               stage_state <= STAGE_MISS;
@@ -363,9 +392,11 @@ module jrp_desc_cache
         end
 
         STAGE_READ: begin
-          stage_beat <= stage_beat + 2'd1;
-          if (stage_beat == 2'd3) begin
-            stage_state <= STAGE_IDLE;
+          if (!macro_hold) begin
+            stage_beat <= stage_beat + 2'd1;
+            if (stage_beat == 2'd3) begin
+              stage_state <= STAGE_IDLE;
+            end
           end
         end
 
@@ -478,7 +509,7 @@ module jrp_desc_cache
   logic [127:0] sram_read_data;
 
   assign sram_enable  = fill_beat || read_macro;
-  assign sram_address = (stage_state == STAGE_IDLE) ? {job_line[9:6], job_way, 2'd0}
+  assign sram_address = (stage_state == STAGE_IDLE) ? {job_line[9:6], job_way, ahead_beats}
                                                     : {stage_set, stage_way, stage_beat};
 
   jrp_sram_256x64 u_data_low (
@@ -503,10 +534,6 @@ module jrp_desc_cache
   // Line beat output
   // ==========================================================================
 
-  logic       macro_valid;
-  logic       macro_read;
-  logic [1:0] macro_beat;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_valid <= 1'b0;
@@ -514,12 +541,43 @@ module jrp_desc_cache
       macro_beat  <= 2'd0;
       line_valid  <= 1'b0;
       line_beat   <= 2'd0;
+      line_first  <= 1'b0;
+      macro_ahead <= 1'b0;
+      line_ahead  <= 1'b0;
+      ahead_beats <= 2'd0;
     end else begin
-      macro_valid <= read_output;
-      macro_read  <= read_macro;
-      macro_beat  <= read_beat;
-      line_valid  <= macro_valid;
-      line_beat   <= macro_beat;
+      if (!macro_hold) begin
+        macro_valid <= read_output;
+        macro_read  <= read_macro;
+        macro_beat  <= read_beat;
+        macro_ahead <= read_ahead;
+      end
+      if (!line_hold) begin
+        line_valid <= macro_valid;
+        line_beat  <= macro_beat;
+        line_first <= macro_valid && macro_beat == 2'd0;
+        line_ahead <= macro_ahead;
+      end
+
+      // Beats read ahead belong to the job once it is taken
+      if (job_accept) begin
+        macro_ahead <= 1'b0;
+        line_ahead  <= 1'b0;
+        ahead_beats <= 2'd0;
+      end else if (ahead_drop) begin
+        ahead_beats <= 2'd0;
+        if (macro_hold && macro_ahead) begin
+          macro_valid <= 1'b0;
+          macro_ahead <= 1'b0;
+        end
+        if (line_hold ? line_ahead : macro_ahead) begin
+          line_valid <= 1'b0;
+          line_first <= 1'b0;
+          line_ahead <= 1'b0;
+        end
+      end else if (read_ahead) begin
+        ahead_beats <= ahead_beats + 2'd1;
+      end
     end
   end
 
@@ -529,7 +587,7 @@ module jrp_desc_cache
 
   jrp_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (macro_read),
+    .enable      (macro_read && !line_hold),
     .test_enable (scan_en),
     .gated_clk   (data_clock)
   );
@@ -538,10 +596,11 @@ module jrp_desc_cache
     line_data <= sram_read_data;
   end
 
-  // The stage still holds this job when its beat 0 leaves the macros
+  // The stage still holds this job when its beat 0 leaves the macros, and a
+  // job whose beat 0 was read ahead is still the queue head
   jrp_clock_gate u_context_gate (
     .clk         (clk),
-    .enable      (macro_valid && macro_beat == 2'd0),
+    .enable      (macro_valid && macro_beat == 2'd0 && !line_hold),
     .test_enable (scan_en),
     .gated_clk   (context_clock)
   );
@@ -551,6 +610,9 @@ module jrp_desc_cache
   always_comb begin
     stage_context       = stage_job;
     stage_context.error = stage_error;
+    if (macro_ahead) begin
+      stage_context = job;
+    end
   end
 
   always_ff @(posedge context_clock) begin

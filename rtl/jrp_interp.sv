@@ -89,12 +89,17 @@ module jrp_interp
   word_t           buffer_even [2][4];
   word_t           buffer_odd [2][4];
 
+  logic            fill_free;
+  logic            line_take;
   logic            beat_start;
   logic            beat_target;
   word_t           line_even;
   word_t           line_odd;
 
-  assign beat_start  = line_valid && (line_beat == 2'd0);
+  // The cache reads a line ahead and holds its beat 0 until a buffer is free
+  assign fill_free   = line_ready;
+  assign line_take   = line_valid && ((line_beat != 2'd0) || fill_free);
+  assign beat_start  = line_take && (line_beat == 2'd0);
   assign beat_target = beat_start ? fill_q : !fill_q;
   assign line_even   = pack_word(line_data[63:0]);
   assign line_odd    = pack_word(line_data[127:64]);
@@ -123,7 +128,7 @@ module jrp_interp
 
       jrp_clock_gate u_beat_gate (
         .clk         (clk),
-        .enable      (line_valid && (beat_target == 1'(b)) && (line_beat == 2'(k))),
+        .enable      (line_take && (beat_target == 1'(b)) && (line_beat == 2'(k))),
         .test_enable (scan_en),
         .gated_clk   (beat_clk)
       );
@@ -166,7 +171,8 @@ module jrp_interp
 
   assign even_beat       = 3'((4'(pc_q) + 4'd1) >> 1);
   assign odd_beat        = pc_q[2:1];
-  assign arriving        = line_valid && (beat_target == exec_q);
+  assign arriving        = line_valid && ((line_beat == 2'd0) ? (fill_free && (fill_q == exec_q))
+                                                            : (fill_q != exec_q));
   assign current_stored  = occupied_q[exec_q];
   assign current_present = present_q[exec_q];
   assign job_present     = current_stored || (beat_start && (fill_q == exec_q));
@@ -216,7 +222,7 @@ module jrp_interp
       stored_q <= 2'b00;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        stored_q[b] <= line_valid && (beat_target == 1'(b));
+        stored_q[b] <= line_take && (beat_target == 1'(b));
       end
     end
   end
@@ -227,7 +233,7 @@ module jrp_interp
     logic [3:0] next_opcode [8];
     logic [2:0] next_value [8];
 
-    assign landing_any = line_valid && (beat_target == 1'(b));
+    assign landing_any = line_take && (beat_target == 1'(b));
 
     jrp_clock_gate u_target_gate (
       .clk         (clk),
@@ -476,7 +482,7 @@ module jrp_interp
       present_next[b] = present_q[b];
       if (beat_start && (fill_q == 1'(b))) begin
         present_next[b] = 4'b0001;
-      end else if (line_valid && (beat_target == 1'(b))) begin
+      end else if (line_take && (beat_target == 1'(b))) begin
         present_next[b] = present_q[b] | (4'b0001 << line_beat);
       end
     end

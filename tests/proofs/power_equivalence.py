@@ -85,16 +85,42 @@ MACRO_PINS = {
 # ----------------------------------------------------------------------------
 
 # A unit whose function was changed on purpose after release 1.2 is proved
-# with the change switched off by a one-line edit, so that the rest of the
+# with each change switched off by one-line edits, so that the rest of the
 # unit is still proved equal to release 1.2. The controls prove that the
-# unit differs with the change left on.
+# unit differs with any one change left on and the others switched off.
 SWITCHED_OFF = {
-    "jrp_interp": {
-        "change": "JUMP pairs",
-        "find": r"^( *assign second_go *= )first_go && first_continue",
-        "replace": r"\1first_go && !first.jump && first_continue",
-    },
+    "jrp_interp": [
+        {
+            "change": "JUMP pairs",
+            "edits": [(r"^( *assign second_go *= )first_go && first_continue",
+                       r"\1first_go && !first.jump && first_continue")],
+        },
+        {
+            "change": "line read ahead",
+            "edits": [(r"^( *assign fill_free *= )line_ready;$", r"\g<1>1'b1;")],
+        },
+    ],
+    "jrp_desc_cache": [
+        {
+            "change": "line read ahead",
+            "edits": [(r"^( *assign line_hold *= ).*;$", r"\g<1>1'b0;"),
+                      (r"^( *assign ahead_open *= ).*;$", r"\g<1>1'b0;")],
+        },
+    ],
 }
+
+
+def switch_off(text, changes, where):
+    for change in changes:
+        for find, replace in change["edits"]:
+            edit = {"find": find, "replace": replace}
+            text = apply_edit(text, edit, f"{where}, {change['change']}")
+    return text
+
+
+def change_names(edits):
+    return " and ".join(edit["change"] for edit in edits)
+
 
 # ----------------------------------------------------------------------------
 # Controls
@@ -674,11 +700,20 @@ def main():
 
     proofs = []
     if arguments.control:
-        for unit, switch in SWITCHED_OFF.items():
+        for unit, edits in SWITCHED_OFF.items():
             if arguments.units and unit not in arguments.units:
                 continue
-            proofs.append(equivalence(unit, rtl, "DIFFERS", f"{unit} control {switch['change']} left on",
-                                      f"control_{unit}_on"))
+            for kept in edits:
+                label = f"{unit} control {kept['change']} left on"
+                others = [edit for edit in edits if edit is not kept]
+                try:
+                    text = switch_off((rtl / f"{unit}.sv").read_text(), others, label)
+                except RuntimeError as error:
+                    print(f"FAIL  {error}")
+                    failed += 1
+                    continue
+                tag = re.sub(r"[^a-z0-9]+", "_", kept["change"].lower()).strip("_")
+                proofs.append(equivalence(unit, rtl, "DIFFERS", label, f"control_{unit}_{tag}_on", text))
         for name, control in CONTROLS.items():
             unit = control["unit"]
             if arguments.units and unit not in arguments.units:
@@ -711,10 +746,10 @@ def main():
                 continue
             reason = reasons.get(unit, "equal to release 1.2, proved as asked")
             if unit in SWITCHED_OFF:
-                switch = SWITCHED_OFF[unit]
-                label = f"{unit} ({reason}, {switch['change']} switched off)"
+                edits = SWITCHED_OFF[unit]
+                label = f"{unit} ({reason}, {change_names(edits)} switched off)"
                 try:
-                    text = apply_edit((rtl / f"{unit}.sv").read_text(), switch, label)
+                    text = switch_off((rtl / f"{unit}.sv").read_text(), edits, label)
                 except RuntimeError as error:
                     print(f"FAIL  {error}")
                     failed += 1
