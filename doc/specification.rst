@@ -101,9 +101,10 @@ descriptor queue with its lookup result, and the ingress reserves space for
 its scatter-gather table in the engine's prefetch ring and issues the table
 read. The table therefore arrives while the descriptor waits in the queue.
 
-The queue head is handed to the cache. On a hit the cache reads the line in
-four consecutive cycles, two command words per cycle, into a line buffer of
-the interpreter. On a miss the cache claims a way, fills it with one burst,
+The queue head is handed to the cache. On a hit the cache reads the line,
+two command words per cycle, into a line buffer of the interpreter, the
+first two beats ahead while the job waits at the queue head for a free
+buffer. On a miss the cache claims a way, fills it with one burst,
 and reads it after the fill. The interpreter executes the command words,
 issues at most one key request per job and passes one command per job to
 dispatch. The key store returns the key from its slot or fills the slot
@@ -246,11 +247,21 @@ row of the two data macros in the cycle after it is sampled at the west pins.
 The way becomes valid when the last beat is written without an error. A read
 error on any beat leaves the way invalid and stops the job with LINE_ERROR.
 
-The read stage reads the four rows of a job on four consecutive cycles. It
-starts a job only when the interpreter has a free line buffer (``line_ready``)
-and, for a job that waited for its own fill, in the cycle after the last
-fill write. The data macros have one port and the R channel cannot be
-stalled, so a fill write never meets a read by construction. The claim is made
+The read stage takes a job from the queue only when the interpreter has a
+free line buffer (``line_ready``), and a job that waited for its own fill
+starts its reads in the cycle after the last fill write. While a hit or a
+job with an error waits at the queue head, its beats 0 and 1 are read ahead
+from the head's line and way. Beat 0 waits in the line register until
+``line_ready``, which the interpreter needs to take it, and beat 1 in the
+data macros' outputs, which hold while the macros are idle. No read is
+issued while a beat waits there. The job is taken in the cycle in which its
+beat 0 is, and the stage reads on from the next beat, so beats 1 to 3 land
+on consecutive cycles. An invalidation drops the beats read ahead for a head
+that is not taken in its cycle, and the head looks up again. A miss is read
+after its fill once a buffer is free, without a read ahead. The data macros
+have one port and the R channel cannot be stalled, so a fill write never
+meets a read by construction, and no fill is made while a beat waits in the
+macros' outputs, since only the job being read can fill. The claim is made
 no earlier than one cycle after the previous job's first read, and the first
 fill write comes no earlier than four cycles after the claim (line request
 register, AR output register, the memory's answer and the R input register),
@@ -411,43 +422,21 @@ stream takes exactly four cycles per job, as shown in the following table.
 The interpreter executes word pc and the word after it in one cycle, which
 is the target when word pc is a JUMP. A JUMP pairs with its target only when
 the JUMP arrived two cycles and the target one cycle before, since the
-target's opcode is looked up a cycle ahead. The read stage starts a line only
-when a line buffer is free, that is two cycles after the job two places
-ahead has ended, so at the full rate the line is still landing when its job
-starts. Behind a job of 4 cycles beat 2 (words 4 and 5) lands in the job's
-first cycle and beat 3 (words 6 and 7) in its second; behind a job of 5
-cycles beat 3 lands in the job's first cycle. A JUMP first in a pair early in
-the job whose own word or target is in words 4 to 7 then runs alone, and the
-list takes a fifth cycle. Such lists miss the rate, as the following table
-gives (``make check-jump-pairs``, cycles a job over 64 jobs).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - List
-     - Cycles a job
-   * - JUMP 7 in word 0
-     - 5.000
-   * - OPERATION, JUMP 6, KEY_LOAD, STORE, TABLE_FETCH 0, JUMP 7, JUMP 2, END
-     - 5.000
-   * - JUMP 4, OPERATION, STORE, END, KEY_LOAD, TABLE_FETCH 0, STORE, JUMP 1
-     - 4.508
-   * - OPERATION, JUMP 7, KEY_LOAD, STORE, TABLE_FETCH 0, STORE, END, JUMP 2
-     - 5.000
-   * - JUMP 1, JUMP 5, OPERATION, TABLE_FETCH 0, END, TABLE_FETCH 0,
-       TABLE_FETCH 0, JUMP 2
-     - 4.508
-   * - JUMP 6, KEY_LOAD, TABLE_FETCH 0, STORE, STORE, END, OPERATION, JUMP 1
-     - 5.000
-   * - The ten lists of the case in turn
-     - 4.397
-   * - Lists without a JUMP, and JUMPs second in a pair only
-     - 4.000
-
-A list that starts with a JUMP to word 6 or 7 cannot pair in the job's first
-cycle while beat 3 lands in its second, so the rate needs the line landed
-before the job starts, not only a wider lookup.
+target's opcode is looked up a cycle ahead. At the full rate a hit waits at
+the queue head with its first two beats read ahead (Section `Line fill and
+read stage`_), so its line lands in the four cycles after the job two
+places ahead has ended. A job behind a job of 4 cycles or more then finds
+its whole line landed before its first cycle, and every JUMP first in a
+pair runs with its target. A job whose line lands later, behind a shorter
+job or while the interpreter waits for descriptors, can take a fifth cycle,
+and the lines behind it then land a cycle further ahead of their jobs, up
+to the four cycles that the read ahead gives. Every list of at most 8
+executed steps therefore holds one job every 4 cycles (``make
+check-jump-pairs``: 4.000 cycles a job on each of its ten lists and on the
+ten lists in turn). A mix of lists in which the interpreter catches up with
+the descriptors loses a cycle at the header each time the lines then move a
+cycle further ahead, a few cycles in all, which a measured window can show
+(``make probe-jump-pairs``: one of 36 random mixes at 4.016 cycles a job).
 
 The rate holds while the engine latency stays under 256 cycles at
 ``WINDOW_DEPTH`` 64 and the table read round trip stays within the bound of
@@ -2371,14 +2360,14 @@ in the following table (four threads).
    * - Job lifecycle
      - 2 engines, 2 credits each, window of 3, one job at dispatch
      - 3,755,412
-     - 78 s
+     - 98 s
      - No error, drains to idle from every state
    * - Fill pipeline
      - 1 set of 2 ways, 3 lines, 4 rows per line, 1 key slot named by 2
        addresses, queue of 2, 1 engine ring of 2 slots, tables of 1 or 2
        entries, at most 2 jobs in flight
-     - 4,563,344
-     - 90 s
+     - 5,033,760
+     - 139 s
      - No error, no deadlock in the drain check
 
 Job lifecycle model
@@ -2410,8 +2399,9 @@ The fill pipeline model is cycle by cycle. It holds every table of the
 pipeline: the tags, valid bits and filling marks, the data rows of each way,
 the lookup result being registered, the descriptor being assembled with its
 stored result, the queued descriptors with their results and reservations,
-the cache head and its fill, the line buffer, the key slot tag, valid and
-filling bits and its data, the key output register, the prefetch ring
+the cache head and its fill, the beats read ahead for the queue head and
+held in the line register and the macros' outputs, the line buffer, the key
+slot tag, valid and filling bits and its data, the key output register, the prefetch ring
 pointer, reservation count, arrival bits and pending frees, the AXI4 AR
 register, the outstanding reads and the R input register. It has only the
 stalls and bypasses stated in Section `Pipeline`_. Descriptor beats, R beats
@@ -2419,6 +2409,8 @@ of any outstanding read (interleaved across IDs), read errors and engine
 stalls come at any cycle.
 
 It checks that every read of the data macros returns the job's own line,
+that the beats read ahead are the queue head's, that a hit leaves the queue
+only with a free line buffer and its beat 0 read ahead only with it,
 that every key read returns the job's own key, that every table entry read
 belongs to the job, that no line is valid or filling in two ways, that a fill
 write never meets a read on the data macros, and that every R beat has its
@@ -2432,7 +2424,10 @@ flag, covered by the job lifecycle model), invalidation, the interpreter's
 command words (each line has fixed contents), credits and the window, and
 more than two jobs in flight. Read errors are given on the last beat of a
 fill only, since an error on any beat has the same outcome. With three jobs
-in flight the model ran past five minutes and was cut to two.
+in flight the model ran past five minutes and was cut to two. At two jobs
+it does not reach a read ahead behind a line-error beat waiting in the line
+register, or a fill write while a beat waits in the macros' outputs, so the
+RTL's rule against a read while a beat waits there is not shown necessary.
 
 Rules shown necessary
 ---------------------
