@@ -341,6 +341,11 @@ proc clock_loads {net} {
   return $loads
 }
 
+# A register that the ECO moved ahead of pads for its launch (below)
+proc advanced_register {inst} {
+  return [expr {[odb::dbBoolProperty_find $inst launch_advance] ne "NULL"}]
+}
+
 proc pin_arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
@@ -356,6 +361,9 @@ proc clock_span {net} {
   foreach load [clock_loads $net] {
     lassign $load iterm kind child
     if {$kind eq "register"} {
+      if {[advanced_register [$iterm getInst]]} {
+        continue
+      }
       set arrival [pin_arrival $iterm]
       set earliest [expr {min($earliest, $arrival)}]
       set latest [expr {max($latest, $arrival)}]
@@ -398,6 +406,9 @@ proc lift_early {net added} {
   foreach load [clock_loads $net] {
     lassign $load iterm kind child
     if {$kind eq "register"} {
+      if {[advanced_register [$iterm getInst]]} {
+        continue
+      }
       set arrival [pin_arrival $iterm]
       set count [pad_count $arrival $arrival $added]
       pad_ahead $iterm $count
@@ -941,7 +952,142 @@ foreach row [short_endpoints] {
     incr capture_sites
   }
 }
-utl::info FLW 118 "short endpoints: $weak_nets weak drivers split, $capture_pads capture pads at $capture_sites clock pins"
+
+# - The launch clock is late. On the release run of 8d7ac95 the clock gates
+#   of the prefetch hold slots were short by 0.417 ns on their enables, which
+#   the dispatch's entry request registers launch 1.1 ns after the gates are
+#   clocked: a gated tree of 121 registers takes its gate's clock early, and
+#   the trim lifts the request registers through three pads to the mean. The
+#   paths into those registers had 2.7 ns of setup slack. Such a launch
+#   register has its clock pin moved ahead of pads of its own chain, one
+#   pad at a time, until the endpoint reaches the setup margin, and back by
+#   one when a path into the register falls under the setup margin, a path
+#   that it launches under the hold margin, or the net that it joins over
+#   the fanout limit. The timer judges each step on the extracted
+#   parasitics, in every corner of the functional mode. A scan input that
+#   the register feeds is left to the hold repair below, whose buffers on
+#   a scan path cost no functional path (on that run the request registers
+#   fed the next scan flops with 0.13 to 0.22 ns of hold slack); the
+#   functional hold checks hold those of the shift mode too. A register on a port
+#   path keeps its arrival, since the port budgets count from the mean. A
+#   moved register is marked, so that the trim of the second pass does not
+#   lift it again.
+set launch_moves 0
+set launch_pads 0
+set launch_done {}
+
+proc launch_bounds {cell} {
+  set setup 1e9
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_full_name $input] ne "[get_full_name $cell]/CLK"} {
+      set setup [expr {min($setup, [min_slack $input slack_max])}]
+    }
+  }
+  set hold 1e9
+  foreach path [find_timing_paths -path_delay min -from $cell -group_path_count 100 -endpoint_path_count 1 \
+                  -sort_by_slack] {
+    if {![string match */SCD [get_full_name [get_property $path endpoint]]]} {
+      set hold [expr {min($hold, [get_property $path slack])}]
+      break
+    }
+  }
+  return [list $setup $hold]
+}
+
+# Moves the launch register of the worst path into pin ahead of pads of its
+# own clock chain; returns the number of pads passed, or -1 when the
+# register cannot move (again)
+proc advance_launch {pin} {
+  set path [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+  if {$path eq ""} {
+    return -1
+  }
+  set start_pin [get_property $path startpoint]
+  if {[get_property $start_pin is_port]} {
+    return -1
+  }
+  set cell [get_cells -of_objects $start_pin]
+  set launch_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$launch_pin eq "" || ![get_property $launch_pin is_register_clock]} {
+    return -1
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  if {[dict exists $::launch_done [$inst getName]] || [[$inst getMaster] isBlock]} {
+    return -1
+  }
+  dict set ::launch_done [$inst getName] 1
+  set clock_iterm [sta::sta_to_db_pin $launch_pin]
+  set chain {}
+  set net [$clock_iterm getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^clock_(pad|trim)_} [[$driver getInst] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend chain $net
+  }
+  if {![llength $chain]} {
+    return -1
+  }
+  if {[llength [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -to $cell]]
+      || [llength [find_timing_paths -path_delay max -from $cell -to [all_outputs]]]} {
+    utl::info FLW 136 "launch [$inst getName]: on a port path, kept"
+    return -1
+  }
+  set before [get_property $launch_pin arrival_max_rise]
+  set slack [get_property $pin slack_max]
+  set moved 0
+  foreach target $chain {
+    set loads 0
+    foreach iterm [$target getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads + 1 > $::cts_cluster_size} {
+      break
+    }
+    set previous [$clock_iterm getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $target
+    lassign [launch_bounds $cell] setup hold
+    if {$setup < $::eco_setup_margin || $hold < $::eco_hold_margin} {
+      $clock_iterm disconnect
+      $clock_iterm connect $previous
+      break
+    }
+    incr moved
+    if {[get_property $pin slack_max] >= $::eco_setup_margin} {
+      break
+    }
+  }
+  lassign [launch_bounds $cell] setup hold
+  utl::info FLW 135 [format "launch %s for %s: %d of %d pads passed, clock %.3f to %.3f ns, endpoint %.3f to %.3f ns, inputs %.3f ns, launched hold %.3f ns" \
+    [$inst getName] [get_full_name $pin] $moved [llength $chain] $before [get_property $launch_pin arrival_max_rise] \
+    $slack [get_property $pin slack_max] $setup $hold]
+  if {$moved} {
+    odb::dbBoolProperty_create $inst launch_advance 1
+    incr ::launch_moves
+    incr ::launch_pads $moved
+  }
+  return $moved
+}
+
+# An endpoint launched from several registers takes them in turn, the
+# worst path's first, while its slack stays short
+set launch_rounds 12
+foreach row [short_endpoints] {
+  lassign $row endpoint
+  set pin [get_pins -quiet $endpoint]
+  if {$pin eq ""} {
+    continue
+  }
+  for {set round 0} {$round < $launch_rounds} {incr round} {
+    if {[get_property $pin slack_max] >= $eco_setup_margin || [advance_launch $pin] <= 0} {
+      break
+    }
+  }
+}
+utl::info FLW 118 "short endpoints: $weak_nets weak drivers split, $capture_pads capture pads at $capture_sites clock pins, $launch_moves launch registers moved ahead of $launch_pads pads"
 
 # A capture pad taken up lifts its registers less than counted above, which
 # only eases the launch and hold bounds

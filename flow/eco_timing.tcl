@@ -68,9 +68,15 @@ foreach corner {slow typ fast} {
 }
 
 # Register arrival spread of core_clk. The late arrival of a pin is the
-# largest over the corners, which is that of the slow corner.
+# largest over the corners, which is that of the slow corner. A register
+# that flow/eco.tcl moved ahead of its pads for its launch is early by
+# design, and is left out, as the trim leaves it.
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[odb::dbBoolProperty_find $inst launch_advance] ne "NULL"} {
+    continue
+  }
   if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]
       && "core_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
     lappend arrivals [get_property $pin arrival_max_rise]
