@@ -688,7 +688,7 @@ proc pin_span {pins} {
 # the share of the extracted wire that its span takes, so that the setup
 # repair below sees the stage that the split adds. The wire is then counted
 # twice, which errs on the slow side.
-proc split_off {net driver loads buffer} {
+proc split_off {net driver loads buffer {at halfway}} {
   set wire [expr {1e12 * [sta::Net_wire_capacitance $net $::slow_scene max]}]
   set span [pin_span [concat $driver $loads]]
   lassign [pin_location $driver] x y
@@ -699,8 +699,13 @@ proc split_off {net driver loads buffer} {
     set load_x [expr {$load_x + $pin_x}]
     set load_y [expr {$load_y + $pin_y}]
   }
-  set x [expr {($x + $load_x / [llength $loads]) / 2.0 / $::dbu}]
-  set y [expr {($y + $load_y / [llength $loads]) / 2.0 / $::dbu}]
+  if {$at eq "driver"} {
+    set x [expr {$x / double($::dbu)}]
+    set y [expr {$y / double($::dbu)}]
+  } else {
+    set x [expr {($x + $load_x / [llength $loads]) / 2.0 / $::dbu}]
+    set y [expr {($y + $load_y / [llength $loads]) / 2.0 / $::dbu}]
+  }
   set name eco_split_[incr ::split_count]
   insert_buffer -buffer_cell $buffer -net $net -load_pins $loads -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net
@@ -797,7 +802,14 @@ report_step "setup repaired"
 #   that stage and the next took 1.19 ns. The split above leaves it, since
 #   the net is far within its capacitance limit. Every driver on the worst
 #   path of a short endpoint whose slew at slow is over weak_slew has its
-#   net split by a strong buffer halfway to its loads, as above.
+#   net split by a strong buffer beside the driver, which then drives the
+#   whole wire. Halfway to the loads, as above, served while the wire ran
+#   straight; on the routed layout of 8d7ac95 an sg13g2_nand2_2 drove
+#   0.163 pF to loads 175 um away through a wire round an SRAM, the
+#   legalizer put the halfway buffer beside the loads, and the gate still
+#   drove the detour at 0.663 ns of slew. A driver whose only load is such
+#   a buffer is not split again: the second pass of that run split it once
+#   more and took its endpoints from -0.031 to -0.259 ns.
 # - The capture clock is early. The interpreter's command register is
 #   captured 0.31 ns before the program counter that launches its worst path
 #   is clocked, while the latest register of core_clk is later than both. A
@@ -860,9 +872,14 @@ foreach row [short_endpoints] {
     }
     dict set split_nets [get_full_name $net] 1
     set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match eco_split_* [get_full_name [get_cells -of_objects $loads]]]} {
+      utl::info FLW 137 [format "weak driver %s at %.3f ns slew on the path to %s drives a split buffer alone, kept" \
+        $driver_name [get_property $driver slew_max] $endpoint]
+      continue
+    }
     utl::info FLW 116 [format "weak driver %s at %.3f ns slew on the path to %s, %d loads split off" \
       $driver_name [get_property $driver slew_max] $endpoint [llength $loads]]
-    split_off $net $driver $loads $split_strong_buffer
+    split_off $net $driver $loads $split_strong_buffer driver
     incr weak_nets
   }
 }
