@@ -1064,12 +1064,12 @@ following table.
        apart, and warns when its result still holds one.
      - the sign-off's ``parasitics`` check
 
-Findings after release 1.5
-==========================
+Release 1.6 review findings
+===========================
 
-Release 1.5's rate of command lists with JUMPs was found short of the
-Specification's in more cases than its documents listed, as given in the
-following table.
+Release 1.6 keeps the 160 MHz grade, outline and pins of release 1.5 and
+mends the fault found after release 1.5 (79) and one found in its release
+run (80), given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1081,20 +1081,38 @@ following table.
      - Fix or reason for none
      - Covered by
    * - 79
-     - A hit at the queue head waits for ``line_ready`` before its first
-       read, so at the full rate a job's line begins to land two cycles
-       after the job two places ahead has ended, and behind a job of 4
-       cycles its last two beats (words 4 to 7) land in the job's first
+     - A hit at the queue head waited for ``line_ready`` before its first
+       read, so at the full rate a job's line began to land two cycles
+       after the job two places ahead had ended, and behind a job of 4
+       cycles its last two beats (words 4 to 7) landed in the job's first
        and second cycles. A JUMP early in the job whose own word or target
-       is in words 4 to 7 runs alone, and lists with such a JUMP take 4.5
+       was in words 4 to 7 ran alone, and lists with such a JUMP took 4.5
        or 5.0 cycles a job.
      - Serious
-     - Not mended in a release. A third line buffer mends it but fills
-       the frozen core to 55.9%. Reading a hit's line ahead of a free
-       buffer mends it but takes the hit out of the queue, so the
-       testbench's backpressure case, which needs a hit to wait in the
-       queue, fails. Reading beats 0 and 1 ahead while the hit waits at
-       the queue head mends it with the testbench passing
-       (``patches/queue_read_ahead.patch``); its layout was not finished
-       (run record Line landing and the JUMP pairs).
-     - ``make check-jump-pairs``, ``make probe-jump-pairs``
+     - While a hit waits at the queue head for a free line buffer, its
+       beats 0 and 1 are read ahead and held, so its line lands before its
+       first cycle behind a job of 4 cycles. A third line buffer would
+       also mend it but fills the frozen core to 55.9%, and a read ahead
+       that takes the hit from the queue breaks the testbench's
+       backpressure case.
+     - ``make check-jump-pairs``, ``make check-jump-pairs-cases``,
+       ``make probe-jump-pairs``, ``make check-power-equivalence``
+   * - 80
+     - The clock gates of the prefetch hold slots and of its forward
+       register were short by up to 0.417 ns on their enables on the routed
+       layout of release 1.6 (extracted, slow). The enables come from the
+       dispatch's entry request registers through 20 logic levels and
+       1 mm of wire, the request registers are clocked 1.1 ns after the
+       gates, since each gate leads a tree of up to 121 registers, and the
+       request registers stand behind three arrival pads. No capture pad
+       could help, since the registers below the gates have 0.08 ns of
+       hold slack.
+     - Serious
+     - The ECO stage moves the launch register of a short endpoint's worst
+       path ahead of pads of its own clock chain while the paths into it
+       keep the setup margin and the functional paths it launches keep the
+       hold margin, and splits a weak driver's net with a buffer beside
+       the driver, since the net ran round an SRAM and a buffer meant to
+       stand halfway was legalized beside the loads (Specification,
+       Section Clock tree of the 160 MHz grade). The RTL is unchanged.
+     - Setup in the sign-off; the ECO stage's log (FLW 135)

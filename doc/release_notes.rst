@@ -55,10 +55,18 @@ from.
      - SIGNOFF PASS, 31 passed with ``--release`` at e6aa7c5 (the clean run
        of 0f3e5e2: SIGNOFF PASS, 30 passed); ``make check-jump-pairs``
        fails on the rate of lists with JUMPs
+   * - 1.6
+     - Beats 0 and 1 of a hit read ahead at the queue head (the JUMP
+       rate); ECO stage moves late launch registers ahead of their pads
+     - Run of 32c7f2b from the ECO stage on the routed database of
+       c899de0
+     - SIGNOFF FAIL, 27 passed (``slack`` -0.031 ns, ``electrical``,
+       ``rebuilt``); not signed off
 
 Release 1.0 was built from 1318d68. Releases 1.1 and 1.2 are built
-together from 1f00de2, release 1.3 from 6dee4f5, release 1.4 from 3604f3f
-and release 1.5 from main (0f3e5e2 or later), each by ``make signoff
+together from 1f00de2, release 1.3 from 6dee4f5, release 1.4 from 3604f3f,
+release 1.5 from 0f3e5e2 and release 1.6 from main (776fe2d or
+later), each by ``make signoff
 THREADS=8`` in a clean checkout with an empty build folder. A run that
 compares the lock must be in a checkout beside the project folder.
 
@@ -866,6 +874,50 @@ Power budget of the 160 MHz grade), and the total stays within 60 mW by
 1.3's 1,570. The clock network draws less because the grade's tree has no
 delay chains and smaller buffers above the gates.
 
+Release 1.6
+===========
+
+Change
+------
+
+Release 1.6 keeps the 160 MHz grade, the outline, the pins and every
+target of release 1.5, and mends the rate of command lists with JUMPs
+(Cassowary-JRP Design Review Record, finding 79).
+
+* While a hit or a job with an error waits at the queue head for a free
+  line buffer, the cache reads its beats 0 and 1 ahead and holds them, beat
+  0 in the line register and beat 1 in the macros' outputs. The job is
+  taken with ``line_ready`` and its line lands before its first cycle at
+  the full rate, so every JUMP first in a pair runs with its target and
+  every list of at most 8 executed steps holds 4 cycles a job
+  (Cassowary-JRP Specification, Sections Line fill and read stage and
+  Throughput). The interpreter takes beat 0 only with ``line_ready``. The
+  hit latency stays 9 cycles.
+* The ECO stage moves the launch register of a short endpoint's worst
+  path ahead of the arrival pads of its own clock chain while the paths
+  into it keep the setup margin and the functional paths it launches keep
+  the hold margin, and puts a weak driver's split buffer beside the driver
+  (Cassowary-JRP Design Review Record, finding 80). On the routed layout
+  the enables of the prefetch's clock gates were 0.417 ns short.
+* The route stage's last repair round keeps buffer removal off. On the
+  netlist of ea24592 the incremental router failed to restore a removed
+  buffer's net from its guides and stopped the round with GRT-0229.
+
+A third line buffer and a read ahead that took the hit from the queue were
+laid out first and withdrawn (run record Line landing and the JUMP pairs).
+
+Runs
+----
+
+The run of 32c7f2b redid the ECO stage and every stage after it on the
+routed database of c899de0. Its sign-off gave SIGNOFF FAIL with 27 checks
+passed: setup -0.031 ns at slow on 5 endpoints, the output of one split
+buffer at 305.3 fF against 300 fF, and the views not committed. Its power
+is 58.831 mW and its hold slack +0.040 ns. The ECO stage of 776fe2d kept a
+second pass on the same routed database (setup +0.033 ns, hold +0.042 ns),
+and that run was stopped in the finish stage. Release 1.6 is not signed
+off (run record Release 1.6 runs).
+
 Release 1.5
 ===========
 
@@ -979,6 +1031,39 @@ The release's figures from that run are given in the following table.
 Known weaknesses
 ================
 
+Release 1.6
+-----------
+
+* Two gated ``core_clk`` nets are over 160 ps at slow on the final layout
+  (0.176 and 0.167 ns on the run of 32c7f2b): the net of the west copy of ingress entry 3's gate,
+  whose first buffer stands 80 um from the gate, which the clock tree
+  stage left and the ECO stage cannot mend, since that buffer is an
+  ``sg13g2_buf_8`` already, and the net of an interpreter beat gate, whose
+  first buffer the ECO stage took up to ``sg13g2_buf_16`` to mend its own
+  net. ``make check-clock-tree`` fails on them, so ``make signoff`` ends
+  with a failure.
+* One random mix of lists in turn of ``make probe-jump-pairs`` runs at
+  4.016 cycles per job: while the interpreter catches up with the
+  descriptors, the header loses a cycle each time the lines move a cycle
+  further ahead (Cassowary-JRP Specification, Section Throughput). Every
+  list on its own and every segment of ``make check-jump-pairs`` hold
+  4.000.
+* The ECO stage moves launch registers ahead of their arrival pads, which
+  is useful skew: the ``core_clk`` registers spread over 0.611 ns
+  at slow with the moved registers. The scan inputs that a moved register
+  feeds rely on the hold repair that follows.
+* The read stage's hold of a later beat (``rtl/jrp_desc_cache.sv`` line
+  395) is a branch that the bench does not reach, and it was not analysed
+  whether it can be reached (99.2% branch coverage). The fill pipeline
+  model does not reach a read ahead behind a line-error beat at two jobs
+  and leaves invalidation out, so the beats that an invalidation drops are
+  tested by the bench only.
+* The ``cfg_clk`` register arrivals spread over 0.665 ns at slow.
+  The cause was not analysed, and no check judges the spread.
+* The registers (13.3 mW) and combinational cells (10.6 mW) run
+  over their lines of the power budget (12.0 and 10.0 mW), and the total
+  is within 60 mW by 1.2 mW.
+
 Release 1.5
 -----------
 
@@ -990,8 +1075,7 @@ Release 1.5
   land in its first two cycles, and the target's opcode is looked up a
   cycle ahead (Cassowary-JRP Specification, Section Throughput). ``make
   check-jump-pairs`` fails on it, so ``make signoff`` ends with a failure.
-  Two mends were laid out and withdrawn (Cassowary-JRP Design Review
-  Record, finding 79).
+  Release 1.6 mends it (Cassowary-JRP Design Review Record, finding 79).
 * The ``cfg_clk`` register arrivals spread over 0.661 ns at slow. The cause
   was not analysed, and no check judges the spread.
 * The registers (13.1 mW) and combinational cells (10.8 mW) run over their

@@ -2100,8 +2100,10 @@ sizing cannot reach, and the ECO stage changed for them
 * A weak gate on a long wire. On the key-store request an
   ``sg13g2_nand2_2``, the kit's largest NAND2, drove 194.5 fF at 0.95 ns of
   slew. Each driver on the worst path of a short endpoint with more than
-  0.5 ns of slew at slow has its net split by an ``sg13g2_buf_8`` halfway
-  to its loads.
+  0.5 ns of slew at slow has its net split by an ``sg13g2_buf_8`` beside
+  the driver, which then drives the whole wire, since a wire round an SRAM
+  is longer than the span of its pins (release 1.6: 0.163 pF over 175 um).
+  A driver whose only load is such a buffer is not split again.
 * An early capture clock. A short register gets ``sg13g2_buf_2`` pads ahead
   of its clock pin, as many as its shortfall takes, within three bounds: it
   stays 0.03 ns before the latest ``core_clk`` register, so the spread does
@@ -2109,13 +2111,29 @@ sizing cannot reach, and the ECO stage changed for them
   every path into it keeps the hold margin at every corner in both modes.
   A pad counts at its slow delay of 0.12 ns against each bound. For a
   clock gate the bounds cover every register below it.
+* A late launch clock (release 1.6). The clock gates of the prefetch hold
+  slots lead trees of up to 121 registers, so they are clocked about
+  1.1 ns before those registers and before the dispatch's entry request
+  registers that launch their enables, and the registers below them have
+  too little hold slack for a capture pad. The launch register of a short
+  endpoint's worst path has its clock pin moved ahead of the arrival pads
+  of its own chain, one pad at a time, while every path into it keeps the
+  setup margin, every functional path that it launches keeps the hold
+  margin at every corner (a scan input that it feeds is left to the hold
+  repair that follows, whose buffers on a scan path cost no functional
+  path), and the net that it joins stays within the fanout limit of 8. The
+  timer judges each step on the extracted parasitics. A register on a port
+  path keeps its arrival, since the port budgets count from the mean. The
+  registers moved are marked in the database, and the trim of the second
+  pass and the stage's spread figure leave them out.
 
 The stage runs in two passes, the second on the first's extracted
 parasitics, because the first pass judges the nets that it changes on
 their global route and read 3 endpoints short by 0.059 ns where the
 extraction found 12 short by 0.097 ns. These pads are useful skew inside
 one clock: they change no constraint and need no exception, and the
-sign-off times the result as it times every other clock path.
+sign-off times the result as it times every other clock path. The same
+holds for the launch registers moved ahead of their pads.
 
 Clock-path slew limit
 ---------------------

@@ -6,14 +6,13 @@ Line landing and the JUMP pairs
 
 Release 1.5 was found short of the Specification's rate on more command
 lists with JUMPs than its documents listed. Three mends were built and laid
-out in clones beside the project folder, and none is in main: the first
-overfilled the frozen core, the second conflicts with the testbench, and
-the third, which passes every functional check, did not finish its layout.
-The runs are given in the following sections. Main keeps release 1.5's RTL
-and flow, with the new lists in the JUMP-pair case. The second mend is in
-main's history (5ffdeb8 and 1ea352c), and the third is kept as
-``patches/queue_read_ahead.patch``, which ``git apply`` puts on main at
-1854eee or later.
+out in clones beside the project folder: the first overfilled the frozen
+core, the second conflicts with the testbench, and the third, which passes
+every functional check, did not finish its layout in the round of this
+record. The runs are given in the following sections. The second mend is
+in main's history (5ffdeb8 and 1ea352c). The third was kept as a patch in
+that round and is release 1.6, in main from 8d7ac95; its layout was
+finished in the run record Release 1.6 runs.
 
 Cause
 =====
@@ -279,8 +278,8 @@ not built in this round.
 Read ahead from the queue head
 ==============================
 
-The third mend (``patches/queue_read_ahead.patch``, built as c899de0 and
-47a1d5d on 51c93c0)
+The third mend (built as c899de0 and 47a1d5d on 51c93c0, and in main as
+8d7ac95)
 keeps the hit in the queue, as the testbench requires, and reads its first
 two beats from the queue head's line and way while it waits. Beat 0 waits
 in the line register and beat 1 in the macros' outputs as before. The job

@@ -450,7 +450,7 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - not reached
      - 54.4% of the frozen core
    * - 2026-12-31-jump-landing (read ahead from the queue head)
-     - c899de0 (``patches/queue_read_ahead.patch``), clean clone beside the project folder with an empty build folder, ``make signoff THREADS=8``
+     - c899de0 (RTL and flow of 8d7ac95), clean clone beside the project folder with an empty build folder, ``make signoff THREADS=8``
      - ECO stage, first pass, when the round ended; detailed routing took one iteration of about 70 min
      - -0.158 ns routed and extracted (slow)
      - -0.565 ns
@@ -458,3 +458,21 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - none
      - 0 router violations after three antenna rounds
      - 54.3% of the frozen core
+   * - 2027-01-01-release-1.6 (ECO stage with launch registers)
+     - 32c7f2b, the same clone and build folder as c899de0's run, ``make signoff THREADS=8`` from the ECO stage
+     - sign-off: SIGNOFF FAIL, 27 passed (slack, electrical, rebuilt failed)
+     - -0.031 ns (5 endpoints)
+     - -0.094 ns
+     - +0.040 ns fast
+     - none
+     - 0 router violations, DRC clean
+     - 1.3481 mm2 of cells, 47,863 cells synthesized
+   * - 2027-01-01-release-1.6 (ECO stage, weak-driver split beside the driver)
+     - 776fe2d, a clone beside the project folder on a copy of the build folder of 32c7f2b's run up to the routed database, ``make signoff THREADS=8`` from the ECO stage
+     - stopped in the finish stage when the machine was replaced; no sign-off
+     - +0.033 ns after the ECO stage (slow, functional)
+     - not measured
+     - +0.042 ns fast after the ECO stage
+     - not reached
+     - not reached
+     - not reached

@@ -1,0 +1,243 @@
+=====================
+Release 1.6 runs
+=====================
+
+.. sectnum::
+
+Runs
+====
+
+Release 1.6 is the third mend of the JUMP rate (run record Line landing
+and the JUMP pairs): while a hit waits at the queue head for a free line
+buffer, the cache reads its beats 0 and 1 ahead. Its layout comes from one
+run, listed in the following table with the commits it was brought to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Part
+     - Commit
+     - What it is
+   * - Synthesis to route
+     - c899de0, whose RTL, flow and Makefile equal 8d7ac95's
+     - ``make signoff THREADS=8`` in a clean clone beside the project
+       folder with an empty build folder, from 31 December 2026,
+       22:06 UTC; it was in the ECO stage's first pass when the round of
+       that day ended
+   * - ECO stage, first attempt
+     - 8d7ac95
+     - ``make signoff THREADS=8`` in the same clone, 1 January 2027,
+       01:35 UTC; the content stamps of every stage up to route matched,
+       so the run began at the ECO stage. Stopped at 02:25 UTC, once its
+       sizing had left the worst endpoint at -0.392 ns (below)
+   * - ECO stage and everything after it
+     - 32c7f2b
+     - ``make signoff THREADS=8`` in the same clone from 02:25 UTC, with
+       the ECO stage's launch registers (below); SIGNOFF FAIL
+   * - ECO stage and everything after it, again
+     - 776fe2d
+     - ``make signoff THREADS=8`` in a clone beside the project folder
+       whose build folder holds a copy of the same run's databases up to
+       the routed one, from 04:40 UTC, with the weak drivers' split
+       buffers beside their drivers (below)
+
+Route stage
+===========
+
+The stage figures of the run up to the routed layout are those of the run
+record Line landing and the JUMP pairs (c899de0): placement -0.035 ns,
+clock tree +0.042 ns, global route -0.296 ns after its repair and
+-0.280 ns after the route stage's last repair (slow, flow constraints).
+The netlist fills 54.3% of the frozen core. The route stage took 7,629 s,
+of which detailed routing took 1 h 28 min: its sixth iteration, the
+first on guides tiles, alone took 35 min with 71 violations left. The
+route ended with no violation after three antenna rounds (116, 7 and 1
+diodes), and the routed and extracted layout gave -0.158 ns at slow on the
+flow constraints.
+
+Clock-gate enables of the prefetch
+==================================
+
+Timed on the functional-mode constraints (extracted, slow), the routed
+layout was short by 0.417 ns at 60 endpoints (TNS -9.131 ns). Release
+1.5's final layout had +0.119 ns on the same endpoint. Every short
+endpoint was in the prefetch: the clock gates of its two hold slots and
+of its forward register, and their copies, whose enables come from the
+dispatch's entry request registers (``u_dispatch.entry_req_engine``,
+``entry_req_slot``) through the prefetch's pointer compare, about 20
+logic levels and 1 mm of wire from the middle strip to the west column.
+The worst path is given in the following table against release 1.5's
+final layout (slow, timed by the same script on each database).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Part of the path
+     - Release 1.5
+     - Routed, release 1.6
+   * - Launch clock at ``entry_req_engine``
+     - 3.251 ns
+     - 3.382 ns
+   * - Data path to the gate's enable
+     - 4.683 ns
+     - 5.334 ns
+   * - Capture clock at the gate (``g_held[1]``)
+     - 1.910 ns
+     - 2.157 ns
+   * - Slack
+     - +0.119 ns
+     - -0.417 ns
+
+The data path is 0.651 ns longer, 1.062 ns of it in one
+``sg13g2_nand2_2`` driving 0.163 pF at 0.794 ns of slew and the buffer
+after it. The gate is clocked 1.2 ns before its 121 registers, because it
+leads their tree of five levels, and the request registers stand behind
+three arrival pads of the clock tree stage, so they launch 1.1 ns after
+the gate is clocked. The ECO stage of 8d7ac95 split the weak driver and
+sized the paths, and by its own estimate left the gate at -0.392 ns: a
+capture pad was barred, since the registers below the gate have 0.082 ns
+of hold slack, and the paths into the request registers had 2.7 ns of
+setup slack that nothing used.
+
+The ECO stage now moves the launch register of a short endpoint's worst
+path ahead of the pads of its own clock chain (32c7f2b; Cassowary-JRP
+Specification, Section Clock tree of the 160 MHz grade). Tried on the
+routed database up to the sizing after the short endpoints, the first
+version moved only the first register and let the hold slack of its scan
+successors bind: ``entry_req_engine[1]`` passed 2 of its 3 pads, limited by
+0.035 ns of hold at the scan input of ``u_interp.g_target[1].g_position[6].
+held[6]``. The stage as committed takes the registers of one endpoint in
+turn and leaves scan inputs to the hold repair; it moved
+``entry_req_engine[0]`` and ``[1]`` ahead of all three pads (3.372 and
+3.363 ns to 3.014 ns) and ``u_interp.exec_q`` ahead of one, and its
+estimate of the worst endpoint went from -0.409 to -0.03 ns.
+
+ECO stage
+=========
+
+The ECO stage of 32c7f2b took 6,764 s. Its figures are given in the
+following table (functional mode, extracted, slow setup and fast hold).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Database
+     - Setup
+     - Hold
+     - Changes
+   * - Routed
+     - -0.417 ns, 60 endpoints
+     - -0.011 ns
+     -
+   * - First pass
+     - -0.031 ns, 5 endpoints
+     - +0.039 ns
+     - 251 cells and 533 nets (242 clock nets): the trim, 6 splits of
+       nets near their capacitance limit, 2 weak drivers split, 3 launch
+       registers moved ahead of 7 pads, 1 capture pad; detailed route
+       3,073 s, one antenna round (13 diodes)
+   * - Second pass, not kept
+     - -0.259 ns, 6 endpoints
+     - +0.041 ns
+     - 135 cells and 207 nets: the ``sg13g2_nand2_2`` of the first pass's
+       weak driver split once more; detailed route 2,227 s
+
+The first pass left 5 endpoints short by 0.094 ns in all:
+``u_desc_cache.line_valid`` to two target registers of the interpreter
+(-0.031 and -0.02 ns), ``u_prefetch.free_pointer[3]`` to the gate of hold
+slot 1 and its copy (-0.02 and -0.01 ns), and ``u_interp.odd_beat[1]`` to
+``u_interp.cmd[54]`` (-0.01 ns). None of their launch registers stands
+behind a pad. The first pass's weak-driver split had put its buffer at
+(702.7, 1152.9) um, beside the loads, since the site halfway was taken,
+and the gate at (719.5, 979.0) still drove the wire round the SRAM at
+0.663 ns of slew. The second pass split that single-load net again, the
+endpoints went to -0.259 ns, and the pass was not kept, so the stage's
+output is the first pass's.
+
+Sign-off of 32c7f2b
+===================
+
+``make signoff THREADS=8`` ended after 8,927 s (build 7,033 s). The
+sign-off gave SIGNOFF FAIL with 27 checks passed and three failed:
+
+* ``slack``: -0.03125 ns at slow in functional mode, 5 endpoints;
+* ``electrical``: the output of ``eco_split_144162``, a buffer that the
+  first pass put on a net near its capacitance limit, at 305.3 fF against
+  300 fF at slow (the ECO stage's own figure counts the pins within 3% of
+  the limit, one after the pass against six before, and so kept it);
+* ``rebuilt``: the views were not yet committed.
+
+Of the own checks only ``make check-clock-tree`` failed: two gated clock
+nets at 0.176 and 0.167 ns at slow against 160 ps. The first is the net of
+the west copy of ingress entry 3's gate, whose first buffer stands 80 um
+from the gate (0.176 ns already on the routed layout, which the ECO stage
+cannot mend, since that buffer is an ``sg13g2_buf_8`` already); the second
+is that of an interpreter beat gate, whose first buffer the ECO stage took
+up to ``sg13g2_buf_16`` to mend its own net. ``make check-jump-pairs``
+passed with 4.000 cycles a job on all eleven segments.
+
+The figures of that sign-off are given in the following table against
+release 1.5's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.5
+     - 32c7f2b
+   * - Setup slack, slow, functional
+     - +0.0298 ns
+     - -0.0313 ns (5 endpoints)
+   * - Hold slack, fast
+     - +0.0328 ns
+     - +0.0400 ns
+   * - Power (``power_mw``)
+     - 58.999 mW
+     - 58.831 mW
+   * - Clock network, registers, combinational cells
+     - 14.6, 13.1, 10.8 mW
+     - 14.5, 13.3, 10.6 mW
+   * - ``core_clk`` registers at slow, min, mean, max
+     - 3.157, 3.266, 3.435 ns
+     - 3.038, 3.490, 3.650 ns (the three moved launch registers
+       earliest)
+   * - Worst clock tree pin at slow, own extraction
+     - 0.149 ns
+     - 0.176 ns
+   * - ``scan_en`` to the last enable, slow, and slack
+     - 7.951 ns, 2.374 ns
+     - 8.486 ns, 1.926 ns
+   * - Hold buffers
+     - 1.62% of cell area
+     - 1.54% (2,826 buffers)
+   * - Synthesized cells
+     - 47,708
+     - 47,863
+   * - Cell area
+     - 1.3527 mm2
+     - 1.3481 mm2
+   * - Wire length
+     - 5.01 m
+     - 5.04 m
+   * - Long table read case
+     - 6.288 cycles a job
+     - 6.273 cycles a job
+   * - Branch coverage
+     - 99.4%
+     - 99.2%
+
+Third ECO attempt
+=================
+
+``make signoff THREADS=8`` at 776fe2d in a clone beside the project folder,
+on a copy of the build folder of the run of 32c7f2b up to the routed
+database, redid the ECO stage. The first pass gave -0.024 ns at slow (8
+interpreter endpoints) and was kept; the second pass was kept with setup
++0.033 ns at slow in functional mode, hold +0.042 ns at fast and one pin
+within 3% of its capacitance limit. The run was in the finish stage when
+the machine was replaced, and every database of it was lost. No sign-off
+of 776fe2d was made by this run.

@@ -19,88 +19,95 @@ them. The clock distribution of the same layout, drawn by `scripts/clock_image.p
 
 ## Status
 
-Release 1.5, the 160 MHz grade, is **signed off**: `signoff run signoff/jrp.toml --release` at e6aa7c5 on
-the build of its release run gave **SIGNOFF PASS** with 31 checks passed (lock, rebuilt views and record
-among them; frozen, levels and faults not applicable), 31 December 2026. One target is still missed
-outside the sign-off: the rate of command lists with a JUMP early in the job, on which `make signoff`
-fails through `make check-jump-pairs` (Section JUMP rate).
+Release 1.6 (main from 8d7ac95) is **not signed off yet**. Its RTL mends the rate of command lists with
+JUMPs, and `make check-jump-pairs` gives 4.000 cycles per job on all eleven segments. Release 1.5 stays
+the signed-off release of the 160 MHz grade (below).
 
-Its layout comes from the release run of **9a53c37**: `make signoff THREADS=8` in a clean clone beside
-the project folder with an empty build folder, 31 December 2026, the clone brought to 054bd7b before the
-clock tree stage and to 9698146 during its ECO stage. That run gave SIGNOFF FAIL (views not yet
-committed, one net partly extracted, two SRAM outputs over 64 fF) and 5 clock tree pins over 160 ps at
-slow, because its second ECO pass was refused for one SRAM input that went 1 ps over its slew limit. The
-ECO stage was mended (0f3e5e2), and `make signoff THREADS=8` was run again in the same clone at
-0f3e5e2, which redid the ECO stage and every stage after it on the same routed database (build
-3,125 s). The figures below come from that run and its views, committed at 052ed61.
-A clean run of 0f3e5e2 (`make signoff THREADS=8` in a clean clone beside the project folder with an
-empty build folder, 11,268 s; the clone was brought to 6b23124, which changes views and documents only,
-during its ECO stage) rebuilt the same routed and final databases bit for bit and the same views, and
-its sign-off gave **SIGNOFF PASS** with 30 checks passed; of the own checks only `check-jump-pairs` failed.
+Release 1.6's last complete release run is that of **32c7f2b** (run record Release 1.6 runs): `make
+signoff THREADS=8` in the clone of c899de0's run beside the project folder, which redid the ECO stage
+and every stage after it on c899de0's routed database, 1 January 2027 (build 7,033 s). Its sign-off gave
+**SIGNOFF FAIL** with 27 checks passed: setup -0.031 ns at slow on 5 endpoints, one split buffer's
+output at 305.3 fF against 300 fF, and the views not committed. The ECO stage was mended (776fe2d),
+and its run on the same routed database kept its second pass (setup +0.033 ns, hold +0.042 ns, one pin
+within 3% of its capacitance limit) but was stopped in the finish stage when the machine was replaced.
+The figures below come from the run of 32c7f2b.
 
-Open items of release 1.5:
+Open items of release 1.6:
 
-- The JUMP rate: at the full rate a job's line is still landing in its first two cycles, and a JUMP
-  first in a pair whose own word or target is in words 4 to 7 then runs alone. Seven of the eleven
-  segments of `make check-jump-pairs` run at 4.397 to 5.000 cycles per job against 4.0, and 23 of 432
-  random segments of `make probe-jump-pairs` are over 4.0 (Cassowary-JRP Specification, Section
-  Throughput; Section JUMP rate below).
-- The `cfg_clk` register spread (0.661 ns at slow) is over the aim of about 0.3 ns; no check judges it,
+- Setup (-0.031 ns) and one capacitance (305.3 fF) on the last complete release run; a clean run of
+  776fe2d is needed (Section Building the releases).
+- The clock-path slew: two gated `core_clk` nets at 0.176 and 0.167 ns at slow against 160 ps, on which
+  `make signoff` fails through `make check-clock-tree` (Section Known weaknesses).
+- The `cfg_clk` register spread (0.665 ns at slow) is over the aim of about 0.3 ns; no check judges it,
   and the `cfg_clk` paths meet setup and hold.
-- The cell count: 47,708 synthesized against the plan's 31,000 (Release Notes, Section Cell count).
+- The cell count: 47,863 synthesized against the plan's 31,000 (Release Notes, Section Cell count).
 
-The following table gives release 1.5's targets as that run measured them.
+The following table gives release 1.6's targets as the run of 32c7f2b measured them.
 
-| Target | Limit | Release 1.5 | State |
+| Target | Limit | Release 1.6 | State |
 |---|---|---|---|
 | Sustained rate on hits | at most 4.0 cycles per job | 4.000 (40.0 jobs per us at 160 MHz) | met |
 | Hit latency | at most 11 cycles | 9 | met |
 | Rate at engine latency 255, window 64 | 4.0 cycles per job | 4.000 | met |
-| Rate of command lists with JUMPs (`make check-jump-pairs`) | at most 4.0 cycles per job | 5.000 (JUMP 7 in word 0), 4.508 to 5.000 on lists A to E, 4.397 in turn; 4.000 on the other four lists | **open** |
-| Power, typical, workload (`power_mw`, SRAM accesses counted) | at most 60 mW | 58.999 mW | met |
-| Setup, every mode and corner, extracted, 5% OCV | 0 ns | +0.0298 ns | met |
-| Hold, every mode and corner | 0 ns | +0.0328 ns | met |
-| Clock-path slew at every tree pin, each corner on its own extraction, both modes | 160 ps | `core_clk` 0.149 ns at slow, 0.100 ns at typical, 0.087 ns at fast; `cfg_clk` 0.107 ns at slow | met |
-| Clock-pin slew at typical, port-register skew | 150 ps, 0.5 ns | 92.2 ps; port skew 0.091 ns (core_clk), 0.464 ns (cfg_clk, limit 0.6 ns) | met |
-| SRAM clock pins ahead of the registers | 0.6 ns +- 0.1 ns at slow | 0.614 ns; registers 3.157 to 3.435 ns | met |
-| Register arrival spread of each clock at slow | about 0.3 ns | `core_clk` 0.278 ns, `cfg_clk` 0.661 ns | `cfg_clk` over the aim |
+| Rate of command lists with JUMPs (`make check-jump-pairs`) | at most 4.0 cycles per job | 4.000 on all eleven segments (ten lists and the lists in turn); `make probe-jump-pairs`: 431 of 432 random segments at 4.000, one mix in turn at 4.016 | met on the check; one random mix over (Section Release 1.6) |
+| Power, typical, workload (`power_mw`, SRAM accesses counted) | at most 60 mW | 58.831 mW | met |
+| Setup, every mode and corner, extracted, 5% OCV | 0 ns | -0.031 ns (5 endpoints) | **open** |
+| Hold, every mode and corner | 0 ns | +0.040 ns | met |
+| Clock-path slew at every tree pin, each corner on its own extraction, both modes | 160 ps | `core_clk` 0.176 ns at slow (two gated nets over 160 ps) | **open** |
+| Clock-pin slew at typical, port-register skew | 150 ps, 0.5 ns | 96.0 ps; port skew 0.122 ns (core_clk), 0.491 ns (cfg_clk, limit 0.6 ns) | met |
+| SRAM clock pins ahead of the registers | 0.6 ns +- 0.1 ns at slow | 0.602 ns; registers 3.038 to 3.650 ns | met |
+| Register arrival spread of each clock at slow | about 0.3 ns | `core_clk` 0.611 ns with the moved launch registers, `cfg_clk` 0.665 ns | over the aim |
 | Clock detour round an SRAM | 50 um or less | none over | met |
-| `scan_en` to every scan flop and clock-gate enable, final layout | 20 ns | 7.951 ns from the pin at slow (slack 2.374 ns), 2.922 ns at fast, 12,373 enables | met |
-| Slew, capacitance and fanout | Liberty and SDC limits | no pin over | met |
+| `scan_en` to every scan flop and clock-gate enable, final layout | 20 ns | 8.486 ns from the pin at slow (slack 1.926 ns) | met |
+| Slew, capacitance and fanout | Liberty and SDC limits | `eco_split_144162/X` at 305.3 fF against 300 fF at slow | **open** |
 | DRC and LVS (kit decks, no waiver) | clean | clean (SRAMs as the kit's black boxes; density not checked) | met |
 | Antennas, routing, power grid | clean | no antenna net, 0 router violations, grid clean; strict variant: no marker | met |
-| Hold buffers | under 8% of cell area | 1.62% (2,964 buffers) | met |
-| Top-level acceptance of the views, slow and fast | within the derived tolerance | least margins +0.0008 ns (slow), +0.0015 ns (fast) | met |
-| Static IR drop | 2% per rail | 0.085% (VSS), 0.076% (VDD) | met |
+| Hold buffers | under 8% of cell area | 1.54% (2,826) | met |
+| Top-level acceptance of the views, slow and fast | within the derived tolerance | release 1.5's committed views: least margins +0.0008 ns (slow), +0.0015 ns (fast) | met |
+| Static IR drop | 2% per rail | 0.110% (VDD), 0.092% (VSS) | met |
 | Approved list | no withdrawn cell | none in the synthesized, placed and final netlists and the final database | met |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | met |
-| Coverage | 90% of lines and branches | 100% of 1,156 lines, 99.4% of 511 branches | met |
+| Coverage | 90% of lines and branches | 100% of 1,184 lines, 99.2% of branches (525 of 529) | met |
 | Scan shift through every chain | no lost or extra bit | 9 passed, 0 failed | met |
 | Four-state reset | no unknown control output | 21 passed, 0 failed | met |
 | Resets from a random start state | every scenario passes | 24 passed, 0 failed | met |
-| Synthesized cells | about 31,000 planned | 47,708 | open |
+| Synthesized cells | about 31,000 planned | 47,863 | open |
 
-Release 1.4 is built from 3604f3f (setup -0.033 ns, SIGNOFF FAIL under `--release` at 392bcab). Release
-1.3, the 140 MHz grade, is **signed off**: SIGNOFF PASS with 31 checks under `--release` at 1eeef01 on its
-release run of f948063, 47.3 mW.
+Release 1.5, built from 0f3e5e2 to 25b2a08, is **signed off**: SIGNOFF PASS with 31 checks under
+`--release` at e6aa7c5 on its release run (Section Release 1.5). Release 1.4 is built from 3604f3f
+(setup -0.033 ns, SIGNOFF FAIL under `--release` at 392bcab). Release 1.3, the 140 MHz grade, is
+**signed off**: SIGNOFF PASS with 31 checks under `--release` at 1eeef01 on its release run of f948063,
+47.3 mW.
 
-## JUMP rate
+## Release 1.6
 
-Three mends of the JUMP rate were built after release 1.5 and laid out, and none is in main (run record
-Line landing and the JUMP pairs; Design Review Record, finding 79).
+Release 1.6 keeps the 160 MHz grade, the outline, the pins and every target of release 1.5, and mends
+the rate of command lists with JUMPs (Design Review Record, finding 79). While a hit waits at the queue
+head for a free line buffer, the cache reads its first two beats ahead and holds them, so at the full rate
+its line lands before its first cycle and every JUMP first in a pair runs with its target (Cassowary-JRP
+Specification, Sections Line fill and read stage, Throughput). `make check-jump-pairs` gives 4.000
+cycles per job on all eleven segments; release 1.5 gave 4.397 to 5.000 on seven of them. The hit latency
+stays 9 cycles, and the long table read case runs at 6.273 cycles per job (release 1.5: 6.288). The
+change adds 155 synthesized cells (47,863).
 
-| Mend | Rate (`make check-jump-pairs`) | Why it is not in main |
+Three mends were built and laid out (run record Line landing and the JUMP pairs):
+
+| Mend | Rate (`make check-jump-pairs`) | Outcome |
 |---|---|---|
-| A third line buffer in the interpreter (cdf0be9) | 4.000 on all eleven segments | the netlist fills 55.9% of the frozen core, outside 51.5% to 54.5%, and the floorplan stage stops (FLW 23) |
-| The cache reads a hit's line ahead of a free buffer (5ffdeb8, in main's history) | 4.000 on all eleven segments; 1 of 432 random segments at 4.016 | the hit leaves the queue, so the testbench's backpressure case, which is locked and needs the hit to wait in the queue, fails |
-| Beats 0 and 1 read ahead while the hit waits at the queue head (`patches/queue_read_ahead.patch`) | 4.000 on all eleven segments; 1 of 432 random segments at 4.016 | every functional check passes, the locked testbench included, but its release run reached the ECO stage (routed and extracted: -0.158 ns at slow, -0.013 ns of hold at fast) and was not finished in this round, after one detailed-route iteration of about 70 min |
+| A third line buffer in the interpreter (cdf0be9) | 4.000 on all eleven segments | withdrawn: the netlist fills 55.9% of the frozen core, outside 51.5% to 54.5%, and the floorplan stage stops (FLW 23) |
+| The cache reads a hit's line ahead of a free buffer (5ffdeb8) | 4.000 on all eleven segments | withdrawn: the hit leaves the queue, so the testbench's backpressure case, which is locked and needs the hit to wait in the queue, fails |
+| Beats 0 and 1 read ahead while the hit waits at the queue head (8d7ac95) | 4.000 on all eleven segments; `make probe-jump-pairs`: 1 of 432 random segments at 4.016 | release 1.6 |
 
-The second and third mends also keep buffer removal off in the route stage's last repair round (1ea352c),
-since the incremental router stopped that round with GRT-0229 on the netlist of ea24592. The third mend
-is kept as `patches/queue_read_ahead.patch` (generated by `git diff`, outside the build and CI), which
-`git apply` puts on main at 1854eee or later. The next step is its release run: its figures up to the
-ECO stage (the worst paths on prefetch clock-gate enables, outside the change) are given in the run
-record.
+The route stage's last repair round keeps buffer removal off (1ea352c), since the incremental router
+stopped that round with GRT-0229 on the netlist of ea24592. On the routed layout of release 1.6 the
+enables of the prefetch's clock gates were 0.417 ns short (Design Review Record, finding 80): the gates
+lead trees of up to 121 registers and are clocked 1.1 ns before the dispatch's request registers that
+launch the enables, which stand behind three arrival pads. The ECO stage now moves such a launch register
+ahead of its pads while the paths into it keep the setup margin and the functional paths it launches keep
+the hold margin (32c7f2b), and splits a weak driver's net with a buffer beside the driver (776fe2d), since
+the halfway buffer of a net round an SRAM was legalized beside its loads (Cassowary-JRP Specification,
+Section Clock tree of the 160 MHz grade; run record Release 1.6 runs).
+
 
 ## Release 1.5
 
@@ -210,7 +217,8 @@ beside the project folder; release 1.3 is judged by its own committed limits, in
 | 1.2 | 140 MHz | 1f00de2 | In the same run, the credit ECO on release 1.1's final database in `build/jrp_credit_eco/` |
 | 1.3 | 140 MHz | 6dee4f5 | Release 1.3 in `build/jrp/`, in a checkout not beside the project folder |
 | 1.4 | 160 MHz | 3604f3f | Release 1.4 in `build/jrp/`, beside the project folder |
-| 1.5 | 160 MHz | 0f3e5e2 or later on main | Release 1.5 in `build/jrp/`, beside the project folder (11,268 s at 0f3e5e2) |
+| 1.5 | 160 MHz | 0f3e5e2 (main from 8bdf42c to 25b2a08 has the same RTL, constraints and flow) | Release 1.5 in `build/jrp/`, beside the project folder (11,268 s at 0f3e5e2) |
+| 1.6 | 160 MHz | 776fe2d or later on main | Release 1.6 in `build/jrp/`, beside the project folder (no complete clean run yet; Section Status) |
 
 The repeat run of 28 December 2026 built releases 1.1 and 1.2 from 1f00de2 in 3 h 34 min and rebuilt
 every database and view of both releases bit for bit. Release 1.3's rebuild of 29 December 2026 took
@@ -240,8 +248,8 @@ Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `
 | `make accept-top check-accept-cases` | The top level takes the committed abstract and timing views (in CI), and fails on two bad abstracts, on chip straps that break TM2.bR and on views with nominal clock-to-output |
 | `make check-reset-random check-reset-random-cases` | Resets from a random start state at the minimum length (in CI), and the same runs failing on a lost reset |
 | `make check-directed check-directed-cases` | The directed cases `errors`, `enable_held`, `reset_window` and `credit_wrap` at seeds 1 and 3 on the RTL (in CI), and `+test=credits` failing on release 1.1's wrapping counter, which a one-line edit restores |
-| `make check-jump-pairs check-jump-pairs-cases check-jump-pairs-vectors` | The rate of ten command lists with JUMPs or none on cache and key hits, each on its own and all in turn, failing over 4.0 cycles per job (in `make signoff`; it fails on release 1.5); the check failing on an interpreter whose JUMP runs alone, and the case's vectors equal to the model's (both in CI) |
-| `make probe-jump-pairs` | 396 random command lists of at most 8 executed steps with a JUMP, 11 to a segment and then in turn, failing on any segment over 4.0 cycles per job (outside the sign-off and CI, about 5 min; it fails on release 1.5) |
+| `make check-jump-pairs check-jump-pairs-cases check-jump-pairs-vectors` | The rate of ten command lists with JUMPs or none on cache and key hits, each on its own and all in turn, failing over 4.0 cycles per job (in `make signoff`; it passes on release 1.6 and fails on release 1.5); the check failing on an interpreter whose JUMP runs alone, and the case's vectors equal to the model's (both in CI) |
+| `make probe-jump-pairs` | 396 random command lists of at most 8 executed steps with a JUMP, 11 to a segment and then in turn, failing on any segment over 4.0 cycles per job (outside the sign-off and CI, about 5 min; it fails on release 1.5, and on one mix in turn of release 1.6) |
 | `make check-scan-enable check-scan-enable-cases` | `scan_en` against its 20 ns bound on the final layout, slow and fast, in shift mode with the case analysis lifted (in `make signoff`); the check failing on a 1 ns bound and on missing parasitics |
 | `make check-vectors check-vectors-cases` | The model's self-test, and its vectors equal to the committed ones byte for byte; the comparison failing on a changed and on a missing vector file (in CI) |
 | `make check-credit-proof` | Proof that the credit counters equal a counter written from the specification's rules in every reachable state, and that release 1.1's counter and one that adds a pulse to a load differ from it (in CI, about 15 s) |
@@ -268,9 +276,8 @@ committed files.
 | doc/interface.rst | Ports, formats, registers and collision outcomes |
 | doc/design_review.rst | Review findings, fixes and the runs that cover them |
 | doc/integration.rst | Integration notes |
-| doc/release_notes.rst | Releases 1.0 to 1.5 with their runs and figures, and the known weaknesses in full |
+| doc/release_notes.rst | Releases 1.0 to 1.6 with their runs and figures, and the known weaknesses in full |
 | runs/ | Run table and records |
-| patches/queue_read_ahead.patch | The third mend of the JUMP rate (Section JUMP rate), generated by `git diff`, not released |
 | runs/signoff.csv | Main figures of the last whole sign-off of each level, written by `signoff run --record`: `jrp` from release 1.5's release run (ECO stage and later at 0f3e5e2), `jrp_credit_eco` from release 1.2's release run of 7c73e4a |
 | tb/pending | Items not met yet (none at present, so the file is absent) |
 
@@ -278,13 +285,21 @@ committed files.
 
 Each is given in full in the Cassowary-JRP Release Notes, Section Known weaknesses.
 
-- Release 1.5 misses the rate on command lists with a JUMP early in the job whose own word or target is
-  in words 4 to 7 (4.397 to 5.000 cycles per job against 4.0), because the read stage starts a line only
-  once a line buffer is free. `make signoff` fails on it through `make check-jump-pairs`.
-- Release 1.5's `cfg_clk` registers spread over 0.661 ns at slow (release 1.3: 0.109 ns); the cause was
+- Release 1.6's clock tree has two gated nets over 160 ps at slow on the final layout (0.176 ns behind the
+  west copy of ingress entry 3's gate, whose first buffer stands 80 um away, and 0.167 ns behind an
+  interpreter beat gate whose first buffer the ECO stage took up to `sg13g2_buf_16`). The clock tree stage
+  left the first; the ECO stage cannot mend a gate's net whose load is already an `sg13g2_buf_8`.
+  `make signoff` fails on it through `make check-clock-tree`.
+- One random mix of lists in turn of `make probe-jump-pairs` runs at 4.016 cycles per job on release 1.6:
+  while the interpreter catches up with the descriptors, the header loses a cycle each time the lines move
+  a cycle further ahead.
+- The ECO stage's launch moves are useful skew: release 1.6's `core_clk` registers spread over
+  0.611 ns at slow with the moved launch registers on the run of 32c7f2b. A moved register's own inputs and its functional paths keep the ECO stage's margins,
+  and the sign-off times every path as it is; the scan inputs that it feeds rely on the hold repair.
+- Release 1.6's `cfg_clk` registers spread over 0.665 ns at slow (release 1.3: 0.109 ns); the cause was
   not analysed. No check judges the spread.
-- Release 1.5's power is within 60 mW by 1.0 mW. Its registers (13.1 mW) and combinational cells
-  (10.8 mW) run over their budget lines, and the clock network (14.6 mW) is within its own.
+- Release 1.6's power is within 60 mW by 1.2 mW. Its registers (13.3 mW) and combinational cells
+  (10.6 mW) run over their budget lines, and the clock network (14.5 mW) is within its own.
 - The top-level acceptance of release 1.5's views passes with least margins of +0.0008 and +0.0015 ns.
   Its tolerance is derived, but it counts the budget's drive twice by design of the views, whose input
   values are scalars.
@@ -294,13 +309,17 @@ Each is given in full in the Cassowary-JRP Release Notes, Section Known weakness
   would pass it. A net whose extraction leaves a pin apart is routed again, and one the router lays out
   the same way again is only warned of (FLW 133).
 - Release 1.3's strict antenna variant flags 4 SRAM inputs (202.1 to 212.4 against 200), which
-  OpenROAD's check passes; release 1.3 is not rebuilt with the 160 MHz flow's protection. Release 1.5's
+  OpenROAD's check passes; release 1.3 is not rebuilt with the 160 MHz flow's protection. Release 1.6's
   GDS has no marker.
 - `[power] macro_mw` adds the SRAM access power that the sign-off's power check misses as one mean per
   macro, derived at 6.25 ns, so each record macro is given 0.38 mW too little and each key macro 0.19 mW
   too much. The power probe models the cells from the typical Liberty.
 - Dropping `invalidate_request` from a gate enable is caught only by `make check-power-equivalence`,
-  the `STAGE_CLAIM` term by nothing, and three `else` branches are unreachable (99.4% branch coverage).
+  the `STAGE_CLAIM` term by nothing, and three `else` branches are unreachable. A fourth, the read
+  stage's hold of a later beat (`rtl/jrp_desc_cache.sv` line 395, new in release 1.6), is not reached by
+  the bench and not analysed (99.2% branch coverage, 525 of 529).
+- The fill pipeline model of release 1.6 does not reach a read ahead behind a line-error beat at two
+  jobs, and leaves invalidation out, so the beats that an invalidation drops are tested by the bench only.
 - `make check-power-equivalence` proves by signal correspondence from zero-start flops with tables kept
   by hand, and leaves scan mode out. `status_gate_read` of `make check-mutant-proofs` needs a property.
 - A second mutant draw catches 24 of 30. Four survivors are proved equivalent, one is caught by an own
