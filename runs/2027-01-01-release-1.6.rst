@@ -241,3 +241,40 @@ interpreter endpoints) and was kept; the second pass was kept with setup
 within 3% of its capacitance limit. The run was in the finish stage when
 the machine was replaced, and every database of it was lost. No sign-off
 of 776fe2d was made by this run.
+
+Clean run of 776fe2d
+====================
+
+``make signoff THREADS=8`` at 776fe2d in a clean clone beside the project
+folder with an empty build folder began on 1 January 2027 at 05:56 UTC, on
+a new machine of the same kind. Its stage figures up to the routed layout
+equal those of c899de0's run, given in the following table at slow on the
+flow constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Setup WNS
+     - Ended (UTC)
+   * - Placement
+     - -0.035 ns
+     - 06:14
+   * - Clock tree
+     - +0.042 ns
+     - 06:23
+   * - Global route, after the last repair
+     - -0.280 ns
+     - 06:49
+   * - Detailed route
+     - not timed
+     - 09:09
+   * - Three antenna rounds (116, 7 and 1 diodes), routed and extracted
+     - -0.158 ns (hold at fast -0.013 ns)
+     - 10:21
+
+The route stage took 12,728 s on this machine against 7,629 s for the same
+work on the machine of c899de0's run; its detailed routing took 2 h 20 min
+and its antenna rounds 72 min. The routed database holds 2,825 hold
+buffers (1.54% of the cell area). The ECO stage began at 10:22 UTC.

@@ -30,7 +30,11 @@ and every stage after it on c899de0's routed database, 1 January 2027 (build 7,0
 output at 305.3 fF against 300 fF, and the views not committed. The ECO stage was mended (776fe2d),
 and its run on the same routed database kept its second pass (setup +0.033 ns, hold +0.042 ns, one pin
 within 3% of its capacitance limit) but was stopped in the finish stage when the machine was replaced.
-The figures below come from the run of 32c7f2b.
+A clean run of 776fe2d (`make signoff THREADS=8` in a clean clone beside the project folder with an empty
+build folder) began on 1 January 2027 at 05:56 UTC on a new machine of the same kind. Its routed layout
+has the same stage figures as c899de0's (routed and extracted -0.158 ns at slow), its route stage took
+12,728 s against 7,629 s on the earlier machine, and its ECO stage began at 10:22 UTC; the run had not
+ended when this README was last changed. The figures below come from the run of 32c7f2b.
 
 Open items of release 1.6:
 
