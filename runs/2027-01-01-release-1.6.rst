@@ -278,3 +278,33 @@ The route stage took 12,728 s on this machine against 7,629 s for the same
 work on the machine of c899de0's run; its detailed routing took 2 h 20 min
 and its antenna rounds 72 min. The routed database holds 2,825 hold
 buffers (1.54% of the cell area). The ECO stage began at 10:22 UTC.
+
+The ECO stage's first pass read the routed layout at -0.417 ns at slow in
+functional mode (60 endpoints), hold -0.011 ns, 6 pins near their
+capacitance limit and a ``core_clk`` spread of 0.702 ns. Its clock repair
+left two gate nets over the 0.145 ns ceiling (FLW 123): the west copies of
+ingress entries 3 and 7, at 0.176 and 0.158 ns. It moved the launch
+registers ``u_dispatch.entry_req_engine[0]`` and ``[1]`` ahead of three
+pads each (FLW 135), rerouted 523 nets, and its detailed route ended with
+no violation 3,843 s into the pass.
+
+Clock gate buffers (branch clock-gate-buffer)
+=============================================
+
+Commit 72333cd, on the branch ``clock-gate-buffer`` and not on main, gives
+a clock gate whose net is over the ceiling, with no ``sg13g2_buf_16`` load
+to shed, an ``sg13g2_buf_4`` beside it that takes over its loads and wire
+(FLW 138). A script that loaded the clean run's clock tree database,
+estimated its parasitics from the placement and buffered the gates of
+ingress entry 3's west copy and of interpreter buffer 1's beat 0 took their
+nets from 0.147 and 0.086 ns to 0.049 ns, with the buffer 3.8 um from the
+gate and the new net marked as a clock net. ``make signoff THREADS=8`` at
+72333cd, at the lowest scheduling priority beside the clean run, on a copy
+of that run's build folder up to the routed database, began its ECO stage
+at 10:23 UTC. Its first pass buffered the gates of ingress entries 3 and 7
+(FLW 138, "2 gates buffered") and read neither net over the ceiling again.
+The new net was given 0.0 fF of wire: the wire capacitance that the stage
+reads of the gate's net at that point is zero, although the same call on
+the routed parasitics read 16.1 fF in a script of its own, so the buffer's
+net is timed on its pin loads until the second pass extracts it. The cause
+was not found. The weak-driver split of the ECO stage uses the same call.

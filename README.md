@@ -289,11 +289,16 @@ committed files.
 
 Each is given in full in the Cassowary-JRP Release Notes, Section Known weaknesses.
 
-- Release 1.6's clock tree has two gated nets over 160 ps at slow on the final layout (0.176 ns behind the
+- Release 1.6's clock tree has two gated nets over 160 ps at slow on the final layout of 32c7f2b (0.176 ns behind the
   west copy of ingress entry 3's gate, whose first buffer stands 80 um away, and 0.167 ns behind an
   interpreter beat gate whose first buffer the ECO stage took up to `sg13g2_buf_16`). The clock tree stage
   left the first; the ECO stage cannot mend a gate's net whose load is already an `sg13g2_buf_8`.
   `make signoff` fails on it through `make check-clock-tree`.
+  Branch `clock-gate-buffer` (72333cd) lets the ECO stage give such a gate an `sg13g2_buf_4` beside
+  it (FLW 138). On the clean run's routed layout of 776fe2d the two nets over the ceiling were those of
+  the west copies of ingress entries 3 and 7 (0.176 and 0.158 ns at slow), and the branch's ECO stage,
+  tried on a copy of that layout, buffered both gates; that trial had not ended when this README was
+  last changed, and the branch is not on main.
 - One random mix of lists in turn of `make probe-jump-pairs` runs at 4.016 cycles per job on release 1.6:
   while the interpreter catches up with the descriptors, the header loses a cycle each time the lines move
   a cycle further ahead.
