@@ -303,8 +303,8 @@ gate and the new net marked as a clock net. ``make signoff THREADS=8`` at
 of that run's build folder up to the routed database, began its ECO stage
 at 10:23 UTC. Its first pass buffered the gates of ingress entries 3 and 7
 (FLW 138, "2 gates buffered") and read neither net over the ceiling again.
-The new net was given 0.0 fF of wire: the wire capacitance that the stage
-reads of the gate's net at that point is zero, although the same call on
-the routed parasitics read 16.1 fF in a script of its own, so the buffer's
-net is timed on its pin loads until the second pass extracts it. The cause
-was not found. The weak-driver split of the ECO stage uses the same call.
+Its log gives the new nets 0.0 fF of wire, but that figure is a unit
+slip in the message alone: the stage reads the wire in pF (0.0181 and
+0.0150 pF, as a script that repeated the stage's first steps up to the
+clock repair printed) and gives the new net that load, while the message
+prints the pF figure as fF.
