@@ -286,7 +286,12 @@ left two gate nets over the 0.145 ns ceiling (FLW 123): the west copies of
 ingress entries 3 and 7, at 0.176 and 0.158 ns. It moved the launch
 registers ``u_dispatch.entry_req_engine[0]`` and ``[1]`` ahead of three
 pads each (FLW 135), rerouted 523 nets, and its detailed route ended with
-no violation 3,843 s into the pass.
+no violation 3,843 s into the pass. Extracted again, the pass gave
+-0.024 ns at slow in functional mode (8 endpoints, TNS -0.079 ns), hold
++0.042 ns at fast, 2 pins near their capacitance limit and a spread of
+0.299 ns, and was kept (FLW 104), 6,335 s after the stage began: the same
+figures as the first pass of 776fe2d on the earlier machine. The second
+pass began at 12:08 UTC.
 
 Clock gate buffers (branch clock-gate-buffer)
 =============================================

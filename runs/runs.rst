@@ -478,7 +478,7 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - not reached
    * - 2027-01-01-release-1.6 (clean run of 776fe2d)
      - 776fe2d, clean clone beside the project folder with an empty build folder, ``make signoff THREADS=8``, from 05:56 UTC
-     - routed at 10:21 UTC (route stage 12,728 s); ECO stage running when this row was written
+     - routed at 10:21 UTC (route stage 12,728 s); ECO first pass kept at -0.024 ns (8 endpoints), second pass running when this row was written
      - -0.158 ns routed and extracted (slow)
      - -0.565 ns
      - -0.013 ns fast, routed (before the ECO stage's hold repair)

@@ -33,8 +33,9 @@ within 3% of its capacitance limit) but was stopped in the finish stage when the
 A clean run of 776fe2d (`make signoff THREADS=8` in a clean clone beside the project folder with an empty
 build folder) began on 1 January 2027 at 05:56 UTC on a new machine of the same kind. Its routed layout
 has the same stage figures as c899de0's (routed and extracted -0.158 ns at slow), its route stage took
-12,728 s against 7,629 s on the earlier machine, and its ECO stage began at 10:22 UTC; the run had not
-ended when this README was last changed. The figures below come from the run of 32c7f2b.
+12,728 s against 7,629 s on the earlier machine, and its ECO stage began at 10:22 UTC. The stage's first pass gave -0.024 ns at slow on 8
+endpoints and was kept, as on the earlier machine, and its second pass began at 12:08 UTC; the run had
+not ended when this README was last changed. The figures below come from the run of 32c7f2b.
 
 Open items of release 1.6:
 
