@@ -308,6 +308,13 @@ gate and the new net marked as a clock net. ``make signoff THREADS=8`` at
 of that run's build folder up to the routed database, began its ECO stage
 at 10:23 UTC. Its first pass buffered the gates of ingress entries 3 and 7
 (FLW 138, "2 gates buffered") and read neither net over the ceiling again.
+Extracted again, the pass gave -0.030 ns at slow in functional mode (4
+endpoints, TNS -0.070 ns), hold +0.043 ns at fast, no pin near its
+capacitance limit and a spread of 0.307 ns, and was kept (FLW 104), 7,373 s
+after the stage began; the clean run's first pass gave -0.024 ns on 8
+endpoints. The ECO stage's figures do not include the clock-path slew, so
+whether the two nets are within 160 ps on the extracted layout is not known
+until ``make check-clock-tree`` runs on the final database.
 Its log gives the new nets 0.0 fF of wire, but that figure is a unit
 slip in the message alone: the stage reads the wire in pF (0.0181 and
 0.0150 pF, as a script that repeated the stage's first steps up to the

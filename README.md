@@ -298,8 +298,9 @@ Each is given in full in the Cassowary-JRP Release Notes, Section Known weakness
   Branch `clock-gate-buffer` (72333cd) lets the ECO stage give such a gate an `sg13g2_buf_4` beside
   it (FLW 138). On the clean run's routed layout of 776fe2d the two nets over the ceiling were those of
   the west copies of ingress entries 3 and 7 (0.176 and 0.158 ns at slow), and the branch's ECO stage,
-  tried on a copy of that layout, buffered both gates; that trial had not ended when this README was
-  last changed, and the branch is not on main.
+  tried on a copy of that layout, buffered both gates, and its first pass was kept at -0.030 ns at slow on 4 endpoints (the clean
+  run's: -0.024 ns on 8). The trial had not reached the clock tree check when this README was last
+  changed, and the branch is not on main.
 - One random mix of lists in turn of `make probe-jump-pairs` runs at 4.016 cycles per job on release 1.6:
   while the interpreter catches up with the descriptors, the header loses a cycle each time the lines move
   a cycle further ahead.
