@@ -508,7 +508,9 @@ check-jump-pairs:
 # a one-line edit of the interpreter gives, and the controls must still pass.
 # It must also fail when the cache reads a line only once a buffer is free,
 # as in release 1.5, on the list that starts with JUMP 7, the five lists
-# whose JUMP meets the job's line still landing and the lists in turn.
+# whose JUMP meets the job's line still landing and the lists in turn, and
+# when a KEY_LOAD waits in the cycle in which the key store takes the last
+# request, as in release 1.5, on the two lists whose KEY_LOADs meet.
 check-jump-pairs-cases:
 	@mkdir -p $(JUMP_PAIRS)/jump_alone
 	sed "s/assign second_go\( *\)= first_go \&\& /assign second_go\1= first_go \&\& !first.jump \&\& /" \
@@ -518,7 +520,7 @@ check-jump-pairs-cases:
 	  $(JUMP_PAIRS)/jump_alone/jrp_interp.sv,$(JUMP_PAIRS)/jump_alone)) > $(JUMP_PAIRS)/jump_alone.txt
 	@grep "^BENCH PASS$$" $(JUMP_PAIRS)/jump_alone/jump_pairs.seed1.log
 	@test $$(grep -c -E "^FAIL segment ([1236789]|1[01]): .* over" $(JUMP_PAIRS)/jump_alone.txt) -eq 9
-	@test $$(grep -c "^PASS segment [45]: " $(JUMP_PAIRS)/jump_alone.txt) -eq 2
+	@test $$(grep -c -E "^PASS segment ([45]|12): " $(JUMP_PAIRS)/jump_alone.txt) -eq 3
 	@grep "segment" $(JUMP_PAIRS)/jump_alone.txt
 	@echo "check-jump-pairs-cases: the eight lists and the lists in turn failed with a JUMP alone in its cycle, as they must"
 	@mkdir -p $(JUMP_PAIRS)/read_waits
@@ -533,9 +535,19 @@ check-jump-pairs-cases:
 	  > $(JUMP_PAIRS)/read_waits.txt
 	@grep "^BENCH PASS$$" $(JUMP_PAIRS)/read_waits/jump_pairs.seed1.log
 	@test $$(grep -c -E "^FAIL segment ([16789]|1[01]): .* over" $(JUMP_PAIRS)/read_waits.txt) -eq 7
-	@test $$(grep -c "^PASS segment [2345]: " $(JUMP_PAIRS)/read_waits.txt) -eq 4
+	@test $$(grep -c -E "^PASS segment ([2345]|12): " $(JUMP_PAIRS)/read_waits.txt) -eq 5
 	@grep "segment" $(JUMP_PAIRS)/read_waits.txt
 	@echo "check-jump-pairs-cases: with the line read waiting for a free buffer the lists whose JUMP meets a landing line failed, as they must"
+	@mkdir -p $(JUMP_PAIRS)/key_waits
+	sed "s/^\( *assign key_busy *= \)key_req_valid \&\& !key_req_ready;$$/\1key_req_valid;/" rtl/jrp_interp.sv \
+	  > $(JUMP_PAIRS)/key_waits/jrp_interp.sv
+	@test $$(diff rtl/jrp_interp.sv $(JUMP_PAIRS)/key_waits/jrp_interp.sv | grep -c "^>") -eq 1
+	@! ($(call jump_pair_rates,$(filter-out rtl/jrp_interp.sv,$(BENCH_SOURCES)) \
+	  $(JUMP_PAIRS)/key_waits/jrp_interp.sv,$(JUMP_PAIRS)/key_waits)) > $(JUMP_PAIRS)/key_waits.txt
+	@grep "^BENCH PASS$$" $(JUMP_PAIRS)/key_waits/jump_pairs.seed1.log
+	@grep -E "^FAIL segment 12: .* over" $(JUMP_PAIRS)/key_waits.txt
+	@test $$(grep -c -E "^PASS segment ([1-9]|1[01]): " $(JUMP_PAIRS)/key_waits.txt) -eq 11
+	@echo "check-jump-pairs-cases: with a KEY_LOAD waiting while the key store takes the last request the lists in turn whose KEY_LOADs meet failed, as they must"
 
 # Random lists of at most 8 executed steps with a JUMP, outside the sign-off
 # and CI. The probe must find slow lists when the line read waits for a free

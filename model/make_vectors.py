@@ -1593,21 +1593,36 @@ def jump_pair_lists(case, key):
     ]
 
 
+def key_pair_lists(case, key):
+    """Two lists whose KEY_LOADs fall in consecutive cycles when they run in
+    turn: the first executes its KEY_LOAD in its last cycle, with END, and the
+    second in its first cycle. Both name the same key."""
+    return [
+        [case.operation(), case.table_fetch(0), case.store(), case.store(), case.store(),
+         case.store(), case.key_load(*key), case.end_word()],
+        [case.key_load(*key), case.operation(), case.table_fetch(0), case.store(), case.store(),
+         case.store(), case.end_word(), case.garbage()],
+    ]
+
+
 def case_jump_pairs(case):
     """Cycles per job on cache and key hits for command lists with JUMPs.
 
     Each list has its own line in a set of its own, and one segment loads the
-    lines and the key. Each list then runs on 80 descriptors back to back with
+    lines and the key. Each JUMP list then runs on 80 descriptors back to back with
     every ready high, a table round trip of 10 cycles and an engine latency of
     60. The engines take the jobs in turn, so that credits never hold one back.
-    A last segment runs the lists in turn on 80 descriptors, so that each
-    list's line lands behind jobs of every other list.
+    A further segment runs the lists in turn on 80 descriptors, so that each
+    list's line lands behind jobs of every other list, and a last segment runs
+    the two lists of key_pair_lists in turn, whose KEY_LOADs of consecutive
+    jobs fall in consecutive cycles.
     """
     rng = case.rng
     case.begin(enable=0xFF, log2=6)
     key = (rng.randrange(64), case.key())
     lines = []
-    for index, words in enumerate(jump_pair_lists(case, key)):
+    jump_lists = jump_pair_lists(case, key)
+    for index, words in enumerate(jump_lists + key_pair_lists(case, key)):
         if model.interpret(words, 1)[0] != model.ERROR_NONE:
             raise RuntimeError("jump pair list %d does not end cleanly" % index)
         for _ in range(1000):
@@ -1622,7 +1637,8 @@ def case_jump_pairs(case):
     case.end()
 
     first, last = JUMP_PAIR_MEASURE
-    for run in [[line] for line in lines] + [lines]:
+    jump_lines = lines[:len(jump_lists)]
+    for run in [[line] for line in jump_lines] + [jump_lines, lines[len(jump_lists):]]:
         case.begin(enable=0xFF, log2=6, eng_lat_min=60, eng_lat_max=60, dsp_ready_pct=100,
                    cpl_ready_pct=100, ar_ready_pct=100, r_gap_pct=0, table_lat_min=10,
                    table_lat_max=10, measure_first=first, measure_last=last,

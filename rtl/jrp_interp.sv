@@ -314,6 +314,7 @@ module jrp_interp
   logic        first_continue;
   logic        first_ends;
   logic        first_stall;
+  logic        key_busy;
   logic        first_go;
   logic        first_exec;
 
@@ -358,7 +359,11 @@ module jrp_interp
   assign first_done       = !first_limit && !first_fault && first.finish;
   assign first_continue   = !first_limit && !first_fault && (first.jump || (first_sequential && (pc_q != 3'd7)));
   assign first_ends       = first_limit || first_malformed || first_done;
-  assign first_stall      = (first.key && !has_key_q && key_req_valid && !first_limit)
+  // A KEY_LOAD waits only while the request register holds a request that
+  // the key store does not take in this cycle, so that the next job's
+  // KEY_LOAD loads the register in the cycle in which the last request leaves.
+  assign key_busy         = key_req_valid && !key_req_ready;
+  assign first_stall      = (first.key && !has_key_q && key_busy && !first_limit)
                          || (first_ends && cmd_valid);
   assign first_go         = job_present && !job_failed && first_available && !first_stall;
   assign first_exec       = first_go && !first_limit && !first_fault;
@@ -379,7 +384,7 @@ module jrp_interp
     step.malformed  = !second_limit && (step.fault || (step.sequential && last));
     step.done       = !second_limit && !step.fault && step.kind.finish;
     step.ends       = second_limit || step.malformed || step.done;
-    step.stall      = (step.kind.key && !has_key && key_req_valid && !second_limit)
+    step.stall      = (step.kind.key && !has_key && key_busy && !second_limit)
                    || (step.ends && cmd_valid);
     return step;
   endfunction

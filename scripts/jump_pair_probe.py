@@ -130,13 +130,14 @@ def main():
                            range(arguments.sets))
         for number, (passed, figures) in enumerate(results):
             lists = sets[number]
-            if not passed or len(figures) != LISTS_PER_SET + 1:
+            if not passed or len(figures) != LISTS_PER_SET + 2:
                 print(f"FAIL set {number}: bench {'PASS' if passed else 'FAIL'}, "
-                      f"{len(figures)} figures for {LISTS_PER_SET + 1} segments")
+                      f"{len(figures)} figures for {LISTS_PER_SET + 2} segments")
                 failed += 1
                 continue
             for index, figure in enumerate(figures):
                 name = "lists in turn" if index == LISTS_PER_SET else \
+                       "KEY_LOAD lists in turn" if index == LISTS_PER_SET + 1 else \
                        f"{lists[index][1]} steps: {text(lists[index][0])}"
                 verdict = "SLOW" if figure > LIMIT else "ok"
                 measured += 1
