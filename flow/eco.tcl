@@ -454,10 +454,15 @@ proc net_driver {net} {
 # with the larger input, and is put back otherwise. Any other tree buffer is
 # taken one size up. On release 1.3's routed layout a pad buffer that the
 # clock tree stage left driving two SRAM tap buffers across a channel read
-# 0.176 ns.
+# 0.176 ns. A gate's net with no sg13g2_buf_16 load to shed gets an
+# sg13g2_buf_4 beside the gate, which takes over the net's loads and wire:
+# on the routed layout of 776fe2d two ingress gates in the gap between two
+# west SRAMs drove their first buffer 80 um away in the register channel, at
+# 0.176 and 0.158 ns, with a single sg13g2_buf_8 load.
 set clock_slew_ceiling [expr {$clock_path_slew - $clock_slew_margin}]
 set clock_resized 0
 set clock_shed 0
+set clock_gate_buffers 0
 # First buffers behind a gate taken a size up although the gate's net then
 # passes the ceiling, which its gate must not shed again
 set gate_sized [dict create]
@@ -500,6 +505,27 @@ proc clock_slew_misses {} {
   return $misses
 }
 
+# The new net is given the extracted wire of the gate's net, whose wire it
+# takes over, so that its slew is judged with the wire until extracted
+proc buffer_gate {net gate worst} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set wire [expr {1e12 * [sta::Net_wire_capacitance [get_nets -of_objects [lindex $loads 0]] [sta::find_scene slow] max]}]
+  lassign [$gate getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set name eco_gate_buffer_[incr ::clock_gate_buffers]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+  [[ord::get_db_block] findNet ${name}_net] setSigType CLOCK
+  set_load [format %.5f $wire] [get_nets ${name}_net]
+  utl::info FLW 138 [format "clock net %s reached %.3f ns at slow, gate %s has no sg13g2_buf_16 load to shed: %s beside it takes its %d loads and %.1f fF of wire" \
+    [$net getName] $worst [$gate getName] $name [llength $loads] [expr {1e3 * $wire}]]
+}
+
 proc repair_clock_slew {stage} {
   set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set kept {}
@@ -516,6 +542,7 @@ proc repair_clock_slew {stage} {
       set master [[$inst getMaster] getName]
 
       if {[string match sg13g2_*lgcp_* $master]} {
+        set shed 0
         foreach iterm [$net getITerms] {
           set load [$iterm getInst]
           if {[$iterm isInputSignal] && [[$load getMaster] getName] eq "sg13g2_buf_16"
@@ -523,9 +550,14 @@ proc repair_clock_slew {stage} {
             replace_cell [$load getName] sg13g2_buf_8
             incr ::clock_shed
             incr mended
+            incr shed
             utl::info FLW 121 [format "clock net %s reached %.3f ns at slow, load %s of gate %s made sg13g2_buf_8" \
               [$net getName] $worst [$load getName] [$inst getName]]
           }
+        }
+        if {!$shed} {
+          buffer_gate $net $inst $worst
+          incr mended
         }
         continue
       }
@@ -638,8 +670,8 @@ foreach entry $sram_clock_pins {
 # taken up here. It loses part of its delay, which the spread of the result
 # counts.
 repair_clock_slew pads
-utl::info FLW 113 [format "clock: %d drivers sized up, %d gate loads made smaller, mean register lift %.3f ns, %d SRAM pads" \
-  $clock_resized $clock_shed [expr {$clock_lift / $register_count}] $sram_pads]
+utl::info FLW 113 [format "clock: %d drivers sized up, %d gate loads made smaller, %d gates buffered, mean register lift %.3f ns, %d SRAM pads" \
+  $clock_resized $clock_shed $clock_gate_buffers [expr {$clock_lift / $register_count}] $sram_pads]
 report_step "clock arrivals trimmed"
 
 # ----------------------------------------------------------------------------

@@ -315,6 +315,7 @@ module jrp_interp
   logic        first_ends;
   logic        first_stall;
   logic        key_busy;
+  logic        cmd_busy;
   logic        first_go;
   logic        first_exec;
 
@@ -338,6 +339,9 @@ module jrp_interp
 
   assign job_failed = (current_job.error != ERROR_NONE);
   assign handoff    = cmd_valid && cmd_ready;
+  // A job ends only while the command register is free or its command
+  // leaves in this cycle, so that the register is loaded again as it empties
+  assign cmd_busy   = cmd_valid && !cmd_ready;
 
   // First word (pc)
   assign first_word      = pc_q[0] ? odd_word : even_word;
@@ -364,7 +368,7 @@ module jrp_interp
   // KEY_LOAD loads the register in the cycle in which the last request leaves.
   assign key_busy         = key_req_valid && !key_req_ready;
   assign first_stall      = (first.key && !has_key_q && key_busy && !first_limit)
-                         || (first_ends && cmd_valid);
+                         || (first_ends && cmd_busy);
   assign first_go         = job_present && !job_failed && first_available && !first_stall;
   assign first_exec       = first_go && !first_limit && !first_fault;
 
@@ -385,7 +389,7 @@ module jrp_interp
     step.done       = !second_limit && !step.fault && step.kind.finish;
     step.ends       = second_limit || step.malformed || step.done;
     step.stall      = (step.kind.key && !has_key && key_busy && !second_limit)
-                   || (step.ends && cmd_valid);
+                   || (step.ends && cmd_busy);
     return step;
   endfunction
 
@@ -419,7 +423,7 @@ module jrp_interp
     job_end   = 1'b0;
     end_error = ERROR_NONE;
     if (job_present && job_failed) begin
-      job_end   = !cmd_valid;
+      job_end   = !cmd_busy;
       end_error = current_job.error;
     end else if (first_go && first_limit) begin
       job_end   = 1'b1;

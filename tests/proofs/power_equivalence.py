@@ -99,6 +99,14 @@ SWITCHED_OFF = {
             "change": "line read ahead",
             "edits": [(r"^( *assign fill_free *= )line_ready;$", r"\g<1>1'b1;")],
         },
+        {
+            "change": "key request reload",
+            "edits": [(r"^( *assign key_busy *= )key_req_valid && !key_req_ready;$", r"\g<1>key_req_valid;")],
+        },
+        {
+            "change": "command reload",
+            "edits": [(r"^( *assign cmd_busy *= )cmd_valid && !cmd_ready;$", r"\g<1>cmd_valid;")],
+        },
     ],
     "jrp_desc_cache": [
         {
