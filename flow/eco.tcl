@@ -520,10 +520,12 @@ proc buffer_gate {net gate worst} {
   set name eco_gate_buffer_[incr ::clock_gate_buffers]
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
-  [[ord::get_db_block] findNet ${name}_net] setSigType CLOCK
-  set_load [format %.5f $wire] [get_nets ${name}_net]
-  utl::info FLW 138 [format "clock net %s reached %.3f ns at slow, gate %s has no sg13g2_buf_16 load to shed: %s beside it takes its %d loads and %.1f fF of wire" \
-    [$net getName] $worst [$gate getName] $name [llength $loads] [expr {1e3 * $wire}]]
+  # With a single load the resizer names the new net itself
+  set new_net [get_nets -of_objects [lindex $loads 0]]
+  [sta::sta_to_db_net $new_net] setSigType CLOCK
+  set_load [format %.5f $wire] $new_net
+  utl::info FLW 138 [format "clock net %s reached %.3f ns at slow, gate %s has no sg13g2_buf_16 load to shed: %s beside it takes its %d loads and %.1f fF of wire on net %s" \
+    [$net getName] $worst [$gate getName] $name [llength $loads] [expr {1e3 * $wire}] [get_full_name $new_net]]
 }
 
 proc repair_clock_slew {stage} {
