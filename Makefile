@@ -551,7 +551,8 @@ check-jump-pairs-cases:
 
 # Random lists of at most 8 executed steps with a JUMP, outside the sign-off
 # and CI. The probe must find slow lists when the line read waits for a free
-# buffer, as in release 1.5.
+# buffer, as in release 1.5, and a slow mix when a job end waits in the cycle
+# in which the dispatch takes the last command, as in release 1.5.
 JUMP_PROBE := build/jump_probe
 
 .PHONY: probe-jump-pairs probe-jump-pairs-cases
@@ -574,6 +575,19 @@ probe-jump-pairs-cases: check-jump-pairs-cases
 	@grep -q "^SLOW " $(JUMP_PROBE)/read_waits.txt
 	@! grep -q "^FAIL " $(JUMP_PROBE)/read_waits.txt
 	@echo "probe-jump-pairs-cases: the probe found slow lists with the line read waiting for a free buffer, as it must"
+	@mkdir -p $(JUMP_PROBE)/command_waits
+	sed "s/^\( *assign cmd_busy *= \)cmd_valid \&\& !cmd_ready;$$/\1cmd_valid;/" rtl/jrp_interp.sv \
+	  > $(JUMP_PROBE)/command_waits/jrp_interp.sv
+	@test $$(diff rtl/jrp_interp.sv $(JUMP_PROBE)/command_waits/jrp_interp.sv | grep -c "^>") -eq 1
+	$(VERILATOR_BENCH) --Mdir $(JUMP_PROBE)/command_waits/obj -o bench $(RTL_SIM_MODELS) \
+	  $(filter-out rtl/jrp_interp.sv,$(BENCH_SOURCES)) $(JUMP_PROBE)/command_waits/jrp_interp.sv \
+	  > $(JUMP_PROBE)/command_waits/build.log 2>&1 || { tail -20 $(JUMP_PROBE)/command_waits/build.log; exit 1; }
+	@! $(PYTHON) -B scripts/jump_pair_probe.py --bench $(JUMP_PROBE)/command_waits/obj/bench \
+	  --out $(JUMP_PROBE)/command_waits/sets > $(JUMP_PROBE)/command_waits.txt
+	@cat $(JUMP_PROBE)/command_waits.txt
+	@grep -q "^SLOW " $(JUMP_PROBE)/command_waits.txt
+	@! grep -q "^FAIL " $(JUMP_PROBE)/command_waits.txt
+	@echo "probe-jump-pairs-cases: the probe found a slow mix with a job end waiting while the dispatch takes the last command, as it must"
 
 # The model must write the committed vectors of the case, byte for byte.
 # compare_vectors works in $(VECTORS), which is a folder of this check's own.

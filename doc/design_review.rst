@@ -1068,8 +1068,8 @@ Release 1.6 review findings
 ===========================
 
 Release 1.6 keeps the 160 MHz grade, outline and pins of release 1.5 and
-mends the fault found after release 1.5 (79) and one found in its release
-run (80), given in the following table.
+mends two faults found after release 1.5 (79 and 81) and one found in its
+release run (80), given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1116,3 +1116,27 @@ run (80), given in the following table.
        stand halfway was legalized beside the loads (Specification,
        Section Clock tree of the 160 MHz grade). The RTL is unchanged.
      - Setup in the sign-off; the ECO stage's log (FLW 135)
+   * - 81
+     - The interpreter stalled a KEY_LOAD whenever its key request register
+       was full, also in the cycle in which the key store took the
+       request, and ended a job only while its command register was empty,
+       also in the cycle in which the dispatch took the command, so
+       neither register could be loaded in the cycle in which it emptied.
+       Two jobs whose KEY_LOADs met in consecutive cycles, one with its
+       KEY_LOAD and END in its last cycle and the next with its KEY_LOAD in
+       its first, ran at 4.5 cycles a job in turn, and one random mix of
+       lists in turn ran at 4.016 cycles a job on the command register.
+     - Serious
+     - A KEY_LOAD waits only while the register holds a request and
+       ``key_req_ready`` is low, and a job ends only while ``cmd_valid`` is
+       low or ``cmd_ready`` high (Specification, Sections Key store,
+       Throughput). Both ready signals come from registers of the key store
+       and the dispatch. The dispatch's table entry request already takes
+       a new request in the cycle in which the last one is answered. The
+       key store's output register, which holds off a new request while
+       it holds a key, and the dispatch's pack register were left as they
+       are: with both mends every segment of ``make check-jump-pairs`` and
+       ``make probe-jump-pairs`` gives 4.000 cycles a job.
+     - ``make check-jump-pairs`` (segment 12), ``make
+       check-jump-pairs-cases``, ``make probe-jump-pairs-cases``, ``make
+       check-power-equivalence``

@@ -57,7 +57,9 @@ from.
        fails on the rate of lists with JUMPs
    * - 1.6
      - Beats 0 and 1 of a hit read ahead at the queue head (the JUMP
-       rate); ECO stage moves late launch registers ahead of their pads
+       rate); the key request and command registers reloaded as they
+       empty; ECO stage moves late launch registers ahead of their pads
+       and buffers weak clock gates
      - Run of 32c7f2b from the ECO stage on the routed database of
        c899de0
      - SIGNOFF FAIL, 27 passed (``slack`` -0.031 ns, ``electrical``,
@@ -65,7 +67,7 @@ from.
 
 Release 1.0 was built from 1318d68. Releases 1.1 and 1.2 are built
 together from 1f00de2, release 1.3 from 6dee4f5, release 1.4 from 3604f3f,
-release 1.5 from 0f3e5e2 and release 1.6 from main (776fe2d or
+release 1.5 from 0f3e5e2 and release 1.6 from main (abf73dd or
 later), each by ``make signoff
 THREADS=8`` in a clean checkout with an empty build folder. A run that
 compares the lock must be in a checkout beside the project folder.
@@ -893,6 +895,19 @@ target of release 1.5, and mends the rate of command lists with JUMPs
   (Cassowary-JRP Specification, Sections Line fill and read stage and
   Throughput). The interpreter takes beat 0 only with ``line_ready``. The
   hit latency stays 9 cycles.
+* A KEY_LOAD waits only while the interpreter's key request register holds
+  a request that the key store does not take in that cycle, so the
+  register is loaded again in the cycle in which its request leaves. Two
+  jobs whose KEY_LOADs meet in consecutive cycles, one in a job's last
+  cycle and one in the next job's first, ran at 4.5 cycles a job in turn
+  and now run at 4.0 (Cassowary-JRP Specification, Section Key store;
+  Cassowary-JRP Design Review Record, finding 81). A job likewise ends
+  only while the command register is empty or its command leaves in that
+  cycle; one random mix of lists in turn ran at 4.016 cycles a job with
+  the old job end and now runs at 4.0 (Cassowary-JRP
+  Specification, Section Throughput).
+* The ECO stage gives a clock gate whose net is over its ceiling, with no
+  ``sg13g2_buf_16`` load to shed, an ``sg13g2_buf_4`` beside it.
 * The ECO stage moves the launch register of a short endpoint's worst
   path ahead of the arrival pads of its own clock chain while the paths
   into it keep the setup margin and the functional paths it launches keep
@@ -917,6 +932,10 @@ is 58.831 mW and its hold slack +0.040 ns. The ECO stage of 776fe2d kept a
 second pass on the same routed database (setup +0.033 ns, hold +0.042 ns),
 and that run was stopped in the finish stage. Release 1.6 is not signed
 off (run record Release 1.6 runs).
+
+The key request and command register mends changed the RTL after that run
+(b816e25 and abf73dd), so no complete layout of the present RTL exists yet.
+A clean run of abf73dd began on 1 January 2027 at 14:46 UTC.
 
 Release 1.5
 ===========
@@ -1035,19 +1054,21 @@ Release 1.6
 -----------
 
 * Two gated ``core_clk`` nets are over 160 ps at slow on the final layout
-  (0.176 and 0.167 ns on the run of 32c7f2b): the net of the west copy of ingress entry 3's gate,
-  whose first buffer stands 80 um from the gate, which the clock tree
-  stage left and the ECO stage cannot mend, since that buffer is an
-  ``sg13g2_buf_8`` already, and the net of an interpreter beat gate, whose
-  first buffer the ECO stage took up to ``sg13g2_buf_16`` to mend its own
-  net. ``make check-clock-tree`` fails on them, so ``make signoff`` ends
-  with a failure.
-* One random mix of lists in turn of ``make probe-jump-pairs`` runs at
-  4.016 cycles per job: while the interpreter catches up with the
-  descriptors, the header loses a cycle each time the lines move a cycle
-  further ahead (Cassowary-JRP Specification, Section Throughput). Every
-  list on its own and every segment of ``make check-jump-pairs`` hold
-  4.000.
+  of the run of 32c7f2b (0.176 and 0.167 ns): the net of the west copy of
+  ingress entry 3's gate, whose first buffer stands 80 um from the gate,
+  which the clock tree stage left and that run's ECO stage could not
+  mend, since that buffer is an ``sg13g2_buf_8`` already, and the net of
+  an interpreter beat gate, whose first buffer the ECO stage took up to
+  ``sg13g2_buf_16`` to mend its own net while the gate's net stayed under
+  the ceiling by the stage's own timing. ``make check-clock-tree`` fails
+  on them, so ``make signoff`` ends with a failure. The ECO stage now
+  buffers a gate with no ``sg13g2_buf_16`` load to shed (abf73dd and
+  5013e2a), which on the routed layout of 776fe2d left no clock net over
+  the ceiling by its own timing; no final layout with it has been measured.
+* ``make check-jump-pairs`` has no segment that fails when a job end waits
+  in the cycle in which the dispatch takes the last command. ``make
+  probe-jump-pairs-cases``, outside the sign-off and CI, shows the probe
+  finding a mix of lists in turn at 4.016 cycles per job then.
 * The ECO stage moves launch registers ahead of their arrival pads, which
   is useful skew: the ``core_clk`` registers spread over 0.611 ns
   at slow with the moved registers. The scan inputs that a moved register

@@ -283,6 +283,15 @@ bits [255:128] into macros 2 and 3. The key is read after the fill. A read
 error leaves the slot invalid and returns the key with ``key_error``, which
 stops the job with KEY_ERROR.
 
+The interpreter holds one key request at a time in its request register,
+which the key store takes while it has no read in progress or its last key
+has left its output register (``key_req_ready``). A KEY_LOAD waits only
+while the register holds a request that the key store does not take in that
+cycle, so the register is loaded again in the cycle in which its request
+leaves. The KEY_LOADs of two jobs that meet in consecutive cycles, one in
+the last cycle of a job and one in the first cycle of the next, therefore
+cost no cycle.
+
 Two jobs can name one key slot with different key addresses. The requests are
 served in order, and a request is not taken until the previous key has been
 read from the macros, so the older job always reads its own key before the
@@ -432,11 +441,18 @@ job or while the interpreter waits for descriptors, can take a fifth cycle,
 and the lines behind it then land a cycle further ahead of their jobs, up
 to the four cycles that the read ahead gives. Every list of at most 8
 executed steps therefore holds one job every 4 cycles (``make
-check-jump-pairs``: 4.000 cycles a job on each of its ten lists and on the
-ten lists in turn). A mix of lists in which the interpreter catches up with
-the descriptors loses a cycle at the header each time the lines then move a
-cycle further ahead, a few cycles in all, which a measured window can show
-(``make probe-jump-pairs``: one of 36 random mixes at 4.016 cycles a job).
+check-jump-pairs``: 4.000 cycles a job on each of its ten lists, on the ten
+lists in turn, and on two lists in turn whose KEY_LOADs meet in consecutive
+cycles, Section `Key store`_). A mix of lists can lose a few cycles in all
+while its lines move ahead (``make probe-jump-pairs``: 4.000 cycles a job on
+each of 36 random mixes of 11 lists in turn).
+
+The interpreter's command register holds the command of the last job until
+the dispatch takes it with ``cmd_ready``. A job ends only while the register
+is empty or its command leaves in that cycle, so the register is loaded
+again in the cycle in which it empties and no job waits a cycle for the
+command ahead of it to leave. The key request register is loaded again in
+the same way (Section `Key store`_).
 
 The rate holds while the engine latency stays under 256 cycles at
 ``WINDOW_DEPTH`` 64 and the table read round trip stays within the bound of

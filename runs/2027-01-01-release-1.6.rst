@@ -42,6 +42,10 @@ run, listed in the following table with the commits it was brought to.
        the routed one, from 04:40 UTC, with the weak drivers' split
        buffers beside their drivers (below)
 
+The RTL then changed again (Section `Key request and command register`_),
+and the layout of the present RTL comes from the clean run of abf73dd
+(last section).
+
 Route stage
 ===========
 
@@ -291,32 +295,81 @@ no violation 3,843 s into the pass. Extracted again, the pass gave
 +0.042 ns at fast, 2 pins near their capacitance limit and a spread of
 0.299 ns, and was kept (FLW 104), 6,335 s after the stage began: the same
 figures as the first pass of 776fe2d on the earlier machine. The second
-pass began at 12:08 UTC.
+pass began at 12:08 UTC, and its detailed route ended with no violation
+3,643 s into the pass. The run was stopped with the machine at about
+13:16 UTC, while the second pass extracted its result, so no figure of the
+second pass and no sign-off of 776fe2d were made. Its build folder,
+which survived on the next machine, holds its databases up to the first
+pass (``eco_first.odb``).
 
-Clock gate buffers (branch clock-gate-buffer)
-=============================================
+Clock gate buffers
+==================
 
-Commit 72333cd, on the branch ``clock-gate-buffer`` and not on main, gives
-a clock gate whose net is over the ceiling, with no ``sg13g2_buf_16`` load
-to shed, an ``sg13g2_buf_4`` beside it that takes over its loads and wire
-(FLW 138). A script that loaded the clean run's clock tree database,
-estimated its parasitics from the placement and buffered the gates of
-ingress entry 3's west copy and of interpreter buffer 1's beat 0 took their
-nets from 0.147 and 0.086 ns to 0.049 ns, with the buffer 3.8 um from the
-gate and the new net marked as a clock net. ``make signoff THREADS=8`` at
-72333cd, at the lowest scheduling priority beside the clean run, on a copy
-of that run's build folder up to the routed database, began its ECO stage
-at 10:23 UTC. Its first pass buffered the gates of ingress entries 3 and 7
-(FLW 138, "2 gates buffered") and read neither net over the ceiling again.
+Commit 72333cd, on a branch that was never on main, gave a clock gate
+whose net is over the ceiling, with no ``sg13g2_buf_16`` load to shed, an
+``sg13g2_buf_4`` beside it that takes over its loads and wire (FLW 138). A
+script that loaded the clean run's clock tree database, estimated its
+parasitics from the placement and buffered the gates of ingress entry 3's
+west copy and of interpreter buffer 1's beat 0 took their nets from 0.147
+and 0.086 ns to 0.049 ns, with the buffer 3.8 um from the gate and the new
+net marked as a clock net. ``make signoff THREADS=8`` at 72333cd, at the
+lowest scheduling priority beside the clean run, on a copy of that run's
+build folder up to the routed database, began its ECO stage at 10:23 UTC.
+Its first pass buffered the gates of ingress entries 3 and 7 (FLW 138,
+"2 gates buffered") and read neither net over the ceiling again.
 Extracted again, the pass gave -0.030 ns at slow in functional mode (4
 endpoints, TNS -0.070 ns), hold +0.043 ns at fast, no pin near its
 capacitance limit and a spread of 0.307 ns, and was kept (FLW 104), 7,373 s
 after the stage began; the clean run's first pass gave -0.024 ns on 8
-endpoints. The ECO stage's figures do not include the clock-path slew, so
-whether the two nets are within 160 ps on the extracted layout is not known
-until ``make check-clock-tree`` runs on the final database.
-Its log gives the new nets 0.0 fF of wire, but that figure is a unit
-slip in the message alone: the stage reads the wire in pF (0.0181 and
-0.0150 pF, as a script that repeated the stage's first steps up to the
-clock repair printed) and gives the new net that load, while the message
-prints the pF figure as fF.
+endpoints. Its second pass stopped at its start with an error of the
+branch's own script (``invalid command name "rt_step"``, eco.tcl line
+1438) after the branch's last commit, 5c61497, had changed the message of
+FLW 138 in the run's clone. The branch was not kept when the machine was
+replaced.
+
+The stage was written again on main (abf73dd). Its first version asked
+for the new net by the name that it gave ``insert_buffer``, which names
+the net itself when it moves a single load (RSZ-0069), and the first pass
+on a copy of the clean run's build folder of 776fe2d stopped on it
+(``invalid command name "NULL"``). The stage now takes the new net from
+the load pin (5013e2a). Rerun on the same copy with 6 threads, its first
+pass buffered the west copies of ingress entries 3 and 7 (0.176 and
+0.158 ns at slow, with 18.1 and 15.0 fF of extracted wire moved to the new
+nets) and left no clock net over the ceiling (no FLW 123).
+
+Key request and command register
+================================
+
+Two further faults of the rate were mended on main after the runs above,
+both in the interpreter's request registers (Cassowary-JRP Design Review
+Record, finding 81). A KEY_LOAD waited whenever the key request register
+was full, also in the cycle in which the key store took its request, so
+two jobs whose KEY_LOADs met in consecutive cycles (lists P and Q of the
+JUMP-pair case, segment 12) ran at 4.492 cycles per job in turn. The stall
+now uses ``key_busy = key_req_valid && !key_req_ready`` (b816e25), and
+segment 12 gives 4.000. With that mend alone, ``make probe-jump-pairs``
+still gave one of its 468 segments over 4.0: set 35's eleven lists in turn
+at 4.016 cycles per job. A job ended only while ``cmd_valid`` was low,
+also in the cycle in which the dispatch took the waiting command; with the
+job end waiting on ``cmd_busy = cmd_valid && !cmd_ready`` instead, the
+probe gave 4.000 on all 468 segments, and ``make check-jump-pairs`` 4.000
+on all twelve (abf73dd). ``make probe-jump-pairs-cases`` now shows the
+probe finding set 35 at 4.016 with the old job end, restored by a one-line
+edit.
+
+No segment of ``make check-jump-pairs`` fails with the old job end. A
+search for a small list set that does was tried and found none: each of
+the ten runs of set 35 with one of its eleven lists left out that ran
+gave 4.000 in turn (the eleventh failed in the bench because the search
+script wrote two sets' vectors at once), and 40 random sets of 2 to 4
+lists in turn gave 4.000 on every segment with the old job end.
+
+Clean run of abf73dd
+====================
+
+``make signoff THREADS=8`` at abf73dd in a clean clone beside the project
+folder with an empty build folder began on 1 January 2027 at 14:46 UTC. A
+run of b816e25 begun at 14:23 UTC was stopped in its placement stage to
+take in the command register mend. Synthesis counted 47,874 cells (b816e25:
+47,763; 8d7ac95: 47,863). The clone was brought to 5013e2a, whose only
+change is ``flow/eco.tcl``, before the run reached its ECO stage.

@@ -478,10 +478,28 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - not reached
    * - 2027-01-01-release-1.6 (clean run of 776fe2d)
      - 776fe2d, clean clone beside the project folder with an empty build folder, ``make signoff THREADS=8``, from 05:56 UTC
-     - routed at 10:21 UTC (route stage 12,728 s); ECO first pass kept at -0.024 ns (8 endpoints), second pass running when this row was written
+     - routed at 10:21 UTC (route stage 12,728 s); ECO first pass kept at -0.024 ns (8 endpoints); stopped with the machine in the second pass's extraction, no sign-off
      - -0.158 ns routed and extracted (slow)
      - -0.565 ns
      - -0.013 ns fast, routed (before the ECO stage's hold repair)
      - not reached
      - 0 router violations after three antenna rounds
      - 54.3% of the frozen core, 2,825 hold buffers (1.54%)
+   * - 2027-01-01-release-1.6 (clock gate buffers)
+     - 72333cd (a branch not on main), and 5013e2a; each on a copy of the build folder of the clean run of 776fe2d up to the routed database, ECO stage
+     - ECO first pass kept at -0.030 ns (4 endpoints) at 72333cd, whose second pass stopped on its own script; at 5013e2a the first pass buffered both gates over the ceiling
+     - -0.030 ns after the first pass (72333cd)
+     - -0.070 ns
+     - +0.043 ns fast
+     - not reached
+     - not reached
+     - 2 gates buffered
+   * - 2027-01-01-release-1.6 (clean run of abf73dd)
+     - abf73dd, clean clone beside the project folder with an empty build folder, ``make signoff THREADS=8``, from 14:46 UTC, brought to 5013e2a before the ECO stage
+     - running when this row was written
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 47,874 cells synthesized

@@ -19,33 +19,40 @@ them. The clock distribution of the same layout, drawn by `scripts/clock_image.p
 
 ## Status
 
-Release 1.6 (main from 8d7ac95) is **not signed off yet**. Its RTL mends the rate of command lists with
-JUMPs, and `make check-jump-pairs` gives 4.000 cycles per job on all eleven segments. Release 1.5 stays
+Release 1.6 (main from 8d7ac95, with its present RTL from abf73dd) is **not signed off yet**. Its RTL
+mends the rate of command lists on cache and key hits in three places: a JUMP first in a pair runs with
+its target while the job's line is landing (8d7ac95), a KEY_LOAD no longer waits in the cycle in which
+the key store takes the last key request (b816e25), and a job no longer waits to end in the cycle in
+which the dispatch takes the last command (abf73dd). `make check-jump-pairs` gives 4.000 cycles per job
+on all twelve segments, and `make probe-jump-pairs` 4.000 on all 468 random segments. Release 1.5 stays
 the signed-off release of the 160 MHz grade (below).
 
-Release 1.6's last complete release run is that of **32c7f2b** (run record Release 1.6 runs): `make
-signoff THREADS=8` in the clone of c899de0's run beside the project folder, which redid the ECO stage
-and every stage after it on c899de0's routed database, 1 January 2027 (build 7,033 s). Its sign-off gave
-**SIGNOFF FAIL** with 27 checks passed: setup -0.031 ns at slow on 5 endpoints, one split buffer's
-output at 305.3 fF against 300 fF, and the views not committed. The ECO stage was mended (776fe2d),
-and its run on the same routed database kept its second pass (setup +0.033 ns, hold +0.042 ns, one pin
-within 3% of its capacitance limit) but was stopped in the finish stage when the machine was replaced.
-A clean run of 776fe2d (`make signoff THREADS=8` in a clean clone beside the project folder with an empty
-build folder) began on 1 January 2027 at 05:56 UTC on a new machine of the same kind. Its routed layout
-has the same stage figures as c899de0's (routed and extracted -0.158 ns at slow), its route stage took
-12,728 s against 7,629 s on the earlier machine, and its ECO stage began at 10:22 UTC. The stage's first pass gave -0.024 ns at slow on 8
-endpoints and was kept, as on the earlier machine, and its second pass began at 12:08 UTC; the run had
-not ended when this README was last changed. The figures below come from the run of 32c7f2b.
+No layout of the present RTL has been completed. A clean run of abf73dd (`make signoff THREADS=8` in a
+clean clone beside the project folder with an empty build folder) began on 1 January 2027 at 14:46 UTC
+on a machine on which the build of release 1.6 takes about 8 h (run record Release 1.6 runs); it had
+not ended when this README was last changed.
 
-Open items of release 1.6:
+Release 1.6's last complete release run is that of **32c7f2b**, on the RTL of 8d7ac95 (before the two
+reload mends): `make signoff THREADS=8` in the clone of c899de0's run beside the project folder, which
+redid the ECO stage and every stage after it on c899de0's routed database, 1 January 2027 (build
+7,033 s). Its sign-off gave **SIGNOFF FAIL** with 27 checks passed: setup -0.031 ns at slow on 5
+endpoints, one split buffer's output at 305.3 fF against 300 fF, and the views not committed. The ECO
+stage was mended (776fe2d). A clean run of 776fe2d, on the same RTL, routed the same layout as c899de0's
+run (routed and extracted -0.158 ns at slow), kept its first ECO pass at -0.024 ns at slow on 8
+endpoints, and was stopped with the machine in its second pass, whose detailed route had ended with no
+violation. The figures below come from the run of 32c7f2b, except those of the rate, which come from the
+RTL of abf73dd.
 
-- Setup (-0.031 ns) and one capacitance (305.3 fF) on the last complete release run; a clean run of
-  776fe2d is needed (Section Building the releases).
+Open items of release 1.6, each also a row of the pending list (`signoff/pending`) with its figure:
+
+- The layout of the present RTL: setup (-0.031 ns) and one capacitance (305.3 fF) on the last complete
+  release run, and the views, which stay release 1.5's until release 1.6's release run gives its own.
 - The clock-path slew: two gated `core_clk` nets at 0.176 and 0.167 ns at slow against 160 ps, on which
   `make signoff` fails through `make check-clock-tree` (Section Known weaknesses).
 - The `cfg_clk` register spread (0.665 ns at slow) is over the aim of about 0.3 ns; no check judges it,
   and the `cfg_clk` paths meet setup and hold.
-- The cell count: 47,863 synthesized against the plan's 31,000 (Release Notes, Section Cell count).
+- The cell count: 47,874 synthesized at abf73dd against the plan's 31,000 (Release Notes, Section Cell
+  count).
 
 The following table gives release 1.6's targets as the run of 32c7f2b measured them.
 
@@ -54,7 +61,7 @@ The following table gives release 1.6's targets as the run of 32c7f2b measured t
 | Sustained rate on hits | at most 4.0 cycles per job | 4.000 (40.0 jobs per us at 160 MHz) | met |
 | Hit latency | at most 11 cycles | 9 | met |
 | Rate at engine latency 255, window 64 | 4.0 cycles per job | 4.000 | met |
-| Rate of command lists with JUMPs (`make check-jump-pairs`) | at most 4.0 cycles per job | 4.000 on all eleven segments (ten lists and the lists in turn); `make probe-jump-pairs`: 431 of 432 random segments at 4.000, one mix in turn at 4.016 | met on the check; one random mix over (Section Release 1.6) |
+| Rate of command lists of at most 8 executed steps (`make check-jump-pairs`, RTL of abf73dd) | at most 4.0 cycles per job | 4.000 on all twelve segments (ten lists with JUMPs or none, the ten in turn, and two lists in turn whose KEY_LOADs meet); `make probe-jump-pairs`: 4.000 on all 468 random segments | met |
 | Power, typical, workload (`power_mw`, SRAM accesses counted) | at most 60 mW | 58.831 mW | met |
 | Setup, every mode and corner, extracted, 5% OCV | 0 ns | -0.031 ns (5 endpoints) | **open** |
 | Hold, every mode and corner | 0 ns | +0.040 ns | met |
@@ -76,7 +83,7 @@ The following table gives release 1.6's targets as the run of 32c7f2b measured t
 | Scan shift through every chain | no lost or extra bit | 9 passed, 0 failed | met |
 | Four-state reset | no unknown control output | 21 passed, 0 failed | met |
 | Resets from a random start state | every scenario passes | 24 passed, 0 failed | met |
-| Synthesized cells | about 31,000 planned | 47,863 | open |
+| Synthesized cells | about 31,000 planned | 47,874 (synthesis of abf73dd in its clean run) | open |
 
 Release 1.5, built from 0f3e5e2 to 25b2a08, is **signed off**: SIGNOFF PASS with 31 checks under
 `--release` at e6aa7c5 on its release run (Section Release 1.5). Release 1.4 is built from 3604f3f
@@ -90,18 +97,27 @@ Release 1.6 keeps the 160 MHz grade, the outline, the pins and every target of r
 the rate of command lists with JUMPs (Design Review Record, finding 79). While a hit waits at the queue
 head for a free line buffer, the cache reads its first two beats ahead and holds them, so at the full rate
 its line lands before its first cycle and every JUMP first in a pair runs with its target (Cassowary-JRP
-Specification, Sections Line fill and read stage, Throughput). `make check-jump-pairs` gives 4.000
-cycles per job on all eleven segments; release 1.5 gave 4.397 to 5.000 on seven of them. The hit latency
-stays 9 cycles, and the long table read case runs at 6.273 cycles per job (release 1.5: 6.288). The
-change adds 155 synthesized cells (47,863).
+Specification, Sections Line fill and read stage, Throughput). Release 1.5 gave 4.397 to 5.000 cycles per
+job on seven of the first eleven segments of `make check-jump-pairs`. The hit latency stays 9 cycles,
+and the long table read case runs at 6.273 cycles per job (release 1.5: 6.288). The change adds 155
+synthesized cells (47,863 at 8d7ac95).
 
-Three mends were built and laid out (run record Line landing and the JUMP pairs):
+The interpreter's key request register and command register are each loaded again in the cycle in which
+their request leaves (Design Review Record, finding 81): a KEY_LOAD waits only while `key_req_valid` is
+high and `key_req_ready` low (b816e25), and a job ends only while `cmd_valid` is low or `cmd_ready` high
+(abf73dd). Two lists whose KEY_LOADs meet in consecutive cycles, one in a job's last cycle and one in
+the next job's first, ran at 4.492 cycles per job in turn (segment 12 of `make check-jump-pairs`) and
+now run at 4.000, and the mix of lists in turn that `make probe-jump-pairs` found at 4.016 with the
+command register waiting now runs at 4.000 (Cassowary-JRP Specification, Sections Key store,
+Throughput). Both ready signals come from registers of the key store and the dispatch.
 
-| Mend | Rate (`make check-jump-pairs`) | Outcome |
+Three mends of the JUMP rate were built and laid out (run record Line landing and the JUMP pairs):
+
+| Mend | Rate (`make check-jump-pairs`, its first eleven segments) | Outcome |
 |---|---|---|
 | A third line buffer in the interpreter (cdf0be9) | 4.000 on all eleven segments | withdrawn: the netlist fills 55.9% of the frozen core, outside 51.5% to 54.5%, and the floorplan stage stops (FLW 23) |
 | The cache reads a hit's line ahead of a free buffer (5ffdeb8) | 4.000 on all eleven segments | withdrawn: the hit leaves the queue, so the testbench's backpressure case, which is locked and needs the hit to wait in the queue, fails |
-| Beats 0 and 1 read ahead while the hit waits at the queue head (8d7ac95) | 4.000 on all eleven segments; `make probe-jump-pairs`: 1 of 432 random segments at 4.016 | release 1.6 |
+| Beats 0 and 1 read ahead while the hit waits at the queue head (8d7ac95) | 4.000 on all eleven segments; `make probe-jump-pairs`: 1 of 432 random segments at 4.016, which the command register mend removed | release 1.6 |
 
 The route stage's last repair round keeps buffer removal off (1ea352c), since the incremental router
 stopped that round with GRT-0229 on the netlist of ea24592. On the routed layout of release 1.6 the
@@ -223,7 +239,7 @@ beside the project folder; release 1.3 is judged by its own committed limits, in
 | 1.3 | 140 MHz | 6dee4f5 | Release 1.3 in `build/jrp/`, in a checkout not beside the project folder |
 | 1.4 | 160 MHz | 3604f3f | Release 1.4 in `build/jrp/`, beside the project folder |
 | 1.5 | 160 MHz | 0f3e5e2 (main from 8bdf42c to 25b2a08 has the same RTL, constraints and flow) | Release 1.5 in `build/jrp/`, beside the project folder (11,268 s at 0f3e5e2) |
-| 1.6 | 160 MHz | 776fe2d or later on main | Release 1.6 in `build/jrp/`, beside the project folder (no complete clean run yet; Section Status) |
+| 1.6 | 160 MHz | abf73dd or later on main | Release 1.6 in `build/jrp/`, beside the project folder (no complete clean run yet; Section Status) |
 
 The repeat run of 28 December 2026 built releases 1.1 and 1.2 from 1f00de2 in 3 h 34 min and rebuilt
 every database and view of both releases bit for bit. Release 1.3's rebuild of 29 December 2026 took
@@ -253,8 +269,8 @@ Verilog, Python 3 with NumPy (for `scripts/fit_layer_rc.py`), KLayout and, for `
 | `make accept-top check-accept-cases` | The top level takes the committed abstract and timing views (in CI), and fails on two bad abstracts, on chip straps that break TM2.bR and on views with nominal clock-to-output |
 | `make check-reset-random check-reset-random-cases` | Resets from a random start state at the minimum length (in CI), and the same runs failing on a lost reset |
 | `make check-directed check-directed-cases` | The directed cases `errors`, `enable_held`, `reset_window` and `credit_wrap` at seeds 1 and 3 on the RTL (in CI), and `+test=credits` failing on release 1.1's wrapping counter, which a one-line edit restores |
-| `make check-jump-pairs check-jump-pairs-cases check-jump-pairs-vectors` | The rate of ten command lists with JUMPs or none on cache and key hits, each on its own and all in turn, failing over 4.0 cycles per job (in `make signoff`; it passes on release 1.6 and fails on release 1.5); the check failing on an interpreter whose JUMP runs alone, and the case's vectors equal to the model's (both in CI) |
-| `make probe-jump-pairs` | 396 random command lists of at most 8 executed steps with a JUMP, 11 to a segment and then in turn, failing on any segment over 4.0 cycles per job (outside the sign-off and CI, about 5 min; it fails on release 1.5, and on one mix in turn of release 1.6) |
+| `make check-jump-pairs check-jump-pairs-cases check-jump-pairs-vectors` | The rate of ten command lists with JUMPs or none on cache and key hits, each on its own and all in turn, and of two lists in turn whose KEY_LOADs meet, failing over 4.0 cycles per job (in `make signoff`; it passes on release 1.6 and fails on release 1.5); the check failing on an interpreter whose JUMP runs alone, on a line read that waits for a free buffer and on a KEY_LOAD that waits while the key store takes the last request, and the case's vectors equal to the model's (both in CI) |
+| `make probe-jump-pairs probe-jump-pairs-cases` | 396 random command lists of at most 8 executed steps with a JUMP, 11 to a segment and then in turn, and the two KEY_LOAD lists in turn, failing on any segment over 4.0 cycles per job (outside the sign-off and CI, about 5 min; it fails on release 1.5 and passes on release 1.6); the probe finding slow lists with a line read that waits for a free buffer and a slow mix with a job end that waits while the dispatch takes the last command |
 | `make check-scan-enable check-scan-enable-cases` | `scan_en` against its 20 ns bound on the final layout, slow and fast, in shift mode with the case analysis lifted (in `make signoff`); the check failing on a 1 ns bound and on missing parasitics |
 | `make check-vectors check-vectors-cases` | The model's self-test, and its vectors equal to the committed ones byte for byte; the comparison failing on a changed and on a missing vector file (in CI) |
 | `make check-credit-proof` | Proof that the credit counters equal a counter written from the specification's rules in every reachable state, and that release 1.1's counter and one that adds a pulse to a load differ from it (in CI, about 15 s) |
@@ -284,26 +300,23 @@ committed files.
 | doc/release_notes.rst | Releases 1.0 to 1.6 with their runs and figures, and the known weaknesses in full |
 | runs/ | Run table and records |
 | runs/signoff.csv | Main figures of the last whole sign-off of each level, written by `signoff run --record`: `jrp` from release 1.5's release run (ECO stage and later at 0f3e5e2), `jrp_credit_eco` from release 1.2's release run of 7c73e4a |
-| tb/pending | Items not met yet (none at present, so the file is absent) |
+| signoff/pending | Items not met yet, a row each with its figure (Section Status) |
 
 ## Known weaknesses
 
 Each is given in full in the Cassowary-JRP Release Notes, Section Known weaknesses.
 
-- Release 1.6's clock tree has two gated nets over 160 ps at slow on the final layout of 32c7f2b (0.176 ns behind the
-  west copy of ingress entry 3's gate, whose first buffer stands 80 um away, and 0.167 ns behind an
-  interpreter beat gate whose first buffer the ECO stage took up to `sg13g2_buf_16`). The clock tree stage
-  left the first; the ECO stage cannot mend a gate's net whose load is already an `sg13g2_buf_8`.
-  `make signoff` fails on it through `make check-clock-tree`.
-  Branch `clock-gate-buffer` (72333cd) lets the ECO stage give such a gate an `sg13g2_buf_4` beside
-  it (FLW 138). On the clean run's routed layout of 776fe2d the two nets over the ceiling were those of
-  the west copies of ingress entries 3 and 7 (0.176 and 0.158 ns at slow), and the branch's ECO stage,
-  tried on a copy of that layout, buffered both gates, and its first pass was kept at -0.030 ns at slow on 4 endpoints (the clean
-  run's: -0.024 ns on 8). The trial had not reached the clock tree check when this README was last
-  changed, and the branch is not on main.
-- One random mix of lists in turn of `make probe-jump-pairs` runs at 4.016 cycles per job on release 1.6:
-  while the interpreter catches up with the descriptors, the header loses a cycle each time the lines move
-  a cycle further ahead.
+- Release 1.6's clock tree has two gated nets over 160 ps at slow on the final layout of 32c7f2b (0.176 ns
+  behind the west copy of ingress entry 3's gate, whose first buffer stands 80 um away, and 0.167 ns
+  behind an interpreter beat gate whose first buffer the ECO stage took up to `sg13g2_buf_16`).
+  `make signoff` fails on it through `make check-clock-tree`. The ECO stage now gives a gate whose net
+  is over its ceiling, with no `sg13g2_buf_16` load to shed, an `sg13g2_buf_4` beside it (abf73dd and
+  5013e2a, FLW 138); on the routed layout of 776fe2d its first pass buffered the two ingress gates over
+  the ceiling and left no clock net over it by its own timing. No final layout with the change has been
+  measured by `make check-clock-tree`, and the interpreter beat gate's net was under the ceiling by the
+  stage's own timing on the run of 32c7f2b.
+- `make check-jump-pairs` has no segment that fails with the command register mend undone; only `make
+  probe-jump-pairs-cases`, outside the sign-off and CI, shows the probe finding a slow mix then.
 - The ECO stage's launch moves are useful skew: release 1.6's `core_clk` registers spread over
   0.611 ns at slow with the moved launch registers on the run of 32c7f2b. A moved register's own inputs and its functional paths keep the ECO stage's margins,
   and the sign-off times every path as it is; the scan inputs that it feeds rely on the hold repair.
