@@ -563,30 +563,29 @@ probe-jump-pairs:
 	  > $(JUMP_PROBE)/rtl/build.log 2>&1 || { tail -20 $(JUMP_PROBE)/rtl/build.log; exit 1; }
 	$(PYTHON) -B scripts/jump_pair_probe.py --bench $(JUMP_PROBE)/rtl/obj/bench --out $(JUMP_PROBE)/rtl/sets
 
+# The probe on sources $(1), results in $(JUMP_PROBE)/$(2), must fail with a
+# slow segment and no failed set
+define probe_finds_slow
+$(VERILATOR_BENCH) --Mdir $(JUMP_PROBE)/$(2)/obj -o bench $(RTL_SIM_MODELS) $(1) \
+  > $(JUMP_PROBE)/$(2)/build.log 2>&1 || { tail -20 $(JUMP_PROBE)/$(2)/build.log; exit 1; }
+! $(PYTHON) -B scripts/jump_pair_probe.py --bench $(JUMP_PROBE)/$(2)/obj/bench \
+  --out $(JUMP_PROBE)/$(2)/sets > $(JUMP_PROBE)/$(2).txt
+cat $(JUMP_PROBE)/$(2).txt
+grep -q "^SLOW " $(JUMP_PROBE)/$(2).txt
+! grep -q "^FAIL " $(JUMP_PROBE)/$(2).txt
+endef
+
 probe-jump-pairs-cases: check-jump-pairs-cases
 	@mkdir -p $(JUMP_PROBE)/read_waits
-	$(VERILATOR_BENCH) --Mdir $(JUMP_PROBE)/read_waits/obj -o bench $(RTL_SIM_MODELS) \
-	  $(filter-out rtl/jrp_interp.sv rtl/jrp_desc_cache.sv,$(BENCH_SOURCES)) \
-	  $(JUMP_PAIRS)/read_waits/jrp_interp.sv $(JUMP_PAIRS)/read_waits/jrp_desc_cache.sv \
-	  > $(JUMP_PROBE)/read_waits/build.log 2>&1 || { tail -20 $(JUMP_PROBE)/read_waits/build.log; exit 1; }
-	@! $(PYTHON) -B scripts/jump_pair_probe.py --bench $(JUMP_PROBE)/read_waits/obj/bench \
-	  --out $(JUMP_PROBE)/read_waits/sets > $(JUMP_PROBE)/read_waits.txt
-	@cat $(JUMP_PROBE)/read_waits.txt
-	@grep -q "^SLOW " $(JUMP_PROBE)/read_waits.txt
-	@! grep -q "^FAIL " $(JUMP_PROBE)/read_waits.txt
+	$(call probe_finds_slow,$(filter-out rtl/jrp_interp.sv rtl/jrp_desc_cache.sv,$(BENCH_SOURCES)) \
+	  $(JUMP_PAIRS)/read_waits/jrp_interp.sv $(JUMP_PAIRS)/read_waits/jrp_desc_cache.sv,read_waits)
 	@echo "probe-jump-pairs-cases: the probe found slow lists with the line read waiting for a free buffer, as it must"
 	@mkdir -p $(JUMP_PROBE)/command_waits
 	sed "s/^\( *assign cmd_busy *= \)cmd_valid \&\& !cmd_ready;$$/\1cmd_valid;/" rtl/jrp_interp.sv \
 	  > $(JUMP_PROBE)/command_waits/jrp_interp.sv
 	@test $$(diff rtl/jrp_interp.sv $(JUMP_PROBE)/command_waits/jrp_interp.sv | grep -c "^>") -eq 1
-	$(VERILATOR_BENCH) --Mdir $(JUMP_PROBE)/command_waits/obj -o bench $(RTL_SIM_MODELS) \
-	  $(filter-out rtl/jrp_interp.sv,$(BENCH_SOURCES)) $(JUMP_PROBE)/command_waits/jrp_interp.sv \
-	  > $(JUMP_PROBE)/command_waits/build.log 2>&1 || { tail -20 $(JUMP_PROBE)/command_waits/build.log; exit 1; }
-	@! $(PYTHON) -B scripts/jump_pair_probe.py --bench $(JUMP_PROBE)/command_waits/obj/bench \
-	  --out $(JUMP_PROBE)/command_waits/sets > $(JUMP_PROBE)/command_waits.txt
-	@cat $(JUMP_PROBE)/command_waits.txt
-	@grep -q "^SLOW " $(JUMP_PROBE)/command_waits.txt
-	@! grep -q "^FAIL " $(JUMP_PROBE)/command_waits.txt
+	$(call probe_finds_slow,$(filter-out rtl/jrp_interp.sv,$(BENCH_SOURCES)) \
+	  $(JUMP_PROBE)/command_waits/jrp_interp.sv,command_waits)
 	@echo "probe-jump-pairs-cases: the probe found a slow mix with a job end waiting while the dispatch takes the last command, as it must"
 
 # The model must write the committed vectors of the case, byte for byte.
