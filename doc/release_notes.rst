@@ -1079,8 +1079,14 @@ Release 1.6
   model does not reach a read ahead behind a line-error beat at two jobs
   and leaves invalidation out, so the beats that an invalidation drops are
   tested by the bench only.
-* The ``cfg_clk`` register arrivals spread over 0.665 ns at slow.
-  The cause was not analysed, and no check judges the spread.
+* The ``cfg_clk`` register arrivals spread over 0.665 ns at slow on the
+  run of 32c7f2b. Timed on the layout of the clean run of 776fe2d after
+  its first ECO pass (extracted, slow), the 93 ``cfg_clk`` registers
+  arrive in two groups: 18 ungated ones (the reset synchronizer and the
+  port handshake of ``u_csr``) at 0.583 to 0.651 ns, and the 75 registers
+  behind the CSR's ``cfg_clk`` clock gates (``u_held_gate`` among them) at
+  1.201 to 1.248 ns. The clock tree stage pads neither group to the
+  other, as it does the ``core_clk`` subtrees. No check judges the spread.
 * The registers (13.3 mW) and combinational cells (10.6 mW) run
   over their lines of the power budget (12.0 and 10.0 mW), and the total
   is within 60 mW by 1.2 mW.

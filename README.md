@@ -49,7 +49,8 @@ Open items of release 1.6, each also a row of the pending list (`signoff/pending
   release run, and the views, which stay release 1.5's until release 1.6's release run gives its own.
 - The clock-path slew: two gated `core_clk` nets at 0.176 and 0.167 ns at slow against 160 ps, on which
   `make signoff` fails through `make check-clock-tree` (Section Known weaknesses).
-- The `cfg_clk` register spread (0.665 ns at slow) is over the aim of about 0.3 ns; no check judges it,
+- The `cfg_clk` register spread (0.665 ns at slow) is over the aim of about 0.3 ns: the CSR's `cfg_clk`
+  clock gates delay their 75 registers by about 0.6 ns against the 18 ungated ones. No check judges it,
   and the `cfg_clk` paths meet setup and hold.
 - The cell count: 47,874 synthesized at abf73dd against the plan's 31,000 (Release Notes, Section Cell
   count).
@@ -320,8 +321,10 @@ Each is given in full in the Cassowary-JRP Release Notes, Section Known weakness
 - The ECO stage's launch moves are useful skew: release 1.6's `core_clk` registers spread over
   0.611 ns at slow with the moved launch registers on the run of 32c7f2b. A moved register's own inputs and its functional paths keep the ECO stage's margins,
   and the sign-off times every path as it is; the scan inputs that it feeds rely on the hold repair.
-- Release 1.6's `cfg_clk` registers spread over 0.665 ns at slow (release 1.3: 0.109 ns); the cause was
-  not analysed. No check judges the spread.
+- Release 1.6's `cfg_clk` registers spread over 0.665 ns at slow (release 1.3: 0.109 ns). The 75 registers
+  behind the CSR's `cfg_clk` clock gates arrive about 0.6 ns after the 18 ungated ones (1.201 to 1.248 ns
+  against 0.583 to 0.651 ns, extracted at slow on the clean run of 776fe2d after its first ECO pass), and
+  the clock tree stage pads neither group to the other. No check judges the spread.
 - Release 1.6's power is within 60 mW by 1.2 mW. Its registers (13.3 mW) and combinational cells
   (10.6 mW) run over their budget lines, and the clock network (14.5 mW) is within its own.
 - The top-level acceptance of release 1.5's views passes with least margins of +0.0008 and +0.0015 ns.
