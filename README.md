@@ -28,9 +28,9 @@ on all twelve segments, and `make probe-jump-pairs` 4.000 on all 468 random segm
 the signed-off release of the 160 MHz grade (below).
 
 No layout of the present RTL has been completed. A clean run of abf73dd (`make signoff THREADS=8` in a
-clean clone beside the project folder with an empty build folder) began on 1 January 2027 at 14:46 UTC
-on a machine on which the build of release 1.6 takes about 8 h (run record Release 1.6 runs); it had
-not ended when this README was last changed.
+clean clone beside the project folder with an empty build folder) began on 1 January 2027 at 14:46 UTC,
+on the machine on which the clean run of 776fe2d took 4 h 25 min to its routed layout and 6,335 s for
+its first ECO pass (run record Release 1.6 runs); it had not ended when this README was last changed.
 
 Release 1.6's last complete release run is that of **32c7f2b**, on the RTL of 8d7ac95 (before the two
 reload mends): `make signoff THREADS=8` in the clone of c899de0's run beside the project folder, which
@@ -100,8 +100,9 @@ head for a free line buffer, the cache reads its first two beats ahead and holds
 its line lands before its first cycle and every JUMP first in a pair runs with its target (Cassowary-JRP
 Specification, Sections Line fill and read stage, Throughput). Release 1.5 gave 4.397 to 5.000 cycles per
 job on seven of the first eleven segments of `make check-jump-pairs`. The hit latency stays 9 cycles,
-and the long table read case runs at 6.273 cycles per job (release 1.5: 6.288). The change adds 155
-synthesized cells (47,863 at 8d7ac95).
+and the long table read case runs at 6.182 cycles per job on the RTL of abf73dd (the sign-off's bench in
+a CI run of 8fb1b36; 8d7ac95: 6.273; release 1.5: 6.288). The change adds 155 synthesized cells (47,863
+at 8d7ac95).
 
 The interpreter's key request register and command register are each loaded again in the cycle in which
 their request leaves (Design Review Record, finding 81): a KEY_LOAD waits only while `key_req_valid` is
