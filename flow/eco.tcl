@@ -1170,9 +1170,42 @@ foreach inst [$block getInsts] {
 # its wider footprint now covers move instead. Left to the legalizer, the
 # buffer itself went to the nearest free site: on the run of 3e191fa the
 # buffer behind the status gate of window entry 11 moved away from its gate,
-# which then drove the wire to it at 0.241 ns of slew at slow.
+# which then drove the wire to it at 0.241 ns of slew at slow. Other new or
+# resized cells under the footprint are legalized anyway and do not hold it
+# back. A buffer whose site another kept buffer now covers stands just past
+# that buffer instead, on the nearer side: on the clean run of 776fe2d two adjacent first
+# buffers of interpreter beat gates were both taken up to sg13g2_buf_16, one
+# was left to the legalizer, which put it 19 um from its gate, and the
+# gate's wire grew from 2.0 to 8.5 fF (0.167 ns at slow against an estimate
+# of 0.131 ns).
+proc site_cover {inst} {
+  set box [$inst getBBox]
+  set covered {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] >= [$box xMax] || [$other_box xMax] <= [$box xMin]
+        || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} {
+      continue
+    }
+    set status [$other getPlacementStatus]
+    if {$status eq "PLACED"} {
+      continue
+    }
+    if {$status ne "LOCKED" || [dict exists $::clock_kept_names [$other getName]]} {
+      return [list blocked $other]
+    }
+    lappend covered $other
+  }
+  return [list free $covered]
+}
+
 set clock_kept {}
+set clock_kept_names [dict create]
 set clock_made_room 0
+set clock_stepped 0
 foreach name $changed_cells {
   if {![dict exists $placement_before $name]} {
     continue
@@ -1182,28 +1215,27 @@ foreach name $changed_cells {
   if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
     continue
   }
-  set box [$inst getBBox]
-  set covered {}
-  set movable 1
-  foreach other [$block getInsts] {
-    if {$other eq $inst} {
-      continue
+  lassign [$inst getLocation] site_x site_y
+  lassign [site_cover $inst] state found
+  if {$state eq "blocked" && [dict exists $clock_kept_names [$found getName]]} {
+    set blocker [$found getBBox]
+    set width [expr {[[$inst getBBox] xMax] - [[$inst getBBox] xMin]}]
+    set sides [list [$blocker xMax] [expr {[$blocker xMin] - $width}]]
+    foreach x [lsort -command [list apply {{site a b} {
+                 expr {abs($a - $site) < abs($b - $site) ? -1 : 1}}} $site_x] $sides] {
+      $inst setLocation $x $site_y
+      lassign [site_cover $inst] state found
+      if {$state eq "free"} {
+        incr clock_stepped
+        break
+      }
     }
-    set other_box [$other getBBox]
-    if {[$other_box xMin] >= [$box xMax] || [$other_box xMax] <= [$box xMin]
-        || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} {
-      continue
-    }
-    if {[lsearch -exact $locked $other] < 0} {
-      set movable 0
-      break
-    }
-    lappend covered $other
   }
-  if {!$movable} {
+  if {$state ne "free"} {
+    $inst setLocation $site_x $site_y
     continue
   }
-  foreach other $covered {
+  foreach other $found {
     $other setPlacementStatus PLACED
     set index [lsearch -exact $locked $other]
     set locked [lreplace $locked $index $index]
@@ -1211,8 +1243,9 @@ foreach name $changed_cells {
   }
   $inst setPlacementStatus LOCKED
   lappend clock_kept $inst
+  dict set clock_kept_names $name 1
 }
-utl::info FLW 130 "[llength $clock_kept] resized clock buffers keep their sites, $clock_made_room cells moved aside"
+utl::info FLW 130 "[llength $clock_kept] resized clock buffers keep their sites, $clock_stepped of them just past a kept neighbour, $clock_made_room cells moved aside"
 detailed_placement
 foreach inst [concat $locked $clock_kept] {
   $inst setPlacementStatus PLACED
