@@ -907,7 +907,9 @@ target of release 1.5, and mends the rate of command lists with JUMPs
   the old job end and now runs at 4.0 (Cassowary-JRP
   Specification, Section Throughput).
 * The ECO stage gives a clock gate whose net is over its ceiling, with no
-  ``sg13g2_buf_16`` load to shed, an ``sg13g2_buf_4`` beside it.
+  ``sg13g2_buf_16`` load to shed, an ``sg13g2_buf_4`` beside it, and a
+  resized clock buffer keeps its site over other changed cells, or stands
+  just past a kept neighbour.
 * The ECO stage moves the launch register of a short endpoint's worst
   path ahead of the arrival pads of its own clock chain while the paths
   into it keep the setup margin and the functional paths it launches keep
@@ -1061,10 +1063,14 @@ Release 1.6
   an interpreter beat gate, whose first buffer the ECO stage took up to
   ``sg13g2_buf_16`` to mend its own net while the gate's net stayed under
   the ceiling by the stage's own timing. ``make check-clock-tree`` fails
-  on them, so ``make signoff`` ends with a failure. The ECO stage now
-  buffers a gate with no ``sg13g2_buf_16`` load to shed (abf73dd and
-  5013e2a), which on the routed layout of 776fe2d left no clock net over
-  the ceiling by its own timing; no final layout with it has been measured.
+  on them, so ``make signoff`` ends with a failure. The beat gate's
+  buffer had been legalized 19 um from the gate, since an adjacent resized
+  buffer held its site, and the gate's wire grew from 2.0 to 8.5 fF. The
+  ECO stage now buffers a gate with no ``sg13g2_buf_16`` load to shed
+  (abf73dd and 5013e2a) and keeps a resized clock buffer beside its gate
+  (b9ba432); on the routed layout of 776fe2d its first pass left no clock
+  net over the ceiling by its own timing. No final layout with these
+  changes has been measured.
 * ``make check-jump-pairs`` has no segment that fails when a job end waits
   in the cycle in which the dispatch takes the last command. ``make
   probe-jump-pairs-cases``, outside the sign-off and CI, shows the probe

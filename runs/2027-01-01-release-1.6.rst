@@ -337,6 +337,29 @@ pass buffered the west copies of ingress entries 3 and 7 (0.176 and
 0.158 ns at slow, with 18.1 and 15.0 fF of extracted wire moved to the new
 nets) and left no clock net over the ceiling (no FLW 123).
 
+Clock buffers resized beside their gates
+========================================
+
+``scripts/clock_tree.py``, the script of ``make check-clock-tree``, run on
+the clean run's ``eco_first.odb`` (776fe2d, first ECO pass, without the
+gate buffers), failed on the same two nets as
+the final layout of 32c7f2b: the west copy of ingress entry 3's gate at
+0.176 ns and the gate of interpreter buffer 1, beat 0 (``u_gate_middle_1``)
+at 0.167 ns, both at slow in both modes. The first pass had taken that
+gate's first buffer and the adjacent first buffer of beat 2's gate up to
+``sg13g2_buf_16`` (FLW 111), judging the gate's net at 0.131 ns with its
+routed wire of 2.0 fF. Each buffer's wider footprint covered the other, a
+changed cell, so neither kept its site (FLW 130), and the legalizer put beat
+0's buffer 19 um from its gate: the gate's extracted wire grew to 8.5 fF.
+The stage now lets a resized clock buffer keep its site over other changed
+cells, which are legalized anyway, and puts one whose site a kept buffer
+covers just past that buffer on the nearer side (b9ba432). Tried on the
+routed database with both buffers resized, beat 2's buffer kept its site
+and beat 0's stood 4 um from its gate. The whole stage at b9ba432, run on
+another copy of the clean run's build folder, placed its first pass with
+27 resized clock buffers on their sites, 2 of them just past a kept
+neighbour.
+
 Key request and command register
 ================================
 
@@ -371,5 +394,7 @@ Clean run of abf73dd
 folder with an empty build folder began on 1 January 2027 at 14:46 UTC. A
 run of b816e25 begun at 14:23 UTC was stopped in its placement stage to
 take in the command register mend. Synthesis counted 47,874 cells (b816e25:
-47,763; 8d7ac95: 47,863). The clone was brought to 5013e2a, whose only
-change is ``flow/eco.tcl``, before the run reached its ECO stage.
+47,763; 8d7ac95: 47,863). The clone was brought to b9ba432 in its route
+stage, before the run reached its ECO stage; of the stages' inputs only
+``flow/eco.tcl`` differs from abf73dd, and the Makefile differs only in
+targets that ``make signoff`` does not run.

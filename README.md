@@ -313,10 +313,12 @@ Each is given in full in the Cassowary-JRP Release Notes, Section Known weakness
   behind an interpreter beat gate whose first buffer the ECO stage took up to `sg13g2_buf_16`).
   `make signoff` fails on it through `make check-clock-tree`. The ECO stage now gives a gate whose net
   is over its ceiling, with no `sg13g2_buf_16` load to shed, an `sg13g2_buf_4` beside it (abf73dd and
-  5013e2a, FLW 138); on the routed layout of 776fe2d its first pass buffered the two ingress gates over
-  the ceiling and left no clock net over it by its own timing. No final layout with the change has been
-  measured by `make check-clock-tree`, and the interpreter beat gate's net was under the ceiling by the
-  stage's own timing on the run of 32c7f2b.
+  5013e2a, FLW 138), and keeps a resized clock buffer beside its gate (b9ba432): the beat gate's buffer
+  had been legalized 19 um away, since the adjacent buffer of another beat gate was resized too, and the
+  gate's wire grew from 2.0 to 8.5 fF after the stage had judged it with the old wire. On the routed
+  layout of 776fe2d the first pass then buffered the two ingress gates and left no clock net over the
+  ceiling by its own timing. No final layout with these changes has been measured by `make
+  check-clock-tree`.
 - `make check-jump-pairs` has no segment that fails with the command register mend undone; only `make
   probe-jump-pairs-cases`, outside the sign-off and CI, shows the probe finding a slow mix then.
 - The ECO stage's launch moves are useful skew: release 1.6's `core_clk` registers spread over
