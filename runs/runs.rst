@@ -495,7 +495,7 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - not reached
      - 2 gates buffered
    * - 2027-01-01-release-1.6 (clean run of abf73dd)
-     - abf73dd, clean clone beside the project folder with an empty build folder, ``make signoff THREADS=8``, from 14:46 UTC, brought to 5013e2a before the ECO stage
+     - abf73dd, clean clone beside the project folder with an empty build folder, ``make signoff THREADS=8``, from 14:46 UTC, brought to b9ba432 in its route stage (only ``flow/eco.tcl`` differs among the stages' inputs)
      - running when this row was written
      - not reached
      - not reached

@@ -28,7 +28,8 @@ on all twelve segments, and `make probe-jump-pairs` 4.000 on all 468 random segm
 the signed-off release of the 160 MHz grade (below).
 
 No layout of the present RTL has been completed. A clean run of abf73dd (`make signoff THREADS=8` in a
-clean clone beside the project folder with an empty build folder) began on 1 January 2027 at 14:46 UTC,
+clean clone beside the project folder with an empty build folder, brought to b9ba432 in its route stage,
+which changes only the ECO stage's script among the stages' inputs) began on 1 January 2027 at 14:46 UTC,
 on the machine on which the clean run of 776fe2d took 4 h 25 min to its routed layout and 6,335 s for
 its first ECO pass (run record Release 1.6 runs); it had not ended when this README was last changed.
 
