@@ -335,7 +335,13 @@ on a copy of the clean run's build folder of 776fe2d stopped on it
 the load pin (5013e2a). Rerun on the same copy with 6 threads, its first
 pass buffered the west copies of ingress entries 3 and 7 (0.176 and
 0.158 ns at slow, with 18.1 and 15.0 fF of extracted wire moved to the new
-nets) and left no clock net over the ceiling (no FLW 123).
+nets) and left no clock net over the ceiling (no FLW 123). Extracted
+again, the pass gave -0.031 ns at slow in functional mode (4 endpoints,
+TNS -0.073 ns), hold +0.043 ns at fast, no pin near its capacitance limit
+and a spread of 0.308 ns, and was kept (FLW 104), 8,753 s after it began.
+``scripts/clock_tree.py`` on its output found the ingress nets within the
+limit and one net over it in both modes: the interpreter beat gate's below,
+at 0.167 ns at slow.
 
 Clock buffers resized beside their gates
 ========================================
