@@ -403,4 +403,43 @@ take in the command register mend. Synthesis counted 47,874 cells (b816e25:
 47,763; 8d7ac95: 47,863). The clone was brought to b9ba432 in its route
 stage, before the run reached its ECO stage; of the stages' inputs only
 ``flow/eco.tcl`` differs from abf73dd, and the Makefile differs only in
-targets that ``make signoff`` does not run.
+targets that ``make signoff`` does not run. Its stage figures up to the
+routed layout are given in the following table at slow on the flow
+constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Setup WNS
+     - Ended (UTC)
+   * - Placement
+     - -0.076 ns (SRAM outputs to the line register)
+     - 15:03
+   * - Clock tree
+     - +0.016 ns
+     - 15:12
+   * - Global route, after its repair and after the last repair
+     - -0.496 ns and -0.305 ns
+     - 15:36
+   * - Detailed route
+     - not timed
+     - 16:54
+   * - Three antenna rounds (187, 6 and 1 diodes), routed and extracted
+     - -0.156 ns (hold at fast +0.021 ns)
+     - 17:48
+
+The route stage took about 2 h 12 min, against 12,728 s for the clean run
+of 776fe2d on the same machine, and the routed database holds 3,261 hold
+buffers (1.77% of the cell area). The worst path after the global route's
+repair was the enable of the completion tracker's descriptor gate
+(``u_cpl_tracker.u_descriptor_gate``), from ``base_copy`` through a 35-bit
+sum and compare placed 540 um apart. The ECO stage began at 17:50 UTC and
+read the routed layout at -0.436 ns at slow in functional mode (107
+endpoints, TNS -13.192 ns), hold +0.021 ns at fast, 36 pins near their
+capacitance limit and a ``core_clk`` spread of 0.758 ns. Its first pass
+buffered no gate, left one tree net at 0.146 ns against the 0.145 ns
+ceiling (the root net of descriptor-cache tag gate 10), placed 360 trim pads
+at 351 places, and kept 69 resized clock buffers on their sites, 2 of them
+just past a kept neighbour (FLW 130).
