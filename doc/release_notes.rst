@@ -1068,8 +1068,9 @@ Release 1.6
   buffer held its site, and the gate's wire grew from 2.0 to 8.5 fF. The
   ECO stage now buffers a gate with no ``sg13g2_buf_16`` load to shed
   (abf73dd and 5013e2a) and keeps a resized clock buffer beside its gate
-  (b9ba432); on the routed layout of 776fe2d its first pass left no clock
-  net over the ceiling by its own timing. No final layout with these
+  (b9ba432); on a copy of the routed layout of 776fe2d its first pass
+  left every tree pin within 160 ps by the script of ``make
+  check-clock-tree`` (worst 0.154 ns at slow). No final layout with these
   changes has been measured.
 * ``make check-jump-pairs`` has no segment that fails when a job end waits
   in the cycle in which the dispatch takes the last command. ``make

@@ -364,7 +364,14 @@ routed database with both buffers resized, beat 2's buffer kept its site
 and beat 0's stood 4 um from its gate. The whole stage at b9ba432, run on
 another copy of the clean run's build folder, placed its first pass with
 27 resized clock buffers on their sites, 2 of them just past a kept
-neighbour.
+neighbour, buffered the gates of ingress entries 3 and 7, and left no clock
+net over the ceiling. Extracted again, the pass gave -0.011 ns at slow in
+functional mode (3 endpoints, TNS -0.021 ns), hold +0.042 ns at fast, 2
+pins near their capacitance limit and a spread of 0.308 ns, and was kept
+(FLW 104), 7,228 s after it began. ``scripts/clock_tree.py`` on its output
+passed: every tree pin of the 12 clock trees within its limit, the worst
+at 0.154 ns at slow (a trim pad's input). The second pass was not run on
+this copy.
 
 Key request and command register
 ================================

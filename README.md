@@ -50,8 +50,10 @@ Open items of release 1.6, each also a row of the pending list (`signoff/pending
 
 - The layout of the present RTL: setup (-0.031 ns) and one capacitance (305.3 fF) on the last complete
   release run, and the views, which stay release 1.5's until release 1.6's release run gives its own.
-- The clock-path slew: two gated `core_clk` nets at 0.176 and 0.167 ns at slow against 160 ps, on which
-  `make signoff` fails through `make check-clock-tree` (Section Known weaknesses).
+- The clock-path slew: two gated `core_clk` nets at 0.176 and 0.167 ns at slow against 160 ps on the run
+  of 32c7f2b, on which `make signoff` fails through `make check-clock-tree`; the ECO stage's mends of both
+  (5013e2a, b9ba432) passed the check's script on the first ECO pass of a copy of 776fe2d's routed
+  layout (Section Known weaknesses).
 - The `cfg_clk` register spread (0.665 ns at slow) is over the aim of about 0.3 ns: the CSR's `cfg_clk`
   clock gates delay their 75 registers by about 0.6 ns against the 18 ungated ones. No check judges it,
   and the `cfg_clk` paths meet setup and hold.
@@ -318,10 +320,10 @@ Each is given in full in the Cassowary-JRP Release Notes, Section Known weakness
   is over its ceiling, with no `sg13g2_buf_16` load to shed, an `sg13g2_buf_4` beside it (abf73dd and
   5013e2a, FLW 138), and keeps a resized clock buffer beside its gate (b9ba432): the beat gate's buffer
   had been legalized 19 um away, since the adjacent buffer of another beat gate was resized too, and the
-  gate's wire grew from 2.0 to 8.5 fF after the stage had judged it with the old wire. On the routed
-  layout of 776fe2d the first pass then buffered the two ingress gates and left no clock net over the
-  ceiling by its own timing. No final layout with these changes has been measured by `make
-  check-clock-tree`.
+  gate's wire grew from 2.0 to 8.5 fF after the stage had judged it with the old wire. On a copy of the
+  routed layout of 776fe2d the first pass at b9ba432 buffered the two ingress gates, and the script of
+  `make check-clock-tree` passed on its output (worst tree pin 0.154 ns at slow). No final layout with
+  these changes has been measured.
 - `make check-jump-pairs` has no segment that fails with the command register mend undone; only `make
   probe-jump-pairs-cases`, outside the sign-off and CI, shows the probe finding a slow mix then.
 - The ECO stage's launch moves are useful skew: release 1.6's `core_clk` registers spread over
