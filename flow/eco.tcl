@@ -1395,18 +1395,86 @@ proc report_near_antennas {report} {
   return $count
 }
 
+# A gate that stays over the ratio after a round that gave it a diode is
+# treated as an SRAM input is (flow/antenna.tcl): around the pin and its new
+# diode the net keeps only the layers up to the violating one. On the clean
+# run of abf73dd the first pass left net34696 at _36395_/A at 225.68 against
+# 200 on Metal3 after each of its three rounds, each of which added a diode,
+# and the pass was not kept.
+proc violating_gates {report} {
+  set gates [dict create]
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+      continue
+    }
+    if {[regexp {^\s+Layer:\s+(\S+)} $line -> layer_name]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line] && ![dict exists $gates $pin_name]} {
+      dict set gates $pin_name [list $net_name $layer_name]
+    }
+  }
+  close $handle
+  return $gates
+}
+
+proc hold_repeated_gate {net_name pin_name layer_name label} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if {![regexp {^(\S+)/(\S+)$} $pin_name -> inst_name term_name] || $net eq "NULL"
+      || [set inst [$block findInst $inst_name]] eq "NULL"
+      || [set iterm [$inst findITerm $term_name]] eq "NULL"} {
+    return 0
+  }
+  lassign [$iterm getAvgXY] _ pin_x pin_y
+  set diode ""
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {[string match ANTENNA_ROUTE_${label}_* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$diode eq "" || $distance < [lindex $diode 0]} {
+        set diode [list $distance $x $y]
+      }
+    }
+  }
+  if {$diode eq ""} {
+    return 0
+  }
+  lassign $diode _ x y
+  set margin [ord::microns_to_dbu $::antenna_macro_margin]
+  set window [gcell_window $block [list [expr {min($x, $pin_x) - $margin}] [expr {min($y, $pin_y)}] \
+    [expr {max($x, $pin_x) + $margin}] [expr {max($y, $pin_y) + 1}]]]
+  keep_guides_below $net $layer_name $window
+  return 1
+}
+
 set antenna_label eco
 for {set pass 2} {[$block findInst ANTENNA_ROUTE_${antenna_label}_1_0] ne "NULL"} {incr pass} {
   set antenna_label eco$pass
 }
+set antenna_seen [dict create]
 for {set round 1} {$round <= 3} {incr round} {
   set report $build/reports/${eco_name}_antennas_round$round.rpt
   set found [check_antennas -report_file $report]
   incr found [report_macro_antennas $report]
   set near [report_near_antennas $report]
   utl::info FLW 119 "antenna round $round: $found nets over the limit, $near gates within $antenna_gate_slack of it"
+  set gates [violating_gates $report]
   if {($found <= $input_antenna_nets && $near == 0) || ![place_antenna_diodes $report ${antenna_label}_$round]} {
     break
+  }
+  dict for {pin_name record} $gates {
+    lassign $record net_name layer_name
+    if {[dict exists $antenna_seen $pin_name]
+        && [hold_repeated_gate $net_name $pin_name $layer_name ${antenna_label}_$round]} {
+      utl::info FLW 139 "antenna round $round: $pin_name on $net_name is over the ratio again, its net is held below $layer_name around the pin and its diode"
+    }
+    dict set antenna_seen $pin_name 1
   }
   detailed_route {*}$route_arguments
   set violations [router_violations]
