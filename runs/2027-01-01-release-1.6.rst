@@ -449,4 +449,23 @@ capacitance limit and a ``core_clk`` spread of 0.758 ns. Its first pass
 buffered no gate, left one tree net at 0.146 ns against the 0.145 ns
 ceiling (the root net of descriptor-cache tag gate 10), placed 360 trim pads
 at 351 places, and kept 69 resized clock buffers on their sites, 2 of them
-just past a kept neighbour (FLW 130).
+just past a kept neighbour (FLW 130). Its detailed route ended with no
+violation 1,649 s into the pass, and its antenna rounds found 12, 1 and 1
+nets over the ratio: ``net34696`` stayed at 225.68 against 200 on Metal3 at
+``_36395_/A`` after each round, although each round placed a diode for that
+gate, so the pass was not kept (FLW 098, "0 router violations and 1
+antenna nets after the ECO route", 19:22 UTC). Its second pass began again
+on ``routed.odb`` and, being the same work on the same input at the same
+thread count, was stopped.
+
+The diode did not count on Metal3, as had been seen on SRAM inputs before
+(flow/antenna.tcl). The ECO stage now gives a gate that is over the ratio
+in a later round than the one that gave it a diode the SRAM inputs'
+treatment: around the pin and its nearest diode of the round, the net keeps
+only the layers up to the violating one (e6716e6, FLW 139). Tried on the
+routed database of 776fe2d with a diode beside a gate input, the net's
+guides in the window were held to Metal1 to Metal3. ``flow/antenna.tcl``,
+an input of the route stage, is unchanged, so the run's routed database
+stands: the clone was brought to e6716e6, and ``make signoff THREADS=8``
+began again at 19:23 UTC with the ECO stage, the content stamps of every
+earlier stage matching.

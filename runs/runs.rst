@@ -495,8 +495,8 @@ record. Timing is at the slow corner for setup and at both corners for hold.
      - not reached
      - 2 gates buffered
    * - 2027-01-01-release-1.6 (clean run of abf73dd)
-     - abf73dd, clean clone beside the project folder with an empty build folder, ``make signoff THREADS=8``, from 14:46 UTC, brought to b9ba432 in its route stage (only ``flow/eco.tcl`` differs among the stages' inputs)
-     - routed at 17:48 UTC (route stage about 2 h 12 min); ECO stage running when this row was written
+     - abf73dd, clean clone beside the project folder with an empty build folder, ``make signoff THREADS=8``, from 14:46 UTC, brought to b9ba432 in its route stage and to e6716e6 for its ECO stage (only ``flow/eco.tcl`` differs among the stages' inputs)
+     - routed at 17:48 UTC (route stage about 2 h 12 min); ECO first pass not kept (one antenna net after three rounds); ECO stage begun again at e6716e6 at 19:23 UTC, running when this row was written
      - -0.156 ns routed and extracted (slow, flow constraints); -0.436 ns functional
      - -0.478 ns (flow constraints)
      - +0.021 ns fast, routed

@@ -29,11 +29,15 @@ the signed-off release of the 160 MHz grade (below).
 
 No layout of the present RTL has been completed. A clean run of abf73dd (`make signoff THREADS=8` in a
 clean clone beside the project folder with an empty build folder, brought to b9ba432 in its route stage,
-which changes only the ECO stage's script among the stages' inputs) began on 1 January 2027 at 14:46 UTC,
+which changes only the ECO stage's script among the stages' inputs) began on 1 January 2027 at 14:46 UTC
 and reached its routed layout at 17:48 UTC: routed and extracted -0.156 ns at slow on the flow
 constraints, hold +0.021 ns at fast, 3,261 hold buffers (1.77% of the cell area). Its ECO stage began
-at 17:50 UTC and read -0.436 ns at slow in functional mode on 107 endpoints (run record Release 1.6
-runs); the run had not ended when this README was last changed.
+at 17:50 UTC and read -0.436 ns at slow in functional mode on 107 endpoints. Its first pass routed
+with no violation but left one gate over the antenna ratio after three rounds of diodes, each of which
+failed to count on Metal3, and was not kept. The ECO stage now holds such a gate's net below the
+violating layer around the pin and its diode (e6716e6), and the run, brought to e6716e6, began again
+at its ECO stage at 19:23 UTC on the same routed database (run record Release 1.6 runs); it had not
+ended when this README was last changed.
 
 Release 1.6's last complete release run is that of **32c7f2b**, on the RTL of 8d7ac95 (before the two
 reload mends): `make signoff THREADS=8` in the clone of c899de0's run beside the project folder, which
